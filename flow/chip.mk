@@ -257,5 +257,13 @@ top_signoff: baseline
 # Partitions
 # ------------------------------------------------------------------
 
+# VIEWS_READY goes while the kinds are rebuilt, and comes back only when
+# every kind has its views and closed at the same period.
+PARTITION_PERIOD_PS ?= 1200
+PARTITION_CORES     ?= 3
+
 partitions:
-	$(foreach kind,$(TOP_KINDS),$(MAKE) -f $(CHIP_ROOT)/flow/partition/Makefile KIND=$(kind) VARIANT=$(VARIANT) all &&) true
+	rm -f $(VIEWS_DIR)/VIEWS_READY
+	$(foreach kind,$(TOP_KINDS),$(MAKE) -f $(CHIP_ROOT)/flow/partition/Makefile KIND=$(kind) VARIANT=$(VARIANT) \
+	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(PARTITION_CORES) all &&) true
+	python3 $(CHIP_ROOT)/flow/partition/views_ready.py $(VIEWS_DIR)

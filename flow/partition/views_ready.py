@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# views_ready.py  Marks a variant's partition views as complete
+# ------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import sys
+
+KINDS = ("hdr_parser", "pkt_buffer", "out_sched")
+CORNERS = ("slow", "fast", "typical")
+
+
+def view_files(kind):
+    names = [f"{kind}.lef", f"{kind}.latency.json", f"{kind}.v"]
+    names += [f"{kind}_{corner}.{ext}" for corner in CORNERS for ext in ("lib", "spef")]
+    return names
+
+
+def check(folder, kinds):
+    """Returns (lines of the file, problems)."""
+    problems, lines, periods = [], [], {}
+    for kind in kinds:
+        path = os.path.join(folder, kind, "record.json")
+        if not os.path.isfile(path):
+            problems.append(f"{path}: no run record")
+            continue
+        try:
+            with open(path) as handle:
+                record = json.load(handle)
+            record["period_ps"], record["corners"]["slow"], record["corners"]["fast"], record["cells"]
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            problems.append(f"{path}: unreadable run record ({error})")
+            continue
+        for name in view_files(kind):
+            view = os.path.join(folder, kind, "views", name)
+            if not os.path.isfile(view) or os.path.getsize(view) == 0:
+                problems.append(f"{view}: missing or empty")
+        periods[path] = float(record["period_ps"])
+        slow, fast = record["corners"]["slow"], record["corners"]["fast"]
+        if not record.get("closed"):
+            problems.append(f"{path}: {kind} did not close at {record['period_ps']:g} ps "
+                            f"(setup {slow['setup_ps']:+.1f}/{fast['setup_ps']:+.1f} ps, "
+                            f"hold {slow['hold_ps']:+.1f}/{fast['hold_ps']:+.1f} ps)")
+        lines.append(f"{kind}: PERIOD_PS={record['period_ps']:g}, setup {slow['setup_ps']:+.1f}/"
+                     f"{fast['setup_ps']:+.1f} ps, hold {slow['hold_ps']:+.1f}/{fast['hold_ps']:+.1f} ps "
+                     f"(slow/fast), {record['cells']} cells, "
+                     f"{'closed' if record.get('closed') else 'open'}")
+    if len(set(periods.values())) > 1:
+        for path, period in periods.items():
+            problems.append(f"{path}: hardened at {period:g} ps, the kinds' periods differ "
+                            f"({', '.join(f'{value:g}' for value in sorted(set(periods.values())))} ps)")
+    return lines, problems
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="build/partition/VARIANT")
+    parser.add_argument("--kinds", nargs="+", default=list(KINDS))
+    args = parser.parse_args(argv)
+    marker = os.path.join(args.folder, "VIEWS_READY")
+    if os.path.exists(marker):
+        os.remove(marker)
+    lines, problems = check(args.folder, args.kinds)
+    if problems:
+        for problem in problems:
+            print(f"views_ready: {problem}", file=sys.stderr)
+        return 1
+    variant = os.path.basename(os.path.normpath(args.folder))
+    with open(marker, "w") as handle:
+        handle.write(f"Partition views, variant {variant}, written by make -f flow/partition/Makefile "
+                     "(targets views and record); this file by flow/partition/views_ready.py.\n")
+        handle.write("\n".join(lines) + "\n")
+    print(f"views_ready: wrote {marker}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
