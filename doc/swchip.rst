@@ -297,10 +297,15 @@ runs from a register in the sending partition, through a stage in that
 partition, across a stage in the top-level wiring, into a register of the
 receiving partition. The stages are on the check tag, which every packet
 carries from its parser to its egress descriptor word, so their result is seen
-at the egress lanes. Each stage applies a number of mixing rounds, and each
-round is one TAG_W-bit adder, x + rotl(x, 3), XOR a constant of the round.
-Every stage restarts its round count at zero. The parser seeds the tag by
-folding its descriptor to TAG_W bits with XOR.
+at the egress lanes. A partition stage applies a number of mixing rounds,
+each one TAG_W-bit adder, x + rotl(x, 3), XOR a constant of the round. The
+top-level stage applies IFACE_DEPTH steps, each x XOR (rotl(x, 1) AND NOT
+rotl(x, 2)), XOR a constant of the step, which is about two gate levels. A
+round takes about 400 ps at the slow corner, and a step about 95 ps (6 steps
+of the full variant took 565 ps in synthesis against ideal inputs), so the
+top stage sets the inter-partition paths in steps finer than the judged WNS
+window of 0.05 T. Every stage restarts its count at zero. The parser seeds the
+tag by folding its descriptor to TAG_W bits with XOR.
 
 The stages are listed below. The top-level stage can be changed without
 hardening the partitions again.
@@ -317,13 +322,16 @@ buffer                            (u_grant)           (u_grant_stage)
 ================== ============== =================== ================= ==============
 
 The partition parameters CHECK_ROUNDS, REPORT_ROUNDS and GRANT_ROUNDS default
-to CHECK_DEPTH, REPORT_DEPTH and GRANT_DEPTH of package swchip_pkg, and the
-top parameter IFACE_DEPTH to the package's IFACE_DEPTH. The three partition
-depths are fixed at one round, which keeps a real stage on the sending side
-and lets the partitions close on their own logic. IFACE_DEPTH is the tuning
-parameter of the interface paths (section 11). The other inter-partition
-signals (valid, ready, data, descriptor and link states) start at a register
-and pass only the receiver's handshake logic.
+to CHECK_DEPTH, REPORT_DEPTH and GRANT_DEPTH of package swchip_pkg, which are
+fixed at one round. This keeps a real stage on the sending side and lets the
+partitions close on their own logic. The top parameter IFACE_DEPTH defaults to
+IFACE_STEPS of package swchip_iface_pkg (rtl/swchip_iface.sv), which the
+define SWCHIP_IFACE_DEPTH overrides for a depth trial (section 11.2). The
+package swchip_pkg still holds an IFACE_DEPTH of 2 from the round-based top
+stage. Nothing reads it, and it stays until the partitions are hardened
+again, because the package is an input of every partition run. The other
+inter-partition signals (valid, ready, data, descriptor and link states)
+start at a register and pass only the receiver's handshake logic.
 
 8 Reset
 =======

@@ -10,7 +10,7 @@ NOISE_SEED  ?= 7
 CHIP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_FLOW  := $(CHIP_ROOT)/flow/top
 VIEWS_DIR  = $(CHIP_ROOT)/build/partition/$(VARIANT)
-TOP_DIR    = $(CHIP_ROOT)/build/top/$(VARIANT)$(if $(filter-out a,$(ARRANGEMENT)),_$(ARRANGEMENT))
+TOP_DIR    = $(CHIP_ROOT)/build/top/$(VARIANT)$(if $(filter-out a,$(ARRANGEMENT)),_$(ARRANGEMENT))$(if $(IFACE_DEPTH),_d$(IFACE_DEPTH))
 TOP_STAMP  = python3 $(CHIP_ROOT)/flow/partition/stamp.py
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -29,7 +29,8 @@ TOP_PERIOD_PS := $(shell python3 -c 'import json, sys; print(*sorted({int(json.l
 TOP_KINDS     = hdr_parser pkt_buffer out_sched
 TOP_DEFINES   = $(if $(filter reduced,$(VARIANT)),-D SWCHIP_REDUCED) \
                 $(if $(filter b,$(ARRANGEMENT)),-D SWCHIP_ARRANGEMENT_B) \
-                -D SWCHIP_CLOCK_CELLS
+                -D SWCHIP_CLOCK_CELLS \
+                $(if $(IFACE_DEPTH),-D SWCHIP_IFACE_DEPTH=$(IFACE_DEPTH))
 
 # The partitions are black boxes at the top, with ports from their
 # Liberty views, so their sources stay out of the top's file list. The
@@ -39,7 +40,7 @@ TOP_RTL = $(addprefix $(CHIP_ROOT)/,$(filter-out $(TOP_KINDS:%=rtl/%.sv),\
 TOP_LEFS      = $(foreach kind,$(TOP_KINDS),$(VIEWS_DIR)/$(kind)/views/$(kind).lef)
 TOP_LIBS      = $(foreach kind,$(TOP_KINDS),$(foreach corner,slow fast typical,\
                   $(VIEWS_DIR)/$(kind)/views/$(kind)_$(corner).lib))
-TOP_VALUES    = variant=$(VARIANT) arrangement=$(ARRANGEMENT) period=$(TOP_PERIOD_PS)
+TOP_VALUES    = variant=$(VARIANT) arrangement=$(ARRANGEMENT) period=$(TOP_PERIOD_PS) iface=$(IFACE_DEPTH)
 
 # ORFS in the run folder $(1), detailed router seed $(2)
 top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -59,6 +60,7 @@ TOP_VIEWS = $(TOP_LEFS) $(TOP_LIBS) \
 top_views_record = mkdir -p $(1) && (cd $(CHIP_ROOT) && sha256sum $(TOP_VIEWS:$(CHIP_ROOT)/%=%)) > $(1)/views.sha256
 
 .PHONY: top_inputs top_synth top_floorplan top_place baseline noise cuamba judge \
+        baseline_cts noise_cts depth_trial \
         judge_baseline judge_noise judge_cuamba top_figures top_signoff partitions
 
 # The partition flow writes VIEWS_READY once every kind's views are
@@ -124,7 +126,11 @@ top_final = $(TOP_STAMP) $(1)/stamps/final.json \
 # The stock tree builder, repair and routing on a copy of the start
 # database. $(1) names the run, $(2) gives the detailed router seed.
 define top_run
-$(1): top_place
+$(1): $(1)_cts
+	@$$(call top_route,$$(TOP_DIR)/$(1),$(2))
+	@$$(call top_final,$$(TOP_DIR)/$(1),$(2))
+
+$(1)_cts: top_place
 	@mkdir -p $$(TOP_DIR)/$(1)/results
 	@$$(TOP_STAMP) $$(TOP_DIR)/$(1)/stamps/cts.json \
 	  --inputs $$(TOP_FLOW)/config.mk $$(TOP_FLOW)/parasitics.tcl $$(TOP_FLOW)/cts_post.tcl \
@@ -133,8 +139,6 @@ $(1): top_place
 	  --outputs $$(TOP_DIR)/$(1)/results/4_cts.odb $$(TOP_DIR)/$(1)/results/4_cts.sdc \
 	  -- bash -c '$$(call top_views_record,$$(TOP_DIR)/$(1)) && cp $$(START)/3_place.odb $$(START)/3_place.sdc $$(TOP_DIR)/$(1)/results/ && \
 	    $$(call top_orfs,$$(TOP_DIR)/$(1),$(2)) do-cts'
-	@$$(call top_route,$$(TOP_DIR)/$(1),$(2))
-	@$$(call top_final,$$(TOP_DIR)/$(1),$(2))
 endef
 
 $(eval $(call top_run,baseline,))
@@ -267,3 +271,17 @@ partitions:
 	$(foreach kind,$(TOP_KINDS),$(MAKE) -f $(CHIP_ROOT)/flow/partition/Makefile KIND=$(kind) VARIANT=$(VARIANT) \
 	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(PARTITION_CORES) all &&) true
 	python3 $(CHIP_ROOT)/flow/partition/views_ready.py $(VIEWS_DIR)
+
+# ------------------------------------------------------------------
+# Interface depth trial
+# ------------------------------------------------------------------
+
+# The baseline's tree and repair on a start database built with
+# IFACE_DEPTH steps, timed at the slow corner from placement parasitics.
+depth_trial: baseline_cts
+	cd $(TOP_DIR)/baseline && TRIAL_DB=results/4_cts.odb TOP_FLOW=$(TOP_FLOW) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PERIOD_PS=$(TOP_PERIOD_PS) \
+	  TRIAL_LIBS="$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
+	    $(foreach kind,$(TOP_KINDS),$(VIEWS_DIR)/$(kind)/views/$(kind)_slow.lib)" \
+	  openroad -exit -no_splash -threads $(TOP_CORES) $(TOP_FLOW)/depth_trial.tcl > depth_trial.log 2>&1
+	grep -E "^worst slack|^tns" $(TOP_DIR)/baseline/depth_trial.log

@@ -6,7 +6,7 @@ module swchip
   import swchip_pkg::*;
 #(
   parameter int NUM_PARSERS = swchip_pkg::NUM_PARSERS,
-  parameter int IFACE_DEPTH = swchip_pkg::IFACE_DEPTH
+  parameter int IFACE_DEPTH = swchip_iface_pkg::IFACE_STEPS
 ) (
   input  logic                                 clk,
   input  logic                                 test_clk,
@@ -101,7 +101,7 @@ module swchip
       .pb_tag   (pb_tag[lane])
     );
 
-    swchip_mix #(.ROUNDS(IFACE_DEPTH)) u_parser_stage (
+    swchip_iface #(.STEPS(IFACE_DEPTH)) u_parser_stage (
       .tag_in  (pb_tag[lane]),
       .tag_out (pb_tag_top[lane])
     );
@@ -153,12 +153,12 @@ module swchip
       .out_eop        (out_eop[buffer])
     );
 
-    swchip_mix #(.ROUNDS(IFACE_DEPTH)) u_status_stage (
+    swchip_iface #(.STEPS(IFACE_DEPTH)) u_status_stage (
       .tag_in  (status_tag[buffer]),
       .tag_out (status_tag_top[buffer])
     );
 
-    swchip_mix #(.ROUNDS(IFACE_DEPTH)) u_grant_stage (
+    swchip_iface #(.STEPS(IFACE_DEPTH)) u_grant_stage (
       .tag_in  (grant_tag[buffer]),
       .tag_out (grant_tag_top[buffer])
     );

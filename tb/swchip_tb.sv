@@ -6,6 +6,8 @@
 
 module swchip_tb;
   import swchip_pkg::*;
+  import swchip_iface_pkg::iface;
+  import swchip_iface_pkg::IFACE_STEPS;
 
   localparam int LANES      = NUM_PARSERS;
   localparam int PER_BUFFER = LANES / NUM_BUFFERS;
@@ -102,9 +104,9 @@ module swchip_tb;
   // Each stage on the way restarts its own round count
   function automatic logic [TAG_W-1:0] egress_tag(logic [DESC_W-1:0] desc);
     logic [TAG_W-1:0] tag;
-    tag = mix(mix(tag_seed(desc), CHECK_DEPTH), IFACE_DEPTH);
-    tag = mix(mix(tag, REPORT_DEPTH), IFACE_DEPTH);
-    return mix(mix(tag, GRANT_DEPTH), IFACE_DEPTH);
+    tag = iface(mix(tag_seed(desc), CHECK_DEPTH), IFACE_STEPS);
+    tag = iface(mix(tag, REPORT_DEPTH), IFACE_STEPS);
+    return iface(mix(tag, GRANT_DEPTH), IFACE_STEPS);
   endfunction
 
   // Record states
