@@ -16,7 +16,7 @@ test: small
 	cd faults && $(PYTHON) run.py
 
 unit:
-	$(PYTHON) -m pytest -q tests/unit
+	$(PYTHON) -m pytest -q -m "not openroad" tests/unit
 
 tool: small
 	$(PYTHON) -m pytest -q -m openroad tests

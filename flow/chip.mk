@@ -60,7 +60,7 @@ TOP_VIEWS = $(TOP_LEFS) $(TOP_LIBS) \
 top_views_record = mkdir -p $(1) && (cd $(CHIP_ROOT) && sha256sum $(TOP_VIEWS:$(CHIP_ROOT)/%=%)) > $(1)/views.sha256
 
 .PHONY: top_inputs top_synth top_floorplan top_place baseline noise cuamba judge \
-        baseline_cts noise_cts depth_trial \
+        baseline_cts noise_cts depth_trial top_picture \
         judge_baseline judge_noise judge_cuamba top_figures top_signoff partitions
 
 # The partition flow writes VIEWS_READY once every kind's views are
@@ -242,6 +242,15 @@ judge: judge_baseline judge_noise judge_cuamba
 	  $(JUDGE_DIR)/noise/judge.json $(JUDGE_DIR)/cuamba/judge.json
 
 TOP_FIGURE_RUNS ?= baseline noise
+PICTURE_RUN     ?= cuamba
+
+# The cuamba run is drawn from the tool's trunk database, the others
+# from their final database.
+top_picture:
+	python3 $(CHIP_ROOT)/flow/picture/picture.py \
+	  $(if $(filter cuamba,$(PICTURE_RUN)),$(CUAMBA_TOOL)/trunk.odb,$(TOP_DIR)/$(PICTURE_RUN)/results/6_final.odb) \
+	  $(TOP_DIR)/$(PICTURE_RUN).png --nets clk \
+	  --title "swchip $(VARIANT), arrangement $(ARRANGEMENT), $(PICTURE_RUN)"
 
 top_figures:
 	python3 $(TOP_FLOW)/figures.py --top $(TOP_DIR) --runs $(TOP_FIGURE_RUNS)
