@@ -566,7 +566,7 @@ def check_sdc(openroad, config, folder):
 
 
 def command_check(args):
-    config = configuration.load(args.config)
+    config = configuration.load(args.config, database=args.database)
     inputs = read_views(config)
     openroad = _openroad()
     with tempfile.TemporaryDirectory(prefix="cuamba-check-") as folder:
@@ -781,7 +781,7 @@ def _bars(analysis, timings):
 
 
 def command_build(args):
-    config = configuration.load(args.config)
+    config = configuration.load(args.config, database=args.database, output=args.output)
     inputs = read_views(config)
     openroad = _openroad()
     work = _workspace(config.design.output)
@@ -846,7 +846,7 @@ def _check_rule(inputs, result):
 
 
 def command_refine(args):
-    config = configuration.load(args.config)
+    config = configuration.load(args.config, output=args.output)
     inputs = read_views(config)
     openroad = _openroad()
     output = Path(config.design.output)
@@ -946,12 +946,16 @@ def parser():
 
     check = commands.add_parser("check", help="read and check every input")
     check.add_argument("--config", required=True)
+    check.add_argument("--database", help="placed top level, in place of design.database")
 
     build = commands.add_parser("build", help="build the trunk")
     build.add_argument("--config", required=True)
+    build.add_argument("--database", help="placed top level, in place of design.database")
+    build.add_argument("--output", help="output folder, in place of design.output")
 
     refine = commands.add_parser("refine", help="last refine round on the routed database")
     refine.add_argument("--config", required=True)
+    refine.add_argument("--output", help="build output folder, in place of design.output")
     refine.add_argument("--database", required=True, help="routed and extracted database")
     refine.add_argument("--spef", help="its parasitics")
 

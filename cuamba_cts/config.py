@@ -280,7 +280,10 @@ def _array(reader, data, key, obj=None, required=True):
 # Sections
 # ------------------------------------------------------------------
 
-def load(path):
+def load(path, database=None, output=None):
+    """Reads a configuration. database and output, when given, take the
+    place of design.database and design.output, relative to the current
+    folder."""
     path = Path(path)
     reader = _Reader(path)
     if not path.is_file():
@@ -299,6 +302,10 @@ def load(path):
     # design
     section = reader.table(data["design"], "design",
                            ("database", "output", "lef", "rc_script"), ("rcx_rules",))
+    if database is not None:
+        section["database"] = str(Path(database).resolve())
+    if output is not None:
+        section["output"] = str(Path(output).resolve())
     design = Design(
         database=reader.path(section["database"], "design.database"),
         output=reader.path(section["output"], "design.output", must_exist=False),

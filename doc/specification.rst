@@ -55,7 +55,14 @@ The options beyond ``--config`` are listed below.
 =========== =================== ===============================================
 Command     Option              Meaning
 =========== =================== ===============================================
+check       ``--database DB``   Placed top level, in place of
+                                design.database
+build       ``--database DB``   Placed top level, in place of
+                                design.database
+build       ``--output DIR``    Output folder, in place of design.output
 refine      ``--database DB``   The flow's routed and extracted top level
+refine      ``--output DIR``    Output folder of the build, in place of
+                                design.output
 refine      ``--spef FILE``     Its parasitics
 replay      ``--changes FILE``  Change list
 replay      ``--stage NAME``    Stage to apply, ``place`` by default
@@ -63,6 +70,9 @@ replay      ``--database DB``   Fresh copy of the database the stage expects
 replay      ``--output DB``     Database to write
 replay      ``--compare DB``    Reference to compare the result with
 =========== =================== ===============================================
+
+Paths given as options count from the current folder, and paths in the
+configuration file from the file's folder.
 
 The input is rejected in each of these cases:
 

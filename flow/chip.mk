@@ -176,7 +176,7 @@ cuamba: top_place
 	  --values $(TOP_VALUES) \
 	  --outputs $(CUAMBA_TOOL)/trunk.odb $(CUAMBA_TOOL)/changes.tcl $(CUAMBA_TOOL)/report.json \
 	  -- bash -c '$(call top_views_record,$(CUAMBA_DIR)) && \
-	    $(call cuamba_step,build --config $(CUAMBA_CONFIG),build)'
+	    $(call cuamba_step,build --config $(CUAMBA_CONFIG) --database $(START)/3_place.odb --output $(CUAMBA_TOOL),build)'
 	@$(TOP_STAMP) $(CUAMBA_DIR)/stamps/cts.json \
 	  --inputs $(TOP_FLOW)/config.mk $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/cts_post.tcl \
 	    $(TOP_FLOW)/cuamba_tree.tcl $(TOP_FLOW)/func.sdc $(CUAMBA_TOOL)/trunk.odb $(START)/3_place.sdc \
@@ -195,7 +195,7 @@ cuamba: top_place
 	    $(CUAMBA_TOOL)/trunk.json $(CUAMBA_DIR)/results/6_final.odb $(CUAMBA_DIR)/results/6_final.spef \
 	  --values $(TOP_VALUES) \
 	  --outputs $(CUAMBA_TOOL)/final.odb $(CUAMBA_TOOL)/final.spef \
-	  -- bash -c '$(call cuamba_step,refine --config $(CUAMBA_CONFIG) \
+	  -- bash -c '$(call cuamba_step,refine --config $(CUAMBA_CONFIG) --output $(CUAMBA_TOOL) \
 	    --database $(CUAMBA_DIR)/results/6_final.odb --spef $(CUAMBA_DIR)/results/6_final.spef,refine)'
 	@$(TOP_STAMP) $(CUAMBA_DIR)/stamps/report.json \
 	  --inputs $(TOP_FLOW)/config.mk $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/final_report.tcl \

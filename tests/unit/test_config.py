@@ -66,3 +66,18 @@ def test_empty_glob_names_the_pattern(config_cases):
         load(config_cases, "empty_glob.toml")
     obj, rule = error_parts(caught.value, config_cases / "config" / "empty_glob.toml")
     assert "ff_corner" in obj + rule, (obj, rule)
+
+
+def test_command_line_database_and_output_take_the_place_of_the_file(config_cases, tmp_path, monkeypatch):
+    from cuamba_cts import config
+    other = tmp_path / "start.odb"
+    other.write_bytes(b"")
+    monkeypatch.chdir(tmp_path)
+    loaded = config.load(config_cases / "config" / "good.toml", database="start.odb", output="out")
+    assert Path(loaded.design.database) == other.resolve()
+    assert Path(loaded.design.output) == (tmp_path / "out").resolve()
+
+    # a database that does not exist is refused like one in the file
+    with pytest.raises(Exception) as error:
+        config.load(config_cases / "config" / "good.toml", database="missing.odb")
+    assert "design.database" in str(error.value)
