@@ -263,8 +263,8 @@ TOP_SIGNOFF_CHECKS ?= placement,routing,electrical,equiv
 
 top_signoff: baseline
 	cd $(CHIP_ROOT) && signoff run signoff/swchip.toml -j $(TOP_CORES) \
-	  -D variant=$(VARIANT) -D run=baseline -D period_ps=$(TOP_PERIOD_PS) \
-	  --only $(TOP_SIGNOFF_CHECKS) --out build/top/$(VARIANT)/signoff
+	  -D variant=$(VARIANT) -D top=$(notdir $(TOP_DIR)) -D run=baseline -D period_ps=$(TOP_PERIOD_PS) \
+	  --only $(TOP_SIGNOFF_CHECKS) --out $(TOP_DIR)/signoff
 
 # ------------------------------------------------------------------
 # Partitions

@@ -9,13 +9,14 @@ patience = 4
 
 [vars]
 variant = "reduced"
+top = "reduced"
 run = "baseline"
 stage = "6_final"
-period_ps = "900"
+period_ps = "1200"
 
 [files]
-synth = "build/top/$variant/start/results/1_2_yosys.v"
-odb = "build/top/$variant/$run/results/$stage.odb"
+synth = "build/top/$top/start/results/1_2_yosys.v"
+odb = "build/top/$top/$run/results/$stage.odb"
 
 # ------------------------------------------------------------------
 # Modes
