@@ -83,9 +83,9 @@ R12   High     A refine move after the last   Every refine round times       ``t
                that nothing fixes.            a move that creates or worsens
                                               a violation.
 R13   High     A grant held for one clk_div2  The buffers get a phase enable Testbench checks of one dequeue per grant and no lost report,
-               cycle is sampled twice by a    marking the clk edge that      both modes (tb/run.sh)
-               buffer on clk, and a one-clk   meets the scheduler's edge,
-               pulse can be lost.             held at 1 in test mode.
+               cycle is sampled twice by a    marking the clk edge that      both modes, and that each grant load in func mode falls on a
+               buffer on clk, and a one-clk   meets the scheduler's edge,    clk_div2 rising edge, which the func-mode multicycle path
+               pulse can be lost.             held at 1 in test mode.        from clk_div2 to clk rests on (tb/run.sh)
 R14   High     Resetting one domain alone     Either reset flushes both      Testbench: each reset alone in mid-traffic, and an access in
                leaves buffer and scheduler    sides' queue state, and no     the first cycle after it ends (tb/run.sh)
                queue state inconsistent, and  side is ready until both are

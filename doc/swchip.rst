@@ -287,7 +287,10 @@ Timing follows from this. A path from a buffer to the scheduler is launched
 half a scheduler cycle before its capture edge and has one period T. A path
 from the scheduler to a buffer is captured on the coinciding edge two clk
 periods after its launch, so a setup multicycle of 2 clk periods (hold 1) is
-valid for it. Zero-delay simulation of func mode sees the same capture edges.
+valid for it, and func.sdc declares it from clk_div2 to clk. The testbench
+checks on every clk edge at which a buffer loads a grant in func mode that
+clk_div2 rises at the same time. Zero-delay simulation of func mode sees the
+same capture edges.
 
 7 Interface stages
 ==================

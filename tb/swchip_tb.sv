@@ -71,6 +71,28 @@ module swchip_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Grant capture edges
+  // ----------------------------------------------------------------
+
+  // The func-mode multicycle path from clk_div2 to clk (2 setup, 1 hold)
+  // holds only while a buffer loads grants on clk edges that are also
+  // rising edges of clk_div2. Counted once per buffer and edge.
+  realtime div2_rise = -1.0;
+  always @(posedge dut.clk_div2) div2_rise = $realtime;
+
+  for (genvar buffer = 0; buffer < NUM_BUFFERS; buffer++) begin : g_capture
+    bit      loads;
+    realtime moment;
+    always @(posedge dut.clk_root) begin
+      loads  = dut.g_buffer[buffer].u_buffer.phase;
+      moment = $realtime;
+      #1;
+      if (!test_mode && dut.root_rst_n && loads)
+        check(div2_rise == moment, "a buffer loads a grant off a clk_div2 edge");
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Packet contents
   // ----------------------------------------------------------------
 

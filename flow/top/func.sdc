@@ -34,6 +34,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # clk_div2 is defined on the bypass mux output, after the divider register.
   create_generated_clock -name clk_div2 -source [get_ports clk] -divide_by 2 $sched_clock_pin
   set_propagated_clock [all_clocks]
+
+  # The buffers load grants only on the clk edge that coincides with the
+  # next clk_div2 edge (datasheet section 6). The testbench checks that
+  # edge on every load.
+  set_multicycle_path -setup -end 2 -from [get_clocks clk_div2] -to [get_clocks clk]
+  set_multicycle_path -hold -end 1 -from [get_clocks clk_div2] -to [get_clocks clk]
 }
 
 # ------------------------------------------------------------------
