@@ -272,7 +272,7 @@ top_signoff: baseline
 
 # VIEWS_READY goes while the kinds are rebuilt, and comes back only when
 # every kind has its views and closed at the same period.
-PARTITION_PERIOD_PS ?= 1200
+PARTITION_PERIOD_PS ?= 1250
 PARTITION_CORES     ?= 3
 
 partitions:
