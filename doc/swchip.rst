@@ -348,6 +348,17 @@ partitions use the synchronized reset as a synchronous reset. in_ready,
 pb_ready, pb_valid, out_valid and grant_valid are also gated by it, so no port
 accepts or offers a transfer while the logic behind it is in reset.
 
+The gating gives setup paths from the root reset register through a parser's
+pb outputs or a buffer's pb_ready into the other partition, about 1.5 ns long
+at the slow corner, which no period near T can meet. They need no
+single-cycle setup, and func.sdc excludes them for captures on clk. At the
+release edge the gated outputs are low on both sides of the edge, because the
+registers behind them were held in reset. The testbench checks at every
+release that no parser-to-buffer signal changes. At assertion every parser
+and buffer takes the same reset at the same edge, so the receiving side
+discards what it samples. Hold and the reset paths into each partition's own
+registers stay timed.
+
 A reset of clk's domain resets the parsers, the buffers and the divider, and
 holds clk_div2 low until it ends. It discards every packet in the parsers and
 buffers. A packet being sent on an egress lane stops without out_eop, and its

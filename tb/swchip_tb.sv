@@ -93,6 +93,34 @@ module swchip_tb;
   end
 
   // ----------------------------------------------------------------
+  // Root reset release
+  // ----------------------------------------------------------------
+
+  // func.sdc sets no single-cycle setup from the root reset register
+  // through the parser-to-buffer signals, which holds only while its
+  // release edge changes none of them
+  typedef struct packed {
+    logic [NUM_PARSERS-1:0]             valid, ready, last, error;
+    logic [NUM_PARSERS-1:0][DATA_W-1:0] data;
+    logic [NUM_PARSERS-1:0][DESC_W-1:0] desc;
+    logic [NUM_PARSERS-1:0][TAG_W-1:0]  tag;
+  } links_t;
+
+  function automatic links_t links();
+    return {dut.pb_valid, dut.pb_ready, dut.pb_last, dut.pb_error, dut.pb_data, dut.pb_desc, dut.pb_tag};
+  endfunction
+
+  links_t  before_release;
+  bit      was_in_reset;
+  always @(posedge dut.clk_root) begin
+    was_in_reset   = !dut.root_rst_n;
+    before_release = links();
+    #1;
+    if (was_in_reset && dut.root_rst_n)
+      check(links() === before_release, "root reset release changes a parser-to-buffer signal");
+  end
+
+  // ----------------------------------------------------------------
   // Packet contents
   // ----------------------------------------------------------------
 

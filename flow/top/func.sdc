@@ -70,6 +70,16 @@ set_max_delay -ignore_clock_latency $period -from $resets
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from $resets
 
+# The parsers and buffers gate their handshake outputs with the
+# synchronized root reset, which gives paths from its register through one
+# partition into another. They need no single-cycle setup: at the release
+# edge the gated outputs are low on both sides of the edge (the testbench
+# checks every inter-partition signal there), and at assertion every
+# partition on clk takes the same reset at the same edge.
+set root_reset [get_cells {u_root_rstsync.rst_n*}]
+set senders [get_pins {g_parser*/pb_* g_buffer*/pb_ready*} -filter "direction == output"]
+set_false_path -setup -from $root_reset -through $senders -to [get_clocks clk]
+
 # ------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------
