@@ -4,7 +4,7 @@
 
 KIND      ?= hdr_parser
 VARIANT   ?= reduced
-PERIOD_PS ?= 1250
+PERIOD_PS ?= 1200
 NUM_CORES ?= 3
 
 PARTITION_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))

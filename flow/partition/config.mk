@@ -79,9 +79,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL        = $(PARTITION_DIR)/cts_pre.tcl
 export POST_CTS_TCL       = $(PARTITION_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN  ?= 15
-# Detailed routing took up to 35 ps of setup slack after the global-route
-# repair (pkt_buffer at 1350 and 1200 ps), so repair aims above zero.
-export SETUP_SLACK_MARGIN ?= 50
+export SETUP_SLACK_MARGIN ?= 0
 
 # ------------------------------------------------------------------
 # Routing

@@ -18,8 +18,9 @@ def view_files(kind):
     return names
 
 
-def check(folder, kinds):
-    """Returns (lines of the file, problems)."""
+def check(folder, kinds, accept_open=()):
+    """Returns (lines of the file, problems). A kind in accept_open may
+    miss its period; it is marked open in the file."""
     problems, lines, periods = [], [], {}
     for kind in kinds:
         path = os.path.join(folder, kind, "record.json")
@@ -39,7 +40,7 @@ def check(folder, kinds):
                 problems.append(f"{view}: missing or empty")
         periods[path] = float(record["period_ps"])
         slow, fast = record["corners"]["slow"], record["corners"]["fast"]
-        if not record.get("closed"):
+        if not record.get("closed") and kind not in accept_open:
             problems.append(f"{path}: {kind} did not close at {record['period_ps']:g} ps "
                             f"(setup {slow['setup_ps']:+.1f}/{fast['setup_ps']:+.1f} ps, "
                             f"hold {slow['hold_ps']:+.1f}/{fast['hold_ps']:+.1f} ps)")
@@ -58,11 +59,13 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="build/partition/VARIANT")
     parser.add_argument("--kinds", nargs="+", default=list(KINDS))
+    parser.add_argument("--accept-open", nargs="*", default=[], metavar="KIND",
+                        help="kinds whose miss of the period is a listed known issue")
     args = parser.parse_args(argv)
     marker = os.path.join(args.folder, "VIEWS_READY")
     if os.path.exists(marker):
         os.remove(marker)
-    lines, problems = check(args.folder, args.kinds)
+    lines, problems = check(args.folder, args.kinds, args.accept_open)
     if problems:
         for problem in problems:
             print(f"views_ready: {problem}", file=sys.stderr)

@@ -154,6 +154,18 @@ def test_kind_not_closed_fails(folder):
     assert_refused(folder, "pkt_buffer/record.json")
 
 
+def test_accepted_open_kind_is_marked_open(folder):
+    write_record(folder, "pkt_buffer", closed=False)
+    result = views_ready(folder, "--accept-open", "pkt_buffer")
+    assert result.returncode == 0, result.stderr
+    lines = (folder / "VIEWS_READY").read_text().splitlines()
+    assert any(line.startswith("pkt_buffer") and line.endswith("open") for line in lines), lines
+
+    # only the kind named is accepted
+    write_record(folder, "out_sched", closed=False)
+    assert_refused(folder, "out_sched/record.json", args=("--accept-open", "pkt_buffer"))
+
+
 def test_record_without_closed_fails(folder):
     fields = record("hdr_parser")
     del fields["closed"]

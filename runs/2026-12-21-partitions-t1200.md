@@ -19,10 +19,27 @@ taken 34 ps at 1350 ps. The parser closed with 6.7 ps to spare, although its
 repair had ended at -0.35 ps. The loss is not the closing notes' gain of 20
 to 45 ps after detailed routing, so a margin is needed on the repair.
 
-## Fix
+## Second attempt, 1250 ps with a repair margin
 
-T is raised to 1250 ps, the next multiple of 50 ps, and the repair steps of
-the partition flow now aim 50 ps above zero (SETUP_SLACK_MARGIN in
-flow/partition/config.mk). All three kinds are hardened again at 1250 ps.
-The 1200 ps views were kept for the interface-depth trials of the top level,
-which need only the slope of WNS against depth.
+T was raised to 1250 ps, the next multiple of 50 ps, and the repair steps of
+the partition flow were set to aim 50 ps above zero (SETUP_SLACK_MARGIN), at
+commit d2c6cc4. The packet buffer came out of its global-route repair at
+-91.7 ps of slow setup (both corners loaded, 5_1_grt_figures.json), against
++0.24 ps at 1200 ps without the margin; synthesis at the longer period gave a
+different netlist, the setup repair ended at -26.3 ps, and hold repair then
+added 122 buffers. The runs were stopped there, since detailed routing had
+so far only taken slack away.
+
+| Run | T (ps) | Margin | pkt_buffer slow setup after global route | after routing |
+|---|---|---|---|---|
+| 99522d5 | 1200 | 0 | +0.24 | -34.9 |
+| d2c6cc4 | 1250 | 50 | -91.7 | not routed |
+
+## Outcome
+
+T stays at 1200 ps with the packet buffer 34.9 ps short at its own level,
+listed as a known issue, and the flow settings went back to those of the
+1200 ps run. The top level is built from the 1200 ps views, which
+flow/partition/views_ready.py accepts only with the packet buffer named in
+--accept-open (PARTITION_OPEN in flow/chip.mk). The miss lies inside the
+packet buffer, on paths the top-level clock trunk does not change.

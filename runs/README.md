@@ -12,5 +12,5 @@ the repository.
 | [2026-12-21-faults-1.md](2026-12-21-faults-1.md) | Planted-fault runs | Faults 1, 2 and 4 missed at first, each caught after a test of the behaviour was added |
 | [2026-12-21-small-case-tool.md](2026-12-21-small-case-tool.md) | The tool on the small case | Within the bound at stage place after the delay-model fixes; over it at stage final |
 | [2026-12-21-period-t1200.md](2026-12-21-period-t1200.md) | Period trials after cutting the partition-side stages | Reduced chip closes at 1200 ps; full runs at 1200 ps unfinished |
-| [2026-12-21-partitions-t1200.md](2026-12-21-partitions-t1200.md) | Full partitions routed at T = 1200 ps | Parser and scheduler close, packet buffer misses slow setup by 34.9 ps; T raised to 1250 ps with a repair margin |
+| [2026-12-21-partitions-t1200.md](2026-12-21-partitions-t1200.md) | Full partitions routed at T = 1200 ps | Parser and scheduler close, packet buffer misses slow setup by 34.9 ps; a 1250 ps attempt with a repair margin came out worse, T stays 1200 ps with the miss listed |
 | [2026-12-21-reduced-top-1200.md](2026-12-21-reduced-top-1200.md) | Reduced start database, stock baseline and judge at 1200 ps; depth trials | Judge ran end to end; top stage too coarse and a missing multicycle path found; stage rewritten in steps |
