@@ -41,7 +41,14 @@ faults:
 # Full-size runs, outside CI
 # ==================================================================
 
+# Every full-size result from committed files: partitions and their views,
+# the start database, the stock baseline and noise run, the cuamba run,
+# the judge, the figure table, the picture and the baseline's sign-off.
 full:
-	$(MAKE) partitions top_place baseline noise cuamba judge VARIANT=full
+	$(MAKE) partitions VARIANT=full
+	$(MAKE) top_place VARIANT=full
+	$(MAKE) -j 3 baseline noise cuamba VARIANT=full TOP_CORES=5
+	$(MAKE) judge top_figures top_picture top_signoff VARIANT=full
+	python3 flow/freeze.py check
 
 include flow/chip.mk

@@ -568,23 +568,43 @@ pkt_buffer   4,424  +57.0    +164.8   +32.0   +6.4    40 %   143 x 66  33.5
 out_sched    2,962  +146.9   +214.1   +51.0   +13.2   37 %   46 x 46   19.5
 ============ ====== ======== ======== ======= ======= ====== ========= ======
 
-The full variant is hardened at 1200 ps with the same flow. After global
-routing its hdr_parser read -0.03 ps of slow-corner setup (one endpoint) and
-its out_sched +123.6 ps. Their routed figures, and all of pkt_buffer's, are
-not yet in, and the full views are not ready until they are. The global-route
-repair stops at zero setup slack, and detailed routing has cost up to 34 ps
-since (pkt_buffer at 1350 ps), so the full hdr_parser may miss 1200 ps after
-routing.
+The full variant was then routed at 1200 ps with the same flow. The parser
+closed with +6.7 ps and the scheduler with +133.2 ps of slow setup, but the
+packet buffer missed by 34.9 ps, though its global-route repair had ended at
++0.24 ps. A second attempt at 1250 ps, with the repair aiming 50 ps above
+zero, left the packet buffer at -91.7 ps after global routing and was
+stopped. T is therefore held at 1200 ps with the packet buffer's miss open
+(runs/2026-12-21-partitions-t1200.md). The miss lies on the buffer's own
+paths, which the top-level clock trunk does not change.
 
 11.2 Interface depth
 --------------------
 
 The partition stage depths (CHECK_DEPTH, REPORT_DEPTH and GRANT_DEPTH) are
-fixed at one round. IFACE_DEPTH is set later from the stock baseline at
-T = 1200 ps, as the depth at which the baseline's slow-corner WNS lies between
--120 ps and -60 ps, and its value and the baseline's figures are then entered
-here. Until then it keeps the package value of 2. A tag path leaves the top
-level 0.15 T (180 ps), against 0.40 T on the data paths.
+fixed at one round. IFACE_DEPTH counts the steps of the top-level stage
+(section 7), and is set from trials of the stock baseline at T = 1200 ps, as
+the depth at which its slow-corner WNS lies between -120 ps and -60 ps. Each
+trial (make depth_trial) builds a start database and the baseline's tree and
+repair, and times them at the slow corner from placement parasitics.
+
+The trials of the full variant gave the worst tag paths from parser to
+buffer below, in ps. The worst paths overall then ran from the root reset
+register through a parser's reset-gated pb_valid into a buffer (-328 ps at
+every depth), which the reset exception of section 8.1 has since removed.
+
+===== =============================== ==========================
+Depth Worst tag path (pb_tag), slack  Root reset paths, slack
+===== =============================== ==========================
+3     -159.2                          -327.8
+5     -242.7                          -332.3
+===== =============================== ==========================
+
+This is about 42 ps a step after repair, so depth 2 gives about -117 ps and
+depth 1 about -75 ps from placement parasitics. The stock flow's repair after
+global routing shortens the tag paths further, so IFACE_DEPTH is frozen at 2
+(the default of SWCHIP_IFACE_DEPTH). Trials with the reset exception in place
+were stopped before their clock tree. The baseline's routed WNS is recorded
+in the run record of the full baseline.
 
 11.3 Chip port budgets
 ----------------------
@@ -604,3 +624,15 @@ outputs carry no hold requirement. Inputs are driven by a BUFx4 and outputs
 carry 10 fF. The top level has no clock uncertainty, because its clocks are
 propagated through the routed trunk and skew is timed rather than budgeted.
 The 5% derates apply on top.
+
+11.4 Freeze
+-----------
+
+The chip's sources, its partition and top-level flow settings, the
+constraints, the judge and the sign-off settings are frozen at T = 1200 ps
+and IFACE_DEPTH = 2, before the tool is run on the full variant. The
+manifest flow/frozen.txt, written by ``flow/freeze.py write``, holds the
+SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
+flow scripts. ``flow/freeze.py check`` names every file that changed since,
+and ``make full`` ends with it. The tool's own configuration of the chip
+(flow/top/cuamba_*.toml and cuamba_tree.tcl) is not frozen.

@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 `ifndef SWCHIP_IFACE_DEPTH
-`define SWCHIP_IFACE_DEPTH 12
+`define SWCHIP_IFACE_DEPTH 2
 `endif
 
 package swchip_iface_pkg;
