@@ -406,7 +406,11 @@ The list is divided into stages, each opened by a comment line of its own,
 ``# cuamba-cts stage: NAME``. The stage ``place`` applies to the placed
 database at the clock tree step and creates the trunk. The stage ``final``
 holds the last refine round's edits, applies to the flow's routed database,
-and ends by rerouting the nets it touched. ``cuamba-cts replay --stage NAME``
+and ends by rerouting the nets it touched. A round on a filled database
+removes the fill cells before it places its cells, and puts fill of the same
+masters back after a placement pass with every cell locked, which makes the
+placer read the database again when several rounds are replayed in one
+session. ``cuamba-cts replay --stage NAME``
 applies one stage. The header records the tool version and a digest of the
 netlist, placement and routing (the wire shapes of every net) that each stage
 expects, and replay refuses a database whose digest differs.

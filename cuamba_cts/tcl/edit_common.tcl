@@ -97,6 +97,45 @@ proc cuamba::place_wanted {name location {orient R0}} {
   $inst setPlacementStatus PLACED
 }
 
+# A routed database is filled, so no site is free for a resized or moved
+# cell. Its fill cells are taken out before legalization and put back with
+# the same masters once the placement is recorded.
+proc cuamba::take_out_fill {} {
+  set masters {}
+  foreach inst [$::cuamba::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] == "CORE_SPACER" && [lsearch -exact $masters [$master getName]] < 0} {
+      lappend masters [$master getName]
+    }
+  }
+  if {$masters != {}} {
+    cuamba::do "remove_fillers"
+  }
+  return [lsort $masters]
+}
+
+# The placer keeps its own grid within a session, and a replay applies
+# every round in one session, so the grid is read again from the database
+# (a placement with every cell locked) before the fill goes back.
+proc cuamba::put_back_fill {masters} {
+  if {$masters == {}} {
+    return
+  }
+  cuamba::do "set locked {}
+foreach inst \[\$block getInsts\] {
+  if {\[\$inst getPlacementStatus\] == \"PLACED\"} {
+    \$inst setPlacementStatus LOCKED
+    lappend locked \$inst
+  }
+}"
+  cuamba::do "detailed_placement"
+  cuamba::do "foreach inst \$locked {
+  \$inst setPlacementStatus PLACED
+}"
+  cuamba::do "filler_placement [list $masters]"
+  cuamba::do "global_connect"
+}
+
 proc cuamba::record_placement {names} {
   foreach name $names {
     set inst [$::cuamba::block findInst $name]

@@ -121,9 +121,11 @@ foreach name $touched {
 # ------------------------------------------------------------------
 # Placement, rule and routing of the touched nets
 # ------------------------------------------------------------------
+set fill [cuamba::take_out_fill]
 cuamba::legalize $changed
 set moved [cuamba::displacement $wanted]
 cuamba::record_placement $changed
+cuamba::put_back_fill $fill
 
 set trunk_nets [cuamba::trunk_nets $session]
 cuamba::apply_rule $session $touched

@@ -18,6 +18,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -allow_congestion
 detailed_route -output_drc [file rootname $out_db].drc -verbose 1
 
+# Fill, as the flow places it after routing
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+
 # ------------------------------------------------------------------
 # Outputs
 # ------------------------------------------------------------------
