@@ -162,7 +162,7 @@ def read_design(inputs, path):
     for net in clock_nets:
         if net in dont_touch:
             raise InputError(database, net, "clock net is dont_touch")
-    driver = root.get("driver", "").split("/")[0]
+    driver = root.get("driver", "").rsplit("/", 1)[0]
     if driver in dont_touch:
         raise InputError(database, root["driver"], "root driver is dont_touch")
     for mux in config.clocks.merges:
@@ -259,7 +259,7 @@ def _pin_slope(inputs, master, load, pin):
 
 
 def _register_leaf(inputs, sink):
-    pin = sink["pin"].split("/", 1)[1]
+    pin = sink["pin"].rsplit("/", 1)[1]
     return Leaf(sink["pin"], sink["instance"], sink["master"], "register",
                 tuple(sink["location"]), sink["net"], Pair(0.0, 0.0),
                 _pin_cap(inputs, sink["master"], pin))

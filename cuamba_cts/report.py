@@ -32,7 +32,7 @@ def _mode_paths(trunk, modes):
     from .refine import leaf_paths
     names = {}
     for key, pins in leaf_paths(trunk, modes).items():
-        names[key] = [pin.split("/")[0] for pin in pins if pin.split("/")[0] in trunk["elements"]]
+        names[key] = [pin.rsplit("/", 1)[0] for pin in pins if pin.rsplit("/", 1)[0] in trunk["elements"]]
     users = {}
     kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
     for (pin, _), path in names.items():
@@ -78,7 +78,7 @@ def build(analysis, trunk, tech, stage, period_ps, modes, corners):
                 pin = row.leaf["pin"]
                 leaves.append({
                     "instance": row.leaf["instance"], "master": row.leaf["master"],
-                    "pin": pin.split("/", 1)[1] if "/" in pin else pin,
+                    "pin": pin.rsplit("/", 1)[1] if "/" in pin else pin,
                     "clock": row.clock,
                     "pin_arrival_ps": round(row.pin_arrival, 1), "slew_ps": round(row.slew, 1),
                     "latency_ps": round(row.latency, 1), "leaf_arrival_ps": round(row.arrival, 1),

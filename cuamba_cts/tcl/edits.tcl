@@ -73,7 +73,7 @@ foreach edit [dict get $edits edits] {
         if {$current == "NULL" || [$current getName] != $net} {
           cuamba::fail "insert $name: load $pin is not on net $net"
         }
-        cuamba::check_inst [lindex [split $pin /] 0]
+        cuamba::check_inst [[[cuamba::iterm_of $pin] getInst] getName]
       }
       cuamba::create_cell $name $master
       cuamba::create_net $output_net
