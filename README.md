@@ -33,13 +33,14 @@ database, by a flat OpenSTA judge of the whole chip.
 | flow/partition/README.rst | Partition flows, port budgets and views |
 | flow/top/README.rst | Top-level flow, arrangement, baseline and the cuamba run |
 | flow/judge/README.md | The flat judge |
+| flow/picture/README.rst | The placement picture with the trunk |
 | runs/ | Records of the runs that decided something |
 
 ## Use
 
     python3 -m pip install -e .
     cuamba-cts check  --config CONFIG.toml
-    cuamba-cts build  --config CONFIG.toml
+    cuamba-cts build  --config CONFIG.toml [--database PLACED.odb] [--output DIR]
     cuamba-cts refine --config CONFIG.toml --database ROUTED.odb --spef ROUTED.spef
     cuamba-cts replay --config CONFIG.toml --changes changes.tcl --stage place \
                       --database FRESH.odb --output OUT.odb --compare REFERENCE.odb
@@ -59,85 +60,110 @@ faults of faults/table.csv, each of which must be caught by its check.
 
 Full-size runs are make targets outside CI, with `VARIANT=full` or
 `VARIANT=reduced`: `partitions`, `top_place`, `baseline`, `noise`,
-`cuamba`, `judge`, and `make full` for all of them.
+`cuamba`, `judge`, `top_picture`, `top_signoff` and `depth_trial`
+(flow/top/README.rst). `make full` runs every one of them for the full
+variant from committed files and ends by checking the frozen sources
+against flow/frozen.txt.
 
 ## Status
 
-Figures below come from commit c59016d (tool) and 249384d (partitions), and the runs under runs/.
+The full-size figures below come from the runs recorded in
+runs/2026-12-21-full-swchip.md: the chip's flow and sources at commit
+a8d6748 (frozen, flow/frozen.txt) and the tool at commit cd1688b. The small
+case's figures come from runs/2026-12-21-small-case-tool.md.
 
-Met:
-- The tool builds, refines and replays the trunk of the small case end to
-  end with real OpenROAD sessions. At the place stage every partition leaf
-  is within the 12 ps bound in both modes at both corners (func 5.3 and
-  3.7 ps, test 5.3 and 3.7 ps, slow and fast), and replay of both stages
-  compares equal with the databases it produced
-  (runs/2026-12-21-small-case-tool.md).
-- Every input error of specification section 2 stops the tool with
-  FILE: OBJECT: RULE and writes nothing.
-- A refine round that creates or worsens an inter-partition hold violation
-  is undone, and the final stage's digest refuses an unrouted database.
-- The testbench passes on both arrangements, full and reduced, and shows
-  one dequeue per grant and no lost report in both modes, and each reset
-  alone in mid-traffic.
-- The partition flows write every view of architecture section 2.4, with
-  latency tables at four slews and each timing view written with one corner
-  loaded. The flat judge reproduces hand-computed arrivals, skew, setup and
-  hold on its own small case.
+Met on swchip at full size (arrangement A, T = 1200 ps), judged flat by
+OpenSTA against the stock tree builder on the same placed database:
+- Leaf skew within the 36 ps bound in both modes at both corners: 19.9 and
+  14.7 ps in func, 28.4 and 14.7 ps in test (slow, fast), against 588 and
+  276 ps (func) for the stock tree, which clocks the scheduler behind the
+  divider about 570 ps late.
+- No inter-partition hold violation (34 in the baseline), no trunk slew,
+  capacitance or fanout violation, no router violation.
+- Top-level cell area 174.2 um2 against 184.2 um2, and typical power no
+  higher than the baseline's.
+- Tool run time 8.7 minutes without rerouting (build 408 s, refine on the
+  routed database 112 s), against the 20-minute bar.
+- The change list replays both stages onto fresh databases with the same
+  netlist, placement and wires (small case, tests/tool).
+- The partitions, views, start database, baseline, noise run, cuamba run
+  and judge ran from committed make targets; `make test` runs in CI with
+  the reduced testbench and four planted faults, each caught.
 
-Open: every bar of specification section 7 on swchip. No full-size top has
-been placed, the period T is not fixed at full size, and neither the
-`cuamba` nor the `judge` target has run end to end.
+Missed (known issues 1 to 4): inter-partition setup (244 failing endpoints
+against none, WNS -151.0 against -63.5 ps), wire length (+1.0%), the slack
+figures at every corner, the packet buffer's own closure at T, and the
+interface-depth freeze with failing inter-partition endpoints.
 
 ## Known issues
 
-1. T is not fixed at full size. With the partitions' sending-side stages cut
-   to one round, the reduced parser, buffer and scheduler close at 1200 ps
-   after routing, and the full parser and scheduler fail at 1150 ps. The
-   full variant's routed runs at 1200 ps did not finish in this session, and
-   its parser read -0.03 ps of slow setup after global routing
-   (doc/swchip.rst section 11.1; runs/2026-12-21-partitions-t1350.md for the
-   first attempt). The interface depth, the frozen baseline and its
-   failing-endpoint count wait for T.
-2. No full-size start database, baseline, noise run or cuamba run exists, so
-   none of the bars of specification section 7 has been judged on swchip,
-   and the check that setup-aware refinement can halve the baseline's
-   failing endpoints (design review R11) has not run.
-3. The reduced baseline's timing figures are invalid, because the partition
-   views changed during the run, and the judge could not read its SPEF
-   (runs/2026-12-21-reduced-baseline-1.md). The repeater naming was fixed
-   and not rerun.
-4. Detailed routing of the reduced top takes about 50 minutes after the
-   lighter track grid (24% less CPU time), and the tool's own trunk route
-   did not finish in 30 minutes on a 1170 x 900 um die. That breaks the
-   20-minute run-time bar at full size.
-5. The trunk rule is double spacing at the minimum width, because the width
+1. Inter-partition setup is worse with the tool's trunk: 244 failing
+   endpoints on three partition pairs against none, slow WNS -151.0 ps
+   against -63.5 ps, TNS -221 ns against -31 ns, and fast and typical
+   setup WNS 31 and 77 ps lower. The tool balances the scheduler's divided
+   clock by delaying every other partition by about 400 ps, mostly in HB
+   delay cells, so both ends of each inter-partition path carry about
+   950 ps of clock path that is barely shared, and the 5% derates on it
+   cost about 100 ps more than on the stock 560 ps trees. One top-level net
+   from g_buffer[1] to g_parser[2] also came out 19 fF heavier beside the
+   trunk's M6 and M7 wires, and the flow's repair, which times both corners
+   in one session, left it (runs/2026-12-21-full-swchip.md). The merge cost
+   does not count derate on divergent clock path, and setup-aware refine
+   (design review R11) cannot undo 400 ps of insertion.
+2. Wire length is 1.0% over the baseline's (189,925 against 188,112 um),
+   with a noise band of zero.
+3. The noise run with another detailed-router seed came out identical to
+   the baseline in every figure, so every noise band is zero and the bars
+   "no worse than the baseline by more than its noise band" demand no
+   worse at all.
+4. The interface depth gives no failing inter-partition endpoints in the
+   frozen baseline. At IFACE_DEPTH = 2 its slow WNS is -63.5 ps (-0.053 T,
+   inside the window), but set by endpoints in g_parser[3]'s ingress
+   buffer (u_ingress) on paths that do not come from another partition,
+   and no inter-partition endpoint fails, so the check that the
+   tool halves them is empty. At depth 3 the placement-stage trial read
+   -166.9 ps on parser-to-buffer tag paths; the routed depth-3 runs are in
+   runs/2026-12-21-full-swchip.md where they finished. The step is coarse
+   because the stock repair closes depth 2 fully and cannot close depth 3.
+5. T is 1200 ps with the full packet buffer 34.9 ps short of setup at its
+   own level. A second attempt at 1250 ps with a 50 ps repair margin came
+   out at -91.7 ps after global routing and was stopped
+   (runs/2026-12-21-partitions-t1200.md). The parser closes with 6.7 ps and
+   the scheduler with 133.2 ps to spare. Only two attempts were made.
+6. The partitions are hardened at 56 to 58% utilization, below the 65%
+   planned, and the top's own cells fill 0.1% of its free area.
+7. The trunk rule is double spacing at the minimum width, because the width
    tables of M6 and M7 allow no double width.
-6. On the small case, the final stage after the flow stand-in's route was
-   last measured at 13.2 ps in func at the slow corner, over the 12 ps
-   bound (commit 86656a0), and its rounds oscillated.
-7. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a
+8. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a
    strict expected failure: the small case's trunk converges with no round
-   that edits the test leg alone, so the check has nothing to compare. The
-   small case needs a test-mode offset that only the test leg can correct.
-8. The resize delay predicted by refine was short by 8.5 ps on the small
-   case (latency change with slew and upstream capacitance are not
-   modelled); the timed re-check of each round is what catches it. Its undo
-   path has run only against recorded timing.
-9. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
-   because its routing alone takes close to an hour; CI runs the tool end
-   to end on the small case instead.
-10. `cuamba-cts eco` is not built.
-11. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
-    over their plans, and the placed parser is 9% over its plan.
-12. The partitions are hardened at 56 to 58% utilization, below the 65%
-    planned, and the top's own cells fill 0.1% of its free area, so the top
-    is placed at a density of 0.65 instead.
+   that edits the test leg alone, so the check has nothing to compare.
+9. The resize delay predicted by refine was short by 8.5 ps on the small
+   case; the timed re-check of each round catches it, and its undo path has
+   run only against recorded timing.
+10. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
+    because its routing alone takes close to an hour; CI runs the tool end
+    to end on the small case. The reduced top was last built before the
+    interface stage and the constraints changed, and its cuamba run stopped
+    at the refine round that the fill fix of commit cd1688b later mended;
+    it was not run again.
+11. `cuamba-cts eco` is not built.
+12. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
+    over their plans; arrangement B has not been placed.
 13. No IR-drop analysis has run; the top grid ends at M6.
-14. The stock tree builder puts the divider behind eight BUFx24 on the top
-    registers' tree, so the scheduler's inputs miss hold by about 344 ps
-    before repair. None of the stock options tried changed it
-    (flow/top/README.rst); this is the baseline as the stock flow gives it.
-15. The divider's reset gate and the scheduler phase enable put data loads
+14. The divider's reset gate and the scheduler phase enable put data loads
     on clk_div2.
-16. No picture of the top level with the trunk is committed yet, because
-    the tool has not run on swchip.
+15. The package swchip_pkg still holds an IFACE_DEPTH of 2 from the
+    round-based top stage, which nothing reads, because editing the package
+    would harden every partition again.
+16. The flow's own final report times both corners in one session and
+    differs from the judge by hundreds of ps on paths to and from the
+    divided clock (reduced baseline: -226 ps of fast setup where the judge
+    read +218 ps); only the judge's figures are used.
+17. No unit test covers a hierarchical leaf name such as u_div/register/CLK;
+    the cut at the first '/' (fixed in commit bceb592) was found by the
+    depth-3 run on the full chip.
+18. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
+    the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
+    argument parsing of record.py and write_views.py. The partition files
+    are content-stamped inputs of the partition runs, so merging them
+    rehardens every partition.

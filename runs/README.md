@@ -14,3 +14,4 @@ the repository.
 | [2026-12-21-period-t1200.md](2026-12-21-period-t1200.md) | Period trials after cutting the partition-side stages | Reduced chip closes at 1200 ps; full runs at 1200 ps unfinished |
 | [2026-12-21-partitions-t1200.md](2026-12-21-partitions-t1200.md) | Full partitions routed at T = 1200 ps | Parser and scheduler close, packet buffer misses slow setup by 34.9 ps; a 1250 ps attempt with a repair margin came out worse, T stays 1200 ps with the miss listed |
 | [2026-12-21-reduced-top-1200.md](2026-12-21-reduced-top-1200.md) | Reduced start database, stock baseline and judge at 1200 ps; depth trials | Judge ran end to end; top stage too coarse and a missing multicycle path found; stage rewritten in steps |
+| [2026-12-21-full-swchip.md](2026-12-21-full-swchip.md) | Full-size start database, stock baseline, noise run, cuamba run and judge | Skew, hold, area, electrical and run-time bars met; inter-partition setup, slack and wire length missed; picture in 2026-12-21-full-cuamba-trunk.png |
