@@ -39,10 +39,10 @@ R3    High     Divider, bypass mux and        No cell with a pin on a clock  ``t
                on the root net, so OpenROAD's rejects a dont_touch clock     (tool). Full-size run: not run
                connect and disconnect fail    sink and writes nothing.
                (ODB-0369, ODB-0370).
-R4    High     Interfaces registered at both  Interfaces are not registered  Frozen baseline with WNS in the window and failing endpoints
-               ports leave the baseline's WNS at the port. A combinational   between several pairs: not run, T is not fixed yet
-               window without a solution.     stage of parameterized depth
-                                              lies on each inter-partition
+R4    High     Interfaces registered at both  Interfaces are not registered  Full baseline at IFACE_DEPTH 2 (runs/2026-12-21-full-swchip.md):
+               ports leave the baseline's WNS at the port. A combinational   WNS -63.5 ps is in the window, but no inter-partition endpoint
+               window without a solution.     stage of parameterized depth   fails, so the cover is open; depth 3 read -166.9 ps on the tag
+                                              lies on each inter-partition   paths at placement
                                               path. T is fixed first, then
                                               the depth.
 R5    High     One latency per corner, taken  The latency table is indexed   Partition views with four slews per corner (31 ps at SS
@@ -70,9 +70,9 @@ R10   High     The change list ends before    The change list has a stage    ``t
                the last refine round, so      final for the routed database, ``test_replay_final_stage_refuses_unrouted_database`` (tool)
                replay reproduces an older     and replay compares against
                trunk than the one judged.     the judged database.
-R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba run against the baseline's failing endpoints:
-               halve the setup failures of a  partition's arrival within the not run
-               baseline already balanced at   bound to recover
+R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba run (runs/2026-12-21-full-swchip.md): the
+               halve the setup failures of a  partition's arrival within the baseline has no failing inter-partition endpoint to halve, and
+               baseline already balanced at   bound to recover               the cuamba run has 244, so the cover is open
                the slow corner.               inter-partition setup slack,
                                               to be confirmed on the
                                               baseline before the chip is
