@@ -84,16 +84,20 @@ OpenSTA against the stock tree builder on the same placed database:
   higher than the baseline's.
 - Tool run time 8.7 minutes without rerouting (build 408 s, refine on the
   routed database 112 s), against the 20-minute bar.
+- `signoff run --only placement,routing,electrical,equiv` on both final
+  tops: placement, routing and logic equivalence pass on the baseline and on
+  the cuamba run (electrical fails on both, known issue 6).
 - The change list replays both stages onto fresh databases with the same
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
   and judge ran from committed make targets; `make test` runs in CI with
   the reduced testbench and four planted faults, each caught.
 
-Missed (known issues 1 to 4): inter-partition setup (244 failing endpoints
+Missed (known issues 1 to 6): inter-partition setup (244 failing endpoints
 against none, WNS -151.0 against -63.5 ps), wire length (+1.0%), the slack
-figures at every corner, the packet buffer's own closure at T, and the
-interface-depth freeze with failing inter-partition endpoints.
+figures at every corner, the interface-depth freeze with failing
+inter-partition endpoints, the packet buffer's own closure at T, and
+sign-off's slew check on both tops.
 
 ## Known issues
 
@@ -130,39 +134,45 @@ interface-depth freeze with failing inter-partition endpoints.
    out at -91.7 ps after global routing and was stopped
    (runs/2026-12-21-partitions-t1200.md). The parser closes with 6.7 ps and
    the scheduler with 133.2 ps to spare. Only two attempts were made.
-6. The partitions are hardened at 56 to 58% utilization, below the 65%
+6. Sign-off's electrical check fails on both full tops at the slow corner:
+   6 top-level data nets over the 320 ps slew limit in the baseline (worst
+   place2444/Y, 456 ps) and 10 in the cuamba run (worst 444 ps); the flow's
+   repair leaves them, and no trunk net is among them. Sign-off's drc, lvs,
+   antenna, power and timing checks were not run on the tops, because drc
+   alone takes most of an hour at a top.
+7. The partitions are hardened at 56 to 58% utilization, below the 65%
    planned, and the top's own cells fill 0.1% of its free area.
-7. The trunk rule is double spacing at the minimum width, because the width
+8. The trunk rule is double spacing at the minimum width, because the width
    tables of M6 and M7 allow no double width.
-8. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a
+9. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a
    strict expected failure: the small case's trunk converges with no round
    that edits the test leg alone, so the check has nothing to compare.
-9. The resize delay predicted by refine was short by 8.5 ps on the small
+10. The resize delay predicted by refine was short by 8.5 ps on the small
    case; the timed re-check of each round catches it, and its undo path has
    run only against recorded timing.
-10. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
+11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
     because its routing alone takes close to an hour; CI runs the tool end
     to end on the small case. The reduced top was last built before the
     interface stage and the constraints changed, and its cuamba run stopped
     at the refine round that the fill fix of commit cd1688b later mended;
     it was not run again.
-11. `cuamba-cts eco` is not built.
-12. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
+12. `cuamba-cts eco` is not built.
+13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans; arrangement B has not been placed.
-13. No IR-drop analysis has run; the top grid ends at M6.
-14. The divider's reset gate and the scheduler phase enable put data loads
+14. No IR-drop analysis has run; the top grid ends at M6.
+15. The divider's reset gate and the scheduler phase enable put data loads
     on clk_div2.
-15. The package swchip_pkg still holds an IFACE_DEPTH of 2 from the
+16. The package swchip_pkg still holds an IFACE_DEPTH of 2 from the
     round-based top stage, which nothing reads, because editing the package
     would harden every partition again.
-16. The flow's own final report times both corners in one session and
+17. The flow's own final report times both corners in one session and
     differs from the judge by hundreds of ps on paths to and from the
     divided clock (reduced baseline: -226 ps of fast setup where the judge
     read +218 ps); only the judge's figures are used.
-17. No unit test covers a hierarchical leaf name such as u_div/register/CLK;
+18. No unit test covers a hierarchical leaf name such as u_div/register/CLK;
     the cut at the first '/' (fixed in commit bceb592) was found by the
     depth-3 run on the full chip.
-18. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
+19. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them

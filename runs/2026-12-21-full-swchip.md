@@ -96,6 +96,24 @@ endpoint fails; at
 depth 3 the placement-stage trial read -166.9 ps on parser-to-buffer tag
 paths. The depth-3 baseline and cuamba run are recorded below.
 
+## Sign-off
+
+`make -f flow/chip.mk VARIANT=full top_signoff` ran `signoff run --only
+placement,routing,electrical,equiv` on the baseline, and the same command
+with `-D run=cuamba_final` (a link to cuamba/final) on the cuamba run, each
+into a folder of its own.
+
+| Check | Baseline | cuamba |
+|---|---|---|
+| equiv | pass, 6 of 6 | pass, 6 of 6 |
+| placement | pass, 4 of 4 | pass, 4 of 4 |
+| routing | pass, 4 of 4 | pass, 4 of 4 |
+| electrical | fail, slew at SS: 6 pins, worst place2444/Y 0.456 ns (limit 0.32) | fail, slew at SS: 10 pins, worst place2444/Y 0.444 ns |
+
+The pins over the limit drive top-level data nets; no trunk net is among
+them. Sign-off noted that nets with a non-default rule were held to the
+LEF's spacing, not to the rule's.
+
 ## Not run or unchecked
 
 The reduced chain was not rerun after the interface-stage change. Sign-off
