@@ -583,7 +583,8 @@ paths, which the top-level clock trunk does not change.
 The partition stage depths (CHECK_DEPTH, REPORT_DEPTH and GRANT_DEPTH) are
 fixed at one round. IFACE_DEPTH counts the steps of the top-level stage
 (section 7), and is set from trials of the stock baseline at T = 1200 ps, as
-the depth at which its slow-corner WNS lies between -120 ps and -60 ps. Each
+the depth at which its slow-corner WNS lies between -120 ps and -60 ps with
+failing inter-partition setup endpoints between several pairs. Each
 trial (make depth_trial) builds a start database and the baseline's tree and
 repair, and times them at the slow corner from placement parasitics.
 
@@ -599,12 +600,25 @@ Depth Worst tag path (pb_tag), slack  Root reset paths, slack
 5     -242.7                          -332.3
 ===== =============================== ==========================
 
-This is about 42 ps a step after repair, so depth 2 gives about -117 ps and
-depth 1 about -75 ps from placement parasitics. The stock flow's repair after
-global routing shortens the tag paths further, so IFACE_DEPTH is frozen at 2
-(the default of SWCHIP_IFACE_DEPTH). Trials with the reset exception in place
-were stopped before their clock tree. The baseline's routed WNS is recorded
-in the run record of the full baseline.
+From these trials depth 2 was expected at about -117 ps, and the chip was
+first frozen at 2. Routed and judged flat (runs/2026-12-21-full-swchip.md),
+the baseline at depth 2 read -63.5 ps, because the stock repair closes the
+tag paths at that depth, and its worst endpoints were not inter-partition
+ones. At depth 3 the routed baseline read -105.4 ps (-0.088 T) with 66
+failing inter-partition setup endpoints on two parser-to-buffer pairs, so
+IFACE_DEPTH is frozen at 3 (the default of SWCHIP_IFACE_DEPTH). The two
+routed baselines are listed below.
+
+========= ============== =========================== =====================
+Depth     Setup WNS slow Inter-partition failing     Pairs
+                         endpoints
+========= ============== =========================== =====================
+2         -63.5 ps       0                           none
+3         -105.4 ps      66                          g_parser[1] to
+                                                     g_buffer[0] (44),
+                                                     g_parser[3] to
+                                                     g_buffer[1] (22)
+========= ============== =========================== =====================
 
 11.3 Chip port budgets
 ----------------------
@@ -630,7 +644,9 @@ The 5% derates apply on top.
 
 The chip's sources, its partition and top-level flow settings, the
 constraints, the judge and the sign-off settings are frozen at T = 1200 ps
-and IFACE_DEPTH = 2, before the tool is run on the full variant. The
+and IFACE_DEPTH = 3. A first freeze at depth 2 preceded the tool's first
+full run; the move to depth 3 changed only the default depth in
+rtl/swchip_iface.sv. The
 manifest flow/frozen.txt, written by ``flow/freeze.py write``, holds the
 SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
 flow scripts. ``flow/freeze.py check`` names every file that changed since,
