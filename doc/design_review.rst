@@ -39,10 +39,10 @@ R3    High     Divider, bypass mux and        No cell with a pin on a clock  ``t
                on the root net, so OpenROAD's rejects a dont_touch clock     (tool). Full-size run: not run
                connect and disconnect fail    sink and writes nothing.
                (ODB-0369, ODB-0370).
-R4    High     Interfaces registered at both  Interfaces are not registered  Full baseline at IFACE_DEPTH 2 (runs/2026-12-21-full-swchip.md):
-               ports leave the baseline's WNS at the port. A combinational   WNS -63.5 ps is in the window, but no inter-partition endpoint
-               window without a solution.     stage of parameterized depth   fails, so the cover is open; depth 3 read -166.9 ps on the tag
-                                              lies on each inter-partition   paths at placement
+R4    High     Interfaces registered at both  Interfaces are not registered  Full baselines (runs/2026-12-21-full-swchip.md): at depth 2 WNS
+               ports leave the baseline's WNS at the port. A combinational   -63.5 ps with no failing inter-partition endpoint; at depth 3,
+               window without a solution.     stage of parameterized depth   frozen, WNS -105.4 ps with 66 failing endpoints on two
+                                              lies on each inter-partition   parser-to-buffer pairs
                                               path. T is fixed first, then
                                               the depth.
 R5    High     One latency per corner, taken  The latency table is indexed   Partition views with four slews per corner (31 ps at SS
@@ -70,9 +70,9 @@ R10   High     The change list ends before    The change list has a stage    ``t
                the last refine round, so      final for the routed database, ``test_replay_final_stage_refuses_unrouted_database`` (tool)
                replay reproduces an older     and replay compares against
                trunk than the one judged.     the judged database.
-R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba run (runs/2026-12-21-full-swchip.md): the
-               halve the setup failures of a  partition's arrival within the baseline has no failing inter-partition endpoint to halve, and
-               baseline already balanced at   bound to recover               the cuamba run has 244, so the cover is open
+R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba runs (runs/2026-12-21-full-swchip.md): at depth 2
+               halve the setup failures of a  partition's arrival within the the baseline has none to halve and the cuamba run has 244; at
+               baseline already balanced at   bound to recover               depth 3 the cuamba run did not finish. Open
                the slow corner.               inter-partition setup slack,
                                               to be confirmed on the
                                               baseline before the chip is

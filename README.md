@@ -69,11 +69,19 @@ against flow/frozen.txt.
 
 The full-size figures below come from the runs recorded in
 runs/2026-12-21-full-swchip.md: the chip's flow and sources at commit
-a8d6748 (frozen, flow/frozen.txt) and the tool at commit cd1688b. The small
+a8d6748 with IFACE_DEPTH 2 and at 7341b50 with the frozen IFACE_DEPTH 3
+(flow/frozen.txt), and the tool at commit cd1688b (depth 2). The small
 case's figures come from runs/2026-12-21-small-case-tool.md.
 
-Met on swchip at full size (arrangement A, T = 1200 ps), judged flat by
-OpenSTA against the stock tree builder on the same placed database:
+The chip is frozen at T = 1200 ps and IFACE_DEPTH = 3, where the stock
+baseline's slow-corner WNS is -105.4 ps (-0.088 T) with 66 failing
+inter-partition setup endpoints on two parser-to-buffer pairs. The tool's
+full run on that baseline had not finished at the stop (known issue 4), so
+the comparison below is the one at IFACE_DEPTH = 2, the first freeze, on
+the same flow.
+
+Met on swchip at full size (arrangement A, T = 1200 ps, depth 2), judged
+flat by OpenSTA against the stock tree builder on the same placed database:
 - Leaf skew within the 36 ps bound in both modes at both corners: 19.9 and
   14.7 ps in func, 28.4 and 14.7 ps in test (slow, fast), against 588 and
   276 ps (func) for the stock tree, which clocks the scheduler behind the
@@ -83,7 +91,8 @@ OpenSTA against the stock tree builder on the same placed database:
 - Top-level cell area 174.2 um2 against 184.2 um2, and typical power no
   higher than the baseline's.
 - Tool run time 8.7 minutes without rerouting (build 408 s, refine on the
-  routed database 112 s), against the 20-minute bar.
+  routed database 112 s), against the 20-minute bar, at depth 2; the build
+  at depth 3 went past it (known issue 4).
 - `signoff run --only placement,routing,electrical,equiv` on both final
   tops: placement, routing and logic equivalence pass on the baseline and on
   the cuamba run (electrical fails on both, known issue 6).
@@ -94,10 +103,10 @@ OpenSTA against the stock tree builder on the same placed database:
   the reduced testbench and four planted faults, each caught.
 
 Missed (known issues 1 to 6): inter-partition setup (244 failing endpoints
-against none, WNS -151.0 against -63.5 ps), wire length (+1.0%), the slack
-figures at every corner, the interface-depth freeze with failing
-inter-partition endpoints, the packet buffer's own closure at T, and
-sign-off's slew check on both tops.
+against none at depth 2, WNS -151.0 against -63.5 ps), wire length (+1.0%),
+the slack figures at every corner, the tool's run on the frozen depth-3
+baseline, the packet buffer's own closure at T, and sign-off's slew check
+on both tops.
 
 ## Known issues
 
@@ -120,15 +129,16 @@ sign-off's slew check on both tops.
    the baseline in every figure, so every noise band is zero and the bars
    "no worse than the baseline by more than its noise band" demand no
    worse at all.
-4. The interface depth gives no failing inter-partition endpoints in the
-   frozen baseline. At IFACE_DEPTH = 2 its slow WNS is -63.5 ps (-0.053 T,
-   inside the window), but set by endpoints in g_parser[3]'s ingress
-   buffer (u_ingress) on paths that do not come from another partition,
-   and no inter-partition endpoint fails, so the check that the
-   tool halves them is empty. At depth 3 the placement-stage trial read
-   -166.9 ps on parser-to-buffer tag paths; the routed depth-3 runs are in
-   runs/2026-12-21-full-swchip.md where they finished. The step is coarse
-   because the stock repair closes depth 2 fully and cannot close depth 3.
+4. The tool's run on the frozen baseline (IFACE_DEPTH = 3) did not finish
+   before the stop: its first build stopped on the hierarchical divider pin
+   (fixed in commit bceb592), and the second spent over 30 minutes in the
+   first repair pass of the trunk's detailed routing, which runs over the
+   whole die (build/top/full_d3/cuamba). The trunk's route had taken under
+   7 minutes at depth 2. So the bar "at most half the baseline's failing
+   inter-partition endpoints" (66 at depth 3) has not been judged, and the
+   trunk route's time depends on the violations that its first pass
+   leaves. At depth 2 the baseline has no failing inter-partition endpoint
+   (WNS -63.5 ps, set inside g_parser[3]), which is why the freeze moved.
 5. T is 1200 ps with the full packet buffer 34.9 ps short of setup at its
    own level. A second attempt at 1250 ps with a 50 ps repair margin came
    out at -91.7 ps after global routing and was stopped

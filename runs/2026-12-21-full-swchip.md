@@ -96,6 +96,32 @@ endpoint fails; at
 depth 3 the placement-stage trial read -166.9 ps on parser-to-buffer tag
 paths. The depth-3 baseline and cuamba run are recorded below.
 
+## Depth 3 and the freeze
+
+The baseline was built again at depth 3 from the same flow, with
+`make -f flow/chip.mk VARIANT=full TOP_CORES=4 IFACE_DEPTH=3 baseline` and
+`judge_baseline` (build/top/full_d3). Judged flat:
+
+| Figure | Depth 2 | Depth 3 |
+|---|---|---|
+| Setup WNS, slow | -63.5 ps | -105.4 ps (-0.088 T) |
+| Setup TNS, slow | -31.5 ns | -19.7 ns |
+| Inter-partition setup failing endpoints | 0 | 66 |
+| Pairs | none | g_parser[1] to g_buffer[0] (44), g_parser[3] to g_buffer[1] (22) |
+| Inter-partition hold violations | 34 | 52 |
+| Leaf skew, func slow | 588.4 ps | 619.9 ps |
+| Top-level cell area | 184.2 um2 | 324.2 um2 |
+
+Depth 3 meets the freeze rule (WNS between -0.10 T and -0.05 T, failing
+endpoints between partitions on more than one pair), so the freeze moved to
+IFACE_DEPTH = 3 at commit 7341b50, changing only the default depth. The
+tool's run at depth 3 (`IFACE_DEPTH=3 cuamba`) first stopped with
+"instance u_div is not in the database": a refine edit buffered the
+divider's clock pin u_div/register/CLK, and pin names were cut at their
+first '/'. After that fix (commit bceb592) the build spent over 30 minutes
+in the first repair pass of the trunk's detailed routing, which runs over
+the whole die, and had not finished at the stop.
+
 ## Sign-off
 
 `make -f flow/chip.mk VARIANT=full top_signoff` ran `signoff run --only
