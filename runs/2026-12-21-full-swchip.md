@@ -1,7 +1,7 @@
 # swchip at full size: start database, stock baseline, noise run and cuamba run
 
 The full chip (arrangement A, T = 1200 ps, IFACE_DEPTH = 2) was built from
-the frozen sources of commit a8d6748 (flow/frozen.txt) with
+the sources of the first freeze, commit a8d6748, with
 
     make -f flow/chip.mk VARIANT=full TOP_CORES=8 top_place
     make -f flow/chip.mk VARIANT=full TOP_CORES=5 baseline     (three at once)
