@@ -639,7 +639,19 @@ carry 10 fF. The top level has no clock uncertainty, because its clocks are
 propagated through the routed trunk and skew is timed rather than budgeted.
 The 5% derates apply on top.
 
-11.4 Freeze
+11.4 IR-drop split
+------------------
+
+The static IR drop from the bumps to any cell's supply pins must stay within
+5% of VDD (35 mV of 0.7 V), the share that the 5% timing derates leave for
+supply noise. A partition is at most 146 um across, with rails on M1 and
+straps up to M5 at its own pitch, so its own drop is small and it is given
+1% (7 mV). The top level is given the other 4% (28 mV), for the path from
+the bumps through its M5 and M6 grid to each partition's supply pins,
+because its straps span the whole 373 x 298 um die. No IR-drop analysis has
+run at either level (README, known issues).
+
+11.5 Freeze
 -----------
 
 The chip's sources, its partition and top-level flow settings, the
