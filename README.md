@@ -131,7 +131,7 @@ on both tops.
    worse at all.
 4. The tool's run on the frozen baseline (IFACE_DEPTH = 3) did not finish
    before the stop: its first build stopped on the hierarchical divider pin
-   (fixed in commit bceb592), and the second spent over 30 minutes in the
+   (fixed in commit bceb592), and the second spent over 45 minutes in the
    first repair pass of the trunk's detailed routing, which runs over the
    whole die (build/top/full_d3/cuamba). The trunk's route had taken under
    7 minutes at depth 2. So the bar "at most half the baseline's failing

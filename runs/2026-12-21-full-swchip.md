@@ -118,7 +118,7 @@ IFACE_DEPTH = 3 at commit 7341b50, changing only the default depth. The
 tool's run at depth 3 (`IFACE_DEPTH=3 cuamba`) first stopped with
 "instance u_div is not in the database": a refine edit buffered the
 divider's clock pin u_div/register/CLK, and pin names were cut at their
-first '/'. After that fix (commit bceb592) the build spent over 30 minutes
+first '/'. After that fix (commit bceb592) the build spent over 45 minutes
 in the first repair pass of the trunk's detailed routing, which runs over
 the whole die, and had not finished at the stop.
 
