@@ -299,3 +299,32 @@ def inspect_db(database, folder):
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# Placement picture
+PICTURE = REPO / "flow" / "picture"
+PNG_SIGNATURE = b"\x89PNG\r\n\x1a\n"
+
+
+def python_exe():
+    import shutil
+    python = os.environ.get("PYTHON_EXE", "")
+    assert python and shutil.which(python), "PYTHON_EXE does not name a Python with klayout"
+    return python
+
+
+def png_width(path):
+    import struct
+    data = Path(path).read_bytes()
+    assert data[:8] == PNG_SIGNATURE, f"{path} has no PNG signature"
+    assert data[12:16] == b"IHDR", f"{path} has no IHDR chunk first"
+    return struct.unpack(">I", data[16:20])[0]
+
+
+def picture(database, target, *args, env=None):
+    """Run flow/picture/picture.py on database, writing target."""
+    import subprocess
+    import sys
+    return subprocess.run([sys.executable, str(PICTURE / "picture.py"), str(database),
+                           str(target), *args], env=dict(os.environ, **(env or {})),
+                          capture_output=True, text=True, timeout=900)

@@ -2,34 +2,14 @@
 # test_picture_openroad.py  Placement picture of the small case
 # ------------------------------------------------------------------
 import json
-import struct
 import os
 import shutil
 import subprocess
-import sys
 
 import pytest
 
-from support import REPO, SMALL_BUILD, SMALL_PARTITIONS, require_small_case
+from support import PICTURE, SMALL_BUILD, SMALL_PARTITIONS, picture, png_width, require_small_case
 
-PICTURE = REPO / "flow" / "picture"
-SIGNATURE = b"\x89PNG\r\n\x1a\n"
-
-def python_exe():
-    python = os.environ.get("PYTHON_EXE", "")
-    assert python and shutil.which(python), "PYTHON_EXE does not name a Python with klayout"
-    return python
-
-def png_width(path):
-    data = path.read_bytes()
-    assert data[:8] == SIGNATURE, f"{path} has no PNG signature"
-    assert data[12:16] == b"IHDR", f"{path} has no IHDR chunk first"
-    return struct.unpack(">I", data[16:20])[0]
-
-def picture(database, target, *args, env=None):
-    return subprocess.run([sys.executable, str(PICTURE / "picture.py"), str(database),
-                           str(target), *args], env=dict(os.environ, **(env or {})),
-                          capture_output=True, text=True, timeout=900)
 
 def dump(database, target, folder, nets=""):
     assert shutil.which("openroad"), "openroad is not on PATH"
@@ -42,15 +22,11 @@ def dump(database, target, folder, nets=""):
     assert result.returncode == 0, f"dump.tcl failed: {result.stderr[-1000:]}"
     return json.loads(target.read_text())
 
+
 def ends_on_clock_pin(flights, outline):
     x0, y0, x1, y1 = outline
     return any(x0 < end[0] < x1 and (abs(end[1] - y0) < 1 or abs(end[1] - y1) < 1)
                for end in (flight["to"] for flight in flights))
-
-
-# ==================================================================
-# Drawing
-# ==================================================================
 
 
 TRUNK_EDIT = """

@@ -1,19 +1,11 @@
 # ------------------------------------------------------------------
-# test_picture.py  Placement picture dump, drawing and wrapper
+# test_picture.py  Placement picture drawing and wrapper
 # ------------------------------------------------------------------
 import json
-import os
-import shutil
-import struct
 import subprocess
-import sys
 
-import pytest
+from support import PICTURE, picture, png_width, python_exe
 
-from support import REPO
-
-PICTURE = REPO / "flow" / "picture"
-SIGNATURE = b"\x89PNG\r\n\x1a\n"
 
 SMALL_DUMP = {
     "generator": "test_picture.py",
@@ -29,32 +21,9 @@ SMALL_DUMP = {
 }
 
 
-def python_exe():
-    python = os.environ.get("PYTHON_EXE", "")
-    assert python and shutil.which(python), "PYTHON_EXE does not name a Python with klayout"
-    return python
-
-
-def png_width(path):
-    data = path.read_bytes()
-    assert data[:8] == SIGNATURE, f"{path} has no PNG signature"
-    assert data[12:16] == b"IHDR", f"{path} has no IHDR chunk first"
-    return struct.unpack(">I", data[16:20])[0]
-
-
 def draw(source, target, width=900, title="Small case"):
     return subprocess.run([python_exe(), str(PICTURE / "draw.py"), str(source), str(target),
                            str(width), title], capture_output=True, text=True, timeout=120)
-
-
-def picture(database, target, *args, env=None):
-    return subprocess.run([sys.executable, str(PICTURE / "picture.py"), str(database),
-                           str(target), *args], env=dict(os.environ, **(env or {})),
-                          capture_output=True, text=True, timeout=900)
-
-
-
-
 
 
 # ==================================================================
@@ -96,7 +65,3 @@ def test_picture_fails_on_missing_database(tmp_path):
     assert "absent.odb" in result.stderr and len(result.stderr.strip().splitlines()) == 1
     assert not target.exists() and not list(tmp_path.glob("*.png"))
 
-
-# ==================================================================
-# Whole chain on the small case
-# ==================================================================
