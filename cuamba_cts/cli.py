@@ -24,7 +24,7 @@ from .errors import CuambaError, InfeasibleMerge, InputError
 from .geometry import is_rotated, pin_location
 from .latency import LatencyTable
 from .lef import read_macro
-from .model import CORNERS, LN9, Pair, Technology, elmore_ps, manhattan
+from .model import CORNERS, LN9, Pair, Technology, elmore_ps, instance_of, manhattan
 from .sitemap import SiteMap
 from .trunk import Leaf, build_tree
 
@@ -162,7 +162,7 @@ def read_design(inputs, path):
     for net in clock_nets:
         if net in dont_touch:
             raise InputError(database, net, "clock net is dont_touch")
-    driver = root.get("driver", "").rsplit("/", 1)[0]
+    driver = instance_of(root.get("driver", ""))
     if driver in dont_touch:
         raise InputError(database, root["driver"], "root driver is dont_touch")
     for mux in config.clocks.merges:

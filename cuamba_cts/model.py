@@ -131,6 +131,12 @@ def manhattan(p, q):
     return abs(p[0] - q[0]) + abs(p[1] - q[1])
 
 
+def instance_of(pin):
+    """Instance part of an INST/PIN name. Instance names may hold '/'
+    (u_div/register/CLK), so the name is cut at its last divider."""
+    return pin.rsplit("/", 1)[0]
+
+
 def elmore_ps(r_ohm_per_um, c_ff_per_um, length_um, load_ff):
     # ohm times fF is 1e-3 ps
     return 1e-3 * r_ohm_per_um * length_um * (0.5 * c_ff_per_um * length_um + load_ff)

@@ -8,7 +8,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from .errors import CuambaError
-from .model import manhattan
+from .model import instance_of, manhattan
 
 TIMING_FORMAT = "cuamba-timing/1"
 EDITS_FORMAT = "cuamba-edits/1"
@@ -344,7 +344,7 @@ class Planner:
     def load_at(self, point, corner):
         if point in self.kinds and self.kinds[point] == "partition":
             return self.tables[self.masters[point]].pin_cap(corner)
-        name = point.rsplit("/", 1)[0]
+        name = instance_of(point)
         element = self.trunk["elements"].get(name)
         if element is not None:
             return self.tech.cell(corner, element["master"]).input_cap()
@@ -422,7 +422,7 @@ class Planner:
         limited = False
         tech = self.tech
         for point in allowed:
-            name = point.rsplit("/", 1)[0]
+            name = instance_of(point)
             element = self.trunk["elements"].get(name)
             if element is None or element["input"] != point or name in self.touched:
                 continue
@@ -492,7 +492,7 @@ class Planner:
                     limited = True
                     continue
                 moves.append(("insert", point, master, self.insert_delta(master, point)))
-            name = point.rsplit("/", 1)[0]
+            name = instance_of(point)
             element = self.trunk["elements"].get(name)
             if element is not None and name not in self.touched and element["input"] == point:
                 family = self.tech.delay_names if element["kind"] == "delay_cell" else self.tech.buffer_names
@@ -551,7 +551,7 @@ class Planner:
             if not self.no_mode_worse(delta):
                 rejected_mode += 1
                 continue
-            if move[0] == "insert" and move[1].rsplit("/", 1)[0] in self.touched:
+            if move[0] == "insert" and instance_of(move[1]) in self.touched:
                 continue
             area = self.tech.area(move[2]) if move[0] != "move" else 0.0
             key = (score, -self.setup_worst(delta), area)
@@ -653,7 +653,7 @@ class Planner:
         return True
 
     def point_location(self, point):
-        name = point.rsplit("/", 1)[0]
+        name = instance_of(point)
         element = self.trunk["elements"].get(name)
         if element is not None:
             return element["location"]
@@ -663,7 +663,7 @@ class Planner:
         return [0.0, 0.0]
 
     def net_of(self, point):
-        name = point.rsplit("/", 1)[0]
+        name = instance_of(point)
         element = self.trunk["elements"].get(name)
         if element is not None and element["input"] == point:
             return element["net_in"]
@@ -673,12 +673,12 @@ class Planner:
         raise KeyError(point)
 
     def insert_into_paths(self, point, name, output_net):
-        element = self.trunk["elements"].get(point.rsplit("/", 1)[0])
+        element = self.trunk["elements"].get(instance_of(point))
         if element is not None and element["input"] == point:
             element["net_in"] = output_net
             for leaf in self.trunk["leaves"]:
-                if point.rsplit("/", 1)[0] in leaf["path"]:
-                    index = leaf["path"].index(point.rsplit("/", 1)[0])
+                if instance_of(point) in leaf["path"]:
+                    index = leaf["path"].index(instance_of(point))
                     leaf["path"].insert(index, name)
             return
         for leaf in self.trunk["leaves"]:

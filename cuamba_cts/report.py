@@ -4,7 +4,7 @@
 
 import json
 
-from .model import manhattan
+from .model import instance_of, manhattan
 
 REPORT_FORMAT = "cuamba-report/1"
 
@@ -32,7 +32,7 @@ def _mode_paths(trunk, modes):
     from .refine import leaf_paths
     names = {}
     for key, pins in leaf_paths(trunk, modes).items():
-        names[key] = [pin.rsplit("/", 1)[0] for pin in pins if pin.rsplit("/", 1)[0] in trunk["elements"]]
+        names[key] = [instance_of(pin) for pin in pins if instance_of(pin) in trunk["elements"]]
     users = {}
     kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
     for (pin, _), path in names.items():
