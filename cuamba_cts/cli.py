@@ -37,6 +37,17 @@ class BarMissed(CuambaError):
     pass
 
 
+# Threads of each routing session (trunk realization and edit rounds):
+# --threads, else CUAMBA_THREADS from the environment, else 3. Timing
+# sessions run one thread each, three of them at once.
+def routing_threads():
+    text = os.environ.get("CUAMBA_THREADS", "3")
+    try:
+        return positive_int(text)
+    except argparse.ArgumentTypeError as error:
+        raise SystemExit(f"cuamba-cts: CUAMBA_THREADS: {error}") from None
+
+
 def _openroad():
     try:
         from . import openroad
@@ -938,6 +949,16 @@ def command_eco(args):
 # Entry point
 # ------------------------------------------------------------------
 
+def positive_int(text):
+    try:
+        value = int(text)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"not a whole number: {text!r}") from None
+    if value < 1:
+        raise argparse.ArgumentTypeError(f"must be 1 or more: {value}")
+    return value
+
+
 def parser():
     top = argparse.ArgumentParser(prog="cuamba-cts",
                                   description="Top-level clock trunk builder")
@@ -952,12 +973,16 @@ def parser():
     build.add_argument("--config", required=True)
     build.add_argument("--database", help="placed top level, in place of design.database")
     build.add_argument("--output", help="output folder, in place of design.output")
+    build.add_argument("--threads", type=positive_int, default=routing_threads(),
+                       help="threads of each routing session (default %(default)s)")
 
     refine = commands.add_parser("refine", help="last refine round on the routed database")
     refine.add_argument("--config", required=True)
     refine.add_argument("--output", help="build output folder, in place of design.output")
     refine.add_argument("--database", required=True, help="routed and extracted database")
     refine.add_argument("--spef", help="its parasitics")
+    refine.add_argument("--threads", type=positive_int, default=routing_threads(),
+                        help="threads of each routing session (default %(default)s)")
 
     replay = commands.add_parser("replay", help="apply one stage of a change list")
     replay.add_argument("--config", required=True)
@@ -974,6 +999,8 @@ def parser():
 
 def main(argv=None):
     args = parser().parse_args(argv)
+    if getattr(args, "threads", None):
+        _openroad().SESSION_THREADS = args.threads
     handlers = {"check": command_check, "build": command_build, "refine": command_refine,
                 "replay": command_replay, "eco": command_eco}
     try:
