@@ -81,6 +81,7 @@ class Inputs:
         self.clock_names = {}
         self.leaves = []
         self.divider_delays = {}
+        self.pair_slacks = {}
         self.warnings = []
 
 
@@ -305,6 +306,7 @@ def build_trees(inputs):
         if sink["net"] in mux_nets:
             behind.setdefault(sink["net"], []).append(sink)
     mux_delays = {}
+    represents = {}
     for net, mux in sorted(mux_nets.items(), key=lambda item: item[1].instance):
         sinks = behind.get(net, [])
         if not sinks:
@@ -319,6 +321,7 @@ def build_trees(inputs):
         mux_delays[mux.instance] = (master, branch.load, downstream)
         sources.append(embedding.Source(net, f"{mux.instance}/{mux.output}", location, tree, mux))
         mux_records.append({"instance": mux.instance, "net": net, "leaves": leaves})
+        represents[mux.instance] = [leaf.instance for leaf in leaves if leaf.kind == "partition"]
 
     # root net sinks, with the divider and mux legs as internal nodes
     dividers = {f"{item.instance}/{item.clock_pin}": item for item in config.clocks.dividers}
@@ -335,6 +338,7 @@ def build_trees(inputs):
             if mux is None:
                 raise InputError(config.path, "clocks.divider", f"no merge mux takes mode {divider.mode}")
             master, load, downstream = mux_delays[mux.instance]
+            represents[sink["pin"]] = represents[mux.instance]
             pin = mux.inputs[divider.mode]
             mux_location = tuple(merges[mux.instance]["location"])
             if divider.instance in inputs.divider_delays:
@@ -366,6 +370,7 @@ def build_trees(inputs):
             raise InputError(config.path, f"clocks.merge[{mux.instance}]",
                              f"pin {sink['pin']} on the root net is not a configured input")
         master, load, downstream = mux_delays[mux.instance]
+        represents[sink["pin"]] = represents[mux.instance]
         pin = mux.inputs[mode]
         through = _pair(lambda corner: inputs.libraries[corner].cell(master).delay(
             tech.nominal_slew[corner], load[corner], pin))
@@ -375,11 +380,56 @@ def build_trees(inputs):
                          slope=_pin_slope(inputs, master, load, pin)))
     if not main:
         raise InputError(config.design.database, config.clocks.root_net, "root net has no clock sink")
-    tree = build_tree(main, tech, bound, inputs.site_map)
+    weights = pair_weights(main, represents, inputs.pair_slacks,
+                           config.balance.period_ps)
+    tree = build_tree(main, tech, bound, inputs.site_map, pair_weights=weights)
     inputs.leaves = list(main) + [leaf for record in mux_records for leaf in record["leaves"]]
     root = design["root"]
     sources.insert(0, embedding.Source(root["net"], root["driver"], tuple(root["location"]), tree))
     return sources, main, mux_records
+
+
+# A pair of partitions is critical for the trunk when its setup slack
+# before the trunk lies below this fraction of the period: derate on both
+# ends of an unshared clock path of half the period takes a tenth of it at
+# a 10% derate sum. A pair with more slack keeps a small weight, so that
+# sharing still breaks ties, and a pair with no path weighs nothing.
+CRITICAL_FRACTION = 0.1
+FLOOR_FRACTION = 0.05
+
+
+def pair_weights(leaves, represents, slacks, period_ps):
+    """Setup weight of each pair of leaves, {(i, j): ps}, from the worst
+    slack of the paths between the partitions they stand for."""
+    margin = CRITICAL_FRACTION * period_ps
+    floor = FLOOR_FRACTION * period_ps
+
+    def plain(name):
+        return name.replace("\\", "")
+
+    worst = {}
+    for (launch, capture), slack in slacks.items():
+        key = (plain(launch), plain(capture))
+        if key[0] != key[1]:
+            worst[key] = min(slack, worst.get(key, float("inf")))
+    stands_for = []
+    for leaf in leaves:
+        if leaf.kind == "partition":
+            stands_for.append([plain(leaf.instance)])
+        else:
+            stands_for.append([plain(name) for name in represents.get(leaf.pin, [])])
+    weights = {}
+    for i in range(len(leaves)):
+        for j in range(i + 1, len(leaves)):
+            total = 0.0
+            for a in stands_for[i]:
+                for b in stands_for[j]:
+                    for key in ((a, b), (b, a)):
+                        if key in worst:
+                            total += max(margin - worst[key], floor)
+            if total > 0.0:
+                weights[(i, j)] = total
+    return weights
 
 
 def _pair(function):
@@ -804,6 +854,7 @@ def command_build(args):
         read_libraries(inputs)
         build_site_map(inputs)
         inputs.divider_delays = openroad.divider_delays(config, config.design.database, work / "divider")
+        inputs.pair_slacks = openroad.pair_slacks(config, config.design.database, work / "pairs")
 
         sources, main, mux_records = build_trees(inputs)
         embedder = embedding.embed(sources, inputs.tech, inputs.site_map, config.trunk.grid_um,

@@ -687,6 +687,26 @@ def drive(child, location, tech, first_slew=None):
                   delay=delay - child.delay, load=load)
 
 
+def branch_delays(a, b, result):
+    """Delay of the branch from an estimate's merge point down to a and to b.
+
+    estimate() orders its two subtrees by key, so its branches may come in
+    the other order; an estimate without branches (no wire balances the
+    two) puts the whole delay gap on the earlier subtree's side.
+    """
+    a = _as_subtree(a)
+    b = _as_subtree(b)
+    if not result.branches:
+        gap = a.delay - b.delay
+        if gap.mean() > 0:
+            return Pair(0.0, 0.0), Pair(max(0.0, gap.slow), max(0.0, gap.fast))
+        return Pair(max(0.0, -gap.slow), max(0.0, -gap.fast)), Pair(0.0, 0.0)
+    first, second = result.branches[0].delay, result.branches[1].delay
+    if _key(a) > _key(b):
+        first, second = second, first
+    return first, second
+
+
 def estimate(a, b, tech):
     """Quick merge for topology costs: wire balance only, cell area from the corner gap."""
     a = _as_subtree(a)

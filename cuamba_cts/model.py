@@ -168,6 +168,11 @@ class Technology:
     max_detour_um: float = None
     max_unbuffered_um: float = None
     area_weight_um: float = 200.0
+    # Setup slack lost to derate on clock path that two partitions do not
+    # share: the slow corner's derate, and the merge cost in um of wire per
+    # ps of that loss, averaged over the pairs of partition leaves.
+    setup_derate: float = 0.0
+    setup_weight_um: float = 100.0
     nominal_slew: Pair = field(default=None)
     rule_widths: dict = field(default_factory=dict)
 
@@ -335,8 +340,10 @@ class Technology:
         r = sum(resistance) / len(resistance)
         c = sum(capacitance) / len(capacitance)
         try:
+            slow = next((corner for corner in config.corners if corner.name == "slow"), None)
             tech = cls(buffers=buffers, delay_cells=delay_cells, r_ohm_per_um=r, c_ff_per_um=c,
-                       target_slew_ps=config.balance.target_slew_ps, tolerance_ps=tolerance_ps)
+                       target_slew_ps=config.balance.target_slew_ps, tolerance_ps=tolerance_ps,
+                       setup_derate=slow.derate if slow is not None else 0.0)
         except ValueError as error:
             raise InputError(config.path, "trunk.buffers", str(error)) from None
         tech.rule_widths = widths

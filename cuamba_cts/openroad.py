@@ -30,6 +30,7 @@ TIMEOUT = {
     "snapshot": 900,
     "sdc": 900,
     "divider": 900,
+    "pairs": 1800,
 }
 
 # A trunk net may leave the trunk layers only for pin access. The global
@@ -169,6 +170,21 @@ def _corner_liberty(config, corner):
                                f"for corner {corner.name}")
         files.append(str(partition.liberty[corner.name]))
     return files
+
+
+def _mode_session(config, database, mode, corner, out_json, **extra):
+    """A timing session of one mode at one corner."""
+    session = _base(config)
+    session.update({
+        "database": str(Path(database).resolve()),
+        "mode": mode.name,
+        "corner": corner.name,
+        "sdc": [str(path) for path in mode.sdc],
+        "liberty": _corner_liberty(config, corner),
+        "out_json": str(out_json),
+    })
+    session.update(extra)
+    return session
 
 
 # ------------------------------------------------------------------
@@ -321,22 +337,40 @@ def divider_delays(config, database, out_dir):
             if not dividers:
                 continue
             name = f"divider_{mode.name}_{corner.name}"
-            session = _base(config)
-            session.update({
-                "database": str(Path(database).resolve()),
-                "mode": mode.name,
-                "corner": corner.name,
-                "sdc": [str(path) for path in mode.sdc],
-                "liberty": _corner_liberty(config, corner),
-                "dividers": dividers,
-                "out_json": str(out_dir / f"{name}.json"),
-            })
-            jobs.append((name, session))
+            jobs.append((name, _mode_session(config, database, mode, corner,
+                                             out_dir / f"{name}.json", dividers=dividers)))
 
     for *_, data in _run_parallel("divider_path.tcl", "divider", "cuamba-divider/1",
                                   jobs, out_dir):
         for item in data["dividers"]:
             result.setdefault(item["instance"], {})[data["corner"]] = float(item["delay_ps"])
+    return result
+
+
+def pair_slacks(config, database, out_dir, corner_name="slow"):
+    """Worst setup slack from each partition instance to each other one,
+    over every mode at one corner, timed on the placed database with ideal
+    clocks: {(launch, capture): ps}."""
+    out_dir = Path(out_dir).resolve()
+    out_dir.mkdir(parents=True, exist_ok=True)
+    corner = next((item for item in config.corners if item.name == corner_name), None)
+    if corner is None:
+        raise SessionError(f"{config.path}: no corner named {corner_name}")
+    jobs = []
+    for mode in config.modes:
+        name = f"pairs_{mode.name}_{corner.name}"
+        jobs.append((name, _mode_session(config, database, mode, corner,
+                                         out_dir / f"{name}.json", derate=corner.derate)))
+    result = {}
+    for name, _, log, data in _run_parallel("pairs.tcl", "pairs", "cuamba-pairs/1", jobs, out_dir):
+        if not isinstance(data.get("paths"), list):
+            raise SessionError(f"{name}: no paths list", log)
+        for item in data["paths"]:
+            setup = item.get("setup_ps")
+            if setup is None:
+                continue
+            key = (item["from"], item["to"])
+            result[key] = min(float(setup), result.get(key, float("inf")))
     return result
 
 
@@ -447,17 +481,9 @@ def time_all(config, database, out_dir, spef=None):
     for mode in config.modes:
         for corner in config.corners:
             name = f"timing_{mode.name}_{corner.name}"
-            session = dict(base, **parasitics)
-            session.update({
-                "database": database,
-                "mode": mode.name,
-                "corner": corner.name,
-                "sdc": [str(path) for path in mode.sdc],
-                "liberty": _corner_liberty(config, corner),
-                "derate": corner.derate,
-                "out_json": str(out_dir / f"{name}.json"),
-            })
-            jobs.append((name, session))
+            jobs.append((name, _mode_session(config, database, mode, corner,
+                                             out_dir / f"{name}.json", derate=corner.derate,
+                                             **parasitics)))
 
     return [data for *_, data in _run_parallel("timing.tcl", "timing", "cuamba-timing/1",
                                                jobs, out_dir)]

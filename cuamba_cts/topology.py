@@ -104,11 +104,14 @@ def _rounds(count, k):
     return int(wanted)
 
 
-def cluster(points, k=2.0, combine=None):
+def cluster(points, k=2.0, combine=None, distance=None):
     """Binary tree over the points, merged in rounds of independent nearest pairs.
 
     combine(a, b) returns the location of the node that merges a and b; the
-    default is the midpoint, as for an equal-delay merge.
+    default is the midpoint, as for an equal-delay merge. distance(a, b) is
+    the merging distance of two nodes; the default is the Manhattan distance
+    of their locations, which is the zero-skew merging wire of two subtrees
+    of equal delay.
     """
     if k <= 1:
         raise ValueError("k must be greater than 1")
@@ -124,15 +127,18 @@ def cluster(points, k=2.0, combine=None):
             for j, other in enumerate(active):
                 if i == j:
                     continue
-                distance = manhattan(node.location, other.location)
-                if best is None or distance < best[0]:
-                    best = (distance, j)
+                if distance is None:
+                    length = manhattan(node.location, other.location)
+                else:
+                    length = distance(node, other)
+                if best is None or length < best[0]:
+                    best = (length, j)
             edges.append((best[0], min(i, best[1]), max(i, best[1])))
         edges.sort()
 
         merged = set()
         created = []
-        for distance, i, j in edges[:_rounds(len(active), k)]:
+        for _, i, j in edges[:_rounds(len(active), k)]:
             if i in merged or j in merged:
                 continue
             merged.update((i, j))

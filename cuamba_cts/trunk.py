@@ -75,13 +75,60 @@ class TreeNode:
 # ------------------------------------------------------------------
 
 class _Estimator:
-    """Merge cost of a topology, cached by subtree."""
+    """Merge cost of a topology, cached by subtree.
 
-    def __init__(self, leaves, tech, site_map=None):
+    A merge costs its wire (through legal area), the area of its balancing
+    elements, any residual above the merge tolerance, and the setup slack
+    that derate takes on the clock path its branches add below the merge
+    point. A path between two partitions loses derate times the clock path
+    that its two ends do not share, and a branch is unshared for exactly
+    the pairs that have one leaf below it. A branch of delay d therefore
+    costs d times the weight of the pairs it cuts, over the weight of every
+    pair, times the derate and setup_weight_um. Pair weights come from
+    pair_weights ({(i, j): weight} over leaf indices, i < j); without them,
+    or when they are all zero, every pair of partition leaves weighs 1. A
+    divider and a merge mux input count as the partition behind them, a
+    register as none.
+    """
+
+    PARTITION_KINDS = ("partition", "divider", "merge")
+
+    def __init__(self, leaves, tech, site_map=None, pair_weights=None):
         self.leaves = leaves
         self.tech = tech
         self.site_map = site_map
         self.cache = {}
+        self.members = {}
+        weights = {}
+        for (i, j), weight in (pair_weights or {}).items():
+            if weight > 0.0 and i != j:
+                key = (min(i, j), max(i, j))
+                weights[key] = weights.get(key, 0.0) + weight
+        if not weights:
+            kinds = [index for index, leaf in enumerate(leaves) if leaf.kind in self.PARTITION_KINDS]
+            weights = {(i, j): 1.0 for i in kinds for j in kinds if i < j}
+        self.weights = weights
+        self.total = sum(weights.values())
+
+    def leaf_set(self, node):
+        if node.is_leaf:
+            return frozenset((node.leaf,))
+        key = node.key
+        if key not in self.members:
+            self.members[key] = self.leaf_set(node.left) | self.leaf_set(node.right)
+        return self.members[key]
+
+    def cut(self, members):
+        return sum(weight for (i, j), weight in self.weights.items()
+                   if (i in members) != (j in members))
+
+    def setup_cost(self, a, b, result, children):
+        if self.total == 0.0 or self.tech.setup_derate == 0.0:
+            return 0.0
+        delays = merging.branch_delays(a, b, result)
+        unshared = sum(max(0.0, delay.slow) * self.cut(self.leaf_set(child))
+                       for delay, child in zip(delays, children))
+        return self.tech.setup_weight_um * self.tech.setup_derate * unshared / self.total
 
     def subtree(self, node):
         if node.is_leaf:
@@ -95,7 +142,8 @@ class _Estimator:
             if self.site_map is not None and self.site_map.max_unbuffered_um is not None:
                 wire += self.site_map.route_length(a.location, b.location) - manhattan(a.location, b.location)
             cost = (wire + self.tech.area_weight_um * result.area_um2
-                    + 100.0 * max(0.0, result.residual.max() - self.tech.tolerance_ps))
+                    + 100.0 * max(0.0, result.residual.max() - self.tech.tolerance_ps)
+                    + self.setup_cost(a, b, result, (node.left, node.right)))
             self.cache[key] = (Subtree(result.location, result.delay, result.cap, slope=result.slope),
                                cost + cost_a + cost_b)
         return self.cache[key]
@@ -143,20 +191,35 @@ def _relaxed(tech, tolerance):
     return _RELAXED[key]
 
 
-def build_tree(leaves, tech, bound_ps, site_map=None, k=2.0, m=6):
-    """Topology by clustering and improvement, then two-corner merges bottom-up."""
+def build_tree(leaves, tech, bound_ps, site_map=None, k=2.0, m=6, pair_weights=None):
+    """Topology by clustering and improvement, then two-corner merges bottom-up.
+
+    pair_weights: {(i, j): weight} over leaf indices, the setup criticality
+    of the paths between leaves i and j (see _Estimator).
+    """
     if not leaves:
         raise ValueError("no leaves")
     if len(leaves) == 1:
         return TreeNode(leaf=leaves[0])
-    estimator = _Estimator(leaves, tech, site_map)
+    estimator = _Estimator(leaves, tech, site_map, pair_weights)
 
     def combine(a, b):
         subtree = estimator.subtree(topology.Node(left=a, right=b, location=(0.0, 0.0)))[0]
         return subtree.location
 
+    # The merging distance is the merge's own cost: its wire, detour
+    # included, and the area of its balancing elements. Two subtrees whose
+    # delays differ by more than a wire can balance are then merged late,
+    # so that the delay cells that balance them stand once, on the path
+    # that every leaf of the faster subtree shares, and not on each of its
+    # branches, where derate on unshared clock path costs setup slack
+    # between partitions.
+    def distance(a, b):
+        total = estimator.subtree(topology.Node(left=a, right=b, location=(0.0, 0.0)))[1]
+        return total - estimator(a) - estimator(b)
+
     points = [leaf.location for leaf in leaves]
-    shape = topology.cluster(points, k, combine)
+    shape = topology.cluster(points, k, combine, distance)
     shape = topology.improve(shape, estimator, m)
 
     def realize(node):

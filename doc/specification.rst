@@ -309,10 +309,40 @@ straighten.
 
 The topology follows the clustering algorithm of "A Clustering-Based
 Optimization Algorithm in Zero-Skew Routings" (section IV), on a nearest
-neighbour graph under the Manhattan metric, followed by its improvement step
-(section V) on subtrees of up to six nodes. The merge cost is the wire length
-through legal area plus the cell area of the balancing elements. The tree is
-then embedded top-down. Every trunk cell stands on a free site of the site
+neighbour graph whose distance between two subtrees is the cost of merging
+them, followed by its improvement step (section V) on subtrees of up to six
+nodes under the sum of the merge costs. As in the paper, where two subtrees
+of unequal delay are a wire detour apart rather than their Manhattan
+distance, the distance is the merge's own cost, not the distance of their
+locations.
+
+The merge cost is the sum of:
+
+- the wire length through legal area, detour included;
+- the cell area of the balancing elements, at 200 um of wire per um2;
+- 100 um per ps of residual above the merge tolerance;
+- the setup cost of the clock path that the merge's branches add below the
+  merge point. A path between two partitions loses the slow corner's
+  derate times the clock path that its launch and capture do not share,
+  and a branch is unshared for exactly the pairs of leaves that have one
+  end below it. A branch of slow delay d costs
+  ``100 um/ps * derate * d * W_cut / W_total``, where ``W_cut`` is the
+  weight of the leaf pairs that it separates and ``W_total`` the weight of
+  every pair.
+
+The pair weights come from the worst setup slack ``s`` between the two
+partitions at the slow corner in any mode, timed on the placed database with
+ideal clocks before the trunk exists (one OpenROAD session per mode): a pair
+weighs ``max(0.1 T - s, 0.05 T)``, summed over both directions, and a pair with
+no path between its partitions weighs nothing. A divider's clock pin and a
+merge mux input stand for the partitions behind the mux, and a top-level
+register for none. Where no pair has a path, every pair of partition leaves
+weighs 1. The effect is that delay which balances a generated clock, or a
+group of leaves far from the rest, stands once on the path that the leaves
+it delays share, and that partitions with critical paths between them are
+joined low in the tree.
+
+The tree is then embedded top-down. Every trunk cell stands on a free site of the site
 map, which holds the channels and free top-level area and excludes partitions
 and macros with their halos, blockages, placed cells and the cells of
 dont_touch nets. A wire may cross a partition on the trunk layers within the
@@ -592,11 +622,21 @@ pins            ``{"pin", "arrival_ps", "slew_ps"}`` at every leaf and
                 trunk cell input, rise, late, from the root net's driver
                 output
 paths           Worst inter-partition ``{"from", "to", "setup_ps",
-                "hold_ps"}`` per ordered pair of instances
+                "hold_ps"}`` per ordered pair of instances, named as the
+                database names them (``g_parser\[1\].u_parser``)
 electrical      Slew, capacitance and fanout violations on trunk nets
 =============== ==============================================================
 
-8.4 Edits, ``cuamba-edits/1``
+8.4 Pairs, ``cuamba-pairs/1``
+-----------------------------
+
+Written by one session per mode at the slow corner on the placed database,
+with ideal clocks and the corner's derates, before the trunk is planned.
+Its ``mode``, ``corner`` and ``paths`` fields are those of
+``cuamba-timing/1``; instances are named as the database names them, with
+the brackets of generated names escaped.
+
+8.5 Edits, ``cuamba-edits/1``
 -----------------------------
 
 Written by the Python side for a refine round, as ``{"format", "stage",
@@ -641,7 +681,24 @@ Call                                             Result
                                                  ``detour_um``, ``cells``),
                                                  ``area_um2`` and
                                                  ``residual`` (a ``Pair``)
-``topology.cluster(points, k)``                  Binary tree over the points
+``topology.cluster(points, k, combine=None,      Binary tree over the points;
+distance=None)``                                 ``distance(a, b)`` of two
+                                                 ``topology.Node`` defaults
+                                                 to the Manhattan distance
+``trunk.build_tree(leaves, tech, bound_ps,       Balanced ``TreeNode`` over
+site_map=None, pair_weights=None)``              ``trunk.Leaf`` objects;
+                                                 ``pair_weights`` is
+                                                 ``{(i, j): weight}`` over
+                                                 leaf indices (section 5.4)
+``cli.pair_weights(leaves, represents, slacks,   ``{(i, j): weight}`` from
+period_ps)``                                     ``{(launch, capture): ps}``
+                                                 and ``represents``, the
+                                                 partitions that a divider or
+                                                 mux leaf stands for, by pin
+``merge.branch_delays(a, b, estimate)``          The delays of the branches
+                                                 of ``merge.estimate(a, b,
+                                                 tech)`` towards ``a`` and
+                                                 ``b``, in that order
 ``topology.improve(tree, cost, m=6)``            Tree of no greater cost
 ``sitemap.SiteMap.from_design(design)``          Site map
 ``SiteMap.is_free(x, y, width_um)``              Whether a cell fits there
@@ -656,8 +713,11 @@ resistance in ohm and capacitance in fF per um, the leaf target slew, the
 merge tolerance in ps (``tolerance_ps``, 1.0 by default), and the merge
 limits: ``max_stages``, the most cells on one branch (16 by default), and
 ``max_detour_um``, the longest detour of one branch (twice the longest
-unbuffered length by default). A branch's ``cells`` are cell names, from the
-merge node towards the child. ``InputError``, ``InfeasibleMerge`` and
+unbuffered length by default). ``setup_derate`` (the slow corner's derate,
+0 by default, which turns the setup cost off) and ``setup_weight_um`` (100 um
+per ps by default) set the setup cost of section 5.4. A branch's ``cells``
+are cell names, from the merge node towards the child, and its ``delay`` is
+the two-corner delay from the merge point to the child's input. ``InputError``, ``InfeasibleMerge`` and
 ``SessionError`` live in ``errors`` and ``openroad``.
 
 The site map takes ``SiteMap.from_design(design, halo_um, max_unbuffered_um,
@@ -688,6 +748,12 @@ Call                                                    Writes and returns
 ``time_all(config, database, out_dir, spef=None)``      ``cuamba-timing/1``
                                                         per mode and corner,
                                                         sessions in parallel
+``pair_slacks(config, database, out_dir)``              ``cuamba-pairs/1`` per
+                                                        mode at the slow
+                                                        corner; returns
+                                                        ``{(launch, capture):
+                                                        ps}``, the worst over
+                                                        the modes
 ``replay(config, changes, stage, database, out_db)``    The edited database
 ``compare(config, database_a, database_b)``             List of differences
                                                         in netlist, placement

@@ -108,6 +108,19 @@ proc cuamba::open_database {path} {
   set ::cuamba::dbu   [$::cuamba::block getDbUnitsPerMicron]
 }
 
+# Libraries, database, the mode's constraints and the layer RC of a
+# timing session
+proc cuamba::load_mode {session} {
+  foreach path [dict get $session liberty] {
+    read_liberty $path
+  }
+  cuamba::open_database [dict get $session database]
+  foreach path [dict get $session sdc] {
+    read_sdc $path
+  }
+  source [dict get $session rc_script]
+}
+
 # ------------------------------------------------------------------
 # Netlist, placement and routing digest
 # ------------------------------------------------------------------
@@ -434,4 +447,92 @@ proc cuamba::legalize {names} {
   if {$failed} {
     cuamba::fail "legalization failed: $message"
   }
+}
+
+# ------------------------------------------------------------------
+# Worst inter-partition paths
+# ------------------------------------------------------------------
+# The worst setup and hold slack of the paths from each partition instance
+# to each other one, as a list of JSON objects (from, to, setup_ps,
+# hold_ps). A path launches at the first register clock pin of its pin
+# list, and only paths between two partition instances count.
+#
+# The database escapes the brackets of a generated instance name
+# (g_parser\[1\].u_parser), and OpenSTA's full names do not, so a launch
+# instance is looked up by its name without escapes and recorded by its
+# database name, as every other record names it.
+proc cuamba::partition_paths {session} {
+  set block $::cuamba::block
+  set partitions [dict create]
+  set by_plain [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact [dict get $session partitions] $master] >= 0} {
+      dict set partitions [$inst getName] $master
+      dict set by_plain [string map {\\ {}} [$inst getName]] [$inst getName]
+    }
+  }
+  set worst [dict create]
+  foreach {capture master} $partitions {
+    set clock_pin [dict get [dict get $session clock_pins] $master]
+    foreach iterm [[$block findInst $capture] getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] != "INPUT" || [$mterm getName] == $clock_pin} {
+        continue
+      }
+      if {[$iterm getNet] == "NULL"} {
+        continue
+      }
+      set pin "$capture/[$mterm getName]"
+      foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -to [get_pins $pin] -path_delay $delay \
+                    -group_path_count 1000 -endpoint_path_count 1000 \
+                    -unique_paths_to_endpoint]
+        foreach end $ends {
+          # Path pins run from the endpoint back to the clock source. The
+          # launch is the first register clock pin, and the pins behind it
+          # are not queried, since the property crashes on a port.
+          set launch ""
+          foreach path_pin [[$end path] pins] {
+            if {[get_property $path_pin is_register_clock]} {
+              set launch [get_full_name [sta::Pin_instance $path_pin]]
+              break
+            }
+          }
+          if {![dict exists $by_plain $launch]} {
+            continue
+          }
+          set launch [dict get $by_plain $launch]
+          if {$launch == $capture} {
+            continue
+          }
+          set slack [sta::time_sta_ui [$end slack]]
+          set key [list $launch $capture $check]
+          if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+            dict set worst $key $slack
+          }
+        }
+      }
+    }
+  }
+  set pairs [dict create]
+  foreach key [dict keys $worst] {
+    dict set pairs [lrange $key 0 1] 1
+  }
+  set path_records {}
+  foreach pair [lsort [dict keys $pairs]] {
+    lassign $pair launch capture
+    set setup null
+    set hold null
+    if {[dict exists $worst [list $launch $capture setup]]} {
+      set setup [cuamba::jnum [dict get $worst [list $launch $capture setup]] 3]
+    }
+    if {[dict exists $worst [list $launch $capture hold]]} {
+      set hold [cuamba::jnum [dict get $worst [list $launch $capture hold]] 3]
+    }
+    lappend path_records [cuamba::jobject \
+      from [cuamba::jstr $launch] to [cuamba::jstr $capture] \
+      setup_ps $setup hold_ps $hold]
+  }
+  return $path_records
 }

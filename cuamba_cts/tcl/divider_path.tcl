@@ -6,14 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set session [cuamba::read_session]
 
-foreach path [dict get $session liberty] {
-  read_liberty $path
-}
-cuamba::open_database [dict get $session database]
-foreach path [dict get $session sdc] {
-  read_sdc $path
-}
-source [dict get $session rc_script]
+cuamba::load_mode $session
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 

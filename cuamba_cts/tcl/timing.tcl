@@ -9,15 +9,8 @@ set session [cuamba::read_session]
 # ------------------------------------------------------------------
 # Libraries, design and constraints
 # ------------------------------------------------------------------
-foreach path [dict get $session liberty] {
-  read_liberty $path
-}
-cuamba::open_database [dict get $session database]
+cuamba::load_mode $session
 set block $cuamba::block
-foreach path [dict get $session sdc] {
-  read_sdc $path
-}
-source [dict get $session rc_script]
 set_propagated_clock [all_clocks]
 set derate [dict get $session derate]
 set_timing_derate -early [expr {1.0 - $derate}]
@@ -121,71 +114,7 @@ foreach pin $pins {
 # ------------------------------------------------------------------
 # Worst inter-partition paths
 # ------------------------------------------------------------------
-set partitions [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact [dict get $session partitions] $master] >= 0} {
-    dict set partitions [$inst getName] $master
-  }
-}
-set worst [dict create]
-foreach {capture master} $partitions {
-  set clock_pin [dict get [dict get $session clock_pins] $master]
-  foreach iterm [[$block findInst $capture] getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getIoType] != "INPUT" || [$mterm getName] == $clock_pin} {
-      continue
-    }
-    if {[$iterm getNet] == "NULL"} {
-      continue
-    }
-    set pin "$capture/[$mterm getName]"
-    foreach {check delay} {setup max hold min} {
-      set ends [find_timing_paths -to [get_pins $pin] -path_delay $delay \
-                  -group_path_count 1000 -endpoint_path_count 1000 \
-                  -unique_paths_to_endpoint]
-      foreach end $ends {
-        # Path pins run from the endpoint back to the clock source. The
-        # launch is the first register clock pin, and the pins behind it
-        # are not queried, since the property crashes on a port.
-        set launch ""
-        foreach path_pin [[$end path] pins] {
-          if {[get_property $path_pin is_register_clock]} {
-            set launch [get_full_name [sta::Pin_instance $path_pin]]
-            break
-          }
-        }
-        if {$launch == "" || $launch == $capture || ![dict exists $partitions $launch]} {
-          continue
-        }
-        set slack [sta::time_sta_ui [$end slack]]
-        set key [list $launch $capture $check]
-        if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-          dict set worst $key $slack
-        }
-      }
-    }
-  }
-}
-set pairs [dict create]
-foreach key [dict keys $worst] {
-  dict set pairs [lrange $key 0 1] 1
-}
-set path_records {}
-foreach pair [lsort [dict keys $pairs]] {
-  lassign $pair launch capture
-  set setup null
-  set hold null
-  if {[dict exists $worst [list $launch $capture setup]]} {
-    set setup [cuamba::jnum [dict get $worst [list $launch $capture setup]] 3]
-  }
-  if {[dict exists $worst [list $launch $capture hold]]} {
-    set hold [cuamba::jnum [dict get $worst [list $launch $capture hold]] 3]
-  }
-  lappend path_records [cuamba::jobject \
-    from [cuamba::jstr $launch] to [cuamba::jstr $capture] \
-    setup_ps $setup hold_ps $hold]
-}
+set path_records [cuamba::partition_paths $session]
 
 # ------------------------------------------------------------------
 # Electrical limits on the trunk nets
