@@ -691,34 +691,42 @@ class Planner:
         return {"buf": "cuamba_buf_", "dly": "cuamba_dly_", "net": "cuamba_net_"}[prefix] \
             + str(self.counters[prefix])
 
+    # A setup move must leave room for the error of its predicted delay
+    # (a resize was 8.5 ps short on the small case), or the next round's
+    # skew correction takes it back.
+    SETUP_SKEW_MARGIN_PS = 10.0
+
     def recover_setup(self):
-        """Within the bound, delay a capturing partition where that raises setup slack."""
+        """Within the bound, shift a partition's arrival where that raises setup slack."""
         if not self.analysis.within() or self.edits:
             return
         base_worst = self.setup_worst({})
         if base_worst >= 0.0:
             return
+        limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
         best = None
         for leaf in self.trunk["leaves"]:
             if leaf["kind"] not in COUNTED:
                 continue
             for mode in self.modes:
-                allowed, _ = self.allowed_pins(leaf["pin"], mode)
-                if leaf["pin"] not in allowed:
-                    continue
-                for master in self.tech.delay_names:
-                    delta = self.insert_delta(master, leaf["pin"])
+                moves, _, _ = self.candidates(leaf["pin"], mode)
+                for move in moves:
+                    delta = move[3]
                     skews = self.skews(delta)
-                    if any(skew > self.analysis.bound for skew in skews.values()):
+                    if any(skew > max(limit, before) for skew, before
+                           in zip(skews.values(), self.skews().values())):
                         continue
-                    if ("insert", leaf["pin"], master) in self.banned or not self.hold_ok(delta):
+                    if move_key(move) in self.banned or not self.hold_ok(delta):
+                        continue
+                    if move[0] == "insert" and instance_of(move[1]) in self.touched:
                         continue
                     worst = self.setup_worst(delta)
-                    if worst > base_worst + 1.0 and (best is None or worst > best[0]):
-                        best = (worst, ("insert", leaf["pin"], master, delta))
+                    area = self.tech.area(move[2]) if move[0] != "move" else 0.0
+                    key = (-round(worst, 3), area)
+                    if worst > base_worst + 1.0 and (best is None or key < best[0]):
+                        best = (key, move)
         if best is not None and self.apply(best[1]):
-            pin = best[1][1]
-            self.chosen.append((move_key(best[1]), pin, None, best[1][3]))
+            self.chosen.append((move_key(best[1]), best[1][1], None, best[1][3]))
 
     def moves_touching(self, instances):
         """Keys of this round's moves whose predicted change reaches any of the instances."""

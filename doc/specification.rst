@@ -359,9 +359,21 @@ its own. A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
 on the part of its path that it does not share, by a delay cell, a buffer size
 or a detour stage. A move is rejected when it creates an inter-partition hold
-violation in any mode or corner, or moves another mode's arrival. Within the
-skew bound, a move may also shift a partition's arrival to recover
-inter-partition setup slack. Each round is checked again on its timing, and a round that creates or
+violation in any mode or corner, or moves another mode's arrival.
+
+Once every mode and corner is within the bound and the worst
+inter-partition setup slack is negative, a round without corrections may
+shift a partition's arrival to recover that slack. Its candidates are the
+moves of a correction (a delay cell or buffer inserted, a cell resized, or a
+detour stage) on the unshared path of any partition leaf. Of those whose
+predicted skew stays 10 ps inside the bound in every mode and corner (or no
+worse where it already was not), which keep hold and which raise the worst
+setup slack by more than 1 ps, the one with the highest worst setup slack is
+taken, and then the one with the least cell area. The 10 ps leave room for
+the error of the predicted delay, so that a later correction does not take
+the shift back. One such move is made a round.
+
+Each round is checked again on its timing, and a round that creates or
 worsens an inter-partition hold violation is undone and planned again
 without the moves that reached that path. A correction on one mode's own
 leg is made in a round of its own. Rounds stop when every leaf is within the
