@@ -297,17 +297,25 @@ class Planner:
                     return False
         return True
 
-    def setup_worst(self, delta):
-        """Worst inter-partition setup slack over every mode and corner after the move."""
-        worst = None
+    def setup_slacks(self, delta):
+        """Inter-partition setup slack of every pair, mode and corner after the move."""
+        slacks = []
         for (mode, corner), timing in self.timings.items():
             shift = self._shifts(delta, mode, corner)
             for path in timing["paths"]:
                 if path["setup_ps"] is None:
                     continue
-                new = path["setup_ps"] - shift.get(path["from"], 0.0) + shift.get(path["to"], 0.0)
-                worst = new if worst is None else min(worst, new)
-        return worst if worst is not None else 0.0
+                slacks.append(path["setup_ps"] - shift.get(path["from"], 0.0)
+                              + shift.get(path["to"], 0.0))
+        return slacks
+
+    def setup_worst(self, delta):
+        """Worst inter-partition setup slack over every mode and corner after the move."""
+        return min(self.setup_slacks(delta), default=0.0)
+
+    def setup_total(self, delta):
+        """Sum of the negative inter-partition setup slacks after the move."""
+        return sum(min(0.0, slack) for slack in self.setup_slacks(delta))
 
     # ------------------------------------------------------------------
     # Unshared path
@@ -605,7 +613,7 @@ class Planner:
         kind, target, master, delta = move
         if kind == "insert":
             point = target
-            location = self.point_location(point)
+            location = self.insert_location(point)
             width = self.tech.area(master) / self.site_map.row_height if self.site_map else 0.0
             spot = self.site_map.nearest_free(location[0] - width / 2, location[1], width) \
                 if self.site_map else tuple(location)
@@ -651,6 +659,23 @@ class Planner:
             self.applied[key] = self.applied.get(key, 0.0) + value
         self.refresh()
         return True
+
+    # A cell inserted at a pin stands this far up the net towards its
+    # driver. Abutting the pin, it left a net of a few tens of nm, which
+    # the flow's router, held to the clock layers, left unrouted.
+    INSERT_OFFSET_UM = 3.0
+
+    def insert_location(self, point):
+        here = self.point_location(point)
+        _, driver = self.driver_of({"net_in": self.net_of(point)})
+        if driver is None:
+            return here
+        there = driver["location"]
+        length = manhattan(here, there)
+        if length <= 0.0:
+            return here
+        step = min(self.INSERT_OFFSET_UM, 0.5 * length) / length
+        return [here[0] + step * (there[0] - here[0]), here[1] + step * (there[1] - here[1])]
 
     def point_location(self, point):
         name = instance_of(point)
@@ -701,9 +726,11 @@ class Planner:
         if not self.analysis.within() or self.edits:
             return
         base_worst = self.setup_worst({})
+        base_total = self.setup_total({})
         if base_worst >= 0.0:
             return
         limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
+        before = self.skews()
         best = None
         for leaf in self.trunk["leaves"]:
             if leaf["kind"] not in COUNTED:
@@ -713,17 +740,20 @@ class Planner:
                 for move in moves:
                     delta = move[3]
                     skews = self.skews(delta)
-                    if any(skew > max(limit, before) for skew, before
-                           in zip(skews.values(), self.skews().values())):
+                    if any(skews[key] > max(limit, before[key]) for key in skews):
                         continue
                     if move_key(move) in self.banned or not self.hold_ok(delta):
                         continue
                     if move[0] == "insert" and instance_of(move[1]) in self.touched:
                         continue
+                    # every failing pair counts, and the worst may not fall
                     worst = self.setup_worst(delta)
+                    total = self.setup_total(delta)
+                    if worst < base_worst - 1e-6 or total <= base_total + 1.0:
+                        continue
                     area = self.tech.area(move[2]) if move[0] != "move" else 0.0
-                    key = (-round(worst, 3), area)
-                    if worst > base_worst + 1.0 and (best is None or key < best[0]):
+                    key = (-round(total, 3), -round(worst, 3), area)
+                    if best is None or key < best[0]:
                         best = (key, move)
         if best is not None and self.apply(best[1]):
             self.chosen.append((move_key(best[1]), best[1][1], None, best[1][3]))

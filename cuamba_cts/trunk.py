@@ -218,9 +218,19 @@ def build_tree(leaves, tech, bound_ps, site_map=None, k=2.0, m=6, pair_weights=N
         total = estimator.subtree(topology.Node(left=a, right=b, location=(0.0, 0.0)))[1]
         return total - estimator(a) - estimator(b)
 
-    points = [leaf.location for leaf in leaves]
-    shape = topology.cluster(points, k, combine, distance)
-    shape = topology.improve(shape, estimator, m)
+    # A merge mux input of one mode is a leg of its own from the root, which
+    # no other leaf shares, so that a correction on it moves that mode's
+    # arrival alone. Such legs join the tree of the other leaves at its top.
+    nodes = [topology.Node(leaf=index, location=leaf.location) for index, leaf in enumerate(leaves)]
+    legs = [node for node in nodes if leaves[node.leaf].kind == "merge"]
+    shared = [node for node in nodes if leaves[node.leaf].kind != "merge"]
+    if not shared:
+        shared, legs = legs[:1], legs[1:]
+    shape = shared[0]
+    if len(shared) > 1:
+        shape = topology.improve(topology.cluster(shared, k, combine, distance), estimator, m)
+    for leg in legs:
+        shape = topology.Node(left=shape, right=leg, location=(0.0, 0.0))
 
     def realize(node):
         if node.is_leaf:

@@ -342,6 +342,11 @@ group of leaves far from the rest, stands once on the path that the leaves
 it delays share, and that partitions with critical paths between them are
 joined low in the tree.
 
+A merge mux input that serves one mode alone (the test input of
+the bypass mux) is left out of the clustering and joins the tree of the
+other leaves at its top, so that its whole path from the root is a branch of its own that no
+other leaf uses, as the architecture requires of the test leg.
+
 The tree is then embedded top-down. Every trunk cell stands on a free site of the site
 map, which holds the channels and free top-level area and excludes partitions
 and macros with their halos, blockages, placed cells and the cells of
@@ -367,11 +372,17 @@ shift a partition's arrival to recover that slack. Its candidates are the
 moves of a correction (a delay cell or buffer inserted, a cell resized, or a
 detour stage) on the unshared path of any partition leaf. Of those whose
 predicted skew stays 10 ps inside the bound in every mode and corner (or no
-worse where it already was not), which keep hold and which raise the worst
-setup slack by more than 1 ps, the one with the highest worst setup slack is
-taken, and then the one with the least cell area. The 10 ps leave room for
+worse where it already was not), which keep hold, leave the worst setup slack
+no lower and raise the sum of the negative setup slacks of every pair, mode
+and corner by more than 1 ps, the one with the highest sum is taken, then the
+one with the highest worst slack, and then the one with the least cell area. The 10 ps leave room for
 the error of the predicted delay, so that a later correction does not take
 the shift back. One such move is made a round.
+
+A cell that a round inserts at a pin stands 3 um up the net towards its
+driver (or half way, on a shorter net), so that no trunk net is left a few
+tens of nm long between abutting cells, which the flow's router, held to the
+trunk layers for clock nets, can leave unrouted.
 
 Each round is checked again on its timing, and a round that creates or
 worsens an inter-partition hold violation is undone and planned again
