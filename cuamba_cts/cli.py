@@ -380,10 +380,9 @@ def build_trees(inputs):
                          slope=_pin_slope(inputs, master, load, pin)))
     if not main:
         raise InputError(config.design.database, config.clocks.root_net, "root net has no clock sink")
-    weights, critical = pair_criticality(main, represents, inputs.pair_slacks,
-                                         config.balance.period_ps)
-    tree = build_tree(main, tech, bound, inputs.site_map, pair_weights=weights,
-                      critical=critical)
+    weights = pair_weights(main, represents, inputs.pair_slacks,
+                           config.balance.period_ps)
+    tree = build_tree(main, tech, bound, inputs.site_map, pair_weights=weights)
     inputs.leaves = list(main) + [leaf for record in mux_records for leaf in record["leaves"]]
     root = design["root"]
     sources.insert(0, embedding.Source(root["net"], root["driver"], tuple(root["location"]), tree))
@@ -402,12 +401,6 @@ FLOOR_FRACTION = 0.05
 def pair_weights(leaves, represents, slacks, period_ps):
     """Setup weight of each pair of leaves, {(i, j): ps}, from the worst
     slack of the paths between the partitions they stand for."""
-    return pair_criticality(leaves, represents, slacks, period_ps)[0]
-
-
-def pair_criticality(leaves, represents, slacks, period_ps):
-    """The pair weights, and the critical pairs: those with a path whose
-    slack lies below the floor's share of the margin, heaviest first."""
     margin = CRITICAL_FRACTION * period_ps
     floor = FLOOR_FRACTION * period_ps
 
@@ -426,23 +419,17 @@ def pair_criticality(leaves, represents, slacks, period_ps):
         else:
             stands_for.append([plain(name) for name in represents.get(leaf.pin, [])])
     weights = {}
-    critical = []
     for i in range(len(leaves)):
         for j in range(i + 1, len(leaves)):
             total = 0.0
-            lowest = float("inf")
             for a in stands_for[i]:
                 for b in stands_for[j]:
                     for key in ((a, b), (b, a)):
                         if key in worst:
                             total += max(margin - worst[key], floor)
-                            lowest = min(lowest, worst[key])
             if total > 0.0:
                 weights[(i, j)] = total
-            if lowest < margin - floor:
-                critical.append((i, j))
-    critical.sort(key=lambda pair: (-weights[pair], pair))
-    return weights, critical
+    return weights
 
 
 def _pair(function):

@@ -191,14 +191,11 @@ def _relaxed(tech, tolerance):
     return _RELAXED[key]
 
 
-def build_tree(leaves, tech, bound_ps, site_map=None, k=2.0, m=6, pair_weights=None,
-               critical=()):
+def build_tree(leaves, tech, bound_ps, site_map=None, k=2.0, m=6, pair_weights=None):
     """Topology by clustering and improvement, then two-corner merges bottom-up.
 
     pair_weights: {(i, j): weight} over leaf indices, the setup criticality
-    of the paths between leaves i and j (see _Estimator). critical: pairs
-    of leaf indices, heaviest first, that are merged as siblings before the
-    clustering.
+    of the paths between leaves i and j (see _Estimator).
     """
     if not leaves:
         raise ValueError("no leaves")
@@ -229,25 +226,9 @@ def build_tree(leaves, tech, bound_ps, site_map=None, k=2.0, m=6, pair_weights=N
     shared = [node for node in nodes if leaves[node.leaf].kind != "merge"]
     if not shared:
         shared, legs = legs[:1], legs[1:]
-    # A critical pair stands as siblings, so that the clock path its two
-    # partitions do not share is the least the tree allows. Pairs are taken
-    # heaviest first, each leaf in one pair at most, and the improvement
-    # step is kept only where it splits none of them.
-    units = {node.leaf: node for node in shared}
-    pairs = []
-    for i, j in critical:
-        if i in units and j in units and units[i].is_leaf and units[j].is_leaf and i != j:
-            pair = topology.Node(left=units[i], right=units[j], location=combine(units[i], units[j]))
-            units[i] = units[j] = pair
-            pairs.append(pair)
-    shared = list({id(node): node for node in units.values()}.values())
     shape = shared[0]
     if len(shared) > 1:
-        shape = topology.cluster(shared, k, combine, distance)
-        improved = topology.improve(shape, estimator, m)
-        kept = {node.key for node in improved.nodes()}
-        if all(pair.key in kept for pair in pairs):
-            shape = improved
+        shape = topology.improve(topology.cluster(shared, k, combine, distance), estimator, m)
     for leg in legs:
         shape = topology.Node(left=shape, right=leg, location=(0.0, 0.0))
 

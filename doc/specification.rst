@@ -342,12 +342,6 @@ group of leaves far from the rest, stands once on the path that the leaves
 it delays share, and that partitions with critical paths between them are
 joined low in the tree.
 
-A pair whose worst slack lies below 0.05 T is critical. Critical pairs are
-merged as siblings before the clustering, heaviest first and each leaf in one
-pair at most, so that the clock path their two partitions do not share is
-the least the tree allows, and the improvement step is kept only where it
-splits none of them.
-
 A merge mux input that serves one mode alone (the test input of
 the bypass mux) is left out of the clustering and joins the tree of the
 other leaves at its top, so that its whole path from the root is a branch of its own that no
