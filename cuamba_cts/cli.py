@@ -666,7 +666,7 @@ def _publish(work, output):
 
 def _discard(work, error):
     """Drop a failed run's folder, but keep it after an OpenROAD failure for its logs."""
-    if type(error).__name__ == "SessionError":
+    if any(cls.__name__ == "SessionError" for cls in type(error).__mro__):
         kept = work.parent / f"{work.name[1:].rsplit('.', 1)[0]}.failed"
         shutil.rmtree(kept, ignore_errors=True)
         work.rename(kept)
@@ -765,7 +765,25 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
         edits_json.parent.mkdir(parents=True, exist_ok=True)
         _write_json(edits_json, refining.edits_document(stage, edits))
         keep, saved = _save_round(work, stage)
-        result = openroad.apply_edits(config, database, edits_json, work)
+        try:
+            result = openroad.apply_edits(config, database, edits_json, work)
+        except openroad.OffRangeError as error:
+            # The router took a trunk net off the trunk layers. The round is
+            # undone and planned again without its moves, as for hold.
+            _restore_round(work, stage, keep, saved)
+            trunk.clear()
+            trunk.update(trunk_before)
+            inputs.site_map = sites_before
+            rejections += 1
+            target = work / "rejected" / f"{stage}_{number + 1}_try{rejections}"
+            target.mkdir(parents=True)
+            os.replace(edits_json, target / "edits.json")
+            banned |= {item[0] for item in planner.chosen}
+            print(f"cuamba-cts: {stage} round {number + 1} undone, "
+                  f"{str(error).splitlines()[0]} ({target.name})", file=sys.stderr)
+            if rejections >= MAX_REJECTIONS:
+                break
+            continue
         after = _database_after(result, work, "final.odb" if stage == "final" else "trunk.odb")
         # The place stage's SPEF holds the trunk nets only, and time_all
         # extracts them again itself. The final stage's SPEF holds every net.
@@ -1063,7 +1081,7 @@ def main(argv=None):
         print(f"{args.config}: trunk: {error}", file=sys.stderr)
         return 2
     except CuambaError as error:
-        if type(error).__name__ == "SessionError":
+        if any(cls.__name__ == "SessionError" for cls in type(error).__mro__):
             print(f"{args.config}: openroad session: {error}", file=sys.stderr)
             return 3
         print(f"{error}", file=sys.stderr)

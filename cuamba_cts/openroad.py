@@ -57,6 +57,10 @@ class SessionError(CuambaError):
         super().__init__(text)
 
 
+class OffRangeError(SessionError):
+    """A routed trunk net left the trunk layers for longer than pin access needs."""
+
+
 # ------------------------------------------------------------------
 # Session plumbing
 # ------------------------------------------------------------------
@@ -403,7 +407,10 @@ def _finish_edit(out_dir, session, log, name, stage):
         if key not in summary:
             raise SessionError(f"{name}: {session['out_summary']} has no {key}", log)
     if summary["errors"]:
-        raise SessionError(f"{name}: " + "; ".join(summary["errors"]), log)
+        over = [net for net, entry in summary["off_range"].items()
+                if entry["um"] > entry["limit_um"]]
+        kind = OffRangeError if len(over) == len(summary["errors"]) else SessionError
+        raise kind(f"{name}: " + "; ".join(summary["errors"]), log)
 
     # The final stage leaves the placed trunk database and its SPEF as
     # they were, and its SPEF holds every net

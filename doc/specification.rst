@@ -386,7 +386,9 @@ trunk layers for clock nets, can leave unrouted.
 
 Each round is checked again on its timing, and a round that creates or
 worsens an inter-partition hold violation is undone and planned again
-without the moves that reached that path. A correction on one mode's own
+without the moves that reached that path. A round whose rerouting takes a
+trunk net off the trunk layers for longer than pin access allows is undone
+and planned again without any of its moves. A correction on one mode's own
 leg is made in a round of its own. Rounds stop when every leaf is within the
 bound,
 setup and hold are not improved further, or no move helps. Every residual
