@@ -706,18 +706,22 @@ Call                                             Result
                                                  ``detour_um``, ``cells``),
                                                  ``area_um2`` and
                                                  ``residual`` (a ``Pair``)
-``topology.cluster(points, k, combine=None,      Binary tree over the points;
-distance=None)``                                 ``distance(a, b)`` of two
-                                                 ``topology.Node`` defaults
-                                                 to the Manhattan distance
-``trunk.build_tree(leaves, tech, bound_ps,       Balanced ``TreeNode`` over
-site_map=None, pair_weights=None)``              ``trunk.Leaf`` objects;
-                                                 ``pair_weights`` is
+``topology.cluster(points, k, ...)``             Binary tree over the points;
+                                                 ``combine`` and ``distance``
+                                                 take two ``topology.Node``,
+                                                 the distance by default the
+                                                 Manhattan one
+``trunk.build_tree(leaves, tech, ...)``          Balanced ``TreeNode`` over
+                                                 ``trunk.Leaf`` objects, with
+                                                 ``bound_ps``, ``site_map`` and
+                                                 ``pair_weights``, a dict
                                                  ``{(i, j): weight}`` over
                                                  leaf indices (section 5.4)
-``cli.pair_weights(leaves, represents, slacks,   ``{(i, j): weight}`` from
-period_ps)``                                     ``{(launch, capture): ps}``
-                                                 and ``represents``, the
+``cli.pair_weights(leaves, represents, ...)``    ``{(i, j): weight}`` from
+                                                 ``slacks``, a dict
+                                                 ``{(launch, capture): ps}``,
+                                                 ``period_ps`` and
+                                                 ``represents``, the
                                                  partitions that a divider or
                                                  mux leaf stands for, by pin
 ``merge.branch_delays(a, b, estimate)``          The delays of the branches
