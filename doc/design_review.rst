@@ -57,8 +57,10 @@ R6    Medium   With both corners in one       Each mode and corner is timed  ``t
                too.
 R7    Medium   Test-mode offsets corrected    The bypass mux is a merge      ``test_finding7_test_leg_only``,
                below the bypass mux move      point with one input per mode. ``test_finding7_functional_arrival_unchanged_by_test_leg``
-               functional arrival, and the    Test-mode corrections go on    (tool). Full-size judge: not run
-               rounds swing between modes.    the test leg alone.
+               functional arrival, and the    Test-mode corrections go on    (tool). Full-size judge, depth 3 (run 4 of
+               rounds swing between modes.    the test leg alone, which      runs/2026-12-21-full-depth3-tool.md): test-mode skew 15.6 ps
+                                              joins the trunk at its top.    slow and 18.2 ps fast. Functional arrival unchanged by the
+                                                                             test-mode corrections: not checked at full size
 R8    Medium   Synthesized sizes understate   Cells are counted in the final Full partition runs at 1350 ps: 13,062, 17,029 and 13,608
                placed sizes by 8 to 24%, so   placed netlist. RTL parameters placed cells against 12,000, 16,000 and 14,000
                run-time budgets are set for   are set before T is fixed.
@@ -70,16 +72,19 @@ R10   High     The change list ends before    The change list has a stage    ``t
                the last refine round, so      final for the routed database, ``test_replay_final_stage_refuses_unrouted_database`` (tool)
                replay reproduces an older     and replay compares against
                trunk than the one judged.     the judged database.
-R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba runs (runs/2026-12-21-full-swchip.md): at depth 2
-               halve the setup failures of a  partition's arrival within the the baseline has none to halve and the cuamba run has 244; at
-               baseline already balanced at   bound to recover               depth 3 the cuamba run did not finish. Open
+R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba runs on the frozen depth-3 chip
+               halve the setup failures of a  partition's arrival within the (runs/2026-12-21-full-depth3-tool.md): 39 and 58 failing endpoints
+               baseline already balanced at   bound to recover               against the baseline's 66 and a bar of 33, and a third attempt
+                                                                             stopped in the flow's routing. Missed
                the slow corner.               inter-partition setup slack,
                                               to be confirmed on the
                                               baseline before the chip is
                                               frozen.
 R12   High     A refine move after the last   Every refine round times       ``test_refine_rejects_hold_violation``,
-               hold repair leaves an          inter-partition hold in all    ``test_refine_rejects_hold_violation_on_routed_database``
-               inter-partition hold violation modes and corners and rejects  (tool). Full-size judge: not run
+               hold repair leaves an          inter-partition hold in all    ``test_refine_rejects_hold_violation_on_routed_database``,
+               inter-partition hold violation modes and corners and rejects  ``test_timing_paths_name_escaped_partitions`` (tool). Full-size
+                                                                             judge, depth 3 (run 4): no inter-partition hold violation against
+                                                                             52 in the baseline
                that nothing fixes.            a move that creates or worsens
                                               a violation.
 R13   High     A grant held for one clk_div2  The buffers get a phase enable Testbench checks of one dequeue per grant and no lost report,

@@ -40,13 +40,15 @@ database, by a flat OpenSTA judge of the whole chip.
 
     python3 -m pip install -e .
     cuamba-cts check  --config CONFIG.toml
-    cuamba-cts build  --config CONFIG.toml [--database PLACED.odb] [--output DIR]
-    cuamba-cts refine --config CONFIG.toml --database ROUTED.odb --spef ROUTED.spef
+    cuamba-cts build  --config CONFIG.toml [--database PLACED.odb] [--output DIR] [--threads N]
+    cuamba-cts refine --config CONFIG.toml --database ROUTED.odb --spef ROUTED.spef [--threads N]
     cuamba-cts replay --config CONFIG.toml --changes changes.tcl --stage place \
                       --database FRESH.odb --output OUT.odb --compare REFERENCE.odb
 
 tests/cases/small/cuamba.toml is a complete configuration of the small test
 case (`python3 tests/cases/small/build.py` builds its placed database).
+`--threads` (or CUAMBA_THREADS) sets the threads of the routing sessions,
+3 by default; the timing sessions run one thread each, three at once.
 
 ## Tests
 
@@ -68,88 +70,92 @@ against flow/frozen.txt.
 ## Status
 
 The full-size figures below come from the runs recorded in
-runs/2026-12-21-full-swchip.md: the chip's flow and sources at commit
-a8d6748 with IFACE_DEPTH 2 and at 7341b50 with the frozen IFACE_DEPTH 3
-(flow/frozen.txt), and the tool at commit cd1688b (depth 2). The small
-case's figures come from runs/2026-12-21-small-case-tool.md.
+runs/2026-12-21-full-depth3-tool.md: the chip's flow and sources frozen at
+commit 7341b50 (T = 1200 ps, IFACE_DEPTH = 3, flow/frozen.txt), and the
+tool at commit b6b08ea (run 4). The tool at the head of main differs from
+b6b08ea only in undoing a refine round whose rerouting leaves the trunk
+layers, which did not happen in run 4. The depth-2 comparison of the first
+freeze is in runs/2026-12-21-full-swchip.md, and the small case's figures
+in runs/2026-12-21-small-case-tool.md.
 
-The chip is frozen at T = 1200 ps and IFACE_DEPTH = 3, where the stock
-baseline's slow-corner WNS is -105.4 ps (-0.088 T) with 66 failing
-inter-partition setup endpoints on two parser-to-buffer pairs. The tool's
-full run on that baseline had not finished at the stop (known issue 4), so
-the comparison below is the one at IFACE_DEPTH = 2, the first freeze, on
-the same flow.
+The stock baseline of the frozen chip has a slow-corner WNS of -105.4 ps
+(-0.088 T) with 66 failing inter-partition setup endpoints on two
+parser-to-buffer pairs. A noise run with another detailed-router seed came
+out identical to it, so every noise band is zero.
 
-Met on swchip at full size (arrangement A, T = 1200 ps, depth 2), judged
-flat by OpenSTA against the stock tree builder on the same placed database:
-- Leaf skew within the 36 ps bound in both modes at both corners: 19.9 and
-  14.7 ps in func, 28.4 and 14.7 ps in test (slow, fast), against 588 and
-  276 ps (func) for the stock tree, which clocks the scheduler behind the
+Met on swchip at full size (arrangement A, depth 3), judged flat by OpenSTA
+against the stock tree builder on the same placed database (run 4):
+- Leaf skew within the 36 ps bound in both modes at both corners: 26.1 and
+  24.7 ps in func, 15.6 and 18.2 ps in test (slow, fast), against 619.9 and
+  299.2 ps (func) for the stock tree, which clocks the scheduler behind the
   divider about 570 ps late.
-- No inter-partition hold violation (34 in the baseline), no trunk slew,
+- No inter-partition hold violation (52 in the baseline), no trunk slew,
   capacitance or fanout violation, no router violation.
-- Top-level cell area 174.2 um2 against 184.2 um2, and typical power no
-  higher than the baseline's.
-- Tool run time 8.7 minutes without rerouting (build 408 s, refine on the
-  routed database 112 s), against the 20-minute bar, at depth 2; the build
-  at depth 3 went past it (known issue 4).
-- `signoff run --only placement,routing,electrical,equiv` on both final
-  tops: placement, routing and logic equivalence pass on the baseline and on
-  the cuamba run (electrical fails on both, known issue 6).
+- Top-level cell area 318.1 um2 against 324.2 um2, wire length 185,611 um
+  against 188,231 um, and typical power no higher than the baseline's.
+- Slow-corner setup TNS -2.6 ns against -19.7 ns, and setup WNS at the fast
+  and typical corners no worse than the baseline's.
+- Tool run time 9.6 minutes without rerouting (build 468 s, refine on the
+  routed database 109 s, 12 threads), against the 20-minute bar.
+- `signoff run --only placement,routing,electrical,equiv` on both depth-3
+  tops (baseline and run 4): placement, routing and logic equivalence pass
+  (electrical fails on data nets, 6 pins against 1, known issue 6).
 - The change list replays both stages onto fresh databases with the same
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
   and judge ran from committed make targets; `make test` runs in CI with
   the reduced testbench and four planted faults, each caught.
 
-Missed (known issues 1 to 6): inter-partition setup (244 failing endpoints
-against none at depth 2, WNS -151.0 against -63.5 ps), wire length (+1.0%),
-the slack figures at every corner, the tool's run on the frozen depth-3
-baseline, the packet buffer's own closure at T, and sign-off's slew check
-on both tops.
+Missed (known issues 1, 2 and 5): inter-partition setup failing endpoints
+(58 against a bar of at most 33, the baseline's 66 halved; the best of
+three attempts had 39, and the third gave no figure), slow-corner setup WNS (-122.9 against -105.4 ps),
+and the packet buffer's own closure at T.
 
 ## Known issues
 
-1. Inter-partition setup is worse with the tool's trunk: 244 failing
-   endpoints on three partition pairs against none, slow WNS -151.0 ps
-   against -63.5 ps, TNS -221 ns against -31 ns, and fast and typical
-   setup WNS 31 and 77 ps lower. The tool balances the scheduler's divided
-   clock by delaying every other partition by about 400 ps, mostly in HB
-   delay cells, so both ends of each inter-partition path carry about
-   950 ps of clock path that is barely shared, and the 5% derates on it
-   cost about 100 ps more than on the stock 560 ps trees. One top-level net
-   from g_buffer[1] to g_parser[2] also came out 19 fF heavier beside the
-   trunk's M6 and M7 wires, and the flow's repair, which times both corners
-   in one session, left it (runs/2026-12-21-full-swchip.md). The merge cost
-   does not count derate on divergent clock path, and setup-aware refine
-   (design review R11) cannot undo 400 ps of insertion.
-2. Wire length is 1.0% over the baseline's (189,925 against 188,112 um),
-   with a noise band of zero.
-3. The noise run with another detailed-router seed came out identical to
-   the baseline in every figure, so every noise band is zero and the bars
-   "no worse than the baseline by more than its noise band" demand no
-   worse at all.
-4. The tool's run on the frozen baseline (IFACE_DEPTH = 3) did not finish
-   before the stop: its first build stopped on the hierarchical divider pin
-   (fixed in commit bceb592), and the second spent over 45 minutes in the
-   first repair pass of the trunk's detailed routing, which runs over the
-   whole die (build/top/full_d3/cuamba). The trunk's route had taken under
-   7 minutes at depth 2. So the bar "at most half the baseline's failing
-   inter-partition endpoints" (66 at depth 3) has not been judged, and the
-   trunk route's time depends on the violations that its first pass
-   leaves. At depth 2 the baseline has no failing inter-partition endpoint
-   (WNS -63.5 ps, set inside g_parser[3]), which is why the freeze moved.
+1. Inter-partition setup failing endpoints miss the bar of at most half the
+   baseline's 66. Three attempts were made on the frozen chip
+   (runs/2026-12-21-full-depth3-tool.md): a balanced trunk whose refine
+   rounds, through a name bug, saw no inter-partition path (run 2, 39
+   failing, the best figure); a setup-aware topology with working setup
+   recovery (run 4, 58); and critical pairs merged first (run 5), whose
+   trunk the flow's detailed router stopped on (DRT-0206), so it has no
+   figure.
+   Every failing endpoint lies on g_parser[1] to g_buffer[0] or g_parser[3]
+   to g_buffer[1]. The first pair's data path through the top-level
+   interface stage exceeds T before any clock is applied (-113 ps on the
+   placed database with ideal clocks; the second pair has +64 ps). A
+   balanced trunk can shift a partition by a few
+   tens of ps within the 36 ps bound, while derate on the clock path the
+   two partitions do not share takes 30 to 40 ps, and the flow's repair
+   after each tree changes the data path by up to 16 ps.
+2. Slow-corner setup WNS is -122.9 ps in run 4 against -105.4 ps in the
+   baseline (-144.1 ps in run 2), with a noise band of zero, for the reason
+   of item 1.
+3. The noise runs with another detailed-router seed came out identical to
+   the baseline in every figure at depth 2 and depth 3, so every noise band
+   is zero and the bars "no worse than the baseline by more than its noise
+   band" demand no worse at all.
+4. The critical-pair merge of run 5 (commit 806d1fb) put the small case's
+   divided leaf 43.3 ps off its 12 ps bound and was reverted, so the
+   topology cannot yet make a critical pair siblings without losing
+   balance elsewhere. A trial that clustered the top-level registers apart
+   was dropped for the same reason (81.7 ps off on the small case).
 5. T is 1200 ps with the full packet buffer 34.9 ps short of setup at its
-   own level. A second attempt at 1250 ps with a 50 ps repair margin came
-   out at -91.7 ps after global routing and was stopped
-   (runs/2026-12-21-partitions-t1200.md). The parser closes with 6.7 ps and
-   the scheduler with 133.2 ps to spare. Only two attempts were made.
-6. Sign-off's electrical check fails on both full tops at the slow corner:
-   6 top-level data nets over the 320 ps slew limit in the baseline (worst
-   place2444/Y, 456 ps) and 10 in the cuamba run (worst 444 ps); the flow's
-   repair leaves them, and no trunk net is among them. Sign-off's drc, lvs,
-   antenna, power and timing checks were not run on the tops, because drc
-   alone takes most of an hour at a top.
+   own level. Three attempts were made (runs/2026-12-21-partitions-t1200.md):
+   1200 ps with no repair margin (-34.9 ps routed), 1250 ps with a 50 ps
+   margin on every repair (-91.7 ps after global routing, stopped), and
+   1200 ps with a 40 ps margin on the global-route repair alone, whose
+   repair met its target but which OpenROAD stopped twice with DRT-9419 in
+   the global router's incremental update. The parser closes with 6.7 ps
+   and the scheduler with 133.2 ps to spare.
+6. Sign-off's electrical check fails on every full top at the slow
+   corner, on top-level data nets over the 320 ps slew limit that the
+   flow's repair leaves: 6 pins on the depth-3 baseline (worst
+   channel_rep2847/A, 394.5 ps) and 1 on the depth-3 cuamba run 4
+   (place2762/Y, 322.8 ps). No trunk net is among them. Sign-off's drc,
+   lvs, antenna, power and timing checks were not run on the tops, because
+   drc alone takes most of an hour at a top.
 7. The partitions are hardened at 56 to 58% utilization, below the 65%
    planned, and the top's own cells fill 0.1% of its free area.
 8. The trunk rule is double spacing at the minimum width, because the width
@@ -157,15 +163,15 @@ on both tops.
 9. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a
    strict expected failure: the small case's trunk converges with no round
    that edits the test leg alone, so the check has nothing to compare.
+   Functional arrival unchanged by test-mode corrections has not been
+   checked at full size either.
 10. The resize delay predicted by refine was short by 8.5 ps on the small
-   case; the timed re-check of each round catches it, and its undo path has
-   run only against recorded timing.
+    case; the timed re-check of each round catches it, and setup recovery
+    keeps 10 ps inside the bound for it.
 11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
     because its routing alone takes close to an hour; CI runs the tool end
     to end on the small case. The reduced top was last built before the
-    interface stage and the constraints changed, and its cuamba run stopped
-    at the refine round that the fill fix of commit cd1688b later mended;
-    it was not run again.
+    interface stage and the constraints changed.
 12. `cuamba-cts eco` is not built.
 13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans; arrangement B has not been placed.
@@ -177,12 +183,30 @@ on both tops.
     would harden every partition again.
 17. The flow's own final report times both corners in one session and
     differs from the judge by hundreds of ps on paths to and from the
-    divided clock (reduced baseline: -226 ps of fast setup where the judge
-    read +218 ps); only the judge's figures are used.
-18. No unit test covers a hierarchical leaf name such as u_div/register/CLK;
-    the cut at the first '/' (fixed in commit bceb592) was found by the
-    depth-3 run on the full chip.
-19. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
+    divided clock; only the judge's figures are used.
+18. Bracketed partition names are covered by tests/tool/test_escaped_names.py,
+    but no test has an instance name that holds a '/' of its own.
+19. Until commit 818ffcb the tool's timing sessions dropped every
+    inter-partition path whose launch had a bracketed name, so the refine
+    rounds of the depth-2 run and of run 2 checked neither setup nor hold
+    between partitions. The depth-2 figures predate the fix.
+20. The flow reroutes the tool's trunk nets, and twice its detailed router
+    failed on them: in run 3 two nets between abutting refine inserts were
+    left unrouted (the router is held to M6 and M7 for clock nets), and in
+    run 5 it stopped with DRT-0206 (checkConnectivity) on cuamba_net_31, the
+    output of a detour stage near the die's top edge. Inserts now stand
+    3 um off their pin, but the tool does not check that every trunk net
+    survives the flow's routing. The undo of a round whose own rerouting leaves the
+    trunk layers has not run in a test.
+21. The test `test_finding6_fast_corner_own_session` is a strict expected
+    failure since the setup-aware topology (commit 818ffcb and after): on
+    the small case the tool's fast-corner arrival at the divided leaf is
+    299.7 ps against 297.5 ps from a session of its own with one corner
+    loaded, 2.2 ps apart where 2 ps are allowed. The tool's sessions load
+    one corner each, as finding 6 requires. The cause of the 2.2 ps was not
+    found; the two sessions take the parasitics of nets off the trunk
+    differently (a placement estimate against extraction).
+22. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them

@@ -35,10 +35,36 @@ so far only taken slack away.
 | 99522d5 | 1200 | 0 | +0.24 | -34.9 |
 | d2c6cc4 | 1250 | 50 | -91.7 | not routed |
 
+## Third attempt, 1200 ps with a margin on the global-route repair
+
+The loss from global route to the routed and extracted database was 35 ps
+at 1200 ps and 34 ps at 1350 ps, so the third attempt kept the 1200 ps
+netlist and placement and asked only the repair after global routing for
+40 ps more. The packet buffer was taken through its clock tree with the
+committed settings into a folder of its own
+(build/partition/trial_grt40/pkt_buffer), then routed with
+
+    make -f flow/partition/Makefile KIND=pkt_buffer VARIANT=full PERIOD_PS=1200 \
+      RUN_DIR=build/partition/trial_grt40/pkt_buffer SETUP_SLACK_MARGIN=40 views record
+
+The repair found 380 endpoints below the 40 ps target and ended with none
+below it (its WNS column at +4.2 ps, total negative slack 0). The legalization
+after it passed, and the global router's incremental update then stopped
+OpenROAD with "DRT-9419 Inst _18445_ not found in insts_set_". A second try
+with SKIP_PIN_SWAP = 1 stopped on the same error, so the attempt gave no
+routed database.
+
+| Run | T (ps) | Margin | pkt_buffer slow setup after global route | after routing |
+|---|---|---|---|---|
+| 99522d5 | 1200 | 0 | +0.24 | -34.9 |
+| d2c6cc4 | 1250 | 50 (every repair) | -91.7 | not routed |
+| trial_grt40 | 1200 | 40 (global route only) | repair's WNS +4.2 against its 40 ps target | stopped by DRT-9419 |
+
 ## Outcome
 
-T stays at 1200 ps with the packet buffer 34.9 ps short at its own level,
-listed as a known issue, and the flow settings went back to those of the
+Three attempts have been made. T stays at 1200 ps with the packet buffer
+34.9 ps short at its own level (the best routed figure), listed as a known
+issue, and the flow settings went back to those of the
 1200 ps run. The top level is built from the 1200 ps views, which
 flow/partition/views_ready.py accepts only with the packet buffer named in
 --accept-open (PARTITION_OPEN in flow/chip.mk). The miss lies inside the

@@ -12,6 +12,7 @@ the repository.
 | [2026-12-21-faults-1.md](2026-12-21-faults-1.md) | Planted-fault runs | Faults 1, 2 and 4 missed at first, each caught after a test of the behaviour was added |
 | [2026-12-21-small-case-tool.md](2026-12-21-small-case-tool.md) | The tool on the small case | Within the bound at stage place after the delay-model fixes; over it at stage final |
 | [2026-12-21-period-t1200.md](2026-12-21-period-t1200.md) | Period trials after cutting the partition-side stages | Reduced chip closes at 1200 ps; full runs at 1200 ps unfinished |
-| [2026-12-21-partitions-t1200.md](2026-12-21-partitions-t1200.md) | Full partitions routed at T = 1200 ps | Parser and scheduler close, packet buffer misses slow setup by 34.9 ps; a 1250 ps attempt with a repair margin came out worse, T stays 1200 ps with the miss listed |
+| [2026-12-21-partitions-t1200.md](2026-12-21-partitions-t1200.md) | Full partitions routed at T = 1200 ps, and two more attempts for the packet buffer | Parser and scheduler close, packet buffer misses slow setup by 34.9 ps; a 1250 ps attempt with a repair margin came out worse, and a 1200 ps attempt with a margin on the global-route repair stopped on DRT-9419; T stays 1200 ps with the miss listed |
 | [2026-12-21-reduced-top-1200.md](2026-12-21-reduced-top-1200.md) | Reduced start database, stock baseline and judge at 1200 ps; depth trials | Judge ran end to end; top stage too coarse and a missing multicycle path found; stage rewritten in steps |
-| [2026-12-21-full-swchip.md](2026-12-21-full-swchip.md) | Full-size start database, stock baseline, noise run, cuamba run and judge | Skew, hold, area, electrical and run-time bars met; inter-partition setup, slack and wire length missed; picture in 2026-12-21-full-cuamba-trunk.png |
+| [2026-12-21-full-swchip.md](2026-12-21-full-swchip.md) | Full-size start database, stock baseline, noise run, cuamba run and judge | Skew, hold, area, electrical and run-time bars met; inter-partition setup, slack and wire length missed |
+| [2026-12-21-full-depth3-tool.md](2026-12-21-full-depth3-tool.md) | The tool on the frozen depth-3 chip, noise run at depth 3 | Skew, hold, area, wire, power and run-time bars met; failing inter-partition endpoints missed in three attempts (best 39 against a bar of 33); picture in 2026-12-21-full-depth3-cuamba-trunk.png |
