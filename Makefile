@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)
+# Threads of the tool's routing sessions. The trunk's detailed routing gave
+# the same database on 3 and 12 threads, so this sets only the run time.
+export CUAMBA_THREADS ?= 8
 
 .PHONY: test unit tool rtl faults full small
 
