@@ -206,7 +206,12 @@ and the packet buffer's own closure at T.
     one corner each, as finding 6 requires. The cause of the 2.2 ps was not
     found; the two sessions take the parasitics of nets off the trunk
     differently (a placement estimate against extraction).
-22. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
+22. `.ci/run` took 23.1 minutes on a clean clone of commit cfbd4f9 (pytest
+    20.3 minutes), over the 20-minute aim. The routed small case's refine
+    fixture alone takes 8 to 10 minutes, since setup recovery and its hold
+    undo now make several rerouted rounds; 8 routing threads saved under
+    two minutes of it.
+23. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them
