@@ -56,6 +56,11 @@ def _openroad():
     return openroad
 
 
+def _is_session_error(error):
+    """Whether an error is an OpenROAD session's, without importing the session module."""
+    return any(cls.__name__ == "SessionError" for cls in type(error).__mro__)
+
+
 def _session_error(openroad):
     return getattr(openroad, "SessionError", CuambaError)
 
@@ -666,7 +671,7 @@ def _publish(work, output):
 
 def _discard(work, error):
     """Drop a failed run's folder, but keep it after an OpenROAD failure for its logs."""
-    if any(cls.__name__ == "SessionError" for cls in type(error).__mro__):
+    if _is_session_error(error):
         kept = work.parent / f"{work.name[1:].rsplit('.', 1)[0]}.failed"
         shutil.rmtree(kept, ignore_errors=True)
         work.rename(kept)
@@ -731,13 +736,22 @@ def _restore_round(work, stage, keep, saved):
 
 
 def _set_aside(work, stage, number, attempt):
-    """Moves a rejected round's timing and edits under rejected/, out of the kept rounds."""
+    """Moves a rejected round's timing, where it was timed, and edits under rejected/."""
     name = f"{stage}_{number}"
     target = work / "rejected" / f"{name}_try{attempt}"
     target.mkdir(parents=True)
-    os.replace(work / "timing" / name, target / "timing")
+    if (work / "timing" / name).exists():
+        os.replace(work / "timing" / name, target / "timing")
     os.replace(work / "edits" / f"{name}.json", target / "edits.json")
     return target
+
+
+def _undo_round(work, stage, keep, saved, trunk, trunk_before, number, attempt):
+    """Puts the files and the trunk back as they were before a round, and sets the round aside."""
+    _restore_round(work, stage, keep, saved)
+    trunk.clear()
+    trunk.update(trunk_before)
+    return _set_aside(work, stage, number, attempt)
 
 
 def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
@@ -770,17 +784,13 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
         except openroad.OffRangeError as error:
             # The router took a trunk net off the trunk layers. The round is
             # undone and planned again without its moves, as for hold.
-            _restore_round(work, stage, keep, saved)
-            trunk.clear()
-            trunk.update(trunk_before)
             inputs.site_map = sites_before
             rejections += 1
-            target = work / "rejected" / f"{stage}_{number + 1}_try{rejections}"
-            target.mkdir(parents=True)
-            os.replace(edits_json, target / "edits.json")
+            folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
+                                 number + 1, rejections)
             banned |= {item[0] for item in planner.chosen}
             print(f"cuamba-cts: {stage} round {number + 1} undone, "
-                  f"{str(error).splitlines()[0]} ({target.name})", file=sys.stderr)
+                  f"{str(error).splitlines()[0]} ({folder.name})", file=sys.stderr)
             if rejections >= MAX_REJECTIONS:
                 break
             continue
@@ -799,12 +809,10 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
         # checked again and undone when it broke a hold path that it had not.
         broken = refining.hold_broken(timings, after_timings)
         if broken:
-            _restore_round(work, stage, keep, saved)
-            trunk.clear()
-            trunk.update(trunk_before)
             inputs.site_map = sites_before
             rejections += 1
-            folder = _set_aside(work, stage, number + 1, rejections)
+            folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
+                                 number + 1, rejections)
             instances = {item[2] for item in broken} | {item[3] for item in broken}
             keys = planner.moves_touching(instances) or {item[0] for item in planner.chosen}
             banned |= keys
@@ -1081,7 +1089,7 @@ def main(argv=None):
         print(f"{args.config}: trunk: {error}", file=sys.stderr)
         return 2
     except CuambaError as error:
-        if any(cls.__name__ == "SessionError" for cls in type(error).__mro__):
+        if _is_session_error(error):
             print(f"{args.config}: openroad session: {error}", file=sys.stderr)
             return 3
         print(f"{error}", file=sys.stderr)

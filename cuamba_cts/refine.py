@@ -309,13 +309,14 @@ class Planner:
                               + shift.get(path["to"], 0.0))
         return slacks
 
+    def setup_figures(self, delta):
+        """Worst inter-partition setup slack, and the sum of the negative ones, after the move."""
+        slacks = self.setup_slacks(delta)
+        return min(slacks, default=0.0), sum(min(0.0, slack) for slack in slacks)
+
     def setup_worst(self, delta):
         """Worst inter-partition setup slack over every mode and corner after the move."""
-        return min(self.setup_slacks(delta), default=0.0)
-
-    def setup_total(self, delta):
-        """Sum of the negative inter-partition setup slacks after the move."""
-        return sum(min(0.0, slack) for slack in self.setup_slacks(delta))
+        return self.setup_figures(delta)[0]
 
     # ------------------------------------------------------------------
     # Unshared path
@@ -725,8 +726,7 @@ class Planner:
         """Within the bound, shift a partition's arrival where that raises setup slack."""
         if not self.analysis.within() or self.edits:
             return
-        base_worst = self.setup_worst({})
-        base_total = self.setup_total({})
+        base_worst, base_total = self.setup_figures({})
         if base_worst >= 0.0:
             return
         limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
@@ -747,8 +747,7 @@ class Planner:
                     if move[0] == "insert" and instance_of(move[1]) in self.touched:
                         continue
                     # every failing pair counts, and the worst may not fall
-                    worst = self.setup_worst(delta)
-                    total = self.setup_total(delta)
+                    worst, total = self.setup_figures(delta)
                     if worst < base_worst - 1e-6 or total <= base_total + 1.0:
                         continue
                     area = self.tech.area(move[2]) if move[0] != "move" else 0.0
