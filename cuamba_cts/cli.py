@@ -20,6 +20,7 @@ from . import liberty
 from . import merge as merging
 from . import refine as refining
 from . import report as reporting
+from . import routes
 from .errors import CuambaError, InfeasibleMerge, InputError
 from .geometry import is_rotated, pin_location
 from .latency import LatencyTable
@@ -894,6 +895,7 @@ def command_build(args):
         _check_rule(inputs, result)
         database = _database_after(result, work, "trunk.odb")
         analysis, timings, database = refine_rounds(inputs, trunk, openroad, work, database, "place")
+        _check_routes(openroad, config, database, work / "routes" / "trunk.json")
         _write_json(work / "trunk.json", trunk)
         first = refining.collect_timing(None, work / "timing" / "place_0", config.mode_names,
                                         config.corner_names)
@@ -933,6 +935,21 @@ def _check_rule(inputs, result):
                               f"differs from the {width:g} um of the delay model")
 
 
+def _check_routes(openroad, config, database, out_json, given=False):
+    """Every trunk net's wire must join all of its pins.
+
+    A given database that fails is bad input, one that a session of the
+    tool wrote is a failed session."""
+    found = routes.check(openroad.trunk_routes(config, database, out_json))
+    if not found:
+        return
+    name, problems = next(iter(found.items()))
+    more = f" (and {len(found) - 1} more nets)" if len(found) > 1 else ""
+    if given:
+        raise InputError(database, f"trunk net {name}", "; ".join(problems) + more)
+    raise openroad.SessionError(f"{database}: trunk net {name}: " + "; ".join(problems) + more)
+
+
 def command_refine(args):
     config = configuration.load(args.config, output=args.output)
     inputs = read_views(config)
@@ -956,6 +973,7 @@ def command_refine(args):
                 shutil.copytree(item, work / item.name)
             elif item.is_file():
                 shutil.copyfile(item, work / item.name)
+        _check_routes(openroad, config, database, work / "routes" / "given.json", given=True)
         design_json = work / "design_final.json"
         openroad.dump_design(config, database, design_json, probe=False)
         inputs.design = json.loads(design_json.read_text())
@@ -970,6 +988,8 @@ def command_refine(args):
         build_site_map(inputs)
         analysis, timings, final = refine_rounds(inputs, trunk, openroad, work, database, "final",
                                                  spef=args.spef)
+        if Path(final) != database:
+            _check_routes(openroad, config, final, work / "routes" / "final.json")
         _write_json(work / "trunk.json", trunk)
         document = reporting.build(analysis, trunk, inputs.tech, "final",
                                    config.balance.period_ps, config.mode_names, config.corner_names)

@@ -31,6 +31,7 @@ TIMEOUT = {
     "sdc": 900,
     "divider": 900,
     "pairs": 1800,
+    "routes": 900,
 }
 
 # A trunk net may leave the trunk layers only for pin access. The global
@@ -288,6 +289,18 @@ def dump_design(config, database, out_json, probe=True):
     })
     log = _run("dump.tcl", "dump", session, out_json.parent, "dump")
     return _expect_json(out_json, "cuamba-design/1", log, "dump")
+
+
+def trunk_routes(config, database, out_json):
+    """Wire and pin geometry of every trunk net of a database, as cuamba-routes/1."""
+    out_json = Path(out_json).resolve()
+    session = _base(config)
+    session.update({
+        "database": str(Path(database).resolve()),
+        "out_json": str(out_json),
+    })
+    log = _run("routes.tcl", out_json.stem, session, out_json.parent, "routes")
+    return _expect_json(out_json, "cuamba-routes/1", log, out_json.stem)
 
 
 def check_sdc(config, database, out_dir):

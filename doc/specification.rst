@@ -86,6 +86,8 @@ The input is rejected in each of these cases:
 * a cell with a pin on a clock net that is dont_touch (ODB-0369 and ODB-0370
   would stop the edit),
 * an SDC file that the timer cannot read,
+* a routed database given to ``refine`` in which the wire of a trunk net
+  does not join every pin of the net (section 5.6),
 * an unknown key, a missing key or a wrong type in the configuration.
 
 3 Configuration
@@ -412,6 +414,23 @@ slew_limit        Every candidate move breaks a slew, capacitance or fanout
 step_size         The residual is smaller than the smallest available step
 ================= ============================================================
 
+5.6 Trunk connectivity
+----------------------
+
+The wire of every trunk net must join all of the net's pins. The tool checks
+this on the database that ``refine`` is given, where a failure is bad input
+(exit 2), and on each database that its own sessions write, after the last
+round of ``build`` and of ``refine``, where a failure is a failed session
+(exit 3). The message names the first net that fails and how.
+
+Each wire segment counts as its centre line widened by half the layer's
+width on every side, each patch as its rectangle, and each via as a point on
+its bottom and top layers that joins the two. Shapes on one layer that touch
+or overlap are joined. A pin is reached when a shape on one of the pin's
+layers touches one of its rectangles. A net fails when it has no wire, when a
+pin is not reached, or when the pins fall into more than one joined group.
+A piece of wire that reaches no pin is not a failure.
+
 6 Outputs
 =========
 
@@ -679,6 +698,28 @@ resize     ``instance``, ``master``
 move       ``instance``, ``location``
 ========== ===================================================================
 
+8.6 Routes, ``cuamba-routes/1``
+-------------------------------
+
+Written by the routes session for the check of section 5.6. Lengths are in
+database units.
+
+=============== ==============================================================
+Field           Content
+=============== ==============================================================
+dbu_per_um      Database units per um
+nets            One object per trunk net, by name
+routed          False when the net has no wire
+pins            ``{"pin": "INST/PIN" or "PIN/NAME", "origin": [x, y],
+                "orient", "shapes": [[layer, x0, y0, x1, y1]]}``, the
+                shapes in the master's frame, placed by the instance's
+                origin and orientation (``[0, 0]`` and ``R0`` for a port)
+segments        ``[layer, x0, y0, x1, y1, width]``, the centre line of a
+                wire segment and the layer's width
+vias            ``[bottom_layer, top_layer, x, y]``
+patches         ``[layer, x0, y0, x1, y1]``
+=============== ==============================================================
+
 9 Python interface
 ==================
 
@@ -755,6 +796,11 @@ path of points crosses every partition within the longest unbuffered length,
 whatever the direction in which a segment runs. ``LatencyTable.extrapolated(
 corner, slew_ps)`` tells whether a latency was extrapolated.
 
+``routes.check(document)`` takes a ``cuamba-routes/1`` document and gives
+the failures of section 5.6 as a list of sentences per net name, with no
+entry for a net that passes. It raises ``routes.RouteData`` for another
+format.
+
 ``cuamba-cts replay`` exits 2 when it refuses a database whose digest
 differs.
 
@@ -783,6 +829,7 @@ Call                                                    Writes and returns
                                                         ``{(launch, capture):
                                                         ps}``, the worst over
                                                         the modes
+``trunk_routes(config, database, out_json)``            ``cuamba-routes/1``
 ``replay(config, changes, stage, database, out_db)``    The edited database
 ``compare(config, database_a, database_b)``             List of differences
                                                         in netlist, placement
