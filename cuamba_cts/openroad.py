@@ -145,6 +145,7 @@ def _base(config):
         "clock_pins": {item.master: item.clock_pin for item in config.partitions},
         "dont_touch_nets": list(config.trunk.dont_touch_nets),
         "rc_script": str(config.design.rc_script),
+        "units_liberty": str(config.corners[0].liberty[0]),
     }
 
 
@@ -284,7 +285,6 @@ def dump_design(config, database, out_json, probe=True):
     session.update({
         "database": str(Path(database).resolve()),
         "out_json": str(out_json),
-        "units_liberty": str(config.corners[0].liberty[0]),
         "probe": probe,
     })
     log = _run("dump.tcl", "dump", session, out_json.parent, "dump")

@@ -121,6 +121,16 @@ proc cuamba::load_mode {session} {
   source [dict get $session rc_script]
 }
 
+# The flow's layer RC script, which also sets the via resistances that
+# extraction reads. Its values are in the Liberty units, so a session
+# without a library reads one first.
+proc cuamba::source_layer_rc {session} {
+  if {[get_libs -quiet *] == ""} {
+    read_liberty [dict get $session units_liberty]
+  }
+  source [dict get $session rc_script]
+}
+
 # ------------------------------------------------------------------
 # Netlist, placement and routing digest
 # ------------------------------------------------------------------

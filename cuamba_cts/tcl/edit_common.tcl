@@ -456,7 +456,9 @@ proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra}
   write_db [dict get $session out_db]
   write_def [dict get $session out_def]
   # On the routed database every net is written, so that the next timing
-  # round reads the edited trunk and the flow's wires from one SPEF.
+  # round reads the edited trunk and the flow's wires from one SPEF. The
+  # layer RC script sets the via resistances, as it does in the flow.
+  cuamba::source_layer_rc $session
   extract_parasitics -ext_model_file [dict get $session rcx_rules]
   if {[dict get $session stage] == "final"} {
     write_spef [dict get $session out_spef]

@@ -13,5 +13,8 @@ foreach name $nets {
     cuamba::fail "trunk net $name has no wire to extract"
   }
 }
+# The flow extracts after its layer RC script, so the trunk is extracted
+# with the same via resistances.
+cuamba::source_layer_rc $session
 extract_parasitics -ext_model_file [dict get $session rcx_rules]
 write_spef -nets [join $nets] [dict get $session out_spef]

@@ -14,6 +14,9 @@ source $::env(ARRIVAL_RC)
 # Parasitics
 # Routed nets take extracted values and every other net a placement
 # estimate, because the routed database only holds the trunk's wires.
+# Clocks are propagated first, since the estimate skips the nets of
+# ideal clocks.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {$::env(ARRIVAL_RCX) != ""} {
   extract_parasitics -ext_model_file $::env(ARRIVAL_RCX)
@@ -24,7 +27,6 @@ if {$::env(ARRIVAL_RCX) != ""} {
 set derate $::env(ARRIVAL_DERATE)
 set_timing_derate -late  [expr {1.0 + $derate}]
 set_timing_derate -early [expr {1.0 - $derate}]
-set_propagated_clock [all_clocks]
 
 foreach pin $::env(ARRIVAL_PINS) {
   puts "ARRIVAL $pin"

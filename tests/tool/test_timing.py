@@ -54,8 +54,6 @@ def one_corner_arrival(config, database, corner, mode, folder):
     return leaf - root
 
 
-@pytest.mark.xfail(strict=True, reason="after the setup-aware topology the tool's arrival at the "
-                   "divided leaf is 2.2 ps over the one-corner session's, past the 2 ps allowed")
 def test_finding6_fast_corner_own_session(built_ok, scratch):
     config = tomllib.loads(Path(built_ok.config).read_text())
     ours = one_corner_arrival(config, built_ok.out / "trunk.odb", "fast", "func", scratch)
