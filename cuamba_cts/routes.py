@@ -121,8 +121,11 @@ def check(data):
     if not isinstance(data, dict) or data.get("format") != "cuamba-routes/1":
         raise RouteData("not a cuamba-routes/1 document")
     found = {}
-    for name, net in sorted(data["nets"].items()):
-        problems = net_problems(net)
-        if problems:
-            found[name] = problems
+    try:
+        for name, net in sorted(data["nets"].items()):
+            problems = net_problems(net)
+            if problems:
+                found[name] = problems
+    except (KeyError, TypeError, ValueError) as error:
+        raise RouteData(f"malformed cuamba-routes/1 document ({error!r})") from None
     return found

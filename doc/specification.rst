@@ -427,9 +427,12 @@ Each wire segment counts as its centre line widened by half the layer's
 width on every side, each patch as its rectangle, and each via as a point on
 its bottom and top layers that joins the two. Shapes on one layer that touch
 or overlap are joined. A pin is reached when a shape on one of the pin's
-layers touches one of its rectangles. A net fails when it has no wire, when a
-pin is not reached, or when the pins fall into more than one joined group.
-A piece of wire that reaches no pin is not a failure.
+layers touches one of its rectangles, and a pin's own metal joins every
+shape that reaches it. A net fails when it has no wire, when a pin is not
+reached, or when the pins fall into more than one joined group. A piece of
+wire that reaches no pin is not a failure. The trunk nets are the root net,
+the output net of each merge mux and every net whose name begins with
+``cuamba_``, and nets are checked in the order of their names.
 
 6 Outputs
 =========
@@ -702,18 +705,22 @@ move       ``instance``, ``location``
 -------------------------------
 
 Written by the routes session for the check of section 5.6. Lengths are in
-database units.
+database units. ``nets`` is an object keyed by net name, and the fields
+below the first three are those of each net.
 
 =============== ==============================================================
 Field           Content
 =============== ==============================================================
+database        The database read
 dbu_per_um      Database units per um
-nets            One object per trunk net, by name
+nets            ``{NAME: {...}}``, one entry per trunk net
 routed          False when the net has no wire
 pins            ``{"pin": "INST/PIN" or "PIN/NAME", "origin": [x, y],
                 "orient", "shapes": [[layer, x0, y0, x1, y1]]}``, the
-                shapes in the master's frame, placed by the instance's
-                origin and orientation (``[0, 0]`` and ``R0`` for a port)
+                shapes in the master's frame. A shape is turned by the
+                orientation about the master's origin and then moved by
+                ``origin``, the placed position of the master's origin
+                (``[0, 0]`` and ``R0`` for a port)
 segments        ``[layer, x0, y0, x1, y1, width]``, the centre line of a
                 wire segment and the layer's width
 vias            ``[bottom_layer, top_layer, x, y]``

@@ -385,7 +385,7 @@ proc cuamba::wire_shapes {net} {
         set rule ""
         set last {}
       }
-      JUNCTION {
+      JUNCTION - SHORT - VWIRE {
         set layer [[$decoder getLayer] getName]
         set rule ""
         set last {}
@@ -419,7 +419,7 @@ proc cuamba::wire_shapes {net} {
         lappend shapes [list RECT $layer {*}$last {*}[lindex $rects 0]]
         set rects [lrange $rects 1 end]
       }
-      ITERM - BTERM - SHORT - VWIRE {
+      ITERM - BTERM {
       }
       END_DECODE {
         break
