@@ -7,15 +7,24 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test unit tool rtl faults full small
+.PHONY: test test_pytest test_bench test_faults unit tool rtl faults full small
 
 # ==================================================================
 # CI
 # ==================================================================
 
+# The testbench and the planted faults work in copies of their own, so they
+# run beside the tests.
 test: small
+	$(MAKE) --no-print-directory -j 3 --output-sync=target test_pytest test_bench test_faults
+
+test_pytest:
 	$(PYTHON) -m pytest -q -rfEX tests
+
+test_bench:
 	tb/run.sh reduced A icarus
+
+test_faults:
 	cd faults && $(PYTHON) run.py
 
 unit:
