@@ -790,6 +790,9 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
             folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
                                  number + 1, rejections)
             banned |= {item[0] for item in planner.chosen}
+            for key, pin, mode, _ in planner.chosen:
+                if mode is not None:
+                    held[(pin, mode)] = "route_limit"
             print(f"cuamba-cts: {stage} round {number + 1} undone, "
                   f"{str(error).splitlines()[0]} ({folder.name})", file=sys.stderr)
             if rejections >= MAX_REJECTIONS:

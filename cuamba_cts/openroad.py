@@ -423,6 +423,9 @@ def _finish_edit(out_dir, session, log, name, stage):
         over = [net for net, entry in summary["off_range"].items()
                 if entry["um"] > entry["limit_um"]]
         kind = OffRangeError if len(over) == len(summary["errors"]) else SessionError
+        # The refused database and SPEF are not left to be published
+        for key in ("out_db", "out_spef"):
+            Path(session[key]).unlink(missing_ok=True)
         raise kind(f"{name}: " + "; ".join(summary["errors"]), log)
 
     # The final stage leaves the placed trunk database and its SPEF as

@@ -362,7 +362,11 @@ corner.
 The tool creates the cells and nets, legalizes the new cells with every other
 cell locked, routes the trunk nets alone on the trunk layers with the trunk
 rule, extracts them, and times each mode and corner in an OpenROAD session of
-its own. A leaf's arrival is its pin arrival plus its latency at the slew it
+its own. Its cells are written with the placement status FIRM (FIXED in
+DEF), because the flow's later legalization pads cells and would move an
+abutting trunk cell off the end of its wire. Extraction follows the kit's
+layer RC script, as the flow's does, since that script also sets the via
+resistances. A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
 on the part of its path that it does not share, by a delay cell, a buffer size
 or a detour stage. A move is rejected when it creates an inter-partition hold
@@ -389,12 +393,16 @@ trunk layers for clock nets, can leave unrouted.
 Each round is checked again on its timing, and a round that creates or
 worsens an inter-partition hold violation is undone and planned again
 without the moves that reached that path. A round whose rerouting takes a
-trunk net off the trunk layers for longer than pin access allows is undone
-and planned again without any of its moves. A correction on one mode's own
-leg is made in a round of its own. Rounds stop when every leaf is within the
-bound,
-setup and hold are not improved further, or no move helps. Every residual
-above the bound gets one reason from the list below.
+trunk net off the trunk layers for longer than pin access allows (2 um of
+wire for each pin of the net) is undone and planned again without any of
+its moves. A correction on one mode's own
+leg is made in a round of its own. A move is a cell with its kind of
+change and its new master or location, so a cell whose move was undone may
+still take another. Rounds stop when every leaf is within the bound, setup
+and hold are not improved further, no move helps, or three rounds have been
+undone. An undone round is kept under ``rejected/STAGE_N_tryK/`` with its
+edits and, where it was timed, its timing. Every residual above the bound
+gets one reason from the list below.
 
 ================= ============================================================
 Reason            Meaning
@@ -411,6 +419,8 @@ root_late         The root cannot deliver the arrival that a generated clock
                   needs, and padding the rest is limited
 slew_limit        Every candidate move breaks a slew, capacitance or fanout
                   limit
+route_limit       The round that made the correction was undone because its
+                  rerouting took a trunk net off the trunk layers
 step_size         The residual is smaller than the smallest available step
 ================= ============================================================
 

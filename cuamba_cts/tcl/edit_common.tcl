@@ -92,6 +92,7 @@ proc cuamba::check_inst {name} {
 # legalized location is recorded afterwards
 proc cuamba::place_wanted {name location {orient R0}} {
   set inst [$::cuamba::block findInst $name]
+  $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [cuamba::dbu [lindex $location 0]] [cuamba::dbu [lindex $location 1]]
   $inst setPlacementStatus PLACED
@@ -136,14 +137,18 @@ foreach inst \[\$block getInsts\] {
   cuamba::do "global_connect"
 }
 
+# The trunk's cells are written FIRM, since a later legalization with cell
+# padding would otherwise move them off the ends of their wires. A FIRM
+# cell refuses a new origin, so each record releases it first.
 proc cuamba::record_placement {names} {
   foreach name $names {
     set inst [$::cuamba::block findInst $name]
     lassign [$inst getLocation] x y
     cuamba::do "set inst \[\$block findInst [list $name]\]"
+    cuamba::do "\$inst setPlacementStatus PLACED"
     cuamba::do "\$inst setOrient [$inst getOrient]"
     cuamba::do "\$inst setLocation $x $y"
-    cuamba::do "\$inst setPlacementStatus PLACED"
+    cuamba::do "\$inst setPlacementStatus FIRM"
   }
 }
 

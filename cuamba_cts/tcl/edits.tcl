@@ -93,6 +93,7 @@ foreach edit [dict get $edits edits] {
       if {[$cuamba::db findMaster [dict get $edit master]] == "NULL"} {
         cuamba::fail "resize $name: master [dict get $edit master] is not in the database"
       }
+      cuamba::do "\[\$block findInst [list $name]\] setPlacementStatus PLACED"
       cuamba::do "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster [dict get $edit master]\]"
       lappend touched {*}[signal_nets $inst]
       lappend changed $name
