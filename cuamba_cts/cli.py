@@ -761,7 +761,7 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
     modes, corners = config.mode_names, config.corner_names
     reasons = {}
     applied = False
-    banned = set()
+    banned = {}
     held = {}
     rejections = 0
     number = 0
@@ -789,10 +789,8 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
             rejections += 1
             folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
                                  number + 1, rejections)
-            banned |= {item[0] for item in planner.chosen}
-            for key, pin, mode, _ in planner.chosen:
-                if mode is not None:
-                    held[(pin, mode)] = "route_limit"
+            banned.update(dict.fromkeys((item[0] for item in planner.chosen), "route_limit"))
+            held.update(refining.undone_reasons(analysis, planner.chosen, "route_limit"))
             print(f"cuamba-cts: {stage} round {number + 1} undone, "
                   f"{str(error).splitlines()[0]} ({folder.name})", file=sys.stderr)
             if rejections >= MAX_REJECTIONS:
@@ -819,10 +817,9 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
                                  number + 1, rejections)
             instances = {item[2] for item in broken} | {item[3] for item in broken}
             keys = planner.moves_touching(instances) or {item[0] for item in planner.chosen}
-            banned |= keys
-            for key, pin, mode, _ in planner.chosen:
-                if key in keys and mode is not None:
-                    held[(pin, mode)] = "hold_limit"
+            banned.update(dict.fromkeys(keys, "hold_limit"))
+            held.update(refining.undone_reasons(
+                analysis, [item for item in planner.chosen if item[0] in keys], "hold_limit"))
             for mode, corner, source, sink, old, new in broken:
                 slack = "not timed" if new is None else f"{new:.1f} ps"
                 print(f"cuamba-cts: {stage} round {number + 1} undone, {mode}/{corner} hold "

@@ -13,7 +13,7 @@ from .model import instance_of, manhattan
 TIMING_FORMAT = "cuamba-timing/1"
 EDITS_FORMAT = "cuamba-edits/1"
 REASONS = ("corner_ratio", "no_free_site", "shared_path", "mode_conflict", "hold_limit",
-           "root_late", "slew_limit", "route_limit", "step_size")
+           "root_late", "slew_limit", "route_limit", "step_size", "round_limit", "not_counted")
 COUNTED = ("partition",)
 # Slacks are written to 1 fs, and an untouched path times the same again
 HOLD_NOISE_PS = 0.05
@@ -231,7 +231,8 @@ class Planner:
         self.touched = set()
         self.applied = {}
         self.counters = _counters(trunk)
-        self.banned = set(banned)
+        # Move keys of undone rounds, each with the reason of its undo
+        self.banned = dict(banned) if isinstance(banned, dict) else dict.fromkeys(banned, "hold_limit")
         self.chosen = []
         self.round_leg = None
         self.refresh()
@@ -546,6 +547,7 @@ class Planner:
         base = self.score()
         best = None
         rejected_hold = 0
+        rejected_route = 0
         rejected_mode = 0
         improving = 0
         for move in moves:
@@ -554,6 +556,9 @@ class Planner:
             if score >= base:
                 continue
             improving += 1
+            if self.banned.get(move_key(move)) == "route_limit":
+                rejected_route += 1
+                continue
             if move_key(move) in self.banned or not self.hold_ok(delta):
                 rejected_hold += 1
                 continue
@@ -567,9 +572,11 @@ class Planner:
             if best is None or key < best[0]:
                 best = (key, move)
         if best is None:
-            if improving and rejected_hold == improving:
+            if improving and rejected_route == improving:
+                self.reasons[(pin, mode)] = "route_limit"
+            elif improving and rejected_hold + rejected_route == improving:
                 self.reasons[(pin, mode)] = "hold_limit"
-            elif improving and rejected_mode + rejected_hold == improving:
+            elif improving and rejected_mode + rejected_hold + rejected_route == improving:
                 self.reasons[(pin, mode)] = "mode_conflict"
             elif reason == "mode_conflict":
                 self.reasons[(pin, mode)] = reason
@@ -807,12 +814,39 @@ def _counters(trunk):
     return counters
 
 
+def undone_reasons(analysis, chosen, reason):
+    """Residuals that an undone round would have corrected, with the undo's reason.
+
+    Speeding up the latest leaf of a mode moves that mode's target, so an
+    undone correction of it stands for every leaf of the mode."""
+    found = {}
+    for _, pin, mode, _ in chosen:
+        if mode is None:
+            continue
+        found[(pin, mode)] = reason
+        latest = any(row.leaf["pin"] == pin and row.leaf["kind"] in COUNTED and row.offset >= -1e-9
+                     for (row_mode, _), rows in analysis.rows.items() if row_mode == mode
+                     for row in rows)
+        if latest:
+            for (row_mode, _), rows in analysis.rows.items():
+                if row_mode == mode:
+                    for row in rows:
+                        found.setdefault((row.leaf["pin"], mode), reason)
+    return found
+
+
 def assign_reasons(analysis, reasons):
-    """Every residual above the bound gets one reason."""
+    """Every residual above the bound gets one reason.
+
+    A top-level register is never corrected, and a counted leaf that no
+    round settled was left when the rounds stopped."""
     for rows in analysis.rows.values():
         for row in rows:
             if abs(row.offset) > analysis.bound + 1e-9:
-                row.reason = reasons.get((row.leaf["pin"], row.mode)) or "step_size"
+                if row.leaf["kind"] not in COUNTED:
+                    row.reason = "not_counted"
+                else:
+                    row.reason = reasons.get((row.leaf["pin"], row.mode)) or "round_limit"
             else:
                 row.reason = None
     return analysis

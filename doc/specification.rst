@@ -402,7 +402,9 @@ still take another. Rounds stop when every leaf is within the bound, setup
 and hold are not improved further, no move helps, or three rounds have been
 undone. An undone round is kept under ``rejected/STAGE_N_tryK/`` with its
 edits and, where it was timed, its timing. Every residual above the bound
-gets one reason from the list below.
+gets one reason from the list below. A round that is undone gives its reason
+to the leaves it corrected, and when it corrected the latest leaf of a mode,
+which sets the mode's target, to every leaf of that mode.
 
 ================= ============================================================
 Reason            Meaning
@@ -421,6 +423,10 @@ slew_limit        Every candidate move breaks a slew, capacitance or fanout
                   limit
 route_limit       The round that made the correction was undone because its
                   rerouting took a trunk net off the trunk layers
+round_limit       The rounds stopped, at six made or three undone, before a
+                  round settled the leaf
+not_counted       A top-level register, which is reported but neither counted
+                  in the skew nor corrected
 step_size         The residual is smaller than the smallest available step
 ================= ============================================================
 

@@ -6,11 +6,12 @@ import json
 import re
 import shutil
 from pathlib import Path
+from types import SimpleNamespace
 
 import pytest
 
 from cuamba_cts import cli, config as configuration, openroad, refine as refining
-from support import config_copy, digest
+from support import REASONS, config_copy, digest
 
 pytestmark = pytest.mark.openroad
 
@@ -71,16 +72,46 @@ def row_values(analysis):
             for (mode, corner), rows in analysis.rows.items() for row in rows}
 
 
-def test_offrange_round_is_undone_and_replanned(built_ok, scratch):
+def corrected_leaves(trunk, modes, documents):
+    """Partition leaf and mode of every unshared path that a planned edit reached."""
+    paths = refining.leaf_paths(trunk, modes)
+    kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
+    found = {}
+    for attempt, document in enumerate(documents, 1):
+        for edit in document["edits"]:
+            if edit["op"] == "insert":
+                point = edit["loads"][0]
+            else:
+                element = trunk["elements"].get(edit["instance"])
+                assert element is not None, f"attempt {attempt}: {edit} edits no trunk element"
+                point = element["input"]
+            users = {(pin, mode) for (pin, mode), pins in paths.items()
+                     if point in pins and kinds[pin] == "partition"}
+            assert len({pin for pin, _ in users}) == 1, (
+                f"attempt {attempt}: {edit} reaches the partition leaves {sorted(users)}")
+            for key in users:
+                found.setdefault(key, attempt)
+    return found
+
+
+@pytest.fixture(scope="module")
+def undone(built, run_folder):
+    """Refine rounds on a copy of the build, with every edit session off the trunk layers."""
+    assert built.result.returncode in (0, 1), (
+        f"build exited {built.result.returncode}: {built.result.stderr[-2000:]}")
+    scratch = run_folder / "offrange_undo"
+    shutil.rmtree(scratch, ignore_errors=True)
+    scratch.mkdir()
+
     # Scratch copy of the build
     out = scratch / "out"
-    shutil.copytree(built_ok.out, out)
+    shutil.copytree(built.out, out)
     for name in ("timing", "edits", "rejected"):
         shutil.rmtree(out / name, ignore_errors=True)
 
     # The build closes the small case inside its bound, where the planner
     # makes no move. A third of the skew fraction gives it rounds to plan.
-    path = config_copy(built_ok.config, scratch / "config.toml", output=str(out))
+    path = config_copy(built.config, scratch / "config.toml", output=str(out))
     text, count = re.subn(r"(?m)^skew_fraction\s*=\s*(\S+)$",
                           lambda match: f"skew_fraction = {float(match.group(1)) / 3.0!r}",
                           Path(path).read_text())
@@ -101,6 +132,17 @@ def test_offrange_round_is_undone_and_replanned(built_ok, scratch):
 
     sessions = OffRangeSessions()
     analysis, timings, final = cli.refine_rounds(inputs, trunk, sessions, out, database, "place")
+    return SimpleNamespace(out=out, config=config, inputs=inputs, trunk=trunk,
+                           trunk_before=trunk_before, database=database,
+                           files_before=files_before, sessions=sessions, analysis=analysis,
+                           timings=timings, final=final)
+
+
+def test_offrange_round_is_undone_and_replanned(undone):
+    out, config, inputs = undone.out, undone.config, undone.inputs
+    trunk, trunk_before, database = undone.trunk, undone.trunk_before, undone.database
+    files_before, sessions = undone.files_before, undone.sessions
+    analysis, timings, final = undone.analysis, undone.timings, undone.final
 
     # Every round was undone
     assert sessions.edits, "the planner made no move, so no round reached the edit session"
@@ -140,3 +182,27 @@ def test_offrange_round_is_undone_and_replanned(built_ok, scratch):
     assert row_values(analysis) == row_values(expected)
     assert {key: value["pins"] for key, value in timings.items()} == \
         {key: value["pins"] for key, value in first.items()}
+
+
+def test_undone_correction_leaves_route_limit(undone):
+    config, analysis = undone.config, undone.analysis
+
+    # Reasons of the residuals
+    bound = config.balance.bound_ps
+    residuals = [(mode, corner, row) for (mode, corner), rows in sorted(analysis.rows.items())
+                 for row in rows if abs(row.offset) > bound + 1e-9]
+    assert residuals, f"no offset above the tightened bound of {bound:.2f} ps"
+    unlisted = [(mode, corner, row.leaf["pin"], row.reason) for mode, corner, row in residuals
+                if row.reason not in REASONS]
+    assert not unlisted, f"residuals without a listed reason: {unlisted}"
+
+    corrected = corrected_leaves(undone.trunk_before, config.mode_names,
+                                 undone.sessions.edits)
+    checked = [(mode, corner, row) for mode, corner, row in residuals
+               if (row.leaf["pin"], mode) in corrected]
+    assert checked, (
+        f"the undone attempts corrected only {sorted(corrected)}, which have no offset above "
+        f"{bound:.2f} ps, so no residual of an undone correction is left to check")
+    wrong = [(mode, corner, row.leaf["pin"], f"{row.offset:.2f} ps", row.reason)
+             for mode, corner, row in checked if row.reason != "route_limit"]
+    assert not wrong, f"residuals corrected in an undone attempt without route_limit: {wrong}"
