@@ -192,7 +192,8 @@ foreach inst [$block getInsts] {
       bbox [cuamba::jbox $box] \
       placed [expr {$placed ? "true" : "false"}] \
       dont_touch [expr {[$inst isDoNotTouch] ? "true" : "false"}]]
-  } elseif {$placed} {
+  } elseif {$placed && [$master getType] != "CORE_SPACER"} {
+    # Fill is taken out before an edit is legalized, so its sites are free
     set kind cell
     if {[dict exists $dont_touch_cells $name] || [dict exists $held_cells $name]} {
       set kind dont_touch
