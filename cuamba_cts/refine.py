@@ -820,10 +820,12 @@ def undone_reasons(analysis, chosen, reason):
     Speeding up the latest leaf of a mode moves that mode's target, so an
     undone correction of it stands for every leaf of the mode."""
     found = {}
-    for _, pin, mode, _ in chosen:
+    for _, pin, mode, delta in chosen:
         if mode is None:
             continue
         found[(pin, mode)] = reason
+        for moved_pin, moved_mode, _ in delta:
+            found[(moved_pin, moved_mode)] = reason
         latest = any(row.leaf["pin"] == pin and row.leaf["kind"] in COUNTED and row.offset >= -1e-9
                      for (row_mode, _), rows in analysis.rows.items() if row_mode == mode
                      for row in rows)

@@ -96,11 +96,11 @@ R14   High     Resetting one domain alone     Either reset flushes both      Tes
                queue state inconsistent, and  side is ready until both are
                ingress can accept during      flushed. Ingress is not ready
                reset.                         during clk's reset.
-R15   High     The flow routes the trunk      Every trunk net's wire must    ``test_refine_rejects_destroyed_trunk_wire``,
-               nets again, and its detailed   join all of the net's pins.    ``test_refine_rejects_cut_trunk_wire``,
-               router left two of them        refine refuses a routed        ``test_routed_database_passes``, ``test_final_database_passes``
-               unrouted in one full-size run  database that breaks this, and (tool), tests/unit/test_routes.py. Full-size run 6 on the
-               while the flow went on, so the build and refine check their   depth-3 chip (runs/2026-12-22-reduced-chain-and-checks.md)
-               refine round timed a broken    own output.
-               trunk.
+R15   High     The flow's padded legalization Trunk cells are written FIRM.  ``test_refine_rejects_destroyed_trunk_wire``,
+               moved an abutting trunk cell   Every trunk net's wire must    ``test_refine_rejects_cut_trunk_wire``,
+               off the ends of its wires, and join all of the net's pins:    ``test_routed_database_passes``, ``test_final_database_passes``
+               the flow's router left its     refine refuses a routed        (tool), tests/unit/test_routes.py. Reduced run 2 and depth-3
+               nets open (reduced run 1,      database that breaks this, and run 6: no trunk cell moved
+               depth-3 run 5), so refine      build and refine check their   (runs/2026-12-22-reduced-chain-and-trunk-checks.md)
+               timed a broken trunk.          own output.
 ===== ======== ============================== ============================== ==============================================================

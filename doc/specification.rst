@@ -403,8 +403,10 @@ and hold are not improved further, no move helps, or three rounds have been
 undone. An undone round is kept under ``rejected/STAGE_N_tryK/`` with its
 edits and, where it was timed, its timing. Every residual above the bound
 gets one reason from the list below. A round that is undone gives its reason
-to the leaves it corrected, and when it corrected the latest leaf of a mode,
-which sets the mode's target, to every leaf of that mode.
+to the leaves whose arrival its moves changed, in every mode they changed,
+and when it corrected the latest leaf of a mode at either corner, which sets
+the mode's target, to every leaf of that mode. A reason that a later round's
+planning gives a leaf takes the place of the undo's.
 
 ================= ============================================================
 Reason            Meaning

@@ -94,6 +94,28 @@ def corrected_leaves(trunk, modes, documents):
     return found
 
 
+def latest_leaves(trunk, analysis):
+    """Partition leaf and mode of every arrival that sets its mode and corner's target."""
+    kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
+    found = set()
+    for (mode, corner), rows in sorted(analysis.rows.items()):
+        counted = [row for row in rows if kinds.get(row.leaf["pin"]) == "partition"]
+        assert counted, f"{mode}/{corner}: no partition leaf in the round-0 analysis"
+        latest = max(row.arrival for row in counted)
+        found |= {(row.leaf["pin"], mode) for row in counted if row.arrival >= latest - 1e-9}
+    return found
+
+
+def round_zero(undone):
+    """Kept timing of round 0 and its analysis on the trunk as built."""
+    config = undone.config
+    first = refining.collect_timing(None, undone.out / "timing" / "place_0", config.mode_names,
+                                    config.corner_names)
+    analysis = refining.analyze(undone.trunk_before, first, undone.inputs.tables,
+                                config.mode_names, config.corner_names, config.balance.bound_ps)
+    return first, analysis
+
+
 @pytest.fixture(scope="module")
 def undone(built, run_folder):
     """Refine rounds on a copy of the build, with every edit session off the trunk layers."""
@@ -139,7 +161,7 @@ def undone(built, run_folder):
 
 
 def test_offrange_round_is_undone_and_replanned(undone):
-    out, config, inputs = undone.out, undone.config, undone.inputs
+    out = undone.out
     trunk, trunk_before, database = undone.trunk, undone.trunk_before, undone.database
     files_before, sessions = undone.files_before, undone.sessions
     analysis, timings, final = undone.analysis, undone.timings, undone.final
@@ -173,10 +195,7 @@ def test_offrange_round_is_undone_and_replanned(undone):
         assert kept.count(document) == 1, f"edits {document['edits']} not kept once under rejected/"
 
     # Result is that of round 0
-    first = refining.collect_timing(None, out / "timing" / "place_0", config.mode_names,
-                                    config.corner_names)
-    expected = refining.analyze(trunk_before, first, inputs.tables, config.mode_names,
-                                config.corner_names, config.balance.bound_ps)
+    first, expected = round_zero(undone)
     assert analysis.skews == expected.skews
     assert analysis.targets == expected.targets
     assert row_values(analysis) == row_values(expected)
@@ -185,7 +204,8 @@ def test_offrange_round_is_undone_and_replanned(undone):
 
 
 def test_undone_correction_leaves_route_limit(undone):
-    config, analysis = undone.config, undone.analysis
+    config, analysis, trunk = undone.config, undone.analysis, undone.trunk_before
+    kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
 
     # Reasons of the residuals
     bound = config.balance.bound_ps
@@ -195,14 +215,33 @@ def test_undone_correction_leaves_route_limit(undone):
     unlisted = [(mode, corner, row.leaf["pin"], row.reason) for mode, corner, row in residuals
                 if row.reason not in REASONS]
     assert not unlisted, f"residuals without a listed reason: {unlisted}"
+    strange = sorted({(row.leaf["pin"], kinds.get(row.leaf["pin"])) for _, _, row in residuals
+                      if kinds.get(row.leaf["pin"]) not in ("partition", "register")})
+    assert not strange, f"residual leaves that are neither partition nor register: {strange}"
 
-    corrected = corrected_leaves(undone.trunk_before, config.mode_names,
-                                 undone.sessions.edits)
-    checked = [(mode, corner, row) for mode, corner, row in residuals
-               if (row.leaf["pin"], mode) in corrected]
-    assert checked, (
-        f"the undone attempts corrected only {sorted(corrected)}, which have no offset above "
+    # Reach of the undone corrections
+    corrected = corrected_leaves(trunk, config.mode_names, undone.sessions.edits)
+    _, first = round_zero(undone)
+    latest = latest_leaves(trunk, first)
+    spread = {mode for pin, mode in corrected if (pin, mode) in latest}
+
+    # Expected reasons
+    routed = [(mode, corner, row) for mode, corner, row in residuals
+              if kinds[row.leaf["pin"]] == "partition"
+              and (mode in spread or (row.leaf["pin"], mode) in corrected)]
+    assert routed, (
+        f"the undone attempts corrected only {sorted(corrected)}, none of them the latest "
+        f"partition leaf of its mode ({sorted(latest)}) and none with an offset above "
         f"{bound:.2f} ps, so no residual of an undone correction is left to check")
-    wrong = [(mode, corner, row.leaf["pin"], f"{row.offset:.2f} ps", row.reason)
-             for mode, corner, row in checked if row.reason != "route_limit"]
-    assert not wrong, f"residuals corrected in an undone attempt without route_limit: {wrong}"
+    registers = [(mode, corner, row) for mode, corner, row in residuals
+                 if kinds[row.leaf["pin"]] == "register"]
+    assert registers, (
+        f"no top-level register has an offset above {bound:.2f} ps, so not_counted is "
+        f"left unchecked")
+
+    wrong = [(mode, corner, row.leaf["pin"], f"{row.offset:.2f} ps", row.reason, reason)
+             for reason, group in (("route_limit", routed), ("not_counted", registers))
+             for mode, corner, row in group if row.reason != reason]
+    assert not wrong, (
+        f"residuals with another reason than expected (mode, corner, leaf, offset, reason, "
+        f"expected), the modes {sorted(spread)} having had their latest leaf corrected: {wrong}")

@@ -168,10 +168,14 @@ and the packet buffer's own closure at T.
 10. The resize delay predicted by refine was short by 8.5 ps on the small
     case; the timed re-check of each round catches it, and setup recovery
     keeps 10 ps inside the bound for it.
-11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
-    because its routing alone takes close to an hour; CI runs the tool end
-    to end on the small case. The reduced top was last built before the
-    interface stage and the constraints changed.
+11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI.
+    Run again in full on the current files
+    (runs/2026-12-22-reduced-chain-and-trunk-checks.md), it takes over an
+    hour with the partitions already built: top placement 8.3 minutes on 12
+    threads, most of it in global placement on a 512 by 512 bin grid for 327
+    movable cells, and 37 minutes of detailed routing for each top run on 5
+    threads, over a die of mostly empty channels. The partitions take 17 to
+    34 minutes each. CI runs the tool end to end on the small case instead.
 12. `cuamba-cts eco` is not built.
 13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans; arrangement B has not been placed.
@@ -190,27 +194,24 @@ and the packet buffer's own closure at T.
     inter-partition path whose launch had a bracketed name, so the refine
     rounds of the depth-2 run and of run 2 checked neither setup nor hold
     between partitions. The depth-2 figures predate the fix.
-20. The flow reroutes the tool's trunk nets, and twice its detailed router
-    failed on them: in run 3 two nets between abutting refine inserts were
-    left unrouted (the router is held to M6 and M7 for clock nets), and in
-    run 5 it stopped with DRT-0206 (checkConnectivity) on cuamba_net_31, the
-    output of a detour stage near the die's top edge. Inserts now stand
-    3 um off their pin, but the tool does not check that every trunk net
-    survives the flow's routing. The undo of a round whose own rerouting leaves the
-    trunk layers has not run in a test.
-21. The test `test_finding6_fast_corner_own_session` is a strict expected
-    failure since the setup-aware topology (commit 818ffcb and after): on
-    the small case the tool's fast-corner arrival at the divided leaf is
-    299.7 ps against 297.5 ps from a session of its own with one corner
-    loaded, 2.2 ps apart where 2 ps are allowed. The tool's sessions load
-    one corner each, as finding 6 requires. The cause of the 2.2 ps was not
-    found; the two sessions take the parasitics of nets off the trunk
-    differently (a placement estimate against extraction).
-22. `.ci/run` took 23.1 minutes on a clean clone of commit cfbd4f9 (pytest
-    20.3 minutes), over the 20-minute aim. The routed small case's refine
-    fixture alone takes 8 to 10 minutes, since setup recovery and its hold
-    undo now make several rerouted rounds; 8 routing threads saved under
-    two minutes of it.
+20. Until commit e1b682c the flow's legalization, which pads cells, could
+    move an abutting trunk cell off the ends of its wires, and the flow's
+    router then left the nets open: cuamba_dly_1 in reduced run 1, and
+    cuamba_dly_8 in depth-3 run 5, whose flow stopped with DRT-0206; the two
+    unrouted nets of depth-3 run 3 were most likely the same. The tool now
+    writes its cells FIRM and checks every trunk net's connectivity on the
+    databases it reads and writes. In reduced run 2 and depth-3 run 6 no trunk
+    cell moved.
+21. The reduced chip's divided branch came out 30 ps earlier after routing
+    than at the place stage, because the flow's hold repair put a buffer
+    between clk_div2 and a data load on it (known issue 15), and the final
+    refine round could not correct it, since until commit aef947e the design
+    dump counted fill cells as obstructions. Reduced run 2 therefore missed
+    the func slow skew bar (59.7 ps against 36 ps).
+22. `.ci/run` took 23.1 minutes on a clean clone of commit cfbd4f9 and
+    19.6 minutes for the landing of commit c035ea1, against the 20-minute
+    aim. The routed small case's refine fixture alone takes 8 to 10 minutes.
+    The testbench and the planted faults now run beside pytest.
 23. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
