@@ -959,6 +959,12 @@ def command_refine(args):
     if not state.exists():
         raise InputError(state, "trunk", "no build output to refine")
     trunk = json.loads(state.read_text())
+    # A second refine would start from the refined trunk description on the
+    # flow's unrefined database, and append a second final stage.
+    changes = output / "changes.tcl"
+    if changes.exists() and any(line.strip() == openroad.STAGE_LINE + "final"
+                                for line in changes.read_text().splitlines()):
+        raise InputError(changes, "stage final", "the build output was refined already; build again to refine anew")
     database = Path(args.database)
     if not database.exists():
         raise InputError(database, "database", "does not exist")

@@ -86,6 +86,8 @@ The input is rejected in each of these cases:
 * a cell with a pin on a clock net that is dont_touch (ODB-0369 and ODB-0370
   would stop the edit),
 * an SDC file that the timer cannot read,
+* a build output that ``refine`` has already refined (its change list holds
+  stage ``final``),
 * a routed database given to ``refine`` in which the wire of a trunk net
   does not join every pin of the net (section 5.6),
 * an unknown key, a missing key or a wrong type in the configuration.

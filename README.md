@@ -70,11 +70,13 @@ against flow/frozen.txt.
 ## Status
 
 The full-size figures below come from the runs recorded in
-runs/2026-12-21-full-depth3-tool.md: the chip's flow and sources frozen at
-commit 7341b50 (T = 1200 ps, IFACE_DEPTH = 3, flow/frozen.txt), and the
-tool at commit b6b08ea (run 4). The tool at the head of main differs from
-b6b08ea only in undoing a refine round whose rerouting leaves the trunk
-layers, which did not happen in run 4. The depth-2 comparison of the first
+runs/2026-12-21-full-depth3-tool.md and
+runs/2026-12-22-reduced-chain-and-trunk-checks.md: the chip's flow and
+sources frozen at commit 7341b50 (T = 1200 ps, IFACE_DEPTH = 3,
+flow/frozen.txt), and the tool at commit b6b08ea (run 4). The tool at commits
+e1b682c (run 6) and aef947e (run 7) gave the same judged figures to the last
+digit. The head of main differs from aef947e only in which reason an undone
+refine round gives the residual leaves. The depth-2 comparison of the first
 freeze is in runs/2026-12-21-full-swchip.md, and the small case's figures
 in runs/2026-12-21-small-case-tool.md.
 
@@ -105,6 +107,14 @@ against the stock tree builder on the same placed database (run 4):
 - The partitions, views, start database, baseline, noise run, cuamba run
   and judge ran from committed make targets; `make test` runs in CI with
   the reduced testbench and four planted faults, each caught.
+
+On the reduced chip (run 3, tool at aef947e, judged the same way), 20 of 22
+bars are met: leaf skew 27.5 and 15.2 ps in both modes (slow, fast) against
+547.0 and 262.2 ps for the stock tree, no inter-partition hold violation
+(8 in the baseline), and 146.9 um2 of top-level cells against 164.9 um2.
+Wire length is 0.5% over the baseline's (69,448 against 69,070 um) and the
+slow-corner setup WNS is +25.1 against +44.1 ps, with no failing endpoint
+in either.
 
 Missed (known issues 1, 2 and 5): inter-partition setup failing endpoints
 (58 against a bar of at most 33, the baseline's 66 halved; the best of
@@ -202,12 +212,16 @@ and the packet buffer's own closure at T.
     writes its cells FIRM and checks every trunk net's connectivity on the
     databases it reads and writes. In reduced run 2 and depth-3 run 6 no trunk
     cell moved.
-21. The reduced chip's divided branch came out 30 ps earlier after routing
-    than at the place stage, because the flow's hold repair put a buffer
-    between clk_div2 and a data load on it (known issue 15), and the final
-    refine round could not correct it, since until commit aef947e the design
-    dump counted fill cells as obstructions. Reduced run 2 therefore missed
-    the func slow skew bar (59.7 ps against 36 ps).
+21. On the reduced chip the divided branch came out 30 ps earlier after
+    routing than at the place stage, because the flow's hold repair put a
+    buffer between clk_div2 and a data load on it (known issue 15). Until
+    commit aef947e the final refine round could not correct it, since the
+    design dump counted fill cells as obstructions, and reduced run 2 missed
+    the func slow skew bar (59.7 ps). Run 3 corrected it (27.5 ps), but
+    misses two bars against a noise band of zero: wire length by 0.5%
+    (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
+    +44.1 ps, no failing endpoint in either). The cause of the lower WNS has
+    not been analyzed.
 22. `.ci/run` took 23.1 minutes on a clean clone of commit cfbd4f9 and
     19.6 minutes for the landing of commit c035ea1, against the 20-minute
     aim. The routed small case's refine fixture alone takes 8 to 10 minutes.
