@@ -58,7 +58,8 @@ The test command, which CI runs from `.ci/run`, is
 
 It runs the unit tests, the tool tests on the small case (OpenROAD), the
 judge's tests, the chip's testbench on the reduced variant, and the planted
-faults of faults/table.csv, each of which must be caught by its check.
+faults of faults/table.csv, each of which must be caught by its check. The
+testbench and the planted faults run beside pytest, in copies of their own.
 
 Full-size runs are make targets outside CI, with `VARIANT=full` or
 `VARIANT=reduced`: `partitions`, `top_place`, `baseline`, `noise`,
@@ -74,9 +75,8 @@ runs/2026-12-21-full-depth3-tool.md and
 runs/2026-12-22-reduced-chain-and-trunk-checks.md: the chip's flow and
 sources frozen at commit 7341b50 (T = 1200 ps, IFACE_DEPTH = 3,
 flow/frozen.txt), and the tool at commit b6b08ea (run 4). The tool at commits
-e1b682c (run 6) and aef947e (run 7) gave the same judged figures to the last
-digit. The head of main differs from aef947e only in which reason an undone
-refine round gives the residual leaves. The depth-2 comparison of the first
+e1b682c (run 6) and 45ce8bd (run 7) gave the same judged figures to the last
+digit. The depth-2 comparison of the first
 freeze is in runs/2026-12-21-full-swchip.md, and the small case's figures
 in runs/2026-12-21-small-case-tool.md.
 
@@ -108,7 +108,7 @@ against the stock tree builder on the same placed database (run 4):
   and judge ran from committed make targets; `make test` runs in CI with
   the reduced testbench and four planted faults, each caught.
 
-On the reduced chip (run 3, tool at aef947e, judged the same way), 20 of 22
+On the reduced chip (run 3, tool at 45ce8bd, judged the same way), 20 of 22
 bars are met: leaf skew 27.5 and 15.2 ps in both modes (slow, fast) against
 547.0 and 262.2 ps for the stock tree, no inter-partition hold violation
 (8 in the baseline), and 146.9 um2 of top-level cells against 164.9 um2.
@@ -217,7 +217,8 @@ and the packet buffer's own closure at T.
     buffer between clk_div2 and a data load on it (known issue 15). Until
     commit aef947e the final refine round could not correct it, since the
     design dump counted fill cells as obstructions, and reduced run 2 missed
-    the func slow skew bar (59.7 ps). Run 3 corrected it (27.5 ps), but
+    the func slow skew bar (59.7 ps). Run 3 (tool at 45ce8bd) corrected it
+    (27.5 ps), but
     misses two bars against a noise band of zero: wire length by 0.5%
     (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
     +44.1 ps, no failing endpoint in either). The cause of the lower WNS has

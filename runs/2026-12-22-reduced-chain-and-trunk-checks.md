@@ -114,3 +114,46 @@ The final refine round should have delayed the scheduler's leg, but gave
 every candidate no_free_site: the design dump counted each fill cell of the
 routed database as an obstruction, although the edit session takes the fill
 out before it legalizes. Commit aef947e counts fill as free.
+
+## Two make runs in one folder
+
+By mistake, two copies of the last command pair ran at once on the same
+folders. One final report then failed on a log file that the other had
+moved, and the reduced run's refine step ran a second time on an output that
+was refined already. It read the refined trunk description against the
+flow's unrefined database, appended a second final stage to the change
+list, and the judge then gave 18 of 22 bars (1 failing endpoint, setup WNS
+-3.4 ps). Commit 45ce8bd makes refine refuse an output whose change list
+holds stage final. Both chips were then built and refined again, one run at
+a time.
+
+## Depth-3 run 7 and reduced run 3 (tool at 45ce8bd)
+
+The builds gave the same trunk databases as before, so the flow's steps
+were kept by their content stamps, and only refine and the judge ran again.
+The depth-3 refine again had nothing to correct, and its judged figures are
+those of run 4. On the reduced chip the final round delayed the scheduler's
+leg (cuamba_dly_15 and a resize) and brought func slow skew to 27.5 ps:
+
+```
+Figure                                          Baseline    Noise band     Candidate  Bar                   Result
+leaf skew, func slow (ps)                        547.017             -        27.523  <= 36                 met
+leaf skew, func fast (ps)                        262.242             -        15.245  <= 36                 met
+leaf skew, test slow (ps)                        524.448             -        27.523  <= 36                 met
+leaf skew, test fast (ps)                        262.417             -        15.246  <= 36                 met
+trunk electrical violations                            0             -             0  0                     met
+inter-partition hold violations                        8             -             0  0 (+0 listed)         met
+inter-partition setup failing endpoints                0             -             0  <= 0                  met
+top-level cell area (um2)                        164.914             -       146.908  <= 168.2127           met
+wire length (um)                                 69069.7             0       69448.2  <= 69069.7            missed
+power, typical (W)                             0.0328203             0     0.0327484  <= 0.0328203          met
+setup WNS, slow (ps)                             44.1447             0       25.1303  >= 44.1447            missed
+setup WNS, fast (ps)                             464.959             0       482.622  >= 464.959            met
+setup WNS, typical (ps)                          344.197             0       365.981  >= 344.197            met
+20 of 22 bars met
+```
+
+Tool time on the reduced chip: build 438 s and refine 219 s on 5 threads.
+The two misses, wire length by 0.5% and slow setup WNS, stand against a
+noise band of zero; the cause of the lower WNS was not analyzed. Not run:
+sign-off on the reduced tops, and a placement picture of the reduced trunk.
