@@ -232,3 +232,11 @@ and the packet buffer's own closure at T.
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them
     rehardens every partition.
+24. On the small case the refine step on the flow stand-in's routed
+    database misses the tool's own bars, although the build meets them
+    (func slow skew 11.7 ps against the 12 ps bound): func slow skew came out
+    24.2 to 31.7 ps in the test runs of commits e1b682c to 5eae59c, with
+    one inter-partition hold violation (u_a3 to u_b0) in test mode, and
+    several final rounds undone for hold. The figure differed between runs
+    with 3 and 4 routing threads.
+    The tests accept the exit status 1 that this gives.
