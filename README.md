@@ -223,10 +223,12 @@ and the packet buffer's own closure at T.
     (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
     +44.1 ps, no failing endpoint in either). The cause of the lower WNS has
     not been analyzed.
-22. `.ci/run` took 23.1 minutes on a clean clone of commit cfbd4f9 and
-    19.6 minutes for the landing of commit c035ea1, against the 20-minute
-    aim. The routed small case's refine fixture alone takes 8 to 10 minutes.
-    The testbench and the planted faults now run beside pytest.
+22. `.ci/run` on a clean clone of commit 5eae59c with an empty HOME passed
+    in 21.2 minutes (372 passed and 1 strict expected failure, pytest 20.9
+    minutes), over the 20-minute aim; the landing of commit c035ea1 took
+    19.6 minutes. The routed small case's refine fixture alone takes 8 to 13
+    minutes, and the build fixture 4. The testbench and the planted faults
+    now run beside pytest, which takes them off the critical path.
 23. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
