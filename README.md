@@ -221,8 +221,11 @@ and the packet buffer's own closure at T.
     (27.5 ps), but
     misses two bars against a noise band of zero: wire length by 0.5%
     (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
-    +44.1 ps, no failing endpoint in either). The cause of the lower WNS has
-    not been analyzed.
+    +44.1 ps, no failing endpoint in either). The worst path now runs from
+    g_parser[3] to g_buffer[1]: the stock tree clocked g_buffer[1] 50.4 ps
+    after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
+    arrivals), so the path lost about 23 ps of useful skew, as the full
+    chip's parser-to-buffer paths do (known issue 1).
 22. `.ci/run` on a clean clone of commit 5eae59c with an empty HOME passed
     in 21.2 minutes (372 passed and 1 strict expected failure, pytest 20.9
     minutes), over the 20-minute aim; the landing of commit c035ea1 took

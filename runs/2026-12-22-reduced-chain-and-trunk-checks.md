@@ -155,5 +155,10 @@ setup WNS, typical (ps)                          344.197             0       365
 
 Tool time on the reduced chip: build 438 s and refine 219 s on 5 threads.
 The two misses, wire length by 0.5% and slow setup WNS, stand against a
-noise band of zero; the cause of the lower WNS was not analyzed. Not run:
-sign-off on the reduced tops, and a placement picture of the reduced trunk.
+noise band of zero. The worst setup path of the cuamba run goes from
+g_parser[3] to g_buffer[1] (+25.1 ps, `report_checks` in a copy of the
+judge's func slow job), where the baseline's worst was a reset synchronizer
+to g_buffer[0] (+44.1 ps). The stock tree clocked g_buffer[1] 50.4 ps after
+g_parser[3], the trunk 27.5 ps (judged leaf arrivals 805.9 and 778.4 ps),
+so that path lost about 23 ps of useful skew. Not run: sign-off on the
+reduced tops, and a placement picture of the reduced trunk.
