@@ -209,7 +209,7 @@ class Planner:
     DELAY_CELL_REACH_UM = 20.0
 
     def __init__(self, trunk, analysis, timings, tables, tech, site_map, modes, corners, stage,
-                 banned=()):
+                 banned=None):
         self.trunk = trunk
         self.analysis = analysis
         self.timings = timings
@@ -232,7 +232,7 @@ class Planner:
         self.applied = {}
         self.counters = _counters(trunk)
         # Move keys of undone rounds, each with the reason of its undo
-        self.banned = dict(banned) if isinstance(banned, dict) else dict.fromkeys(banned, "hold_limit")
+        self.banned = dict(banned or {})
         self.chosen = []
         self.round_leg = None
         self.refresh()
@@ -556,10 +556,11 @@ class Planner:
             if score >= base:
                 continue
             improving += 1
-            if self.banned.get(move_key(move)) == "route_limit":
+            ban = self.banned.get(move_key(move))
+            if ban == "route_limit":
                 rejected_route += 1
                 continue
-            if move_key(move) in self.banned or not self.hold_ok(delta):
+            if ban is not None or not self.hold_ok(delta):
                 rejected_hold += 1
                 continue
             if not self.no_mode_worse(delta):

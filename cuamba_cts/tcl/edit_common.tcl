@@ -95,7 +95,6 @@ proc cuamba::place_wanted {name location {orient R0}} {
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
   $inst setLocation [cuamba::dbu [lindex $location 0]] [cuamba::dbu [lindex $location 1]]
-  $inst setPlacementStatus PLACED
 }
 
 # A routed database is filled, so no site is free for a resized or moved
