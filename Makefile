@@ -7,19 +7,29 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_bench test_faults unit tool rtl faults full small
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small
 
 # ==================================================================
 # CI
 # ==================================================================
 
 # The testbench and the planted faults work in copies of their own, so they
-# run beside the tests.
-test: small
-	$(MAKE) --no-print-directory -j 3 --output-sync=target test_pytest test_bench test_faults
+# run beside the tests. The tests of the routed small case (the flow
+# stand-in's routing and the refine step on it) are the longest chain, so
+# they run in a pytest process of their own, beside the rest; each process
+# builds the small case's trunk in its own scratch folder.
+REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
 
-test_pytest:
-	$(PYTHON) -m pytest -q -rfEX tests
+test: small
+	$(MAKE) --no-print-directory -j 4 --output-sync=target test_refined test_rest test_bench test_faults
+
+test_pytest: test_refined test_rest
+
+test_refined:
+	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
+
+test_rest:
+	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%)
 
 test_bench:
 	tb/run.sh reduced A icarus

@@ -40,7 +40,7 @@ class BarMissed(CuambaError):
 
 # Threads of each routing session (trunk realization and edit rounds):
 # --threads, else CUAMBA_THREADS from the environment, else 3. Timing
-# sessions run one thread each, three of them at once.
+# sessions run one thread each, four of them at once.
 def routing_threads():
     text = os.environ.get("CUAMBA_THREADS", "3")
     try:

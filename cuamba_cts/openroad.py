@@ -17,7 +17,7 @@ from .lef import width_tables
 TCL = Path(__file__).resolve().parent / "tcl"
 LOG_LINES = 25
 SESSION_THREADS = 3
-PARALLEL_SESSIONS = 3
+PARALLEL_SESSIONS = 4
 
 # Time-outs in seconds per session kind
 TIMEOUT = {

@@ -48,7 +48,7 @@ database, by a flat OpenSTA judge of the whole chip.
 tests/cases/small/cuamba.toml is a complete configuration of the small test
 case (`python3 tests/cases/small/build.py` builds its placed database).
 `--threads` (or CUAMBA_THREADS) sets the threads of the routing sessions,
-3 by default; the timing sessions run one thread each, three at once.
+3 by default; the timing sessions run one thread each, four at once.
 
 ## Tests
 
