@@ -59,7 +59,9 @@ The test command, which CI runs from `.ci/run`, is
 It runs the unit tests, the tool tests on the small case (OpenROAD), the
 judge's tests, the chip's testbench on the reduced variant, and the planted
 faults of faults/table.csv, each of which must be caught by its check. The
-testbench and the planted faults run beside pytest, in copies of their own.
+tests of the routed small case run in a pytest process of their own, and
+the testbench and the planted faults in copies of their own, all beside the
+other tests.
 
 Full-size runs are make targets outside CI, with `VARIANT=full` or
 `VARIANT=reduced`: `partitions`, `top_place`, `baseline`, `noise`,
@@ -114,7 +116,8 @@ bars are met: leaf skew 27.5 and 15.2 ps in both modes (slow, fast) against
 (8 in the baseline), and 146.9 um2 of top-level cells against 164.9 um2.
 Wire length is 0.5% over the baseline's (69,448 against 69,070 um) and the
 slow-corner setup WNS is +25.1 against +44.1 ps, with no failing endpoint
-in either.
+in either. Both reduced tops pass sign-off's placement, routing,
+electrical and equivalence checks.
 
 Missed (known issues 1, 2 and 5): inter-partition setup failing endpoints
 (58 against a bar of at most 33, the baseline's 66 halved; the best of
@@ -163,9 +166,11 @@ and the packet buffer's own closure at T.
    corner, on top-level data nets over the 320 ps slew limit that the
    flow's repair leaves: 6 pins on the depth-3 baseline (worst
    channel_rep2847/A, 394.5 ps) and 1 on the depth-3 cuamba run 4
-   (place2762/Y, 322.8 ps). No trunk net is among them. Sign-off's drc,
-   lvs, antenna, power and timing checks were not run on the tops, because
-   drc alone takes most of an hour at a top.
+   (place2762/Y, 322.8 ps). No trunk net is among them. On the reduced
+   tops (baseline, and run 3 after refine) placement, routing, electrical
+   and equivalence all pass (runs/2026-12-22-reduced-chain-and-trunk-checks.md).
+   Sign-off's drc, lvs, antenna, power and timing checks were not run on
+   any top, because drc alone takes most of an hour at a top.
 7. The partitions are hardened at 56 to 58% utilization, below the 65%
    planned, and the top's own cells fill 0.1% of its free area.
 8. The trunk rule is double spacing at the minimum width, because the width
@@ -185,7 +190,12 @@ and the packet buffer's own closure at T.
     threads, most of it in global placement on a 512 by 512 bin grid for 327
     movable cells, and 37 minutes of detailed routing for each top run on 5
     threads, over a die of mostly empty channels. The partitions take 17 to
-    34 minutes each. CI runs the tool end to end on the small case instead.
+    34 minutes each, 14 to 29 of them in detailed routing on 3 threads, so
+    the partitions alone, side by side, exceed the twenty minutes. A chip
+    small enough to fit would keep neither the SRAMs of each kind nor the
+    arrangement's channels, whose routing sets the top's time, and no such
+    variant was built. CI runs the tool end to end on the small case
+    instead.
 12. `cuamba-cts eco` is not built.
 13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans; arrangement B has not been placed.
@@ -226,12 +236,12 @@ and the packet buffer's own closure at T.
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
     arrivals), so the path lost about 23 ps of useful skew, as the full
     chip's parser-to-buffer paths do (known issue 1).
-22. `.ci/run` on a clean clone of commit 5eae59c with an empty HOME passed
-    in 21.2 minutes (372 passed and 1 strict expected failure, pytest 20.9
-    minutes), over the 20-minute aim; the landing of commit c035ea1 took
-    19.6 minutes. The routed small case's refine fixture alone takes 8 to 13
-    minutes, and the build fixture 4. The testbench and the planted faults
-    now run beside pytest, which takes them off the critical path.
+22. CI time is met: `.ci/run` on a clean clone of commit e483023 with an
+    empty HOME passed in 14.5 minutes (372 passed and 1 strict expected
+    failure). The routed small case's tests run in a pytest process of
+    their own (14.1 minutes) beside the rest (5.5 minutes), the testbench
+    and the planted faults. Before that split, the landing of commit
+    0183262 took 23.8 minutes.
 23. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
@@ -239,9 +249,18 @@ and the packet buffer's own closure at T.
     rehardens every partition.
 24. On the small case the refine step on the flow stand-in's routed
     database misses the tool's own bars, although the build meets them
-    (func slow skew 11.7 ps against the 12 ps bound): func slow skew came out
-    24.2 to 31.7 ps in the test runs of commits e1b682c to 5eae59c, with
-    one inter-partition hold violation (u_a3 to u_b0) in test mode, and
-    several final rounds undone for hold. The figure differed between runs
-    with 3 and 4 routing threads.
+    (func slow skew 11.7 ps against the 12 ps bound): func slow skew 24.2
+    ps, test slow skew 15.5 ps and one inter-partition hold violation
+    (u_a3 to u_b0) in test mode, in the CI run of commit e483023 (func slow
+    skew 24.2 to 31.7 ps in the runs of commits e1b682c to 5eae59c). That
+    run's timing rounds show two causes.
+    The stand-in's routing made the u_a3 to u_b0 data path about 15 ps
+    faster than the place stage's estimate, so test slow hold went from
+    +2.0 to -10.5 ps with the clock pins almost unchanged. The divided
+    branch (u_bypass/A1) came out 20 ps earlier at func slow, as on the
+    reduced chip (known issue 21). The first final round delayed the
+    divided branch and took the skew from 32.7 to 24.2 ps, and every
+    further round was undone because it worsened u_a3 to u_b0 hold. The
+    stand-in routes without the hold repair that the flow runs after the
+    tree. The figure differed between runs with 3 and 4 routing threads.
     The tests accept the exit status 1 that this gives.

@@ -162,3 +162,32 @@ to g_buffer[0] (+44.1 ps). The stock tree clocked g_buffer[1] 50.4 ps after
 g_parser[3], the trunk 27.5 ps (judged leaf arrivals 805.9 and 778.4 ps),
 so that path lost about 23 ps of useful skew. Not run: sign-off on the
 reduced tops, and a placement picture of the reduced trunk.
+
+## Sign-off of the reduced tops
+
+Both reduced tops were signed off with the checks that bear on the trunk,
+each with its own output folder, the cuamba run through a link
+build/top/reduced/cuamba_final to cuamba/final (the refined database):
+
+    signoff run signoff/swchip.toml -j 3 -D variant=reduced -D top=reduced \
+      -D run=baseline -D period_ps=1200 --only placement,routing,electrical,equiv --out OUT
+    (the same with -D run=cuamba_final)
+
+| Top | placement | routing | electrical | equiv | Cell area (um2) | Wire (um) |
+|---|---|---|---|---|---|---|
+| Baseline | pass | pass | pass (13 of 13) | pass | 164.91 | 69,068 |
+| Run 3, refined | pass | pass | pass (13 of 13) | pass | 146.91 | 69,446 |
+
+Sign-off notes that nets with a non-default rule were held to the LEF's
+spacing, not the rule's, and that neither Liberty nor the SDC limits
+fanout. The drc, lvs, antenna, power and timing checks were not run.
+
+## CI time
+
+With the routed small case's tests in a pytest process of their own beside
+the rest, and the tool's four timing sessions of a round run at once,
+`.ci/run` on a clean clone of commit e483023 with an empty HOME passed in
+869 s (14.5 min): the routed small case's tests took 14.1 minutes, the
+other 363 tests 5.5 minutes, beside the testbench and the planted faults.
+The landing of commit 0183262 had taken 23.8 minutes with one pytest
+process.
