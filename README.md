@@ -236,12 +236,15 @@ and the packet buffer's own closure at T.
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
     arrivals), so the path lost about 23 ps of useful skew, as the full
     chip's parser-to-buffer paths do (known issue 1).
-22. CI time is met: `.ci/run` on a clean clone of commit e483023 with an
-    empty HOME passed in 14.5 minutes (372 passed and 1 strict expected
-    failure). The routed small case's tests run in a pytest process of
-    their own (14.1 minutes) beside the rest (5.5 minutes), the testbench
-    and the planted faults. Before that split, the landing of commit
-    0183262 took 23.8 minutes.
+22. CI time is not reliably within the 20-minute aim. `.ci/run` on a clean
+    clone of commit e483023 with an empty HOME passed in 14.5 minutes (372
+    passed and 1 strict expected failure), with the routed small case's
+    tests in a pytest process of their own (14.1 minutes) beside the rest
+    (5.5 minutes), the testbench and the planted faults. The same run on
+    commit d731a28, with another OpenROAD run of up to 4 threads beside it,
+    took 21.5 minutes (that process 21.0 minutes), so the routed small
+    case's chain is still the critical path and slows under load. Before
+    the split, the landing of commit 0183262 took 23.8 minutes.
 23. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
