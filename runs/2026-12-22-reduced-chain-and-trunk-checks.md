@@ -189,5 +189,8 @@ the rest, and the tool's four timing sessions of a round run at once,
 `.ci/run` on a clean clone of commit e483023 with an empty HOME passed in
 869 s (14.5 min): the routed small case's tests took 14.1 minutes, the
 other 363 tests 5.5 minutes, beside the testbench and the planted faults.
-The landing of commit 0183262 had taken 23.8 minutes with one pytest
-process.
+The same run on commit d731a28, with another OpenROAD run of up to 4
+threads beside it, took 1291 s (21.5 min), the routed small case's tests
+21.0 minutes of it, so that chain is still the critical path and slows
+under load. The landing of commit 0183262 had taken 23.8 minutes with one
+pytest process.
