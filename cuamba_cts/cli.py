@@ -780,17 +780,26 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
         edits_json.parent.mkdir(parents=True, exist_ok=True)
         _write_json(edits_json, refining.edits_document(stage, edits))
         keep, saved = _save_round(work, stage)
+
+        def undo(keys, reason):
+            """Puts the round back, bans the given moves and returns the set-aside folder."""
+            nonlocal rejections
+            inputs.site_map = sites_before
+            rejections += 1
+            folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
+                                 number + 1, rejections)
+            banned.update(dict.fromkeys(keys, reason))
+            held.update(refining.undone_reasons(
+                analysis, [item for item in planner.chosen if item[0] in keys], reason))
+            return folder
+
+        every_move = {item[0] for item in planner.chosen}
         try:
             result = openroad.apply_edits(config, database, edits_json, work)
         except openroad.OffRangeError as error:
             # The router took a trunk net off the trunk layers. The round is
             # undone and planned again without its moves, as for hold.
-            inputs.site_map = sites_before
-            rejections += 1
-            folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
-                                 number + 1, rejections)
-            banned.update(dict.fromkeys((item[0] for item in planner.chosen), "route_limit"))
-            held.update(refining.undone_reasons(analysis, planner.chosen, "route_limit"))
+            folder = undo(every_move, "route_limit")
             print(f"cuamba-cts: {stage} round {number + 1} undone, "
                   f"{str(error).splitlines()[0]} ({folder.name})", file=sys.stderr)
             if rejections >= MAX_REJECTIONS:
@@ -811,15 +820,8 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
         # checked again and undone when it broke a hold path that it had not.
         broken = refining.hold_broken(timings, after_timings)
         if broken:
-            inputs.site_map = sites_before
-            rejections += 1
-            folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
-                                 number + 1, rejections)
             instances = {item[2] for item in broken} | {item[3] for item in broken}
-            keys = planner.moves_touching(instances) or {item[0] for item in planner.chosen}
-            banned.update(dict.fromkeys(keys, "hold_limit"))
-            held.update(refining.undone_reasons(
-                analysis, [item for item in planner.chosen if item[0] in keys], "hold_limit"))
+            folder = undo(planner.moves_touching(instances) or every_move, "hold_limit")
             for mode, corner, source, sink, old, new in broken:
                 slack = "not timed" if new is None else f"{new:.1f} ps"
                 print(f"cuamba-cts: {stage} round {number + 1} undone, {mode}/{corner} hold "
@@ -829,12 +831,30 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
                 break
             continue
 
+        # A round on one mode's own leg must leave every other mode's
+        # arrivals where they were, as timed, or it is undone.
+        after_analysis = refining.analyze(trunk, after_timings, inputs.tables, modes, corners,
+                                          bound)
+        moved = []
+        if planner.round_leg is not None:
+            moved = refining.arrivals_moved(analysis, after_analysis, planner.round_leg)
+        if moved:
+            folder = undo(every_move, "mode_conflict")
+            for mode, corner, pin, old, new in moved[:5]:
+                arrival = "not timed" if new is None else f"{new:.1f} ps"
+                print(f"cuamba-cts: {stage} round {number + 1} on the {planner.round_leg} leg "
+                      f"undone, {mode}/{corner} {pin} arrival {old:.1f} ps became {arrival} "
+                      f"({folder.name})", file=sys.stderr)
+            if rejections >= MAX_REJECTIONS:
+                break
+            continue
+
         shutil.rmtree(keep, ignore_errors=True)
         number += 1
         applied = True
         database, spef, timings = after, after_spef, after_timings
         reasons.update(planner.reasons)
-        analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
+        analysis = after_analysis
     # A final stage without edits is still written, so that the change list
     # records the routed database it expects and replay can check it.
     if stage == "final" and not applied:

@@ -17,6 +17,10 @@ REASONS = ("corner_ratio", "no_free_site", "shared_path", "mode_conflict", "hold
 COUNTED = ("partition",)
 # Slacks are written to 1 fs, and an untouched path times the same again
 HOLD_NOISE_PS = 0.05
+# A round's rerouted wires change the coupling of untouched neighbours. On
+# the small case a buffer on the divider leg moved the bypass mux output,
+# a net of both modes, by 1.2 ps that way.
+ARRIVAL_NOISE_PS = 2.0
 REPORTED = ("partition", "register")
 
 
@@ -327,10 +331,29 @@ class Planner:
         paths = [tuple(self.paths[(pin, mode)]) for mode in self.modes if (pin, mode) in self.paths]
         return len(set(paths)) > 1
 
+    def net_at(self, point):
+        """The trunk net that a path pin loads, or None for a pin inside a merge."""
+        element = self.trunk["elements"].get(instance_of(point))
+        if element is not None and element["input"] == point:
+            return element["net_in"]
+        for leaf in self.trunk["leaves"]:
+            if leaf["pin"] == point:
+                return leaf.get("trunk_net")
+        return None
+
+    def nets_of_other_modes(self, mode):
+        nets = {self.net_at(point) for (_, other), points in self.paths.items()
+                if other != mode for point in points}
+        nets.discard(None)
+        return nets
+
     def allowed_pins(self, pin, mode):
         """Pins of the leaf's unshared path in this mode, and the reason when there are none."""
         path = self.paths.get((pin, mode), [])
         own_leg = self.has_own_leg(pin)
+        # A pin on a net that another mode uses is left alone on a leg of
+        # one mode, because a new load there moves that mode's arrivals.
+        foreign = self.nets_of_other_modes(mode) if own_leg else set()
         allowed = []
         other_leaf = other_mode = False
         for point in path:
@@ -338,7 +361,7 @@ class Planner:
             if any(user[0] != pin for user in users):
                 other_leaf = True
                 continue
-            if own_leg and any(user[1] != mode for user in users):
+            if own_leg and (any(user[1] != mode for user in users) or self.net_at(point) in foreign):
                 other_mode = True
                 continue
             allowed.append(point)
@@ -559,6 +582,9 @@ class Planner:
             ban = self.banned.get(move_key(move))
             if ban == "route_limit":
                 rejected_route += 1
+                continue
+            if ban == "mode_conflict":
+                rejected_mode += 1
                 continue
             if ban is not None or not self.hold_ok(delta):
                 rejected_hold += 1
@@ -801,6 +827,25 @@ def hold_broken(before, after):
                                                   or slack < old[pair] - HOLD_NOISE_PS)):
                 broken.append((key[0], key[1], pair[0], pair[1], old[pair], slack))
     return broken
+
+
+def arrivals_moved(before, after, leg):
+    """Leaves of the modes other than leg whose arrival a round moved, as timed.
+
+    Each is (mode, corner, pin, arrival before, arrival after). A leaf that
+    the later timing no longer reports counts as moved, because its arrival
+    is unknown.
+    """
+    moved = []
+    for key in sorted(before.rows):
+        if key[0] == leg:
+            continue
+        new = {row.leaf["pin"]: row.arrival for row in after.rows.get(key, [])}
+        for row in before.rows[key]:
+            arrival = new.get(row.leaf["pin"])
+            if arrival is None or abs(arrival - row.arrival) > ARRIVAL_NOISE_PS:
+                moved.append((key[0], key[1], row.leaf["pin"], row.arrival, arrival))
+    return moved
 
 
 def _counters(trunk):

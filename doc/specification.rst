@@ -274,6 +274,13 @@ are corrected on that leg alone. Offsets of the divider's mode are corrected
 upstream of the divider or in the subtree behind the mux. After each move,
 both modes are timed again.
 
+A correction on one mode's own leg changes no net that another mode's leaves
+use: the leg's first cell, whose input pin loads the net where the leg joins
+the trunk, is neither resized nor moved, and no cell is inserted on that net.
+Such a change would alter the load of the shared net and so every arrival
+behind it in the other modes. The leg's own nets, from the first cell's
+output to the mux input, take the corrections.
+
 5.2 Delay model
 ---------------
 
@@ -394,7 +401,14 @@ trunk layers for clock nets, can leave unrouted.
 
 Each round is checked again on its timing, and a round that creates or
 worsens an inter-partition hold violation is undone and planned again
-without the moves that reached that path. A round whose rerouting takes a
+without the moves that reached that path. A round made on one mode's own leg
+is undone and planned again without its moves, with the reason
+``mode_conflict``, when its timing moves the arrival of any leaf of another
+mode at either corner by more than 2 ps (``ARRIVAL_NOISE_PS``). The
+margin is for coupling. A rerouted wire changes the capacitance of its
+untouched neighbours, and on the small case a buffer inserted on the
+divider's leg moved the test-mode arrival behind the bypass mux by 1.2 ps
+through the mux output net, which both modes use. A round whose rerouting takes a
 trunk net off the trunk layers for longer than pin access allows (2 um of
 wire for each pin of the net) is undone and planned again without any of
 its moves. A correction on one mode's own
