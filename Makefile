@@ -70,7 +70,7 @@ full:
 	$(MAKE) partitions VARIANT=full
 	$(MAKE) top_place VARIANT=full
 	$(MAKE) -j 3 baseline noise cuamba VARIANT=full TOP_CORES=5
-	$(MAKE) judge top_figures top_picture top_signoff VARIANT=full
+	$(MAKE) judge leg_rounds top_figures top_picture top_signoff VARIANT=full
 	python3 flow/freeze.py check
 
 include flow/chip.mk

@@ -367,7 +367,7 @@ class Planner:
             allowed.append(point)
         reason = None
         if not allowed:
-            reason = "mode_conflict" if other_mode and not other_leaf else "shared_path"
+            reason = "mode_conflict" if other_mode else "shared_path"
         return allowed, reason
 
     def slew_at(self, point, mode, corner):

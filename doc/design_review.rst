@@ -56,11 +56,19 @@ R6    Medium   With both corners in one       Each mode and corner is timed  ``t
                divider at the fast corner
                too.
 R7    Medium   Test-mode offsets corrected    The bypass mux is a merge      ``test_finding7_test_leg_only``,
-               below the bypass mux move      point with one input per mode. ``test_finding7_functional_arrival_unchanged_by_test_leg``
-               functional arrival, and the    Test-mode corrections go on    (tool). Full-size judge, depth 3 (run 4 of
-               rounds swing between modes.    the test leg alone, which      runs/2026-12-21-full-depth3-tool.md): test-mode skew 15.6 ps
-                                              joins the trunk at its top.    slow and 18.2 ps fast. Functional arrival unchanged by the
-                                                                             test-mode corrections: not checked at full size
+               below the bypass mux move      point with one input per mode. ``test_finding7_functional_arrival_unchanged_by_test_leg``,
+               functional arrival, and the    Test-mode corrections go on    ``test_finding7_last_leg_cell_resize_keeps_functional``,
+               rounds swing between modes.    the test leg alone, which      ``test_finding7_mux_input_delay_keeps_functional``,
+                                              joins the trunk at its top.    ``test_finding7_first_leg_cell_resize_moves_functional``,
+                                                                             ``test_finding7_planner_keeps_test_leg_off_functional_nets``,
+                                                                             ``test_finding7_test_leg_round_undone_on_functional_shift``
+                                                                             (tool), and
+                                                                             ``test_allowed_pins_of_test_leg_leave_the_joining_net`` and
+                                                                             ``test_arrivals_moved_beyond_noise`` (unit). Full-size judge,
+                                                                             depth 3 (run 4 of runs/2026-12-21-full-depth3-tool.md):
+                                                                             test-mode skew 15.6 ps slow and 18.2 ps fast. Functional
+                                                                             arrival unchanged by the test-mode corrections: not checked at
+                                                                             full size
 R8    Medium   Synthesized sizes understate   Cells are counted in the final Full partition runs at 1350 ps: 13,062, 17,029 and 13,608
                placed sizes by 8 to 24%, so   placed netlist. RTL parameters placed cells against 12,000, 16,000 and 14,000
                run-time budgets are set for   are set before T is fixed.
