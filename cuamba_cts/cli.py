@@ -831,12 +831,12 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
                 break
             continue
 
-        # A round on one mode's own leg must leave every other mode's
+        # A round on the leg to a merge input must leave every other mode's
         # arrivals where they were, as timed, or it is undone.
         after_analysis = refining.analyze(trunk, after_timings, inputs.tables, modes, corners,
                                           bound)
         moved = []
-        if planner.round_leg is not None:
+        if planner.round_leg in planner.merge_modes:
             moved = refining.arrivals_moved(analysis, after_analysis, planner.round_leg)
         if moved:
             folder = undo(every_move, "mode_conflict")

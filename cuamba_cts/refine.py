@@ -239,6 +239,11 @@ class Planner:
         self.banned = dict(banned or {})
         self.chosen = []
         self.round_leg = None
+        # Modes whose own leg ends at a merge mux input, as the test leg
+        # does, and not at a divider
+        self.merge_modes = {mode for mux in trunk.get("muxes", [])
+                            for mode, entry in mux["inputs"].items()
+                            if self.kinds.get(entry["pin"]) == "merge"}
         self.refresh()
 
     def refresh(self):
@@ -351,9 +356,13 @@ class Planner:
         """Pins of the leaf's unshared path in this mode, and the reason when there are none."""
         path = self.paths.get((pin, mode), [])
         own_leg = self.has_own_leg(pin)
-        # A pin on a net that another mode uses is left alone on a leg of
-        # one mode, because a new load there moves that mode's arrivals.
-        foreign = self.nets_of_other_modes(mode) if own_leg else set()
+        # A pin on a net that another mode uses is left alone on the leg to a
+        # merge input, because a new load there moves that mode's arrivals.
+        # The divider's leg may load such a net, which moves every leaf of
+        # the other mode by about the same.
+        foreign = set()
+        if own_leg and mode in self.merge_modes:
+            foreign = self.nets_of_other_modes(mode)
         allowed = []
         other_leaf = other_mode = False
         for point in path:

@@ -274,12 +274,17 @@ are corrected on that leg alone. Offsets of the divider's mode are corrected
 upstream of the divider or in the subtree behind the mux. After each move,
 both modes are timed again.
 
-A correction on one mode's own leg changes no net that another mode's leaves
-use: the leg's first cell, whose input pin loads the net where the leg joins
-the trunk, is neither resized nor moved, and no cell is inserted on that net.
-Such a change would alter the load of the shared net and so every arrival
-behind it in the other modes. The leg's own nets, from the first cell's
-output to the mux input, take the corrections.
+A correction on the leg to a merge mux input (the test leg) changes no net
+that another mode's leaves use. The leg's first cell, whose input pin loads
+the net where the leg joins the trunk, is neither resized nor moved, and no
+cell is inserted on that net, because a new load there would move every
+functional arrival behind it. The leg's own nets, from the first cell's
+output to the mux input, take the corrections. The divider's leg is not
+held to this. A cell that it adds on its joining net moves the test-mode
+arrival of every leaf but the divided one by the same amount (2.6 ps at the
+slow corner in the first round of the full chip's build), and the test leg
+then corrects the divided leaf without moving functional arrival, so the
+rounds cannot swing between the modes.
 
 5.2 Delay model
 ---------------
@@ -401,7 +406,7 @@ trunk layers for clock nets, can leave unrouted.
 
 Each round is checked again on its timing, and a round that creates or
 worsens an inter-partition hold violation is undone and planned again
-without the moves that reached that path. A round made on one mode's own leg
+without the moves that reached that path. A round made on the test leg alone
 is undone and planned again without its moves, with the reason
 ``mode_conflict``, when its timing moves the arrival of any leaf of another
 mode at either corner by more than 2 ps (``ARRIVAL_NOISE_PS``). The

@@ -4,8 +4,10 @@
 # ------------------------------------------------------------------
 """Reads a cuamba-cts output folder and, for every kept refine round that
 edited cells of one mode's own leg alone, prints how far that round moved
-the leaf arrivals of every other mode, from the tool's timing of the rounds
-before and after it.
+the leaf arrivals of every mode, from the tool's timing of the rounds
+before and after it. A round on the leg to a merge mux input (the test leg)
+must leave the other modes' arrivals within the limit. A round on the
+divider's leg is listed but not held to it, as the datasheet allows.
 
     python3 flow/top/leg_rounds.py TOOL_OUT [--limit PS] [--json FILE]
 
@@ -101,6 +103,9 @@ def leg_rounds(out, modes, corners):
     trunk = read_json(out / "trunk.json", "cuamba-trunk/1")
     leaves = [leaf["pin"] for leaf in trunk["leaves"] if leaf["kind"] in LEAF_KINDS]
     by_mode = cells_by_mode(trunk, modes)
+    kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
+    merge_modes = {mode for mux in trunk.get("muxes", []) for mode, entry in mux["inputs"].items()
+                   if kinds.get(entry["pin"]) == "merge"}
     rows = []
     for edits in sorted((out / "edits").glob("*_*.json")):
         match = re.fullmatch(r"(place|final)_(\d+)", edits.stem)
@@ -124,7 +129,8 @@ def leg_rounds(out, modes, corners):
                 if missing:
                     raise LegError(f"{edits.stem}: {mode}/{corner}: leaf {missing[0]} is not timed")
                 change, pin = max((abs(new[pin] - old[pin]), pin) for pin in leaves)
-                rows.append({"round": edits.stem, "leg": legs[0], "cells": sorted(cells),
+                rows.append({"round": edits.stem, "leg": legs[0], "held": legs[0] in merge_modes,
+                             "cells": sorted(cells),
                              "mode": mode, "corner": corner, "largest_change_ps": round(change, 3),
                              "leaf": pin})
     return rows
@@ -153,9 +159,13 @@ def main():
     print(f"{'Round':10} {'Leg':6} {'Mode':6} {'Corner':6} {'Largest change (ps)':>20}  Leaf")
     over = 0
     for row in rows:
-        own = row["mode"] == row["leg"]
-        flag = "" if own or row["largest_change_ps"] <= args.limit else "  over the limit"
-        over += bool(flag)
+        if row["mode"] == row["leg"] or row["largest_change_ps"] <= args.limit:
+            flag = ""
+        elif row["held"]:
+            flag = "  over the limit"
+        else:
+            flag = "  over the limit, divider's leg, not held"
+        over += flag == "  over the limit"
         print(f"{row['round']:10} {row['leg']:6} {row['mode']:6} {row['corner']:6} "
               f"{row['largest_change_ps']:20.3f}  {row['leaf']}{flag}")
     if args.json:
