@@ -64,11 +64,16 @@ R7    Medium   Test-mode offsets corrected    The bypass mux is a merge      ``t
                                                                              ``test_finding7_test_leg_round_undone_on_functional_shift``
                                                                              (tool), and
                                                                              ``test_allowed_pins_of_test_leg_leave_the_joining_net`` and
-                                                                             ``test_arrivals_moved_beyond_noise`` (unit). Full-size judge,
-                                                                             depth 3 (run 4 of runs/2026-12-21-full-depth3-tool.md):
-                                                                             test-mode skew 15.6 ps slow and 18.2 ps fast. Functional
-                                                                             arrival unchanged by the test-mode corrections: not checked at
-                                                                             full size
+                                                                             ``test_arrivals_moved_beyond_noise`` and
+                                                                             ``test_functional_move_over_limit_fails`` (unit). Full-size judge,
+                                                                             depth 3 (run 4 of runs/2026-12-21-full-depth3-tool.md, run 9 of
+                                                                             runs/2026-12-22-full-rebuild-test-leg.md): test-mode skew 15.6 ps
+                                                                             slow and 18.2 ps fast. Functional arrival across the test-mode
+                                                                             corrections, run 9 with ``make leg_rounds``: the build's one
+                                                                             test-leg round moved functional leaf pin arrival by at most
+                                                                             0.049 ps (slow) and 0.025 ps (fast), read from the tool's own
+                                                                             timing of the rounds, since the judge reads final databases
+                                                                             only
 R8    Medium   Synthesized sizes understate   Cells are counted in the final Full partition runs at 1350 ps: 13,062, 17,029 and 13,608
                placed sizes by 8 to 24%, so   placed netlist. RTL parameters placed cells against 12,000, 16,000 and 14,000
                run-time budgets are set for   are set before T is fixed.

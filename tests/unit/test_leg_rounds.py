@@ -159,18 +159,26 @@ def leg_rounds(out, *args):
                           capture_output=True, text=True, timeout=60)
 
 
+# Row notes, and whether the round is held to the limit
+NOTES = {
+    "": None,
+    "over the limit": True,
+    "over the limit, divider's leg, not held": False,
+}
+
+
 def table(stdout):
     """Rows of the printed table keyed by round, mode and corner."""
     lines = stdout.splitlines()
     assert lines and lines[0].split()[:4] == ["Round", "Leg", "Mode", "Corner"], stdout
     rows = {}
     for line in lines[1:]:
-        fields = line.split()
-        flagged = fields[6:] == ["over", "the", "limit"]
-        assert len(fields) == 6 or flagged, f"unparsed line: {line!r}"
+        fields = line.split(None, 6)
+        note = fields[6] if len(fields) == 7 else ""
+        assert len(fields) >= 6 and note in NOTES, f"unparsed line: {line!r}"
         round_name, leg, mode, corner, change, pin = fields[:6]
         rows[(round_name, mode, corner)] = {"leg": leg, "change": float(change), "leaf": pin,
-                                            "flagged": flagged}
+                                            "flagged": bool(note), "held": NOTES[note]}
     return rows
 
 
@@ -214,20 +222,34 @@ def test_functional_move_over_limit_fails(tmp_path, move_ps, args, code):
     assert not any(row["flagged"] for row in others)
 
 
-def test_divider_leg_round_checks_test_arrivals(tmp_path):
+# The divider's leg may move test-mode arrivals (cuamba-cts specification,
+# section 5.1), so the same move fails only on the test leg.
+@pytest.mark.parametrize("leg, edits, other, code", [
+    ("func", DIVIDER_LEG_EDITS, "test", 0),
+    ("test", TEST_LEG_EDITS, "func", 1),
+], ids=["divider_leg", "test_leg"])
+def test_other_mode_move_held_on_test_leg_only(tmp_path, leg, edits, other, code):
     out = output_folder(tmp_path)
-    shifts = {("func", corner, "u_sched/clk"): 30.0 for corner in CORNERS}
-    shifts[("test", "fast", "u_a0/clk")] = 3.0
-    write_round(out, "place_2", DIVIDER_LEG_EDITS, combine(leg_shifts(), shifts))
+    shifts = {(leg, corner, "u_sched/clk"): 30.0 for corner in CORNERS}
+    shifts[(other, "fast", "u_a0/clk")] = 3.0
+    write_round(out, "place_2", edits, combine(leg_shifts(), shifts))
+    rows_file = tmp_path / "leg_rounds.json"
 
-    result = leg_rounds(out)
+    result = leg_rounds(out, "--json", str(rows_file))
 
-    assert result.returncode == 1, result.stdout + result.stderr
+    assert result.returncode == code, result.stdout + result.stderr
     rows = table(result.stdout)
-    assert rows[("place_2", "test", "fast")] == {"leg": "func", "change": 3.0,
-                                                 "leaf": "u_a0/clk", "flagged": True}
-    assert not rows[("place_2", "func", "slow")]["flagged"]
-    assert not any(row["flagged"] for key, row in rows.items() if key[0] == "place_1")
+    held = leg == "test"
+    assert rows[("place_2", other, "fast")] == {"leg": leg, "change": 3.0, "leaf": "u_a0/clk",
+                                                "flagged": True, "held": held}
+    assert rows[("place_2", other, "slow")]["change"] == pytest.approx(0.0)
+    assert rows[("place_2", leg, "slow")]["change"] == pytest.approx(30.0)
+    unflagged = [row for key, row in rows.items() if key != ("place_2", other, "fast")]
+    assert len(unflagged) == 7 and not any(row["flagged"] for row in unflagged)
+
+    written = json.loads(rows_file.read_text())["rows"]
+    assert [(row["round"], row["leg"], row["held"]) for row in written] == \
+        [("place_1", "test", True)] * 4 + [("place_2", leg, held)] * 4
 
 
 # ------------------------------------------------------------------
@@ -331,6 +353,11 @@ def test_unreadable_trunk_exits_2(tmp_path, content):
 
 def test_json_writes_rows(tmp_path):
     out = output_folder(tmp_path, leg_shifts(func_move_ps=2.5))
+    divider_round = {("func", corner, "u_sched/clk"): 30.0 for corner in CORNERS}
+    divider_round[("test", "slow", "u_a1/clk")] = -1.0
+    divider_round[("test", "fast", "u_a0/clk")] = 3.0
+    write_round(out, "place_2", DIVIDER_LEG_EDITS,
+                combine(leg_shifts(func_move_ps=2.5), divider_round))
     rows_file = tmp_path / "leg_rounds.json"
 
     result = leg_rounds(out, "--json", str(rows_file), "--limit", "3")
@@ -338,17 +365,22 @@ def test_json_writes_rows(tmp_path):
     assert result.returncode == 0, result.stdout + result.stderr
     document = json.loads(rows_file.read_text())
     assert document["limit_ps"] == 3.0
-    cells = ["cuamba_dly_3", "cuamba_dly_4"]
+    test_leg = ("place_1", "test", True, ["cuamba_dly_3", "cuamba_dly_4"])
+    divider_leg = ("place_2", "func", False, ["cuamba_buf_5"])
     expected = [
-        ("func", "slow", 1.5, "u_sched/clk"),
-        ("func", "fast", 2.5, "u_a1/clk"),
-        ("test", "slow", 25.0, "u_sched/clk"),
-        ("test", "fast", 12.5, "u_sched/clk"),
+        (*test_leg, "func", "slow", 1.5, "u_sched/clk"),
+        (*test_leg, "func", "fast", 2.5, "u_a1/clk"),
+        (*test_leg, "test", "slow", 25.0, "u_sched/clk"),
+        (*test_leg, "test", "fast", 12.5, "u_sched/clk"),
+        (*divider_leg, "func", "slow", 30.0, "u_sched/clk"),
+        (*divider_leg, "func", "fast", 30.0, "u_sched/clk"),
+        (*divider_leg, "test", "slow", 1.0, "u_a1/clk"),
+        (*divider_leg, "test", "fast", 3.0, "u_a0/clk"),
     ]
     assert document["rows"] == [
-        {"round": "place_1", "leg": "test", "cells": cells, "mode": mode, "corner": corner,
-         "largest_change_ps": change, "leaf": pin}
-        for mode, corner, change, pin in expected]
+        {"round": round_name, "leg": leg, "held": held, "cells": cells, "mode": mode,
+         "corner": corner, "largest_change_ps": change, "leaf": pin}
+        for round_name, leg, held, cells, mode, corner, change, pin in expected]
     printed = table(result.stdout)
     for row in document["rows"]:
         assert printed[(row["round"], row["mode"], row["corner"])]["change"] == \

@@ -142,9 +142,16 @@ def test_allowed_pins_of_test_leg_leave_the_joining_net():
     assert not {"cuamba_dly_2/A", "cuamba_buf_6/A", "u_b0/clk"} & set(allowed)
 
 
-def test_allowed_pins_of_divider_leg_leave_the_joining_net():
-    allowed, reason = planner(trunk_dict()).allowed_pins("u_b0/clk", "func")
-    assert (allowed, reason) == (["cuamba_dly_1/A", "u_div/CLK"], None)
+def test_allowed_pins_of_divider_leg_keep_the_joining_net():
+    rules = planner(trunk_dict())
+    assert rules.net_at("cuamba_buf_5/A") == "cuamba_net_2"
+    assert "cuamba_net_2" in rules.nets_of_other_modes("func")
+    allowed, reason = rules.allowed_pins("u_b0/clk", "func")
+    assert (allowed, reason) == (["cuamba_buf_5/A", "cuamba_dly_1/A", "u_div/CLK"], None)
+    # the test leg's first cell, on a net that functional leaves use, stays out
+    allowed, reason = rules.allowed_pins("u_b0/clk", "test")
+    assert rules.net_at("cuamba_dly_2/A") in rules.nets_of_other_modes("test")
+    assert (allowed, reason) == (["cuamba_dly_3/A", "u_bypass/B1"], None)
 
 
 def test_allowed_pins_of_leg_without_own_net():

@@ -78,7 +78,11 @@ runs/2026-12-22-reduced-chain-and-trunk-checks.md: the chip's flow and
 sources frozen at commit 7341b50 (T = 1200 ps, IFACE_DEPTH = 3,
 flow/frozen.txt), and the tool at commit b6b08ea (run 4). The tool at commits
 e1b682c (run 6) and 45ce8bd (run 7) gave the same judged figures to the last
-digit. The depth-2 comparison of the first
+digit. On 22 December every result was built again from committed files on a
+new machine (runs/2026-12-22-full-rebuild-test-leg.md): the partitions, the
+baseline and the noise run came out as before, and the tool at commit
+17c8faf (run 9) gave run 4's judged figures to the last digit. The
+depth-2 comparison of the first
 freeze is in runs/2026-12-21-full-swchip.md, and the small case's figures
 in runs/2026-12-21-small-case-tool.md.
 
@@ -177,9 +181,16 @@ and the packet buffer's own closure at T.
    tables of M6 and M7 allow no double width.
 9. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a
    strict expected failure: the small case's trunk converges with no round
-   that edits the test leg alone, so the check has nothing to compare.
-   Functional arrival unchanged by test-mode corrections has not been
-   checked at full size either.
+   that edits the test leg alone, so the check has nothing to compare. The
+   rule itself is covered on the small case by direct test-leg edits and by
+   a test-leg round forced with a perturbed timing
+   (tests/tool/test_test_leg_edit.py). At full size, run 9's one test-leg
+   round moved functional leaf pin arrival by at most 0.049 ps, read from
+   the tool's own round timing with `make leg_rounds`, not by the judge,
+   which reads final databases only. `leg_rounds.py` compares pin
+   arrivals, so a partition latency that changes with slew is left out
+   (the slew at other-mode partition pins changed by at most 0.01 ps in
+   the full-size rounds).
 10. The resize delay predicted by refine was short by 8.5 ps on the small
     case; the timed re-check of each round catches it, and setup recovery
     keeps 10 ps inside the bound for it.
@@ -236,7 +247,11 @@ and the packet buffer's own closure at T.
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
     arrivals), so the path lost about 23 ps of useful skew, as the full
     chip's parser-to-buffer paths do (known issue 1).
-22. CI time is not reliably within the 20-minute aim. `.ci/run` on a clean
+22. CI time was not reliably within the 20-minute aim on the earlier
+    machine. On 22 December `.ci/run` on a clean clone of commit 512ac31
+    passed in 8.0 minutes with two full-size tool runs beside it for most
+    of that time (runs/2026-12-22-full-rebuild-test-leg.md). Earlier
+    figures: `.ci/run` on a clean
     clone of commit e483023 with an empty HOME passed in 14.5 minutes (372
     passed and 1 strict expected failure), with the routed small case's
     tests in a pytest process of their own (14.1 minutes) beside the rest
@@ -267,3 +282,19 @@ and the packet buffer's own closure at T.
     stand-in routes without the hold repair that the flow runs after the
     tree. The figure differed between runs with 3 and 4 routing threads.
     The tests accept the exit status 1 that this gives.
+25. The timed check undoes a test-leg round that moves a functional leaf
+    arrival by more than 2 ps. The margin covers coupling: on the small
+    case a rerouted neighbour changed the bypass mux output net's
+    capacitance and moved the arrival behind the mux by 1.2 ps in a round
+    that did not touch that net. A resize of the test leg's first cell
+    moved functional arrival by 3.9 ps at the slow corner but 1.7 ps at
+    the fast one, so at the fast corner only the planner's joining-net
+    rule keeps such a move out. The margin rests on that one observation.
+26. The joining-net rule holds on the test leg only. Applied to the
+    divider's leg as well (commit 64bf074, run 8), it changed the build's
+    first round and the full chip lost setup between partitions: 81
+    failing endpoints, slow WNS -150.0 ps and typical WNS 212.5 ps against
+    the baseline's 248.9 ps (runs/2026-12-22-full-rebuild-test-leg.md).
+    A divider-leg round may therefore move test-mode arrivals, by 2.6 ps
+    at the slow corner in run 9's first round, which the test leg then
+    corrects.
