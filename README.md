@@ -247,11 +247,13 @@ and the packet buffer's own closure at T.
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
     arrivals), so the path lost about 23 ps of useful skew, as the full
     chip's parser-to-buffer paths do (known issue 1).
-22. CI time was not reliably within the 20-minute aim on the earlier
-    machine. On 22 December `.ci/run` on a clean clone of commit 512ac31
-    passed in 8.0 minutes with two full-size tool runs beside it for most
-    of that time (runs/2026-12-22-full-rebuild-test-leg.md). Earlier
-    figures: `.ci/run` on a clean
+22. CI time is within the 20-minute aim on the current machine, and was
+    not reliably so on the earlier one, so it stays listed. On 22 December `.ci/run` on a clean clone of commit 42bbdd5
+    passed in 7.9 minutes on a quiet machine (422 passed and 1 strict
+    expected failure, the routed small case's process 7.7 minutes), and on
+    commit 512ac31 in 8.0 minutes with two full-size tool runs beside it
+    for most of that time (runs/2026-12-22-full-rebuild-test-leg.md).
+    Earlier figures: `.ci/run` on a clean
     clone of commit e483023 with an empty HOME passed in 14.5 minutes (372
     passed and 1 strict expected failure), with the routed small case's
     tests in a pytest process of their own (14.1 minutes) beside the rest

@@ -110,4 +110,7 @@ it out.
 `.ci/run` on a clean clone of commit 512ac31 with an empty HOME passed in
 479 s (8.0 min), with two full-size cuamba runs of 5 cores each beside
 it for most of that time: 421 passed and 1 strict expected failure, the routed small case's
-process 7.8 minutes, testbench 16568 checks passed, 4 planted faults caught.
+process 7.8 minutes, testbench 16568 checks passed, 4 planted faults caught. On a quiet
+machine, the same on a clean clone of commit 42bbdd5 passed in 474 s
+(7.9 min): 422 passed and 1 strict expected failure, the routed small
+case's process 7.7 minutes.
