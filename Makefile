@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds
 
 # ==================================================================
 # CI
@@ -72,5 +72,11 @@ full:
 	$(MAKE) -j 3 baseline noise cuamba VARIANT=full TOP_CORES=5
 	$(MAKE) judge leg_rounds top_figures top_picture top_signoff VARIANT=full
 	python3 flow/freeze.py check
+
+# The cuamba run's refine rounds on one mode's own leg, and how far each
+# moved the other mode's leaf arrivals in the tool's own timing. It lives
+# here, because flow/chip.mk is part of the frozen manifest.
+leg_rounds: cuamba
+	$(PYTHON) flow/top/cuamba_leg_rounds.py $(CUAMBA_TOOL) --json $(TOP_DIR)/leg_rounds.json
 
 include flow/chip.mk

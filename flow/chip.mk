@@ -59,7 +59,7 @@ TOP_VIEWS = $(TOP_LEFS) $(TOP_LIBS) \
               $(foreach corner,slow fast typical,$(VIEWS_DIR)/$(kind)/views/$(kind)_$(corner).spef))
 top_views_record = mkdir -p $(1) && (cd $(CHIP_ROOT) && sha256sum $(TOP_VIEWS:$(CHIP_ROOT)/%=%)) > $(1)/views.sha256
 
-.PHONY: top_inputs top_synth top_floorplan top_place baseline noise cuamba judge leg_rounds \
+.PHONY: top_inputs top_synth top_floorplan top_place baseline noise cuamba judge \
         baseline_cts noise_cts depth_trial top_picture \
         judge_baseline judge_noise judge_cuamba top_figures top_signoff partitions
 
@@ -192,7 +192,7 @@ cuamba: top_place
 	@$(call top_final,$(CUAMBA_DIR),)
 	@$(TOP_STAMP) $(CUAMBA_DIR)/stamps/refine.json \
 	  --inputs $(CUAMBA_CONFIG) $(TOP_FLOW)/func.sdc $(TOP_FLOW)/test.sdc $(TOP_VIEWS) $(CUAMBA_SOURCES) \
-	    $(CUAMBA_TOOL)/trunk.json $(CUAMBA_DIR)/results/6_final.odb $(CUAMBA_DIR)/results/6_final.spef \
+	    $(CUAMBA_TOOL)/trunk.odb $(CUAMBA_DIR)/results/6_final.odb $(CUAMBA_DIR)/results/6_final.spef \
 	  --values $(TOP_VALUES) \
 	  --outputs $(CUAMBA_TOOL)/final.odb $(CUAMBA_TOOL)/final.spef \
 	  -- bash -c '$(call cuamba_step,refine --config $(CUAMBA_CONFIG) --output $(CUAMBA_TOOL) \
@@ -240,11 +240,6 @@ $(eval $(call judge_run,cuamba))
 judge: judge_baseline judge_noise judge_cuamba
 	python3 $(CHIP_ROOT)/flow/judge/judge.py compare $(JUDGE_DIR)/baseline/judge.json \
 	  $(JUDGE_DIR)/noise/judge.json $(JUDGE_DIR)/cuamba/judge.json
-
-# The cuamba run's refine rounds on one mode's own leg, and how far each
-# moved the other mode's leaf arrivals in the tool's own timing
-leg_rounds: cuamba
-	python3 $(TOP_FLOW)/leg_rounds.py $(CUAMBA_TOOL) --json $(TOP_DIR)/leg_rounds.json
 
 TOP_FIGURE_RUNS ?= baseline noise
 PICTURE_RUN     ?= cuamba

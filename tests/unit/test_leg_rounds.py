@@ -9,7 +9,7 @@ import pytest
 
 from support import REPO
 
-SCRIPT = REPO / "flow" / "top" / "leg_rounds.py"
+SCRIPT = REPO / "flow" / "top" / "cuamba_leg_rounds.py"
 MODES = ("func", "test")
 CORNERS = ("slow", "fast")
 

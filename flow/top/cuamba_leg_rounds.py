@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
-# leg_rounds.py  Other modes' arrivals across one-leg refine rounds
+# cuamba_leg_rounds.py  Other modes' arrivals across one-leg refine rounds
 # ------------------------------------------------------------------
 """Reads a cuamba-cts output folder and, for every kept refine round that
 edited cells of one mode's own leg alone, prints how far that round moved
@@ -9,7 +9,7 @@ before and after it. A round on the leg to a merge mux input (the test leg)
 must leave the other modes' arrivals within the limit. A round on the
 divider's leg is listed but not held to it, as the datasheet allows.
 
-    python3 flow/top/leg_rounds.py TOOL_OUT [--limit PS] [--json FILE]
+    python3 flow/top/cuamba_leg_rounds.py TOOL_OUT [--limit PS] [--json FILE]
 
 Pin arrivals are compared, so a leaf's latency change with the slew that
 it receives is not included. Exit status 1 when a change exceeds the limit,

@@ -187,7 +187,7 @@ and the packet buffer's own closure at T.
    (tests/tool/test_test_leg_edit.py). At full size, run 9's one test-leg
    round moved functional leaf pin arrival by at most 0.049 ps, read from
    the tool's own round timing with `make leg_rounds`, not by the judge,
-   which reads final databases only. `leg_rounds.py` compares pin
+   which reads final databases only. `flow/top/cuamba_leg_rounds.py` compares pin
    arrivals, so a partition latency that changes with slew is left out
    (the slew at other-mode partition pins changed by at most 0.01 ps in
    the full-size rounds).

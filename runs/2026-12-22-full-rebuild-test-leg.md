@@ -63,7 +63,7 @@ place_2    test   func   slow                  0.049  u_sched_rstsync.rst_n$_DFF
 place_2    test   func   fast                  0.025  u_sched_rstsync.rst_n$_DFF_PN0_/CLK
 ```
 
-(flow/top/leg_rounds.py on the tool folder of the run at 45ce8bd.) Such a
+(flow/top/cuamba_leg_rounds.py, then named leg_rounds.py, on the tool folder of the run at 45ce8bd.) Such a
 shift changes test-mode skew, which the test leg then corrects without
 moving functional arrival (round 2 above), so the modes cannot swing. The
 design review's finding concerns test-mode corrections only.
