@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds test_chain
 
 # ==================================================================
 # CI
@@ -29,13 +29,35 @@ test_refined:
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
 
 test_rest:
-	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%)
+	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
 
 test_bench:
 	tb/run.sh reduced A icarus
 
 test_faults:
 	cd faults && $(PYTHON) run.py
+
+# The reduced chip through the whole chain: the partitions side by side,
+# the start database, the stock baseline and the cuamba run, the judge on
+# both, then the bars. It takes about half an hour, so it is not part of
+# make test. The noise run is left out, since every recorded noise run
+# gave the baseline's figures. Each sub-make gets its own -j, so
+# the chain does not wait for the other tests' job slots. The start
+# database runs with one job, because the flow's synthesis steps read each
+# other's outputs and broke when make ran them side by side.
+CHAIN_KINDS = hdr_parser pkt_buffer out_sched
+
+test_chain:
+	$(MAKE) --no-print-directory -j 3 $(CHAIN_KINDS:%=chain_partition_%)
+	$(MAKE) --no-print-directory -j 1 partitions VARIANT=reduced
+	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=8
+	$(MAKE) --no-print-directory -j 2 baseline cuamba VARIANT=reduced TOP_CORES=7 CUAMBA_THREADS=7
+	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=7
+	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests/chain
+
+chain_partition_%:
+	$(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$* VARIANT=reduced \
+	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=5 all
 
 unit:
 	$(PYTHON) -m pytest -q -m "not openroad" tests/unit
@@ -66,12 +88,21 @@ faults:
 # Every full-size result from committed files: partitions and their views,
 # the start database, the stock baseline and noise run, the cuamba run,
 # the judge, the figure table, the picture and the baseline's sign-off.
+# The comparison exits 1 on a missed bar, which the known issues list, so
+# only its failure (exit 2) stops the target. The sign-off comes last,
+# because its electrical check fails on the baseline (known issue 6).
 full:
 	$(MAKE) partitions VARIANT=full
 	$(MAKE) top_place VARIANT=full
 	$(MAKE) -j 3 baseline noise cuamba VARIANT=full TOP_CORES=5
-	$(MAKE) judge leg_rounds top_figures top_picture top_signoff VARIANT=full
+	$(MAKE) judge_baseline judge_noise judge_cuamba VARIANT=full
+	$(PYTHON) flow/judge/judge.py compare build/top/full/judge/baseline/judge.json \
+	  build/top/full/judge/noise/judge.json build/top/full/judge/cuamba/judge.json \
+	  > build/top/full/judge/compare.txt; status=$$?; cat build/top/full/judge/compare.txt; \
+	  test $$status -le 1
+	$(MAKE) leg_rounds top_figures top_picture VARIANT=full
 	python3 flow/freeze.py check
+	$(MAKE) top_signoff VARIANT=full
 
 # The cuamba run's refine rounds on one mode's own leg, and how far each
 # moved the other mode's leaf arrivals in the tool's own timing. It lives

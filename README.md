@@ -65,10 +65,14 @@ other tests.
 
 Full-size runs are make targets outside CI, with `VARIANT=full` or
 `VARIANT=reduced`: `partitions`, `top_place`, `baseline`, `noise`,
-`cuamba`, `judge`, `top_picture`, `top_signoff` and `depth_trial`
-(flow/top/README.rst). `make full` runs every one of them for the full
-variant from committed files and ends by checking the frozen sources
-against flow/frozen.txt.
+`cuamba`, `judge`, `leg_rounds`, `top_picture`, `top_signoff` and
+`depth_trial` (flow/top/README.rst). `make full` runs every one of them
+for the full variant from committed files, checks the frozen sources
+against flow/frozen.txt, and runs the sign-off last, whose electrical
+check fails on the baseline (known issue 6). A missed bar in the judge's
+comparison does not stop it. `make test_chain` runs the reduced chip
+through the same chain without the noise run and checks its bars
+(tests/chain), in about half an hour (known issue 11).
 
 ## Status
 
@@ -194,19 +198,19 @@ and the packet buffer's own closure at T.
 10. The resize delay predicted by refine was short by 8.5 ps on the small
     case; the timed re-check of each round catches it, and setup recovery
     keeps 10 ps inside the bound for it.
-11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI.
-    Run again in full on the current files
-    (runs/2026-12-22-reduced-chain-and-trunk-checks.md), it takes over an
-    hour with the partitions already built: top placement 8.3 minutes on 12
-    threads, most of it in global placement on a 512 by 512 bin grid for 327
-    movable cells, and 37 minutes of detailed routing for each top run on 5
-    threads, over a die of mostly empty channels. The partitions take 17 to
-    34 minutes each, 14 to 29 of them in detailed routing on 3 threads, so
-    the partitions alone, side by side, exceed the twenty minutes. A chip
-    small enough to fit would keep neither the SRAMs of each kind nor the
-    arrangement's channels, whose routing sets the top's time, and no such
-    variant was built. CI runs the tool end to end on the small case
-    instead.
+11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
+    because it does not fit the twenty minutes. `make test_chain` runs it
+    from the RTL and checks its judged bars (tests/chain). On 22 December
+    (runs/2026-12-22-full-rebuild-test-leg.md) it took about 21 minutes on an
+    otherwise idle machine (partitions side by side 6.5 minutes, start
+    database 3.8, baseline and cuamba runs side by side 9.5, judge 1), and
+    26.3 minutes as part of `.ci/run` on a clean clone beside the other
+    tests, with 4 cores for each partition and each top run. The chain is
+    sequential, and its top runs spend 7 to 10 minutes in detailed routing
+    over a die of mostly empty channels. A chip small enough to fit would
+    keep neither the SRAMs of each kind nor the arrangement's channels, and
+    no such variant was built. CI runs the tool end to end on the small
+    case instead.
 12. `cuamba-cts eco` is not built.
 13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans; arrangement B has not been placed.

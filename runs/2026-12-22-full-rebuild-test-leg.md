@@ -114,3 +114,36 @@ process 7.8 minutes, testbench 16568 checks passed, 4 planted faults caught. On 
 machine, the same on a clean clone of commit 42bbdd5 passed in 474 s
 (7.9 min): 422 passed and 1 strict expected failure, the routed small
 case's process 7.7 minutes.
+
+## Reduced chain, timed
+
+The reduced chip was taken through the chain on the same machine, with
+the three partitions side by side on 5 cores each, the start database on
+14 threads and the baseline and cuamba runs side by side on 7:
+
+| Step | Wall time |
+|---|---|
+| Partitions | 388 s |
+| Start database | 225 s |
+| Baseline and cuamba runs | 569 s (detailed routing 437 s) |
+| Judge, each run | about 20 s |
+
+The partitions closed with the figures of the earlier reduced runs
+(hdr_parser +48.5 ps, pkt_buffer +57.0 ps, out_sched +146.9 ps of slow
+setup), and the judge gave reduced run 3's figures to the last digit
+(20 of 22 bars; wire length 69,448 against 69,070 um and slow setup WNS
++25.1 against +44.1 ps missed).
+
+The first try of the judge stopped: make ran the refine step again, because
+its stamp took trunk.json as an input, which refine itself rewrites, and
+the tool refuses an output that it has refined already. The stamp now reads
+the build's trunk.odb (commit 869e4b7). The chain was then written as
+`make test_chain`, and run as part of `make test` from `.ci/run` on a clean
+clone. The first try stopped in the top's synthesis, where the flow's two
+synthesis steps ran side by side under make's job server and one read the
+other's output before it was written; the start database now runs with
+one job. The second try passed end to end in 1575 s (26.3 min), with 4
+cores for each partition and each top run beside the other tests: 28
+passed and 2 strict expected failures in tests/chain (the two missed
+bars). That is over the twenty minutes of CI, so `make test_chain` stays
+a target of its own and `make test` does not run it.
