@@ -147,3 +147,29 @@ cores for each partition and each top run beside the other tests: 28
 passed and 2 strict expected failures in tests/chain (the two missed
 bars). That is over the twenty minutes of CI, so `make test_chain` stays
 a target of its own and `make test` does not run it.
+
+## Partitions at 65% utilization, a trial
+
+The full partitions are planned at about 65% utilization and were
+hardened at 56 to 58% (core utilization 55%). Each kind was run once more
+at a core utilization of 63%, in folders of its own and outside the frozen
+flow, with
+
+    make -f flow/partition/Makefile KIND=<kind> VARIANT=full PERIOD_PS=1200 NUM_CORES=5 \
+      CORE_UTILIZATION=63 RUN_DIR=build/partition/trial_u63/<kind> views record
+
+| Kind | Utilization | Slow setup (ps) | At 55% core utilization |
+|---|---|---|---|
+| hdr_parser | 67% | -17.5 | 58%, +6.7 |
+| out_sched | 65% | +140.0 | 57%, +133.2 |
+| pkt_buffer | not routed | global routing stopped, GRT-0116 | 58%, -34.9 |
+
+```
+[INFO GRT-0096] Final congestion report:
+M2              162653         78869           48.49%             2 /  0 / 1244
+Total           641227        277584           43.29%             5 /  4 / 1586
+[ERROR GRT-0116] Global routing finished with congestion.
+```
+
+At 65% the parser misses T and the packet buffer does not route, so the
+frozen chip keeps 55% and the miss stays listed (README known issue 7).
