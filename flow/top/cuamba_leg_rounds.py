@@ -40,10 +40,6 @@ def read_json(path, kind):
     return data
 
 
-def instance(pin):
-    return pin.rsplit("/", 1)[0]
-
-
 # ------------------------------------------------------------------
 # Legs
 # ------------------------------------------------------------------
@@ -103,6 +99,8 @@ def leg_rounds(out, modes, corners):
     trunk = read_json(out / "trunk.json", "cuamba-trunk/1")
     leaves = [leaf["pin"] for leaf in trunk["leaves"] if leaf["kind"] in LEAF_KINDS]
     by_mode = cells_by_mode(trunk, modes)
+    own = {mode: by_mode[mode] - set().union(*(by_mode[other] for other in modes if other != mode))
+           for mode in modes}
     kinds = {leaf["pin"]: leaf["kind"] for leaf in trunk["leaves"]}
     merge_modes = {mode for mux in trunk.get("muxes", []) for mode, entry in mux["inputs"].items()
                    if kinds.get(entry["pin"]) == "merge"}
@@ -115,9 +113,7 @@ def leg_rounds(out, modes, corners):
         cells = round_cells(read_json(edits, "cuamba-edits/1"))
         if not cells:
             continue
-        legs = [mode for mode in modes
-                if cells <= by_mode[mode] - set().union(*(by_mode[other] for other in modes
-                                                          if other != mode))]
+        legs = [mode for mode in modes if cells <= own[mode]]
         if len(legs) != 1:
             continue
         before = out / "timing" / f"{stage}_{number - 1}"
@@ -159,13 +155,11 @@ def main():
     print(f"{'Round':10} {'Leg':6} {'Mode':6} {'Corner':6} {'Largest change (ps)':>20}  Leaf")
     over = 0
     for row in rows:
-        if row["mode"] == row["leg"] or row["largest_change_ps"] <= args.limit:
-            flag = ""
-        elif row["held"]:
-            flag = "  over the limit"
-        else:
-            flag = "  over the limit, divider's leg, not held"
-        over += flag == "  over the limit"
+        beyond = row["mode"] != row["leg"] and row["largest_change_ps"] > args.limit
+        flag = ""
+        if beyond:
+            flag = "  over the limit" if row["held"] else "  over the limit, divider's leg, not held"
+        over += beyond and row["held"]
         print(f"{row['round']:10} {row['leg']:6} {row['mode']:6} {row['corner']:6} "
               f"{row['largest_change_ps']:20.3f}  {row['leaf']}{flag}")
     if args.json:
