@@ -577,6 +577,14 @@ stopped. T is therefore held at 1200 ps with the packet buffer's miss open
 (runs/2026-12-21-partitions-t1200.md). The miss lies on the buffer's own
 paths, which the top-level clock trunk does not change.
 
+Later attempts (runs/2026-12-22-packet-buffer-attempts.md) traced the miss
+to three high-fanout selects inside the buffer. The unchanged flow at 1250
+and 1300 ps, with the same netlist, missed by 54.5 and 28.6 ps, and the
+parser missed 1250 ps by 14.9 ps, so a longer period is no remedy. RTL
+that removes the three selects brought the buffer to -11.2 ps at 1200 ps.
+It is kept out of the frozen sources, because it also changes the
+parser-to-buffer paths of section 11.2.
+
 11.2 Interface depth
 --------------------
 

@@ -169,7 +169,18 @@ and the packet buffer's own closure at T.
    1200 ps with a 40 ps margin on the global-route repair alone, whose
    repair met its target but which OpenROAD stopped twice with DRT-9419 in
    the global router's incremental update. The parser closes with 6.7 ps
-   and the scheduler with 133.2 ps to spare.
+   and the scheduler with 133.2 ps to spare. Three later attempts
+   (runs/2026-12-22-packet-buffer-attempts.md) found the cause in three
+   high-fanout selects: pb_valid as the beat FIFO's write enable (92 of the
+   109 failing endpoints), the assembly state ahead of the row select, and
+   the word select on out_data. A margin on that repair with buffer removal
+   off stopped with the same DRT-9419 inside the repair, at 25 and 40 ps.
+   The unchanged flow at 1250 and 1300 ps gave -54.5 and -28.6 ps, and the
+   parser missed 1250 ps (-14.9 ps). RTL that takes the three selects out
+   (branch trial/pkt-buffer-selects, not frozen) gave -11.2 ps with 7
+   failing endpoints, each a port path inside its share of T. It is not in
+   the frozen chip, because it changes the parser-to-buffer paths that the
+   baseline's failing endpoints lie on, and so needs a new freeze.
 6. Sign-off's electrical check fails on every full top at the slow
    corner, on top-level data nets over the 320 ps slew limit that the
    flow's repair leaves: 6 pins on the depth-3 baseline (worst

@@ -18,3 +18,4 @@ the repository.
 | [2026-12-21-full-depth3-tool.md](2026-12-21-full-depth3-tool.md) | The tool on the frozen depth-3 chip, noise run at depth 3 | Skew, hold, area, wire, power and run-time bars met; failing inter-partition endpoints missed in three attempts (best 39 against a bar of 33); picture in 2026-12-21-full-depth3-cuamba-trunk.png |
 | [2026-12-22-reduced-chain-and-trunk-checks.md](2026-12-22-reduced-chain-and-trunk-checks.md) | Reduced chain on the current files, the tool on the reduced and depth-3 chips | The flow's legalization moved a trunk cell and left its nets open; fixed by FIRM cells and a connectivity check. Fill counted as obstructions blocked every final-round correction; fixed. Depth-3 figures of run 4 reproduced exactly; the chain takes over an hour, so it stays out of CI. Both reduced tops pass sign-off's placement, routing, electrical and equivalence checks. CI split into two pytest processes: 14.5 minutes, 21.5 under load |
 | [2026-12-22-full-rebuild-test-leg.md](2026-12-22-full-rebuild-test-leg.md) | Every full-size result rebuilt from committed files on a new machine; the test leg's joining-net rule (runs 8 and 9) | Partitions, baseline and noise run reproduced exactly; the rule on both legs cost 3 setup figures (run 8), on the test leg alone it gave run 4's figures (run 9); functional arrival across the full chip's test-leg round moved at most 0.049 ps; CI 7.9 minutes; the reduced chain passed end to end in 26.3 minutes as part of CI, over the twenty, so it stays out of `make test` |
+| [2026-12-22-packet-buffer-attempts.md](2026-12-22-packet-buffer-attempts.md) | Packet buffer at T: a repair margin with buffer removal off, the unchanged flow at 1250 and 1300 ps, and reworked RTL | The margin stopped on DRT-9419 again; 1250 and 1300 ps missed by 54.5 and 28.6 ps, the parser missed 1250 ps; the RTL rework on a side branch gave -11.2 ps, not frozen; T stays 1200 ps |
