@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds test_chain
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds offsets test_chain
 
 # ==================================================================
 # CI
@@ -100,7 +100,7 @@ full:
 	  build/top/full/judge/noise/judge.json build/top/full/judge/cuamba/judge.json \
 	  > build/top/full/judge/compare.txt; status=$$?; cat build/top/full/judge/compare.txt; \
 	  test $$status -le 1
-	$(MAKE) leg_rounds top_figures top_picture VARIANT=full
+	$(MAKE) leg_rounds offsets top_figures top_picture VARIANT=full
 	python3 flow/freeze.py check
 	$(MAKE) top_signoff VARIANT=full
 
@@ -109,5 +109,11 @@ full:
 # here, because flow/chip.mk is part of the frozen manifest.
 leg_rounds: cuamba
 	$(PYTHON) flow/top/cuamba_leg_rounds.py $(CUAMBA_TOOL) --json $(TOP_DIR)/leg_rounds.json
+
+# Each partition leaf's offset in the tool's place stage, in its final
+# stage on the routed database, and in the judge's reading of that database.
+offsets: judge_cuamba
+	$(PYTHON) flow/top/cuamba_offsets.py $(CUAMBA_TOOL) $(JUDGE_DIR)/cuamba/judge.json \
+	  --json $(TOP_DIR)/offsets.json
 
 include flow/chip.mk

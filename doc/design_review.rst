@@ -19,26 +19,29 @@ A cover that has not run yet says so.
 ===== ======== ============================== ============================== ==============================================================
 Id    Severity Failing case                   Fix                            Cover
 ===== ======== ============================== ============================== ==============================================================
-R1    High     A branch balanced by a 120 to  A detour is a stage placed off ``test_finding1_detour_is_off_path_stage`` (tool). Full-size
-               150 um wire-only detour is     the direct path, so that pin   run comparing offsets after the tool's and the flow's routing:
-               straightened by the flow's     positions force the length.    not run
-               later routing, so the leaf     Trunk nets have a fixed layer
-               arrives 30 to 40 ps early in   range and a double-spacing
-               the judge and the report's     rule. A last refine round runs
-               detour lengths are false.      on the routed and extracted
+R1    High     A branch balanced by a 120 to  A detour is a stage placed off ``test_finding1_detour_is_off_path_stage`` (tool). Full size,
+               150 um wire-only detour is     the direct path, so that pin   run 9 with ``make offsets``
+               straightened by the flow's     positions force the length.    (runs/2026-12-22-full-size-review-covers.md): the flow's
+               later routing, so the leaf     Trunk nets have a fixed layer  routing moved the scheduler leaf, which stands behind a 226 um
+               arrives 30 to 40 ps early in   range and a double-spacing     detour, by -12.0 ps against the tool's place stage (func
+               the judge and the report's     rule. A last refine round runs slow), and the final stage's offsets agree with the judge
+               detour lengths are false.      on the routed and extracted    within 1.1 ps at every partition leaf
                                               database.
 R2    High     The divider as a zero-latency  The divider's clock pin is an  ``test_finding2_divider_internal_node`` (tool),
                leaf puts the scheduler about  internal node whose required   ``test_finding2_generated_clock_includes_source_latency``
-               225 ps late, which no positive arrival subtracts the divided  (judge). Full-size judge: not run
-               delay can fix.                 branch per corner, timed on
-                                              the placed database. The
+               225 ps late, which no positive arrival subtracts the divided  (judge). Full-size judge, runs 4 and 9: functional leaf skew
+               delay can fix.                 branch per corner, timed on    26.1 ps (slow) and 24.7 ps (fast) with the scheduler on the
+                                              the placed database. The       divided branch, against 619.9 and 299.2 ps for the stock tree
                                               target moves later where the
                                               root cannot deliver it.
 R3    High     Divider, bypass mux and        No cell with a pin on a clock  ``test_finding3_dont_touch_clock_sink_rejected``,
                synchronizers were dont_touch  net is dont_touch. check       ``test_finding3_dont_touch_nets_cells_and_sites_unchanged``
-               on the root net, so OpenROAD's rejects a dont_touch clock     (tool). Full-size run: not run
-               connect and disconnect fail    sink and writes nothing.
-               (ODB-0369, ODB-0370).
+               on the root net, so OpenROAD's rejects a dont_touch clock     (tool). Full size, run 9 with tests/chain/test_held_objects.py
+               connect and disconnect fail    sink and writes nothing.       (runs/2026-12-22-full-size-review-covers.md): the start
+               (ODB-0369, ODB-0370).                                         database's 32 dont_touch nets and 19 dont_touch cells keep
+                                                                             their pins in the tool's trunk database and in both routed
+                                                                             tops, and their masters, orientations and places; no wire was
+                                                                             added to them before the flow's routing
 R4    High     Interfaces registered at both  Interfaces are not registered  Full baselines (runs/2026-12-21-full-swchip.md): at depth 2 WNS
                ports leave the baseline's WNS at the port. A combinational   -63.5 ps with no failing inter-partition endpoint; at depth 3,
                window without a solution.     stage of parameterized depth   frozen, WNS -105.4 ps with 66 failing endpoints on two
@@ -48,8 +51,12 @@ R4    High     Interfaces registered at both  Interfaces are not registered  Ful
 R5    High     One latency per corner, taken  The latency table is indexed   Partition views with four slews per corner (31 ps at SS
                at one slew, hides 34 ps at SS by clock-pin slew and          between 25 and 145 ps on the reduced parser).
                between copies driven with 25  interpolated. Every leaf is    ``test_interpolation_is_linear_between_points``,
-               and 145 ps of slew.            held to one target slew.       ``test_extrapolation_uses_end_points`` (unit). Full-size
-                                                                             judge: not run
+               and 145 ps of slew.            held to one target slew.       ``test_extrapolation_uses_end_points`` (unit). Full size, run
+                                                                             9 with ``make offsets``: partition pins driven at 15 to 85 ps
+                                                                             of slew (the scheduler's 15 ps at the fast corner
+                                                                             extrapolated), and the final stage's offsets from the latency
+                                                                             tables agree within 1.1 ps with the judge, which times every
+                                                                             partition's own tree flat
 R6    Medium   With both corners in one       Each mode and corner is timed  ``test_finding6_fast_corner_own_session`` (tool),
                session, a divided clock gets  in an OpenROAD session of its  ``test_finding6_fast_corner_divided_clock_reads_fast_delays``
                the slow latency up to its     own.                           (judge)
@@ -74,9 +81,9 @@ R7    Medium   Test-mode offsets corrected    The bypass mux is a merge      ``t
                                                                              0.049 ps (slow) and 0.025 ps (fast), read from the tool's own
                                                                              timing of the rounds, since the judge reads final databases
                                                                              only
-R8    Medium   Synthesized sizes understate   Cells are counted in the final Full partition runs at 1350 ps: 13,062, 17,029 and 13,608
-               placed sizes by 8 to 24%, so   placed netlist. RTL parameters placed cells against 12,000, 16,000 and 14,000
-               run-time budgets are set for   are set before T is fixed.
+R8    Medium   Synthesized sizes understate   Cells are counted in the final Full partition runs at 1200 ps
+               placed sizes by 8 to 24%, so   placed netlist. RTL parameters (runs/2026-12-21-partitions-t1200.md): 12,779, 16,822 and
+               run-time budgets are set for   are set before T is fixed.     13,480 placed cells against 12,000, 16,000 and 14,000
                the wrong size.
 R9    Medium   Skew read as late launch       Leaf skew compares mean late   ``test_finding9_skew_reads_mean_late_arrival`` and the other
                against early capture adds     arrivals with one derate at    finding 9 tests (judge)

@@ -15,6 +15,32 @@ proc box {rect} {
   return "\[[um [$rect xMin]], [um [$rect yMin]], [um [$rect xMax]], [um [$rect yMax]]\]"
 }
 
+# Escaped names keep their backslashes, which JSON must double
+proc json_name {name} {
+  return [string map {\\ \\\\ \" \\\"} $name]
+}
+
+# A wire's decoded path, as its count of entries and a checksum of its
+# operations and points, the same in every session
+proc wire_print {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set entries 0
+  set sum 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    incr entries
+    set sum [expr {($sum * 31 + $op) % 2147483647}]
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      foreach value [$decoder getPoint] {
+        set sum [expr {($sum * 31 + $value) % 2147483647}]
+      }
+    }
+  }
+  return "$entries:$sum"
+}
+
 proc centre {rect} {
   global dbu
   set x [expr {([$rect xMin] + [$rect xMax]) / 2.0 / $dbu}]
@@ -38,7 +64,7 @@ foreach inst [$block getInsts] {
   }
   set location [$inst getLocation]
   lappend items [format {{"name": "%s", "master": "%s", "orient": "%s", "status": "%s", "dont_touch": %s, "location": [%s, %s], "bbox": %s, "pins": {%s}}} \
-    [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
+    [json_name [$inst getName]] [[$inst getMaster] getName] [$inst getOrient] \
     [$inst getPlacementStatus] [expr {[$inst isDoNotTouch] ? "true" : "false"}] \
     [um [lindex $location 0]] [um [lindex $location 1]] \
     [box [$inst getBBox]] [join $pins ", "]]
@@ -49,18 +75,18 @@ set nets {}
 foreach net [$block getNets] {
   set terms {}
   foreach iterm [$net getITerms] {
-    lappend terms "\"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]\""
+    lappend terms "\"[json_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]\""
   }
   foreach bterm [$net getBTerms] {
-    lappend terms "\"[$bterm getName]\""
+    lappend terms "\"[json_name [$bterm getName]]\""
   }
   set wire [$net getWire]
   set wire_text "null"
   if {$wire != "NULL"} {
-    set wire_text "\"[$wire getLength]:[$wire length]\""
+    set wire_text "\"[wire_print $wire]\""
   }
   lappend nets [format {{"name": "%s", "dont_touch": %s, "sig": "%s", "terms": [%s], "wire": %s}} \
-    [$net getName] [expr {[$net isDoNotTouch] ? "true" : "false"}] [$net getSigType] \
+    [json_name [$net getName]] [expr {[$net isDoNotTouch] ? "true" : "false"}] [$net getSigType] \
     [join $terms ", "] $wire_text]
 }
 

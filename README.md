@@ -65,14 +65,16 @@ other tests.
 
 Full-size runs are make targets outside CI, with `VARIANT=full` or
 `VARIANT=reduced`: `partitions`, `top_place`, `baseline`, `noise`,
-`cuamba`, `judge`, `leg_rounds`, `top_picture`, `top_signoff` and
-`depth_trial` (flow/top/README.rst). `make full` runs every one of them
+`cuamba`, `judge`, `leg_rounds`, `offsets`, `top_picture`, `top_signoff`
+and `depth_trial` (flow/top/README.rst). `make full` runs every one of them
 for the full variant from committed files, checks the frozen sources
 against flow/frozen.txt, and runs the sign-off last, whose electrical
 check fails on the baseline (known issue 6). A missed bar in the judge's
 comparison does not stop it. `make test_chain` runs the reduced chip
 through the same chain without the noise run and checks its bars
-(tests/chain), in about half an hour (known issue 11).
+(tests/chain), in about half an hour (known issue 11). With
+CHAIN_TOP_DIR=build/top/full, tests/chain/test_held_objects.py checks the
+full chip's dont_touch nets and cells through the same chain.
 
 ## Status
 
@@ -156,7 +158,9 @@ and the packet buffer's own closure at T.
 3. The noise runs with another detailed-router seed came out identical to
    the baseline in every figure at depth 2 and depth 3, so every noise band
    is zero and the bars "no worse than the baseline by more than its noise
-   band" demand no worse at all.
+   band" demand no worse at all. At depth 3 the routed databases are
+   byte-identical: the detailed router reached no violation in its fourth
+   iteration, and the seed (-or_seed 7) changed none of its work.
 4. The critical-pair merge of run 5 (commit 806d1fb) put the small case's
    divided leaf 43.3 ps off its 12 ps bound and was reverted, so the
    topology cannot yet make a critical pair siblings without losing
