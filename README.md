@@ -195,14 +195,18 @@ and the packet buffer's own closure at T.
    Sign-off's drc, lvs, antenna, power and timing checks were not run on
    any top, because drc alone takes most of an hour at a top.
 7. The partitions are hardened at 56 to 58% utilization, below the 65%
-   planned, and the top's own cells fill 0.1% of its free area. One trial
-   at a core utilization of 63% (against 55%), outside the frozen flow
-   (runs/2026-12-22-full-rebuild-test-leg.md), gave the scheduler 65% and
-   +140.0 ps of slow setup and the parser 67% and -17.5 ps (it closes
-   with +6.7 ps at 58%). The packet buffer's global routing stopped with
-   congestion (GRT-0116, 1586 overflows, 1244 of them on M2). The frozen
-   chip keeps 55%, since the denser parser and packet buffer do not close
-   at T.
+   planned, and the top's own cells fill 0.1% of its free area. Three
+   attempts at a core utilization of 63% (against 55%) were made outside
+   the frozen flow (runs/2026-12-22-full-rebuild-test-leg.md and
+   runs/2026-12-22-partition-utilization.md). The scheduler closed at 65%
+   each time (+140.0 and +144.3 ps of slow setup). The parser missed T at
+   66 to 67% (-17.5 ps, and -24.7 ps with cells spread more evenly), while
+   it closes with +6.7 ps at 58%. The packet buffer's global routing
+   stopped with congestion each time (GRT-0116), with 1586, 553 and 131
+   overflows after spreading the cells and then lowering the SRAM row's
+   share of the core. Most of the last overflows lie over the SRAMs, which
+   block both horizontal layers. The frozen chip keeps 55%, since the
+   denser parser and packet buffer do not close.
 8. The trunk rule is double spacing at the minimum width, because the width
    tables of M6 and M7 allow no double width.
 9. The test `test_finding7_functional_arrival_unchanged_by_test_leg` is a

@@ -19,3 +19,5 @@ the repository.
 | [2026-12-22-reduced-chain-and-trunk-checks.md](2026-12-22-reduced-chain-and-trunk-checks.md) | Reduced chain on the current files, the tool on the reduced and depth-3 chips | The flow's legalization moved a trunk cell and left its nets open; fixed by FIRM cells and a connectivity check. Fill counted as obstructions blocked every final-round correction; fixed. Depth-3 figures of run 4 reproduced exactly; the chain takes over an hour, so it stays out of CI. Both reduced tops pass sign-off's placement, routing, electrical and equivalence checks. CI split into two pytest processes: 14.5 minutes, 21.5 under load |
 | [2026-12-22-full-rebuild-test-leg.md](2026-12-22-full-rebuild-test-leg.md) | Every full-size result rebuilt from committed files on a new machine; the test leg's joining-net rule (runs 8 and 9) | Partitions, baseline and noise run reproduced exactly; the rule on both legs cost 3 setup figures (run 8), on the test leg alone it gave run 4's figures (run 9); functional arrival across the full chip's test-leg round moved at most 0.049 ps; CI 7.9 minutes; the reduced chain passed end to end in 26.3 minutes as part of CI, over the twenty, so it stays out of `make test` |
 | [2026-12-22-packet-buffer-attempts.md](2026-12-22-packet-buffer-attempts.md) | Packet buffer at T: a repair margin with buffer removal off, the unchanged flow at 1250 and 1300 ps, and reworked RTL | The margin stopped on DRT-9419 again; 1250 and 1300 ps missed by 54.5 and 28.6 ps, the parser missed 1250 ps; the RTL rework on a side branch gave -11.2 ps, not frozen; T stays 1200 ps |
+| [2026-12-22-partition-utilization.md](2026-12-22-partition-utilization.md) | Partitions at 63% core utilization with cells spread more evenly, and the packet buffer with a taller logic strip | Scheduler closes at 65%; parser misses T at 66% (-24.7 ps); packet buffer's global routing stops with 553, then 131 overflows; the chip keeps 55% |
+| [2026-12-22-full-size-review-covers.md](2026-12-22-full-size-review-covers.md) | Leaf offsets across the flow's routing, and dont_touch objects through the chain, on run 9 | Routing moved the detour leaf by 12.0 ps; the final stage agrees with the judge within 1.1 ps; 32 dont_touch nets and 19 cells unchanged |
