@@ -330,11 +330,8 @@ fixed at one round. This keeps a real stage on the sending side and lets the
 partitions close on their own logic. The top parameter IFACE_DEPTH defaults to
 IFACE_STEPS of package swchip_iface_pkg (rtl/swchip_iface.sv), which the
 define SWCHIP_IFACE_DEPTH overrides for a depth trial (section 11.2). The
-package swchip_pkg still holds an IFACE_DEPTH of 2 from the round-based top
-stage. Nothing reads it, and it stays until the partitions are hardened
-again, because the package is an input of every partition run. The other
-inter-partition signals (valid, ready, data, descriptor and link states)
-start at a register and pass only the receiver's handshake logic.
+other inter-partition signals (valid, ready, data, descriptor and link
+states) start at a register and pass only the receiver's handshake logic.
 
 8 Reset
 =======
@@ -666,7 +663,10 @@ The chip's sources, its partition and top-level flow settings, the
 constraints, the judge and the sign-off settings are frozen at T = 1200 ps
 and IFACE_DEPTH = 3. A first freeze at depth 2 preceded the tool's first
 full run; the move to depth 3 changed only the default depth in
-rtl/swchip_iface.sv. The
+rtl/swchip_iface.sv. A depth constant that nothing read was later removed
+from rtl/swchip_pkg.sv. Every partition and both tops then synthesized to
+the same databases, byte for byte, so no later stage ran again
+(runs/2026-12-22-package-constant.md). The
 manifest flow/frozen.txt, written by ``flow/freeze.py write``, holds the
 SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
 flow scripts. ``flow/freeze.py check`` names every file that changed since,

@@ -36,13 +36,13 @@ package swchip_pkg;
   localparam int HEAD_DEPTH        = 5;
 `endif
 
-  // Interface stage depths in mixing rounds. Each partition keeps one
-  // round on its sending side, and the top-level stage alone is tuned, so
-  // the paths can be lengthened without hardening the partitions again.
+  // Partition-side stage depths in mixing rounds. Each partition keeps one
+  // round on its sending side, and the top-level stage alone is tuned
+  // (swchip_iface), so the paths can be lengthened without hardening the
+  // partitions again.
   localparam int CHECK_DEPTH  = 1;
   localparam int REPORT_DEPTH = 1;
   localparam int GRANT_DEPTH  = 1;
-  localparam int IFACE_DEPTH  = 2;
 
   // ----------------------------------------------------------------
   // Derived sizes

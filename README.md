@@ -243,19 +243,16 @@ and the packet buffer's own closure at T.
 14. No IR-drop analysis has run; the top grid ends at M6.
 15. The divider's reset gate and the scheduler phase enable put data loads
     on clk_div2.
-16. The package swchip_pkg still holds an IFACE_DEPTH of 2 from the
-    round-based top stage, which nothing reads, because editing the package
-    would harden every partition again.
-17. The flow's own final report times both corners in one session and
+16. The flow's own final report times both corners in one session and
     differs from the judge by hundreds of ps on paths to and from the
     divided clock; only the judge's figures are used.
-18. Bracketed partition names are covered by tests/tool/test_escaped_names.py,
+17. Bracketed partition names are covered by tests/tool/test_escaped_names.py,
     but no test has an instance name that holds a '/' of its own.
-19. Until commit 818ffcb the tool's timing sessions dropped every
+18. Until commit 818ffcb the tool's timing sessions dropped every
     inter-partition path whose launch had a bracketed name, so the refine
     rounds of the depth-2 run and of run 2 checked neither setup nor hold
     between partitions. The depth-2 figures predate the fix.
-20. Until commit e1b682c the flow's legalization, which pads cells, could
+19. Until commit e1b682c the flow's legalization, which pads cells, could
     move an abutting trunk cell off the ends of its wires, and the flow's
     router then left the nets open: cuamba_dly_1 in reduced run 1, and
     cuamba_dly_8 in depth-3 run 5, whose flow stopped with DRT-0206; the two
@@ -263,7 +260,7 @@ and the packet buffer's own closure at T.
     writes its cells FIRM and checks every trunk net's connectivity on the
     databases it reads and writes. In reduced run 2 and depth-3 run 6 no trunk
     cell moved.
-21. On the reduced chip the divided branch came out 30 ps earlier after
+20. On the reduced chip the divided branch came out 30 ps earlier after
     routing than at the place stage, because the flow's hold repair put a
     buffer between clk_div2 and a data load on it (known issue 15). Until
     commit aef947e the final refine round could not correct it, since the
@@ -277,7 +274,7 @@ and the packet buffer's own closure at T.
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
     arrivals), so the path lost about 23 ps of useful skew, as the full
     chip's parser-to-buffer paths do (known issue 1).
-22. CI time is within the 20-minute aim on the current machine, and was
+21. CI time is within the 20-minute aim on the current machine, and was
     not reliably so on the earlier one, so it stays listed. On 22 December `.ci/run` on a clean clone of commit 42bbdd5
     passed in 7.9 minutes on a quiet machine (422 passed and 1 strict
     expected failure, the routed small case's process 7.7 minutes), and on
@@ -292,12 +289,12 @@ and the packet buffer's own closure at T.
     took 21.5 minutes (that process 21.0 minutes), so the routed small
     case's chain is still the critical path and slows under load. Before
     the split, the landing of commit 0183262 took 23.8 minutes.
-23. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
+22. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them
     rehardens every partition.
-24. On the small case the refine step on the flow stand-in's routed
+23. On the small case the refine step on the flow stand-in's routed
     database misses the tool's own bars, although the build meets them
     (func slow skew 11.7 ps against the 12 ps bound): func slow skew 24.2
     ps, test slow skew 15.5 ps and one inter-partition hold violation
@@ -308,13 +305,13 @@ and the packet buffer's own closure at T.
     faster than the place stage's estimate, so test slow hold went from
     +2.0 to -10.5 ps with the clock pins almost unchanged. The divided
     branch (u_bypass/A1) came out 20 ps earlier at func slow, as on the
-    reduced chip (known issue 21). The first final round delayed the
+    reduced chip (known issue 20). The first final round delayed the
     divided branch and took the skew from 32.7 to 24.2 ps, and every
     further round was undone because it worsened u_a3 to u_b0 hold. The
     stand-in routes without the hold repair that the flow runs after the
     tree. The figure differed between runs with 3 and 4 routing threads.
     The tests accept the exit status 1 that this gives.
-25. The timed check undoes a test-leg round that moves a functional leaf
+24. The timed check undoes a test-leg round that moves a functional leaf
     arrival by more than 2 ps. The margin covers coupling: on the small
     case a rerouted neighbour changed the bypass mux output net's
     capacitance and moved the arrival behind the mux by 1.2 ps in a round
@@ -322,7 +319,7 @@ and the packet buffer's own closure at T.
     moved functional arrival by 3.9 ps at the slow corner but 1.7 ps at
     the fast one, so at the fast corner only the planner's joining-net
     rule keeps such a move out. The margin rests on that one observation.
-26. The joining-net rule holds on the test leg only. Applied to the
+25. The joining-net rule holds on the test leg only. Applied to the
     divider's leg as well (commit 64bf074, run 8), it changed the build's
     first round and the full chip lost setup between partitions: 81
     failing endpoints, slow WNS -150.0 ps and typical WNS 212.5 ps against

@@ -21,3 +21,4 @@ the repository.
 | [2026-12-22-packet-buffer-attempts.md](2026-12-22-packet-buffer-attempts.md) | Packet buffer at T: a repair margin with buffer removal off, the unchanged flow at 1250 and 1300 ps, and reworked RTL | The margin stopped on DRT-9419 again; 1250 and 1300 ps missed by 54.5 and 28.6 ps, the parser missed 1250 ps; the RTL rework on a side branch gave -11.2 ps, not frozen; T stays 1200 ps |
 | [2026-12-22-partition-utilization.md](2026-12-22-partition-utilization.md) | Partitions at 63% core utilization with cells spread more evenly, and the packet buffer with a taller logic strip | Scheduler closes at 65%; parser misses T at 66% (-24.7 ps); packet buffer's global routing stops with 553, then 131 overflows; the chip keeps 55% |
 | [2026-12-22-full-size-review-covers.md](2026-12-22-full-size-review-covers.md) | Leaf offsets across the flow's routing, and dont_touch objects through the chain, on run 9 | Routing moved the detour leaf by 12.0 ps; the final stage agrees with the judge within 1.1 ps; 32 dont_touch nets and 19 cells unchanged |
+| [2026-12-22-package-constant.md](2026-12-22-package-constant.md) | Synthesis of every partition and top with an unused constant removed from the frozen package | Every synthesized database byte-identical, so no result changes; manifest written again |
