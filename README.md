@@ -327,3 +327,19 @@ and the packet buffer's own closure at T.
     A divider-leg round may therefore move test-mode arrivals, by 2.6 ps
     at the slow corner in run 9's first round, which the test leg then
     corrects.
+26. The judge's flat timing reads 674 max-slew violations at the slow
+    corner in the baseline and 632 in the cuamba run (run 9), up to 1185
+    and 1086 ps, where the judge's bar counts trunk nets alone. Most lie
+    at the two ends of inter-partition data nets that no top-level cell
+    drives: the second parser of each packet buffer (g_parser[1] and
+    g_parser[3]) drives pb_data and pb_desc from a BUFx2 at its port,
+    often a hold buffer, sized for the 5 fF output load of the partition
+    flow, across the channel and into the buffer to an input buffer placed
+    away from the port. Each partition's view stops at its pin, so neither
+    the top-level flow's repair nor sign-off's electrical check, which
+    found 6 pins on the baseline, sees these slews. The failing setup
+    endpoints of item 1 start at the parsers' tag registers and pass the
+    top-level interface stage, not these nets. Partition output loads that
+    stand for the top-level wire, or drivers placed at the top, would need
+    the partitions hardened again
+    (runs/2026-12-22-full-size-review-covers.md).

@@ -1,4 +1,4 @@
-# Full-size covers of review findings 1, 3 and 5
+# Full-size covers of review findings 1, 3 and 5, and data-net slew
 
 Rows R1, R3 and R5 of the review table had no full-size cover. Both were
 read from run 9 (runs/2026-12-22-full-rebuild-test-leg.md), the tool at
@@ -60,3 +60,29 @@ test of finding 3 could not have seen a changed wire (its dont_touch nets
 carry no wire either). Names are now escaped, and a wire is written as its
 decoded entry count and a checksum of its path, which two sessions read
 alike.
+
+## Slew on inter-partition data nets
+
+The judge writes each process's max-slew report beside its figures, and
+counts only trunk nets against its bar. Read on run 9's databases at the
+slow corner, the reports hold 674 pins in the baseline and 632 in the
+cuamba run, up to 1185 and 1086 ps against the 320 ps limit.
+
+```
+Pin g_buffer[0].u_buffer/input177/A ^
+max slew  320.00
+slew     1185.01
+```
+
+Mapped through the partitions' netlists, 274 of the packet buffers' 475
+pins in the baseline are input buffers, nearly all of pb_data and pb_desc
+from the second parser (109 and 29 on g_buffer[0], 108 and 15 on
+g_buffer[1]), and the rest lie on logic further inside. All 192 of the
+parsers' pins are the BUFx2 output and hold buffers that drive those
+ports. The nets
+cross the channel with no top-level cell on them. The parser's own flow
+sizes its port drivers for the 5 fF output load of its constraints, and
+the top-level flow and sign-off's top-level check see each partition only
+up to its pin. The 66 failing setup endpoints of the baseline start at the
+parsers' tag registers and pass the top-level interface stage, so they do
+not lie on these nets.
