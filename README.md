@@ -72,7 +72,9 @@ against flow/frozen.txt, and runs the sign-off last, whose electrical
 check fails on the baseline (known issue 6). A missed bar in the judge's
 comparison does not stop it. `make test_chain` runs the reduced chip
 through the same chain without the noise run and checks its bars
-(tests/chain), in about half an hour (known issue 11). With
+(tests/chain), in about half an hour (known issue 11). These targets call
+python3 and pytest from PATH, so put build/venv/bin, which `.ci/run`
+makes, first on PATH, as CI does. With
 CHAIN_TOP_DIR=build/top/full, tests/chain/test_held_objects.py checks the
 full chip's dont_touch nets and cells through the same chain.
 

@@ -45,7 +45,12 @@ both runs. Run against the full chip with
     CHAIN_TOP_DIR=build/top/full python3 -m pytest -q tests/chain/test_held_objects.py
 
 it passed: 32 dont_touch nets and 19 dont_touch cells keep their pins,
-masters, orientations and places in all three databases. Their wires match
+masters, orientations and places in all three databases. On the reduced
+chip, `make test_chain` rebuilt the cuamba run from its build stage (the
+tool folder on this machine predated the refine stamp's fix), the judge
+gave reduced run 3's figures again (skew 27.52 and 15.24 ps, wire 69,448
+um, slow setup WNS +25.13 ps), and tests/chain passed with the new test:
+32 passed and the 2 known misses as strict expected failures. Their wires match
 in the trunk database too, but these nets carry no wire before the flow's
 routing, so that comparison only shows that the tool added none. The
 routed tops are compared without wires, because the flow routes every net
