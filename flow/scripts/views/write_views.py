@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import gzip
 import json
 import os
 import re
@@ -117,7 +118,21 @@ def clock_tree_group(kind, rows):
     return "".join(text)
 
 
-def patch_liberty(raw, tree, out, kind):
+def cell_slew_limit(liberty_files):
+    """default_max_transition of the corner's first standard cell library."""
+    for path in liberty_files.split():
+        if "fakeram" in os.path.basename(path):
+            continue
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            match = re.search(r"default_max_transition\s*:\s*([0-9.]+)", handle.read())
+        if not match:
+            raise ViewError(f"{path}: no default_max_transition")
+        return float(match.group(1))
+    raise ViewError(f"no standard cell library among {liberty_files}")
+
+
+def patch_liberty(raw, tree, out, kind, slew_limit):
     with open(raw) as handle:
         text = handle.read()
     with open(tree) as handle:
@@ -146,6 +161,15 @@ def patch_liberty(raw, tree, out, kind):
     if anchor < 0:
         raise ViewError(f"{raw}: no place for the slew template")
     text = text[:anchor] + template + text[anchor:]
+
+    # The model's pins carry the cells' slew limit. Without it, a net that
+    # joins two partitions with no cell between them is never checked, and
+    # the top level's repair left such nets at up to 1157 ps.
+    if "default_max_transition" in text:
+        raise ViewError(f"{raw}: already has a default_max_transition")
+    limit = f"  default_max_transition : {slew_limit:g};\n"
+    anchor = text.find("  lu_table_template(")
+    text = text[:anchor] + limit + text[anchor:]
 
     header = "/* Written by flow/scripts/views/write_views.py from write_timing_model */\n"
     with open(out, "w") as handle:
@@ -252,7 +276,7 @@ def main():
     for corner in CORNERS:
         raw = os.path.join(work, f"{args.kind}_{corner}.raw.lib")
         out = os.path.join(views, f"{args.kind}_{corner}.lib")
-        patch_liberty(raw, raw + ".tree.json", out, args.kind)
+        patch_liberty(raw, raw + ".tree.json", out, args.kind, cell_slew_limit(getattr(args, corner)))
         check_liberty(out, args.kind, os.path.join(work, f"check_{corner}.log"))
         shutil.copyfile(spef, os.path.join(views, f"{args.kind}_{corner}.spef"))
     shutil.copyfile(netlist, os.path.join(views, f"{args.kind}.v"))
