@@ -29,11 +29,11 @@ R1    High     A branch balanced by a 120 to  A detour is a stage placed off ``t
                                               database.
 R2    High     The divider as a zero-latency  The divider's clock pin is an  ``test_finding2_divider_internal_node`` (tool),
                leaf puts the scheduler about  internal node whose required   ``test_finding2_generated_clock_includes_source_latency``
-               225 ps late, which no positive arrival subtracts the divided  (judge). Full-size judge, runs 4 and 9: functional leaf skew
-               delay can fix.                 branch per corner, timed on    26.1 ps (slow) and 24.7 ps (fast) with the scheduler on the
-                                              the placed database. The       divided branch, against 619.9 and 299.2 ps for the stock tree
-                                              target moves later where the
-                                              root cannot deliver it.
+               225 ps late, which no positive arrival subtracts the divided  (judge). Full-size judge: functional leaf skew 26.1 ps (slow)
+               delay can fix.                 branch per corner, timed on    and 24.7 ps (fast) in runs 4 and 9, and 14.8 and 30.1 ps in
+                                              the placed database. The       run 10 (runs/2026-12-23-views-slew-limit.md), with the
+                                              target moves later where the   scheduler on the divided branch, against 619.9 and 299.2 ps,
+                                              root cannot deliver it.        then 558.1 and 270.4 ps, for the stock tree
 R3    High     Divider, bypass mux and        No cell with a pin on a clock  ``test_finding3_dont_touch_clock_sink_rejected``,
                synchronizers were dont_touch  net is dont_touch. check       ``test_finding3_dont_touch_nets_cells_and_sites_unchanged``
                on the root net, so OpenROAD's rejects a dont_touch clock     (tool). Full size, run 9 with tests/chain/test_held_objects.py
@@ -42,12 +42,12 @@ R3    High     Divider, bypass mux and        No cell with a pin on a clock  ``t
                                                                              their pins in the tool's trunk database and in both routed
                                                                              tops, and their masters, orientations and places; no wire was
                                                                              added to them before the flow's routing
-R4    High     Interfaces registered at both  Interfaces are not registered  Full baselines (runs/2026-12-21-full-swchip.md): at depth 2 WNS
-               ports leave the baseline's WNS at the port. A combinational   -63.5 ps with no failing inter-partition endpoint; at depth 3,
-               window without a solution.     stage of parameterized depth   frozen, WNS -105.4 ps with 66 failing endpoints on two
-                                              lies on each inter-partition   parser-to-buffer pairs
-                                              path. T is fixed first, then
-                                              the depth.
+R4    High     Interfaces registered at both  Interfaces are not registered  Full baselines (runs/2026-12-21-full-swchip.md): at depth 2
+               ports leave the baseline's WNS at the port. A combinational   WNS -63.5 ps with no failing inter-partition endpoint; at
+               window without a solution.     stage of parameterized depth   depth 3, frozen, WNS -105.4 ps with 66 failing endpoints on
+                                              lies on each inter-partition   two parser-to-buffer pairs, and -75.9 ps with 60 on the same
+                                              path. T is fixed first, then   pairs once the views carried the slew limit
+                                              the depth.                     (runs/2026-12-23-views-slew-limit.md)
 R5    High     One latency per corner, taken  The latency table is indexed   Partition views with four slews per corner (31 ps at SS
                at one slew, hides 34 ps at SS by clock-pin slew and          between 25 and 145 ps on the reduced parser).
                between copies driven with 25  interpolated. Every leaf is    ``test_interpolation_is_linear_between_points``,
@@ -93,18 +93,18 @@ R10   High     The change list ends before    The change list has a stage    ``t
                replay reproduces an older     and replay compares against
                trunk than the one judged.     the judged database.
 R11   High     Skew balancing alone cannot    Refinement may shift a         Full-size cuamba runs on the frozen depth-3 chip
-               halve the setup failures of a  partition's arrival within the (runs/2026-12-21-full-depth3-tool.md): 39 and 58 failing endpoints
-               baseline already balanced at   bound to recover               against the baseline's 66 and a bar of 33, and a third attempt
-                                                                             stopped in the flow's routing. Missed
-               the slow corner.               inter-partition setup slack,
-                                              to be confirmed on the
+               halve the setup failures of a  partition's arrival within the (runs/2026-12-21-full-depth3-tool.md): 39 and 58 failing
+               baseline already balanced at   bound to recover               endpoints against the baseline's 66 and a bar of 33, and a
+                                                                             third attempt stopped in the flow's routing; run 10 on the
+               the slow corner.               inter-partition setup slack,   refrozen chip (runs/2026-12-23-views-slew-limit.md): 97
+                                              to be confirmed on the         against 60 and a bar of 30. Missed
                                               baseline before the chip is
                                               frozen.
 R12   High     A refine move after the last   Every refine round times       ``test_refine_rejects_hold_violation``,
                hold repair leaves an          inter-partition hold in all    ``test_refine_rejects_hold_violation_on_routed_database``,
-               inter-partition hold violation modes and corners and rejects  ``test_timing_paths_name_escaped_partitions`` (tool). Full-size
-                                                                             judge, depth 3 (run 4): no inter-partition hold violation against
-                                                                             52 in the baseline
+               inter-partition hold violation modes and corners and rejects  ``test_timing_paths_name_escaped_partitions`` (tool).
+                                                                             Full-size judge, depth 3: no inter-partition hold violation in
+                                                                             run 4 (52 in the baseline) and in run 10 (34 in the baseline)
                that nothing fixes.            a move that creates or worsens
                                               a violation.
 R13   High     A grant held for one clk_div2  The buffers get a phase enable Testbench checks of one dequeue per grant and no lost report,

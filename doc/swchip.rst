@@ -611,8 +611,12 @@ the baseline at depth 2 read -63.5 ps, because the stock repair closes the
 tag paths at that depth, and its worst endpoints were not inter-partition
 ones. At depth 3 the routed baseline read -105.4 ps (-0.088 T) with 66
 failing inter-partition setup endpoints on two parser-to-buffer pairs, so
-IFACE_DEPTH is frozen at 3 (the default of SWCHIP_IFACE_DEPTH). The two
-routed baselines are listed below.
+IFACE_DEPTH is frozen at 3 (the default of SWCHIP_IFACE_DEPTH). Once the
+partition views carried the cells' slew limit (section 11.5), the top-level
+repair buffered the nets that join two partitions directly, and the depth-3
+baseline read -75.9 ps (-0.063 T), still inside the window, with 60
+failing endpoints on the same two pairs. The routed baselines are listed
+below.
 
 ========= ============== =========================== =====================
 Depth     Setup WNS slow Inter-partition failing     Pairs
@@ -623,6 +627,10 @@ Depth     Setup WNS slow Inter-partition failing     Pairs
                                                      g_buffer[0] (44),
                                                      g_parser[3] to
                                                      g_buffer[1] (22)
+3, views  -75.9 ps       60                          g_parser[1] to
+with slew                                            g_buffer[0] (56),
+limit                                                g_parser[3] to
+                                                     g_buffer[1] (4)
 ========= ============== =========================== =====================
 
 11.3 Chip port budgets
@@ -666,7 +674,12 @@ full run; the move to depth 3 changed only the default depth in
 rtl/swchip_iface.sv. A depth constant that nothing read was later removed
 from rtl/swchip_pkg.sv. Every partition and both tops then synthesized to
 the same databases, byte for byte, so no later stage ran again
-(runs/2026-12-22-package-constant.md). The
+(runs/2026-12-22-package-constant.md). The partition views then gained
+the standard cells' slew limit (default_max_transition), which their
+timing models lacked, so that the top level checks and repairs the nets
+that join two partitions. Only the views were written again; the start
+database, the baseline and every later result were built again
+(runs/2026-12-23-views-slew-limit.md). The
 manifest flow/frozen.txt, written by ``flow/freeze.py write``, holds the
 SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
 flow scripts. ``flow/freeze.py check`` names every file that changed since,

@@ -58,8 +58,8 @@ BARS += [f"{label}, {corner} (ps)"
          for label in ("setup WNS", "setup TNS", "hold WNS", "hold TNS")]
 
 KNOWN_MISSES = {
-    "wire length (um)": "known issue 20: wire length 69,448 against 69,070 um",
-    "setup WNS, slow (ps)": "known issue 20: slow-corner setup WNS +25.1 against +44.1 ps",
+    "wire length (um)": "known issue 20: wire length 70,396 against 70,103 um",
+    "setup WNS, slow (ps)": "known issue 20: slow-corner setup WNS +25.0 against +64.0 ps",
 }
 
 # In the bar tests a missed bar is the only AssertionError. A result that

@@ -80,66 +80,65 @@ full chip's dont_touch nets and cells through the same chain.
 
 ## Status
 
-The full-size figures below come from the runs recorded in
-runs/2026-12-21-full-depth3-tool.md and
-runs/2026-12-22-reduced-chain-and-trunk-checks.md: the chip's flow and
-sources frozen at commit 7341b50 (T = 1200 ps, IFACE_DEPTH = 3,
-flow/frozen.txt), and the tool at commit b6b08ea (run 4). The tool at commits
-e1b682c (run 6) and 45ce8bd (run 7) gave the same judged figures to the last
-digit. On 22 December every result was built again from committed files on a
-new machine (runs/2026-12-22-full-rebuild-test-leg.md): the partitions, the
-baseline and the noise run came out as before, and the tool at commit
-17c8faf (run 9) gave run 4's judged figures to the last digit. The
-depth-2 comparison of the first
-freeze is in runs/2026-12-21-full-swchip.md, and the small case's figures
-in runs/2026-12-21-small-case-tool.md.
+The full-size figures below come from run 10
+(runs/2026-12-23-views-slew-limit.md): the chip frozen at commit 45c1ec3
+(T = 1200 ps, IFACE_DEPTH = 3, flow/frozen.txt), whose partition views carry
+the cells' slew limit, and the tool's code as at commit 17c8faf. The
+earlier freeze (commit 7341b50), whose views had no slew limit, gave the
+figures of runs 4 and 9 (runs/2026-12-21-full-depth3-tool.md,
+runs/2026-12-22-full-rebuild-test-leg.md); they are kept in those records
+and in the known issues where they explain a finding. The depth-2
+comparison of the first freeze is in runs/2026-12-21-full-swchip.md, and
+the small case's figures in runs/2026-12-21-small-case-tool.md.
 
-The stock baseline of the frozen chip has a slow-corner WNS of -105.4 ps
-(-0.088 T) with 66 failing inter-partition setup endpoints on two
+The stock baseline of the frozen chip has a slow-corner WNS of -75.9 ps
+(-0.063 T) with 60 failing inter-partition setup endpoints on two
 parser-to-buffer pairs. A noise run with another detailed-router seed came
 out identical to it, so every noise band is zero.
 
 Met on swchip at full size (arrangement A, depth 3), judged flat by OpenSTA
-against the stock tree builder on the same placed database (run 4):
-- Leaf skew within the 36 ps bound in both modes at both corners: 26.1 and
-  24.7 ps in func, 15.6 and 18.2 ps in test (slow, fast), against 619.9 and
-  299.2 ps (func) for the stock tree, which clocks the scheduler behind the
-  divider about 570 ps late.
-- No inter-partition hold violation (52 in the baseline), no trunk slew,
+against the stock tree builder on the same placed database (run 10), 15 of
+22 bars:
+- Leaf skew within the 36 ps bound in both modes at both corners: 14.8 and
+  30.1 ps in func, 22.5 and 22.2 ps in test (slow, fast), against 558.1 and
+  270.4 ps (func) for the stock tree, which clocks the scheduler behind the
+  divider about 530 ps late.
+- No inter-partition hold violation (34 in the baseline), no trunk slew,
   capacitance or fanout violation, no router violation.
-- Top-level cell area 318.1 um2 against 324.2 um2, wire length 185,611 um
-  against 188,231 um, and typical power no higher than the baseline's.
-- Slow-corner setup TNS -2.6 ns against -19.7 ns, and setup WNS at the fast
-  and typical corners no worse than the baseline's.
-- Tool run time 9.6 minutes without rerouting (build 468 s, refine on the
-  routed database 109 s, 12 threads), against the 20-minute bar.
-- `signoff run --only placement,routing,electrical,equiv` on both depth-3
-  tops (baseline and run 4): placement, routing and logic equivalence pass
-  (electrical fails on data nets, 6 pins against 1, known issue 6).
+- Typical power no higher than the baseline's, and hold WNS and TNS at
+  every corner no worse.
+- Tool run time 5.8 minutes without rerouting (build 260 s, refine on the
+  routed database 86 s), against the 20-minute bar.
+- `signoff run --only placement,routing,electrical,equiv` on the baseline
+  top: placement, routing and logic equivalence pass (electrical fails on 8
+  pins, known issue 6).
 - The change list replays both stages onto fresh databases with the same
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
-  and judge ran from committed make targets; `make test` runs in CI with
-  the reduced testbench and four planted faults, each caught.
+  and judge ran from committed make targets (`make full`); `make test` runs
+  in CI with the reduced testbench and four planted faults, each caught.
 
-On the reduced chip (run 3, tool at 45ce8bd, judged the same way), 20 of 22
-bars are met: leaf skew 27.5 and 15.2 ps in both modes (slow, fast) against
-547.0 and 262.2 ps for the stock tree, no inter-partition hold violation
-(8 in the baseline), and 146.9 um2 of top-level cells against 164.9 um2.
-Wire length is 0.5% over the baseline's (69,448 against 69,070 um) and the
-slow-corner setup WNS is +25.1 against +44.1 ps, with no failing endpoint
-in either. Both reduced tops pass sign-off's placement, routing,
-electrical and equivalence checks.
+On the reduced chip of the same freeze (runs/2026-12-23-views-slew-limit.md),
+20 of 22 bars are met: leaf skew 29.1 and 10.1 ps in both modes (slow,
+fast) against 507.4 and 248.5 ps for the stock tree, no inter-partition hold
+violation (11 in the baseline), and 164.6 um2 of top-level cells against
+188.5 um2. Wire length is 0.4% over the baseline's (70,396 against 70,103
+um) and the slow-corner setup WNS is +25.0 against +64.0 ps, with no
+failing endpoint in either.
 
-Missed (known issues 1, 2 and 5): inter-partition setup failing endpoints
-(58 against a bar of at most 33, the baseline's 66 halved; the best of
-three attempts had 39, and the third gave no figure), slow-corner setup WNS (-122.9 against -105.4 ps),
-and the packet buffer's own closure at T.
+Missed at full size (known issues 1, 2, 5 and 27): inter-partition setup
+failing endpoints (97 against a bar of at most 30, the baseline's 60
+halved; 58 in run 4 and 39 at best on the earlier freeze), setup WNS at
+the slow, fast and typical corners and slow TNS, top-level cell area
+(406.0 against at most 391.6 um2) and wire length (199,733 against 195,326
+um), and the packet buffer's own closure at T.
 
 ## Known issues
 
 1. Inter-partition setup failing endpoints miss the bar of at most half the
-   baseline's 66. Three attempts were made on the frozen chip
+   baseline's: 97 in run 10 against at most 30 (the baseline's 60 halved,
+   runs/2026-12-23-views-slew-limit.md), for the reason of item 27. On
+   the earlier freeze (baseline 66, bar 33) three attempts were made
    (runs/2026-12-21-full-depth3-tool.md): a balanced trunk whose refine
    rounds, through a name bug, saw no inter-partition path (run 2, 39
    failing, the best figure); a setup-aware topology with working setup
@@ -154,9 +153,11 @@ and the packet buffer's own closure at T.
    tens of ps within the 36 ps bound, while derate on the clock path the
    two partitions do not share takes 30 to 40 ps, and the flow's repair
    after each tree changes the data path by up to 16 ps.
-2. Slow-corner setup WNS is -122.9 ps in run 4 against -105.4 ps in the
-   baseline (-144.1 ps in run 2), with a noise band of zero, for the reason
-   of item 1.
+2. Slow-corner setup WNS is -146.2 ps in run 10 against -75.9 ps in the
+   baseline, and slow TNS -5.47 against -2.56 ns; the fast and typical
+   setup WNS are 413.5 and 241.8 ps against 433.2 and 289.4 ps. The noise
+   band is zero, and the cause is that of items 1 and 27. On the earlier
+   freeze run 4 had -122.9 ps against -105.4 ps (-144.1 ps in run 2).
 3. The noise runs with another detailed-router seed came out identical to
    the baseline in every figure at depth 2 and depth 3, so every noise band
    is zero and the bars "no worse than the baseline by more than its noise
@@ -188,10 +189,12 @@ and the packet buffer's own closure at T.
    the frozen chip, because it changes the parser-to-buffer paths that the
    baseline's failing endpoints lie on, and so needs a new freeze.
 6. Sign-off's electrical check fails on every full top at the slow
-   corner, on top-level data nets over the 320 ps slew limit that the
-   flow's repair leaves: 6 pins on the depth-3 baseline (worst
-   channel_rep2847/A, 394.5 ps) and 1 on the depth-3 cuamba run 4
-   (place2762/Y, 322.8 ps). No trunk net is among them. On the reduced
+   corner, over the 320 ps slew limit: on the baseline of run 10, 8 pins
+   (worst place3724/A, 414.2 ps, and u_rootmux/mux/A2, 378.7 ps, an input
+   of the root clock mux that the stock tree drives), and on the earlier
+   freeze 6 pins on the baseline (worst channel_rep2847/A, 394.5 ps) and 1
+   on cuamba run 4 (place2762/Y, 322.8 ps). No trunk net is among them.
+   The check was not run on the cuamba top of run 10. On the reduced
    tops (baseline, and run 3 after refine) placement, routing, electrical
    and equivalence all pass (runs/2026-12-22-reduced-chain-and-trunk-checks.md).
    Sign-off's drc, lvs, antenna, power and timing checks were not run on
@@ -271,7 +274,10 @@ and the packet buffer's own closure at T.
     (27.5 ps), but
     misses two bars against a noise band of zero: wire length by 0.5%
     (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
-    +44.1 ps, no failing endpoint in either). The worst path now runs from
+    +44.1 ps, no failing endpoint in either). On the current freeze the
+    same two bars are missed: wire length by 0.4% (70,396 against 70,103
+    um) and slow setup WNS (+25.0 against +64.0 ps)
+    (runs/2026-12-23-views-slew-limit.md). On run 3 the worst path ran from
     g_parser[3] to g_buffer[1]: the stock tree clocked g_buffer[1] 50.4 ps
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
     arrivals), so the path lost about 23 ps of useful skew, as the full
@@ -329,19 +335,24 @@ and the packet buffer's own closure at T.
     A divider-leg round may therefore move test-mode arrivals, by 2.6 ps
     at the slow corner in run 9's first round, which the test leg then
     corrects.
-26. The judge's flat timing reads 674 max-slew violations at the slow
-    corner in the baseline and 632 in the cuamba run (run 9), up to 1185
-    and 1086 ps, where the judge's bar counts trunk nets alone. Most lie
-    at the two ends of inter-partition data nets that no top-level cell
-    drives: the second parser of each packet buffer (g_parser[1] and
-    g_parser[3]) drives pb_data and pb_desc from a BUFx2 at its port,
-    often a hold buffer, sized for the 5 fF output load of the partition
-    flow, across the channel and into the buffer to an input buffer placed
-    away from the port. Each partition's view stops at its pin, so neither
-    the top-level flow's repair nor sign-off's electrical check, which
-    found 6 pins on the baseline, sees these slews. The failing setup
-    endpoints of item 1 start at the parsers' tag registers and pass the
-    top-level interface stage, not these nets. Partition output loads that
-    stand for the top-level wire, or drivers placed at the top, would need
-    the partitions hardened again
-    (runs/2026-12-22-full-size-review-covers.md).
+26. On the earlier freeze the judge's flat timing read 674 max-slew
+    violations at the slow corner in the baseline and 632 in the cuamba
+    run (run 9), up to 1185 ps, where the judge's bar counts trunk nets
+    alone. Most lay on parser-to-buffer data nets that no top-level cell
+    drove, because the partition views carried no slew limit
+    (runs/2026-12-22-full-size-review-covers.md). The views now carry the
+    cells' limit and the top-level repair buffers those nets; run 10 reads
+    266 and 264. Of the baseline's 266, 256 lie inside the two packet
+    buffers, 57 at input buffers placed away from their ports and the rest
+    on internal nets, which only hardening the packet buffer again can
+    mend (runs/2026-12-23-views-slew-limit.md).
+27. In run 10 the trunk clocks g_parser[1] and g_parser[3] 6.7 to 7.0 ps
+    after their packet buffers at the slow corner, where the baseline
+    clocks them 2.6 to 7.4 ps before and run 9 clocked them 13 to 14 ps
+    before. Every failing setup endpoint lies on those two pairs, so the
+    late launch costs the paths 10 to 20 ps. The tool's setup recovery
+    did not move them, and why its topology put them late on the new start
+    database has not been analysed. Run 10 also misses the top-level cell
+    area bar (406.0 against at most 391.6 um2) and the wire length bar
+    (199,733 against 195,326 um), where run 4 met both on the earlier
+    freeze.

@@ -22,3 +22,4 @@ the repository.
 | [2026-12-22-partition-utilization.md](2026-12-22-partition-utilization.md) | Partitions at 63% core utilization with cells spread more evenly, and the packet buffer with a taller logic strip | Scheduler closes at 65%; parser misses T at 66% (-24.7 ps); packet buffer's global routing stops with 553, then 131 overflows; the chip keeps 55% |
 | [2026-12-22-full-size-review-covers.md](2026-12-22-full-size-review-covers.md) | Leaf offsets across the flow's routing, and dont_touch objects through the chain, on run 9 | Routing moved the detour leaf by 12.0 ps; the final stage agrees with the judge within 1.1 ps; 32 dont_touch nets and 19 cells unchanged |
 | [2026-12-22-package-constant.md](2026-12-22-package-constant.md) | Synthesis of every partition and top with an unused constant removed from the frozen package | Every synthesized database byte-identical, so no result changes; manifest written again |
+| [2026-12-23-views-slew-limit.md](2026-12-23-views-slew-limit.md) | Partition views with the cells' slew limit; start database, baseline, noise, cuamba (run 10), judge and reduced chain built again | Baseline -75.9 ps with 60 failing endpoints, flat slew violations 674 to 266; run 10 meets 15 of 22 bars (failing endpoints 97, parsers 1 and 3 clocked late); reduced chip 20 of 22 as before |
