@@ -75,7 +75,8 @@ before. Run 10 clocks them 6.7 to 7.0 ps after, so these paths lose about 10 to
 Why the topology put them late on this start database has not been
 analysed. `make offsets` shows the final stage within 1.1 ps of the judge
 at every partition leaf, and the flow's routing moved no leaf by more than
-4.5 ps.
+4.5 ps. `make leg_rounds` found one test-leg round (place_1), which moved
+functional leaf pin arrival by at most 0.015 ps.
 
 ## Reduced chip
 
