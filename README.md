@@ -283,7 +283,10 @@ um), and the packet buffer's own closure at T.
     arrivals), so the path lost about 23 ps of useful skew, as the full
     chip's parser-to-buffer paths do (known issue 1).
 21. CI time is within the 20-minute aim on the current machine, and was
-    not reliably so on the earlier one, so it stays listed. On 22 December `.ci/run` on a clean clone of commit 42bbdd5
+    not reliably so on the earlier one, so it stays listed. On 23 December
+    `.ci/run` on a clean clone of commit 56192e9 passed in 8.6 minutes (472
+    passed and 1 strict expected failure, the routed small case's process
+    8.4 minutes). On 22 December `.ci/run` on a clean clone of commit 42bbdd5
     passed in 7.9 minutes on a quiet machine (422 passed and 1 strict
     expected failure, the routed small case's process 7.7 minutes), and on
     commit 512ac31 in 8.0 minutes with two full-size tool runs beside it
