@@ -12,6 +12,12 @@ CASES = TESTS / "cases"
 BUILD = REPO / "build"
 SCRATCH = BUILD.resolve() / "tests"
 
+
+def env_folder(variable, default):
+    """A folder named by an environment variable, else default, from the checkout."""
+    path = Path(os.environ.get(variable) or default)
+    return path if path.is_absolute() else REPO / path
+
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 SS_INVBUF = KIT / "lib" / "NLDM" / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
 

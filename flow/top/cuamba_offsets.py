@@ -116,12 +116,11 @@ def offsets(out, judge_path, reference):
                 raise OffsetError(f"{mode}/{corner}: missing from the report or the judge") from None
             if not judge or not all(math.isfinite(value) for value in judge.values()):
                 raise OffsetError(f"{mode}/{corner}: the judge holds no leaf, or an arrival that is not finite")
+            for label, table in (("place", place), ("final", routed), ("judge", judge)):
+                missing = [name for name in [reference, *sorted(judge)] if name not in table]
+                if missing:
+                    raise OffsetError(f"{mode}/{corner}: {missing[0]} is not in the {label} stage")
             for name in sorted(judge):
-                for label, table in (("place", place), ("final", routed)):
-                    if name not in table or reference not in table:
-                        raise OffsetError(f"{mode}/{corner}: {name} or {reference} is not in the {label} stage")
-                if reference not in judge:
-                    raise OffsetError(f"{mode}/{corner}: the judge has no {reference}")
                 row = {"mode": mode, "corner": corner, "leaf": name,
                        "place_ps": place[name] - place[reference],
                        "final_ps": routed[name] - routed[reference],

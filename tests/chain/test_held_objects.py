@@ -1,20 +1,11 @@
 # ------------------------------------------------------------------
 # test_held_objects.py  dont_touch nets and cells through the chain
 # ------------------------------------------------------------------
-import os
-from pathlib import Path
-
 import pytest
 
-from support import REPO, inspect_db
+from support import env_folder, inspect_db
 
-
-def folder(variable, default):
-    path = Path(os.environ.get(variable) or default)
-    return path if path.is_absolute() else REPO / path
-
-
-TOP = folder("CHAIN_TOP_DIR", "build/top/reduced")
+TOP = env_folder("CHAIN_TOP_DIR", "build/top/reduced")
 START = TOP / "start" / "results" / "3_place.odb"
 TRUNK = TOP / "cuamba" / "tool" / "trunk.odb"
 FINALS = {"baseline": TOP / "baseline" / "results" / "6_final.odb",

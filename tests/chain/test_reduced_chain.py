@@ -4,21 +4,13 @@
 import functools
 import importlib.util
 import math
-import os
-from pathlib import Path
 
 import pytest
 
-from support import REPO
+from support import REPO, env_folder
 
-
-def folder(variable, default):
-    path = Path(os.environ.get(variable) or default)
-    return path if path.is_absolute() else REPO / path
-
-
-JUDGE_DIR = folder("CHAIN_JUDGE_DIR", "build/top/reduced/judge")
-TOOL_DIR = folder("CHAIN_TOOL_DIR", "build/top/reduced/cuamba/tool")
+JUDGE_DIR = env_folder("CHAIN_JUDGE_DIR", "build/top/reduced/judge")
+TOOL_DIR = env_folder("CHAIN_TOOL_DIR", "build/top/reduced/cuamba/tool")
 RUNS = ("baseline", "cuamba")
 
 spec = importlib.util.spec_from_file_location("chain_judge", REPO / "flow" / "judge" / "judge.py")
