@@ -359,3 +359,12 @@ um), and the packet buffer's own closure at T.
     area bar (406.0 against at most 391.6 um2) and the wire length bar
     (199,733 against 195,326 um), where run 4 met both on the earlier
     freeze.
+28. On run 10, tests/chain/test_held_objects.py with
+    CHAIN_TOP_DIR=build/top/full fails on the cuamba run's final database:
+    the dont_touch repeater place3072 moved from x = 215.622 to 215.190 um.
+    The tool's trunk database keeps it in place; the flow's repair and
+    legalization after global routing (5_1_grt) moved it, since a
+    dont_touch cell left PLACED may still be moved. The baseline's final
+    database and the trunk database pass, as did all three on run 9. Making
+    the dont_touch cells FIXED in flow/top/dont_touch.tcl would need the
+    top built again (runs/2026-12-23-views-slew-limit.md).

@@ -86,3 +86,19 @@ skew 29.1 and 10.1 ps, no hold violation against 11, 164.6 against 188.5
 um2, and the two known misses, wire length (70,396 against 70,103 um) and
 slow setup WNS (+25.0 against +64.0 ps). tests/chain passed 32 tests with
 those two as strict expected failures.
+
+## dont_touch cells
+
+tests/chain/test_held_objects.py with CHAIN_TOP_DIR=build/top/full passes
+on the start, trunk and baseline databases of run 10 and fails on the
+cuamba run's final one:
+
+```
+cell place3072: location [215.622, 204.12] became [215.19, 204.12]
+```
+
+The cell stands where it was in 3_trunk.odb, 4_1_cts.odb and 4_cts.odb,
+and has moved in 5_1_grt.odb, so the flow's repair and legalization after
+global routing moved it, not the tool. It is PLACED, and dont_touch does
+not stop the detailed placer. The test stays as it is, and the miss is
+README known issue 28.
