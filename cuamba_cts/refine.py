@@ -775,30 +775,70 @@ class Planner:
         limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
         before = self.skews()
         best = None
+        for move in self.setup_moves():
+            delta = move[3]
+            skews = self.skews(delta)
+            if any(skews[key] > max(limit, before[key]) for key in skews):
+                continue
+            if move_key(move) in self.banned or not self.hold_ok(delta):
+                continue
+            if move[0] == "insert" and instance_of(move[1]) in self.touched:
+                continue
+            # every failing pair counts, and the worst may not fall
+            worst, total = self.setup_figures(delta)
+            if worst < base_worst - 1e-6 or total <= base_total + 1.0:
+                continue
+            area = self.tech.area(move[2]) if move[0] != "move" else 0.0
+            key = (-round(total, 3), -round(worst, 3), area)
+            if best is None or key < best[0]:
+                best = (key, move)
+        if best is not None and self.apply(best[1]):
+            # a move on one mode's own leg is timed alone, as a correction is
+            self.round_leg = self.leg_of(best[1][3])
+            self.chosen.append((move_key(best[1]), best[1][1], None, best[1][3]))
+
+    def setup_moves(self):
+        """Moves that shift one partition, and moves on a stage that several share.
+
+        Partitions that a stage drives together, such as two parsers behind
+        one buffer, have no unshared path of their own, so only a change at
+        that stage can move them. A change on one mode's leg is left out
+        where its net carries another mode, as for a correction.
+        """
+        moves = []
+        seen = set()
+
+        def add(move):
+            key = move_key(move) + ((tuple(move[2][0]),) if move[0] == "move" else ())
+            if key not in seen:
+                seen.add(key)
+                moves.append(move)
+
         for leaf in self.trunk["leaves"]:
             if leaf["kind"] not in COUNTED:
                 continue
             for mode in self.modes:
-                moves, _, _ = self.candidates(leaf["pin"], mode)
-                for move in moves:
-                    delta = move[3]
-                    skews = self.skews(delta)
-                    if any(skews[key] > max(limit, before[key]) for key in skews):
-                        continue
-                    if move_key(move) in self.banned or not self.hold_ok(delta):
-                        continue
-                    if move[0] == "insert" and instance_of(move[1]) in self.touched:
-                        continue
-                    # every failing pair counts, and the worst may not fall
-                    worst, total = self.setup_figures(delta)
-                    if worst < base_worst - 1e-6 or total <= base_total + 1.0:
-                        continue
-                    area = self.tech.area(move[2]) if move[0] != "move" else 0.0
-                    key = (-round(total, 3), -round(worst, 3), area)
-                    if best is None or key < best[0]:
-                        best = (key, move)
-        if best is not None and self.apply(best[1]):
-            self.chosen.append((move_key(best[1]), best[1][1], None, best[1][3]))
+                for move in self.candidates(leaf["pin"], mode)[0]:
+                    add(move)
+        for name, element in self.trunk["elements"].items():
+            point = element["input"]
+            if name in self.touched or not any(self.kinds.get(user[0]) in COUNTED
+                                               for user in self.users.get(point, ())):
+                continue
+            family = self.tech.delay_names if element["kind"] == "delay_cell" else self.tech.buffer_names
+            shared = [("resize", name, master, self.resize_delta(name, master))
+                      for master in family if master != element["master"]]
+            for master in self.tech.delay_names + self.tech.buffer_names:
+                out = self.tech.cell("slow", master).slew(self.tech.target_slew_ps,
+                                                          self.load_at(point, "slow"))
+                if out <= self.tech.target_slew_ps:
+                    shared.append(("insert", point, master, self.insert_delta(master, point)))
+            for move in shared:
+                leg = self.leg_of(move[3])
+                if leg in self.merge_modes and self.net_at(point) in self.nets_of_other_modes(leg):
+                    continue
+                add(move)
+        return moves
 
     def moves_touching(self, instances):
         """Keys of this round's moves whose predicted change reaches any of the instances."""

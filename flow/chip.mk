@@ -134,6 +134,7 @@ $(1)_cts: top_place
 	@mkdir -p $$(TOP_DIR)/$(1)/results
 	@$$(TOP_STAMP) $$(TOP_DIR)/$(1)/stamps/cts.json \
 	  --inputs $$(TOP_FLOW)/config.mk $$(TOP_FLOW)/parasitics.tcl $$(TOP_FLOW)/cts_post.tcl \
+	    $$(TOP_FLOW)/divided_clock.tcl $$(TOP_FLOW)/divided_clock_measure.tcl \
 	    $$(TOP_FLOW)/func.sdc $$(START)/3_place.odb $$(START)/3_place.sdc $$(TOP_VIEWS) \
 	  --values $$(TOP_VALUES) seed=$(2) \
 	  --outputs $$(TOP_DIR)/$(1)/results/4_cts.odb $$(TOP_DIR)/$(1)/results/4_cts.sdc \
@@ -179,6 +180,7 @@ cuamba: top_place
 	    $(call cuamba_step,build --config $(CUAMBA_CONFIG) --database $(START)/3_place.odb --output $(CUAMBA_TOOL),build)'
 	@$(TOP_STAMP) $(CUAMBA_DIR)/stamps/cts.json \
 	  --inputs $(TOP_FLOW)/config.mk $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/cts_post.tcl \
+	    $(TOP_FLOW)/divided_clock.tcl $(TOP_FLOW)/divided_clock_measure.tcl \
 	    $(TOP_FLOW)/cuamba_tree.tcl $(TOP_FLOW)/func.sdc $(CUAMBA_TOOL)/trunk.odb $(START)/3_place.sdc \
 	    $(TOP_VIEWS) \
 	  --values $(TOP_VALUES) seed= \

@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
+# The divided clock's source latency from sessions with one corner each,
+# since this session holds both (divided_clock.tcl). It goes into
+# 4_cts.sdc, which the later stages read.
+source [file join [file dirname [file normalize [info script]]] divided_clock.tcl]
+divided_clock_latency
+
 repair_timing_helper
 
 set result [catch { detailed_placement } message]

@@ -164,8 +164,12 @@ foreach net $fixed_nets {
   $net setDoNotTouch 1
   puts $listing "net [$net getName]"
 }
+# dont_touch keeps a cell from repair, not from legalization: in run 10
+# the flow's legalization after global routing moved a PLACED repeater of
+# the group by 0.432 um. FIRM keeps it where it stands.
 foreach inst $fixed_insts {
   $inst setDoNotTouch 1
+  $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts $listing [format "inst %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
