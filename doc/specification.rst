@@ -391,17 +391,19 @@ inter-partition setup slack is negative, a round without corrections may
 shift a partition's arrival to recover that slack. Its candidates are the
 moves of a correction (a delay cell or buffer inserted, a cell resized, or a
 detour stage) on the unshared path of any partition leaf, and a delay cell
-or buffer inserted at, or a resize of, any trunk cell that drives a
-partition leaf, shared or not, since partitions that one stage drives
+or buffer inserted at, or a resize of, any trunk cell on a partition
+leaf's path, shared or not, since partitions that one stage drives
 together have no unshared path of their own. A move at a shared cell
-changes every leaf behind it. On one mode's own leg, a move on a net that
-another mode also uses is left out, as for a correction, and a move that
+changes every leaf behind it. On one mode's own leg to a merge input, a
+move on a net that another mode also uses is left out, as for a correction,
+and a move that
 changes one mode alone is timed in a round of its own. Of those whose
 predicted skew stays 10 ps inside the bound in every mode and corner (or no
 worse where it already was not), which keep hold, leave the worst setup slack
 no lower and raise the sum of the negative setup slacks of every pair, mode
 and corner by more than 1 ps, the one with the highest sum is taken, then the
-one with the highest worst slack, and then the one with the least cell area. The 10 ps leave room for
+one with the highest worst slack, and then the one with the least cell area
+(that of the inserted or new cell, none for a detour). The 10 ps leave room for
 the error of the predicted delay, so that a later correction does not take
 the shift back. One such move is made a round.
 

@@ -11,7 +11,7 @@
 # for a fast-corner hold check, against sessions with one corner loaded.
 # The repair then chased crossings into the scheduler that single-corner
 # timing meets, and held back hold buffers that it needs
-# (runs/2026-12-23-divided-clock-latency.md).
+# (run record "The divided clock in the flow's two-corner repair").
 #
 # Here each generated clock's source latency is measured in one session
 # per corner (divided_clock_measure.tcl) and set by set_clock_latency
@@ -39,8 +39,12 @@ proc divided_clock_read {path} {
     if {[string trim $line] == {}} {
       continue
     }
-    if {![regexp {^(\S+) (rise|fall) (-?[0-9.]+) (-?[0-9.]+)$} $line -> clock edge early late]} {
+    set number {-?[0-9]+(?:\.[0-9]+)?}
+    if {![regexp "^(\\S+) (rise|fall) ($number) ($number)\$" $line -> clock edge early late]} {
       error "divided_clock.tcl: $path: unparsed line: $line"
+    }
+    if {[dict exists $found $clock $edge]} {
+      error "divided_clock.tcl: $path: $clock $edge given twice"
     }
     dict set found $clock $edge [list $early $late]
   }
