@@ -610,28 +610,47 @@ first frozen at 2. Routed and judged flat (runs/2026-12-21-full-swchip.md),
 the baseline at depth 2 read -63.5 ps, because the stock repair closes the
 tag paths at that depth, and its worst endpoints were not inter-partition
 ones. At depth 3 the routed baseline read -105.4 ps (-0.088 T) with 66
-failing inter-partition setup endpoints on two parser-to-buffer pairs, so
-IFACE_DEPTH is frozen at 3 (the default of SWCHIP_IFACE_DEPTH). Once the
-partition views carried the cells' slew limit (section 11.5), the top-level
-repair buffered the nets that join two partitions directly, and the depth-3
-baseline read -75.9 ps (-0.063 T), still inside the window, with 60
-failing endpoints on the same two pairs. The routed baselines are listed
-below.
+failing inter-partition setup endpoints on two parser-to-buffer pairs, and
+the chip was frozen at 3. Once the partition views carried the cells' slew
+limit (section 11.5), the top-level repair buffered the nets that join two
+partitions directly, and the depth-3 baseline read -75.9 ps (-0.063 T).
 
-========= ============== =========================== =====================
-Depth     Setup WNS slow Inter-partition failing     Pairs
-                         endpoints
-========= ============== =========================== =====================
-2         -63.5 ps       0                           none
-3         -105.4 ps      66                          g_parser[1] to
-                                                     g_buffer[0] (44),
-                                                     g_parser[3] to
-                                                     g_buffer[1] (22)
-3, views  -75.9 ps       60                          g_parser[1] to
-with slew                                            g_buffer[0] (56),
-limit                                                g_parser[3] to
-                                                     g_buffer[1] (4)
-========= ============== =========================== =====================
+The flow's repair after the tree had until then worked from a mixed
+latency of the divided clock (section 11.5). With that latency set from one
+corner a session, the depth-3 baseline read -39.6 ps (-0.033 T), outside
+the window, and the chip was built again at depths 4, 5 and 6
+(runs/2026-12-23-divided-clock-latency.md). No depth reaches the window.
+At depth 4, 26 endpoints fail, and at depth 5 and 6 the judge reports 160
+on the same two pairs, 80 each. The step between depths 4 and 5 was not
+analysed further. IFACE_DEPTH is frozen at 4 (the default of
+SWCHIP_IFACE_DEPTH), the depth whose WNS lies nearest the window, with 26
+failing endpoints on two pairs. The miss is listed in the README's known
+issues. The routed baselines are listed below.
+
+============ ============== =========================== =====================
+Depth        Setup WNS slow Inter-partition failing     Pairs
+                            endpoints
+============ ============== =========================== =====================
+2            -63.5 ps       0                           none
+3            -105.4 ps      66                          g_parser[1] to
+                                                        g_buffer[0] (44),
+                                                        g_parser[3] to
+                                                        g_buffer[1] (22)
+3, views     -75.9 ps       60                          g_parser[1] to
+with slew                                               g_buffer[0] (56),
+limit                                                   g_parser[3] to
+                                                        g_buffer[1] (4)
+3, divided   -39.6 ps       18                          g_parser[1] to
+clock set                                               g_buffer[0] (16),
+per corner                                              g_parser[3] to
+                                                        g_buffer[1] (2)
+4            -50.2 ps       26                          g_parser[1] to
+                                                        g_buffer[0] (24),
+                                                        g_parser[3] to
+                                                        g_buffer[1] (2)
+5            -232.7 ps      160                         both pairs, 80 each
+6            -323.3 ps      160                         both pairs, 80 each
+============ ============== =========================== =====================
 
 11.3 Chip port budgets
 ----------------------
@@ -669,9 +688,9 @@ run at either level (README, known issues).
 
 The chip's sources, its partition and top-level flow settings, the
 constraints, the judge and the sign-off settings are frozen at T = 1200 ps
-and IFACE_DEPTH = 3. A first freeze at depth 2 preceded the tool's first
-full run; the move to depth 3 changed only the default depth in
-rtl/swchip_iface.sv. A depth constant that nothing read was later removed
+and IFACE_DEPTH = 4. A first freeze at depth 2 preceded the tool's first
+full run; the moves to depth 3 and then 4 changed only the default depth
+in rtl/swchip_iface.sv. A depth constant that nothing read was later removed
 from rtl/swchip_pkg.sv. Every partition and both tops then synthesized to
 the same databases, byte for byte, so no later stage ran again
 (runs/2026-12-22-package-constant.md). The partition views then gained
@@ -679,7 +698,12 @@ the standard cells' slew limit (default_max_transition), which their
 timing models lacked, so that the top level checks and repairs the nets
 that join two partitions. Only the views were written again; the start
 database, the baseline and every later result were built again
-(runs/2026-12-23-views-slew-limit.md). The
+(runs/2026-12-23-views-slew-limit.md). The top-level flow then took the
+divided clock's source latency from one corner a session ahead of its
+repair, since OpenSTA mixes the two corners in the flow's sessions, and
+made the dont_touch repeaters FIRM, since legalization had moved one
+(runs/2026-12-23-divided-clock-latency.md). That moved the baseline out
+of the WNS window, and the depth was set again (section 11.2). The
 manifest flow/frozen.txt, written by ``flow/freeze.py write``, holds the
 SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
 flow scripts. ``flow/freeze.py check`` names every file that changed since,

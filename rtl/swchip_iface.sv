@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 `ifndef SWCHIP_IFACE_DEPTH
-`define SWCHIP_IFACE_DEPTH 3
+`define SWCHIP_IFACE_DEPTH 4
 `endif
 
 package swchip_iface_pkg;
