@@ -41,13 +41,21 @@ R3    High     Divider, bypass mux and        No cell with a pin on a clock  ``t
                (ODB-0369, ODB-0370).                                         database's 32 dont_touch nets and 19 dont_touch cells keep
                                                                              their pins in the tool's trunk database and in both routed
                                                                              tops, and their masters, orientations and places; no wire was
-                                                                             added to them before the flow's routing
+                                                                             added to them before the flow's routing. Run 10 moved one
+                                                                             repeater in the flow's legalization after global routing; the
+                                                                             cells are FIRM since, and runs 11 and 12
+                                                                             (runs/2026-12-23-divided-clock-latency.md) pass on all four
+                                                                             databases
 R4    High     Interfaces registered at both  Interfaces are not registered  Full baselines (runs/2026-12-21-full-swchip.md): at depth 2
                ports leave the baseline's WNS at the port. A combinational   WNS -63.5 ps with no failing inter-partition endpoint; at
                window without a solution.     stage of parameterized depth   depth 3, frozen, WNS -105.4 ps with 66 failing endpoints on
                                               lies on each inter-partition   two parser-to-buffer pairs, and -75.9 ps with 60 on the same
                                               path. T is fixed first, then   pairs once the views carried the slew limit
-                                              the depth.                     (runs/2026-12-23-views-slew-limit.md)
+                                              the depth.                     (runs/2026-12-23-views-slew-limit.md). With the divided
+                                                                             clock set per corner in the flow: -39.6 ps at depth 3, and
+                                                                             -50.2, -232.7 and -323.3 ps at depths 4, 5 and 6, none in the
+                                                                             window; frozen at 4 with 26 failing endpoints
+                                                                             (runs/2026-12-23-divided-clock-latency.md). Missed
 R5    High     One latency per corner, taken  The latency table is indexed   Partition views with four slews per corner (31 ps at SS
                at one slew, hides 34 ps at SS by clock-pin slew and          between 25 and 145 ps on the reduced parser).
                between copies driven with 25  interpolated. Every leaf is    ``test_interpolation_is_linear_between_points``,
@@ -59,9 +67,10 @@ R5    High     One latency per corner, taken  The latency table is indexed   Par
                                                                              partition's own tree flat
 R6    Medium   With both corners in one       Each mode and corner is timed  ``test_finding6_fast_corner_own_session`` (tool),
                session, a divided clock gets  in an OpenROAD session of its  ``test_finding6_fast_corner_divided_clock_reads_fast_delays``
-               the slow latency up to its     own.                           (judge)
-               divider at the fast corner
-               too.
+               the slow latency up to its     own. The flow's two-corner     (judge), ``tests/tool/test_divided_clock.py``. Run 11
+               divider at the fast corner     repair takes the divided       (runs/2026-12-23-divided-clock-latency.md): the flow's repair
+               too.                           clock's source latency from    no longer reads a false -280 ps into the scheduler on the
+                                              one session per corner.        cuamba top, nor a false -552 ps of hold on the baseline
 R7    Medium   Test-mode offsets corrected    The bypass mux is a merge      ``test_finding7_test_leg_only``,
                below the bypass mux move      point with one input per mode. ``test_finding7_functional_arrival_unchanged_by_test_leg``,
                functional arrival, and the    Test-mode corrections go on    ``test_finding7_last_leg_cell_resize_keeps_functional``,
@@ -97,14 +106,17 @@ R11   High     Skew balancing alone cannot    Refinement may shift a         Ful
                baseline already balanced at   bound to recover               endpoints against the baseline's 66 and a bar of 33, and a
                                                                              third attempt stopped in the flow's routing; run 10 on the
                the slow corner.               inter-partition setup slack,   refrozen chip (runs/2026-12-23-views-slew-limit.md): 97
-                                              to be confirmed on the         against 60 and a bar of 30. Missed
+                                              to be confirmed on the         against 60 and a bar of 30; run 12 at depth 4
+                                                                             (runs/2026-12-23-divided-clock-latency.md): 83 against 26
+                                                                             and a bar of 13. Missed
                                               baseline before the chip is
                                               frozen.
 R12   High     A refine move after the last   Every refine round times       ``test_refine_rejects_hold_violation``,
                hold repair leaves an          inter-partition hold in all    ``test_refine_rejects_hold_violation_on_routed_database``,
                inter-partition hold violation modes and corners and rejects  ``test_timing_paths_name_escaped_partitions`` (tool).
                                                                              Full-size judge, depth 3: no inter-partition hold violation in
-                                                                             run 4 (52 in the baseline) and in run 10 (34 in the baseline)
+                                                                             run 4 (52 in the baseline), in run 10 (34 in the baseline) and
+                                                                             in run 12 at depth 4 (31 in the baseline)
                that nothing fixes.            a move that creates or worsens
                                               a violation.
 R13   High     A grant held for one clk_div2  The buffers get a phase enable Testbench checks of one dequeue per grant and no lost report,

@@ -80,90 +80,100 @@ full chip's dont_touch nets and cells through the same chain.
 
 ## Status
 
-The full-size figures below come from run 10
-(runs/2026-12-23-views-slew-limit.md): the chip frozen at commit 45c1ec3
-(T = 1200 ps, IFACE_DEPTH = 3, flow/frozen.txt), whose partition views carry
-the cells' slew limit, and the tool's code as at commit 17c8faf. The
-earlier freeze (commit 7341b50), whose views had no slew limit, gave the
-figures of runs 4 and 9 (runs/2026-12-21-full-depth3-tool.md,
-runs/2026-12-22-full-rebuild-test-leg.md); they are kept in those records
-and in the known issues where they explain a finding. The depth-2
-comparison of the first freeze is in runs/2026-12-21-full-swchip.md, and
-the small case's figures in runs/2026-12-21-small-case-tool.md.
+The full-size figures below come from run 12
+(runs/2026-12-23-divided-clock-latency.md): the chip frozen at commit
+fb27cd3 (T = 1200 ps, IFACE_DEPTH = 4, flow/frozen.txt) and the tool's
+code as at commit 17e8511. `make full` at fb27cd3 rebuilt it with the
+same figures as a trial built with IFACE_DEPTH=4 on make's command line
+just before. The flow now takes the divided clock's
+source latency from one corner a session ahead of its repair, and keeps
+the dont_touch repeaters FIRM. Earlier freezes gave the figures of runs 4,
+9, 10 and 11, which their records keep (runs/2026-12-21-full-depth3-tool.md,
+runs/2026-12-22-full-rebuild-test-leg.md, runs/2026-12-23-views-slew-limit.md
+and the record of run 12). The small case's figures are in
+runs/2026-12-21-small-case-tool.md.
 
-The stock baseline of the frozen chip has a slow-corner WNS of -75.9 ps
-(-0.063 T) with 60 failing inter-partition setup endpoints on two
-parser-to-buffer pairs. A noise run with another detailed-router seed came
-out identical to it, so every noise band is zero.
+The stock baseline of the frozen chip has a slow-corner WNS of -50.2 ps
+(-0.042 T) with 26 failing inter-partition setup endpoints on two
+parser-to-buffer pairs, outside the freeze's window of -0.10 T to -0.05 T
+(known issue 29). A noise run with another detailed-router seed came out
+identical to it, so every noise band is zero.
 
-Met on swchip at full size (arrangement A, depth 3), judged flat by OpenSTA
-against the stock tree builder on the same placed database (run 10), 15 of
+Met on swchip at full size (arrangement A, depth 4), judged flat by OpenSTA
+against the stock tree builder on the same placed database (run 12), 17 of
 22 bars:
-- Leaf skew within the 36 ps bound in both modes at both corners: 14.8 and
-  30.1 ps in func, 22.5 and 22.2 ps in test (slow, fast), against 558.1 and
-  270.4 ps (func) for the stock tree, which clocks the scheduler behind the
+- Leaf skew within the 36 ps bound in both modes at both corners: 27.7 and
+  18.6 ps in func, 27.7 and 29.5 ps in test (slow, fast), against 544.4 and
+  257.8 ps (func) for the stock tree, which clocks the scheduler behind the
   divider about 530 ps late.
-- No inter-partition hold violation (34 in the baseline), no trunk slew,
+- No inter-partition hold violation (31 in the baseline), no trunk slew,
   capacitance or fanout violation, no router violation.
+- Top-level cell area 334.3 um2 against 355.0 um2, and wire length
+  194,486 um against 194,625 um.
 - Typical power no higher than the baseline's, and hold WNS and TNS at
   every corner no worse.
-- Tool run time 5.8 minutes without rerouting (build 260 s, refine on the
-  routed database 86 s), against the 20-minute bar.
+- Tool run time 6.8 minutes without rerouting (build 279 s, refine on the
+  routed database 127 s), against the 20-minute bar.
 - `signoff run --only placement,routing,electrical,equiv` on the baseline
-  top: placement, routing and logic equivalence pass (electrical fails on 8
-  pins, known issue 6).
+  top: placement, routing and logic equivalence pass (electrical fails on
+  11 pins, known issue 6).
 - The change list replays both stages onto fresh databases with the same
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
   and judge ran from committed make targets (`make full`); `make test` runs
   in CI with the reduced testbench and four planted faults, each caught.
 
-On the reduced chip of the same freeze (runs/2026-12-23-views-slew-limit.md),
-20 of 22 bars are met: leaf skew 29.1 and 10.1 ps in both modes (slow,
-fast) against 507.4 and 248.5 ps for the stock tree, no inter-partition hold
-violation (11 in the baseline), and 164.6 um2 of top-level cells against
-188.5 um2. Wire length is 0.4% over the baseline's (70,396 against 70,103
-um) and the slow-corner setup WNS is +25.0 against +64.0 ps, with no
-failing endpoint in either.
+On the reduced chip of the same freeze (run 12, `make test_chain` on
+commit fb27cd3), 17 of 22 bars are met: leaf skew 10.0 and 25.9 ps in func
+and 10.0 and 23.8 ps in test (slow, fast) against 515.2 and 251.1 ps for
+the stock tree, no inter-partition hold violation (27 in the baseline),
+160.0 um2 of top-level cells against 177.4 um2, and wire length 69,649
+against 70,045 um. It misses slow-corner setup, with 5 failing endpoints
+where the baseline has none (WNS -14.1 against +39.1 ps), and setup WNS at
+the fast and typical corners (known issue 20).
 
-Missed at full size (known issues 1, 2, 5 and 27): inter-partition setup
-failing endpoints (97 against a bar of at most 30, the baseline's 60
-halved; 58 in run 4 and 39 at best on the earlier freeze), setup WNS at
-the slow, fast and typical corners and slow TNS, top-level cell area
-(406.0 against at most 391.6 um2) and wire length (199,733 against 195,326
-um), and the packet buffer's own closure at T.
+Missed at full size (known issues 1, 2, 5, 27 and 29): inter-partition
+setup failing endpoints (83 against a bar of at most 13, the baseline's 26
+halved), setup WNS at the slow, fast and typical corners (-144.1, 410.7 and
+228.5 ps against -50.2, 426.1 and 306.1 ps) and slow TNS (-2.27 against
+-0.67 ns), the baseline's WNS window, and the packet buffer's own closure
+at T.
 
 ## Known issues
 
 1. Inter-partition setup failing endpoints miss the bar of at most half the
-   baseline's: 97 in run 10 against at most 30 (the baseline's 60 halved,
-   runs/2026-12-23-views-slew-limit.md), for the reason of item 27. On
-   the earlier freeze (baseline 66, bar 33) three attempts were made
-   (runs/2026-12-21-full-depth3-tool.md): a balanced trunk whose refine
+   baseline's: 83 in run 12 against at most 13 (the baseline's 26 halved,
+   runs/2026-12-23-divided-clock-latency.md), for the reasons of item 27.
+   On the freeze before it, run 10 had 97 (bar 30) and run 11, at depth 3
+   with the divided clock set per corner, 68 against the baseline's 18.
+   On the first depth-3 freeze (baseline 66, bar 33) three attempts were
+   made (runs/2026-12-21-full-depth3-tool.md): a balanced trunk whose refine
    rounds, through a name bug, saw no inter-partition path (run 2, 39
    failing, the best figure); a setup-aware topology with working setup
    recovery (run 4, 58); and critical pairs merged first (run 5), whose
    trunk the flow's detailed router stopped on (DRT-0206), so it has no
-   figure.
-   Every failing endpoint lies on g_parser[1] to g_buffer[0] or g_parser[3]
-   to g_buffer[1]. The first pair's data path through the top-level
-   interface stage exceeds T before any clock is applied (-113 ps on the
-   placed database with ideal clocks; the second pair has +64 ps). A
-   balanced trunk can shift a partition by a few
-   tens of ps within the 36 ps bound, while derate on the clock path the
-   two partitions do not share takes 30 to 40 ps, and the flow's repair
-   after each tree changes the data path by up to 16 ps.
-2. Slow-corner setup WNS is -146.2 ps in run 10 against -75.9 ps in the
-   baseline, and slow TNS -5.47 against -2.56 ns; the fast and typical
-   setup WNS are 413.5 and 241.8 ps against 433.2 and 289.4 ps. The noise
-   band is zero, and the cause is that of items 1 and 27. On the earlier
-   freeze run 4 had -122.9 ps against -105.4 ps (-144.1 ps in run 2).
+   figure. A fourth, setup moves at trunk stages that several partitions
+   share (commit 17e8511), took both critical parsers from about 7 ps
+   after their buffers in run 10 to 13.6 to 13.9 ps before in run 11 and
+   27.6 ps before in run 12; the loss that remains lies in the data path
+   (item 27).
+   Every failing endpoint of run 12 but four lies on g_parser[1] to
+   g_buffer[0] or g_parser[3] to g_buffer[1]; the four are crossings into
+   the scheduler.
+2. Slow-corner setup WNS is -144.1 ps in run 12 against -50.2 ps in the
+   baseline, and slow TNS -2.27 against -0.67 ns; the fast and typical
+   setup WNS are 410.7 and 228.5 ps against 426.1 and 306.1 ps. The noise
+   band is zero, and the cause is that of item 27. Earlier: run 10 had
+   -146.2 ps against -75.9 ps, run 11 -103.6 ps against -39.6 ps, and run 4
+   on the first depth-3 freeze -122.9 ps against -105.4 ps.
 3. The noise runs with another detailed-router seed came out identical to
-   the baseline in every figure at depth 2 and depth 3, so every noise band
-   is zero and the bars "no worse than the baseline by more than its noise
-   band" demand no worse at all. At depth 3 the routed databases are
-   byte-identical: the detailed router reached no violation in its fourth
-   iteration, and the seed (-or_seed 7) changed none of its work.
+   the baseline in every figure at depths 2, 3 and 4 (run 12), so every
+   noise band is zero and the bars "no worse than the baseline by more
+   than its noise band" demand no worse at all. At depth 3 the routed
+   databases were byte-identical: the detailed router reached no violation
+   in its fourth iteration, and the seed (-or_seed 7) changed none of its
+   work. At depth 4 the two routed databases differ in their bytes, but
+   every judged figure is the same.
 4. The critical-pair merge of run 5 (commit 806d1fb) put the small case's
    divided leaf 43.3 ps off its 12 ps bound and was reverted, so the
    topology cannot yet make a critical pair siblings without losing
@@ -189,12 +199,14 @@ um), and the packet buffer's own closure at T.
    the frozen chip, because it changes the parser-to-buffer paths that the
    baseline's failing endpoints lie on, and so needs a new freeze.
 6. Sign-off's electrical check fails on every full top at the slow
-   corner, over the 320 ps slew limit: on the baseline of run 10, 8 pins
-   (worst place3724/A, 414.2 ps, and u_rootmux/mux/A2, 378.7 ps, an input
-   of the root clock mux that the stock tree drives), and on the earlier
+   corner, over the 320 ps slew limit: on the baseline of run 12, 11 pins
+   (worst u_rootmux/mux/B2, 404.9 ps, an input of the root clock mux that
+   the stock tree drives, and place3567/A, 398.6 ps), on run 11's 8 pins
+   (worst place3724/A, 412.1 ps), on run 10's 8 (worst place3724/A,
+   414.2 ps), and on the earlier
    freeze 6 pins on the baseline (worst channel_rep2847/A, 394.5 ps) and 1
    on cuamba run 4 (place2762/Y, 322.8 ps). No trunk net is among them.
-   The check was not run on the cuamba top of run 10. On the reduced
+   The check was not run on any cuamba top since run 4. On the reduced
    tops (baseline, and run 3 after refine) placement, routing, electrical
    and equivalence all pass (runs/2026-12-22-reduced-chain-and-trunk-checks.md).
    Sign-off's drc, lvs, antenna, power and timing checks were not run on
@@ -236,7 +248,8 @@ um), and the packet buffer's own closure at T.
     otherwise idle machine (partitions side by side 6.5 minutes, start
     database 3.8, baseline and cuamba runs side by side 9.5, judge 1), and
     26.3 minutes as part of `.ci/run` on a clean clone beside the other
-    tests, with 4 cores for each partition and each top run. The chain is
+    tests, with 4 cores for each partition and each top run. On 23
+    December it took 29.0 minutes beside `make full` (run 12). The chain is
     sequential, and its top runs spend 7 to 10 minutes in detailed routing
     over a die of mostly empty channels. A chip small enough to fit would
     keep neither the SRAMs of each kind nor the arrangement's channels, and
@@ -272,19 +285,27 @@ um), and the packet buffer's own closure at T.
     design dump counted fill cells as obstructions, and reduced run 2 missed
     the func slow skew bar (59.7 ps). Run 3 (tool at 45ce8bd) corrected it
     (27.5 ps), but
-    misses two bars against a noise band of zero: wire length by 0.5%
+    missed two bars against a noise band of zero: wire length by 0.5%
     (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
-    +44.1 ps, no failing endpoint in either). On the current freeze the
-    same two bars are missed: wire length by 0.4% (70,396 against 70,103
-    um) and slow setup WNS (+25.0 against +64.0 ps)
-    (runs/2026-12-23-views-slew-limit.md). On run 3 the worst path ran from
+    +44.1 ps, no failing endpoint in either), and run 10 the same two (wire
+    70,396 against 70,103 um, WNS +25.0 against +64.0 ps)
+    (runs/2026-12-23-views-slew-limit.md). On the depth-4 freeze (run 12,
+    runs/2026-12-23-divided-clock-latency.md) the reduced chip meets wire
+    length and misses five bars: 5 failing inter-partition setup endpoints
+    against none, slow-corner setup WNS -14.1 against +39.1 ps and TNS
+    -52.4 ps against 0, and setup WNS at the fast and typical corners (473.2
+    and 350.4 against 495.3 and 367.1 ps). They are strict expected
+    failures in tests/chain. On run 3 the worst path ran from
     g_parser[3] to g_buffer[1]: the stock tree clocked g_buffer[1] 50.4 ps
     after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
-    arrivals), so the path lost about 23 ps of useful skew, as the full
-    chip's parser-to-buffer paths do (known issue 1).
+    arrivals), so the path lost about 23 ps of useful skew. The paths of
+    run 12 were not analysed.
 21. CI time is within the 20-minute aim on the current machine, and was
     not reliably so on the earlier one, so it stays listed. On 23 December
-    `.ci/run` on a clean clone of commit 56192e9 passed in 8.6 minutes (472
+    `.ci/run` on a clean clone of commit 3fb86ff passed in 9.9 minutes
+    beside two full-size runs (497 + 10 passed and 1 strict expected
+    failure, the testbench's 16568 checks, 4 planted faults caught), and
+    one of commit 56192e9 in 8.6 minutes (472
     passed and 1 strict expected failure, the routed small case's process
     8.4 minutes). On 22 December `.ci/run` on a clean clone of commit 42bbdd5
     passed in 7.9 minutes on a quiet machine (422 passed and 1 strict
@@ -345,26 +366,51 @@ um), and the packet buffer's own closure at T.
     drove, because the partition views carried no slew limit
     (runs/2026-12-22-full-size-review-covers.md). The views now carry the
     cells' limit and the top-level repair buffers those nets; run 10 reads
-    266 and 264. Of the baseline's 266, 256 lie inside the two packet
+    266 and 264, and run 12 249 and 250. Of run 10's baseline's 266, 256 lie inside the two packet
     buffers, 57 at input buffers placed away from their ports and the rest
     on internal nets, which only hardening the packet buffer again can
     mend (runs/2026-12-23-views-slew-limit.md).
-27. In run 10 the trunk clocks g_parser[1] and g_parser[3] 6.7 to 7.0 ps
-    after their packet buffers at the slow corner, where the baseline
-    clocks them 2.6 to 7.4 ps before and run 9 clocked them 13 to 14 ps
-    before. Every failing setup endpoint lies on those two pairs, so the
-    late launch costs the paths 10 to 20 ps. The tool's setup recovery
-    did not move them, and why its topology put them late on the new start
-    database has not been analysed. Run 10 also misses the top-level cell
-    area bar (406.0 against at most 391.6 um2) and the wire length bar
-    (199,733 against 195,326 um), where run 4 met both on the earlier
-    freeze.
-28. On run 10, tests/chain/test_held_objects.py with
-    CHAIN_TOP_DIR=build/top/full fails on the cuamba run's final database:
-    the dont_touch repeater place3072 moved from x = 215.622 to 215.190 um.
-    The tool's trunk database keeps it in place; the flow's repair and
-    legalization after global routing (5_1_grt) moved it, since a
-    dont_touch cell left PLACED may still be moved. The baseline's final
-    database and the trunk database pass, as did all three on run 9. Making
-    the dont_touch cells FIXED in flow/top/dont_touch.tcl would need the
-    top built again (runs/2026-12-23-views-slew-limit.md).
+27. The cuamba run loses setup against the baseline on the
+    parser-to-buffer paths, and the cause has moved from the clock to the
+    data path. In run 10 the flow's repair after the tree chased a false
+    -280 ps miss into the scheduler, which the flow's two-corner sessions
+    made up from a mixed divided-clock latency (item 28), and it made 455
+    resizes and 110 buffers against the baseline's 69 and 22. Run 10's
+    trunk also clocked g_parser[1] and g_parser[3] about 7 ps after their
+    buffers, since no setup move could reach two parsers behind one buffer
+    pair. With shared-stage moves (commit 17e8511) the trunk of run 12
+    clocks both 27.6 ps before their buffers (mean judged leaf arrival at
+    the slow corner), where the stock tree clocks them 22.2 and 29.5 ps
+    before, and the clock costs the worst path the same in both runs
+    (34.3 against 33.7 ps). The data path from the parser's register to
+    the buffer's input is 187 ps longer in the cuamba run (1308.0 against
+    1120.9 ps), and 116.5 ps of that lies on one top-level net (net2877,
+    to g_buffer[0]'s pb_tag[27]), which the detailed router made 203.0 um
+    long against 170.0 um in the baseline, with a slew of 352.0 ps at the
+    pin. The failing endpoints spread over most tag bits of both buffers.
+    That the longer routes go round the trunk's wires is an inference that
+    was not checked (runs/2026-12-23-divided-clock-latency.md).
+28. The flow's two-corner sessions take the divided clock's source latency
+    from one corner a session (flow/top/divided_clock.tcl), early from the
+    slow corner and late from the fast one, since OpenSTA mixes the
+    corners there and one value serves each of early and late. The flow's
+    repair then sees setup at the slow and hold at the fast corner into
+    the scheduler exactly, but hold at the slow and setup at the fast
+    corner into the scheduler, and the scheduler's own launches, with an
+    error of 286 to 447 ps in the optimistic direction
+    (runs/2026-12-23-divided-clock-latency.md). The judge and sign-off time
+    one corner a session and see them. On the reduced chip the baseline
+    gained small hold misses this way: 22 against 11 in run 11, most at
+    the slow corner, where run 10's mixed latency had been pessimistic.
+    At full size the baseline's hold count went from 34 to 41 at depth 3
+    and is 31 at depth 4; most of it lies on status paths into the
+    scheduler, two of them on dont_touch nets that no hold buffer may
+    enter.
+29. The freeze's window for the baseline's slow-corner WNS, -0.10 T to
+    -0.05 T, is not reached. Once the flow set the divided clock per
+    corner (item 28), the depth-3 baseline read -39.6 ps (-0.033 T), and
+    three more depths were built: 4 (-50.2 ps), 5 (-232.7 ps) and 6
+    (-323.3 ps) (runs/2026-12-23-divided-clock-latency.md). The chip is
+    frozen at depth 4, nearest the window, with 26 failing endpoints on two
+    parser-to-buffer pairs. The step between depths 4 and 5 was not
+    analysed, and no finer setting of the interface stage exists.

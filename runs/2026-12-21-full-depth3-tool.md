@@ -133,10 +133,10 @@ derate, and the data path took 1180.0 ps. The reset synchronizers had joined
 g_buffer's subtree, and g_parser[1] sat in the parsers' subtree, so the
 critical pair met only near the top.
 
-runs/2026-12-21-full-depth3-cuamba-trunk.png is run 4's trunk over the
-placed top level, drawn from tool/trunk.odb by
-`make -f flow/chip.mk VARIANT=full IFACE_DEPTH=3 top_picture`
-(flow/picture).
+A picture of run 4's trunk over the placed top level, drawn from
+tool/trunk.odb by `make -f flow/chip.mk VARIANT=full IFACE_DEPTH=3
+top_picture` (flow/picture), was kept here until run 12's replaced it
+(runs/2026-12-23-full-depth4-cuamba-trunk.png).
 
 ## Run 5: the tool at commit 806d1fb
 

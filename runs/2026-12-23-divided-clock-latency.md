@@ -143,3 +143,94 @@ against 176.9 um2).
 
 Sign-off on the run 11 baseline fails electrical on the same 8 pins as
 before (worst place3724/A 412.1 ps at the slow corner).
+
+## Depth set again (runs at depths 4, 5 and 6)
+
+The start database, the baseline and the judge were built with
+IFACE_DEPTH on make's command line, on commit 3fb86ff, in
+build/top/full_d4, full_d5 and full_d6. At depth 4 the noise and cuamba
+runs were built beside the baseline, and at depth 5 as well.
+
+| Depth | Setup WNS slow | Setup TNS slow | Failing endpoints | Inter-partition hold (func, slow) |
+|---|---|---|---|---|
+| 3 (run 11) | -39.6 ps (-0.033 T) | -0.33 ns | 18 | 32 |
+| 4 | -50.2 ps (-0.042 T) | -0.67 ns | 26 (24 and 2) | 31 |
+| 5 | -232.7 ps (-0.194 T) | -97.1 ns | 160 (80 and 80) | 27 |
+| 6 | -323.3 ps (-0.269 T) | -48.7 ns | 160 (80 and 80) | 13 |
+
+Every failing endpoint lies on g_parser[1] to g_buffer[0] or g_parser[3]
+to g_buffer[1]. No depth puts the baseline between -0.10 T and -0.05 T.
+Depth 4 lies nearest, 9.8 ps short of -60 ps, and the chip is frozen at
+depth 4 (commit fb27cd3). Both testbench variants pass at depth 4 (16568
+checks reduced, 15878 full). Why the step from depth 4 to depth 5 is so
+large was not analysed.
+
+## Run 12: the chip at depth 4
+
+The cuamba run at depth 4 (tool code as at 17e8511) meets 17 of 22 bars
+(build/top/full_d4/judge/compare.txt):
+
+```
+inter-partition hold violations                       31             -             0  0 (+0 listed)         met
+inter-partition setup failing endpoints               26             -            83  <= 13                 missed
+top-level cell area (um2)                        355.038             -       334.349  <= 362.1384           met
+wire length (um)                                  194625             0        194486  <= 194625             met
+setup WNS, slow (ps)                            -50.1643             0      -144.095  >= -50.1643           missed
+setup WNS, fast (ps)                              426.06             0       410.653  >= 426.06             missed
+setup WNS, typical (ps)                          306.122             0       228.452  >= 306.122            missed
+17 of 22 bars met
+```
+
+Leaf skew is 27.7 and 18.6 ps in func and 27.7 and 29.5 ps in test (slow,
+fast). The tool took 279 s to build and 127 s to refine. The noise run
+again equals the baseline in every figure.
+
+On the worst path into g_buffer[0] (entry[1][11] of its second input)
+the clock costs both runs about the same: launch minus capture, less the
+reconvergence pessimism, is 34.3 ps in the cuamba run (890.7 - 783.4 -
+73.0) and 33.7 ps in the baseline (551.6 - 488.8 - 29.1). Its data path
+from the parser's register to the buffer's D is 1308.0 ps against
+1120.9 ps for the baseline's worst path to the same endpoint, and 116.5 ps
+of that lies on one net, net2877 from place2878 to g_buffer[0]'s
+pb_tag[27]. The detailed router made it 203.0 um long in the cuamba run
+and 170.0 um in the baseline, between the same two pins, and its slew at
+the buffer's pin is 352.0 ps against 84.5 ps. The longer route is most
+likely a detour around the trunk's wires in the channel, but that was not
+checked.
+
+The reduced chip at depth 4 (`make test_chain` on commit fb27cd3, 29.0
+minutes beside `make full`) meets 17 of 22 bars. It now meets wire
+length (69,649 against 70,045 um) and misses slow-corner setup, with 5
+failing endpoints where the baseline has none (WNS -14.1 against +39.1
+ps, TNS -52.4 ps against 0), and setup WNS at the fast and typical
+corners (473.2 and 350.4 against 495.3 and 367.1 ps). Skew is 10.0 and
+25.9 ps in func, hold has no violation against the baseline's 27, and cell
+area is 160.0 against 177.4 um2. tests/chain gave 29 passed, with the five
+misses as strict expected failures.
+
+## Run 12 rebuilt from the frozen commit
+
+`make full` on commit fb27cd3, where depth 4 is the default, rebuilt the
+start database, the baseline, the noise run and the cuamba run in
+build/top/full. The synthesized and placed databases, the baseline's
+4_cts.odb and the tool's trunk.odb have the same bytes as the trial's at
+depth 4, the routed databases do not, and every figure of the judge's
+comparison is the same as the trial's. `flow/freeze.py check` passed.
+`make offsets` put the final stage within 1.42 ps of the judge at every
+partition leaf; routing moved the scheduler's leaf by 10.0 ps at the fast
+corner against the place stage. `make leg_rounds` found one test-leg
+round (place_2), which moved functional leaf pin arrival by at most
+0.82 ps. tests/chain/test_held_objects.py with
+CHAIN_TOP_DIR=build/top/full passed on all four databases, so no
+dont_touch repeater moved. Sign-off on the baseline passed placement,
+routing and equivalence and failed electrical on 11 pins at the slow
+corner (worst u_rootmux/mux/B2, 404.9 ps, and place3567/A, 398.6 ps).
+
+runs/2026-12-23-full-depth4-cuamba-trunk.png is run 12's trunk over the
+placed top level, drawn from tool/trunk.odb by `make top_picture
+VARIANT=full` (flow/picture). The purple line at the bottom is the clock
+input's net to the root mux, which the flow routes, not the tool.
+
+Not run: sign-off on the cuamba top, and any analysis of why the cuamba
+run's top-level data paths come out slower after the flow's repair and
+routing beyond the one net above.

@@ -15,7 +15,7 @@ the repository.
 | [2026-12-21-partitions-t1200.md](2026-12-21-partitions-t1200.md) | Full partitions routed at T = 1200 ps, and two more attempts for the packet buffer | Parser and scheduler close, packet buffer misses slow setup by 34.9 ps; a 1250 ps attempt with a repair margin came out worse, and a 1200 ps attempt with a margin on the global-route repair stopped on DRT-9419; T stays 1200 ps with the miss listed |
 | [2026-12-21-reduced-top-1200.md](2026-12-21-reduced-top-1200.md) | Reduced start database, stock baseline and judge at 1200 ps; depth trials | Judge ran end to end; top stage too coarse and a missing multicycle path found; stage rewritten in steps |
 | [2026-12-21-full-swchip.md](2026-12-21-full-swchip.md) | Full-size start database, stock baseline, noise run, cuamba run and judge | Skew, hold, area, electrical and run-time bars met; inter-partition setup, slack and wire length missed |
-| [2026-12-21-full-depth3-tool.md](2026-12-21-full-depth3-tool.md) | The tool on the frozen depth-3 chip, noise run at depth 3 | Skew, hold, area, wire, power and run-time bars met; failing inter-partition endpoints missed in three attempts (best 39 against a bar of 33); picture in 2026-12-21-full-depth3-cuamba-trunk.png |
+| [2026-12-21-full-depth3-tool.md](2026-12-21-full-depth3-tool.md) | The tool on the frozen depth-3 chip, noise run at depth 3 | Skew, hold, area, wire, power and run-time bars met; failing inter-partition endpoints missed in three attempts (best 39 against a bar of 33) |
 | [2026-12-22-reduced-chain-and-trunk-checks.md](2026-12-22-reduced-chain-and-trunk-checks.md) | Reduced chain on the current files, the tool on the reduced and depth-3 chips | The flow's legalization moved a trunk cell and left its nets open; fixed by FIRM cells and a connectivity check. Fill counted as obstructions blocked every final-round correction; fixed. Depth-3 figures of run 4 reproduced exactly; the chain takes over an hour, so it stays out of CI. Both reduced tops pass sign-off's placement, routing, electrical and equivalence checks. CI split into two pytest processes: 14.5 minutes, 21.5 under load |
 | [2026-12-22-full-rebuild-test-leg.md](2026-12-22-full-rebuild-test-leg.md) | Every full-size result rebuilt from committed files on a new machine; the test leg's joining-net rule (runs 8 and 9) | Partitions, baseline and noise run reproduced exactly; the rule on both legs cost 3 setup figures (run 8), on the test leg alone it gave run 4's figures (run 9); functional arrival across the full chip's test-leg round moved at most 0.049 ps; CI 7.9 minutes; the reduced chain passed end to end in 26.3 minutes as part of CI, over the twenty, so it stays out of `make test` |
 | [2026-12-22-packet-buffer-attempts.md](2026-12-22-packet-buffer-attempts.md) | Packet buffer at T: a repair margin with buffer removal off, the unchanged flow at 1250 and 1300 ps, and reworked RTL | The margin stopped on DRT-9419 again; 1250 and 1300 ps missed by 54.5 and 28.6 ps, the parser missed 1250 ps; the RTL rework on a side branch gave -11.2 ps, not frozen; T stays 1200 ps |
@@ -23,3 +23,4 @@ the repository.
 | [2026-12-22-full-size-review-covers.md](2026-12-22-full-size-review-covers.md) | Leaf offsets across the flow's routing, and dont_touch objects through the chain, on run 9 | Routing moved the detour leaf by 12.0 ps; the final stage agrees with the judge within 1.1 ps; 32 dont_touch nets and 19 cells unchanged |
 | [2026-12-22-package-constant.md](2026-12-22-package-constant.md) | Synthesis of every partition and top with an unused constant removed from the frozen package | Every synthesized database byte-identical, so no result changes; manifest written again |
 | [2026-12-23-views-slew-limit.md](2026-12-23-views-slew-limit.md) | Partition views with the cells' slew limit; start database, baseline, noise, cuamba (run 10), judge and reduced chain built again | Baseline -75.9 ps with 60 failing endpoints, flat slew violations 674 to 266; run 10 meets 15 of 22 bars (failing endpoints 97, parsers 1 and 3 clocked late); reduced chip 20 of 22 as before |
+| [2026-12-23-divided-clock-latency.md](2026-12-23-divided-clock-latency.md) | The flow's repair with the divided clock's latency set one corner a session; dont_touch repeaters FIRM; setup moves at shared trunk stages; runs 11 (depth 3) and 12 (depth 4), and depth trials 4 to 6 | The false misses into the scheduler are gone; the depth-3 baseline left the WNS window (-39.6 ps) and no depth reaches it, so the chip is frozen at depth 4 (-50.2 ps, 26 failing endpoints); run 12 meets 17 of 22 bars, area and wire now met, setup missed in the data path; picture in 2026-12-23-full-depth4-cuamba-trunk.png |
