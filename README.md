@@ -106,8 +106,8 @@ against the stock tree builder on the same placed database (run 12), 17 of
   18.6 ps in func, 27.7 and 29.5 ps in test (slow, fast), against 544.4 and
   257.8 ps (func) for the stock tree, which clocks the scheduler behind the
   divider about 530 ps late.
-- No inter-partition hold violation (31 in the baseline), no trunk slew,
-  capacitance or fanout violation, no router violation.
+- No inter-partition hold violation (31 in the baseline), and no trunk
+  slew, capacitance or fanout violation.
 - Top-level cell area 334.3 um2 against 355.0 um2, and wire length
   194,486 um against 194,625 um.
 - Typical power no higher than the baseline's, and hold WNS and TNS at
@@ -414,3 +414,9 @@ at T.
     frozen at depth 4, nearest the window, with 26 failing endpoints on two
     parser-to-buffer pairs. The step between depths 4 and 5 was not
     analysed, and no finer setting of the interface stage exists.
+30. The flow's detailed routing of the cuamba top ends with router
+    violations where the baseline's ends with none: 1 in run 12 (a metal
+    spacing on M2 at g_buffer[1]'s pin of the data net
+    g_parser[3].u_parser_stage.stage[9]) and 2 in run 10. No trunk net is
+    among them. They were not analysed, and sign-off's drc was not run on
+    either top.

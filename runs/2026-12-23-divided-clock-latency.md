@@ -231,6 +231,10 @@ placed top level, drawn from tool/trunk.odb by `make top_picture
 VARIANT=full` (flow/picture). The purple line at the bottom is the clock
 input's net to the root mux, which the flow routes, not the tool.
 
+The flow's detailed routing of the cuamba top ended with 1 violation, a
+metal spacing on M2 at g_buffer[1]'s pin of a data net, where the
+baseline's ended with none (run 10's cuamba top had 2 of the same kind).
+
 Not run: sign-off on the cuamba top, and any analysis of why the cuamba
 run's top-level data paths come out slower after the flow's repair and
 routing beyond the one net above.
