@@ -302,7 +302,9 @@ at T.
     run 12 were not analysed.
 21. CI time is within the 20-minute aim on the current machine, and was
     not reliably so on the earlier one, so it stays listed. On 23 December
-    `.ci/run` on a clean clone of commit 3fb86ff passed in 9.9 minutes
+    `.ci/run` on a clean clone of commit 7e7f95c passed in 9.0 minutes
+    with nothing beside it (the same counts as below), one of 3fb86ff in
+    9.9 minutes
     beside two full-size runs (497 + 10 passed and 1 strict expected
     failure, the testbench's 16568 checks, 4 planted faults caught), and
     one of commit 56192e9 in 8.6 minutes (472
@@ -420,3 +422,8 @@ at T.
     g_parser[3].u_parser_stage.stage[9]) and 2 in run 10. No trunk net is
     among them. They were not analysed, and sign-off's drc was not run on
     either top.
+31. A detour move sets a trunk cell's kind to "detour", and refine picks
+    the resize family from that kind, so a delay cell that had been
+    detoured would be offered buffer masters in a later round, both as a
+    correction and as a setup move. No delay cell was detoured in runs 10
+    to 12. Found by reading the code, and not yet fixed.
