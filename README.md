@@ -389,9 +389,13 @@ at T.
     1120.9 ps), and 116.5 ps of that lies on one top-level net (net2877,
     to g_buffer[0]'s pb_tag[27]), which the detailed router made 203.0 um
     long against 170.0 um in the baseline, with a slew of 352.0 ps at the
-    pin. The failing endpoints spread over most tag bits of both buffers.
-    That the longer routes go round the trunk's wires is an inference that
-    was not checked (runs/2026-12-23-divided-clock-latency.md).
+    pin. That net runs 150.8 um on M2 and 51.6 um on M3 in the cuamba top,
+    where the baseline has it 150.1 um on M6 and 19.0 um on M5; over the
+    whole top the cuamba run has 1,247 um more signal wire on M2 and 1,230
+    um less on M6 (read from each final database's DEF). The failing
+    endpoints spread over most tag bits of both buffers. That the trunk's
+    M6 and M7 wires push such nets down is an inference, not checked net by
+    net (runs/2026-12-23-divided-clock-latency.md).
 28. The flow's two-corner sessions take the divided clock's source latency
     from one corner a session (flow/top/divided_clock.tcl), early from the
     slow corner and late from the fast one, since OpenSTA mixes the

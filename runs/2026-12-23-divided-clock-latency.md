@@ -194,9 +194,13 @@ from the parser's register to the buffer's D is 1308.0 ps against
 of that lies on one net, net2877 from place2878 to g_buffer[0]'s
 pb_tag[27]. The detailed router made it 203.0 um long in the cuamba run
 and 170.0 um in the baseline, between the same two pins, and its slew at
-the buffer's pin is 352.0 ps against 84.5 ps. The longer route is most
-likely a detour around the trunk's wires in the channel, but that was not
-checked.
+the buffer's pin is 352.0 ps against 84.5 ps. Read from each final
+database's DEF, the net runs 150.8 um on M2 and 51.6 um on M3 in the
+cuamba top, and 150.1 um on M6 and 19.0 um on M5 in the baseline. Over the
+whole top, the cuamba run has 46,564 um of signal wire on M2 and 40,935 um
+on M6, against 45,317 and 42,165 um in the baseline. That the trunk's M6
+and M7 wires push such nets down to M2 is likely, but it was not checked
+net by net.
 
 The reduced chip at depth 4 (`make test_chain` on commit fb27cd3, 29.0
 minutes beside `make full`) meets 17 of 22 bars. It now meets wire
