@@ -393,9 +393,10 @@ at T.
     where the baseline has it 150.1 um on M6 and 19.0 um on M5; over the
     whole top the cuamba run has 1,247 um more signal wire on M2 and 1,230
     um less on M6 (read from each final database's DEF). The failing
-    endpoints spread over most tag bits of both buffers. That the trunk's
-    M6 and M7 wires push such nets down is an inference, not checked net by
-    net (runs/2026-12-23-divided-clock-latency.md).
+    endpoints spread over most tag bits of both buffers. No trunk wire
+    runs within 15 um of the baseline's M6 track for net2877, so the trunk
+    does not take that track itself, and why the router put the net on M2
+    was not found (runs/2026-12-23-divided-clock-latency.md).
 28. The flow's two-corner sessions take the divided clock's source latency
     from one corner a session (flow/top/divided_clock.tcl), early from the
     slow corner and late from the fast one, since OpenSTA mixes the

@@ -198,9 +198,12 @@ the buffer's pin is 352.0 ps against 84.5 ps. Read from each final
 database's DEF, the net runs 150.8 um on M2 and 51.6 um on M3 in the
 cuamba top, and 150.1 um on M6 and 19.0 um on M5 in the baseline. Over the
 whole top, the cuamba run has 46,564 um of signal wire on M2 and 40,935 um
-on M6, against 45,317 and 42,165 um in the baseline. That the trunk's M6
-and M7 wires push such nets down to M2 is likely, but it was not checked
-net by net.
+on M6, against 45,317 and 42,165 um in the baseline. The baseline routes the
+net's long stretch on M6 at y = 78.1 um from x = 113.2 to 263.3 um, and
+no trunk wire of the cuamba top runs on M5 to M7 within 15 um of that
+stretch (one 0.04 um piece of cuamba_net_10 at y = 92.3 um aside), so the
+trunk does not take that track itself. Why the router put the net on M2
+was not found.
 
 The reduced chip at depth 4 (`make test_chain` on commit fb27cd3, 29.0
 minutes beside `make full`) meets 17 of 22 bars. It now meets wire
