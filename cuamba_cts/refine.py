@@ -521,6 +521,11 @@ class Planner:
                 delta[(pin, mode, corner)] = value
         return delta
 
+    def resize_family(self, element):
+        """Masters a cell may be resized to: its own kind, read from its master,
+        since a detour move relabels a delay cell as well as a buffer."""
+        return self.tech.buffer_names if self.tech.is_buffer(element["master"]) else self.tech.delay_names
+
     def candidates(self, pin, mode):
         allowed, reason = self.allowed_pins(pin, mode)
         moves = []
@@ -537,7 +542,7 @@ class Planner:
             name = instance_of(point)
             element = self.trunk["elements"].get(name)
             if element is not None and name not in self.touched and element["input"] == point:
-                family = self.tech.delay_names if element["kind"] == "delay_cell" else self.tech.buffer_names
+                family = self.resize_family(element)
                 for master in family:
                     if master != element["master"]:
                         moves.append(("resize", name, master, self.resize_delta(name, master)))
@@ -825,7 +830,7 @@ class Planner:
             if name in self.touched or not any(self.kinds.get(user[0]) in COUNTED
                                                for user in self.users.get(point, ())):
                 continue
-            family = self.tech.delay_names if element["kind"] == "delay_cell" else self.tech.buffer_names
+            family = self.resize_family(element)
             shared = [("resize", name, master, self.resize_delta(name, master))
                       for master in family if master != element["master"]]
             for master in self.tech.delay_names + self.tech.buffer_names:

@@ -383,7 +383,9 @@ layer RC script, as the flow's does, since that script also sets the via
 resistances. A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
 on the part of its path that it does not share, by a delay cell, a buffer size
-or a detour stage. A move is rejected when it creates an inter-partition hold
+or a detour stage. A resize stays within the cell's own kind, buffer or
+delay cell, read from its master, also after a detour has moved it. A move
+is rejected when it creates an inter-partition hold
 violation in any mode or corner, or moves another mode's arrival.
 
 Once every mode and corner is within the bound and the worst

@@ -149,10 +149,10 @@ def timings(trunk, setup, hold=None, arrivals=None):
     return result
 
 
-def planner(trunk, timing, bound):
+def planner(trunk, timing, bound, site_map=None):
     tables = {"part_a": Table(), "part_b": Table()}
     analysis = refine.analyze(trunk, timing, tables, MODES, CORNERS, bound)
-    return refine.Planner(trunk, analysis, timing, tables, technology(), None,
+    return refine.Planner(trunk, analysis, timing, tables, technology(), site_map,
                           MODES, CORNERS, "place")
 
 
@@ -467,3 +467,107 @@ def test_test_leg_moves_keep_off_functional_nets():
     assert ("insert", "cuamba_dly_2/A") not in targets
     assert ("resize", "cuamba_dly_3") in targets
     assert ("insert", "cuamba_dly_3/A") in targets
+
+
+# ------------------------------------------------------------------
+# Resize family
+# ------------------------------------------------------------------
+# u_a has cuamba_buf_2 and cuamba_dly_1 on its own path, behind the root
+# buffer that it shares with u_c. Every stage stands at the origin, so a
+# 5 um detour step fits the reach of a delay cell as well as a buffer.
+
+class Sites:
+    """Site map on which every spot is free."""
+
+    row_height = 0.27
+
+    def nearest_free(self, x, y, width_um):
+        return (x, y)
+
+    def occupy(self, x, y, width_um):
+        pass
+
+
+FAMILIES = {"buffer": set(BUFFERS), "delay_cell": set(DELAY_CELLS)}
+RESIZED = [("cuamba_dly_1", "DLY_A", "delay_cell"), ("cuamba_dly_1", "DLY_B", "delay_cell"),
+           ("cuamba_buf_2", "BUF_S", "buffer"), ("cuamba_buf_2", "BUF_F", "buffer")]
+
+
+def resize_trunk(name, master):
+    elements = {
+        "cuamba_buf_1": element("cuamba_buf_1", "BUF_S", "clk_root", "cuamba_net_1"),
+        "cuamba_buf_2": element("cuamba_buf_2", "BUF_S", "cuamba_net_1", "cuamba_net_2"),
+        "cuamba_dly_1": element("cuamba_dly_1", "DLY_A", "cuamba_net_2", "cuamba_net_3"),
+        "cuamba_buf_3": element("cuamba_buf_3", "BUF_S", "cuamba_net_1", "cuamba_net_4"),
+    }
+    elements[name]["master"] = master
+    leaves = [leaf("u_a/clk", ["cuamba_buf_1", "cuamba_buf_2", "cuamba_dly_1"], "cuamba_net_3"),
+              leaf("u_c/clk", ["cuamba_buf_1", "cuamba_buf_3"], "cuamba_net_4")]
+    return {"format": "cuamba-trunk/1", "elements": elements, "leaves": leaves, "muxes": [],
+            "root_net": "clk_root", "nets": [], "warnings": []}
+
+
+def resize_case(name, master, detoured):
+    """Planner of a round on the resize trunk, after a round that detoured name if asked."""
+    trunk = resize_trunk(name, master)
+    if detoured:
+        first = planner(trunk, timings(trunk, {}), 40.0, Sites())
+        moves = [move for move in first.candidates("u_a/clk", "func")[0]
+                 if move[:2] == ("move", name)]
+        assert moves, f"no detour of {name} was offered"
+        assert first.apply(moves[0])
+        assert trunk["elements"][name]["kind"] == "detour"
+        assert trunk["elements"][name]["master"] == master
+    return planner(trunk, timings(trunk, {}), 40.0, Sites())
+
+
+def resizes_of(moves, name):
+    return [move[2] for move in moves if move[0] == "resize" and move[1] == name]
+
+
+@pytest.mark.parametrize("detoured", [False, True], ids=["placed", "detoured"])
+@pytest.mark.parametrize("name, master, family", RESIZED)
+def test_correction_resize_stays_in_family(name, master, family, detoured):
+    """A correction resizes a cell only to the other masters of its own kind."""
+    rules = resize_case(name, master, detoured)
+
+    for mode in MODES:
+        moves, _, _ = rules.candidates("u_a/clk", mode)
+
+        offered = resizes_of(moves, name)
+        assert sorted(offered) == sorted(FAMILIES[family] - {master}), (mode, offered)
+
+
+@pytest.mark.parametrize("detoured", [False, True], ids=["placed", "detoured"])
+@pytest.mark.parametrize("name, master, family", RESIZED)
+def test_setup_resize_stays_in_family(name, master, family, detoured):
+    """A setup move resizes a cell only to the other masters of its own kind."""
+    rules = resize_case(name, master, detoured)
+
+    offered = resizes_of(rules.setup_moves(), name)
+
+    assert sorted(offered) == sorted(FAMILIES[family] - {master}), offered
+
+
+@pytest.mark.parametrize("master", sorted(DELAY_CELLS))
+def test_shared_detour_delay_cell_resize_stays_in_family(master):
+    """A delay cell that two parsers share keeps to delay cells where it stands at a detour apex.
+
+    The embedding labels a stage placed at a detour apex as a detour, and
+    only the shared-stage moves reach a cell that no leaf has to itself.
+    """
+    trunk = trunk_dict(SHARED)
+    trunk["elements"]["cuamba_dly_1"] = dict(
+        element("cuamba_dly_1", master, "cuamba_net_2", "cuamba_net_4"), kind="detour")
+    for record in trunk["leaves"]:
+        if record["pin"] in SHARED_PINS:
+            record["path"].append("cuamba_dly_1")
+            record["trunk_net"] = "cuamba_net_4"
+    rules = planner(trunk, timings(trunk, {}), 40.0)
+    for pin in SHARED_PINS:
+        for mode in MODES:
+            assert resizes_of(rules.candidates(pin, mode)[0], "cuamba_dly_1") == []
+
+    offered = resizes_of(rules.setup_moves(), "cuamba_dly_1")
+
+    assert sorted(offered) == sorted(set(DELAY_CELLS) - {master}), offered

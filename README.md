@@ -83,7 +83,9 @@ full chip's dont_touch nets and cells through the same chain.
 The full-size figures below come from run 12
 (runs/2026-12-23-divided-clock-latency.md): the chip frozen at commit
 fb27cd3 (T = 1200 ps, IFACE_DEPTH = 4, flow/frozen.txt) and the tool's
-code as at commit 17e8511. `make full` at fb27cd3 rebuilt it with the
+code as at commit 17e8511. A later change reads a cell's resize family
+from its master rather than its kind, which gives the same moves on runs
+10 to 12, where no delay cell was detoured. `make full` at fb27cd3 rebuilt it with the
 same figures as a trial built with IFACE_DEPTH=4 on make's command line
 just before. The flow now takes the divided clock's
 source latency from one corner a session ahead of its repair, and keeps
@@ -427,8 +429,3 @@ at T.
     g_parser[3].u_parser_stage.stage[9]) and 2 in run 10. No trunk net is
     among them. They were not analysed, and sign-off's drc was not run on
     either top.
-31. A detour move sets a trunk cell's kind to "detour", and refine picks
-    the resize family from that kind, so a delay cell that had been
-    detoured would be offered buffer masters in a later round, both as a
-    correction and as a setup move. No delay cell was detoured in runs 10
-    to 12. Found by reading the code, and not yet fixed.
