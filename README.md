@@ -304,8 +304,10 @@ at T.
     run 12 were not analysed.
 21. CI time is within the 20-minute aim on the current machine, and was
     not reliably so on the earlier one, so it stays listed. On 23 December
-    `.ci/run` on a clean clone of commit 7e7f95c passed in 9.0 minutes
-    with nothing beside it (the same counts as below), one of 3fb86ff in
+    `.ci/run` on a clean clone of commit dd875d3 passed in 8.4 minutes
+    (515 + 10 passed and 1 strict expected failure, the testbench's 16568
+    checks, 4 planted faults caught), one of 7e7f95c in 9.0 minutes with
+    nothing beside it (497 + 10 passed), one of 3fb86ff in
     9.9 minutes
     beside two full-size runs (497 + 10 passed and 1 strict expected
     failure, the testbench's 16568 checks, 4 planted faults caught), and
