@@ -526,26 +526,38 @@ class Planner:
         since a detour move relabels a delay cell as well as a buffer."""
         return self.tech.buffer_names if self.tech.is_buffer(element["master"]) else self.tech.delay_names
 
+    def insert_moves(self, point):
+        """A delay cell or buffer inserted at the pin, and whether the slew left any out."""
+        moves = []
+        limited = False
+        for master in self.tech.delay_names + self.tech.buffer_names:
+            # the new cell drives the pin alone, and must hold the target slew
+            out = self.tech.cell("slow", master).slew(self.tech.target_slew_ps,
+                                                      self.load_at(point, "slow"))
+            if out > self.tech.target_slew_ps:
+                limited = True
+                continue
+            moves.append(("insert", point, master, self.insert_delta(master, point)))
+        return moves, limited
+
+    def resize_moves(self, name):
+        """Every other master of the cell's own kind."""
+        element = self.trunk["elements"][name]
+        return [("resize", name, master, self.resize_delta(name, master))
+                for master in self.resize_family(element) if master != element["master"]]
+
     def candidates(self, pin, mode):
         allowed, reason = self.allowed_pins(pin, mode)
         moves = []
         limited = False
         for point in allowed:
-            for master in self.tech.delay_names + self.tech.buffer_names:
-                # the new cell drives the pin alone, and must hold the target slew
-                out = self.tech.cell("slow", master).slew(self.tech.target_slew_ps,
-                                                          self.load_at(point, "slow"))
-                if out > self.tech.target_slew_ps:
-                    limited = True
-                    continue
-                moves.append(("insert", point, master, self.insert_delta(master, point)))
+            inserts, short = self.insert_moves(point)
+            moves += inserts
+            limited = limited or short
             name = instance_of(point)
             element = self.trunk["elements"].get(name)
             if element is not None and name not in self.touched and element["input"] == point:
-                family = self.resize_family(element)
-                for master in family:
-                    if master != element["master"]:
-                        moves.append(("resize", name, master, self.resize_delta(name, master)))
+                moves += self.resize_moves(name)
         detours, far = self.detour_moves(allowed)
         return moves + detours, reason, limited or far
 
@@ -830,14 +842,7 @@ class Planner:
             if name in self.touched or not any(self.kinds.get(user[0]) in COUNTED
                                                for user in self.users.get(point, ())):
                 continue
-            family = self.resize_family(element)
-            shared = [("resize", name, master, self.resize_delta(name, master))
-                      for master in family if master != element["master"]]
-            for master in self.tech.delay_names + self.tech.buffer_names:
-                out = self.tech.cell("slow", master).slew(self.tech.target_slew_ps,
-                                                          self.load_at(point, "slow"))
-                if out <= self.tech.target_slew_ps:
-                    shared.append(("insert", point, master, self.insert_delta(master, point)))
+            shared = self.resize_moves(name) + self.insert_moves(point)[0]
             for move in shared:
                 leg = self.leg_of(move[3])
                 if leg in self.merge_modes and self.net_at(point) in self.nets_of_other_modes(leg):
