@@ -30,7 +30,8 @@ out_sched    1         1         14,000  4 fakeram7_64x21 (queues)    clk_div2
 ============ ========= ========= ======= ============================ ========
 
 Planned cells are counted in the final placed netlist of the partition, with
-its buffers and without taps, end caps and fill. Parsers 0 to N/2-1 feed
+its buffers and without taps, end caps and fill. The reduced chip's tables
+and banks are fakeram7_64x21 macros (section 9). Parsers 0 to N/2-1 feed
 buffer 0 and the rest feed buffer 1, where N is the number of parsers.
 
 The top-level instances are named as follows, because the flow and the
@@ -143,13 +144,13 @@ pb_ready        out   M            Registered, high only while the link is up
 status_up       out   1            Buffer is not flushing
 status_enqueue  out   1            A packet was stored (one status pulse)
 status_ring     out   RING_W       Ring of the stored packet
-status_length   out   5            Words of the stored packet less one
+status_length   out   LEN_W        Words of the stored packet less one
 status_tag      out   TAG_W        Check tag, through the report stage
 status_credit   out   1            A granted packet has been sent (one pulse)
 grant_state     in    2            Scheduler link state (section 8)
 grant_valid     in    1            Send one packet (one grant)
 grant_ring      in    RING_W       Ring to send from
-grant_length    in    5            Words of that packet less one
+grant_length    in    LEN_W        Words of that packet less one
 grant_tag       in    TAG_W        Check tag for the egress descriptor word
 out_*           -     -            Egress lane, as in section 3.1
 =============== ===== ============ ============================================
@@ -173,7 +174,7 @@ grant_*         out   2 x ...      Grants to each buffer, grant_tag through
 4 Packets
 =========
 
-A packet has 1 to 32 words. Its first word is the header, whose low bits are
+A packet has 1 to MAX_WORDS words (2^LEN_W). Its first word is the header, whose low bits are
 read by the chip as follows. The other bits of the header and every later word
 are carried through unchanged.
 
@@ -181,7 +182,7 @@ are carried through unchanged.
 Header bits                  Field
 ============================ ==================================================
 FLOW_W-1 to 0                Flow. Its top CLASS_W bits are the class
-FLOW_W+4 to FLOW_W           Number of words in the packet less one
+FLOW_W+LEN_W-1 to FLOW_W     Number of words in the packet less one
 ============================ ==================================================
 
 An egress packet is one descriptor word followed by every word of the ingress
@@ -202,8 +203,8 @@ every accepted header, including those of packets that are dropped later.
 Both start at zero after a reset of clk's domain and wrap at their width.
 
 A packet whose word count differs from its header, or which is longer than
-32 words, is dropped in the buffer. Words past the 32nd are discarded in the
-parser, so such a packet cannot fill a ring. Packets of one flow leave in the
+MAX_WORDS words, is dropped in the buffer. Words past the last that a packet
+may have are discarded in the parser, so such a packet cannot fill a ring. Packets of one flow leave in the
 order in which they entered. Packets of different flows and parsers are not
 ordered.
 
@@ -224,13 +225,14 @@ that flows can use, one a cycle, and holds in_ready low until it has done so.
 5.2 Buffer
 ----------
 
-The banks form one row of 256 rows by 8 x BANK_BITS bits, which holds two
-words. The rows are split evenly into one ring for each parser and class.
+The banks form one memory of BANK_ROWS rows by 8 x BANK_BITS bits, and a row
+holds two words. The rows are split evenly into one ring for each parser and class.
 A packet takes one row for its descriptor and one row for every two words.
 Its rows are allocated at its first word, filled as its words arrive, and the
 descriptor row is written with its last word. The packet is then committed and
 reported to the scheduler. A dropped packet is never committed and its rows
-are reused. Each ring must hold a longest packet (17 rows) plus one spare.
+are reused. Each ring must hold a longest packet (MAX_WORDS/2 + 1 rows) plus
+one spare.
 
 One bank access is made each cycle. An egress read has priority, and writes
 from the inputs are served in turn. A grant names a ring, and the packet at
@@ -248,7 +250,7 @@ background. A report goes straight to the registers while its queue has
 nothing in memory, which keeps the queue in order.
 
 Classes are served in strict priority, the highest class first. The queues of
-one class are served by deficit round robin with a quantum of 32 words. A
+one class are served by deficit round robin with a quantum of MAX_WORDS words. A
 buffer is granted only while it has a credit, and each buffer starts with two
 credits, which the status_credit pulses return. A queue memory never
 overflows, because a queue's depth plus HEAD_DEPTH is at least the number of
@@ -260,7 +262,7 @@ The ring and queue sizes are listed below.
 Figure            Full A    Full B    Reduced A    Reduced B
 ================= ========= ========= ============ ============
 Rings per buffer  8         12        4            6
-Rows per ring     32        21        64           42
+Rows per ring     32        21        16           10
 Queue depth       16        10        32           21
 Head registers    5         5         1            1
 ================= ========= ========= ============ ============
@@ -436,10 +438,17 @@ TAG_W                   16      8         Check tag
 PARSER_FIFO_DEPTH       16      8         Parser ingress FIFO, in words
 BUFFER_FIFO_DEPTH       5       2         Buffer input FIFO, in beats
 HEAD_DEPTH              5       1         Scheduler head registers per queue
+LEN_W                   5       4         Packet length field, MAX_WORDS 32 or 16
+SRAM_ROWS               256     64        Rows of a table or bank macro (BANK_ROWS)
+SRAM_BITS               32      21        Width of a table or bank macro
 ======================= ======= ========= =====================================
 
-The reduced chip keeps the arrangement, the clock plan and the SRAMs of each
-kind. Its bank rows use 8 bits of each bank. The full-variant depths were set
+The reduced chip keeps the arrangement, the clock plan and every SRAM of the
+full chip, but its tables and banks are fakeram7_64x21 macros instead of
+fakeram7_256x32. The smaller macros shrink the partitions and the die to
+about half, and with it the time of every top-level step. A ring of the
+reduced arrangement A then has 16 rows, so the longest packet is 16 words (9
+rows). Its bank rows use 8 bits of each bank. The full-variant depths were set
 from synthesis of each partition alone (rtl/count_cells.sh, yosys with ABC
 against the RVT slow Liberty, SRAMs as black boxes), 12 to 15% below the
 planned placed counts, because placement adds 10 to 25% on this kit.

@@ -80,15 +80,15 @@ module hdr_parser
     TABLE_IDLE, TABLE_READ, TABLE_CAPTURE, TABLE_WRITE, TABLE_DONE
   } table_state_t;
 
-  table_state_t       table_state;
-  logic [FLOW_W-1:0]  flow_q;
-  logic [LEN_W-1:0]   length_q;
-  logic [SEQ_W-1:0]   seq_q;
-  logic [COUNT_W-1:0] count_q;
-  logic               table_ce, table_we;
-  logic [7:0]         table_addr;
-  logic [31:0]        seq_wd, count_wd, seq_rd, count_rd;
-  logic               eop_pop;
+  table_state_t           table_state;
+  logic [FLOW_W-1:0]      flow_q;
+  logic [LEN_W-1:0]       length_q;
+  logic [SEQ_W-1:0]       seq_q;
+  logic [COUNT_W-1:0]     count_q;
+  logic                   table_ce, table_we;
+  logic [SRAM_ADDR_W-1:0] table_addr;
+  logic [SRAM_BITS-1:0]   seq_wd, count_wd, seq_rd, count_rd;
+  logic                   eop_pop;
 
   wire table_start = table_state == TABLE_IDLE && !fifo_empty && head_sop && !sweep;
 
@@ -118,14 +118,18 @@ module hdr_parser
 
   assign table_ce   = rst_n & (sweep | table_state == TABLE_READ | table_state == TABLE_WRITE);
   assign table_we   = sweep | table_state == TABLE_WRITE;
-  assign table_addr = 8'(sweep ? sweep_flow : flow_q);
+  assign table_addr = SRAM_ADDR_W'(sweep ? sweep_flow : flow_q);
   wire [SEQ_W-1:0]   seq_next   = seq_q + 1'b1;
   wire [COUNT_W-1:0] count_next = count_q + COUNT_W'(length_q) + 1'b1;
 
-  assign seq_wd   = sweep ? '0 : 32'(seq_next);
-  assign count_wd = sweep ? '0 : 32'(count_next);
+  assign seq_wd   = sweep ? '0 : SRAM_BITS'(seq_next);
+  assign count_wd = sweep ? '0 : SRAM_BITS'(count_next);
 
+`ifdef SWCHIP_REDUCED
+  fakeram7_64x21 u_seq_table (
+`else
   fakeram7_256x32 u_seq_table (
+`endif
     .clk     (clk),
     .ce_in   (table_ce),
     .we_in   (table_we),
@@ -134,7 +138,11 @@ module hdr_parser
     .rd_out  (seq_rd)
   );
 
+`ifdef SWCHIP_REDUCED
+  fakeram7_64x21 u_count_table (
+`else
   fakeram7_256x32 u_count_table (
+`endif
     .clk     (clk),
     .ce_in   (table_ce),
     .we_in   (table_we),

@@ -59,8 +59,8 @@ module pkt_buffer
     return row == PTR_W'(ROWS - 1) ? '0 : row + 1'b1;
   endfunction
 
-  function automatic logic [7:0] bank_addr(logic [RING_W-1:0] ring, logic [PTR_W-1:0] row);
-    return 8'(ring * ROWS + row);
+  function automatic logic [SRAM_ADDR_W-1:0] bank_addr(logic [RING_W-1:0] ring, logic [PTR_W-1:0] row);
+    return SRAM_ADDR_W'(ring * ROWS + row);
   endfunction
 
   // ----------------------------------------------------------------
@@ -124,14 +124,14 @@ module pkt_buffer
 
   logic [RINGS-1:0][PTR_W-1:0] head_ptr, commit_ptr;
 
-  logic [NUM_INPUTS-1:0]               write_request, write_grant;
-  logic [NUM_INPUTS-1:0][7:0]          write_addr;
-  logic [NUM_INPUTS-1:0][ROW_BITS-1:0] write_row;
-  logic [NUM_INPUTS-1:0]               commit;
-  logic [NUM_INPUTS-1:0][RING_W-1:0]   commit_ring;
-  logic [NUM_INPUTS-1:0][PTR_W-1:0]    commit_row;
-  logic [NUM_INPUTS-1:0][REPORT_W-1:0] commit_report;
-  logic                                report_ready;
+  logic [NUM_INPUTS-1:0]                  write_request, write_grant;
+  logic [NUM_INPUTS-1:0][SRAM_ADDR_W-1:0] write_addr;
+  logic [NUM_INPUTS-1:0][ROW_BITS-1:0]    write_row;
+  logic [NUM_INPUTS-1:0]                  commit;
+  logic [NUM_INPUTS-1:0][RING_W-1:0]      commit_ring;
+  logic [NUM_INPUTS-1:0][PTR_W-1:0]       commit_row;
+  logic [NUM_INPUTS-1:0][REPORT_W-1:0]    commit_report;
+  logic                                   report_ready;
 
   for (genvar input_index = 0; input_index < NUM_INPUTS; input_index++) begin : g_input
 
@@ -235,11 +235,11 @@ module pkt_buffer
   // Bank port arbitration
   // ----------------------------------------------------------------
 
-  logic               read_request;
-  logic [7:0]         read_addr;
-  logic [INPUT_W-1:0] round_robin;
-  logic [INPUT_W-1:0] chosen;
-  logic               any_write;
+  logic                   read_request;
+  logic [SRAM_ADDR_W-1:0] read_addr;
+  logic [INPUT_W-1:0]     round_robin;
+  logic [INPUT_W-1:0]     chosen;
+  logic                   any_write;
 
   always_comb begin
     write_grant = '0;
@@ -265,9 +265,9 @@ module pkt_buffer
   // Data banks
   // ----------------------------------------------------------------
 
-  logic                bank_ce, bank_we;
-  logic [7:0]          bank_address;
-  logic [ROW_BITS-1:0] bank_write_row, bank_read_row;
+  logic                   bank_ce, bank_we;
+  logic [SRAM_ADDR_W-1:0] bank_address;
+  logic [ROW_BITS-1:0]    bank_write_row, bank_read_row;
 
   assign bank_ce        = rst_n & (read_request | (any_write & !clear));
   assign bank_we        = !read_request;
@@ -275,14 +275,18 @@ module pkt_buffer
   assign bank_write_row = write_row[chosen];
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
-    logic [31:0] read_word;
+    logic [SRAM_BITS-1:0] read_word;
 
+`ifdef SWCHIP_REDUCED
+    fakeram7_64x21 u_bank (
+`else
     fakeram7_256x32 u_bank (
+`endif
       .clk     (clk),
       .ce_in   (bank_ce),
       .we_in   (bank_we),
       .addr_in (bank_address),
-      .wd_in   (32'(bank_write_row[bank*BANK_BITS +: BANK_BITS])),
+      .wd_in   (SRAM_BITS'(bank_write_row[bank*BANK_BITS +: BANK_BITS])),
       .rd_out  (read_word)
     );
 

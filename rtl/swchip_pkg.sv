@@ -24,6 +24,9 @@ package swchip_pkg;
   localparam int PARSER_FIFO_DEPTH = 8;
   localparam int BUFFER_FIFO_DEPTH = 2;
   localparam int HEAD_DEPTH        = 1;
+  localparam int LEN_W             = 4;
+  localparam int SRAM_ROWS         = 64;
+  localparam int SRAM_BITS         = 21;
 `else
   localparam int DATA_W            = 128;
   localparam int FLOW_W            = 8;
@@ -34,7 +37,16 @@ package swchip_pkg;
   localparam int PARSER_FIFO_DEPTH = 16;
   localparam int BUFFER_FIFO_DEPTH = 5;
   localparam int HEAD_DEPTH        = 5;
+  localparam int LEN_W             = 5;
+  localparam int SRAM_ROWS         = 256;
+  localparam int SRAM_BITS         = 32;
 `endif
+
+  // The flow tables and the data banks are fakeram7_64x21 macros in the
+  // reduced chip and fakeram7_256x32 in the full one; hdr_parser and
+  // pkt_buffer pick the master by the same define. The reduced chip's
+  // shorter packets (LEN_W) let a 16-row ring hold the longest one.
+  localparam int SRAM_ADDR_W = $clog2(SRAM_ROWS);
 
   // Partition-side stage depths in mixing rounds. Each partition keeps one
   // round on its sending side, and the top-level stage alone is tuned
@@ -51,7 +63,6 @@ package swchip_pkg;
   localparam int NUM_BUFFERS        = 2;
   localparam int PARSERS_PER_BUFFER = NUM_PARSERS / NUM_BUFFERS;
   localparam int NUM_CLASSES        = 1 << CLASS_W;
-  localparam int LEN_W              = 5;
   localparam int MAX_WORDS          = 1 << LEN_W;
   localparam int DESC_W             = FLOW_W + SEQ_W + COUNT_W;
 
@@ -60,7 +71,7 @@ package swchip_pkg;
   localparam int NUM_BANKS    = 8;
   localparam int BANK_BITS    = CELL_WORDS * DATA_W / NUM_BANKS;
   localparam int ROW_BITS     = NUM_BANKS * BANK_BITS;
-  localparam int BANK_ROWS    = 256;
+  localparam int BANK_ROWS    = SRAM_ROWS;
   localparam int NUM_RINGS    = PARSERS_PER_BUFFER * NUM_CLASSES;
   localparam int RING_W       = $clog2(NUM_RINGS);
 

@@ -17,8 +17,8 @@ set_input_transition 60 [get_ports clk]
 
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
 # ------------------------------------------------------------------
 # Port loads and drivers
