@@ -849,6 +849,19 @@ def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
                 break
             continue
 
+        # The predicted delays leave out what the reroute does to each
+        # stage's wires, so a round is timed again and undone when it left a
+        # mode and corner over the bound and worse than before.
+        worse = refining.skews_worse(analysis, after_analysis)
+        if worse:
+            folder = undo(every_move, "timed_worse")
+            for mode, corner, old, new in worse:
+                print(f"cuamba-cts: {stage} round {number + 1} undone, {mode}/{corner} skew "
+                      f"{old:.1f} ps became {new:.1f} ps ({folder.name})", file=sys.stderr)
+            if rejections >= MAX_REJECTIONS:
+                break
+            continue
+
         shutil.rmtree(keep, ignore_errors=True)
         number += 1
         applied = True

@@ -8,12 +8,13 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 from .errors import CuambaError
-from .model import instance_of, manhattan
+from .model import instance_of, manhattan, wire_slew
 
 TIMING_FORMAT = "cuamba-timing/1"
 EDITS_FORMAT = "cuamba-edits/1"
 REASONS = ("corner_ratio", "no_free_site", "shared_path", "mode_conflict", "hold_limit",
-           "root_late", "slew_limit", "route_limit", "step_size", "round_limit", "not_counted")
+           "root_late", "slew_limit", "route_limit", "timed_worse", "step_size", "round_limit",
+           "not_counted")
 COUNTED = ("partition",)
 # Slacks are written to 1 fs, and an untouched path times the same again
 HOLD_NOISE_PS = 0.05
@@ -22,6 +23,8 @@ HOLD_NOISE_PS = 0.05
 # a net of both modes, by 1.2 ps that way.
 ARRIVAL_NOISE_PS = 2.0
 REPORTED = ("partition", "register")
+# Above the target slew, a detour may still slow a stage's input edge by this much
+DETOUR_SLEW_MARGIN_PS = 1.0
 
 
 class TimingError(CuambaError):
@@ -497,11 +500,17 @@ class Planner:
                         continue
                     delta = self.detour_delta(driver, element, (before_in, before_out),
                                               (length_in, length_out))
+                    if delta is None:
+                        limited = True
+                        continue
                     moves.append(("move", name, (spot, centre, added), delta))
                     break
         return moves, limited
 
     def detour_delta(self, driver, element, before, after):
+        """Arrival change of every leaf behind the moved stage, or None where the
+        stage's input slew would end over the target slew at the slow corner
+        and more than the margin above its timed slew."""
         point = element["input"]
         tech = self.tech
         delta = {}
@@ -512,12 +521,24 @@ class Planner:
                 first = tech.cell(corner, driver["master"])
                 second = tech.cell(corner, element["master"])
                 pin_in = second.input_cap()
-                value = 0.0
-                for cell, in_slew, old, new, load in ((first, slew, before[0], after[0], pin_in),
-                                                      (second, own_slew, before[1], after[1], 2.0)):
-                    value += (cell.delay(in_slew, tech.c_ff_per_um * new + load)
-                              - cell.delay(in_slew, tech.c_ff_per_um * old + load)
-                              + tech.wire_delay(new, load) - tech.wire_delay(old, load))
+
+                # A longer input wire also slows the moved stage's input edge,
+                # which a weak driver, such as a delay cell, makes worse.
+                edges = []
+                for length in (before[0], after[0]):
+                    load = tech.c_ff_per_um * length + pin_in
+                    edges.append(wire_slew(first.slew(slew, load), tech.wire_delay(length, pin_in)))
+                new_slew = max(own_slew + edges[1] - edges[0], 1.0)
+                if corner == "slow" and new_slew > tech.target_slew_ps \
+                        and new_slew > own_slew + DETOUR_SLEW_MARGIN_PS:
+                    return None
+
+                value = (first.delay(slew, tech.c_ff_per_um * after[0] + pin_in)
+                         - first.delay(slew, tech.c_ff_per_um * before[0] + pin_in)
+                         + tech.wire_delay(after[0], pin_in) - tech.wire_delay(before[0], pin_in))
+                value += (second.delay(new_slew, tech.c_ff_per_um * after[1] + 2.0)
+                          - second.delay(own_slew, tech.c_ff_per_um * before[1] + 2.0)
+                          + tech.wire_delay(after[1], 2.0) - tech.wire_delay(before[1], 2.0))
                 delta[(pin, mode, corner)] = value
         return delta
 
@@ -597,6 +618,7 @@ class Planner:
         best = None
         rejected_hold = 0
         rejected_route = 0
+        rejected_timed = 0
         rejected_mode = 0
         improving = 0
         for move in moves:
@@ -612,6 +634,9 @@ class Planner:
             if ban == "mode_conflict":
                 rejected_mode += 1
                 continue
+            if ban == "timed_worse":
+                rejected_timed += 1
+                continue
             if ban is not None or not self.hold_ok(delta):
                 rejected_hold += 1
                 continue
@@ -625,11 +650,14 @@ class Planner:
             if best is None or key < best[0]:
                 best = (key, move)
         if best is None:
+            undone = rejected_route + rejected_timed
             if improving and rejected_route == improving:
                 self.reasons[(pin, mode)] = "route_limit"
-            elif improving and rejected_hold + rejected_route == improving:
+            elif improving and undone == improving:
+                self.reasons[(pin, mode)] = "timed_worse"
+            elif improving and rejected_hold + undone == improving:
                 self.reasons[(pin, mode)] = "hold_limit"
-            elif improving and rejected_mode + rejected_hold + rejected_route == improving:
+            elif improving and rejected_mode + rejected_hold + undone == improving:
                 self.reasons[(pin, mode)] = "mode_conflict"
             elif reason == "mode_conflict":
                 self.reasons[(pin, mode)] = reason
@@ -905,6 +933,19 @@ def arrivals_moved(before, after, leg):
             if arrival is None or abs(arrival - row.arrival) > ARRIVAL_NOISE_PS:
                 moved.append((key[0], key[1], row.leaf["pin"], row.arrival, arrival))
     return moved
+
+
+def skews_worse(before, after):
+    """Modes and corners that a round left over the bound and worse than before, as timed.
+
+    Each is (mode, corner, skew before, skew after). The coupling margin
+    keeps the noise of untouched nets from undoing a round."""
+    worse = []
+    for key in sorted(after.skews):
+        old, new = before.skews.get(key), after.skews[key]
+        if old is not None and new > after.bound + 1e-9 and new > old + ARRIVAL_NOISE_PS:
+            worse.append((key[0], key[1], old, new))
+    return worse
 
 
 def _counters(trunk):

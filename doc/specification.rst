@@ -384,7 +384,11 @@ resistances. A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
 on the part of its path that it does not share, by a delay cell, a buffer size
 or a detour stage. A resize stays within the cell's own kind, buffer or
-delay cell, read from its master, also after a detour has moved it. A move
+delay cell, read from its master, also after a detour has moved it. A
+detour's predicted delay includes the slower input edge that the longer
+wire from the stage's driver gives it, and a detour is not offered when
+that edge would end over the target slew at the slow corner and more than
+1 ps (``DETOUR_SLEW_MARGIN_PS``) slower than its timed edge. A move
 is rejected when it creates an inter-partition hold
 violation in any mode or corner, or moves another mode's arrival.
 
@@ -426,7 +430,10 @@ divider's leg moved the test-mode arrival behind the bypass mux by 1.2 ps
 through the mux output net, which both modes use. A round whose rerouting takes a
 trunk net off the trunk layers for longer than pin access allows (2 um of
 wire for each pin of the net) is undone and planned again without any of
-its moves. A correction on one mode's own
+its moves. A round whose timing leaves a mode and corner over the bound with
+a skew more than 2 ps (``ARRIVAL_NOISE_PS``) above its skew before the round
+is undone and planned again without any of its moves, with the reason
+``timed_worse``. A correction on one mode's own
 leg is made in a round of its own. A move is a cell with its kind of
 change and its new master or location, so a cell whose move was undone may
 still take another. Rounds stop when every leaf is within the bound, setup
@@ -456,6 +463,8 @@ slew_limit        Every candidate move breaks a slew, capacitance or fanout
                   limit
 route_limit       The round that made the correction was undone because its
                   rerouting took a trunk net off the trunk layers
+timed_worse       The round that made the correction was undone because its
+                  timing left a mode over the bound and worse than before
 round_limit       The rounds stopped, at six made or three undone, before a
                   round settled the leaf
 not_counted       A top-level register, which is reported but neither counted

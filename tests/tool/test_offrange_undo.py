@@ -132,10 +132,13 @@ def undone(built, run_folder):
         shutil.rmtree(out / name, ignore_errors=True)
 
     # The build closes the small case inside its bound, where the planner
-    # makes no move. A third of the skew fraction gives it rounds to plan.
+    # makes no move. Half the skew fraction (6 ps) leaves the slow corner
+    # over the bound and the fast corner about 3 ps of room, which a detour
+    # needs for its fast share, so a move is still found after each undo.
+    # A third left 0.7 ps, and no move was found after the first undo.
     path = config_copy(built.config, scratch / "config.toml", output=str(out))
     text, count = re.subn(r"(?m)^skew_fraction\s*=\s*(\S+)$",
-                          lambda match: f"skew_fraction = {float(match.group(1)) / 3.0!r}",
+                          lambda match: f"skew_fraction = {float(match.group(1)) / 2.0!r}",
                           Path(path).read_text())
     assert count == 1, f"{path}: no single skew_fraction to tighten"
     Path(path).write_text(text)
