@@ -15,13 +15,14 @@ export CUAMBA_THREADS ?= 8
 
 # The testbench and the planted faults work in copies of their own, so they
 # run beside the tests. The tests of the routed small case (the flow
-# stand-in's routing and the refine step on it) are the longest chain, so
-# they run in a pytest process of their own, beside the rest; each process
-# builds the small case's trunk in its own scratch folder.
+# stand-in's routing and the refine step on it) run in a pytest process of
+# their own, beside the rest; each process builds the small case's trunk in
+# its own scratch folder. The reduced chip's chain is the longest, and
+# starts with them.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
 
 test: small
-	$(MAKE) --no-print-directory -j 4 --output-sync=target test_refined test_rest test_bench test_faults
+	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults
 
 test_pytest: test_refined test_rest
 
@@ -38,26 +39,26 @@ test_faults:
 	cd faults && $(PYTHON) run.py
 
 # The reduced chip through the whole chain: the partitions side by side,
-# the start database, the stock baseline and the cuamba run, the judge on
-# both, then the bars. It takes about half an hour, so it is not part of
-# make test. The noise run is left out, since every recorded noise run
-# gave the baseline's figures. Each sub-make gets its own -j, so
-# the chain does not wait for the other tests' job slots. The start
-# database runs with one job, because the flow's synthesis steps read each
-# other's outputs and broke when make ran them side by side.
+# the start database, the stock baseline and the cuamba run, each judged
+# as soon as it ends, then the bars. The noise run is left out, since
+# every recorded noise run gave the baseline's figures. Each sub-make gets
+# its own -j, so the chain does not wait for the other tests' job slots.
+# The start database runs with one job, because the flow's synthesis steps
+# read each other's outputs and broke when make ran them side by side. The
+# packet buffer takes longest, so it gets the most cores.
 CHAIN_KINDS = hdr_parser pkt_buffer out_sched
+CHAIN_CORES_pkt_buffer = 7
 
 test_chain:
 	$(MAKE) --no-print-directory -j 3 $(CHAIN_KINDS:%=chain_partition_%)
 	$(MAKE) --no-print-directory -j 1 partitions VARIANT=reduced
 	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=8
-	$(MAKE) --no-print-directory -j 2 baseline cuamba VARIANT=reduced TOP_CORES=7 CUAMBA_THREADS=7
-	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=7
+	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=10 CUAMBA_THREADS=10
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests/chain
 
 chain_partition_%:
 	$(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$* VARIANT=reduced \
-	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=5 all
+	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(or $(CHAIN_CORES_$*),4) all
 
 unit:
 	$(PYTHON) -m pytest -q -m "not openroad" tests/unit

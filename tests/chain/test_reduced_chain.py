@@ -50,15 +50,8 @@ BARS += [f"{label}, {corner} (ps)"
          for label in ("setup WNS", "setup TNS", "hold WNS", "hold TNS")]
 
 KNOWN_MISSES = {
-    "leaf skew, func slow (ps)":
-        "known issue 20: func slow skew 36.3 ps against the 36 ps bound (35.9 ps in the tool)",
-    "inter-partition setup failing endpoints":
-        "known issue 20: 1 failing endpoint against none in the baseline",
-    "wire length (um)": "known issue 20: wire length 70,509 against 70,045 um",
-    "setup WNS, slow (ps)": "known issue 20: slow-corner setup WNS -0.5 against +39.1 ps",
-    "setup TNS, slow (ps)": "known issue 20: slow-corner setup TNS -0.5 against 0 ps",
-    "setup WNS, fast (ps)": "known issue 20: fast-corner setup WNS 476.5 against 495.3 ps",
-    "setup WNS, typical (ps)": "known issue 20: typical setup WNS 353.7 against 367.1 ps",
+    "setup WNS, fast (ps)": "known issue 20: fast-corner setup WNS 529.8 against 540.0 ps",
+    "setup WNS, typical (ps)": "known issue 20: typical setup WNS 411.0 against 421.4 ps",
 }
 
 # In the bar tests a missed bar is the only AssertionError. A result that
