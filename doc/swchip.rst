@@ -578,6 +578,19 @@ pkt_buffer   4,424  +57.0    +164.8   +32.0   +6.4    40 %   143 x 66  33.5
 out_sched    2,962  +146.9   +214.1   +51.0   +13.2   37 %   46 x 46   19.5
 ============ ====== ======== ======== ======= ======= ====== ========= ======
 
+Those runs predate the reduced chip's smaller SRAMs (section 9). Built on
+fakeram7_64x21 tables and banks, the reduced partitions also close at
+1200 ps, as listed below (run 14, runs/2026-12-23-reduced-chip-in-ci.md).
+
+============ ====== ======== ======== ======= ======= ====== ========= ======
+Kind         Cells  Setup    Setup    Hold    Hold    Util.  Die       Flow
+                    slow     fast     slow    fast           (um)      (min)
+============ ====== ======== ======== ======= ======= ====== ========= ======
+hdr_parser   2,228  +96.5    +204.7   +71.0   +11.7   49 %   34 x 34   3.3
+pkt_buffer   3,854  +76.1    +184.7   +47.1   +13.6   48 %   61 x 41   5.4
+out_sched    2,688  +129.1   +201.4   +45.7   +15.1   37 %   45 x 45   3.8
+============ ====== ======== ======== ======= ======= ====== ========= ======
+
 The full variant was then routed at 1200 ps with the same flow. The parser
 closed with +6.7 ps and the scheduler with +133.2 ps of slow setup, but the
 packet buffer missed by 34.9 ps, though its global-route repair had ended at

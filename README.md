@@ -57,11 +57,13 @@ The test command, which CI runs from `.ci/run`, is
     make test
 
 It runs the unit tests, the tool tests on the small case (OpenROAD), the
-judge's tests, the chip's testbench on the reduced variant, and the planted
-faults of faults/table.csv, each of which must be caught by its check. The
-tests of the routed small case run in a pytest process of their own, and
-the testbench and the planted faults in copies of their own, all beside the
-other tests.
+judge's tests, the chip's testbench on the reduced variant, the reduced
+chip's chain (`make test_chain`: its partitions, start database, stock
+baseline, cuamba run and judge, and the bars in tests/chain), and the
+planted faults of faults/table.csv, each of which must be caught by its
+check. The chain, the tests of the routed small case, the testbench and
+the planted faults each run in a process of their own, beside the other
+tests.
 
 Full-size runs are make targets outside CI, with `VARIANT=full` or
 `VARIANT=reduced`: `partitions`, `top_place`, `baseline`, `noise`,
@@ -71,8 +73,7 @@ for the full variant from committed files, checks the frozen sources
 against flow/frozen.txt, and runs the sign-off last, whose electrical
 check fails on the baseline (known issue 6). A missed bar in the judge's
 comparison does not stop it. `make test_chain` runs the reduced chip
-through the same chain without the noise run and checks its bars
-(tests/chain), in about half an hour (known issue 11). These targets call
+through the same chain without the noise run. These targets call
 python3 and pytest from PATH, so put build/venv/bin, which `.ci/run`
 makes, first on PATH, as CI does. With
 CHAIN_TOP_DIR=build/top/full, tests/chain/test_held_objects.py checks the
@@ -119,8 +120,9 @@ against the stock tree builder on the same placed database (run 13), 18 of
 - The change list replays both stages onto fresh databases with the same
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
-  and judge ran from committed make targets (`make full`); `make test` runs
-  in CI with the reduced testbench and four planted faults, each caught.
+  and judge ran from committed make targets (`make full`). `make test`
+  runs in CI in 16.1 minutes with the reduced chip's whole chain and its
+  bars, the reduced testbench and four planted faults, each caught.
 
 Missed at full size (known issues 1, 2, 5, 27 and 29): inter-partition
 setup failing endpoints (14 against a bar of at most 13, the baseline's
@@ -128,13 +130,14 @@ setup failing endpoints (14 against a bar of at most 13, the baseline's
 fast and typical corners (408.0 and 289.7 ps against 426.1 and 306.1 ps),
 the baseline's WNS window, and the packet buffer's own closure at T.
 
-On the reduced chip of the same freeze (`make test_chain` on commit
-1cc72ba), 15 of 22 bars are met: leaf skew 12.1 ps in func fast and 4.0
-and 24.4 ps in test against 251.1 to 558.3 ps for the stock tree, no
-inter-partition hold violation (27 in the baseline) and 167.0 um2 of
-top-level cells against 177.4 um2. It misses func slow skew by 0.3 ps
-(36.3 against the 36 ps bound), 1 failing inter-partition endpoint against
-none, wire length, and setup WNS and TNS (known issue 20).
+On the reduced chip, now built on small SRAMs (run 14b, `make test_chain`
+with the tool at commit 759a512, runs/2026-12-23-reduced-chip-in-ci.md),
+20 of 22 bars are met: leaf skew 30.6 and 7.0 ps in both modes (slow,
+fast) against 238.4 to 508.1 ps for the stock tree, no failing
+inter-partition setup endpoint, slow WNS +68.9 against +52.9 ps, no
+inter-partition hold violation (18 in the baseline), 129.3 um2 of
+top-level cells against 155.6 um2, and wire length 42,504 against 42,520
+um. It misses setup WNS at the fast and typical corners (known issue 20).
 
 ## Known issues
 
@@ -243,21 +246,17 @@ none, wire length, and setup WNS and TNS (known issue 20).
 10. The resize delay predicted by refine was short by 8.5 ps on the small
     case; the timed re-check of each round catches it, and setup recovery
     keeps 10 ps inside the bound for it.
-11. The reduced chain (partitions, top, baseline, tool, judge) is not in CI,
-    because it does not fit the twenty minutes. `make test_chain` runs it
-    from the RTL and checks its judged bars (tests/chain). On 22 December
-    (runs/2026-12-22-full-rebuild-test-leg.md) it took about 21 minutes on an
-    otherwise idle machine (partitions side by side 6.5 minutes, start
-    database 3.8, baseline and cuamba runs side by side 9.5, judge 1), and
-    26.3 minutes as part of `.ci/run` on a clean clone beside the other
-    tests, with 4 cores for each partition and each top run. On 23
-    December it took 29.0 minutes beside `make full` (run 12), and 26.7
-    minutes beside it in run 13. The chain is
-    sequential, and its top runs spend 7 to 10 minutes in detailed routing
-    over a die of mostly empty channels. A chip small enough to fit would
-    keep neither the SRAMs of each kind nor the arrangement's channels, and
-    no such variant was built. CI runs the tool end to end on the small
-    case instead.
+11. The reduced chain (partitions, top, baseline, tool, judge and bars)
+    runs in CI since commit 6b1597b, with little margin. `.ci/run` on a
+    clean clone of that commit took 16.1 minutes on an otherwise idle
+    machine, and the chain, which starts with the other tests, ended last.
+    Its judged figures matched those of the same chain run outside CI in
+    every number. Before, the chain took 21 minutes alone and 26 to 29
+    minutes beside other work, because the reduced chip kept the full
+    chip's SRAMs and its die was nearly the full one's; the reduced chip
+    is now built on smaller SRAMs (runs/2026-12-23-reduced-chip-in-ci.md).
+    Earlier measurements put 25% on the chain's time under load, which
+    would take CI past twenty minutes.
 12. `cuamba-cts eco` is not built.
 13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans; arrangement B has not been placed.
@@ -281,46 +280,29 @@ none, wire length, and setup WNS and TNS (known issue 20).
     writes its cells FIRM and checks every trunk net's connectivity on the
     databases it reads and writes. In reduced run 2 and depth-3 run 6 no trunk
     cell moved.
-20. On the reduced chip the divided branch came out 30 ps earlier after
-    routing than at the place stage, because the flow's hold repair put a
-    buffer between clk_div2 and a data load on it (known issue 15). Until
-    commit aef947e the final refine round could not correct it, since the
-    design dump counted fill cells as obstructions, and reduced run 2 missed
-    the func slow skew bar (59.7 ps). Run 3 (tool at 45ce8bd) corrected it
-    (27.5 ps), but
-    missed two bars against a noise band of zero: wire length by 0.5%
-    (69,448 against 69,070 um) and slow-corner setup WNS (+25.1 against
-    +44.1 ps, no failing endpoint in either), and run 10 the same two (wire
-    70,396 against 70,103 um, WNS +25.0 against +64.0 ps)
-    (runs/2026-12-23-views-slew-limit.md). On the depth-4 freeze (run 12,
-    runs/2026-12-23-divided-clock-latency.md) the reduced chip meets wire
-    length and misses five bars: 5 failing inter-partition setup endpoints
-    against none, slow-corner setup WNS -14.1 against +39.1 ps and TNS
-    -52.4 ps against 0, and setup WNS at the fast and typical corners (473.2
-    and 350.4 against 495.3 and 367.1 ps). They are strict expected
-    failures in tests/chain. On run 3 the worst path ran from
-    g_parser[3] to g_buffer[1]: the stock tree clocked g_buffer[1] 50.4 ps
-    after g_parser[3] at the slow corner, the trunk 27.5 ps (judged leaf
-    arrivals), so the path lost about 23 ps of useful skew. The paths of
-    run 12 were not analysed. In run 13 (`make test_chain` on commit
-    1cc72ba, 26.7 minutes beside `make full`) setup improved to 1 failing
-    endpoint, WNS -0.5 ps and TNS -0.5 ps, but the chip misses seven bars:
-    those three, setup WNS at the fast and typical corners (476.5 and
-    353.7 against 495.3 and 367.1 ps), wire length (70,509 against 70,045
-    um), and func slow skew, 36.3 ps against the 36 ps bound. The tool's
-    own final stage read 35.9 ps there after six rounds, the tool's round
-    limit (run 12's reduced final stage took four), and the judge read 0.4
-    ps more. Computed from the tool's round timings, its func slow skew
-    went 45.6, 63.4, 51.5, 42.7, 39.9, 38.5 and 35.9 ps over rounds 0 to 6,
-    where run 12's fourth round had taken it from 42.9 to 10.4 ps; why the
-    two runs' fourth rounds differ was not analysed. Refine keeps no
-    margin on the skew bound for the difference
-    between its final stage and the judge, which was up to 1.42 ps in
-    earlier full runs, and neither a margin nor more rounds was tried. The scheduler's branch sat 32 to 36 ps after the
-    partitions at func slow in that final stage. All seven are strict
-    expected failures in tests/chain.
+20. On the reduced chip the divided branch comes out earlier after the
+    flow's routing than at the place stage. In run 14
+    (runs/2026-12-23-reduced-chip-in-ci.md) the scheduler's arrival at func
+    slow fell by 20.6 ps, with the slew at the bypass mux's functional
+    input falling from 91 to 65 ps. Earlier reduced runs traced this to a
+    hold buffer that the flow put between clk_div2 and a data load (item
+    15); in run 14 the cause was not traced. The final refine round
+    corrects it: in run 14b one round took func slow skew from 50.8 to 29.9
+    ps. Before the refine rules of commit 759a512, run 14a's first final
+    round had overshot with a detour behind a delay cell (+82.6 ps against
+    +46.7 ps predicted) and six rounds ended at 42.0 ps. The reduced chip
+    of run 14b misses two bars against a noise band of zero: setup WNS at
+    the fast and typical corners (529.8 and 411.0 against 540.0 and 421.4
+    ps), whose worst paths were not analysed. Both are strict expected
+    failures in tests/chain. The reduced chip's figures before its small
+    SRAMs (runs 3 to 13) are in their records; in run 13 it missed seven
+    bars.
 21. CI time is within the 20-minute aim on the current machine, and was
-    not reliably so on the earlier one, so it stays listed. On 23 December
+    not reliably so on the earlier one, so it stays listed. With the
+    reduced chain in it, `.ci/run` on a clean clone of commit 6b1597b with
+    an empty HOME passed in 16.1 minutes (564 + 10 passed and 1 strict
+    expected failure, the chain's 32 passed and 2 strict expected failures,
+    the testbench's 16570 checks, 4 planted faults caught). Without it, on 23 December
     `.ci/run` on a clean clone of commit 2093e25 passed in 7.7 minutes
     (536 + 10 passed and 1 strict expected failure, the testbench's 16568
     checks, 4 planted faults caught), and one of commit dd875d3 in 8.4 minutes
