@@ -81,14 +81,17 @@ full chip's dont_touch nets and cells through the same chain.
 
 ## Status
 
-The full-size figures below come from run 13
-(runs/2026-12-23-global-route-lift.md): `make full` at commit 1cc72ba,
+The full-size figures below come from run 14
+(runs/2026-12-23-reduced-chip-in-ci.md): `make full` at commit 23972ef,
 the chip frozen at T = 1200 ps, IFACE_DEPTH = 4 and no light step
-(flow/frozen.txt). Run 13 differs from run 12 in the route stage alone,
-which now lifts the tool's routed trunk off for global routing and lays
-it back before detailed routing. The start database, baseline and noise
-run came out with run 12's figures to the last digit. Earlier freezes gave
-the figures of runs 4, 9 to 12, which their records keep. The small case's
+(flow/frozen.txt). Run 14 differs from run 13
+(runs/2026-12-23-global-route-lift.md) in the tool's refine rules alone.
+The full partitions were hardened again, because the reduced chip's
+changes touched their settings files, and came out byte-identical in
+their databases and views apart from the SPEF date lines; the start
+database was byte-identical, and the baseline and noise run came out with
+run 13's figures to the last digit. Earlier freezes gave the figures of
+runs 4, 9 to 13, which their records keep. The small case's
 figures are in runs/2026-12-21-small-case-tool.md.
 
 The stock baseline of the frozen chip has a slow-corner WNS of -50.2 ps
@@ -98,21 +101,21 @@ parser-to-buffer pairs, outside the freeze's window of -0.10 T to -0.05 T
 identical to it, so every noise band is zero.
 
 Met on swchip at full size (arrangement A, depth 4), judged flat by OpenSTA
-against the stock tree builder on the same placed database (run 13), 18 of
+against the stock tree builder on the same placed database (run 14), 18 of
 22 bars:
-- Leaf skew within the 36 ps bound in both modes at both corners: 27.7 and
-  18.6 ps in func, 27.7 and 29.6 ps in test (slow, fast), against 544.4 and
+- Leaf skew within the 36 ps bound in both modes at both corners: 31.9 and
+  18.6 ps in func, 27.7 and 27.9 ps in test (slow, fast), against 544.4 and
   257.8 ps (func) for the stock tree, which clocks the scheduler behind the
   divider about 530 ps late.
 - Slow-corner setup WNS -35.7 ps against -50.2 ps, and slow TNS -0.24 ns
   against -0.67 ns.
 - No inter-partition hold violation (31 in the baseline), and no trunk
   slew, capacitance or fanout violation.
-- Top-level cell area 339.2 um2 against 355.0 um2.
+- Top-level cell area 339.0 um2 against 355.0 um2.
 - Typical power no higher than the baseline's, and hold WNS and TNS at
   every corner no worse.
-- Tool run time 8.5 minutes without rerouting (build 405 s, refine on the
-  routed database 105 s), against the 20-minute bar.
+- Tool run time 5.7 minutes without rerouting (build 228 s, refine on the
+  routed database 112 s), against the 20-minute bar.
 - The flow's detailed routing ends with no violation on both tops.
   `signoff run --only placement,routing,electrical,equiv` passes
   placement, routing and logic equivalence on both the baseline and the
@@ -126,8 +129,8 @@ against the stock tree builder on the same placed database (run 13), 18 of
 
 Missed at full size (known issues 1, 2, 5, 27 and 29): inter-partition
 setup failing endpoints (14 against a bar of at most 13, the baseline's
-26 halved), wire length (194,897 against 194,625 um), setup WNS at the
-fast and typical corners (408.0 and 289.7 ps against 426.1 and 306.1 ps),
+26 halved), wire length (194,838 against 194,625 um), setup WNS at the
+fast and typical corners (408.3 and 290.1 ps against 426.1 and 306.1 ps),
 the baseline's WNS window, and the packet buffer's own closure at T.
 
 On the reduced chip, now built on small SRAMs (run 14b, `make test_chain`
@@ -142,8 +145,8 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
 ## Known issues
 
 1. Inter-partition setup failing endpoints miss the bar of at most half the
-   baseline's by one: 14 in run 13 against at most 13 (the baseline's 26
-   halved, runs/2026-12-23-global-route-lift.md). Run 12, before the route
+   baseline's by one: 14 in runs 13 and 14 against at most 13 (the
+   baseline's 26 halved, runs/2026-12-23-global-route-lift.md). Run 12, before the route
    stage lifted the trunk off for global routing, had 83 (item 27). On
    the freeze before it, run 10 had 97 (bar 30) and run 11, at depth 3
    with the divided clock set per corner, 68 against the baseline's 18.
@@ -155,16 +158,32 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
    detailed router stopped on (DRT-0206), so it has no figure. Setup moves
    at trunk stages that several partitions share (commit 17e8511) then
    clocked both critical parsers 27.6 ps before their buffers in run 12.
-   The 14 failing endpoints of run 13 lie on g_parser[1] to g_buffer[0];
-   why the flow's repair left them was not analysed.
-2. Setup WNS at the fast and typical corners is 408.0 and 289.7 ps in run
-   13 against 426.1 and 306.1 ps in the baseline, with a noise band of
+   The 14 failing endpoints of runs 13 and 14 lie on g_parser[1] to
+   g_buffer[0]; why the flow's repair left them was not analysed.
+2. Setup WNS at the fast and typical corners is 408.3 and 290.1 ps in run
+   14 against 426.1 and 306.1 ps in the baseline, with a noise band of
    zero; slow setup WNS (-35.7 against -50.2 ps) and TNS are met. These
-   corners have no failing path, and their worst paths were not analysed.
+   corners have no failing path. The worst fast-corner paths of run 14's
+   cuamba top and baseline, and of the reduced run 14b's cuamba top, are
+   chip input ports into g_parser[1] (in_valid[1]); the typical corner's
+   were not read. func.sdc references their
+   input delay to a register's clock pin (at_mean_arrival), and the
+   reports show no clock reconvergence pessimism removed between that
+   reference pin's clock path and the capture clock, so the 5% derates
+   act on the whole insertion delay that the two share. In the cuamba top
+   they share 284 ps at the fast corner, up to cuamba_buf_10 and through
+   105 ps of delay cells that bring every partition level with the divided
+   scheduler, which leaves 38.8 ps between the late and the early copy;
+   in the baseline they share the root mux alone (9.8 ps). The same path
+   has 426.1 ps of slack in the baseline. On the reduced chip the path
+   loses 29 ps (558.8 to 529.8 ps). No remedy was tried: the insertion
+   delay follows from balancing the scheduler behind the divider, and the
+   reference pin is part of the frozen constraints.
    Earlier: run 12 had -144.1 ps at the slow corner against -50.2 ps (item
    27), run 10 -146.2 ps against -75.9 ps, run 11 -103.6 ps against -39.6
    ps, and run 4 on the first depth-3 freeze -122.9 ps against -105.4 ps.
-   Wire length is missed by 0.14% (194,897 against 194,625 um); run 12 met
+   Wire length is missed by 0.11% in run 14 (194,838 against 194,625 um,
+   194,897 in run 13); run 12 met
    it (194,486 um), before the global router routed the trunk itself
    during its repair.
 3. The noise runs with another detailed-router seed came out identical to
@@ -203,8 +222,9 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
    corner, over the 320 ps slew limit: on the baseline of run 13 (the same
    as run 12), 11 pins at SS and 3 at TT and FF (worst u_rootmux/mux/B2,
    404.9 ps, an input of the root clock mux that the stock tree drives,
-   and place3567/A, 398.6 ps), and on the cuamba top of run 13 9 pins at
-   SS and 1 at TT (worst place3493/A, 395.9 ps), all on data-path
+   and place3567/A, 398.6 ps, the same in run 14), and on the cuamba tops
+   of runs 13 and 14 9 pins at SS and 1 at TT (worst place3493/A, 395.9
+   ps), all on data-path
    placement buffers and none on a trunk net. Earlier, run 11's baseline
    had 8 pins (worst place3724/A, 412.1 ps), run 10's 8, the first freeze's
    baseline 6 and its cuamba run 4 one (place2762/Y, 322.8 ps). On the
@@ -293,8 +313,8 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
     +46.7 ps predicted) and six rounds ended at 42.0 ps. The reduced chip
     of run 14b misses two bars against a noise band of zero: setup WNS at
     the fast and typical corners (529.8 and 411.0 against 540.0 and 421.4
-    ps), whose worst paths were not analysed. Both are strict expected
-    failures in tests/chain. The reduced chip's figures before its small
+    ps). The fast one lies on an input port path, as at full size (item 2).
+    Both are strict expected failures in tests/chain. The reduced chip's figures before its small
     SRAMs (runs 3 to 13) are in their records; in run 13 it missed seven
     bars.
 21. CI time is within the 20-minute aim on the current machine, and was
@@ -429,4 +449,7 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
     with 2 and 1 router violations (metal spacing on M2 at a data net),
     where the baseline had none. In run 13, with the trunk lifted off for
     global routing, both the cuamba top and the baseline end with none,
-    full and reduced. Run 13's cuamba top passes sign-off's routing check.
+    full and reduced, and so do all three tops of run 14 and the reduced
+    tops of runs 14a and 14b. The cuamba tops of runs 13 and 14 pass
+    sign-off's routing check; sign-off was not run on the reduced tops
+    since the reduced chip moved to small SRAMs.

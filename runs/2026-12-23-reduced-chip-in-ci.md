@@ -90,9 +90,59 @@ reduced chip (`make test_chain`, tool at 759a512):
 | Bars met | | 18 of 22 | 20 of 22 | |
 
 The noise band is zero, as in every earlier noise run, so the fast and
-typical WNS bars demand no loss at all; their worst paths were not
-analysed. tests/chain now lists those two as its strict expected
-failures.
+typical WNS bars demand no loss at all. tests/chain now lists those two
+as its strict expected failures. The cause is read below.
+
+## Run 14 at full size
+
+`make full` at commit 23972ef ran in 1964 s. The full partitions were
+hardened again, since their settings files changed, and their databases
+and views came out byte-identical apart from the SPEF date lines. The
+start database was byte-identical, and the baseline's judged figures
+equal run 13's in every number. The cuamba run's final stage made one
+round (func slow skew 38.9 to 31.6 ps in the tool, 31.9 ps judged), as
+in run 13, with another move.
+
+| Figure | Baseline | Run 13 | Run 14 | Bar |
+|---|---|---|---|---|
+| Leaf skew func slow / fast (ps) | 544.4 / 257.8 | 27.7 / 18.6 | 31.9 / 18.6 | <= 36 |
+| Leaf skew test slow / fast (ps) | 556.5 / 275.6 | 27.7 / 29.6 | 27.7 / 27.9 | <= 36 |
+| Inter-partition setup failing endpoints | 26 | 14 | 14 | <= 13 |
+| Top-level cell area (um2) | 355.0 | 339.2 | 339.0 | <= 362.1 |
+| Wire length (um) | 194,625 | 194,897 | 194,838 | <= 194,625 |
+| Setup WNS slow / fast / typical (ps) | -50.2 / 426.1 / 306.1 | -35.7 / 408.0 / 289.7 | -35.7 / 408.3 / 290.1 | no worse |
+| Bars met | | 18 of 22 | 18 of 22 | |
+
+The tool took 228 s to build and 112 s to refine. Every top ended
+detailed routing with no violation. `signoff run --only
+placement,routing,electrical,equiv` gave the baseline's run 13 result
+again, and on the cuamba top (its own --out) placement, routing and
+equivalence pass and electrical fails on the same 9 data-path pins at SS
+and 1 at TT as in run 13 (worst place3493/A, 395.9 ps).
+
+## Fast-corner WNS
+
+The worst fast-corner path of run 14's cuamba top runs from the input
+port in_valid[1] into g_parser[1]'s ingress FIFO. Its input delay is
+referenced to a register's clock pin (`at_mean_arrival` in func.sdc), and
+the report removes no clock reconvergence pessimism between that clock
+path and the capture clock, so the derates act on the shared part too:
+
+```
+cuamba:   cuamba_buf_10/Y   284.2 (launch, late)   1445.4 - 1200 = 245.4 (capture, early)
+baseline: u_rootmux/mux/Y    74.4 (launch, late)   1264.6 - 1200 =  64.6 (capture, early)
+slack:    cuamba 408.3 ps, baseline 426.1 ps
+```
+
+The cuamba trunk's shared part holds 105 ps of delay cells
+(cuamba_dly_1 to _4), which bring every partition level with the
+scheduler behind the divider, so it carries 38.8 ps of pessimism against
+9.8 ps in the stock tree. On the reduced chip the same path gives 529.8
+ps against 558.8 ps in the baseline, where the baseline's own worst path
+(540.0 ps) is the root reset synchronizer's path to in_ready[0]. The
+typical corner was not read. No remedy was tried, since the shared delay
+follows from balancing the divided leaf and the reference pin belongs to
+the frozen constraints.
 
 ## CI
 
