@@ -124,7 +124,7 @@ against the stock tree builder on the same placed database (run 14), 18 of
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
   and judge ran from committed make targets (`make full`). `make test`
-  runs in CI in 16.1 minutes with the reduced chip's whole chain and its
+  runs in CI in 16 to 18.4 minutes with the reduced chip's whole chain and its
   bars, the reduced testbench and four planted faults, each caught.
 
 Missed at full size (known issues 1, 2, 5, 27 and 29): inter-partition
@@ -269,7 +269,8 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
 11. The reduced chain (partitions, top, baseline, tool, judge and bars)
     runs in CI since commit 6b1597b, with little margin. `.ci/run` on a
     clean clone of that commit took 16.1 minutes on an otherwise idle
-    machine, and the chain, which starts with the other tests, ended last.
+    machine, and one of commit f59656d 18.4 minutes; the chain, which
+    starts with the other tests, ended last both times.
     Its judged figures matched those of the same chain run outside CI in
     every number. Before, the chain took 21 minutes alone and 26 to 29
     minutes beside other work, because the reduced chip kept the full
@@ -320,9 +321,10 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
 21. CI time is within the 20-minute aim on the current machine, and was
     not reliably so on the earlier one, so it stays listed. With the
     reduced chain in it, `.ci/run` on a clean clone of commit 6b1597b with
-    an empty HOME passed in 16.1 minutes (564 + 10 passed and 1 strict
-    expected failure, the chain's 32 passed and 2 strict expected failures,
-    the testbench's 16570 checks, 4 planted faults caught). Without it, on 23 December
+    an empty HOME passed in 16.1 minutes, and one of f59656d in 18.4
+    minutes (each 564 + 10 passed and 1 strict expected failure, the
+    chain's 32 passed and 2 strict expected failures, the testbench's
+    16570 checks, 4 planted faults caught). Without it, on 23 December
     `.ci/run` on a clean clone of commit 2093e25 passed in 7.7 minutes
     (536 + 10 passed and 1 strict expected failure, the testbench's 16568
     checks, 4 planted faults caught), and one of commit dd875d3 in 8.4 minutes

@@ -155,5 +155,7 @@ expected failures, the testbench's 16570 checks, and the 4 planted faults
 caught. The chain's judged figures in that clone matched the ones above
 in every number; only the paths and the SPEF digests differ.
 
-The 16.1 minutes leave under 4 minutes to the aim, and load beside the
+A second `.ci/run` on a clean clone of commit f59656d (documents only
+after 6b1597b's code) passed with the same counts in 1105 s (18.4
+minutes). The two runs leave 2 to 4 minutes to the aim, and load beside the
 chain has added about 25% to it before (README, known issue 11).
