@@ -124,7 +124,7 @@ against the stock tree builder on the same placed database (run 14), 18 of
   netlist, placement and wires (small case, tests/tool).
 - The partitions, views, start database, baseline, noise run, cuamba run
   and judge ran from committed make targets (`make full`). `make test`
-  runs in CI in 16 to 18.4 minutes with the reduced chip's whole chain and its
+  runs in CI in 16.1 to 18.4 minutes with the reduced chip's whole chain and its
   bars, the reduced testbench and four planted faults, each caught.
 
 Missed at full size (known issues 1, 2, 5, 27 and 29): inter-partition
