@@ -118,3 +118,4 @@ offsets: judge_cuamba
 	  --json $(TOP_DIR)/offsets.json
 
 include flow/chip.mk
+include flow/arrangement_b/chip_b.mk

@@ -11,7 +11,6 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MANIFEST = os.path.join("flow", "frozen.txt")
 
 # Patterns relative to the checkout. The cuamba run's own files in
 # flow/top are the tool's inputs, not the baseline's, and stay out.
@@ -27,6 +26,20 @@ FROZEN = (
 EXCLUDED = ("flow/top/cuamba_*", "flow/judge/README.md", "flow/partition/README*",
             "flow/top/README*", "*.pyc", "*/__pycache__*")
 
+# Each arrangement has a manifest of its own, over the files that its
+# runs read. Arrangement B's partitions and top add their own settings,
+# and neither manifest holds the other arrangement's placement.
+ARRANGEMENT_B_FILES = ("flow/arrangement_b/*",)
+ARRANGEMENTS = {
+    "a": {"manifest": os.path.join("flow", "frozen.txt"),
+          "frozen": FROZEN,
+          "excluded": EXCLUDED + ARRANGEMENT_B_FILES + ("flow/top/arrangement_b.csv",)},
+    "b": {"manifest": os.path.join("flow", "frozen_b.txt"),
+          "frozen": FROZEN + ARRANGEMENT_B_FILES,
+          "excluded": EXCLUDED + ("flow/top/arrangement_a.csv",)},
+}
+MANIFEST = ARRANGEMENTS["a"]["manifest"]
+
 TOOLS = (("openroad", ["openroad", "-version"]),
          ("yosys", ["yosys", "-V"]))
 # The installed flow has no version of its own: its Makefile, scripts and
@@ -35,12 +48,13 @@ FLOW_FILES = ("Makefile", "scripts/*.tcl", "scripts/*.sh", "scripts/*.py",
               "platforms/asap7/*.mk", "platforms/asap7/*.tcl")
 
 
-def frozen_files(root=ROOT):
+def frozen_files(root=ROOT, arrangement="a"):
+    patterns = ARRANGEMENTS[arrangement]
     found = set()
-    for pattern in FROZEN:
+    for pattern in patterns["frozen"]:
         for path in glob.glob(os.path.join(root, pattern)):
             rel = os.path.relpath(path, root)
-            if os.path.isfile(path) and not any(glob.fnmatch.fnmatch(rel, ex) for ex in EXCLUDED):
+            if os.path.isfile(path) and not any(glob.fnmatch.fnmatch(rel, ex) for ex in patterns["excluded"]):
                 found.add(rel)
     return sorted(found)
 
@@ -72,8 +86,8 @@ def tool_versions():
     return versions
 
 
-def current(root=ROOT, tools=True):
-    entries = {"file " + rel: digest(os.path.join(root, rel)) for rel in frozen_files(root)}
+def current(root=ROOT, tools=True, arrangement="a"):
+    entries = {"file " + rel: digest(os.path.join(root, rel)) for rel in frozen_files(root, arrangement)}
     if tools:
         entries.update({"tool " + name: version for name, version in tool_versions().items()})
     return entries
@@ -122,11 +136,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="manifest of the frozen sources")
     parser.add_argument("action", choices=("write", "check"))
     parser.add_argument("--root", default=ROOT)
-    parser.add_argument("--manifest")
+    parser.add_argument("--arrangement", choices=sorted(ARRANGEMENTS), default="a")
+    parser.add_argument("--manifest", help="default: the arrangement's manifest in flow/")
     parser.add_argument("--no-tools", action="store_true", help="leave out the tools' versions")
     args = parser.parse_args(argv)
-    manifest = args.manifest or os.path.join(args.root, MANIFEST)
-    now = current(args.root, tools=not args.no_tools)
+    manifest = args.manifest or os.path.join(args.root, ARRANGEMENTS[args.arrangement]["manifest"])
+    now = current(args.root, tools=not args.no_tools, arrangement=args.arrangement)
     if args.action == "write":
         write(manifest, now)
         print(f"freeze: wrote {manifest} ({len(now)} entries)")
