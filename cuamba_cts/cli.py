@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------
 
 import argparse
-import copy
 import json
 import os
 import math
@@ -20,6 +19,7 @@ from . import liberty
 from . import merge as merging
 from . import refine as refining
 from . import report as reporting
+from . import rounds
 from . import routes
 from .errors import CuambaError, InfeasibleMerge, InputError
 from .geometry import is_rotated, pin_location
@@ -30,8 +30,6 @@ from .sitemap import SiteMap
 from .trunk import Leaf, build_tree
 
 DESIGN_FORMAT = "cuamba-design/1"
-MAX_ROUNDS = 6
-MAX_REJECTIONS = 3
 
 
 class BarMissed(CuambaError):
@@ -685,222 +683,6 @@ def _write_json(path, data):
     Path(path).write_text(json.dumps(data, indent=1) + "\n")
 
 
-def _timing(openroad, config, database, folder, spef=None):
-    folder.mkdir(parents=True, exist_ok=True)
-    if spef is None:
-        result = openroad.time_all(config, database, folder)
-    else:
-        result = openroad.time_all(config, database, folder, spef=spef)
-    return refining.collect_timing(result, folder, config.mode_names, config.corner_names)
-
-
-def _database_after(result, folder, default):
-    if isinstance(result, dict):
-        result = result.get("database")
-    if isinstance(result, (str, Path)) and Path(result).exists():
-        return Path(result)
-    return Path(folder) / default
-
-
-def _spef_after(result):
-    if isinstance(result, dict) and result.get("spef") and Path(result["spef"]).exists():
-        return Path(result["spef"])
-    return None
-
-
-def _round_files(work, stage):
-    """Files that an edit session of the stage replaces in the work folder."""
-    names = ["changes.tcl", "trunk.def"]
-    names += ["final.odb", "final.spef"] if stage == "final" else ["trunk.odb", "trunk.spef"]
-    return [work / name for name in names]
-
-
-def _save_round(work, stage):
-    keep = work / ".undo"
-    shutil.rmtree(keep, ignore_errors=True)
-    keep.mkdir()
-    saved = []
-    for path in _round_files(work, stage):
-        if path.exists():
-            shutil.copyfile(path, keep / path.name)
-            saved.append(path)
-    return keep, saved
-
-
-def _restore_round(work, stage, keep, saved):
-    for path in _round_files(work, stage):
-        if path in saved:
-            os.replace(keep / path.name, path)
-        elif path.exists():
-            path.unlink()
-    shutil.rmtree(keep, ignore_errors=True)
-
-
-def _set_aside(work, stage, number, attempt):
-    """Moves a rejected round's timing, where it was timed, and edits under rejected/."""
-    name = f"{stage}_{number}"
-    target = work / "rejected" / f"{name}_try{attempt}"
-    target.mkdir(parents=True)
-    if (work / "timing" / name).exists():
-        os.replace(work / "timing" / name, target / "timing")
-    os.replace(work / "edits" / f"{name}.json", target / "edits.json")
-    return target
-
-
-def _undo_round(work, stage, keep, saved, trunk, trunk_before, number, attempt):
-    """Puts the files and the trunk back as they were before a round, and sets the round aside."""
-    _restore_round(work, stage, keep, saved)
-    trunk.clear()
-    trunk.update(trunk_before)
-    return _set_aside(work, stage, number, attempt)
-
-
-def refine_rounds(inputs, trunk, openroad, work, database, stage, spef=None):
-    config = inputs.config
-    bound = config.balance.bound_ps
-    modes, corners = config.mode_names, config.corner_names
-    reasons = {}
-    applied = False
-    banned = {}
-    held = {}
-    rejections = 0
-    number = 0
-    timings = _timing(openroad, config, database, work / "timing" / f"{stage}_0", spef)
-    analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
-    while number < MAX_ROUNDS:
-        trunk_before = copy.deepcopy(trunk)
-        sites_before = copy.deepcopy(inputs.site_map)
-        planner = refining.Planner(trunk, analysis, timings, inputs.tables, inputs.tech,
-                                   inputs.site_map, modes, corners, stage, banned)
-        edits = planner.run()
-        if not edits:
-            reasons.update(planner.reasons)
-            break
-        edits_json = work / "edits" / f"{stage}_{number + 1}.json"
-        edits_json.parent.mkdir(parents=True, exist_ok=True)
-        _write_json(edits_json, refining.edits_document(stage, edits))
-        keep, saved = _save_round(work, stage)
-
-        def undo(keys, reason):
-            """Puts the round back, bans the given moves and returns the set-aside folder."""
-            nonlocal rejections
-            inputs.site_map = sites_before
-            rejections += 1
-            folder = _undo_round(work, stage, keep, saved, trunk, trunk_before,
-                                 number + 1, rejections)
-            banned.update(dict.fromkeys(keys, reason))
-            held.update(refining.undone_reasons(
-                analysis, [item for item in planner.chosen if item[0] in keys], reason))
-            return folder
-
-        every_move = {item[0] for item in planner.chosen}
-        try:
-            result = openroad.apply_edits(config, database, edits_json, work)
-        except openroad.OffRangeError as error:
-            # The router took a trunk net off the trunk layers. The round is
-            # undone and planned again without its moves, as for hold.
-            folder = undo(every_move, "route_limit")
-            print(f"cuamba-cts: {stage} round {number + 1} undone, "
-                  f"{str(error).splitlines()[0]} ({folder.name})", file=sys.stderr)
-            if rejections >= MAX_REJECTIONS:
-                break
-            continue
-        after = _database_after(result, work, "final.odb" if stage == "final" else "trunk.odb")
-        # The place stage's SPEF holds the trunk nets only, and time_all
-        # extracts them again itself. The final stage's SPEF holds every net.
-        after_spef = spef
-        if stage == "final":
-            after_spef = _spef_after(result)
-            if after_spef is None:
-                raise CuambaError(f"{work}: final.spef: the edit session wrote no parasitics")
-        after_timings = _timing(openroad, config, after, work / "timing" / f"{stage}_{number + 1}",
-                                after_spef)
-
-        # The planner's hold check is a prediction, so the timed round is
-        # checked again and undone when it broke a hold path that it had not.
-        broken = refining.hold_broken(timings, after_timings)
-        if broken:
-            instances = {item[2] for item in broken} | {item[3] for item in broken}
-            folder = undo(planner.moves_touching(instances) or every_move, "hold_limit")
-            for mode, corner, source, sink, old, new in broken:
-                slack = "not timed" if new is None else f"{new:.1f} ps"
-                print(f"cuamba-cts: {stage} round {number + 1} undone, {mode}/{corner} hold "
-                      f"{source} -> {sink} {old:.1f} ps became {slack} ({folder.name})",
-                      file=sys.stderr)
-            if rejections >= MAX_REJECTIONS:
-                break
-            continue
-
-        # A round on the leg to a merge input must leave every other mode's
-        # arrivals where they were, as timed, or it is undone.
-        after_analysis = refining.analyze(trunk, after_timings, inputs.tables, modes, corners,
-                                          bound)
-        moved = []
-        if planner.round_leg in planner.merge_modes:
-            moved = refining.arrivals_moved(analysis, after_analysis, planner.round_leg)
-        if moved:
-            folder = undo(every_move, "mode_conflict")
-            for mode, corner, pin, old, new in moved[:5]:
-                arrival = "not timed" if new is None else f"{new:.1f} ps"
-                print(f"cuamba-cts: {stage} round {number + 1} on the {planner.round_leg} leg "
-                      f"undone, {mode}/{corner} {pin} arrival {old:.1f} ps became {arrival} "
-                      f"({folder.name})", file=sys.stderr)
-            if rejections >= MAX_REJECTIONS:
-                break
-            continue
-
-        # The predicted delays leave out what the reroute does to each
-        # stage's wires, so a round is timed again and undone when it left a
-        # mode and corner over the bound and worse than before.
-        worse = refining.skews_worse(analysis, after_analysis)
-        if worse:
-            folder = undo(every_move, "timed_worse")
-            for mode, corner, old, new in worse:
-                print(f"cuamba-cts: {stage} round {number + 1} undone, {mode}/{corner} skew "
-                      f"{old:.1f} ps became {new:.1f} ps ({folder.name})", file=sys.stderr)
-            if rejections >= MAX_REJECTIONS:
-                break
-            continue
-
-        shutil.rmtree(keep, ignore_errors=True)
-        number += 1
-        applied = True
-        database, spef, timings = after, after_spef, after_timings
-        reasons.update(planner.reasons)
-        analysis = after_analysis
-    # A final stage without edits is still written, so that the change list
-    # records the routed database it expects and replay can check it.
-    if stage == "final" and not applied:
-        edits_json = work / "edits" / "final_1.json"
-        edits_json.parent.mkdir(parents=True, exist_ok=True)
-        _write_json(edits_json, refining.edits_document(stage, []))
-        result = openroad.apply_edits(config, database, edits_json, work)
-        database = _database_after(result, work, "final.odb")
-        # every round kept under edits/ has its timing, so the empty one is timed too
-        spef = _spef_after(result) or spef
-        timings = _timing(openroad, config, database, work / "timing" / "final_1", spef)
-        analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
-    for key, reason in held.items():
-        reasons.setdefault(key, reason)
-    refining.assign_reasons(analysis, reasons)
-    return analysis, timings, database
-
-
-def _bars(analysis, timings):
-    missed = []
-    for (mode, corner), skew in sorted(analysis.skews.items()):
-        if skew > analysis.bound + 1e-9:
-            missed.append(f"leaf skew {skew:.1f} ps over {analysis.bound:.1f} ps in {mode}/{corner}")
-    for (mode, corner), timing in sorted(timings.items()):
-        if timing["electrical"]:
-            missed.append(f"{len(timing['electrical'])} trunk electrical violations in {mode}/{corner}")
-        holds = [path for path in timing["paths"]
-                 if path["hold_ps"] is not None and path["hold_ps"] < 0.0]
-        if holds:
-            missed.append(f"{len(holds)} inter-partition hold violations in {mode}/{corner}")
-    return missed
-
-
 def command_build(args):
     config = configuration.load(args.config, database=args.database, output=args.output)
     inputs = read_views(config)
@@ -926,8 +708,9 @@ def command_build(args):
 
         result = openroad.realize(config, config.design.database, plan_json, work)
         _check_rule(inputs, result)
-        database = _database_after(result, work, "trunk.odb")
-        analysis, timings, database = refine_rounds(inputs, trunk, openroad, work, database, "place")
+        database = rounds.database_after(result, work, "trunk.odb")
+        analysis, timings, database = rounds.refine_rounds(inputs, trunk, openroad, work, database,
+                                                           "place")
         _check_routes(openroad, config, database, work / "routes" / "trunk.json")
         _write_json(work / "trunk.json", trunk)
         first = refining.collect_timing(None, work / "timing" / "place_0", config.mode_names,
@@ -939,7 +722,7 @@ def command_build(args):
 
         document = reporting.build(analysis, trunk, inputs.tech, "place",
                                    config.balance.period_ps, config.mode_names, config.corner_names)
-        bars = _bars(analysis, timings)
+        bars = rounds.missed_bars(analysis, timings)
         reporting.write(work, document, bars)
         if database != work / "trunk.odb" and database.exists():
             shutil.copyfile(database, work / "trunk.odb")
@@ -1025,14 +808,14 @@ def command_refine(args):
             inputs.blocks[block["name"]] = block
         read_libraries(inputs)
         build_site_map(inputs)
-        analysis, timings, final = refine_rounds(inputs, trunk, openroad, work, database, "final",
-                                                 spef=args.spef)
+        analysis, timings, final = rounds.refine_rounds(inputs, trunk, openroad, work, database,
+                                                        "final", spef=args.spef)
         if Path(final) != database:
             _check_routes(openroad, config, final, work / "routes" / "final.json")
         _write_json(work / "trunk.json", trunk)
         document = reporting.build(analysis, trunk, inputs.tech, "final",
                                    config.balance.period_ps, config.mode_names, config.corner_names)
-        bars = _bars(analysis, timings)
+        bars = rounds.missed_bars(analysis, timings)
         # The text report keeps the place rows above the final ones, while the
         # JSON copy holds the final stage, which is the one judged.
         earlier = (work / "report.txt").read_text() if (work / "report.txt").exists() else ""

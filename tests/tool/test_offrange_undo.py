@@ -11,6 +11,7 @@ from types import SimpleNamespace
 import pytest
 
 from cuamba_cts import cli, config as configuration, openroad, refine as refining
+from cuamba_cts.rounds import MAX_REJECTIONS, refine_rounds
 from support import REASONS, config_copy, digest
 
 pytestmark = pytest.mark.openroad
@@ -156,7 +157,7 @@ def undone(built, run_folder):
     assert files_before["trunk.odb"] and files_before["changes.tcl"] and files_before["trunk.def"]
 
     sessions = OffRangeSessions()
-    analysis, timings, final = cli.refine_rounds(inputs, trunk, sessions, out, database, "place")
+    analysis, timings, final = refine_rounds(inputs, trunk, sessions, out, database, "place")
     return SimpleNamespace(out=out, config=config, inputs=inputs, trunk=trunk,
                            trunk_before=trunk_before, database=database,
                            files_before=files_before, sessions=sessions, analysis=analysis,
@@ -171,8 +172,8 @@ def test_offrange_round_is_undone_and_replanned(undone):
 
     # Every round was undone
     assert sessions.edits, "the planner made no move, so no round reached the edit session"
-    assert len(sessions.edits) == cli.MAX_REJECTIONS, (
-        f"{len(sessions.edits)} edit sessions, the rounds stop after {cli.MAX_REJECTIONS}")
+    assert len(sessions.edits) == MAX_REJECTIONS, (
+        f"{len(sessions.edits)} edit sessions, the rounds stop after {MAX_REJECTIONS}")
     assert file_digests(out) == files_before, "the undo left an edit session's files in place"
     assert trunk == trunk_before, "the undo left the trunk description changed"
     assert Path(final).resolve() == database.resolve()
@@ -192,7 +193,7 @@ def test_offrange_round_is_undone_and_replanned(undone):
 
     # Undone rounds kept under rejected/
     folders = sorted(item for item in (out / "rejected").iterdir() if item.is_dir())
-    assert len(folders) == cli.MAX_REJECTIONS, [item.name for item in folders]
+    assert len(folders) == MAX_REJECTIONS, [item.name for item in folders]
     kept = [json.loads((folder / "edits.json").read_text()) for folder in folders]
     for document in sessions.edits:
         assert kept.count(document) == 1, f"edits {document['edits']} not kept once under rejected/"

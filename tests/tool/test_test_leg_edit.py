@@ -11,6 +11,7 @@ import pytest
 
 from cuamba_cts import cli, config as configuration, openroad, refine
 from cuamba_cts.model import instance_of
+from cuamba_cts.rounds import MAX_REJECTIONS, refine_rounds
 from support import config_copy, digest, inspect_db
 
 pytestmark = pytest.mark.openroad
@@ -386,8 +387,8 @@ def leg_rounds(leg):
 
     with pytest.MonkeyPatch.context() as patch:
         patch.setattr(refine, "Planner", RecordingPlanner)
-        analysis, timings, final = cli.refine_rounds(inputs, trunk, sessions, out,
-                                                     out / "trunk.odb", "place")
+        analysis, timings, final = refine_rounds(inputs, trunk, sessions, out,
+                                                 out / "trunk.odb", "place")
     return SimpleNamespace(out=out, config=config, inputs=inputs, trunk=trunk,
                            trunk_before=trunk_before, files_before=files_before,
                            sessions=sessions, planners=planners, analysis=analysis,
@@ -407,8 +408,8 @@ def test_finding7_test_leg_round_undone_on_functional_shift(leg, leg_rounds):
             f"{document['edits']}")
     kept = sorted(item.name for item in (out / "timing").iterdir())
     assert kept == ["place_0"], f"rounds kept despite the functional shift: {kept}"
-    assert len(attempts) == cli.MAX_REJECTIONS, (
-        f"{len(attempts)} attempts, the rounds stop after {cli.MAX_REJECTIONS} undone")
+    assert len(attempts) == MAX_REJECTIONS, (
+        f"{len(attempts)} attempts, the rounds stop after {MAX_REJECTIONS} undone")
     assert sessions.shifted == [False] + [True] * len(attempts)
 
     # Real functional arrival across each attempt

@@ -7,7 +7,8 @@ from types import SimpleNamespace
 
 import pytest
 
-from cuamba_cts import cli, model, refine
+from cuamba_cts import model, refine
+from cuamba_cts.rounds import MAX_REJECTIONS, MAX_ROUNDS, refine_rounds
 from support import REASONS, REPO
 
 MODES = ["func", "test"]
@@ -329,7 +330,7 @@ def run_rounds(tmp_path, step_ps):
     work = tmp_path / "work"
     work.mkdir()
     database = tmp_path / "placed.odb"
-    result = cli.refine_rounds(inputs, trunk, session, work, database, "place")
+    result = refine_rounds(inputs, trunk, session, work, database, "place")
     return trunk, session, work, result
 
 
@@ -337,13 +338,13 @@ def test_timed_worse_round_is_undone(tmp_path):
     """Every round that times 3 ps worse over the bound is undone, and its moves are never made again."""
     trunk, session, work, (final, _, database) = run_rounds(tmp_path, 3.0)
 
-    assert len(session.rounds) == cli.MAX_REJECTIONS, session.rounds
+    assert len(session.rounds) == MAX_REJECTIONS, session.rounds
     made = [edit_key(edit) for edits in session.rounds for edit in edits]
     assert made and len(made) == len(set(made)), made
     assert trunk == pair_trunk()
     assert database == tmp_path / "placed.odb"
     rejected = sorted(path.name for path in (work / "rejected").iterdir())
-    assert len(rejected) == cli.MAX_REJECTIONS, rejected
+    assert len(rejected) == MAX_REJECTIONS, rejected
 
     for (mode, corner), rows in final.rows.items():
         assert final.skews[(mode, corner)] == pytest.approx(EARLY_PS[corner])
@@ -355,9 +356,9 @@ def test_round_within_noise_is_kept(tmp_path):
     """A round that times 1.5 ps worse over the bound is kept, and the next round starts from it."""
     _, session, work, (final, _, _) = run_rounds(tmp_path, 1.5)
 
-    assert len(session.rounds) == cli.MAX_ROUNDS
+    assert len(session.rounds) == MAX_ROUNDS
     assert not (work / "rejected").exists()
-    assert final.skews[("func", "slow")] == pytest.approx(EARLY_PS["slow"] + 1.5 * cli.MAX_ROUNDS)
+    assert final.skews[("func", "slow")] == pytest.approx(EARLY_PS["slow"] + 1.5 * MAX_ROUNDS)
 
 
 def test_all_moves_undone_for_timed_worse_keep_that_reason():
