@@ -472,6 +472,86 @@ not_counted       A top-level register, which is reported but neither counted
 step_size         The residual is smaller than the smallest available step
 ================= ============================================================
 
+5.5.1 Round control
+~~~~~~~~~~~~~~~~~~~
+
+The rounds of ``build`` and ``refine`` are run by the module ``rounds``. It
+is given the OpenROAD session as an object and imports nothing from
+OpenROAD, so the rounds can run on a stand-in session. ``MAX_ROUNDS`` and
+``MAX_REJECTIONS`` hold the limits above on rounds made and undone. The calls
+are listed below.
+
+================== ============================ ==============================
+Call               Arguments                    Result
+================== ============================ ==============================
+``refine_rounds``  ``inputs, trunk, session,    ``(analysis, timings,
+                   work, database, stage,       database)`` of the last kept
+                   spef=None``                  round, with every residual's
+                                                reason set. ``trunk`` is
+                                                updated in place
+``time_database``  ``session, config,           ``{(mode, corner): timing}``,
+                   database, folder,            read as
+                   spef=None``                  ``refine.collect_timing``
+                                                reads it
+``check_round``    ``inputs, trunk, planner,    ``(analysis, rejection)`` of a
+                   timings, after_timings,      timed round. The analysis is
+                   analysis``                   None when a hold path broke,
+                                                and the rejection None when
+                                                the round is kept
+``missed_bars``    ``analysis, timings``        One sentence per missed bar,
+                                                empty when every bar is met
+``database_after`` ``result, folder, default``  The database that a session
+                                                names when it exists, else
+                                                ``folder / default``
+``spef_after``     ``result``                   The SPEF that a session names
+                                                when it exists, else None
+``round_files``    ``work, stage``              Paths that an edit session of
+                                                the stage replaces
+``save_round``     ``work, stage``              ``(keep, saved)``, the copies
+                                                in ``work/.undo`` and the
+                                                paths copied
+``restore_round``  ``work, stage, keep,         None. The saved files are put
+                   saved``                      back and those that the edit
+                                                made are deleted
+``set_aside``      ``work, stage, number,       ``rejected/STAGE_N_tryK``,
+                   attempt``                    holding the round's edits and
+                                                timing
+``undo_round``     ``work, stage, keep, saved,  The folder of ``set_aside``,
+                   trunk, trunk_before,         after the files and ``trunk``
+                   number, attempt``            are put back
+================== ============================ ==============================
+
+A rejection is a ``Rejection(moves, reason, leg, details)``. ``moves`` are
+the move keys that are banned, ``reason`` is one of the reasons above,
+``leg`` names the mode of a ``mode_conflict`` round and is None otherwise,
+and each detail is printed to standard error as ``cuamba-cts: STAGE round
+N undone, DETAIL (STAGE_N_tryK)``, with ``on the LEG leg`` after the round
+number when ``leg`` is set.
+
+``inputs`` must hold ``config`` (with ``balance.bound_ps``, ``mode_names``
+and ``corner_names``), ``tables`` (a ``LatencyTable`` per master), ``tech``
+and ``site_map``. The site map is copied before each round and put back when
+the round is undone. The session must provide the members below.
+
+================= ============================ ===============================
+Member            Arguments                    Use
+================= ============================ ===============================
+``time_all``      ``config, database,          Returns the ``cuamba-timing/1``
+                  folder``, and ``spef=``      documents or their paths, as a
+                  only when a SPEF is given    list or a dict, or None, in
+                                               which case the ``*.json`` files
+                                               of ``folder`` are read
+``apply_edits``   ``config, database,          Applies a ``cuamba-edits/1``
+                  edits_json, work``           file and returns
+                                               ``{"database": PATH, "spef":
+                                               PATH}``. In the final stage a
+                                               round whose SPEF does not exist
+                                               stops with ``CuambaError``
+``OffRangeError`` Exception class              Raised by ``apply_edits`` when
+                                               a trunk net left the trunk
+                                               layers
+================= ============================ ===============================
+
 5.6 Trunk connectivity
 ----------------------
 
