@@ -217,6 +217,16 @@ SMALL_PARTITIONS = {"u_a0", "u_a1", "u_a2", "u_a3", "u_b0", "u_b1"}
 SMALL_REGISTERS = {"u_rst_sync0", "u_rst_sync1", "u_rst_div_sync0", "u_rst_div_sync1"}
 SMALL_DIVIDED = "u_b0"
 
+# The small case's trunk meets every bar of its own report at the place
+# stage, and again after the flow stand-in's hold repair and routing.
+SMALL_EXIT_STATUS = {"build": 0, "refine": 0}
+
+
+def check_exit_status(step, result):
+    expected = SMALL_EXIT_STATUS[step]
+    assert result.returncode == expected, (
+        f"{step} exited {result.returncode}, expected {expected}: {result.stderr[-2000:]}")
+
 
 def require_small_case():
     import shutil

@@ -11,8 +11,8 @@ import tomllib
 
 import pytest
 
-from support import (SCRATCH, SMALL_BUILD, SMALL_SOURCES, config_copy, digest,
-                     require_small_case, run_cli)
+from support import (SCRATCH, SMALL_BUILD, SMALL_SOURCES, check_exit_status, config_copy,
+                     digest, require_small_case, run_cli)
 
 
 def running(pid):
@@ -169,8 +169,7 @@ def built(small, run_folder):
 
 @pytest.fixture
 def built_ok(built):
-    assert built.result.returncode in (0, 1), (
-        f"build exited {built.result.returncode}: {built.result.stderr[-2000:]}")
+    check_exit_status("build", built.result)
     return built
 
 
@@ -193,12 +192,12 @@ class Refined:
 
 @pytest.fixture(scope="session")
 def refined(built, run_folder):
-    """A copy of the build, routed by the flow stand-in, then refined.
+    """A copy of the build, repaired and routed by the flow stand-in, then refined.
 
     The build's own output folder is left as it was, because refine appends
     to the change list and the report that other tests read.
     """
-    assert built.result.returncode in (0, 1), f"build exited {built.result.returncode}"
+    check_exit_status("build", built.result)
     folder = run_folder / "small_refine"
     folder.mkdir()
     out = folder / "out"
@@ -218,6 +217,5 @@ def refined(built, run_folder):
     result = run_cli("refine", "--config", config, "--database", routed, "--spef", spef)
     (folder / "refine.log").write_text(result.stdout + result.stderr)
     assert digest(routed) == before, "refine wrote its input database"
-    assert result.returncode in (0, 1), (
-        f"refine exited {result.returncode}: {result.stderr[-2000:]}")
+    check_exit_status("refine", result)
     return Refined(folder, config, out, routed, spef, result)

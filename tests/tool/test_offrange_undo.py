@@ -11,7 +11,7 @@ from types import SimpleNamespace
 import pytest
 
 from cuamba_cts import cli, config as configuration, openroad, refine as refining
-from support import REASONS, config_copy, digest
+from support import REASONS, check_exit_status, config_copy, digest
 
 pytestmark = pytest.mark.openroad
 
@@ -119,8 +119,7 @@ def round_zero(undone):
 @pytest.fixture(scope="module")
 def undone(built, run_folder):
     """Refine rounds on a copy of the build, with every edit session off the trunk layers."""
-    assert built.result.returncode in (0, 1), (
-        f"build exited {built.result.returncode}: {built.result.stderr[-2000:]}")
+    check_exit_status("build", built.result)
     scratch = run_folder / "offrange_undo"
     shutil.rmtree(scratch, ignore_errors=True)
     scratch.mkdir()

@@ -11,7 +11,7 @@ import pytest
 
 from cuamba_cts import cli, config as configuration, openroad, refine
 from cuamba_cts.model import instance_of
-from support import config_copy, digest, inspect_db
+from support import check_exit_status, config_copy, digest, inspect_db
 
 pytestmark = pytest.mark.openroad
 
@@ -79,8 +79,7 @@ def read_inputs(config, out):
 @pytest.fixture(scope="module")
 def leg(built, run_folder):
     """A scratch copy of the build, its test leg and its timing before any edit."""
-    assert built.result.returncode in (0, 1), (
-        f"build exited {built.result.returncode}: {built.result.stderr[-2000:]}")
+    check_exit_status("build", built.result)
     scratch = run_folder / "test_leg_edit"
     shutil.rmtree(scratch, ignore_errors=True)
     out = scratch / "built"
