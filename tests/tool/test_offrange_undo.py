@@ -12,7 +12,7 @@ import pytest
 
 from cuamba_cts import cli, config as configuration, openroad, refine as refining
 from cuamba_cts.rounds import MAX_REJECTIONS, refine_rounds
-from support import REASONS, config_copy, digest
+from support import REASONS, check_exit_status, config_copy, digest
 
 pytestmark = pytest.mark.openroad
 
@@ -120,8 +120,7 @@ def round_zero(undone):
 @pytest.fixture(scope="module")
 def undone(built, run_folder):
     """Refine rounds on a copy of the build, with every edit session off the trunk layers."""
-    assert built.result.returncode in (0, 1), (
-        f"build exited {built.result.returncode}: {built.result.stderr[-2000:]}")
+    check_exit_status("build", built.result)
     scratch = run_folder / "offrange_undo"
     shutil.rmtree(scratch, ignore_errors=True)
     scratch.mkdir()
