@@ -1068,9 +1068,16 @@ def command_replay(args):
                              "netlist, placement and routing digest differs from the one the stage expects") from None
         raise
     if args.compare:
-        differences = openroad.compare(config, out_db, args.compare)
+        differences = openroad.compare(config, out_db, args.compare,
+                                       out_dir=out_db.parent / f"compare_{args.stage}")
         for line in differences:
             print(f"cuamba-cts replay: difference: {line}")
+        counts = differences.counts
+        print(f"cuamba-cts replay: stage {args.stage} against {args.compare}: "
+              f"{counts['instances']} instances, {counts['nets']} connected nets "
+              f"({counts['connections']} terminals), {counts['trunk_nets']} trunk nets with "
+              f"{counts['segments']} wire segments, {counts['vias']} vias and "
+              f"{counts['patches']} patches compared, {len(differences)} differences")
         if differences:
             return 1
     return 0

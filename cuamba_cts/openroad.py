@@ -549,8 +549,18 @@ def _snapshot(config, database, out_json):
     return _expect_json(out_json, "cuamba-snapshot/1", log, "snapshot")
 
 
-def compare(config, database_a, database_b):
-    out_dir = Path(config.design.output).resolve() / "compare"
+class Differences(list):
+    """Differences found by compare, with the count of each part compared."""
+
+    def __init__(self, items=(), counts=None):
+        super().__init__(items)
+        self.counts = dict(counts or {})
+
+
+def compare(config, database_a, database_b, out_dir=None):
+    # The snapshots go beside the replayed database when a folder is given,
+    # so that comparing with another run's reference writes nothing into it.
+    out_dir = Path(out_dir if out_dir else Path(config.design.output) / "compare").resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     first = _snapshot(config, database_a, out_dir / "snapshot_a.json")
     second = _snapshot(config, database_b, out_dir / "snapshot_b.json")
@@ -565,4 +575,15 @@ def compare(config, database_a, database_b):
                 differences.append(f"{part}: {key} only in {database_b}")
             elif a[key] != b[key]:
                 differences.append(f"{part}: {key}: {a[key]} != {b[key]}")
-    return differences
+
+    shapes = [shape.split()[0] for wire in second["wires"].values() for shape in wire]
+    counts = {
+        "instances": len(second["instances"]),
+        "nets": len(set(second["connections"].values())),
+        "connections": len(second["connections"]),
+        "trunk_nets": len(second["wires"]),
+        "segments": shapes.count("SEG"),
+        "vias": shapes.count("VIA"),
+        "patches": shapes.count("RECT"),
+    }
+    return Differences(differences, counts)

@@ -868,7 +868,12 @@ entry for a net that passes. It raises ``routes.RouteData`` for another
 format.
 
 ``cuamba-cts replay`` exits 2 when it refuses a database whose digest
-differs.
+differs. With ``--compare`` it compares the instances with their masters,
+the net of every instance and port terminal, the placement of every
+instance and the wire shapes of every trunk net with the reference, prints
+each difference and one line with the count of each part compared, and
+exits 1 on any difference. The snapshots of both databases are written to
+``compare_STAGE`` in the folder of ``--output``.
 
 The module ``openroad`` runs every OpenROAD session. Each call starts a fresh
 ``openroad -exit -no_init`` process with the tool's own Tcl, raises
@@ -897,7 +902,14 @@ Call                                                    Writes and returns
                                                         the modes
 ``trunk_routes(config, database, out_json)``            ``cuamba-routes/1``
 ``replay(config, changes, stage, database, out_db)``    The edited database
-``compare(config, database_a, database_b)``             List of differences
+``compare(config, database_a, database_b, out_dir)``    List of differences
                                                         in netlist, placement
-                                                        and trunk wires
+                                                        and trunk wires, with
+                                                        ``counts`` of the
+                                                        parts compared. The
+                                                        snapshots go to
+                                                        ``out_dir``, or to
+                                                        the output folder's
+                                                        ``compare`` without
+                                                        it
 ======================================================= ======================

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------
 # test_replay.py  Change list replay onto fresh and foreign databases
 # ------------------------------------------------------------------
+import re
 import shutil
 
 import pytest
@@ -84,6 +85,30 @@ def test_replay_command_compares_equal(built_ok, small, scratch):
 
     assert result.returncode == 0, result.stderr[-2000:]
     assert replayed.exists()
+
+
+def test_replay_command_compares_beside_its_output(built_ok, small, scratch):
+    fresh = scratch / "placed.odb"
+    shutil.copyfile(small / "placed.odb", fresh)
+    replayed = scratch / "replay" / "replayed.odb"
+    before = sorted(str(path.relative_to(built_ok.out)) for path in built_ok.out.rglob("*"))
+
+    result = run_cli("replay", "--config", built_ok.config, "--changes",
+                     built_ok.out / "changes.tcl", "--stage", "place", "--database", fresh,
+                     "--output", replayed, "--compare", built_ok.out / "trunk.odb")
+
+    assert result.returncode == 0, result.stderr[-2000:]
+    for name in ("snapshot_a.json", "snapshot_b.json"):
+        assert (scratch / "replay" / "compare_place" / name).is_file(), name
+    after = sorted(str(path.relative_to(built_ok.out)) for path in built_ok.out.rglob("*"))
+    assert after == before, "the comparison wrote into the build output"
+    summary = re.search(r"(\d+) instances, (\d+) connected nets \((\d+) terminals\), "
+                        r"(\d+) trunk nets with (\d+) wire segments, (\d+) vias and "
+                        r"(\d+) patches compared, (\d+) differences", result.stdout)
+    assert summary, result.stdout[-2000:]
+    instances, nets, terminals, trunk_nets, segments = map(int, summary.groups()[:5])
+    assert min(instances, nets, terminals, trunk_nets, segments) > 0, summary.group(0)
+    assert summary.group(8) == "0"
 
 
 def test_replay_command_refuses_another_database(built_ok, small, scratch):
