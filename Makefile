@@ -88,7 +88,8 @@ faults:
 
 # Every full-size result from committed files: partitions and their views,
 # the start database, the stock baseline and noise run, the cuamba run,
-# the judge, the figure table, the picture and the baseline's sign-off.
+# the judge, the figure table, the picture, the replay of the change list
+# and the baseline's sign-off.
 # The comparison exits 1 on a missed bar, which the known issues list, so
 # only its failure (exit 2) stops the target. The sign-off comes last,
 # because its electrical check fails on the baseline (known issue 6).
@@ -101,7 +102,7 @@ full:
 	  build/top/full/judge/noise/judge.json build/top/full/judge/cuamba/judge.json \
 	  > build/top/full/judge/compare.txt; status=$$?; cat build/top/full/judge/compare.txt; \
 	  test $$status -le 1
-	$(MAKE) leg_rounds offsets top_figures top_picture VARIANT=full
+	$(MAKE) leg_rounds offsets top_figures top_picture replay VARIANT=full
 	python3 flow/freeze.py check
 	$(MAKE) top_signoff VARIANT=full
 
@@ -118,4 +119,5 @@ offsets: judge_cuamba
 	  --json $(TOP_DIR)/offsets.json
 
 include flow/chip.mk
+include flow/replay.mk
 include flow/arrangement_b/chip_b.mk
