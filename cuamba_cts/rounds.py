@@ -238,7 +238,9 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
         result = session.apply_edits(config, database, edits_json, work)
         database = database_after(result, work, "final.odb")
         # every round kept under edits/ has its timing, so the empty one is timed too
-        spef = spef_after(result) or spef
+        spef = spef_after(result)
+        if spef is None:
+            raise CuambaError(f"{work}: final.spef: the edit session wrote no parasitics")
         timings = time_database(session, config, database, work / "timing" / "final_1", spef)
         analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
     for key, reason in held.items():
@@ -252,15 +254,25 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
 # ------------------------------------------------------------------
 
 def missed_bars(analysis, timings):
+    """One sentence per missed bar, each bar taken over every mode and corner."""
     missed = []
     for (mode, corner), skew in sorted(analysis.skews.items()):
         if skew > analysis.bound + 1e-9:
             missed.append(f"leaf skew {skew:.1f} ps over {analysis.bound:.1f} ps in {mode}/{corner}")
-    for (mode, corner), timing in sorted(timings.items()):
-        if timing["electrical"]:
-            missed.append(f"{len(timing['electrical'])} trunk electrical violations in {mode}/{corner}")
-        holds = [path for path in timing["paths"]
-                 if path["hold_ps"] is not None and path["hold_ps"] < 0.0]
-        if holds:
-            missed.append(f"{len(holds)} inter-partition hold violations in {mode}/{corner}")
+    electrical = {key: len(timing["electrical"]) for key, timing in sorted(timings.items())
+                  if timing["electrical"]}
+    if electrical:
+        missed.append(f"{sum(electrical.values())} trunk electrical violations ("
+                      + ", ".join(f"{count} in {mode}/{corner}"
+                                  for (mode, corner), count in electrical.items()) + ")")
+    holds = {}
+    for key, timing in sorted(timings.items()):
+        count = sum(1 for path in timing["paths"]
+                    if path["hold_ps"] is not None and path["hold_ps"] < 0.0)
+        if count:
+            holds[key] = count
+    if holds:
+        missed.append(f"{sum(holds.values())} inter-partition hold violations ("
+                      + ", ".join(f"{count} in {mode}/{corner}"
+                                  for (mode, corner), count in holds.items()) + ")")
     return missed

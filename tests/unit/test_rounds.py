@@ -725,8 +725,6 @@ def test_final_stage_is_written_without_edits(tmp_path):
     assert case.session.timed[-1] == (case.work / "final.odb", {"spef": case.work / "final.spef"})
 
 
-@pytest.mark.xfail(strict=True, reason="the final round without edits falls back to the routed "
-                   "database's SPEF where its own session wrote none, and does not stop")
 def test_final_round_without_edits_and_without_spef_stops(tmp_path):
     with pytest.raises(CuambaError):
         run(tmp_path, ["settle"], offsets={}, stage="final", spef=routed_spef(tmp_path),
@@ -845,8 +843,6 @@ def test_missed_bars_lists_each_missed_bar():
     assert len(missed) == 3, missed
 
 
-@pytest.mark.xfail(strict=True, reason="hold violations and trunk electrical violations get one "
-                   "sentence per mode and corner, not one per missed bar")
 @pytest.mark.parametrize("case", [
     {"holds": {("func", "fast"): -0.5, ("test", "slow"): -1.0}},
     {"electrical": {("func", "slow"): [{"net": "cuamba_net_3"}],

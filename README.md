@@ -455,17 +455,3 @@ um. It misses setup WNS at the fast and typical corners (known issue 20).
     tops of runs 14a and 14b. The cuamba tops of runs 13 and 14 pass
     sign-off's routing check; sign-off was not run on the reduced tops
     since the reduced chip moved to small SRAMs.
-31. The final stage's round without edits is applied and timed like any
-    other, but where its edit session names no SPEF that exists, the round
-    control times it on the SPEF that refine was given instead of stopping
-    with an error, as the specification's round control (section 5.5.1)
-    requires of a final-stage round. The refine command's own output check
-    still fails such a run afterwards, because final.spef is missing.
-    `test_final_round_without_edits_and_without_spef_stops` in
-    tests/unit/test_rounds.py is a strict expected failure until it stops.
-32. The missed bars that the build and refine commands print give hold and
-    trunk electrical violations one sentence per mode and corner, where
-    the specification's round control (section 5.5.1) gives one sentence
-    per missed bar, and each of these is one bar over every mode and
-    corner (section 7). `test_missed_bars_one_sentence_per_bar_over_corners`
-    in tests/unit/test_rounds.py is a strict expected failure for each.
