@@ -3,9 +3,15 @@
 # ------------------------------------------------------------------
 
 # The master serves three parsers in arrangement B, so its RTL is built
-# with the arrangement's define. Every other setting is arrangement A's.
-# The override keeps config.mk, which sets the defines after this file is
-# read, from dropping it.
+# with the arrangement's define. The override keeps config.mk, which sets
+# the defines after this file is read, from dropping it.
 include $(PARTITION_DIR)/pkt_buffer.mk
 
 override export VERILOG_DEFINES = $(VARIANT_DEFINES_$(VARIANT)) -DSWCHIP_ARRANGEMENT_B
+
+# A third input adds half again to the input logic and its pins on the
+# left edge. At arrangement A's 55% and aspect 0.45 the full buffer's
+# global routing ended with 2102 overflows, all in the left half, so its
+# core is lower and taller. The bank row still fits along the top edge.
+CORE_UTILIZATION_full  = 48
+CORE_ASPECT_RATIO_full = 0.55
