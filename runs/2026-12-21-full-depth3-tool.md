@@ -15,7 +15,9 @@ run 2 were kept aside before run 3 started.
 
 The noise run (detailed-router seed 7, 41 minutes of routing) came out
 identical to the baseline in every judged figure at depth 3 too, so every
-noise band is zero (known issue 3).
+noise band is zero (known issue 3). The two routed databases were
+byte-identical: the detailed router reached no violation in its fourth
+iteration, and the seed (-or_seed 7) changed none of its work.
 
 ## Run 2: the tool at commit 0f5aa88
 
@@ -74,6 +76,11 @@ and setup recovery and the hold check of every round saw no path. Commit
 read, setup recovery still found no move, because it tried only a delay cell
 at a leaf's pin, and the smallest one adds 121 ps at the slow corner when it
 drives a partition's clock pin (commit d053f8b).
+
+The depth-2 figures of runs/2026-12-21-full-swchip.md were made before
+818ffcb, so their refine rounds checked neither setup nor hold between
+partitions either. The README listed the dropped paths as a known issue
+until the fix, which closed it.
 
 ## Run 3: the tool at commit d053f8b
 

@@ -46,6 +46,32 @@ on its timing and undone if it creates or worsens a hold violation. The
 undo path ran only against recorded timing, not in a live session, because
 no round of the last build broke hold.
 
+## Stage final in later runs
+
+The refine step on the stand-in's routed database went on missing the
+tool's own bars while the build met them (11.7 ps of func slow skew
+against the 12 ps bound). In the CI run of commit e483023 refine read
+24.2 ps func slow, 15.5 ps test slow and one inter-partition hold
+violation (u_a3 to u_b0) in test mode; the runs of commits e1b682c to
+5eae59c read 24.2 to 31.7 ps. That run's timing rounds show two causes.
+The stand-in's routing made the u_a3 to u_b0 data path about 15 ps faster
+than the place stage's estimate, so test slow hold went from +2.0 to
+-10.5 ps with the clock pins almost unchanged, and the divided branch
+(u_bypass/A1) came out 20 ps earlier at func slow, as on the reduced chip.
+The first final round delayed the divided branch and took the skew from
+32.7 to 24.2 ps, and every further round was undone because it worsened
+u_a3 to u_b0 hold. The stand-in routes without the hold repair that the
+flow runs after the tree, and the figure differed between runs with 3 and
+4 routing threads. The tests accept the exit status 1 that this gives.
+
+At commit 3fa4cf3, on 3 routing threads, the commands of the user guide
+gave a build at 11.2 ps (func slow) and a refine at 25.1 ps func slow and
+13.0 ps test slow, with u_a3 to u_b0 hold violated in test mode at both
+corners. The first try of its final round, a resize of cuamba_buf_15, was
+undone on that path (test slow hold -6.8 to -7.9 ps). The second try moved
+cuamba_dly_11 by 3 um as a detour stage of 5.9 um and was kept, and refine
+stopped there with u_b0 given the reason hold_limit.
+
 ## Run time
 
 A build of the small case takes about 4 to 5.5 minutes on three threads, of

@@ -88,7 +88,9 @@ setup WNS, typical (ps)                          248.882             0        25
 
 The refine step on the routed database made no edit (final_1 is empty),
 so the test leg was corrected in the build alone. `make leg_rounds
-VARIANT=full` passed. Functional arrival across test-mode corrections
+VARIANT=full` passed. It compares pin arrivals, so a partition latency
+that changes with slew is left out; the slew at other-mode partition pins
+changed by at most 0.01 ps in these rounds. Functional arrival across test-mode corrections
 was read from the tool's own timing of the rounds, because the judge reads
 final databases only.
 

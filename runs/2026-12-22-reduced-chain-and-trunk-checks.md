@@ -65,6 +65,10 @@ the same way. On this database the check names both nets:
     cuamba_net_2: pin cuamba_dly_1/A is not reached by the wire
     cuamba_net_3: pin cuamba_dly_1/Y is not reached by the wire
 
+The two unrouted nets of depth-3 run 3 (runs/2026-12-21-full-depth3-tool.md)
+were most likely the same move. No trunk cell moved in the runs below, and
+the README's known issue on moved trunk cells closed with these fixes.
+
 ## Extraction without the via resistances
 
 While looking at the finding-6 test, whose tool arrival was 2.2 ps over the

@@ -183,7 +183,12 @@ setup WNS, typical (ps)                          306.122             0       228
 
 Leaf skew is 27.7 and 18.6 ps in func and 27.7 and 29.5 ps in test (slow,
 fast). The tool took 279 s to build and 127 s to refine. The noise run
-again equals the baseline in every figure.
+again equals the baseline in every figure, although the two routed
+databases of build/top/full_d4 differ in their bytes. The shared-stage
+setup moves clock both critical parsers 27.6 ps before their buffers
+(judged leaf arrival, func slow: 27.64 ps for g_parser[1] against
+g_buffer[0], 27.62 ps for g_parser[3] against g_buffer[1]), against 22.2
+and 29.5 ps in the baseline.
 
 On the worst path into g_buffer[0] (entry[1][11] of its second input)
 the clock costs both runs about the same: launch minus capture, less the

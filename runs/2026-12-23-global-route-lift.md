@@ -78,13 +78,15 @@ digit, and the cuamba run of run 13 equals that of the trial folder.
 
 The repair after global routing in the cuamba run now made 108 resizes and
 35 buffers (6 and 3 before) and ended at -46.6 ps with 29 failing
-endpoints. All 14 failing endpoints of run 13 lie on g_parser[1] to
-g_buffer[0]. Tool run time was 405 s for the build and 105 s for refine,
+endpoints. Of run 13's 14 failing endpoints, 13 lie on g_parser[1] to
+g_buffer[0] and one on g_parser[3] to g_buffer[1] at -0.04 ps (the judge's
+setup_list in build/top/full_run13). Tool run time was 405 s for the build and 105 s for refine,
 beside the baseline and noise runs.
 
 `signoff run --only placement,routing,electrical,equiv` on run 13's cuamba
 top (through build/top/signoff_view, a folder of links, since the
-configuration puts the run's folder into the design's name): placement,
+configuration puts the run's folder into the design's name, which may
+hold no '/'): placement,
 routing and equivalence pass, and electrical fails on 9 pins at SS and 1
 at TT, worst place3493/A at 395.9 ps, all data-path placement buffers. The
 baseline's sign-off is unchanged from run 12 (11 pins at SS).
@@ -98,6 +100,11 @@ read 0.4 ps more. The
 two are now strict expected failures in tests/chain beside the five
 setup misses. Refine keeps no margin on the bound for the difference
 between its final stage and the judge, which was not changed here.
+
+The README had listed the repair's loss of setup after global routing
+(run 12) as a known issue, and the router violations of runs 10 and 12 as
+another. The first closed with the hooks; for the second see
+runs/2026-12-23-reduced-chip-in-ci.md.
 
 ## Interface stage trials
 

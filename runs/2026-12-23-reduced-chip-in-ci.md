@@ -89,6 +89,12 @@ reduced chip (`make test_chain`, tool at 759a512):
 | Setup WNS typical (ps) | 421.4 | 417.3 | 411.0 | >= 421.4 |
 | Bars met | | 18 of 22 | 20 of 22 | |
 
+In run 14b's own timing (tool/timing/place_3 and final_0) the
+scheduler's pin arrival at func slow fell from 532.7 ps at the place stage
+to 512.1 ps on the routed database, and the slew at the bypass mux's
+functional input (u_bypass/mux/A1) from 91.2 to 64.8 ps. The cause was not
+traced in run 14.
+
 The noise band is zero, as in every earlier noise run, so the fast and
 typical WNS bars demand no loss at all. tests/chain now lists those two
 as its strict expected failures. The cause is read below.
@@ -113,12 +119,19 @@ in run 13, with another move.
 | Setup WNS slow / fast / typical (ps) | -50.2 / 426.1 / 306.1 | -35.7 / 408.0 / 289.7 | -35.7 / 408.3 / 290.1 | no worse |
 | Bars met | | 18 of 22 | 18 of 22 | |
 
-The tool took 228 s to build and 112 s to refine. Every top ended
-detailed routing with no violation. `signoff run --only
+The tool took 228 s to build and 112 s to refine. The baseline's and the
+noise run's routed databases (5_route.odb and 6_final.odb) are
+byte-identical. Every top ended detailed routing with no violation, and
+so did the reduced tops of runs 14a and 14b (logs/5_2_route.log), which
+closed the README's known issue on the router violations of runs 10 and
+12. `signoff run --only
 placement,routing,electrical,equiv` gave the baseline's run 13 result
 again, and on the cuamba top (its own --out) placement, routing and
 equivalence pass and electrical fails on the same 9 data-path pins at SS
-and 1 at TT as in run 13 (worst place3493/A, 395.9 ps).
+and 1 at TT as in run 13 (worst place3493/A, 395.9 ps). The baseline's
+report (build/top/full/signoff/report.json) holds 11 pins at SS and 3
+each at TT and FF. Sign-off has not been run on the reduced tops since the
+reduced chip moved to small SRAMs.
 
 ## Fast-corner WNS
 
@@ -157,5 +170,17 @@ in every number; only the paths and the SPEF digests differ.
 
 A second `.ci/run` on a clean clone of commit f59656d (documents only
 after 6b1597b's code) passed with the same counts in 1105 s (18.4
-minutes). The two runs leave 2 to 4 minutes to the aim, and load beside the
+minutes). The chain starts with the other tests and ended last both
+times. The two runs leave 2 to 4 minutes to the aim, and load beside the
 chain has added about 25% to it before (README, known issue 11).
+
+The clean-clone runs of `.ci/run` between runs 10 and 13, before the chain
+was part of it, are listed below. Each caught the 4 planted faults.
+
+| Commit | Time | Tests | Beside it |
+|---|---|---|---|
+| 56192e9 | 8.6 min | 472 passed, 1 strict expected failure (routed small case's process 8.4 min) | |
+| 3fb86ff | 9.9 min | 497 + 10 passed, 1 strict expected failure, testbench 16568 checks | two full-size runs |
+| 7e7f95c | 9.0 min | 497 + 10 passed | nothing |
+| dd875d3 | 8.4 min | 515 + 10 passed, 1 strict expected failure, testbench 16568 checks | |
+| 2093e25 | 7.7 min | 536 + 10 passed, 1 strict expected failure, testbench 16568 checks | |

@@ -43,6 +43,15 @@ endpoints between two pairs of partitions, so IFACE_DEPTH stays 3. The noise
 run again equals the baseline in every figure. Of the 266 flat slew
 violations left, 256 lie inside the two packet buffers, 57 of them at input
 buffers and the rest on internal nets, which the top level cannot reach.
+The cuamba run's report holds 264.
+
+Later runs, counted the same way (pins in the judge's func_slow.electrical.rpt):
+
+| Run | Baseline | Cuamba | Inside the packet buffers |
+|---|---|---|---|
+| 12 (build/top/run12_full) | 249 | 250 | 233 and 236 |
+| 13 (build/top/full_run13) | 249 | 243 | 233 and 234 |
+| 14 (build/top/full) | 249 | 243 | 233 and 234 |
 
 ## Cuamba run 10
 
@@ -102,3 +111,7 @@ and has moved in 5_1_grt.odb, so the flow's repair and legalization after
 global routing moved it, not the tool. It is PLACED, and dont_touch does
 not stop the detailed placer. The test stays as it is, and the miss is
 README known issue 28.
+
+Commit 17e8511 made the dont_touch repeaters FIRM, and the test passed on
+all four databases of run 12 (runs/2026-12-23-divided-clock-latency.md),
+which closed that known issue.
