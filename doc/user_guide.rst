@@ -1,0 +1,576 @@
+.. ------------------------------------------------------------------
+.. user_guide.rst  Preparing, running and reading cuamba-cts
+.. ------------------------------------------------------------------
+
+======================
+cuamba-cts user guide
+======================
+
+1 Design
+========
+
+cuamba-cts replaces the stock tree builder at the clock tree step of a
+hierarchical top level. It reads the placed top-level database, one set of
+views per partition master and the constraints of every mode, and builds a
+buffered trunk from the clock root net to every partition clock pin,
+balanced at the slow and the fast corner at once. The flow then repairs,
+routes and extracts the top level as it would after the stock tree, and the
+tool's last refine round corrects the trunk on the routed database. Every
+database edit is written to a change list that replays onto a fresh copy of
+the database.
+
+A block owner provides the partition views and one configuration file, and
+runs the commands below in this order.
+
+============================== ================================================
+Command                        Step
+============================== ================================================
+``cuamba-cts check``           Reads every input and rejects bad ones, writes
+                               nothing
+``cuamba-cts build``           Builds the trunk on the placed database
+``cuamba-cts refine``          Last refine round on the flow's routed database
+``cuamba-cts replay``          Applies one stage of the change list to a fresh
+                               database and compares the result
+============================== ================================================
+
+The examples in this guide were run on the small test case at commit
+3fa4cf3 with ``CUAMBA_THREADS=3``. It is built by::
+
+    make small
+
+which writes ``build/cases/small/placed.odb`` and the bad variants of
+section 4 in a few seconds. Its configuration is
+``tests/cases/small/cuamba.toml``. The guide is read beside the cuamba-cts
+specification, which holds the formats and the method in full.
+
+2 Partition views
+=================
+
+2.1 Views of a master
+---------------------
+
+Each partition master needs the views below. Copies of one master share
+them, so a repeated master's internal latency is never tuned per copy.
+
+================================ ==============================================
+View                             Use
+================================ ==============================================
+Abstract (LEF)                   Outline, blockages and the clock pin, whose
+                                 centre after the instance's orientation is
+                                 the leaf location
+Timing model (Liberty)           Model of the partition per corner, for the
+                                 timing sessions of the tool and the flow
+Latency table (JSON)             Mean latency from the clock pin to the
+                                 registers against clock-pin slew, per corner
+================================ ==============================================
+
+In swchip the partition flow writes them, with the final netlist and the
+SPEF per corner that the judge reads, into
+``build/partition/VARIANT/KIND/views`` by::
+
+    make -f flow/partition/Makefile KIND=hdr_parser VARIANT=full PERIOD_PS=1200 NUM_CORES=3 views
+
+``flow/scripts/views/write_views.py`` prints one line per corner with the
+sink count, the clock pin capacitance and the mean latency at the first and
+the last slew point. The full parser's slow table, for example, holds 2383
+sinks, 6.075 fF and a mean latency of 187.44 ps at 25 ps of slew rising to
+218.32 ps at 145 ps.
+
+2.2 One session per corner
+--------------------------
+
+Every timing model and every latency table is written in an OpenROAD
+session with only its own corner's Liberty loaded
+(``flow/scripts/views/load_corner.tcl``). With two corners in one session,
+OpenSTA gives a fast view the slow clock-to-output, and a clock that passes
+a divider takes its latency from the corners mixed. The fast views of
+swchip are about half their slow ones (306.8 against 571.2 ps on the
+parser's first rising arc), which is a quick check that a view was written
+alone. The tool itself times each mode and corner in a session of its own
+for the same reason.
+
+2.3 Abstract
+------------
+
+The abstract is ``write_abstract_lef -bloat_occupied_layers`` of the routed
+partition. The clock pin named in the configuration must be in it. The
+tool reads its outline and pins only, and a trunk wire may cross the
+partition on the trunk layers within the longest unbuffered length.
+
+2.4 Timing model
+----------------
+
+The Liberty model is ``write_timing_model`` of the routed partition with
+its extracted parasitics. It is written without derates, because the top
+level derates the whole instance, apart from the SRAMs' extra share of
+their 10%. Its clock pin carries ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs against clock-pin transition, which the stock
+tree builder of the baseline reads as the macro insertion delay, and a
+``default_max_transition`` of the kit's cells (320 ps), so that the top
+level checks the nets that join two partitions.
+
+2.5 Latency table
+-----------------
+
+The latency table (format ``cuamba-latency/1``, section 4 of the
+specification) holds per corner the clock net's capacitance and, at each
+slew point set on the clock port, the mean, earliest and latest late
+arrival at the register and SRAM clock pins, with the partition's own
+extracted parasitics and 5% late derate (10% on the fakeram). swchip's
+views use the points 25, 60, 100 and 145 ps. The tool interpolates the mean
+linearly in slew, so two copies that receive 25 and 145 ps of slew get
+their own latency. A leaf whose slew lies outside the table is extrapolated
+from the two end points and marked in the report. The table must satisfy the
+rules below, or ``check`` rejects it.
+
+* Every corner of the configuration is present.
+* Each corner has at least three points, with increasing slew.
+* The slew range of each corner contains ``balance.target_slew_ps``.
+* ``master`` and ``clock_pin`` match the configuration's partition entry.
+
+3 Configuration
+===============
+
+The configuration is one TOML file (section 3 of the specification).
+Relative paths count from the file's folder, and ``$NAME`` or ``${NAME}``
+expands from the environment, so the kit is named as
+``$FLOW_HOME/platforms/asap7/...``. An unknown key, a missing key or a
+wrong type stops every command with exit status 2. The keys are listed
+below with the values of the small case and of the full swchip
+(``flow/top/cuamba_full.toml``).
+
+=========================== ================================ ===================================
+Key                         Small case                       Full swchip, and notes
+=========================== ================================ ===================================
+design.database             ``build/cases/small/placed.odb`` ``start/results/3_place.odb``; must
+                                                             exist for every command
+design.output               ``build/cases/small/out``        ``cuamba/tool``; replaced by each
+                                                             build and refine
+design.lef                  kit technology LEF               the same; layer data only
+design.rc_script            kit ``setRC.tcl``                the same
+design.rcx_rules            (default)                        ``rcx_patterns.rules`` beside
+                                                             rc_script when left out
+balance.period_ps           400                              1200; must equal the period of
+                                                             the views
+balance.skew_fraction       0.03                             0.03
+balance.target_slew_ps      60                               60; slew at every leaf, slow
+                                                             corner
+corner.name                 slow, fast                       slow, fast; both required,
+                                                             typical optional
+corner.liberty              kit RVT files of the corner      ``*RVT_SS*`` and ``*RVT_FF*``
+                                                             globs
+corner.derate               0.05                             0.05
+mode.name, mode.sdc         func, test                       func.sdc and test.sdc, read in
+                                                             order
+clocks.root_net             ``clk_root``                     ``clk_root``, the root mux output
+clocks.divider              ``u_div``, pin CLK, mode func    ``u_div/register``, pin CLK
+clocks.merge                ``u_bypass``, A1 func, B1 test,  ``u_bypass/mux``, the same pins
+                            output Y
+partition                   part_a, part_b                   hdr_parser, pkt_buffer, out_sched
+trunk.buffers               BUFx4, BUFx6f, BUFx8, BUFx12f    the same
+trunk.delay_cells           HB1xp67 to HB4xp67               the same
+trunk.layers                M6, M7                           the same
+trunk.ndr                   width 1, spacing 2               the same (item 8 of the known
+                                                             issues)
+trunk.max_fanout            8                                8
+trunk.grid_um               5.0                              5.0
+trunk.halo_um               2.0                              2.0
+trunk.dont_touch_nets       none                             none; the database's own
+                                                             dont_touch marks are always kept
+=========================== ================================ ===================================
+
+The skew bound of every mode is ``skew_fraction * period_ps``, which is
+12 ps on the small case (0.03 x 400 ps) and 36 ps on swchip (0.03 x
+1200 ps), also in the test mode whose clock runs at 2T. Each partition
+entry holds ``master``, ``lef``, ``clock_pin``, ``latency`` and
+``liberty``, the last a table of one timing model per configured corner.
+
+The swchip constraints read the period from the environment variable
+``PERIOD_PS``, so a hand run of the full configuration needs
+``PERIOD_PS=1200`` set. ``flow/chip.mk`` sets it from the partition views,
+and refuses to run the tool when the configuration's period differs.
+
+4 Input checks
+==============
+
+``check`` reads the configuration, the views and the database, dumps the
+database in an OpenROAD session and reads every SDC with the timer. It
+prints one line and writes nothing::
+
+    $ cuamba-cts check --config tests/cases/small/cuamba.toml
+    cuamba-cts check: .../tests/cases/small/cuamba.toml: 12 clock sinks, 2 partition masters, inputs accepted
+
+A rejected input exits with status 2 and one line ``FILE: OBJECT: RULE``,
+and the input database is never written. The cases below were each run
+with ``check``. ``build`` reads its inputs in the same way before it writes
+anything, and tests/tool/test_check.py runs the database and view cases
+against both commands.
+
+======================== ==================================================================== ===========================
+Input                    Message (paths shortened)                                            Reason
+======================== ==================================================================== ===========================
+Rotated partition        ``rotated/placed.odb: u_a1: partition instance is rotated (R90),     The trunk model has no
+                         only R0, MX and MY are accepted``                                    rotation
+Unplaced partition       ``unplaced/placed.odb: u_a2: partition instance is not placed``      Its pin has no location
+dont_touch clock sink    ``dont_touch_sink/placed.odb: u_rst_sync0/CLK: cell with a pin on    ODB-0369 and ODB-0370
+                         a clock net is dont_touch (ODB-0369 and ODB-0370 would stop the      would stop the edit
+                         edit)``
+Corner missing in table  ``missing_corner/part_b.latency.json: corners.fast: configured       No latency at that corner
+                         corner is missing``
+Two slew points          ``two.latency.json: corners.fast.points: has 2 slew points, at       Slew dependence needs
+                         least 3 are needed``                                                 three points
+Slews out of order       ``order.latency.json: corners.slow.points[2].slew_ps: slews must     Interpolation needs
+                         increase``                                                           rising slew
+Target slew off table    ``part_a.latency.json: corners.slow.points: slew range 20 to 200 ps  The leaves would all be
+                         does not contain the target slew 500 ps``                            extrapolated
+Clock pin not in LEF     ``part_a.lef: part_a/clk_in: clock pin is not in the abstract``      No leaf location
+SDC unreadable           ``unreadable.sdc: sdc: cannot be read by the timer ([ERROR           No timing of that mode
+                         STA-0341] incomplete command at end of file.)``
+Unknown key              ``unknown_key.toml: balance.skew_bound_ps: unknown key``             A misspelt key would be
+                                                                                              ignored
+Missing key              ``missing_key.toml: balance.target_slew_ps: missing key``            No default is assumed
+Wrong type               ``wrong_type.toml: trunk.max_fanout: must be an integer``            No conversion is guessed
+======================== ==================================================================== ===========================
+
+``refine`` and ``replay`` add checks of their own, listed in sections 6.4
+and 7. The small case's bad databases are built by
+``tests/cases/small/build.py --variant NAME``, and ``make small`` builds
+all four.
+
+Note that ``check`` stops after the site map. Faults that only the tree
+construction finds are reported by ``build`` alone, also with status 2: a
+merge mux that drives no clock sink, a divider whose mode no merge mux
+takes, a pin on the root net that is not a configured merge input, and a
+merge that no cell and wire combination can balance within the stage and
+detour limits (``CONFIG: trunk: ...``).
+
+5 Building the trunk
+====================
+
+``build`` reads the placed database (or ``--database``), builds and embeds
+the tree, realizes it in an OpenROAD session (cells, legalization with
+every other cell locked, routing of the trunk nets alone on the trunk
+layers with the trunk rule, extraction), times each mode and corner in a
+session of its own and runs refine rounds until every leaf is within the
+bound or no move helps::
+
+    $ cuamba-cts build --config tests/cases/small/cuamba.toml
+    cuamba-cts build: u_a0/clk               func  slow  predicted   685.1 ps slew   43.7, timed   706.8 ps slew   49.0, gap  +21.7 ps
+    ...
+    cuamba-cts build: .../cases/small/out: skew func/fast 3.3 ps, func/slow 11.2 ps, test/fast 3.3 ps, test/slow 11.2 ps, bound 12.0 ps
+
+It took 2 to 3 minutes on 3 threads and exited with status 0. The
+prediction lines compare the delay model with the first timing of the
+realized trunk, before any refine round, and are also written to
+``prediction.txt``. An undone round prints a line such as ``cuamba-cts:
+final round 1 undone, ...`` on stderr. The output folder is written aside
+and replaces ``design.output`` only when every step has passed, so a failed
+build leaves the previous output as it was. Its main files are listed
+below.
+
+================ ==============================================================
+File             Content
+================ ==============================================================
+trunk.odb        Placed top level with the trunk, for the flow's next step
+changes.tcl      Change list, stage ``place``
+trunk.def        Placement of the trunk cells and routing of the trunk nets
+report.txt       Report per leaf, mode and corner (section 8)
+report.json      The same, format ``cuamba-report/1``
+trunk.json       Trunk structure, which refine reads
+timing/, edits/  Timing and edits of each round, ``rejected/`` for undone ones
+================ ==============================================================
+
+The trunk cells are named ``cuamba_buf_N`` and ``cuamba_dly_N`` and their
+nets ``cuamba_net_N``. The cells are placed FIRM, because the flow's
+padded legalization would otherwise move an abutting cell off the ends of
+its wires. ``--threads N`` (or CUAMBA_THREADS, 3 by default) sets the
+threads of the routing sessions; the timing sessions run one thread each,
+four at once.
+
+6 Place in the flow
+===================
+
+6.1 Steps
+---------
+
+The tool runs at the clock tree step on the placed database, in place of
+the stock tree builder, and the flow's own steps follow with their usual
+settings. The steps of swchip's cuamba run (target ``cuamba`` of
+``flow/chip.mk``) are listed below.
+
+=========== ==================================================================
+Step        Action
+=========== ==================================================================
+build       ``cuamba-cts build --database start/results/3_place.odb
+            --output cuamba/tool``
+cts         ``cuamba_tree.tcl`` on ``trunk.odb``: detailed placement, then the
+            baseline's ``cts_post.tcl`` (SDC read again on the built tree,
+            divided clock latency, setup and hold repair, detailed placement)
+route       Global routing with the trunk lifted off (section 6.2), the
+            repair after it, detailed routing
+final       Fill, extraction and the flow's final report
+refine      ``cuamba-cts refine --output cuamba/tool --database
+            results/6_final.odb --spef results/6_final.spef``
+report      The final report again on ``tool/final.odb``, in ``cuamba/final``,
+            which holds the judged files
+=========== ==================================================================
+
+At full size the chain is run as ``make full`` runs it (run 14), with the
+partition views and the start database in place::
+
+    make cuamba VARIANT=full TOP_CORES=5
+
+The top-level Makefile sets CUAMBA_THREADS to 8 unless it is given. This
+guide did not run it. Each stage runs again only when the content of its
+inputs changed. The tool's exit status is kept in ``tool/build_status`` and
+``tool/refine_status``. Status 1 lets the run go on to the judge, and
+status 2 or 3 stops it.
+
+6.2 Global-route lift
+---------------------
+
+The trunk reaches the route stage already routed, and that breaks the
+flow's repair after global routing. ``estimate_parasitics -global_routing``
+gives a routed net no parasitics, so the repair timed the trunk as ideal
+wires, and with a routed net in the block the global router rebuilds its
+grid without the other nets' usage at every incremental start. On run 12
+the repair was about 47 ps optimistic on the worst path and put 54% of the
+guide length of the nets that it rerouted on M2, against 36% in the
+baseline.
+
+The route stage therefore passes two hooks to ORFS.
+``flow/top/grt_lift.tcl`` (``PRE_GLOBAL_ROUTE_TCL``) records the wire and
+guides of every routed net that is not special and removes them, so that
+the global router routes the trunk like any clock net and the repair times
+it with parasitics. ``flow/top/grt_restore.tcl`` (``POST_GLOBAL_ROUTE_TCL``)
+lays the recorded guides and wires back before ``5_1_grt.odb`` is written,
+and stops when a lifted net is gone, its pins changed, or its wire differs
+from the record. Detailed routing thus starts from the tool's own trunk. A
+flow without lifted nets, such as the baseline, is unchanged by the hooks.
+Note that ``results/route.guide`` is written before the second hook and so
+holds the global router's guides for the trunk, not the tool's.
+
+6.3 Refine on the routed database
+---------------------------------
+
+After routing and extraction, refine times the routed database with its
+SPEF, corrects each leaf on the part of its path that it does not share,
+reroutes only the nets it touched, and appends stage ``final`` to the
+change list. The report then describes this database, which is the one
+judged. On the small case the flow is stood in for by a plain route of
+every net::
+
+    $ python3 tests/cases/small/build.py --route build/cases/small/out/trunk.odb --out build/cases/small/route
+    routed: .../small/route/routed.odb
+    $ cuamba-cts refine --config tests/cases/small/cuamba.toml \
+        --database build/cases/small/route/routed.odb --spef build/cases/small/route/routed.spef
+    cuamba-cts: final round 1 undone, func/fast hold u_a3 -> u_b0 7.1 ps became -0.6 ps (final_1_try1)
+    cuamba-cts: final round 1 undone, test/fast hold u_a3 -> u_b0 -1.3 ps became -2.2 ps (final_1_try1)
+    cuamba-cts: final round 1 undone, test/slow hold u_a3 -> u_b0 -6.8 ps became -7.9 ps (final_1_try1)
+    cuamba-cts refine: bar missed: leaf skew 25.1 ps over 12.0 ps in func/slow
+    cuamba-cts refine: bar missed: leaf skew 13.0 ps over 12.0 ps in test/slow
+    cuamba-cts refine: bar missed: 1 inter-partition hold violations in test/fast
+    cuamba-cts refine: bar missed: 1 inter-partition hold violations in test/slow
+
+Each command took 2 to 3 minutes. The first try of the final round, a
+resize of cuamba_buf_15, was undone because it worsened the u_a3 to u_b0
+hold path, and the second try, a 3 um move of cuamba_dly_11 as a detour
+stage, was kept. Refine exited with status 1, because the stand-in routes
+without the flow's hold repair (item 23 of the README's known issues). It
+adds ``final.odb``, ``final.spef`` and the ``final`` rows of ``report.txt``
+to the output folder, and ``report.json`` then holds stage ``final``. On
+success it prints nothing.
+
+6.4 What refine refuses
+-----------------------
+
+Refine exits with status 2 and writes nothing in the cases below.
+
+==================================== ===============================================================
+Case                                 Message
+==================================== ===============================================================
+Output already refined               ``out/changes.tcl: stage final: the build output was refined
+                                     already; build again to refine anew``
+No ``--spef``                        ``CONFIG: refine: --spef is required, since the routed database
+                                     is timed from its parasitics``
+Broken trunk wire                    ``cut/cut.odb: trunk net cuamba_net_32: wire is in 2 pieces
+                                     between its pins (cuamba_buf_17/Y, cuamba_buf_18/A; u_b0/clk)``
+==================================== ===============================================================
+
+The second refine is refused because it would start from the refined trunk
+description on the flow's unrefined database. A new refine needs a new
+build. The wire check joins segments, vias and patches per layer, and a
+failure on a database that the tool's own sessions wrote is a failed session
+(status 3) instead.
+
+7 Replay
+========
+
+The change list is plain OpenROAD and odb Tcl in two stages, each marked by
+``# cuamba-cts stage: place`` or ``final`` lines (one line per round). Stage
+``place`` applies to the placed database at the clock tree step and creates
+the trunk. Stage ``final`` applies to the flow's routed database, removes
+the fill before it places its cells, puts fill back and reroutes the nets
+that it touched. The header records the digest of the netlist, placement
+and routing that each stage expects. Each stage is replayed onto a fresh
+copy and compared with the tool's own result::
+
+    $ mkdir -p build/cases/small/fresh
+    $ cp build/cases/small/placed.odb build/cases/small/route/routed.odb build/cases/small/fresh/
+    $ cuamba-cts replay --config tests/cases/small/cuamba.toml --changes build/cases/small/out/changes.tcl \
+        --stage place --database build/cases/small/fresh/placed.odb \
+        --output build/cases/small/fresh/place.odb --compare build/cases/small/out/trunk.odb
+    $ cuamba-cts replay --config tests/cases/small/cuamba.toml --changes build/cases/small/out/changes.tcl \
+        --stage final --database build/cases/small/fresh/routed.odb \
+        --output build/cases/small/fresh/final.odb --compare build/cases/small/out/final.odb
+
+Both printed nothing and exited with status 0, the place stage in about 1 s
+and the final stage in about a minute. A difference in netlist, placement
+or trunk wires prints one ``cuamba-cts replay: difference: ...`` line each
+and exits with status 1. A database whose digest differs from the stage's,
+such as ``trunk.odb`` given to stage ``place`` a second time, is refused
+with status 2::
+
+    build/cases/small/fresh/again.odb: stage place: netlist, placement and routing digest differs from the one the stage expects
+
+Replay writes ``replay_STAGE.stage.tcl`` and its log beside the output
+database, also when it refuses the input, and ``--compare`` writes its two
+snapshots into ``design.output/compare`` of the configuration, which is the
+build's own folder.
+
+8 Reading the report
+====================
+
+8.1 Rows and headings
+---------------------
+
+``report.txt`` has one block per mode and corner, headed by its target,
+skew and bound, for example::
+
+    mode func  corner slow  target 905.2 ps  skew 11.2 ps  bound 12.0 ps
+    instance  master  clock     pin_arrival_ps  slew_ps  latency_ps  leaf_arrival_ps  offset_ps  elements  reason
+    u_a0      part_a  clk                713.0     49.0       192.2            905.2        0.0  -         -
+    u_b0      part_b  clk_div2           635.4     73.0       261.9            897.3       -7.9  cuamba_buf_15:BUFx6f_ASAP7_75t_R:detour 162.5um ...  -
+
+The rows above are those of the small case's place stage, with the columns
+narrowed and the element list cut. The target of a mode and corner is the
+latest partition leaf arrival, and the skew is the spread of the partition
+leaves. After refine the file holds the ``place`` blocks, then the
+``final`` ones. The columns are listed below.
+
+================= ============================================================
+Column            Meaning
+================= ============================================================
+instance          Leaf instance: a partition, or a top-level register
+master            Its master (a kit cell for a register)
+clock             Clock that reaches it in the mode, such as ``clk_div2``
+                  behind the divider or ``test_clk`` in test mode
+pin_arrival_ps    Arrival at the clock pin from the root net's driver output,
+                  timed by the tool's own session
+slew_ps           Slew at the clock pin; a ``*`` marks a slew outside the
+                  latency table, whose latency is extrapolated
+latency_ps        Latency from the table at that slew (0 for a register)
+leaf_arrival_ps   pin_arrival_ps + latency_ps
+offset_ps         leaf_arrival_ps less the target
+elements          Balancing elements on the leaf's unshared path, each as
+                  ``INSTANCE:MASTER``, a detour stage with its length
+reason            Reason for a residual over the bound (section 8.2), else ``-``
+================= ============================================================
+
+The last line of each stage sums the trunk, for example ``trunk: 21
+buffers, 19 delay cells, 1307.6 um wire, 391.5 um detour, 4.724 um2 cell
+area``, and ``bar missed:`` lines follow when the tool's own bars are
+missed. Top-level registers (the reset synchronizers) are reported with
+zero latency and are neither counted in the skew nor corrected. Their rows
+are wider than the columns, because their names and masters are long.
+
+``report.json`` holds the same figures for scripts. Its leaves carry the
+pin name and an ``extrapolated`` flag, its elements a ``kind``
+(``delay_cell``, ``buffer`` or ``detour``), and its ``trunk`` object the
+totals of the last line.
+
+8.2 Residual reasons
+--------------------
+
+A leaf whose offset exceeds the bound gets one reason from the list below
+(section 5.5 of the specification).
+
+================= ============================================================
+Reason            Meaning
+================= ============================================================
+corner_ratio      The slow to fast ratio needed is beyond every cell and wire
+                  combination on the unshared path
+no_free_site      No legal site within reach for the element needed
+shared_path       The correction lies on a path shared with leaves that need
+                  the opposite one
+mode_conflict     The correction would move another mode's arrival
+hold_limit        Every candidate move creates an inter-partition hold
+                  violation
+root_late         The root cannot deliver the arrival that a generated clock
+                  needs, and padding the rest is limited
+slew_limit        Every candidate move breaks a slew, capacitance or fanout
+                  limit
+route_limit       The round that made the correction was undone because its
+                  rerouting took a trunk net off the trunk layers
+timed_worse       The round was undone because its timing left a mode over
+                  the bound and more than 2 ps worse than before
+round_limit       The rounds stopped, at six made or three undone, before a
+                  round settled the leaf
+not_counted       A top-level register, reported but not counted
+step_size         The residual is smaller than the smallest available step
+================= ============================================================
+
+In the refine run of section 6.3, ``u_b0`` ends 25.1 ps early at func slow
+with ``hold_limit``, because every move that would delay it worsens the
+u_a3 to u_b0 hold path. An undone round is kept under
+``rejected/STAGE_N_tryK/`` with its edits and timing.
+
+8.3 Exit status
+---------------
+
+The exit statuses are listed below.
+
+====== ========================================================================
+Status Meaning
+====== ========================================================================
+0      Success
+1      ``build`` or ``refine`` wrote its outputs, but the tool's own timing
+       shows a leaf skew over the bound, a trunk slew, capacitance or fanout
+       violation, or an inter-partition hold violation; ``replay --compare``
+       found a difference
+2      Bad or unsupported input, one ``FILE: OBJECT: RULE`` line, nothing
+       written
+3      An OpenROAD session failed; its working files are kept beside the
+       output folder as ``NAME.failed``
+====== ========================================================================
+
+Status 1 is the tool's own reading of its bars. The bars that the chip is
+judged on (setup endpoints, area, slack and the rest) are read by the
+flat judge on the final database, not by the tool.
+
+9 Limits
+========
+
+The tool has the limits below. The README's known issues hold the figures.
+
+* A rotated partition instance (R90, R180, R270 and the mirrored
+  rotations) is rejected; R0, MX and MY are accepted.
+* ``cuamba-cts eco`` is not built. It exits with status 2 and ``eco: not
+  supported in this release``, so a partition hardened again with a new
+  latency needs a new build.
+* The trunk rule on the kit's M6 and M7 is double spacing at the minimum
+  width, since their width tables allow no double width (item 8).
+* A mode other than the divider's has its corrections on its own leg to
+  the merge mux only, and a test-leg round that moves a functional arrival
+  by more than 2 ps is undone (items 24 and 25).
+* The flow's later repair and routing move the leaves. Refine reads the
+  routed database and corrects them, but on the small case's stand-in flow
+  it misses the bound because that flow has no hold repair (item 23). On
+  the reduced chip the divided branch comes out about 20 ps early after
+  routing, which refine corrects (item 20).
+* The tool does not touch the flow's data path, so setup between
+  partitions after the flow's repair is only steered through the trunk's
+  topology and setup recovery (items 1 and 4).
+* ``refine`` and ``replay`` load the whole configuration, so
+  ``design.database`` must still exist although they do not read it.
+* No test has an instance name that holds a ``/`` of its own (item 17).
