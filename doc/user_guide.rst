@@ -424,10 +424,14 @@ copy and compared with the tool's own result::
         --stage final --database build/cases/small/fresh/routed.odb \
         --output build/cases/small/fresh/final.odb --compare build/cases/small/out/final.odb
 
-Both printed nothing and exited with status 0, the place stage in about 1 s
-and the final stage in about a minute. A difference in netlist, placement
-or trunk wires prints one ``cuamba-cts replay: difference: ...`` line each
-and exits with status 1. A database whose digest differs from the stage's,
+Each prints one line of counts and exits with status 0, the place stage
+in about 1 s and the final stage in about a minute. At full size the place
+stage printed::
+
+    cuamba-cts replay: stage place against .../cuamba/tool/trunk.odb: 12788 instances, 4831 connected nets (33899 terminals), 36 trunk nets with 297 wire segments, 369 vias and 125 patches compared, 0 differences
+
+A difference in netlist, placement or trunk wires prints one
+``cuamba-cts replay: difference: ...`` line each and exits with status 1. A database whose digest differs from the stage's,
 such as ``trunk.odb`` given to stage ``place`` a second time, is refused
 with status 2::
 
@@ -435,8 +439,8 @@ with status 2::
 
 Replay writes ``replay_STAGE.stage.tcl`` and its log beside the output
 database, also when it refuses the input, and ``--compare`` writes its two
-snapshots into ``design.output/compare`` of the configuration, which is the
-build's own folder.
+snapshots into ``compare_STAGE`` beside the output database, so a replay
+against a finished run writes nothing into that run's folder.
 
 8 Reading the report
 ====================

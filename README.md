@@ -125,13 +125,16 @@ ones met.
 | Hold WNS, typical (ps) | 34.362 | -166.608 | >= -166.608 | met | 14 | |
 | Hold TNS, typical (ps) | 0 | -1112.49 | >= -1112.49 | met | 14 | |
 | Tool run time, rerouting excluded (s) | 340.4 (build 228.1, refine 112.3) | | < 1200 | met | 14 | |
-| Replay onto a fresh database | same netlist, placement and trunk wires | | the same | met on the small case, not run at full size | small case | |
+| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | 14, `make replay` | |
 
 The stock tree clocks the scheduler, behind the divider, at 1094.9 ps
 against 550.5 to 584.9 ps for the other partitions (judged leaf arrival,
-func, slow). The tool's run time comes from the cuamba run's stamps. Replay
-of both stages is checked by tests/tool/test_replay.py and test_refine.py,
-and was run again for the user guide, on the small case only.
+func, slow). The tool's run time comes from the cuamba run's stamps. Both
+stages of run 14's change list replay onto fresh copies of the start and
+routed databases with no difference in netlist, placement, trunk wires or
+the digest of every net's wiring, in 47 s (`make replay VARIANT=full`,
+runs/2026-12-23-full-replay.md); the reduced run 14b replays the same way.
+On the small case tests/tool/test_replay.py and test_refine.py check it.
 
 Both tops of run 14 end detailed routing with no violation.
 `signoff run --only placement,routing,electrical,equiv` passes placement,
@@ -259,11 +262,18 @@ Where an issue has a history, the run record that holds it is named.
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them
     hardens every partition again.
-23. On the small case refine misses the tool's own bars on the flow
-    stand-in's routing, which has no hold repair: at commit 3fa4cf3, 25.1 ps
-    of func slow skew (11.2 ps after build, bound 12 ps) and a u_a3 to u_b0
-    hold violation in test mode. The tests accept exit status 1. Record:
-    runs/2026-12-21-small-case-tool.md.
+23. The small case's flow stand-in now runs the hold repair after the
+    tree that the top flow runs (flow/top/cts_post.tcl, with the margins of
+    flow/top/config.mk), and refine on its routed database meets the
+    tool's own bars with exit status 0 (func slow skew 11.2 ps against the
+    12 ps bound, worst inter-partition hold +22.3 ps), which the tests
+    assert. The margin to the bound is 0.8 ps at build and at refine. The
+    repair estimates the routed trunk from placement, as the flow's does,
+    and read u_a3 to u_b0 hold at -72.9 ps where the trunk's own parasitics
+    give a clock about 180 ps earlier at u_b0/clk, so it inserts six hold
+    buffers; the real flow may over-repair hold the same way, which was not
+    checked at full size. Before, refine missed its bars (25.1 ps) and the
+    tests accepted exit status 1. Record: runs/2026-12-21-small-case-tool.md.
 24. The timed check undoes a test-leg round that moves a functional leaf
     arrival by more than 2 ps. The margin covers coupling (1.2 ps seen on
     the small case) and rests on that one observation. At the fast corner
