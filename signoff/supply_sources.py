@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# supply_sources.py  Supply feed points for the IR-drop check
+# ------------------------------------------------------------------
+# Run from the project's root: openroad -python -exit signoff/supply_sources.py
+
+import argparse
+import os
+import sys
+
+import odb
+
+BUMP_PITCH_UM = 50.0
+BUMP_ORIGIN_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+PAD_UM = 16.0
+TOP_LAYER = "M6"
+PARTITION_LAYER = "M5"
+FED_COPY = {"hdr_parser": "g_parser[0].u_parser", "pkt_buffer": "g_buffer[0].u_buffer", "out_sched": "u_sched"}
+
+
+class SourceError(Exception):
+    pass
+
+
+def read_block(path):
+    if not os.path.isfile(path):
+        raise SourceError(f"{path} is missing")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def supply_net(block, name):
+    net = block.findNet(name)
+    if net is None:
+        raise SourceError(f"{block.getName()} has no net {name}")
+    return net
+
+
+def wires(net, layer):
+    return [box for wire in net.getSWires() for box in wire.getWires()
+            if not box.isVia() and box.getTechLayer().getName() == layer]
+
+
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return via.getBottomLayer().getName(), via.getTopLayer().getName()
+
+
+def inside(x, y, box):
+    return box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()
+
+
+# ------------------------------------------------------------------
+# Top level: bumps on the M6 straps
+# ------------------------------------------------------------------
+
+def bump_points(block, name):
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    straps = [box for box in wires(supply_net(block, name), TOP_LAYER) if box.getDX() > box.getDY()]
+    if not straps:
+        raise SourceError(f"{name} has no horizontal {TOP_LAYER} strap")
+    points = []
+    x_origin, y_origin = BUMP_ORIGIN_UM[name]
+    y = y_origin
+    while y * units <= core.yMax():
+        x = x_origin
+        while x * units <= core.xMax():
+            under = [box for box in straps if abs((box.yMin() + box.yMax()) / 2 - y * units) <= PAD_UM * units / 2
+                     and inside(x * units, box.yMin(), box)]
+            if not under:
+                raise SourceError(f"the {name} bump at ({x:g}, {y:g}) um lands on no {TOP_LAYER} strap")
+            points += [(TOP_LAYER, x, (box.yMin() + box.yMax()) / 2 / units) for box in under]
+            x += BUMP_PITCH_UM
+        y += BUMP_PITCH_UM
+    return points
+
+
+# ------------------------------------------------------------------
+# Partition: the top grid's vias onto its straps
+# ------------------------------------------------------------------
+
+def partition_points(top, partition, instance_name, name):
+    # Bracketed names are stored escaped
+    instance = next((instance for instance in top.getInsts() if instance.getName().replace("\\", "") == instance_name), None)
+    if instance is None:
+        raise SourceError(f"the top has no instance {instance_name}")
+    outline = instance.getBBox()
+    to_master = instance.getTransform()
+    to_master.invert()
+    units = top.getDbUnitsPerMicron()
+    if partition.getDbUnitsPerMicron() != units:
+        raise SourceError(f"{partition.getName()} and the top differ in database units")
+
+    points = []
+    for wire in supply_net(top, name).getSWires():
+        for box in wire.getWires():
+            if not box.isVia() or via_layers(box) != (PARTITION_LAYER, TOP_LAYER):
+                continue
+            centre = odb.Point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+            if not inside(centre.x(), centre.y(), outline):
+                continue
+            to_master.apply(centre)
+            points.append((centre.x(), centre.y()))
+    if not points:
+        raise SourceError(f"no {PARTITION_LAYER} to {TOP_LAYER} via of {name} lies over {instance_name}")
+
+    # Each point must land on the partition's own strap of the same net
+    net = supply_net(partition, name)
+    own = wires(net, PARTITION_LAYER) + [box for port in net.getBTerms() for pin in port.getBPins()
+                                         for box in pin.getBoxes() if box.getTechLayer().getName() == PARTITION_LAYER]
+    for x, y in points:
+        if not any(inside(x, y, box) for box in own):
+            raise SourceError(f"the {name} via at ({x / units:g}, {y / units:g}) um misses the {PARTITION_LAYER} straps "
+                              f"of {partition.getName()}")
+    return [(PARTITION_LAYER, x / units, y / units) for x, y in sorted(points)]
+
+
+# ------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------
+
+def write_sources(path, title, note, sources):
+    lines = ["# " + "-" * 66, f"# {os.path.basename(path)}  {title}", "# " + "-" * 66,
+             "# Generated by signoff/supply_sources.py; do not edit.", f"# {note}", "", "[power.sources]"]
+    for name, points in sources.items():
+        words = [f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in points]
+        rows = [", ".join(words[at:at + 4]) for at in range(0, len(words), 4)]
+        lines.append(f"{name} = [\n  " + ",\n  ".join(rows) + ",\n]")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--variant", default="full")
+    parser.add_argument("--run", default="baseline")
+    parser.add_argument("--out", default="signoff/supply")
+    args = parser.parse_args()
+
+    top_path = f"build/top/{args.variant}/{args.run}/results/6_final.odb"
+    top = read_block(top_path)
+    os.makedirs(args.out, exist_ok=True)
+
+    sources = {name: bump_points(top, name) for name in BUMP_ORIGIN_UM}
+    write_sources(os.path.join(args.out, f"swchip_{args.variant}.toml"), "Bump feed points of the swchip top",
+                  f"From {top_path}: {PAD_UM:g} um bumps at a {BUMP_PITCH_UM:g} um pitch per rail.", sources)
+    for net, points in sources.items():
+        print(f"swchip {net}: {len(points)} points")
+
+    for kind, instance_name in FED_COPY.items():
+        partition = read_block(f"build/partition/{args.variant}/{kind}/results/6_final.odb")
+        sources = {name: partition_points(top, partition, instance_name, name) for name in BUMP_ORIGIN_UM}
+        write_sources(os.path.join(args.out, f"{kind}_{args.variant}.toml"), f"Feed points of {kind}",
+                      f"From {top_path}: the top grid's vias onto {instance_name}.", sources)
+        for net, points in sources.items():
+            print(f"{kind} {net}: {len(points)} points")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except SourceError as error:
+        sys.exit(f"supply_sources.py: {error}")
