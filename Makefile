@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds offsets test_chain
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds offsets test_chain ir_drop
 
 # ==================================================================
 # CI
@@ -116,5 +116,27 @@ leg_rounds: cuamba
 offsets: judge_cuamba
 	$(PYTHON) flow/top/cuamba_offsets.py $(CUAMBA_TOOL) $(JUDGE_DIR)/cuamba/judge.json \
 	  --json $(TOP_DIR)/offsets.json
+
+# Static IR drop of each full partition and of the baseline top against
+# their shares (datasheet, section 11.4), each run in a folder of its own.
+# The feed points are written from the baseline top. The top is judged on a
+# copy whose dont_touch repeaters have their supply pins joined, which the
+# flow leaves on no net (known issue 14). A run over its share fails, and
+# the target fails after all four have run.
+IR_DIR = build/signoff/ir
+IR_KINDS = hdr_parser pkt_buffer out_sched
+
+ir_drop:
+	openroad -python -no_splash -exit signoff/supply_sources.py --variant full
+	IN_ODB=build/top/full/baseline/results/6_final.odb \
+	  OUT_ODB=build/top/full/baseline_supply/results/6_final.odb \
+	  openroad -no_init -no_splash -exit signoff/held_supplies.tcl
+	status=0; \
+	for kind in $(IR_KINDS); do \
+	  signoff run signoff/partition.toml -D kind=$$kind -j 3 --only power,ir --out $(IR_DIR)/$$kind || status=1; \
+	done; \
+	signoff run signoff/swchip_power.toml -D variant=full -D top=full -D run=baseline_supply -j 3 \
+	  --only power,ir --out $(IR_DIR)/swchip || status=1; \
+	exit $$status
 
 include flow/chip.mk

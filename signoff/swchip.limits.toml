@@ -4,3 +4,7 @@
 
 kind = "block"
 kit = "asap7"
+
+# The top level's share of the chip's IR-drop limit (datasheet, section 11.4)
+[limits]
+ir_drop_pct = 4
