@@ -735,14 +735,79 @@ The 5% derates apply on top.
 11.4 IR-drop split
 ------------------
 
-The static IR drop from the bumps to any cell's supply pins must stay within
-5% of VDD (35 mV of 0.7 V), the share that the 5% timing derates leave for
-supply noise. A partition is at most 146 um across, with rails on M1 and
-straps up to M5 at its own pitch, so its own drop is small and it is given
-1% (7 mV). The top level is given the other 4% (28 mV), for the path from
-the bumps through its M5 and M6 grid to each partition's supply pins,
-because its straps span the whole 373 x 298 um die. No IR-drop analysis has
-run at either level (README, known issues).
+The static IR drop from the bumps to the supply pins of any cell must stay
+within 5% of the supply on VDD and on VSS, the limit that the sign-off tool
+applies to a block in this kit (ir_drop_pct). It is judged at the typical
+corner, where the supply is 0.7 V, so the chip's limit is 35 mV. A cell
+inside a partition sees the drop of the top grid up to the partition's
+straps and, added to it, the drop of the partition's own grid from there.
+The two levels therefore share the limit, and the shares follow from the
+grids that carry the current.
+
+A partition's grid carries only the current of its own cells. The top's M6
+straps drop a via onto every M5 strap of the partition that they cross,
+5.4 um apart along the strap and 2.976 um apart across, so a cell's current
+runs at most 1.5 um along its M1 and M2 rails and up one via stack before it
+reaches a point that the top grid holds. The top grid carries the current
+of all seven partitions from the bumps to those points. It ends at M6, and
+its M5 straps stop at the partitions' halos, so over a partition the
+current runs on the M6 straps (0.288 um wide, 1.32 ohm/um at 0.380 ohm per
+square) and the partition's own M5 straps, up to 25 um along a strap from a
+bump and across the straps that no bump feeds. The two paths have a
+similar resistance (33 ohm for 25 um of M6, 42 ohm for 1.5 um of the M1 and
+M2 rails in parallel at 1.268 and 0.832 ohm per square), but a top strap
+carries the current of a band 5.4 um wide over 25 um and a rail that of one
+row pair 0.54 um high over 1.5 um, about 170 times less at the same power
+density. The top level is therefore given four fifths of the limit. The
+limits files hold the shares below as ir_drop_pct, which the sign-off tool
+accepts only as a tightening of its own 5%.
+
+============ ======== ========= ================================ ==========================
+Level        Share    Drop      Limits file                      Configuration
+============ ======== ========= ================================ ==========================
+Partition    1%       7 mV      signoff/partition.limits.toml    signoff/partition.toml
+Top level    4%       28 mV     signoff/swchip.limits.toml       signoff/swchip_power.toml
+Chip         5%       35 mV
+============ ======== ========= ================================ ==========================
+
+The analysis rests on the assumptions below, because the chip has no
+package. The bump plan is not part of the frozen floorplan.
+
+=========================== ====================================================
+Item                        Assumption
+=========================== ====================================================
+Corner and supply           TT, 0.7 V
+Workload                    tb/swchip_workload_tb.sv in func mode: every
+                            ingress lane offers a word in every cycle, the
+                            egress lanes are always ready, and activity is
+                            counted over 3000 cycles (3.6 us)
+Bumps                       VDD on a 50 um square array from (25, 25) um,
+                            VSS on the same array moved by 25 um in x and y,
+                            16 um pads, 42 VDD and 35 VSS bumps
+Feed of the top grid        One point on each M6 strap of the bump's net whose
+                            centre line lies under the pad, at the bump's x
+Feed of a partition         Every M5 to M6 via of the top grid over one copy
+                            (g_parser[0], g_buffer[0], u_sched), in the
+                            partition's own coordinates
+Partitions at the top       Each copy draws the power of its own run on the
+                            same workload
+=========================== ====================================================
+
+signoff/supply_sources.py writes the feed points from the baseline top into
+signoff/supply/, and ``make ir_drop`` runs both levels. The first analysis
+(runs/2026-12-23-ir-drop.md) gave the figures below. The top level misses
+its share over both packet buffers and three parsers, and with the packet
+buffer's own drop added the chip misses its limit on VDD over both packet
+buffers (README, known issues).
+
+=========================== ========= ============ ======================================
+Level                       Share     Worst drop   Where
+=========================== ========= ============ ======================================
+hdr_parser                  1%        0.216%       VDD, clkbuf_leaf_23_clk
+pkt_buffer                  1%        0.435%       VSS, sram_clkbuf_72705
+out_sched                   1%        0.215%       VDD, g_buffer[1].g_memory[0].u_queue
+Top level (baseline)        4%        5.67%        VDD, g_buffer[0].u_buffer
+=========================== ========= ============ ======================================
 
 11.5 Freeze
 -----------
