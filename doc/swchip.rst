@@ -758,15 +758,17 @@ similar resistance (33 ohm for 25 um of M6, 42 ohm for 1.5 um of the M1 and
 M2 rails in parallel at 1.268 and 0.832 ohm per square), but a top strap
 carries the current of a band 5.4 um wide over 25 um and a rail that of one
 row pair 0.54 um high over 1.5 um, about 170 times less at the same power
-density. The top level is therefore given four fifths of the limit. The
+density. The split was fixed in the plan before the chip was built, at 3%
+inside a partition and 2% on the top grid, and it is kept, although the
+current that the top grid carries would call for a larger top share. The
 limits files hold the shares below as ir_drop_pct, which the sign-off tool
 accepts only as a tightening of its own 5%.
 
 ============ ======== ========= ================================ ==========================
 Level        Share    Drop      Limits file                      Configuration
 ============ ======== ========= ================================ ==========================
-Partition    1%       7 mV      signoff/partition.limits.toml    signoff/partition.toml
-Top level    4%       28 mV     signoff/swchip.limits.toml       signoff/swchip_power.toml
+Partition    3%       21 mV     signoff/partition.limits.toml    signoff/partition.toml
+Top level    2%       14 mV     signoff/swchip.limits.toml       signoff/swchip_power.toml
 Chip         5%       35 mV
 ============ ======== ========= ================================ ==========================
 
@@ -803,10 +805,10 @@ buffers (README, known issues).
 =========================== ========= ============ ======================================
 Level                       Share     Worst drop   Where
 =========================== ========= ============ ======================================
-hdr_parser                  1%        0.216%       VDD, clkbuf_leaf_23_clk
-pkt_buffer                  1%        0.435%       VSS, sram_clkbuf_72705
-out_sched                   1%        0.215%       VDD, g_buffer[1].g_memory[0].u_queue
-Top level (baseline)        4%        5.67%        VDD, g_buffer[0].u_buffer
+hdr_parser                  3%        0.216%       VDD, clkbuf_leaf_23_clk
+pkt_buffer                  3%        0.435%       VSS, sram_clkbuf_72705
+out_sched                   3%        0.215%       VDD, g_buffer[1].g_memory[0].u_queue
+Top level (baseline)        2%        5.67%        VDD, g_buffer[0].u_buffer
 =========================== ========= ============ ======================================
 
 11.5 Freeze

@@ -7,4 +7,4 @@ kit = "asap7"
 
 # The top level's share of the chip's IR-drop limit (datasheet, section 11.4)
 [limits]
-ir_drop_pct = 4
+ir_drop_pct = 2

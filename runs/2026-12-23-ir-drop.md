@@ -84,6 +84,14 @@ the packet buffers, VDD reaches 5.67 + 0.37 = 6.04% (42.3 mV) and VSS
 4.26 + 0.44 = 4.69%, so the chip misses its 5% on VDD. The sum is an upper
 bound, because the two worst points need not lie over each other.
 
+The run above judged the levels against a split of 1% and 4%, which the
+datasheet held at the time. The plan had fixed the split at 3% inside a
+partition and 2% on the top grid before the chip was built, so the limits
+files and the datasheet now hold that split. No analysis was run again,
+because the figures do not depend on the limit. Against it every partition
+still meets its share, and every partition copy at the top misses 2% on
+VDD, the scheduler's 2.56% included.
+
 ## Cause of the top's miss
 
 The top grid ends at M6 (README, known issue 14). From a bump the current
