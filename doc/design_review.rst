@@ -145,3 +145,85 @@ R16   High     The flow's repair after global The route stage lifts every    ``t
                nets, so repair nets went to   written.
                M2 (run 12).
 ===== ======== ============================== ============================== ==============================================================
+
+2 Changed plan for the release
+==============================
+
+A change of method was planned against three bars that the full chip of
+run 14 misses: inter-partition setup failing endpoints (14 against at most
+13), wire length (194,838 against 194,625 um) and setup WNS at the fast
+and typical corners. Its four parts were:
+
+- P1, each pair's setup and hold slack at the final stage corrected by the
+  difference between one flat timing of the whole chip and the tool's
+  timing on the partitions' timing models;
+- P2, setup recovery allowed up to the bound less each move kind's
+  prediction error, with a gain rule that counts failing pairs;
+- P3, every merge's combination chosen by wire plus 200 um per um2 of
+  cell area, in place of the least area first;
+- P4, the delay that a merge adds to both of its branches charged as
+  insertion delay.
+
+The plan was worked through on concrete cases, from the requirements and
+the plan alone, before any part of it was built. The faults found are listed
+below. None of it was kept: two trials of R21's fix were built and measured
+with the tool's build on run 14's start database, and the rest waits on the
+fixes given.
+
+===== ======== ============================== ============================== ==============================================================
+Id    Severity Failing case                   Fix                            Cover
+===== ======== ============================== ============================== ==============================================================
+R17   High     P2 counts failing pairs where  Keep each pair's endpoints     Not built
+               the bar counts endpoints. A    near failing from the flat
+               +8 ps shift at g_buffer[0]     timing of P1; a move shifts
+               fixes 5 of 13 endpoints, makes them all by the change of
+               20 others fail on              capture less launch, so the
+               g_buffer[0] to g_parser[2],    count is predicted exactly.
+               and passes P2's sum rule (+5   Take a move only if the slow
+               ps): 29 against a bar of 13.   count falls or stays level
+                                              with a better sum.
+R18   High     P4 cannot recover fast and     Time the constraints' port     Not built. Removing all four shared delay cells by
+               typical setup WNS. The port    paths, with the reference      set_assigned_delay in the judge's session gave 423.0 ps fast
+               paths lose 0.10 ps a ps of     pins read from the SDC, in the (needs 426.1) and 311.1 ps typical (needs 306.1) on run 14
+               shared delay, so 178 ps less   flat sessions of P1, and give
+               shared delay would be needed   the referenced partition a
+               at fast; all the leveling      branch of its own from the
+               cells hold about 100 ps, and   root, with the leveling below
+               P4's common part at the        the split.
+               divider's merge about 30.
+R19   Medium   P2's ceiling of bound less     Apply bound less E only to the Not built
+               2 ps refuses every move when   modes and corners that a move
+               any mode is at 34 to 36 ps,    raises; the others keep their
+               also modes the move leaves     own value.
+               unchanged.
+R20   High     A round predicted at 34.0 ps   During recovery, undo a round  Not built
+               that times at 37.4 ps is only  that leaves any mode above
+               1.9 ps worse and is kept over  max(bound - 2 ps, its value
+               the bound. E of 2 ps rests on  before). Keep 10 ps for every
+               no measurement.                move kind until logged
+                                              predicted against timed
+                                              errors give E per kind.
+R21   Medium   P3 at 200 um per um2 keeps a   Balance the top-level          Two trials, neither kept (build on run 14's start database,
+               detour wherever a cell costs   registers, which the skew does runs/2026-12-23-release-plan-trials.md). Merges of register
+               more than the detour, and      not count, only where their    subtrees chosen by wire plus cell area gave the same trunk as
+               still balances the four        timed setup or hold needs it,  run 14 (2,490.5 um, 885.3 um of detour). Register subtrees
+               synchronizer flops that count  and choose wire against cells  hung unbalanced gave 2,432.6 um (584.4 um of detour) but a
+               for nothing (414 um of wire).  by both bars over the tree.    target 37.4 ps later at func slow and the root synchronizer
+                                                                             284 to 419 ps early, which the flow's hold repair would have
+                                                                             to cover
+R22   Medium   P1's new inputs (netlists and  Check every new key and file   Not built
+               SPEFs) are found missing only  before any edit, and compare
+               at the final stage, after the  the flat latency of each
+               place stage has written; a     master with its timing model.
+               stale netlist after a
+               re-hardening goes unseen.
+R23   Low      P4's rate of 100 um/ps times   The rate is (late - early)     Not built
+               (late + early derate) reads    derate, 0.10.
+               as 200 um/ps.
+R24   Low      P2 ranks moves by area and     Wire and area stay within      Not built
+               ignores the wire bar, which    their bars as filters on every
+               has 18 um left after R21.      recovery move.
+R25   Low      A recovery move below the      Only test-leg rounds are held  Already so: ``mode_conflict`` applies to rounds on the test
+               mux moves test-mode arrival,   to not moving the other        leg alone (specification section 5.5)
+               which the round rule undoes.   mode's arrival.
+===== ======== ============================== ============================== ==============================================================
