@@ -177,15 +177,26 @@ Where an issue has a history, the run record that holds it is named.
 
 1. Inter-partition setup failing endpoints miss the bar by one in runs 13 and
    14: 14 against at most 13, 13 on g_parser[1] to g_buffer[0] and one on
-   g_parser[3] to g_buffer[1] (-0.04 ps). The trunk clocks both parsers 27.7
-   ps before their buffers; why the flow's repair leaves these paths was not
-   analysed. Records: runs/2026-12-21-full-depth3-tool.md, runs/2026-12-23-global-route-lift.md.
+   g_parser[3] to g_buffer[1] (-0.04 ps). The clock part of these paths
+   equals the baseline's; the loss is in the top-level data path after the
+   flow's repair (20 to 77 ps slower on the same route). The tool's own
+   timing, on the partitions' timing models, reads the two pairs 29 ps more
+   optimistic than the flat judge, and its setup recovery refused every move
+   that raised test slow skew above 26 ps, so it made none. A planned fix
+   (flat correction of pair slack, endpoint-counted recovery) was reviewed
+   and not built (design review R17, R19, R20, R22). Records:
+   runs/2026-12-23-release-plan-trials.md, runs/2026-12-23-global-route-lift.md.
 2. Setup WNS at the fast and typical corners (408.256 and 290.091 against
-   426.06 and 306.122 ps) is worse with a noise band of zero. The worst fast
-   path starts at the input in_valid[1], referenced to a register clock whose
-   284 ps of trunk, shared with the capture clock, carry derate with no
-   pessimism removed. Wire length misses by 0.11%. Record:
-   runs/2026-12-23-reduced-chip-in-ci.md.
+   426.06 and 306.122 ps) is worse with a noise band of zero. The worst path
+   at both corners starts at the input in_valid[1], whose input delay is
+   referenced to a register clock that shares the trunk's insertion delay
+   with the capture clock, with derate and no pessimism removed. Zeroing the
+   four shared delay cells in the judge's session gave 423.0 ps fast and
+   311.1 ps typical, so the fast bar needs more than removing them (design
+   review R18, not built). Wire length misses by 0.11% (194,838 against
+   194,625 um); two trials on the synchronizers' legs, which take 414 um of
+   trunk, were measured at the build and not kept. Records:
+   runs/2026-12-23-release-plan-trials.md, runs/2026-12-23-reduced-chip-in-ci.md.
 3. Every noise run (router seed 7) came out identical to its baseline in
    every judged figure at depths 2, 3 and 4, byte for byte in run 14, so every
    noise band is zero and those bars allow no loss. Records:
@@ -228,8 +239,17 @@ Where an issue has a history, the run record that holds it is named.
     supported in this release".
 13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
     over their plans, and arrangement B has not been placed.
-14. No IR-drop analysis has run, and the top grid ends at M6 (swchip
-    datasheet, section 11.4).
+14. Static IR drop (`make ir_drop`) meets the partitions' 3% share
+    (hdr_parser 0.216%, pkt_buffer 0.435%, out_sched 0.215%) and misses
+    the top grid's 2% on the run-14 baseline: 5.67% on VDD at g_buffer[0]
+    and 4.26% on VSS, over every partition copy (swchip datasheet, section
+    11.4). The top grid ends at M6, with bumps assumed at a 50 um pitch per
+    rail; no grid above M6 was tried. The flow leaves the supply pins of its
+    20 dont_touch repeaters on no net (global_connect skips dont_touch
+    cells), so the top was analysed on a copy with them joined
+    (signoff/held_supplies.tcl); the fix belongs in the frozen
+    flow/top/dont_touch.tcl. The cuamba top was not analysed. Record:
+    runs/2026-12-23-ir-drop.md.
 15. The divider's reset gate and the scheduler phase enable put data loads
     on clk_div2, where the flow's hold repair can insert a buffer (item 20).
 16. The flow's own final report times both corners in one session and
