@@ -34,7 +34,8 @@ Command                        Step
 ============================== ================================================
 
 The examples in this guide were run on the small test case at commit
-3fa4cf3 with ``CUAMBA_THREADS=3``. It is built by::
+417d0e1 with ``CUAMBA_THREADS=3``, on a fresh clone with the virtual
+environment of the README. It is built by::
 
     make small
 
@@ -128,6 +129,47 @@ rules below, or ``check`` rejects it.
 * The slew range of each corner contains ``balance.target_slew_ps``.
 * ``master`` and ``clock_pin`` match the configuration's partition entry.
 
+The fields of the table are listed below. The small case's
+``tests/cases/small/part_a.latency.json`` is a complete example.
+
+=========================== ====================================================
+Field                       Content
+=========================== ====================================================
+``format``                  ``cuamba-latency/1``
+``master``, ``clock_pin``   Master and clock pin, as in the partition entry
+``sinks``                   Number of register and SRAM clock pins
+``generated_by``            Writer of the file, optional
+``corners.NAME.pin_cap_ff`` Capacitance of the net behind the clock pin (fF)
+``corners.NAME.points``     One entry per slew point, holding ``slew_ps``,
+                            ``mean_ps``, ``min_ps`` and ``max_ps``
+=========================== ====================================================
+
+2.6 Views of another block
+--------------------------
+
+``flow/scripts/views/write_views.py`` writes the three views of one master
+from a routed ORFS run, and can serve a block other than swchip's when the
+block follows the conventions below.
+
+* The run folder holds ``results/6_final.odb``, ``6_final.v`` and
+  ``6_final.spef``, and the views are written into its ``views`` folder.
+* The clock port is named ``clk`` and lies on M5 at the middle of the
+  bottom edge.
+* Liberty files are given for the three corners ``slow``, ``fast`` and
+  ``typical``.
+* The block's SDC sets its own derates, and every register clock pin is
+  reached by a clock.
+
+It is called as below, with each corner's Liberty files as one
+space-separated argument::
+
+    python3 flow/scripts/views/write_views.py --kind MASTER --run RUN_FOLDER \
+        --sdc BLOCK.sdc --period PERIOD_PS --slow "..." --fast "..." --typical "..." --jobs 3
+
+A block that differs writes its views with its own scripts, following
+sections 2.2 to 2.5 and the fields above. ``check`` then reads them as it
+reads swchip's. The script was not run for this guide.
+
 3 Configuration
 ===============
 
@@ -137,7 +179,9 @@ expands from the environment, so the kit is named as
 ``$FLOW_HOME/platforms/asap7/...``. An unknown key, a missing key or a
 wrong type stops every command with exit status 2. The keys are listed
 below with the values of the small case and of the full swchip
-(``flow/top/cuamba_full.toml``).
+(``flow/top/cuamba_full.toml``). The small case's paths are given from the
+repository root, and its file writes them from its own folder
+(``../../../build/cases/small/placed.odb``).
 
 =========================== ================================ ===================================
 Key                         Small case                       Full swchip, and notes
@@ -178,6 +222,12 @@ trunk.halo_um               2.0                              2.0
 trunk.dont_touch_nets       none                             none; the database's own
                                                              dont_touch marks are always kept
 =========================== ================================ ===================================
+
+``corner``, ``mode``, ``partition``, ``clocks.divider`` and
+``clocks.merge`` are arrays of tables (``[[corner]]`` and so on), one entry
+per item. A divider entry holds ``instance``, ``clock_pin`` and ``mode``, and
+a merge entry ``instance``, ``inputs`` (a table from mode name to input pin)
+and ``output``. ``tests/cases/small/cuamba.toml`` shows every key in use.
 
 The skew bound of every mode is ``skew_fraction * period_ps``, which is
 12 ps on the small case (0.03 x 400 ps) and 36 ps on swchip (0.03 x
@@ -223,6 +273,8 @@ Slews out of order       ``order.latency.json: corners.slow.points[2].slew_ps: s
                          increase``                                                           rising slew
 Target slew off table    ``part_a.latency.json: corners.slow.points: slew range 20 to 200 ps  The leaves would all be
                          does not contain the target slew 500 ps``                            extrapolated
+Table for another pin    ``part_a.latency.json: clock_pin: table is for pin clk, not clk_in`` The table belongs to
+                                                                                              another pin
 Clock pin not in LEF     ``part_a.lef: part_a/clk_in: clock pin is not in the abstract``      No leaf location
 SDC unreadable           ``unreadable.sdc: sdc: cannot be read by the timer ([ERROR           No timing of that mode
                          STA-0341] incomplete command at end of file.)``
@@ -232,12 +284,22 @@ Missing key              ``missing_key.toml: balance.target_slew_ps: missing key
 Wrong type               ``wrong_type.toml: trunk.max_fanout: must be an integer``            No conversion is guessed
 ======================== ==================================================================== ===========================
 
-``refine`` and ``replay`` add checks of their own, listed in sections 6.4
-and 7. The small case's bad databases are built by
-``tests/cases/small/build.py --variant NAME``, and ``make small`` builds
-all four.
+The first four cases are the small case's bad variants, which ``make
+small`` builds with ``tests/cases/small/build.py --variant NAME``. Each
+variant has its own configuration beside its database and is checked
+with it, for example::
 
-Note that ``check`` stops after the site map. Faults that only the tree
+    $ cuamba-cts check --config build/cases/small/rotated/config.toml
+
+The ``missing_corner`` variant differs from the good case in its latency
+table alone, so it is rejected only through its own configuration. The
+other cases were made by editing a copy of ``tests/cases/small``. A clock
+pin renamed in the configuration alone is rejected by the table's
+``clock_pin`` first, so the clock pin case renames it in the table as
+well. ``refine`` and ``replay`` add checks of their own, listed in
+sections 6.4 and 7.
+
+Note that ``check`` does not build the tree. Faults that only the tree
 construction finds are reported by ``build`` alone, also with status 2: a
 merge mux that drives no clock sink, a divider whose mode no merge mux
 takes, a pin on the root net that is not a configured merge input, and a
@@ -259,14 +321,14 @@ bound or no move helps::
     ...
     cuamba-cts build: .../cases/small/out: skew func/fast 3.3 ps, func/slow 11.2 ps, test/fast 3.3 ps, test/slow 11.2 ps, bound 12.0 ps
 
-It took 2 to 3 minutes on 3 threads and exited with status 0. The
-prediction lines compare the delay model with the first timing of the
-realized trunk, before any refine round, and are also written to
-``prediction.txt``. An undone round prints a line such as ``cuamba-cts:
-final round 1 undone, ...`` on stderr. The output folder is written aside
-and replaces ``design.output`` only when every step has passed, so a failed
-build leaves the previous output as it was. Its main files are listed
-below.
+It took 3.3 and 2.6 minutes in two runs on 3 threads, with other jobs
+loading the machine, and exited with status 0. The prediction lines compare
+the delay model with the first timing of the realized trunk, before any
+refine round, and are also written to ``prediction.txt``. An undone round
+prints a line such as ``cuamba-cts: final round 1 undone, ...`` on stderr.
+The output folder is written aside and replaces ``design.output`` only when
+every step has passed, so a failed build leaves the previous output as it
+was. Its main files are listed below.
 
 ================ ==============================================================
 File             Content
@@ -356,30 +418,31 @@ holds the global router's guides for the trunk, not the tool's.
 After routing and extraction, refine times the routed database with its
 SPEF, corrects each leaf on the part of its path that it does not share,
 reroutes only the nets it touched, and appends stage ``final`` to the
-change list. The report then describes this database, which is the one
-judged. On the small case the flow is stood in for by a plain route of
-every net::
+change list. It works on the build output folder, ``design.output`` or
+``--output``. The report then describes this database, which is the one
+judged. On the small case the flow is stood in for by a hold repair
+after the tree, set up as the top flow's, and a plain route of every
+net::
 
     $ python3 tests/cases/small/build.py --route build/cases/small/out/trunk.odb --out build/cases/small/route
     routed: .../small/route/routed.odb
     $ cuamba-cts refine --config tests/cases/small/cuamba.toml \
         --database build/cases/small/route/routed.odb --spef build/cases/small/route/routed.spef
-    cuamba-cts: final round 1 undone, func/fast hold u_a3 -> u_b0 7.1 ps became -0.6 ps (final_1_try1)
-    cuamba-cts: final round 1 undone, test/fast hold u_a3 -> u_b0 -1.3 ps became -2.2 ps (final_1_try1)
-    cuamba-cts: final round 1 undone, test/slow hold u_a3 -> u_b0 -6.8 ps became -7.9 ps (final_1_try1)
-    cuamba-cts refine: bar missed: leaf skew 25.1 ps over 12.0 ps in func/slow
-    cuamba-cts refine: bar missed: leaf skew 13.0 ps over 12.0 ps in test/slow
-    cuamba-cts refine: bar missed: 1 inter-partition hold violations in test/fast
-    cuamba-cts refine: bar missed: 1 inter-partition hold violations in test/slow
 
-Each command took 2 to 3 minutes. The first try of the final round, a
-resize of cuamba_buf_15, was undone because it worsened the u_a3 to u_b0
-hold path, and the second try, a 3 um move of cuamba_dly_11 as a detour
-stage, was kept. Refine exited with status 1, because the stand-in routes
-without the flow's hold repair (item 23 of the README's known issues). It
-adds ``final.odb``, ``final.spef`` and the ``final`` rows of ``report.txt``
-to the output folder, and ``report.json`` then holds stage ``final``. On
-success it prints nothing.
+The route took 2.0 minutes and refine 1.7 minutes. The stand-in's repair
+inserted six hold buffers on the u_a3 to u_b0 path (``route.log``), as the
+small case's README explains. Refine printed nothing and exited with
+status 0. Its one final round resized ``cuamba_dly_11`` to
+``HB4xp67_ASAP7_75t_R``, and the func slow setup slack from u_a3 to u_b0
+went from -14.4 to +1.8 ps between ``timing/final_0`` and
+``timing/final_1``. The final rows give a leaf skew of 11.2 ps at func
+slow against the bound of 12 ps, and the worst inter-partition hold slack
+is +22.3 ps (u_b0 to u_a2, test slow, in the ``paths`` of
+``timing/final_1/timing_test_slow.json``). Refine adds ``final.odb``,
+``final.spef`` and the ``final`` rows of ``report.txt`` to the output
+folder, and ``report.json`` then holds stage ``final``. A missed bar
+prints a ``bar missed:`` line and gives status 1, and an undone round
+prints a ``final round N undone`` line.
 
 6.4 What refine refuses
 -----------------------
@@ -395,13 +458,19 @@ No ``--spef``                        ``CONFIG: refine: --spef is required, since
                                      is timed from its parasitics``
 Broken trunk wire                    ``cut/cut.odb: trunk net cuamba_net_32: wire is in 2 pieces
                                      between its pins (cuamba_buf_17/Y, cuamba_buf_18/A; u_b0/clk)``
+Trunk net without wire               ``cut/nowire.odb: trunk net cuamba_net_32: has no wire``
 ==================================== ===============================================================
+
+The last case was made from the small case's ``routed.odb`` by
+``odb::dbWire_destroy`` on the net's wire in an OpenROAD session.
 
 The second refine is refused because it would start from the refined trunk
 description on the flow's unrefined database. A new refine needs a new
-build. The wire check joins segments, vias and patches per layer, and a
-failure on a database that the tool's own sessions wrote is a failed session
-(status 3) instead.
+build, and ``build --output DIR`` makes one beside the first. The refined
+output is refused before ``--spef`` is looked at, so the missing ``--spef``
+shows on an output that is not yet refined. The wire check joins segments,
+vias and patches per layer, and a failure on a database that the tool's own
+sessions wrote is a failed session (status 3) instead.
 
 7 Replay
 ========
@@ -425,16 +494,27 @@ copy and compared with the tool's own result::
         --output build/cases/small/fresh/final.odb --compare build/cases/small/out/final.odb
 
 Each prints one line of counts and exits with status 0, the place stage
-in about 1 s and the final stage in about a minute. At full size the place
+in about 1 s and the final stage in about a minute. On the small case they
+printed::
+
+    cuamba-cts replay: stage place against build/cases/small/out/trunk.odb: 59 instances, 64 connected nets (143 terminals), 42 trunk nets with 287 wire segments, 359 vias and 138 patches compared, 0 differences
+    cuamba-cts replay: stage final against build/cases/small/out/final.odb: 614277 instances, 70 connected nets (155 terminals), 42 trunk nets with 287 wire segments, 359 vias and 139 patches compared, 0 differences
+
+The final stage's instances include the fill cells. At full size the place
 stage printed::
 
     cuamba-cts replay: stage place against .../cuamba/tool/trunk.odb: 12788 instances, 4831 connected nets (33899 terminals), 36 trunk nets with 297 wire segments, 369 vias and 125 patches compared, 0 differences
 
 A difference in netlist, placement or trunk wires prints one
-``cuamba-cts replay: difference: ...`` line each and exits with status 1. A database whose digest differs from the stage's,
-such as ``trunk.odb`` given to stage ``place`` a second time, is refused
-with status 2::
+``cuamba-cts replay: difference: ...`` line each and exits with status 1.
+There is no limit on these lines. Stage ``place`` compared by mistake with
+``final.odb`` printed 1228454 of them, most for fill cells. A database
+whose digest differs from the stage's, such as ``trunk.odb`` given
+to stage ``place`` a second time, is refused with status 2::
 
+    $ cp build/cases/small/out/trunk.odb build/cases/small/fresh/again.odb
+    $ cuamba-cts replay --config tests/cases/small/cuamba.toml --changes build/cases/small/out/changes.tcl \
+        --stage place --database build/cases/small/fresh/again.odb --output build/cases/small/fresh/again_out.odb
     build/cases/small/fresh/again.odb: stage place: netlist, placement and routing digest differs from the one the stage expects
 
 Replay writes ``replay_STAGE.stage.tcl`` and its log beside the output
@@ -524,10 +604,14 @@ not_counted       A top-level register, reported but not counted
 step_size         The residual is smaller than the smallest available step
 ================= ============================================================
 
-In the refine run of section 6.3, ``u_b0`` ends 25.1 ps early at func slow
-with ``hold_limit``, because every move that would delay it worsens the
-u_a3 to u_b0 hold path. An undone round is kept under
-``rejected/STAGE_N_tryK/`` with its edits and timing.
+In the runs of sections 5 and 6.3 every partition leaf ends within the
+bound, and the only reason shown is ``not_counted``. It marks the reset
+synchronizers ``u_rst_sync0`` and ``u_rst_sync1``, which arrive 24.1 ps
+after the target at slow in both modes. At fast they lie within the bound
+(10.5 ps at func fast and 11.6 ps at test fast in the place stage), so
+their reason there is ``-``. An undone round is kept under
+``rejected/STAGE_N_tryK/`` with its edits and timing. Those runs undid no
+round and wrote no ``rejected`` folder.
 
 8.3 Exit status
 ---------------
@@ -568,10 +652,10 @@ The tool has the limits below. The README's known issues hold the figures.
   the merge mux only, and a test-leg round that moves a functional arrival
   by more than 2 ps is undone (items 24 and 25).
 * The flow's later repair and routing move the leaves. Refine reads the
-  routed database and corrects them, but on the small case's stand-in flow
-  it misses the bound because that flow has no hold repair (item 23). On
-  the reduced chip the divided branch comes out about 20 ps early after
-  routing, which refine corrects (item 20).
+  routed database and corrects them. On the small case's stand-in flow it
+  meets the bound with 0.8 ps to spare (item 23). On the reduced chip the
+  divided branch comes out about 20 ps early after routing, which refine
+  corrects (item 20).
 * The tool does not touch the flow's data path, so setup between
   partitions after the flow's repair is only steered through the trunk's
   topology and setup recovery (items 1 and 4).
