@@ -30,6 +30,8 @@ from .sitemap import SiteMap
 from .trunk import Leaf, build_tree
 
 DESIGN_FORMAT = "cuamba-design/1"
+# differences that replay prints before it gives the count of the rest
+REPLAY_LINES = 50
 
 
 class BarMissed(CuambaError):
@@ -853,8 +855,11 @@ def command_replay(args):
     if args.compare:
         differences = openroad.compare(config, out_db, args.compare,
                                        out_dir=out_db.parent / f"compare_{args.stage}")
-        for line in differences:
+        for line in differences[:REPLAY_LINES]:
             print(f"cuamba-cts replay: difference: {line}")
+        if len(differences) > REPLAY_LINES:
+            print(f"cuamba-cts replay: {len(differences) - REPLAY_LINES} more differences, "
+                  f"in the snapshots under {out_db.parent / f'compare_{args.stage}'}")
         counts = differences.counts
         print(f"cuamba-cts replay: stage {args.stage} against {args.compare}: "
               f"{counts['instances']} instances, {counts['nets']} connected nets "
@@ -918,7 +923,7 @@ def parser():
     replay.add_argument("--output", required=True, help="database to write")
     replay.add_argument("--compare", help="reference database")
 
-    eco = commands.add_parser("eco", help="rebalance for new partition views")
+    eco = commands.add_parser("eco", help="not supported in this release")
     eco.add_argument("--config", required=True)
     return top
 

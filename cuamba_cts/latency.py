@@ -85,6 +85,8 @@ class LatencyTable:
             if not isinstance(corner, dict):
                 fail(obj, "must be an object")
             cap = corner.get("pin_cap_ff")
+            if cap is None:
+                fail(f"{obj}.pin_cap_ff", "missing field")
             if not _is_number(cap) or cap < 0:
                 fail(f"{obj}.pin_cap_ff", "must be a non-negative number")
             points = corner.get("points")
@@ -98,9 +100,14 @@ class LatencyTable:
                     fail(f"{obj}.points[{index}]", "must be an object")
                 row = []
                 for key in ("slew_ps", "mean_ps", "min_ps", "max_ps"):
+                    if key not in point:
+                        fail(f"{obj}.points[{index}].{key}", "missing field")
                     if not _is_number(point.get(key)):
                         fail(f"{obj}.points[{index}].{key}", "must be a number")
                     row.append(float(point[key]))
+                if not row[2] <= row[1] <= row[3]:
+                    fail(f"{obj}.points[{index}]",
+                         f"min_ps {row[2]:g}, mean_ps {row[1]:g} and max_ps {row[3]:g} are not in order")
                 rows.append(row)
             for index in range(1, len(rows)):
                 if rows[index][0] <= rows[index - 1][0]:
