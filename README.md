@@ -304,3 +304,12 @@ Where an issue has a history, the run record that holds it is named.
     failing endpoints), so a divider-leg round may move test-mode arrivals,
     which the test leg then corrects. Record:
     runs/2026-12-22-full-rebuild-test-leg.md.
+26. A walk-through of the user guide on the small case from a clean clone
+    left three faults unmended. A merge mux whose mode inputs are swapped in
+    the configuration passes check, and build then exits with status 3
+    after routing (the trunk net leaves the trunk layers), not 2, naming a
+    log path in the work folder that has since been moved to out.failed.
+    CUAMBA_THREADS sets the routing threads but not the four timing
+    sessions, so the tool uses more cores than it is given.
+    flow/scripts/views/write_views.py (frozen) describes only its corner
+    options in --help.
