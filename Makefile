@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds offsets test_chain ir_drop
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds offsets test_chain ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -102,9 +102,16 @@ full:
 	  build/top/full/judge/noise/judge.json build/top/full/judge/cuamba/judge.json \
 	  > build/top/full/judge/compare.txt; status=$$?; cat build/top/full/judge/compare.txt; \
 	  test $$status -le 1
-	$(MAKE) leg_rounds offsets top_figures top_picture replay VARIANT=full
+	$(MAKE) leg_rounds offsets top_figures top_picture top_picture_routed replay VARIANT=full
 	python3 flow/freeze.py check
 	$(MAKE) top_signoff VARIANT=full
+
+# The cuamba top as judged, routed, with its trunk. top_picture in
+# flow/chip.mk draws the tool's trunk database, where the clock input's net
+# into the root mux is not routed yet.
+top_picture_routed:
+	$(PYTHON) flow/picture/picture.py $(CUAMBA_FINAL)/results/6_final.odb $(TOP_DIR)/cuamba_routed.png \
+	  --nets clk --title "swchip $(VARIANT), arrangement $(ARRANGEMENT), cuamba, routed"
 
 # The cuamba run's refine rounds on one mode's own leg, and how far each
 # moved the other mode's leaf arrivals in the tool's own timing. It lives

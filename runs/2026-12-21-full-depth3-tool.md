@@ -143,7 +143,7 @@ critical pair met only near the top.
 A picture of run 4's trunk over the placed top level, drawn from
 tool/trunk.odb by `make -f flow/chip.mk VARIANT=full IFACE_DEPTH=3
 top_picture` (flow/picture), was kept here until run 12's replaced it
-(runs/2026-12-23-full-depth4-cuamba-trunk.png).
+(runs/2026-12-23-divided-clock-latency.md).
 
 ## Run 5: the tool at commit 806d1fb
 

@@ -238,10 +238,12 @@ dont_touch repeater moved. Sign-off on the baseline passed placement,
 routing and equivalence and failed electrical on 11 pins at the slow
 corner (worst u_rootmux/mux/B2, 404.9 ps, and place3567/A, 398.6 ps).
 
-runs/2026-12-23-full-depth4-cuamba-trunk.png is run 12's trunk over the
-placed top level, drawn from tool/trunk.odb by `make top_picture
-VARIANT=full` (flow/picture). The purple line at the bottom is the clock
-input's net to the root mux, which the flow routes, not the tool.
+A picture of run 12's trunk over the placed top level, drawn from
+tool/trunk.odb by `make top_picture VARIANT=full` (flow/picture), was kept
+here until run 14's routed top replaced it
+(runs/2026-12-23-full-run14-cuamba-routed.png). Its purple line at the
+bottom was the clock input's net to the root mux, which the flow routes,
+not the tool, so it was drawn as an unrouted net.
 
 The flow's detailed routing of the cuamba top ended with 1 violation, a
 metal spacing on M2 at g_buffer[1]'s pin of a data net, where the
