@@ -241,9 +241,13 @@ min_ps, max_ps    Earliest and latest late arrival at the sinks
 Arrivals are taken with the partition's own extracted parasitics, one corner
 loaded in the session, 5% late derate on cells and nets and 10% on the
 fakeram instances, which have one timing view. Every corner has at least three
-points with increasing slew. The mean is the partition's latency. Between
-points it is interpolated linearly in slew. Outside the range it is
-extrapolated from the two end points, and the report marks the leaf.
+points with increasing slew. In every point ``min_ps <= mean_ps <= max_ps``
+must hold, equal values included, and a point out of this order is refused.
+A corner without ``pin_cap_ff``, or a point without one of its four fields,
+is refused with the rule ``missing field``. The mean is the partition's
+latency. Between points it is interpolated linearly in slew. Outside the
+range it is extrapolated from the two end points, and the report marks the
+leaf.
 
 5 Method
 ========

@@ -2,6 +2,8 @@
 # test_latency.py  Latency table reading and interpolation
 # ------------------------------------------------------------------
 
+import json
+
 import pytest
 
 from support import CASES, error_parts, input_error
@@ -101,3 +103,74 @@ def test_target_slew_outside_table_rejected_by_config(config_cases):
         config.load(config_cases / "config" / "target_outside_range.toml")
     named_parts(caught.value, config_cases / "latency" / "narrow_range.json",
                 config_cases / "config" / "target_outside_range.toml")
+
+
+# ------------------------------------------------------------------
+# Missing fields and point order
+# ------------------------------------------------------------------
+
+POINT_FIELDS = ("slew_ps", "mean_ps", "min_ps", "max_ps")
+
+
+def good_data():
+    return json.loads((LATENCY / "good.json").read_text())
+
+
+def written(data, folder):
+    path = folder / "edited.json"
+    path.write_text(json.dumps(data))
+    return path
+
+
+def refused(data, folder):
+    from cuamba_cts import latency
+    path = written(data, folder)
+    with pytest.raises(input_error()) as caught:
+        latency.LatencyTable.load(path)
+    return error_parts(caught.value, path)
+
+
+@pytest.mark.parametrize("corner", ["slow", "fast"])
+def test_missing_pin_cap_named_as_missing(corner, tmp_path):
+    data = good_data()
+    del data["corners"][corner]["pin_cap_ff"]
+    obj, rule = refused(data, tmp_path)
+    assert "pin_cap_ff" in obj and corner in obj, obj
+    assert "missing field" in rule, rule
+
+
+@pytest.mark.parametrize("field", POINT_FIELDS)
+@pytest.mark.parametrize("corner, index", [("slow", 0), ("fast", 2)])
+def test_missing_point_field_named_as_missing(corner, index, field, tmp_path):
+    data = good_data()
+    del data["corners"][corner]["points"][index][field]
+    obj, rule = refused(data, tmp_path)
+    assert field in obj and corner in obj and f"[{index}]" in obj, obj
+    assert "missing field" in rule, rule
+
+
+@pytest.mark.parametrize("minimum, mean, maximum", [
+    (221.0, 220.0, 232.0),
+    (210.0, 233.0, 232.0),
+    (232.0, 220.0, 210.0),
+    (210.0, 200.0, 205.0),
+])
+def test_point_out_of_order_refused(minimum, mean, maximum, tmp_path):
+    data = good_data()
+    data["corners"]["slow"]["points"][1].update(min_ps=minimum, mean_ps=mean, max_ps=maximum)
+    obj, rule = refused(data, tmp_path)
+    assert "slow" in obj and "[1]" in obj, obj
+    assert "not in order" in rule, rule
+
+
+@pytest.mark.parametrize("minimum, mean, maximum", [
+    (108.0, 108.0, 108.0),
+    (108.0, 108.0, 120.0),
+    (98.0, 108.0, 108.0),
+])
+def test_point_with_equal_values_accepted(minimum, mean, maximum, tmp_path):
+    data = good_data()
+    data["corners"]["fast"]["points"][1].update(min_ps=minimum, mean_ps=mean, max_ps=maximum)
+    from cuamba_cts import latency
+    loaded = latency.LatencyTable.load(written(data, tmp_path))
+    assert loaded.latency("fast", 60.0) == pytest.approx(mean, abs=1e-6)
