@@ -26,6 +26,16 @@ FROZEN = {
     "signoff/swchip.toml": "[design]\nname = \"swchip\"\n",
 }
 
+# Each in the manifest of one arrangement only
+ONLY_A = {
+    "flow/top/arrangement_a.csv": "instance,master,x,y\ng_parser_0,hdr_parser,100,100\n",
+}
+ONLY_B = {
+    "flow/arrangement_b/chip_b.mk": "export ARRANGEMENT = b\n",
+    "flow/arrangement_b/pkt_buffer.mk": "export CORE_UTILIZATION = 48\n",
+    "flow/top/arrangement_b.csv": "instance,master,x,y\ng_parser_5,hdr_parser,900,100\n",
+}
+
 # Present in the tree but never in the manifest
 OUTSIDE = {
     "flow/top/cuamba_full.toml": "[design]\n",
@@ -75,7 +85,7 @@ def entries(manifest):
 @pytest.fixture
 def root(tmp_path):
     tree = tmp_path / "chip"
-    for name, text in {**FROZEN, **OUTSIDE}.items():
+    for name, text in {**FROZEN, **ONLY_A, **ONLY_B, **OUTSIDE}.items():
         path = tree / name
         path.parent.mkdir(parents=True, exist_ok=True)
         path.write_text(text)
@@ -108,7 +118,7 @@ def test_manifest_format(written):
     assert {kind for kind, _, _ in rows} == {"file"}, "tool lines written under --no-tools"
     names = [name for _, name, _ in rows]
     assert len(names) == len(set(names)), "a file is listed twice"
-    assert set(names) == set(FROZEN)
+    assert set(names) == set(FROZEN) | set(ONLY_A)
 
     for _, name, value in rows:
         expected = hashlib.sha256((written / name).read_bytes()).hexdigest()
@@ -179,6 +189,101 @@ def test_new_excluded_file_changes_nothing(written):
     (written / "flow" / "top" / "cuamba_full.toml").write_text("[design]\nperiod_ps = 1000\n")
     (written / "flow" / "top" / "cuamba_reduced.toml").write_text("[design]\n")
     check_passes(written, "--no-tools")
+
+
+# ------------------------------------------------------------------
+# Arrangements
+# ------------------------------------------------------------------
+
+@pytest.fixture
+def both(written):
+    result = freeze("write", "--root", written, "--arrangement", "b", "--no-tools", cwd=written)
+    assert result.returncode == 0, result.stderr
+    return written
+
+
+def check_both(root):
+    """Exit status and stderr of the checks of A and of B."""
+    a = freeze("check", "--root", root, "--no-tools", cwd=root)
+    b = freeze("check", "--root", root, "--arrangement", "b", "--no-tools", cwd=root)
+    return a.returncode, b.returncode, a.stderr, b.stderr
+
+
+def test_b_write_then_check_passes(written):
+    manifest_a = (written / "flow" / "frozen.txt").read_bytes()
+    result = freeze("write", "--root", written, "--arrangement", "b", "--no-tools", cwd=written)
+    assert result.returncode == 0, result.stderr
+    assert (written / "flow" / "frozen_b.txt").is_file()
+    assert (written / "flow" / "frozen.txt").read_bytes() == manifest_a, \
+        "B's write changed A's manifest"
+    check_passes(written, "--arrangement", "b", "--no-tools")
+    check_passes(written, "--no-tools")
+
+
+def test_b_manifest_lists_its_own_set(both):
+    rows = entries(both / "flow" / "frozen_b.txt")
+    names = [name for _, name, _ in rows]
+    assert len(names) == len(set(names)), "a file is listed twice"
+    assert set(names) == set(FROZEN) | set(ONLY_B)
+    for _, name, value in rows:
+        assert value == hashlib.sha256((both / name).read_bytes()).hexdigest(), name
+
+
+def test_default_arrangement_is_a(written):
+    manifest = written / "flow" / "frozen.txt"
+    default = manifest.read_bytes()
+    result = freeze("write", "--root", written, "--arrangement", "a", "--no-tools", cwd=written)
+    assert result.returncode == 0, result.stderr
+    assert manifest.read_bytes() == default
+    assert not (written / "flow" / "frozen_b.txt").exists()
+    check_passes(written, "--arrangement", "a", "--no-tools")
+
+
+def test_b_check_without_its_manifest_fails(written):
+    stderr = check_fails(written, "--arrangement", "b", "--no-tools")
+    assert "frozen_b.txt" in stderr
+
+
+@pytest.mark.parametrize("name", sorted(ONLY_B))
+def test_b_only_change_fails_b_alone(both, name):
+    (both / name).write_text("edited after the freeze\n")
+    status_a, status_b, stderr_a, stderr_b = check_both(both)
+    assert status_a == 0, stderr_a
+    assert status_b == 1 and name in stderr_b, (status_b, stderr_b)
+
+
+@pytest.mark.parametrize("name", sorted(ONLY_A))
+def test_a_only_change_fails_a_alone(both, name):
+    (both / name).write_text("edited after the freeze\n")
+    status_a, status_b, stderr_a, stderr_b = check_both(both)
+    assert status_a == 1 and name in stderr_a, (status_a, stderr_a)
+    assert status_b == 0, stderr_b
+
+
+@pytest.mark.parametrize("name", sorted(FROZEN))
+def test_shared_change_fails_both(both, name):
+    (both / name).write_text("edited after the freeze\n")
+    status_a, status_b, stderr_a, stderr_b = check_both(both)
+    assert status_a == 1 and name in stderr_a, (status_a, stderr_a)
+    assert status_b == 1 and name in stderr_b, (status_b, stderr_b)
+
+
+def test_new_file_under_arrangement_b_is_not_in_b_manifest(both):
+    name = "flow/arrangement_b/hdr_parser.mk"
+    (both / name).write_text("export CORE_UTILIZATION = 56\n")
+    status_a, status_b, stderr_a, stderr_b = check_both(both)
+    assert status_a == 0, stderr_a
+    assert status_b == 1, stderr_b
+    lines = [line for line in stderr_b.splitlines() if name in line]
+    assert lines and all("not in the manifest" in line for line in lines), stderr_b
+
+
+def test_deleted_b_only_file_fails_b_alone(both):
+    name = "flow/arrangement_b/chip_b.mk"
+    (both / name).unlink()
+    status_a, status_b, stderr_a, stderr_b = check_both(both)
+    assert status_a == 0, stderr_a
+    assert status_b == 1 and name in stderr_b, (status_b, stderr_b)
 
 
 # ------------------------------------------------------------------
