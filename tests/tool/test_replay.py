@@ -125,3 +125,65 @@ def test_replay_command_refuses_another_database(built_ok, small, scratch):
     assert result.returncode == 2, (result.returncode, result.stderr[-2000:])
     error_parts(result.stderr + result.stdout, moved)
     assert not replayed.exists()
+
+
+# ------------------------------------------------------------------
+# Difference lines
+# ------------------------------------------------------------------
+
+DIFFERENCE = "cuamba-cts replay: difference: "
+DIFFERENCE_LINES = 50
+SUMMARY = re.compile(r"^cuamba-cts replay: stage \w+ against .*, (\d+) differences$")
+
+
+def replay_against(built, small, scratch, reference):
+    fresh = scratch / "placed.odb"
+    shutil.copyfile(small / "placed.odb", fresh)
+    replayed = scratch / "replay" / "replayed.odb"
+    result = run_cli("replay", "--config", built.config, "--changes",
+                     built.out / "changes.tcl", "--stage", "place", "--database", fresh,
+                     "--output", replayed, "--compare", reference)
+    lines = result.stdout.splitlines()
+    differences = [line for line in lines if line.startswith(DIFFERENCE)]
+    summaries = [SUMMARY.match(line) for line in lines if SUMMARY.match(line)]
+    assert len(summaries) == 1, result.stdout[-2000:] + result.stderr[-2000:]
+    others = [line for line in lines if line.startswith("cuamba-cts replay: ")
+              and not line.startswith(DIFFERENCE) and not SUMMARY.match(line)]
+    return result, differences, int(summaries[0].group(1)), others
+
+
+def test_replay_command_limits_difference_lines(built_ok, small, scratch):
+    # The start database lacks every trunk cell, net and wire, so the
+    # replayed place stage differs from it in far more places than the limit.
+    result, differences, total, others = replay_against(built_ok, small, scratch,
+                                                        small / "placed.odb")
+
+    assert result.returncode == 1, (result.returncode, result.stderr[-2000:])
+    assert total > DIFFERENCE_LINES, f"only {total} differences, the case tests no limit"
+    printed = (result.stdout + result.stderr).count(DIFFERENCE)
+    assert len(differences) == printed == DIFFERENCE_LINES, (len(differences), printed)
+
+    assert len(others) == 1, others
+    rest = others[0]
+    assert str(total - DIFFERENCE_LINES) in re.findall(r"\d+", rest), rest
+    snapshots = scratch / "replay" / "compare_place"
+    assert str(snapshots) in rest, rest
+    for name in ("snapshot_a.json", "snapshot_b.json"):
+        assert (snapshots / name).is_file(), name
+    lines = result.stdout.splitlines()
+    assert lines.index(rest) > lines.index(differences[-1]), "the count comes before a difference"
+
+
+def test_replay_command_prints_every_difference_under_the_limit(built_ok, small, scratch):
+    moved = scratch / "moved.odb"
+    run_openroad(TOOL_SCRIPTS / "perturb.tcl",
+                 {"PERTURB_DB": str(built_ok.out / "trunk.odb"), "PERTURB_INST": "u_din_gate",
+                  "PERTURB_OUT": str(moved)}, scratch / "perturb.log")
+
+    result, differences, total, others = replay_against(built_ok, small, scratch, moved)
+
+    assert result.returncode == 1, (result.returncode, result.stderr[-2000:])
+    assert 0 < total <= DIFFERENCE_LINES, total
+    assert len(differences) == total, result.stdout[-2000:]
+    assert any("u_din_gate" in line for line in differences), differences
+    assert others == [], others
