@@ -955,9 +955,11 @@ format.
 differs. With ``--compare`` it compares the instances with their masters,
 the net of every instance and port terminal, the placement of every
 instance and the wire shapes of every trunk net with the reference, prints
-each difference and one line with the count of each part compared, and
-exits 1 on any difference. The snapshots of both databases are written to
-``compare_STAGE`` in the folder of ``--output``.
+one line for each of the first 50 differences and one line with the count
+of each part compared, and exits 1 on any difference. The snapshots of both
+databases are written to ``compare_STAGE`` in the folder of ``--output``.
+Beyond 50 differences, one more line gives the count of the rest and names
+that folder.
 
 The module ``openroad`` runs every OpenROAD session. Each call starts a fresh
 ``openroad -exit -no_init`` process with the tool's own Tcl, raises

@@ -507,8 +507,10 @@ stage printed::
 
 A difference in netlist, placement or trunk wires prints one
 ``cuamba-cts replay: difference: ...`` line each and exits with status 1.
-There is no limit on these lines. Stage ``place`` compared by mistake with
-``final.odb`` printed 1228454 of them, most for fill cells. A database
+At most 50 of these lines are printed, then one line with the count of the
+rest and the folder that holds the two compared snapshots.
+Stage ``place`` compared by mistake with ``final.odb`` found 1228454
+differences, most for fill cells. A database
 whose digest differs from the stage's, such as ``trunk.odb`` given
 to stage ``place`` a second time, is refused with status 2::
 
