@@ -241,9 +241,13 @@ min_ps, max_ps    Earliest and latest late arrival at the sinks
 Arrivals are taken with the partition's own extracted parasitics, one corner
 loaded in the session, 5% late derate on cells and nets and 10% on the
 fakeram instances, which have one timing view. Every corner has at least three
-points with increasing slew. The mean is the partition's latency. Between
-points it is interpolated linearly in slew. Outside the range it is
-extrapolated from the two end points, and the report marks the leaf.
+points with increasing slew. In every point ``min_ps <= mean_ps <= max_ps``
+must hold, equal values included, and a point out of this order is refused.
+A corner without ``pin_cap_ff``, or a point without one of its four fields,
+is refused with the rule ``missing field``. The mean is the partition's
+latency. Between points it is interpolated linearly in slew. Outside the
+range it is extrapolated from the two end points, and the report marks the
+leaf.
 
 5 Method
 ========
@@ -951,9 +955,11 @@ format.
 differs. With ``--compare`` it compares the instances with their masters,
 the net of every instance and port terminal, the placement of every
 instance and the wire shapes of every trunk net with the reference, prints
-each difference and one line with the count of each part compared, and
-exits 1 on any difference. The snapshots of both databases are written to
-``compare_STAGE`` in the folder of ``--output``.
+one line for each of the first 50 differences and one line with the count
+of each part compared, and exits 1 on any difference. The snapshots of both
+databases are written to ``compare_STAGE`` in the folder of ``--output``.
+Beyond 50 differences, one more line gives the count of the rest and names
+that folder.
 
 The module ``openroad`` runs every OpenROAD session. Each call starts a fresh
 ``openroad -exit -no_init`` process with the tool's own Tcl, raises
