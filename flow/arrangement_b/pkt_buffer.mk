@@ -11,7 +11,10 @@ override export VERILOG_DEFINES = $(VARIANT_DEFINES_$(VARIANT)) -DSWCHIP_ARRANGE
 
 # A third input adds half again to the input logic and its pins on the
 # left edge. At arrangement A's 55% and aspect 0.45 the full buffer's
-# global routing ended with 2102 overflows, all in the left half, so its
-# core is lower and taller. The bank row still fits along the top edge.
+# global routing ended with 2102 overflows, all in the left half. At 48%
+# and 0.55 it had none, but the repair after it stopped on an OpenROAD
+# fault in the incremental router (GRT-0183, heap underflow in 3D maze
+# routing). The core is therefore lower and taller than A's. The bank row
+# still fits along the top edge.
 CORE_UTILIZATION_full  = 48
-CORE_ASPECT_RATIO_full = 0.55
+CORE_ASPECT_RATIO_full = 0.58
