@@ -143,16 +143,50 @@ def drc_markers(result, folder):
     path = folder / "drc" / "violations.txt"
     if not path.is_file():
         raise Unjudged(f"{path}: missing")
-    rules = collections.Counter()
+    markers = collections.Counter()
     for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 5:
-            raise Unjudged(f"{path}: line not parsed: {line!r}")
-        rules[fields[0]] += 1
+        rule, *box = line.split()
+        try:
+            if len(box) != 4:
+                raise ValueError
+            markers[(rule, *map(float, box))] += 1
+        except ValueError:
+            raise Unjudged(f"{path}: line not parsed: {line!r}") from None
     judged, stock = figure(result, "drc_violations"), figure(result, "drc_stock_markers")
-    if judged is None or stock is None or judged + stock != sum(rules.values()):
-        raise Unjudged(f"{path}: {sum(rules.values())} markers, the report gives {judged} judged and {stock} stock")
-    return rules
+    if judged is None or stock is None or judged + stock != sum(markers.values()):
+        raise Unjudged(f"{path}: {sum(markers.values())} markers, the report gives {judged} judged and {stock} stock")
+    return markers
+
+
+def trunk_wires(folder):
+    """Boxes of the trunk nets' routed segments, from the DEF that the check exported."""
+    path = folder / "layout" / "final.def"
+    if not path.is_file():
+        raise Unjudged(f"{path}: missing")
+    text = path.read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    for block in text[text.index("\nNETS "):].split(";\n"):
+        name = re.match(r"\s*- (\S+)", block)
+        if not name or not name.group(1).startswith(TRUNK_PREFIX):
+            continue
+        for segment in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+            last = None
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", segment):
+                point = (int(last[0] if x == "*" else x), int(last[1] if y == "*" else y))
+                start = last or point
+                boxes.append((min(start[0], point[0]) / units, min(start[1], point[1]) / units,
+                              max(start[0], point[0]) / units, max(start[1], point[1]) / units))
+                last = point
+    if not boxes:
+        raise Unjudged(f"{path}: no routed {TRUNK_PREFIX}* net")
+    return boxes
+
+
+def at_trunk(marker, boxes, reach=0.1):
+    _, left, bottom, right, top = marker
+    return any(box[0] - reach <= right and left <= box[2] + reach and box[1] - reach <= top and bottom <= box[3] + reach
+               for box in boxes)
 
 
 def summary(check, result, folder):
@@ -169,11 +203,15 @@ def summary(check, result, folder):
         rules = figure(result, "router_violations")
         return f"{rules} rule, {opens} open, {shorts} short; {figure(result, 'wire_length_um'):.0f} um", found
     if check == "drc":
-        rules = drc_markers(result, folder)
-        windows = next((note for note in notes if "windows" in note), "the whole die")
+        markers = drc_markers(result, folder)
+        rules = collections.Counter()
+        for marker, number in markers.items():
+            rules[marker[0]] += number
+        windows = next((note for note in notes if "windows" in note), "every window of the die")
         stock = ", ".join(f"{rule} {number}" for rule, number in sorted(rules.items()))
         text = f"{figure(result, 'drc_violations')} judged, {figure(result, 'drc_stock_markers')} stock ({stock}); {windows}"
-        return text, found | {f"markers/{rule}": number for rule, number in rules.items()}
+        sampled = any("windows" in note for note in notes)
+        return text, found | {("markers", sampled): markers}
     if check == "electrical":
         counts, over = electrical(result, folder)
         text = ", ".join(f"{name} {number}" for name, number in counts.items() if number) or "0 pins over"
@@ -186,12 +224,36 @@ def summary(check, result, folder):
 # Comparison
 # ------------------------------------------------------------------
 
-def compare(top_dir, runs, checks):
+def drc_new(before, after, folder):
+    """Judged rules that fail only after, and markers that only after has."""
+    named = sorted(key for key in after if isinstance(key, str) and key not in before)
+    lines = [f"drc {key}: {after[key]}" for key in named]
+    (sampled_before, old), = ((key[1], value) for key, value in before.items() if isinstance(key, tuple))
+    (sampled_after, markers), = ((key[1], value) for key, value in after.items() if isinstance(key, tuple))
+    rules = sorted({marker[0] for marker in markers} | {marker[0] for marker in old})
+    if sampled_before or sampled_after:
+        for rule in rules:
+            counts = [sum(number for marker, number in each.items() if marker[0] == rule) for each in (old, markers)]
+            if counts[1] > counts[0]:
+                lines.append(f"drc {rule}: {counts[0]} to {counts[1]} markers (sampled windows, not matched one by one)")
+        return lines
+    boxes = trunk_wires(folder)
+    for rule in rules:
+        added = [marker for marker in (markers - old).elements() if marker[0] == rule]
+        gone = sum(number for marker, number in (old - markers).items() if marker[0] == rule)
+        if added:
+            trunk = sum(at_trunk(marker, boxes) for marker in added)
+            lines.append(f"drc {rule}: {len(added)} markers only here, {trunk} of them within 0.1 um of a trunk wire; "
+                         f"{gone} only in the other top")
+    return lines
+
+
+def compare(top_dir, runs, checks, drc_folder="signoff_{run}_drc"):
     rows, problems, new, unmet = [], [], [], []
     for check in checks:
         findings = {}
         for run in runs:
-            folder = top_dir / f"signoff_{run}_{check}"
+            folder = top_dir / (drc_folder.format(run=run) if check == "drc" else f"signoff_{run}_{check}")
             try:
                 result = load(folder, check)
                 counts, violations = summary(check, result, folder)
@@ -207,11 +269,10 @@ def compare(top_dir, runs, checks):
             continue
         (before, _), (after, folder) = findings[runs[0]], findings[runs[1]]
         if check == "drc":
-            for key, number in sorted(after.items()):
-                if key.startswith("markers/") and number > before.get(key, 0):
-                    new.append(f"drc {key[8:]}: {before.get(key, 0)} to {number} markers (sampled windows, not matched one by one)")
-                elif not key.startswith("markers/") and key not in before:
-                    new.append(f"drc {key}: {after[key]}")
+            try:
+                new += drc_new(before, after, folder)
+            except Unjudged as error:
+                problems.append(str(error))
             continue
         try:
             nets = pin_nets(folder) if any(isinstance(key, tuple) for key in set(after) - set(before)) else {}
@@ -241,11 +302,12 @@ def main(argv=None):
     parser.add_argument("top_dir", type=Path, help="build/top/VARIANT")
     parser.add_argument("--runs", nargs=2, default=list(RUNS), metavar=("BEFORE", "AFTER"))
     parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated")
+    parser.add_argument("--drc-folder", default="signoff_{run}_drc", help="folder name of the drc runs, {run} for the top")
     parser.add_argument("--out", type=Path, help="also write the table here")
     args = parser.parse_args(argv)
 
     checks = [check for check in args.checks.split(",") if check]
-    rows, problems, new, unmet = compare(args.top_dir, args.runs, checks)
+    rows, problems, new, unmet = compare(args.top_dir, args.runs, checks, args.drc_folder)
     text = table(rows, problems, new, args.runs)
     sys.stdout.write(text)
     if args.out:

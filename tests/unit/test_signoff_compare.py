@@ -19,6 +19,17 @@ NETLIST = """module swchip (clk);
   DFFHQNx1_ASAP7_75t_R top_sync (.CLK(cuamba_net_1), .D(net12), .QN());
 endmodule
 """
+DEF = """VERSION 5.8 ;
+DESIGN swchip ;
+UNITS DISTANCE MICRONS 1000 ;
+NETS 2 ;
+    - cuamba_net_1 ( cuamba_buf_1 Y ) ( top_sync CLK )
+      + ROUTED M6 ( 10000 10000 ) ( 30000 * ) M6_M5 NEW M5 ( 30000 10000 ) ( * 12000 ) ;
+    - net12 ( place12 Y ) ( top_sync D )
+      + ROUTED M2 ( 50000 50000 ) ( 60000 * ) ;
+END NETS
+END DESIGN
+"""
 
 
 def item(name, status="pass", text=""):
@@ -58,6 +69,7 @@ def write(top, run, check, content, not_run=()):
         (folder / "drc" / "violations.txt").write_text("V2.M3.AUX.2 1.0 1.0 1.1 1.1\n")
     (folder / "layout").mkdir(exist_ok=True)
     (folder / "layout" / "final.v").write_text(NETLIST)
+    (folder / "layout" / "final.def").write_text(DEF)
     return folder
 
 
@@ -162,3 +174,24 @@ def test_a_judged_drc_rule_new_in_cuamba_is_listed(top):
     done = compare(top, "drc")
     assert done.returncode == 1
     assert "drc rule/M3.W.1: 1 marker at (2.00, 2.00)" in done.stdout
+
+
+def test_drc_markers_of_the_whole_die_are_matched_one_by_one(top):
+    markers = ["V2.M3.AUX.2 1.0 1.0 1.1 1.1", "M4.S.5 20.0 9.95 20.0 9.95", "M4.S.5 30.0 11.0 30.0 11.0",
+               "M4.S.5 55.0 50.5 55.0 50.5"]
+    content = result([item("deck")], drc_violations=0, drc_stock_markers=len(markers))
+    folder = write(top, "cuamba", "drc", content)
+    (folder / "drc" / "violations.txt").write_text("\n".join(markers) + "\n")
+    done = compare(top, "drc")
+    assert done.returncode == 1
+    assert "drc M4.S.5: 3 markers only here, 2 of them within 0.1 um of a trunk wire; 0 only in the other top" in done.stdout
+
+
+def test_sampled_drc_windows_are_compared_by_count_alone(top):
+    content = result([item("deck")], notes=["the deck ran on 2 of the die's 9 windows; --seed draws others"],
+                     drc_violations=0, drc_stock_markers=2)
+    folder = write(top, "cuamba", "drc", content)
+    (folder / "drc" / "violations.txt").write_text("V2.M3.AUX.2 1.0 1.0 1.1 1.1\nV2.M3.AUX.2 5.0 5.0 5.1 5.1\n")
+    done = compare(top, "drc")
+    assert done.returncode == 1
+    assert "drc V2.M3.AUX.2: 1 to 2 markers (sampled windows, not matched one by one)" in done.stdout
