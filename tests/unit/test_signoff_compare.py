@@ -166,32 +166,30 @@ def test_drc_markers_that_disagree_with_the_figures_exit_2(top):
     assert compare(top, "drc").returncode == 2
 
 
-def test_a_judged_drc_rule_new_in_cuamba_is_listed(top):
-    content = result([item("deck"), item("rule/M3.W.1", "fail", "1 marker at (2.00, 2.00)")],
-                     drc_violations=1, drc_stock_markers=1)
+def cuamba_drc(top, markers, judged=(), notes=()):
+    """The cuamba top's drc report with these markers, judged rules first."""
+    items = [item("deck")] + [item(f"rule/{rule}", "fail", "1 marker at (2.00, 2.00)") for rule in judged]
+    content = result(items, notes=notes, drc_violations=len(judged), drc_stock_markers=len(markers) - len(judged))
     folder = write(top, "cuamba", "drc", content)
-    (folder / "drc" / "violations.txt").write_text("V2.M3.AUX.2 1.0 1.0 1.1 1.1\nM3.W.1 2.0 2.0 2.1 2.1\n")
-    done = compare(top, "drc")
+    (folder / "drc" / "violations.txt").write_text("\n".join(markers) + "\n")
+    return compare(top, "drc")
+
+
+def test_a_judged_drc_rule_new_in_cuamba_is_listed(top):
+    done = cuamba_drc(top, ["V2.M3.AUX.2 1.0 1.0 1.1 1.1", "M3.W.1 2.0 2.0 2.1 2.1"], judged=["M3.W.1"])
     assert done.returncode == 1
     assert "drc rule/M3.W.1: 1 marker at (2.00, 2.00)" in done.stdout
 
 
 def test_drc_markers_of_the_whole_die_are_matched_one_by_one(top):
-    markers = ["V2.M3.AUX.2 1.0 1.0 1.1 1.1", "M4.S.5 20.0 9.95 20.0 9.95", "M4.S.5 30.0 11.0 30.0 11.0",
-               "M4.S.5 55.0 50.5 55.0 50.5"]
-    content = result([item("deck")], drc_violations=0, drc_stock_markers=len(markers))
-    folder = write(top, "cuamba", "drc", content)
-    (folder / "drc" / "violations.txt").write_text("\n".join(markers) + "\n")
-    done = compare(top, "drc")
+    done = cuamba_drc(top, ["V2.M3.AUX.2 1.0 1.0 1.1 1.1", "M4.S.5 20.0 9.95 20.0 9.95",
+                            "M4.S.5 30.0 11.0 30.0 11.0", "M4.S.5 55.0 50.5 55.0 50.5"])
     assert done.returncode == 1
     assert "drc M4.S.5: 3 markers only here, 2 of them within 0.1 um of a trunk wire; 0 only in the other top" in done.stdout
 
 
 def test_sampled_drc_windows_are_compared_by_count_alone(top):
-    content = result([item("deck")], notes=["the deck ran on 2 of the die's 9 windows; --seed draws others"],
-                     drc_violations=0, drc_stock_markers=2)
-    folder = write(top, "cuamba", "drc", content)
-    (folder / "drc" / "violations.txt").write_text("V2.M3.AUX.2 1.0 1.0 1.1 1.1\nV2.M3.AUX.2 5.0 5.0 5.1 5.1\n")
-    done = compare(top, "drc")
+    done = cuamba_drc(top, ["V2.M3.AUX.2 1.0 1.0 1.1 1.1", "V2.M3.AUX.2 5.0 5.0 5.1 5.1"],
+                      notes=["the deck ran on 2 of the die's 9 windows; --seed draws others"])
     assert done.returncode == 1
     assert "drc V2.M3.AUX.2: 1 to 2 markers (sampled windows, not matched one by one)" in done.stdout
