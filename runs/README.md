@@ -26,3 +26,4 @@ the repository.
 | [2026-12-23-divided-clock-latency.md](2026-12-23-divided-clock-latency.md) | The flow's repair with the divided clock's latency set one corner a session; dont_touch repeaters FIRM; setup moves at shared trunk stages; runs 11 (depth 3) and 12 (depth 4), and depth trials 4 to 6 | The false misses into the scheduler are gone; the depth-3 baseline left the WNS window (-39.6 ps) and no depth reaches it, so the chip is frozen at depth 4 (-50.2 ps, 26 failing endpoints); run 12 meets 17 of 22 bars, area and wire now met, setup missed in the data path; picture in 2026-12-23-full-depth4-cuamba-trunk.png |
 | [2026-12-23-global-route-lift.md](2026-12-23-global-route-lift.md) | The trunk lifted off for the flow's global routing and laid back (run 13); interface stage trials with light steps | The repair had timed the routed trunk as ideal wires on a rebuilt grid; with the hooks the full chip meets 18 of 22 bars (14 failing endpoints against a bar of 13, WNS -35.7 against -50.2 ps), baseline unchanged; the reduced chip misses func slow skew by 0.3 ps; no stage setting reaches the WNS window on several pairs, depth 4 kept |
 | [2026-12-23-reduced-chip-in-ci.md](2026-12-23-reduced-chip-in-ci.md) | The reduced chip on fakeram7_64x21 tables and banks (run 14a), refine rounds checked on their timing (run 14b), and the chain in CI | Die 363 x 268 to 215 x 218 um; the refine then became the critical path (six rounds, 42.0 ps); with the timed check and the detour edge one round gives 29.9 ps and 20 of 22 bars; CI with the chain 16.1 minutes; full run 14 reproduces the baseline and meets 18 of 22 bars as run 13; the fast-corner WNS miss lies on input-port paths whose reference clock carries the trunk's delay cells |
+| [2026-12-23-full-signoff.md](2026-12-23-full-signoff.md) | Sign-off of run 14's baseline and cuamba top, each of placement, routing, antenna, drc, electrical and equiv in a run of its own, drc again on every window | Both tops pass placement, routing, drc (no judged marker in all 1140 windows) and equiv; antenna judges nothing (no rules in the kit); electrical fails on both at the slow corner (11 and 9 pins), the cuamba top's on data nets from the partitions, none at the trunk; drc needed a streamed GDS, which the flow did not write |
