@@ -24,8 +24,8 @@ from a copy of its final DEF, with the three partitions as empty cells
 configuration and adds `files.gds`. A first attempt with the DEF linked
 instead of copied read none of the LEFs, because KLayout looks for them
 relative to the DEF's real folder. It gave 38,231 "Invalid via name"
-warnings and stopped. The six checks then ran as below, the drc on 3 cores and the
-rest on 1 beside it.
+warnings and stopped. The six checks then ran as below, the drc on 3
+cores and the rest on 1 beside it.
 
     signoff run signoff/swchip_gds.toml -j 3 -D variant=full -D top=full -D run=baseline \
       -D period_ps=1200 -D gds=build/top/full/signoff_gds/baseline/results/6_final.gds \
@@ -39,8 +39,11 @@ runs held:
 
     make -f TEST.mk -o baseline -o cuamba VARIANT=full SIGNOFF_CORES=1 release_signoff
 
-It reproduced every verdict, item text and figure of the runs
-above on both tops (98 minutes in all, of which the drc took 44 and 36).
+It reproduced every verdict, item text and figure of the runs above on
+both tops (98 minutes in all, of which the drc took 44 and 36). The
+comparison that ends it, flow/signoff_compare.py, exited with status 2 on
+a copy of these folders with the cuamba top's equiv report removed, with
+that report cut short, and with a drc report from the run without a GDS.
 
 ## 2 Verdicts
 
