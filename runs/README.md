@@ -28,3 +28,4 @@ the repository.
 | [2026-12-23-reduced-chip-in-ci.md](2026-12-23-reduced-chip-in-ci.md) | The reduced chip on fakeram7_64x21 tables and banks (run 14a), refine rounds checked on their timing (run 14b), and the chain in CI | Die 363 x 268 to 215 x 218 um; the refine then became the critical path (six rounds, 42.0 ps); with the timed check and the detour edge one round gives 29.9 ps and 20 of 22 bars; CI with the chain 16.1 minutes; full run 14 reproduces the baseline and meets 18 of 22 bars as run 13; the fast-corner WNS miss lies on input-port paths whose reference clock carries the trunk's delay cells |
 | [2026-12-23-full-replay.md](2026-12-23-full-replay.md) | Both stages of run 14's change list replayed onto fresh databases, full and reduced (`make replay`) | Netlist, placement, trunk wires and every net's wire digest equal at both sizes, 47 s at full size; `--compare` had written into the run's own folder, fixed |
 | [2026-12-23-ir-drop.md](2026-12-23-ir-drop.md) | Static IR drop of the three full partitions and the run-14 baseline top, each against its share | Partitions 0.216 to 0.435% against 1%; the top could not run until the 20 dont_touch repeaters' supply pins, which the flow leaves on no net, were joined in a copy; then 5.67% (VDD, g_buffer[0]) against 4%, missed |
+| [2026-12-23-full-signoff.md](2026-12-23-full-signoff.md) | Sign-off of run 14's baseline and cuamba top, each of placement, routing, antenna, drc, electrical and equiv in a run of its own, drc again on every window | Both tops pass placement, routing, drc (no judged marker in all 1140 windows) and equiv; antenna judges nothing (no rules in the kit); electrical fails on both at the slow corner (11 and 9 pins), the cuamba top's on data nets from the partitions, none at the trunk; drc needed a streamed GDS, which the flow did not write |
