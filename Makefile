@@ -149,4 +149,5 @@ ir_drop:
 
 include flow/chip.mk
 include flow/replay.mk
+include flow/signoff.mk
 include flow/arrangement_b/chip_b.mk

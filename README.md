@@ -137,9 +137,10 @@ runs/2026-12-23-full-replay.md); the reduced run 14b replays the same way.
 On the small case tests/tool/test_replay.py and test_refine.py check it.
 
 Both tops of run 14 end detailed routing with no violation.
-`signoff run --only placement,routing,electrical,equiv` passes placement,
-routing and logic equivalence on both and fails electrical on both (known
-issue 6). Two conditions of the freeze are not met: the packet buffer
+Sign-off (`make release_signoff`, each check in a folder of its own)
+passes placement, routing, drc and logic equivalence on both, fails
+electrical on both on data-path slew, and finds no antenna rule to apply
+(known issue 6). Two conditions of the freeze are not met: the packet buffer
 misses T at its own level (known issue 5), and the baseline's slow WNS of
 -50.2 ps (-0.042 T) lies outside the window of -0.10 T to -0.05 T (known
 issue 21).
@@ -210,11 +211,20 @@ Where an issue has a history, the run record that holds it is named.
    three high-fanout selects on branch trial/pkt-buffer-selects, not frozen
    since it changes the baseline's failing paths. Records:
    runs/2026-12-21-partitions-t1200.md, runs/2026-12-22-packet-buffer-attempts.md.
-6. Sign-off's electrical check fails on both full tops on slew: run 14's
-   baseline on 11 pins at SS (worst u_rootmux/mux/B2, 404.9 ps), the cuamba
-   top on 9 (worst place3493/A, 395.9 ps), none on a trunk net. Its drc, lvs,
-   antenna, power and timing checks were not run, since drc alone takes most
-   of an hour at a top. Record: runs/2026-12-23-reduced-chip-in-ci.md.
+6. Sign-off's electrical check fails on both full tops of run 14 at the
+   slow corner, over the 320 ps slew limit: the baseline has 11 pins at SS
+   and 3 at TT and FF (worst u_rootmux/mux/B2, 404.9 ps, on test_mode), the
+   cuamba top 9 at SS and 1 at TT (worst place3493/A, 395.9 ps), all
+   placement buffers on data nets that a partition drives, none on a trunk
+   cell or net. Placement, routing, drc and equivalence pass on both tops;
+   drc over all 1140 windows finds no judged marker on either, and 63 of
+   the cuamba top's 981 stock markers that the baseline lacks lie within
+   0.1 um of a trunk wire, all in rules that the baseline breaks too.
+   Antenna judges nothing, because the kit's LEFs hold no antenna rules.
+   The flow writes no GDS, so `make release_signoff` (flow/signoff.mk)
+   streams one for each top; signoff's own drc samples 228 windows, and the
+   whole-die figures come from a run with the sample raised. lvs, power and
+   timing were not run by sign-off. Record: runs/2026-12-23-full-signoff.md.
 7. The partitions are hardened at 56 to 58% utilization against the 65%
    planned. At a core utilization of 63% the parser missed T (-17.5 and
    -24.7 ps) and the packet buffer's global routing stopped on congestion
