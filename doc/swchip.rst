@@ -842,3 +842,60 @@ SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
 flow scripts. ``flow/freeze.py check`` names every file that changed since,
 and ``make full`` ends with it. The tool's own configuration of the chip
 (flow/top/cuamba_*.toml and cuamba_tree.tcl) is not frozen.
+
+12 Arrangement B
+================
+
+Arrangement B is frozen as a block that the tool has never run on. It uses
+the partition and top-level flows of arrangement A through
+flow/arrangement_b/chip_b.mk, with its views in build/partition/full_b
+(``make full_b``). The header parser's netlist does not depend on the
+arrangement, so B links A's parser run and views. The packet buffer and
+the scheduler take a third parser's rings under SWCHIP_ARRANGEMENT_B and
+are hardened again at T = 1200 ps, as listed below (run B1,
+runs/2026-12-23-arrangement-b-freeze.md).
+
+============ ====== ======= ====== ========== ===== ================ ===============
+Kind         Copies Plan    Cells  Die (um)   Util. Setup slow/fast  Hold slow/fast
+                                                    (ps)             (ps)
+============ ====== ======= ====== ========== ===== ================ ===============
+hdr_parser   6      12,000  12,779 70 x 70    58 %  +6.7 / +170.9    +76.8 / +12.8
+pkt_buffer   2      16,000  23,985 150 x 88   51 %  -161.0 / -50.3   +42.7 / +5.2
+out_sched    1      14,000  19,432 77 x 77    56 %  +125.9 / +196.8  +48.8 / +15.7
+============ ====== ======= ====== ========== ===== ================ ===============
+
+The packet buffer's core is 48% of its cells at an aspect of 0.58, against
+A's 55% and 0.45, because a third input's logic and pins crowd the left
+edge: at A's settings its global routing overflowed. It misses T by
+161 ps at its own level, as A's misses by 34.9 ps.
+
+The nine instances stand on a grid of three columns and three rows. The
+buffers are at both ends of the middle row, each with its three parsers
+beside, above and below it, and the scheduler is at the top middle,
+farthest from the clock ports. The bottom row is mirrored about x and the
+right column about y. The die is 463.5 x 326.2 um with 21 um channels.
+
+The stock baseline (run B1) was built at IFACE_DEPTH 3, 4 and 5 and
+judged flat. At depths 3 and 4 its slow-corner WNS is set by the root
+reset, which runs from u_root_rstsync across the die into every partition
+(-433.8 ps at depth 4), not by the interface stage, and at depth 5 the
+interface paths are worse still, so no depth brings it into the window of
+-120 ps to -60 ps. The inter-partition paths fail on five or six pairs at
+each depth, as listed below (slack in ps at the slow corner). Depth 2, and
+depth 2 with one light step, were still running when B was frozen.
+
+===== ========= ================= ========= =====
+Depth Chip WNS  Inter-partition   Failing   Pairs
+                WNS               endpoints
+===== ========= ================= ========= =====
+3     -426.4    -175.7            255       5
+4     -433.8    -235.4            416       5
+5     -362.4    -362.4            1035      6
+===== ========= ================= ========= =====
+
+IFACE_DEPTH for B is frozen at 4, the default of SWCHIP_IFACE_DEPTH and
+A's depth, with its baseline and noise run, which came out identical. The
+manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
+holds B's sources and flow settings, ``make freeze_b`` checks it, and
+``make full_b`` rebuilds B from committed files. No cuamba-cts command has
+run on B.

@@ -170,7 +170,29 @@ place of the noise run as in tests/chain. It meets 20 of 22 bars.
 
 ## 5 Arrangement B
 
-Arrangement B is being frozen as a held-out block; no cuamba-cts run has been made on it.
+Arrangement B (six parsers, two packet buffers, one scheduler; 144,076
+partition cells as placed against 118,000 planned) is frozen as a held-out
+block, and no cuamba-cts command has been run on it
+(runs/2026-12-23-arrangement-b-freeze.md, swchip datasheet section 12). It
+reuses A's header parser and hardens its own packet buffer and scheduler
+(`make full_b`, manifest flow/frozen_b.txt, `make freeze_b`). Its stock
+baseline at IFACE_DEPTH 4 (run B1), with the noise run identical to it,
+reads:
+
+| Figure | Baseline B1 |
+|---|---|
+| Leaf skew, func slow / fast (ps) | 780.3 / 382.7 |
+| Leaf skew, test slow / fast (ps) | 760.5 / 392.5 |
+| Inter-partition setup failing endpoints | 416, on five parser-to-buffer pairs (worst -235.4 ps) |
+| Inter-partition hold violations | 34 |
+| Setup WNS / TNS, slow | -433.8 ps / -2226.5 ns (root reset path) |
+| Top-level cell area | 689.3 um2 |
+| Wire length | 455,001 um |
+
+B misses two conditions of its freeze (known issue 27): its packet buffer
+closes at -161.0 ps at its own level, and the chip's slow WNS, set by the
+root reset, lies outside the window of -0.10 T to -0.05 T at every depth
+tried.
 
 ## 6 Known issues
 
@@ -247,8 +269,11 @@ Where an issue has a history, the run record that holds it is named.
     runs/2026-12-22-reduced-chain-and-trunk-checks.md.
 12. `cuamba-cts eco` is not built. It exits with status 2 and "not
     supported in this release".
-13. Arrangement B's partitions synthesize 19% (buffer) and 26% (scheduler)
-    over their plans, and arrangement B has not been placed.
+13. Arrangement B's partitions place 43% (packet buffer, 23,985 cells) and
+    44% (scheduler, 19,432 cells) over A's masters, so B holds 144,076
+    partition cells as placed against the 118,000 that the requirements
+    give; the RTL was neither padded nor cut to meet the plan. Record:
+    runs/2026-12-23-arrangement-b-freeze.md.
 14. Static IR drop (`make ir_drop`) meets the partitions' 3% share
     (hdr_parser 0.216%, pkt_buffer 0.435%, out_sched 0.215%) and misses
     the top grid's 2% on the run-14 baseline: 5.67% on VDD at g_buffer[0]
@@ -323,3 +348,15 @@ Where an issue has a history, the run record that holds it is named.
     sessions, so the tool uses more cores than it is given.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
+27. Arrangement B misses two conditions of its freeze. Its packet buffer
+    takes three parsers and places 23,985 cells (plan 16,000); at A's core
+    settings its global routing overflowed, at 48% and aspect 0.55 the
+    repair after global routing stopped on an OpenROAD fault (GRT-0183),
+    and at 48% and 0.58 it routed and closed at -161.0 ps slow and -50.3
+    ps fast setup. The chip's slow WNS is set by the root reset's paths
+    from u_root_rstsync across the 463 um die into the buffers (-433.8 ps
+    at depth 4), which the interface depth does not move. Whole depths 3,
+    4 and 5 all leave it outside the window of -120 to -60 ps (at depth 5
+    the interface paths are worse still); runs at depth 2 and at depth 2
+    with one light step had not finished at the freeze. A pipelined reset
+    per partition, RTL that A shares, was not tried. Record: runs/2026-12-23-arrangement-b-freeze.md.

@@ -27,5 +27,7 @@ the repository.
 | [2026-12-23-global-route-lift.md](2026-12-23-global-route-lift.md) | The trunk lifted off for the flow's global routing and laid back (run 13); interface stage trials with light steps | The repair had timed the routed trunk as ideal wires on a rebuilt grid; with the hooks the full chip meets 18 of 22 bars (14 failing endpoints against a bar of 13, WNS -35.7 against -50.2 ps), baseline unchanged; the reduced chip misses func slow skew by 0.3 ps; no stage setting reaches the WNS window on several pairs, depth 4 kept |
 | [2026-12-23-reduced-chip-in-ci.md](2026-12-23-reduced-chip-in-ci.md) | The reduced chip on fakeram7_64x21 tables and banks (run 14a), refine rounds checked on their timing (run 14b), and the chain in CI | Die 363 x 268 to 215 x 218 um; the refine then became the critical path (six rounds, 42.0 ps); with the timed check and the detour edge one round gives 29.9 ps and 20 of 22 bars; CI with the chain 16.1 minutes; full run 14 reproduces the baseline and meets 18 of 22 bars as run 13; the fast-corner WNS miss lies on input-port paths whose reference clock carries the trunk's delay cells |
 | [2026-12-23-full-replay.md](2026-12-23-full-replay.md) | Both stages of run 14's change list replayed onto fresh databases, full and reduced (`make replay`) | Netlist, placement, trunk wires and every net's wire digest equal at both sizes, 47 s at full size; `--compare` had written into the run's own folder, fixed |
-| [2026-12-23-ir-drop.md](2026-12-23-ir-drop.md) | Static IR drop of the three full partitions and the run-14 baseline top, each against its share | Partitions 0.216 to 0.435% against 1%; the top could not run until the 20 dont_touch repeaters' supply pins, which the flow leaves on no net, were joined in a copy; then 5.67% (VDD, g_buffer[0]) against 4%, missed |
+| [2026-12-23-ir-drop.md](2026-12-23-ir-drop.md) | Static IR drop of the three full partitions and the run-14 baseline top, each against its share | Partitions 0.216 to 0.435% against 1% (the shares were later set to the plan's 3% and 2%); the top could not run until the 20 dont_touch repeaters' supply pins, which the flow leaves on no net, were joined in a copy; then 5.67% (VDD, g_buffer[0]) against 4%, missed |
 | [2026-12-23-full-signoff.md](2026-12-23-full-signoff.md) | Sign-off of run 14's baseline and cuamba top, each of placement, routing, antenna, drc, electrical and equiv in a run of its own, drc again on every window | Both tops pass placement, routing, drc (no judged marker in all 1140 windows) and equiv; antenna judges nothing (no rules in the kit); electrical fails on both at the slow corner (11 and 9 pins), the cuamba top's on data nets from the partitions, none at the trunk; drc needed a streamed GDS, which the flow did not write |
+| [2026-12-23-release-plan-trials.md](2026-12-23-release-plan-trials.md) | Causes of run 14's missed bars read from the judge's sessions; a changed plan worked through on cases; two trials on the trunk's legs to uncounted synchronizers | The setup loss is in the data path after repair (13 + 1 endpoints), the tool's timing 29 ps optimistic there; the port paths stay 3.1 ps short at fast with no shared delay cell; nine faults in the plan (design review R17 to R25); neither wire trial kept |
+| [2026-12-23-arrangement-b-freeze.md](2026-12-23-arrangement-b-freeze.md) | Arrangement B's partitions, floorplan, start database, stock baseline at several interface depths and noise run; no cuamba-cts run | A's parser reused; the packet buffer routes at 48% and aspect 0.58 and closes at -161.0 ps; the chip's WNS is the root reset path (-433.8 ps at depth 4), outside the window at every depth; B frozen at depth 4 with 416 failing inter-partition endpoints on five pairs; picture in 2026-12-23-arrangement-b-baseline.png |
