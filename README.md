@@ -176,8 +176,8 @@ block, and no cuamba-cts command has been run on it
 (runs/2026-12-23-arrangement-b-freeze.md, swchip datasheet section 12). It
 reuses A's header parser and hardens its own packet buffer and scheduler
 (`make full_b`, manifest flow/frozen_b.txt, `make freeze_b`). Its stock
-baseline at IFACE_DEPTH 4 (run B1), with the noise run identical to it,
-reads:
+baseline at IFACE_DEPTH 4 (run B1, with the flow files of commit 1c5654e),
+with the noise run identical to it, reads:
 
 | Figure | Baseline B1 |
 |---|---|
