@@ -881,8 +881,10 @@ reset, which runs from u_root_rstsync across the die into every partition
 (-433.8 ps at depth 4), not by the interface stage, and at depth 5 the
 interface paths are worse still, so no depth brings it into the window of
 -120 ps to -60 ps. The inter-partition paths fail on five or six pairs at
-each depth, as listed below (slack in ps at the slow corner). Depth 2, and
-depth 2 with one light step, were still running when B was frozen.
+each depth, as listed below (slack in ps at the slow corner). At depth 2
+the inter-partition WNS (-85.1 ps, four pairs) lies inside the window while
+the chip's does not. Depth 2 has no noise run, and runs with one light step
+at depths 2 and 3 had not finished when B was frozen.
 
 ===== ========= ================= ========= =====
 Depth Chip WNS  Inter-partition   Failing   Pairs
@@ -891,6 +893,7 @@ Depth Chip WNS  Inter-partition   Failing   Pairs
 3     -426.4    -175.7            255       5
 4     -433.8    -235.4            416       5
 5     -362.4    -362.4            1035      6
+2     -388.8    -85.1             938       4
 ===== ========= ================= ========= =====
 
 IFACE_DEPTH for B is frozen at 4, the default of SWCHIP_IFACE_DEPTH and

@@ -355,8 +355,10 @@ Where an issue has a history, the run record that holds it is named.
     and at 48% and 0.58 it routed and closed at -161.0 ps slow and -50.3
     ps fast setup. The chip's slow WNS is set by the root reset's paths
     from u_root_rstsync across the 463 um die into the buffers (-433.8 ps
-    at depth 4), which the interface depth does not move. Whole depths 3,
-    4 and 5 all leave it outside the window of -120 to -60 ps (at depth 5
-    the interface paths are worse still); runs at depth 2 and at depth 2
-    with one light step had not finished at the freeze. A pipelined reset
+    at depth 4), which the interface depth does not move. Whole depths 2
+    to 5 all leave it outside the window of -120 to -60 ps (at depth 5
+    the interface paths are worse still). At depth 2 the inter-partition
+    WNS (-85.1 ps, four pairs) lies inside the window, but that run has no
+    noise run and was judged after the freeze, so B stays at depth 4. Runs
+    with one light step at depths 2 and 3 had not finished. A pipelined reset
     per partition, RTL that A shares, was not tried. Record: runs/2026-12-23-arrangement-b-freeze.md.

@@ -90,8 +90,9 @@ partitions, from the judge's endpoint list.
 | 3 | -426.4 | -1936.9 | -175.7 | 255 | 5 |
 | 4 | -433.8 | -2226.5 | -235.4 | 416 | 5 |
 | 5 | -362.4 | -1065.9 | -362.4 | 1035 | 6 |
-| 2 | not finished at the freeze | | | | |
+| 2 | -388.8 | -1483.4 | -85.1 | 938 | 4 |
 | 2 + 1 light | not finished at the freeze | | | | |
+| 3 + 1 light | not finished at the freeze | | | | |
 
 At depth 4 the failing endpoints lie on five pairs: g_parser[1] to
 g_buffer[0] (80, worst -235.4), g_parser[2] to g_buffer[0] (94, -157.3),
@@ -110,11 +111,17 @@ TNS. At depth 3 the chip's WNS (-426.4 ps) is also no interface path,
 which points to the same reset path (not read), and at depth 5 the
 interface path is worse than it. The interface depth does not shorten the
 reset path, so no depth tried reaches the freeze's window of -120 to -60 ps for
-the chip's WNS. The attempts were whole depths 3, 4 and 5; a
-shallower whole depth 2, and depth 2 with one light step (IFACE_TAIL, one
-XOR level), which changes the stage by less than a whole step, were still
-running when B was frozen (the light step's global placement had passed
-3,700 iterations at 31% overflow). A remedy
+the chip's WNS. The attempts were whole depths 2 to 5. At depth 2 the inter-partition
+WNS, -85.1 ps on four pairs (g_parser[2] to g_buffer[0] -85.1,
+g_parser[1] to g_buffer[0] -75.7, g_parser[3] to g_buffer[1] -74.4,
+g_parser[5] to g_buffer[1] -49.3), lies inside the window, while the
+chip's WNS is the reset path at -388.8 ps. Depth 2 was judged after the
+freeze commit and has no noise run, so B stays frozen at depth 4; moving
+it to depth 2 would need a noise run and a new manifest before any tool
+run on B. Runs with one light step (IFACE_TAIL, one XOR level) at depths 2
+and 3, which change the stage by less than a whole step, had not finished
+routing when this record was written, so no attempt that changes anything
+but the whole-step depth has a figure. A remedy
 would change the reset's distribution (a pipelined reset per partition),
 which is RTL that A shares and was not tried.
 
