@@ -82,7 +82,7 @@ judge's tests, the chip's testbench on the reduced variant, the reduced
 chip's chain (`make test_chain`: its partitions, start database, stock
 baseline, cuamba run and judge, and the bars in tests/chain), and the
 planted faults of faults/table.csv, each of which must be caught by its
-check. On clean clones it took 16.1 and 18.4 minutes (known issue 11).
+check. On clean clones of an idle machine it took 16.1 and 18.4 minutes (known issue 11).
 `make unit` runs the pure Python tests alone, and `make tool` the tests
 that call OpenROAD. With CHAIN_TOP_DIR=build/top/full,
 tests/chain/test_held_objects.py checks the full chip's dont_touch nets and
@@ -265,7 +265,12 @@ Where an issue has a history, the run record that holds it is named.
 11. CI is near its twenty minutes: 16.1 and 18.4 minutes on clean clones of
     6b1597b and f59656d, with the reduced chain ending last. Load has added
     about 25% to the chain before, and CI took up to 21.5 minutes on the
-    earlier machine. Records: runs/2026-12-23-reduced-chip-in-ci.md,
+    earlier machine. On 23 December `.ci/run` on clean clones passed on
+    3f4f5f2 in 40.7 minutes and on 78c7bbc in 26.3 minutes (691 + 10
+    passed, 1 strict expected failure, the chain's 32 passed and 2 strict
+    expected failures, 16570 testbench checks, 4 planted faults caught),
+    both beside arrangement B's routing runs, so neither time is that of
+    an idle machine. Records: runs/2026-12-23-reduced-chip-in-ci.md,
     runs/2026-12-22-reduced-chain-and-trunk-checks.md.
 12. `cuamba-cts eco` is not built. It exits with status 2 and "not
     supported in this release".
