@@ -853,13 +853,13 @@ def command_replay(args):
                              "netlist, placement and routing digest differs from the one the stage expects") from None
         raise
     if args.compare:
-        differences = openroad.compare(config, out_db, args.compare,
-                                       out_dir=out_db.parent / f"compare_{args.stage}")
+        snapshots = out_db.parent / f"compare_{args.stage}"
+        differences = openroad.compare(config, out_db, args.compare, out_dir=snapshots)
         for line in differences[:REPLAY_LINES]:
             print(f"cuamba-cts replay: difference: {line}")
         if len(differences) > REPLAY_LINES:
             print(f"cuamba-cts replay: {len(differences) - REPLAY_LINES} more differences, "
-                  f"in the snapshots under {out_db.parent / f'compare_{args.stage}'}")
+                  f"in the snapshots under {snapshots}")
         counts = differences.counts
         print(f"cuamba-cts replay: stage {args.stage} against {args.compare}: "
               f"{counts['instances']} instances, {counts['nets']} connected nets "

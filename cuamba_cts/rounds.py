@@ -253,26 +253,25 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
 # Bars
 # ------------------------------------------------------------------
 
+def _counted(counts, what):
+    """One sentence for a bar counted over every mode and corner, or none."""
+    counts = {key: count for key, count in sorted(counts.items()) if count}
+    if not counts:
+        return []
+    return [f"{sum(counts.values())} {what} ("
+            + ", ".join(f"{count} in {mode}/{corner}" for (mode, corner), count in counts.items()) + ")"]
+
+
 def missed_bars(analysis, timings):
     """One sentence per missed bar, each bar taken over every mode and corner."""
     missed = []
     for (mode, corner), skew in sorted(analysis.skews.items()):
         if skew > analysis.bound + 1e-9:
             missed.append(f"leaf skew {skew:.1f} ps over {analysis.bound:.1f} ps in {mode}/{corner}")
-    electrical = {key: len(timing["electrical"]) for key, timing in sorted(timings.items())
-                  if timing["electrical"]}
-    if electrical:
-        missed.append(f"{sum(electrical.values())} trunk electrical violations ("
-                      + ", ".join(f"{count} in {mode}/{corner}"
-                                  for (mode, corner), count in electrical.items()) + ")")
-    holds = {}
-    for key, timing in sorted(timings.items()):
-        count = sum(1 for path in timing["paths"]
-                    if path["hold_ps"] is not None and path["hold_ps"] < 0.0)
-        if count:
-            holds[key] = count
-    if holds:
-        missed.append(f"{sum(holds.values())} inter-partition hold violations ("
-                      + ", ".join(f"{count} in {mode}/{corner}"
-                                  for (mode, corner), count in holds.items()) + ")")
+    missed += _counted({key: len(timing["electrical"]) for key, timing in timings.items()},
+                       "trunk electrical violations")
+    missed += _counted({key: sum(1 for path in timing["paths"]
+                                 if path["hold_ps"] is not None and path["hold_ps"] < 0.0)
+                        for key, timing in timings.items()},
+                       "inter-partition hold violations")
     return missed
