@@ -86,18 +86,20 @@ faults:
 # Full-size runs, outside CI
 # ==================================================================
 
-# Every full-size result from committed files: partitions and their views,
-# the start database, the stock baseline and noise run, the cuamba run,
-# the judge, the figure table, the picture, the replay of the change list
-# and the baseline's sign-off.
+# Every full-size result from committed files: partitions and their views
+# (the kinds side by side), the start database, the stock baseline and
+# noise run, the cuamba run, the judge (the three runs side by side), the
+# figure table, the pictures, the replay of the change list and the
+# baseline's sign-off.
 # The comparison exits 1 on a missed bar, which the known issues list, so
 # only its failure (exit 2) stops the target. The sign-off comes last,
 # because its electrical check fails on the baseline (known issue 6).
 full:
+	$(MAKE) -j 3 $(TOP_KINDS:%=full_partition_%)
 	$(MAKE) partitions VARIANT=full
 	$(MAKE) top_place VARIANT=full
 	$(MAKE) -j 3 baseline noise cuamba VARIANT=full TOP_CORES=5
-	$(MAKE) judge_baseline judge_noise judge_cuamba VARIANT=full
+	$(MAKE) -j 3 judge_baseline judge_noise judge_cuamba VARIANT=full TOP_CORES=3
 	$(PYTHON) flow/judge/judge.py compare build/top/full/judge/baseline/judge.json \
 	  build/top/full/judge/noise/judge.json build/top/full/judge/cuamba/judge.json \
 	  > build/top/full/judge/compare.txt; status=$$?; cat build/top/full/judge/compare.txt; \
@@ -105,6 +107,13 @@ full:
 	$(MAKE) leg_rounds offsets top_figures top_picture top_picture_routed replay VARIANT=full
 	python3 flow/freeze.py check
 	$(MAKE) top_signoff VARIANT=full
+
+# The three kinds are hardened side by side, each with the cores that
+# `make partitions` gives it, so that the serial `make partitions` after
+# them finds every stage's stamp current and only checks the views.
+full_partition_%:
+	$(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$* VARIANT=full \
+	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(PARTITION_CORES) all
 
 # The cuamba top as judged, routed, with its trunk. top_picture in
 # flow/chip.mk draws the tool's trunk database, where the clock input's net
