@@ -92,48 +92,51 @@ cells through the chain.
 
 ### 4.1 Full chip
 
-The full-size figures come from run 14 (runs/2026-12-23-reduced-chip-in-ci.md),
-`make full` at commit 23972ef, on the chip frozen at T = 1200 ps,
-IFACE_DEPTH = 4 and no light step (flow/frozen.txt). The judged rows are
-those of `judge.py compare` in build/top/full/judge/compare.txt. The noise
-run came out identical to the baseline, so every noise band is zero (known
-issue 3). The bars of arrangement A are listed below, 18 of the 22 judged
-ones met.
+Release 1.0 is commit 158adfd. Its figures come from run 15
+(runs/2026-12-24-release-1.0.md), `make full` on a fresh clone of that
+commit with an empty build folder, which rebuilt every partition, view,
+database and judge report in 1 h 35 min. The chip is frozen at
+T = 1200 ps, IFACE_DEPTH = 4 and no light step (flow/frozen.txt). The judged
+rows are those of `judge.py compare` in build/top/full/judge/compare.txt, and
+they equal run 14's in every figure. The noise run came out identical to the
+baseline, so every noise band is zero (known issue 3). The bars of
+arrangement A are listed below, 18 of the 22 judged ones met.
 
 | Figure | cuamba | Baseline | Bar | Result | Run | Issue |
 |---|---|---|---|---|---|---|
-| Leaf skew, func slow (ps) | 31.91 | 544.422 | <= 36 | met | 14 | |
-| Leaf skew, func fast (ps) | 18.586 | 257.812 | <= 36 | met | 14 | |
-| Leaf skew, test slow (ps) | 27.741 | 556.494 | <= 36 | met | 14 | |
-| Leaf skew, test fast (ps) | 27.891 | 275.583 | <= 36 | met | 14 | |
-| Trunk electrical violations | 0 | 0 | 0 | met | 14 | |
-| Inter-partition hold violations | 0 | 31 | 0 (+0 listed) | met | 14 | |
-| Inter-partition setup failing endpoints | 14 | 26 | <= 13 | missed | 14 | 1 |
-| Top-level cell area (um2) | 339.014 | 355.038 | <= 362.1384 | met | 14 | |
-| Wire length (um) | 194838 | 194625 | <= 194625 | missed | 14 | 2 |
-| Power, typical (W) | 0.0438469 | 0.0439401 | <= 0.0439401 | met | 14 | |
-| Setup WNS, slow (ps) | -35.6968 | -50.1643 | >= -50.1643 | met | 14 | |
-| Setup TNS, slow (ps) | -242.159 | -673.481 | >= -673.481 | met | 14 | |
-| Hold WNS, slow (ps) | 45.0237 | -263.529 | >= -263.529 | met | 14 | |
-| Hold TNS, slow (ps) | 0 | -2061.18 | >= -2061.18 | met | 14 | |
-| Setup WNS, fast (ps) | 408.256 | 426.06 | >= 426.06 | missed | 14 | 2 |
-| Setup TNS, fast (ps) | 0 | 0 | >= 0 | met | 14 | |
-| Hold WNS, fast (ps) | 15.4687 | -120.171 | >= -120.171 | met | 14 | |
-| Hold TNS, fast (ps) | 0 | -876.424 | >= -876.424 | met | 14 | |
-| Setup WNS, typical (ps) | 290.091 | 306.122 | >= 306.122 | missed | 14 | 2 |
-| Setup TNS, typical (ps) | 0 | 0 | >= 0 | met | 14 | |
-| Hold WNS, typical (ps) | 34.362 | -166.608 | >= -166.608 | met | 14 | |
-| Hold TNS, typical (ps) | 0 | -1112.49 | >= -1112.49 | met | 14 | |
-| Tool run time, rerouting excluded (s) | 340.4 (build 228.1, refine 112.3) | | < 1200 | met | 14 | |
-| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | 14, `make replay` | |
+| Leaf skew, func slow (ps) | 31.91 | 544.422 | <= 36 | met | 15 | |
+| Leaf skew, func fast (ps) | 18.586 | 257.812 | <= 36 | met | 15 | |
+| Leaf skew, test slow (ps) | 27.741 | 556.494 | <= 36 | met | 15 | |
+| Leaf skew, test fast (ps) | 27.891 | 275.583 | <= 36 | met | 15 | |
+| Trunk electrical violations | 0 | 0 | 0 | met | 15 | |
+| Inter-partition hold violations | 0 | 31 | 0 (+0 listed) | met | 15 | |
+| Inter-partition setup failing endpoints | 14 | 26 | <= 13 | missed | 15 | 1 |
+| Top-level cell area (um2) | 339.014 | 355.038 | <= 362.1384 | met | 15 | |
+| Wire length (um) | 194838 | 194625 | <= 194625 | missed | 15 | 2 |
+| Power, typical (W) | 0.0438469 | 0.0439401 | <= 0.0439401 | met | 15 | |
+| Setup WNS, slow (ps) | -35.6968 | -50.1643 | >= -50.1643 | met | 15 | |
+| Setup TNS, slow (ps) | -242.159 | -673.481 | >= -673.481 | met | 15 | |
+| Hold WNS, slow (ps) | 45.0237 | -263.529 | >= -263.529 | met | 15 | |
+| Hold TNS, slow (ps) | 0 | -2061.18 | >= -2061.18 | met | 15 | |
+| Setup WNS, fast (ps) | 408.256 | 426.06 | >= 426.06 | missed | 15 | 2 |
+| Setup TNS, fast (ps) | 0 | 0 | >= 0 | met | 15 | |
+| Hold WNS, fast (ps) | 15.4687 | -120.171 | >= -120.171 | met | 15 | |
+| Hold TNS, fast (ps) | 0 | -876.424 | >= -876.424 | met | 15 | |
+| Setup WNS, typical (ps) | 290.091 | 306.122 | >= 306.122 | missed | 15 | 2 |
+| Setup TNS, typical (ps) | 0 | 0 | >= 0 | met | 15 | |
+| Hold WNS, typical (ps) | 34.362 | -166.608 | >= -166.608 | met | 15 | |
+| Hold TNS, typical (ps) | 0 | -1112.49 | >= -1112.49 | met | 15 | |
+| Tool run time, rerouting excluded (s) | 768.3 (build 622.3, refine 146.0), on a loaded machine | | < 1200 | met | 15 | |
+| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | 15, `make replay` | |
 
 The stock tree clocks the scheduler, behind the divider, at 1094.9 ps
 against 550.5 to 584.9 ps for the other partitions (judged leaf arrival,
-func, slow). The tool's run time comes from the cuamba run's stamps. Both
-stages of run 14's change list replay onto fresh copies of the start and
+func, slow). The tool's run time comes from the cuamba run's stamps; run
+14 took 340.4 s on a lighter machine. Both
+stages of run 15's change list replay onto fresh copies of the start and
 routed databases with no difference in netlist, placement, trunk wires or
-the digest of every net's wiring, in 47 s (`make replay VARIANT=full`,
-runs/2026-12-23-full-replay.md); the reduced run 14b replays the same way.
+the digest of every net's wiring, in 49 s (`make replay VARIANT=full`,
+runs/2026-12-23-full-replay.md for run 14); the reduced run 14b replays the same way.
 On the small case tests/tool/test_replay.py and test_refine.py check it.
 
 Both tops of run 14 end detailed routing with no violation.

@@ -31,3 +31,4 @@ the repository.
 | [2026-12-23-full-signoff.md](2026-12-23-full-signoff.md) | Sign-off of run 14's baseline and cuamba top, each of placement, routing, antenna, drc, electrical and equiv in a run of its own, drc again on every window | Both tops pass placement, routing, drc (no judged marker in all 1140 windows) and equiv; antenna judges nothing (no rules in the kit); electrical fails on both at the slow corner (11 and 9 pins), the cuamba top's on data nets from the partitions, none at the trunk; drc needed a streamed GDS, which the flow did not write |
 | [2026-12-23-release-plan-trials.md](2026-12-23-release-plan-trials.md) | Causes of run 14's missed bars read from the judge's sessions; a changed plan worked through on cases; two trials on the trunk's legs to uncounted synchronizers | The setup loss is in the data path after repair (13 + 1 endpoints), the tool's timing 29 ps optimistic there; the port paths stay 3.1 ps short at fast with no shared delay cell; nine faults in the plan (design review R17 to R25); neither wire trial kept |
 | [2026-12-23-arrangement-b-freeze.md](2026-12-23-arrangement-b-freeze.md) | Arrangement B's partitions, floorplan, start database, stock baseline at several interface depths and noise run; no cuamba-cts run | A's parser reused; the packet buffer routes at 48% and aspect 0.58 and closes at -161.0 ps; the chip's WNS is the root reset path (-433.8 ps at depth 4), outside the window at every depth; B frozen at depth 4 with 416 failing inter-partition endpoints on five pairs; picture in 2026-12-23-arrangement-b-baseline.png |
+| [2026-12-24-release-1.0.md](2026-12-24-release-1.0.md) | Release 1.0: `make full` on a fresh clone of 158adfd with an empty build folder (run 15) | Every partition, database and judged figure equal to run 14's, 18 of 22 bars; 1 h 35 min with the partitions side by side; replay equal at both stages; the routed picture the same file |
