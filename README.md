@@ -139,9 +139,9 @@ the digest of every net's wiring, in 49 s (`make replay VARIANT=full`,
 runs/2026-12-23-full-replay.md for run 14); the reduced run 14b replays the same way.
 On the small case tests/tool/test_replay.py and test_refine.py check it.
 
-Both tops of run 14 end detailed routing with no violation.
-Sign-off (`make release_signoff`, each check in a folder of its own)
-passes placement, routing, drc and logic equivalence on both, fails
+Both tops of runs 14 and 15 end detailed routing with no violation.
+Sign-off of run 15 (`make release_signoff`, each check in a folder of its
+own) passes placement, routing, drc and logic equivalence on both, fails
 electrical on both on data-path slew, and finds no antenna rule to apply
 (known issue 6). Two conditions of the freeze are not met: the packet buffer
 misses T at its own level (known issue 5), and the baseline's slow WNS of

@@ -73,7 +73,25 @@ routing pass there. Every step before it ended with status 0, and the
 judge's comparison exits 1 on the four missed bars, which the target
 accepts.
 
+## Sign-off of both tops
+
+`make release_signoff VARIANT=full` ran after `make full` in the same
+clone (42 min, 00:24 to 01:07 UTC), each check in a folder of its own.
+Its results are those of run 14 (runs/2026-12-23-full-signoff.md):
+
+| Check | Baseline | cuamba |
+|---|---|---|
+| placement | pass | pass |
+| routing | pass | pass |
+| antenna | not applicable (no antenna rules in the kit) | not applicable |
+| drc (sampled windows) | pass, 936 s | pass, 989 s |
+| electrical | fail: 11 pins over 320 ps at SS, 3 at TT and FF (worst u_rootmux/mux/B2, 404.9 ps) | fail: 9 pins at SS, 1 at TT (worst place3493/A, 395.9 ps) |
+| equiv | pass | pass |
+
+Every pin over the limit in the cuamba top is an input of a placement
+buffer on a data net, none on the trunk (known issue 6).
+
 ## Not done in this run
 
-The sign-off of both tops with drc and equivalence (`make
-release_signoff`) and the IR-drop analysis were not part of `make full`.
+The IR-drop analysis (`make ir_drop`) was not run on the release's
+databases.
