@@ -195,7 +195,7 @@ with the noise run identical to it, reads:
 B misses two conditions of its freeze (known issue 27): its packet buffer
 closes at -161.0 ps at its own level, and the chip's slow WNS, set by the
 root reset, lies outside the window of -0.10 T to -0.05 T at every depth
-tried.
+tried and with one light step at depth 2 (run B2, -396.4 ps).
 
 ## 6 Known issues
 
@@ -367,6 +367,10 @@ Where an issue has a history, the run record that holds it is named.
     to 5 all leave it outside the window of -120 to -60 ps (at depth 5
     the interface paths are worse still). At depth 2 the inter-partition
     WNS (-85.1 ps, four pairs) lies inside the window, but that run has no
-    noise run and was judged after the freeze, so B stays at depth 4. Runs
-    with one light step at depths 2 and 3 had not finished. A pipelined reset
-    per partition, RTL that A shares, was not tried. Record: runs/2026-12-23-arrangement-b-freeze.md.
+    noise run and was judged after the freeze, so B stays at depth 4. Depth
+    2 with one light step (run B2) gave -396.4 ps, the same reset path,
+    with the inter-partition WNS at -181.6 ps on four pairs. On that path
+    the stock tree clocks the synchronizer 298 ps after the packet
+    buffer's registers and the reset spreads 853 ps inside the buffer, so
+    it would read about -115 ps with equal clocks. A pipelined reset per
+    partition, RTL that A shares, was not tried. Record: runs/2026-12-23-arrangement-b-freeze.md.

@@ -91,8 +91,8 @@ partitions, from the judge's endpoint list.
 | 4 | -433.8 | -2226.5 | -235.4 | 416 | 5 |
 | 5 | -362.4 | -1065.9 | -362.4 | 1035 | 6 |
 | 2 | -388.8 | -1483.4 | -85.1 | 938 | 4 |
-| 2 + 1 light | not finished at the freeze | | | | |
-| 3 + 1 light | not finished at the freeze | | | | |
+| 2 + 1 light (run B2, 24 December) | -396.4 | -1937.8 | -181.6 | 1091 | 4 |
+| 3 + 1 light | not finished at the freeze, not run again | | | | |
 
 At depth 4 the failing endpoints lie on five pairs: g_parser[1] to
 g_buffer[0] (80, worst -235.4), g_parser[2] to g_buffer[0] (94, -157.3),
@@ -120,13 +120,53 @@ freeze commit and has no noise run, so B stays frozen at depth 4; moving
 it to depth 2 would need a noise run and a new manifest before any tool
 run on B. Runs with one light step (IFACE_TAIL, one XOR level) at depths 2
 and 3, which change the stage by less than a whole step, had not finished
-routing when this record was written, so no attempt that changes anything
-but the whole-step depth has a figure. A remedy
+routing when this record was first written; the one at depth 2 was run
+later (run B2, below). A remedy
 would change the reset's distribution (a pipelined reset per partition),
 which is RTL that A shares and was not tried.
 
 B is frozen at IFACE_DEPTH 4, the default of SWCHIP_IFACE_DEPTH and A's
 depth, with its baseline and noise run as judged below.
+
+## Attempt with one light step (run B2)
+
+The build cache was lost between sessions, so B's packet buffer and
+scheduler were hardened again from the committed files (23,985 and 19,432
+cells, -161.02 / -50.32 and +125.94 / +196.82 ps setup, the figures above)
+and A's parser was taken from the release run of A
+(runs/2026-12-24-release-1.0.md). The start database and the baseline were
+then built at depth 2 with one light step (`IFACE_DEPTH=2 IFACE_TAIL=1`,
+`make top_place baseline judge_b_baseline` with B's arguments; start
+database 31 min and routing 52 min, on a loaded machine) and judged. No
+noise run was made for it, and it does not change the freeze.
+
+The light step moved the inter-partition WNS from -85.1 ps (depth 2) to
+-181.6 ps, beyond depth 3's -175.7 ps, with 1091 failing endpoints on four
+pairs (g_parser[1] to g_buffer[0] 976 at -181.6, g_parser[2] to
+g_buffer[0] 59 at -82.5, g_parser[3] to g_buffer[1] 29 at -95.8,
+g_parser[5] to g_buffer[1] 27 at -123.6). The chip's WNS, -396.4 ps, is
+again the root reset into g_buffer[0]; the judge's session, read again
+with report_checks, gives its parts:
+
+```
+        815.0  815.0   clock network delay (propagated)
+        123.6  938.6 v u_root_rstsync.rst_n$_DFF_PN0_/QN (DFFASRHQNx1_ASAP7_75t_R)
+         63.4 1263.0 ^ g_buffer[0].u_buffer/input639/Y (BUFx6f_ASAP7_75t_R)
+         34.5 2116.2 ^ g_buffer[0].u_buffer/_27159_/Y (AO21x1_ASAP7_75t_R)
+        516.6 1716.6   clock network delay (propagated)
+         17.7 1734.4   clock reconvergence pessimism
+              -396.4   slack (VIOLATED)
+```
+
+The stock tree clocks the root synchronizer 298 ps after g_buffer[0]'s
+registers (less 17.7 ps of pessimism removed), the reset crosses the top in
+324 ps after the flop, and spreads inside the packet buffer for 853 ps
+(two NAND/OR levels and fanouts of 31 and 32). With the two clocks equal
+the path would still read about -115 ps. The five attempts (whole depths
+2 to 5, and depth 2 with one light step) leave the chip's WNS at the reset
+path and outside the window, because the interface stage does not touch
+it. Mending it would take a change of the reset's distribution inside the
+packet buffer or at the top, which is RTL that A shares.
 
 ## Baseline and noise run at depth 4
 

@@ -99,3 +99,46 @@ scheduler.
 A plan that aims the trunk at the least target was written from these
 figures and reviewed by one reviewer who read only the requirements and
 the plan (design review, section 3).
+
+## Wire length, attempt 3: top-level registers hung inside timed windows
+
+The two earlier attempts on the wire bar were measured at the build on run
+14's start database (runs/2026-12-23-release-plan-trials.md): register
+merges chosen by wire plus area gave the same trunk, and register subtrees
+hung unbalanced saved 58 um of trunk wire with a target 37.4 ps later. The
+third gives each top-level register a window for its offset from the
+target, from its own setup and hold paths timed with ideal clocks in every
+mode at both corners, less a margin of the skew bound, and hangs a
+register subtree anywhere inside it where that is cheaper than balancing,
+while the counted side and every merge above it stay as the balanced merge
+built them (design review R21). On run 15's start database the build gave:
+
+| Figure | Run 15 | Windows |
+|---|---|---|
+| Trunk wire / detour (um) | 2,490.5 / 885.3 | 2,134.1 / 530.0 |
+| Buffers / delay cells | 18 / 16 | 18 / 12 |
+| Target, slow / fast (ps) | 826.7 / 445.3 | 824.0 / 444.8 |
+| Skew func, slow / fast (ps) | 27.8 / 23.9 | 23.2 / 21.3 |
+| Root synchronizer offset, slow / fast (ps) | -64.9 / -41.1 | -301.1 / -174.0 |
+| Scheduler synchronizer (rst_n) offset, slow / fast (ps) | -19.9 / -30.4 | -187.8 / -115.1 |
+
+The flow then stopped in its hold repair after the tree: 530 endpoints
+with hold violations, 2,567 hold buffers inserted and RSZ-0060 (buffer
+limit reached) with the worst at -147.9 ps, all on input ports into the
+parsers. The constraints reference the port delays to the register nearest
+the mean clock arrival, and in the flow's sessions, where the partitions
+are timing models, only the top-level registers count. An OpenROAD session
+on both trunk databases (fast corner, placement parasitics, func.sdc after
+the tree) chose u_root_rstsync's first flop as the reference in both, and
+the mean arrival fell from 645.5 ps to 462.7 ps, which moves every input
+port's launch 183 ps earlier. The windows were timed with ideal clocks, so
+they could not see that a register's own arrival sets the ports'
+constraints. The run was not judged, and the change stays on the branch
+trial/register-windows. On the small case it also made one tool test fail
+(the pair timing takes one path per capture pin, so an early
+synchronizer's hold path hid a partition pair's hold slack), which was not
+mended on main, since the change was not kept.
+
+The wire bar has now had three attempts, and stays missed at run 15's
+194,838 um. Its cause is the trunk's detour wire to leaves that the skew
+does not count, whose arrival the port constraints still depend on.
