@@ -9,6 +9,10 @@ set session [cuamba::read_session]
 # ------------------------------------------------------------------
 # Libraries, design and constraints
 # ------------------------------------------------------------------
+# The database holds a built trunk, so the constraints are read as the
+# flow reads them after its tree. Clocks that they create only then, such
+# as a divided clock, would otherwise be missing and their paths untimed.
+set ::clock_tree_built 1
 cuamba::load_mode $session
 set block $cuamba::block
 set_propagated_clock [all_clocks]
