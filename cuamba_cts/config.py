@@ -29,6 +29,7 @@ class Balance:
     period_ps: float
     skew_fraction: float
     target_slew_ps: float
+    setup_guard_ps: float = 0.0
 
     @property
     def bound_ps(self):
@@ -323,13 +324,15 @@ def load(path, database=None, output=None):
 
     # balance
     section = reader.table(data["balance"], "balance",
-                           ("period_ps", "skew_fraction", "target_slew_ps"))
+                           ("period_ps", "skew_fraction", "target_slew_ps"), ("setup_guard_ps",))
     balance = Balance(
         period_ps=reader.number(section["period_ps"], "balance.period_ps", 0, low_open=True),
         skew_fraction=reader.number(section["skew_fraction"], "balance.skew_fraction",
                                     0, 1, low_open=True),
         target_slew_ps=reader.number(section["target_slew_ps"], "balance.target_slew_ps",
                                      0, low_open=True),
+        setup_guard_ps=reader.number(section.get("setup_guard_ps", 0.0),
+                                     "balance.setup_guard_ps", 0),
     )
 
     # corners

@@ -216,7 +216,7 @@ class Planner:
     DELAY_CELL_REACH_UM = 20.0
 
     def __init__(self, trunk, analysis, timings, tables, tech, site_map, modes, corners, stage,
-                 banned=None):
+                 banned=None, setup_guard=0.0):
         self.trunk = trunk
         self.analysis = analysis
         self.timings = timings
@@ -242,6 +242,7 @@ class Planner:
         self.banned = dict(banned or {})
         self.chosen = []
         self.round_leg = None
+        self.setup_guard = setup_guard
         # Modes whose own leg ends at a merge mux input, as the test leg
         # does, and not at a divider
         self.merge_modes = {mode for mux in trunk.get("muxes", [])
@@ -322,10 +323,10 @@ class Planner:
                               + shift.get(path["to"], 0.0))
         return slacks
 
-    def setup_figures(self, delta):
-        """Worst inter-partition setup slack, and the sum of the negative ones, after the move."""
+    def setup_figures(self, delta, guard=0.0):
+        """Worst inter-partition setup slack, and the sum of each slack's shortfall below guard."""
         slacks = self.setup_slacks(delta)
-        return min(slacks, default=0.0), sum(min(0.0, slack) for slack in slacks)
+        return min(slacks, default=0.0), sum(min(0.0, slack - guard) for slack in slacks)
 
     def setup_worst(self, delta):
         """Worst inter-partition setup slack over every mode and corner after the move."""
@@ -811,11 +812,16 @@ class Planner:
     SETUP_SKEW_MARGIN_PS = 10.0
 
     def recover_setup(self):
-        """Within the bound, shift a partition's arrival where that raises setup slack."""
+        """Within the bound, shift a partition's arrival where that raises setup slack.
+
+        A pair counts as failing below the setup guard, which covers the
+        known optimism of timing on the partitions' models.
+        """
         if not self.analysis.within() or self.edits:
             return
-        base_worst, base_total = self.setup_figures({})
-        if base_worst >= 0.0:
+        guard = self.setup_guard
+        base_worst, base_total = self.setup_figures({}, guard)
+        if base_worst >= guard:
             return
         limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
         before = self.skews()
@@ -830,7 +836,7 @@ class Planner:
             if move[0] == "insert" and instance_of(move[1]) in self.touched:
                 continue
             # every failing pair counts, and the worst may not fall
-            worst, total = self.setup_figures(delta)
+            worst, total = self.setup_figures(delta, guard)
             if worst < base_worst - 1e-6 or total <= base_total + 1.0:
                 continue
             area = self.tech.area(move[2]) if move[0] != "move" else 0.0

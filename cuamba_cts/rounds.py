@@ -167,7 +167,8 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
         trunk_before = copy.deepcopy(trunk)
         sites_before = copy.deepcopy(inputs.site_map)
         planner = refining.Planner(trunk, analysis, timings, inputs.tables, inputs.tech,
-                                   inputs.site_map, modes, corners, stage, banned)
+                                   inputs.site_map, modes, corners, stage, banned,
+                                   setup_guard=config.balance.setup_guard_ps)
         edits = planner.run()
         if not edits:
             reasons.update(planner.reasons)

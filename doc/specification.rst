@@ -112,6 +112,7 @@ error. An example follows.
    period_ps     = 500          # T of the functional root clock
    skew_fraction = 0.03         # bound in every mode is skew_fraction * period_ps
    target_slew_ps = 60          # one slew for every leaf, at the slow corner
+   setup_guard_ps = 0.0         # setup recovery counts a pair failing below it
 
    [[corner]]
    name    = "slow"             # slow, fast or typical
@@ -179,6 +180,9 @@ design.rcx_rules            path     Extraction rules of the trunk nets; by
 balance.period_ps           float    Functional period T
 balance.skew_fraction       float    Skew bound as a fraction of T
 balance.target_slew_ps      float    Slew at every leaf clock pin, slow corner
+balance.setup_guard_ps      float    Setup slack below which recovery counts
+                                     a pair as failing (section 5.5); at
+                                     least 0, and 0 when left out
 corner.name                 string   slow, fast or typical
 corner.liberty              globs    Kit Liberty files of the corner
 corner.derate               float    Early and late derate of cells and nets
@@ -396,26 +400,30 @@ that edge would end over the target slew at the slow corner and more than
 is rejected when it creates an inter-partition hold
 violation in any mode or corner, or moves another mode's arrival.
 
-Once every mode and corner is within the bound and the worst
-inter-partition setup slack is negative, a round without corrections may
-shift a partition's arrival to recover that slack. Its candidates are the
-moves of a correction (a delay cell or buffer inserted, a cell resized, or a
-detour stage) on the unshared path of any partition leaf, and a delay cell
-or buffer inserted at, or a resize of, any trunk cell on a partition
-leaf's path, shared or not, since partitions that one stage drives
-together have no unshared path of their own. A move at a shared cell
-changes every leaf behind it. On one mode's own leg to a merge input, a
-move on a net that another mode also uses is left out, as for a correction,
-and a move that
-changes one mode alone is timed in a round of its own. Of those whose
-predicted skew stays 10 ps inside the bound in every mode and corner (or no
-worse where it already was not), which keep hold, leave the worst setup slack
-no lower and raise the sum of the negative setup slacks of every pair, mode
-and corner by more than 1 ps, the one with the highest sum is taken, then the
-one with the highest worst slack, and then the one with the least cell area
-(that of the inserted or new cell, none for a detour). The 10 ps leave room for
-the error of the predicted delay, so that a later correction does not take
-the shift back. One such move is made a round.
+Once every mode and corner is within the bound and the worst inter-partition
+setup slack is below the setup guard G (``balance.setup_guard_ps``), a round
+without corrections may shift a partition's arrival to recover that slack. G
+covers the optimism of the tool's timing on the partitions' timing models
+against a flat timing of the chip, so a pair counts as failing below +G ps
+rather than below 0. Its candidates are the moves of a correction (a delay
+cell or buffer inserted, a cell resized, or a detour stage) on the unshared
+path of any partition leaf, and a delay cell or buffer inserted at, or a
+resize of, any trunk cell on a partition leaf's path, shared or not, since
+partitions that one stage drives together have no unshared path of their
+own. A move at a shared cell changes every leaf behind it. On one mode's own
+leg to a merge input, a move on a net that another mode also uses is left
+out, as for a correction, and a move that changes one mode alone is timed in
+a round of its own. Of those whose predicted skew stays 10 ps inside the
+bound in every mode and corner (or no worse where it already was not), which
+keep hold, leave the worst setup slack no lower and raise the setup sum by
+more than 1 ps, the one with the highest sum is taken, then the one with the
+highest worst slack, and then the one with the least cell area (that of the
+inserted or new cell, none for a detour). The setup sum is the sum of min(0,
+s - G) over every pair, mode and corner, where s is the pair's predicted
+setup slack, so with G = 0 it is the sum of the negative slacks. The worst
+setup slack is min(s) with no guard. The 10 ps leave room for the error of
+the predicted delay, so that a later correction does not take the shift
+back. One such move is made a round.
 
 A cell that a round inserts at a pin stands 3 um up the net towards its
 driver (or half way, on a shorter net), so that no trunk net is left a few

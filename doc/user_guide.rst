@@ -199,6 +199,8 @@ balance.period_ps           400                              1200; must equal th
 balance.skew_fraction       0.03                             0.03
 balance.target_slew_ps      60                               60; slew at every leaf, slow
                                                              corner
+balance.setup_guard_ps      (default 0)                      30; the pair timing's optimism
+                                                             against the flat timing
 corner.name                 slow, fast                       slow, fast; both required,
                                                              typical optional
 corner.liberty              kit RVT files of the corner      ``*RVT_SS*`` and ``*RVT_FF*``

@@ -81,3 +81,31 @@ def test_command_line_database_and_output_take_the_place_of_the_file(config_case
     with pytest.raises(Exception) as error:
         config.load(config_cases / "config" / "good.toml", database="missing.odb")
     assert "design.database" in str(error.value)
+
+
+def with_guard(cases, text):
+    good = (cases / "config" / "good.toml").read_text()
+    line = "target_slew_ps = 60.0\n"
+    assert line in good
+    path = cases / "config" / "guard.toml"
+    path.write_text(good.replace(line, line + text))
+    return path
+
+
+@pytest.mark.parametrize("text, guard", [("", 0.0), ("setup_guard_ps = 0\n", 0.0),
+                                         ("setup_guard_ps = 30.0\n", 30.0)])
+def test_setup_guard(config_cases, text, guard):
+    from cuamba_cts import config
+    loaded = config.load(with_guard(config_cases, text))
+    assert loaded.balance.setup_guard_ps == guard
+
+
+@pytest.mark.parametrize("text", ["setup_guard_ps = -0.5\n", "setup_guard_ps = \"30\"\n",
+                                  "setup_guard_ps = true\n"])
+def test_bad_setup_guard(config_cases, text):
+    from cuamba_cts import config
+    path = with_guard(config_cases, text)
+    with pytest.raises(input_error()) as caught:
+        config.load(path)
+    obj, rule = error_parts(caught.value, path)
+    assert "setup_guard_ps" in obj, (obj, rule)

@@ -324,7 +324,7 @@ def edit_key(edit):
 def run_rounds(tmp_path, step_ps):
     trunk = pair_trunk()
     session = Session(pair_trunk(), step_ps)
-    config = SimpleNamespace(balance=SimpleNamespace(bound_ps=BOUND_PS),
+    config = SimpleNamespace(balance=SimpleNamespace(bound_ps=BOUND_PS, setup_guard_ps=0.0),
                              mode_names=list(MODES), corner_names=list(CORNERS))
     inputs = SimpleNamespace(config=config, tables=TABLES, tech=technology(), site_map=Sites())
     work = tmp_path / "work"

@@ -237,7 +237,7 @@ BUILD_FILES = ("changes.tcl", "trunk.def", "trunk.odb")
 
 
 def make_inputs():
-    config = SimpleNamespace(balance=SimpleNamespace(bound_ps=BOUND_PS),
+    config = SimpleNamespace(balance=SimpleNamespace(bound_ps=BOUND_PS, setup_guard_ps=0.0),
                              mode_names=list(MODES), corner_names=list(CORNERS))
     return SimpleNamespace(config=config, tables=TABLES, tech=technology(), site_map=Sites())
 

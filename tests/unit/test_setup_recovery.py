@@ -149,11 +149,11 @@ def timings(trunk, setup, hold=None, arrivals=None):
     return result
 
 
-def planner(trunk, timing, bound, site_map=None):
+def planner(trunk, timing, bound, site_map=None, guard=0.0):
     tables = {"part_a": Table(), "part_b": Table()}
     analysis = refine.analyze(trunk, timing, tables, MODES, CORNERS, bound)
     return refine.Planner(trunk, analysis, timing, tables, technology(), site_map,
-                          MODES, CORNERS, "place")
+                          MODES, CORNERS, "place", setup_guard=guard)
 
 
 def setup_figures(timing, arrival_change):
@@ -195,10 +195,10 @@ SHARED_SETUP = {("u_a0", "u_c"): {(mode, "slow"): -10.0 for mode in MODES},
                 ("u_a1", "u_c"): {(mode, "slow"): -10.0 for mode in MODES}}
 
 
-def shared_case(bound=BOUND_PS, setup=None, hold=None, arrivals=None):
+def shared_case(bound=BOUND_PS, setup=None, hold=None, arrivals=None, guard=0.0):
     trunk = trunk_dict(SHARED)
     timing = timings(trunk, SHARED_SETUP if setup is None else setup, hold, arrivals)
-    return planner(trunk, timing, bound), timing
+    return planner(trunk, timing, bound, guard=guard), timing
 
 
 def shared_stage_edit(edit):
@@ -277,6 +277,43 @@ def test_skew_already_beyond_margin_may_not_grow(u_c_later, taken):
     rules.recover_setup()
 
     assert bool(rules.edits) == taken, rules.edits
+
+
+# ------------------------------------------------------------------
+# Setup guard
+# ------------------------------------------------------------------
+# Both parsers launch to u_c with +4 ps at the slow corner of each mode.
+# With a guard above 4 ps the pairs count as failing by the guard less
+# 4 ps, and the faster cuamba_buf_2 raises each by 3 ps. A guard of
+# 4.2 ps leaves a gain of 4 x 0.2 ps, which is not more than 1 ps.
+
+GUARD_SETUP = {pair: {(mode, "slow"): 4.0 for mode in MODES} for pair in SHARED_SETUP}
+
+
+@pytest.mark.parametrize("guard, taken", [(0.0, False), (4.0, False), (4.2, False),
+                                          (4.4, True), (30.0, True)])
+def test_setup_guard_counts_pairs_below_it(guard, taken):
+    rules, _ = shared_case(setup=GUARD_SETUP, guard=guard)
+
+    rules.recover_setup()
+
+    if taken:
+        assert len(rules.edits) == 1 and shared_stage_edit(rules.edits[0]), rules.edits
+    else:
+        assert rules.edits == []
+
+
+def test_setup_guard_figures():
+    """The sum counts each slack's shortfall below the guard, and the worst slack stays the slack."""
+    rules, timing = shared_case(setup=GUARD_SETUP)
+    slacks = rules.setup_slacks({})
+
+    worst, total = rules.setup_figures({}, 30.0)
+
+    assert worst == min(slacks) == 4.0
+    assert total == pytest.approx(sum(min(0.0, slack - 30.0) for slack in slacks))
+    assert total == pytest.approx(-26.0 * len(MODES) * len(SHARED_SETUP))
+    assert rules.setup_figures({}) == (4.0, 0.0)
 
 
 # ------------------------------------------------------------------
