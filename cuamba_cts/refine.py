@@ -25,6 +25,10 @@ ARRIVAL_NOISE_PS = 2.0
 REPORTED = ("partition", "register")
 # Above the target slew, a detour may still slow a stage's input edge by this much
 DETOUR_SLEW_MARGIN_PS = 1.0
+# A setup recovery move may raise a mode's skew to the bound less this
+# much. The round is timed and undone when it ends above that ceiling, so
+# the margin need not cover the error of the predicted delay.
+RECOVERY_SKEW_MARGIN_PS = 2.0
 
 
 class TimingError(CuambaError):
@@ -243,6 +247,7 @@ class Planner:
         self.chosen = []
         self.round_leg = None
         self.setup_guard = setup_guard
+        self.recovery = False
         # Modes whose own leg ends at a merge mux input, as the test leg
         # does, and not at a divider
         self.merge_modes = {mode for mux in trunk.get("muxes", [])
@@ -806,11 +811,6 @@ class Planner:
         return {"buf": "cuamba_buf_", "dly": "cuamba_dly_", "net": "cuamba_net_"}[prefix] \
             + str(self.counters[prefix])
 
-    # A setup move must leave room for the error of its predicted delay
-    # (a resize was 8.5 ps short on the small case), or the next round's
-    # skew correction takes it back.
-    SETUP_SKEW_MARGIN_PS = 10.0
-
     def recover_setup(self):
         """Within the bound, shift a partition's arrival where that raises setup slack.
 
@@ -823,7 +823,7 @@ class Planner:
         base_worst, base_total = self.setup_figures({}, guard)
         if base_worst >= guard:
             return
-        limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
+        limit = self.analysis.bound - RECOVERY_SKEW_MARGIN_PS
         before = self.skews()
         best = None
         for move in self.setup_moves():
@@ -846,6 +846,7 @@ class Planner:
         if best is not None and self.apply(best[1]):
             # a move on one mode's own leg is timed alone, as a correction is
             self.round_leg = self.leg_of(best[1][3])
+            self.recovery = True
             self.chosen.append((move_key(best[1]), best[1][1], None, best[1][3]))
 
     def setup_moves(self):
@@ -952,6 +953,22 @@ def skews_worse(before, after):
         if old is not None and new > after.bound + 1e-9 and new > old + ARRIVAL_NOISE_PS:
             worse.append((key[0], key[1], old, new))
     return worse
+
+
+def recovery_over(before, after):
+    """Modes and corners that a setup recovery round left above its ceiling, as timed.
+
+    The ceiling is the bound less RECOVERY_SKEW_MARGIN_PS, or the skew
+    before the round where that was higher. Each is (mode, corner, skew
+    before, skew after).
+    """
+    over = []
+    ceiling = after.bound - RECOVERY_SKEW_MARGIN_PS
+    for key in sorted(after.skews):
+        old, new = before.skews.get(key, ceiling), after.skews[key]
+        if new > max(ceiling, old) + 1e-9:
+            over.append((key[0], key[1], old, new))
+    return over
 
 
 def _counters(trunk):

@@ -144,6 +144,16 @@ def check_round(inputs, trunk, planner, timings, after_timings, analysis):
         details = [f"{mode}/{corner} skew {old:.1f} ps became {new:.1f} ps"
                    for mode, corner, old, new in worse]
         return after_analysis, Rejection(every_move, "timed_worse", None, details)
+
+    # A setup recovery round must also stay under its own ceiling as timed
+    if planner.recovery:
+        over = refining.recovery_over(analysis, after_analysis)
+        if over:
+            ceiling = after_analysis.bound - refining.RECOVERY_SKEW_MARGIN_PS
+            details = [f"{mode}/{corner} skew {old:.1f} ps became {new:.1f} ps, over the "
+                       f"recovery ceiling of {max(ceiling, old):.1f} ps"
+                       for mode, corner, old, new in over]
+            return after_analysis, Rejection(every_move, "timed_worse", None, details)
     return after_analysis, None
 
 

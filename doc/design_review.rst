@@ -196,11 +196,11 @@ R19   Medium   P2's ceiling of bound less     Apply bound less E only to the Not
                any mode is at 34 to 36 ps,    raises; the others keep their
                also modes the move leaves     own value.
                unchanged.
-R20   High     A round predicted at 34.0 ps   During recovery, undo a round  Not built
-               that times at 37.4 ps is only  that leaves any mode above
-               1.9 ps worse and is kept over  max(bound - 2 ps, its value
-               the bound. E of 2 ps rests on  before). Keep 10 ps for every
-               no measurement.                move kind until logged
+R20   High     A round predicted at 34.0 ps   During recovery, undo a round  Built for setup recovery, with the prediction held to
+               that times at 37.4 ps is only  that leaves any mode above     max(bound - 2 ps, its skew before) and not to 10 ps, since a
+               1.9 ps worse and is kept over  max(bound - 2 ps, its value    round timed above that is undone as timed_worse
+               the bound. E of 2 ps rests on  before). Keep 10 ps for every  (tests/unit/test_rounds.py, test_recovery_round_ceiling). The
+               no measurement.                move kind until logged         error of each move kind is not logged yet.
                                               predicted against timed
                                               errors give E per kind.
 R21   Medium   P3 at 200 um per um2 keeps a   Balance the top-level          Two trials, neither kept (build on run 14's start database,

@@ -413,17 +413,17 @@ partitions that one stage drives together have no unshared path of their
 own. A move at a shared cell changes every leaf behind it. On one mode's own
 leg to a merge input, a move on a net that another mode also uses is left
 out, as for a correction, and a move that changes one mode alone is timed in
-a round of its own. Of those whose predicted skew stays 10 ps inside the
-bound in every mode and corner (or no worse where it already was not), which
-keep hold, leave the worst setup slack no lower and raise the setup sum by
-more than 1 ps, the one with the highest sum is taken, then the one with the
-highest worst slack, and then the one with the least cell area (that of the
-inserted or new cell, none for a detour). The setup sum is the sum of min(0,
-s - G) over every pair, mode and corner, where s is the pair's predicted
-setup slack, so with G = 0 it is the sum of the negative slacks. The worst
-setup slack is min(s) with no guard. The 10 ps leave room for the error of
-the predicted delay, so that a later correction does not take the shift
-back. One such move is made a round.
+a round of its own. Of those whose predicted skew in every mode and corner
+is no higher than the bound less 2 ps (``RECOVERY_SKEW_MARGIN_PS``), or than
+its skew before the move where that was higher, which keep hold, leave the
+worst setup slack no lower and raise the setup sum by more than 1 ps, the
+one with the highest sum is taken, then the one with the highest worst
+slack, and then the one with the least cell area (that of the inserted or
+new cell, none for a detour). The setup sum is the sum of min(0, s - G) over
+every pair, mode and corner, where s is the pair's predicted setup slack, so
+with G = 0 it is the sum of the negative slacks. The worst setup slack is
+min(s) with no guard. One such move is made a round. The error of the
+predicted delay is covered by the timed check below, not by the 2 ps.
 
 A cell that a round inserts at a pin stands 3 um up the net towards its
 driver (or half way, on a shorter net), so that no trunk net is left a few
@@ -435,28 +435,31 @@ worsens an inter-partition hold violation is undone and planned again
 without the moves that reached that path. A round made on the test leg alone
 is undone and planned again without its moves, with the reason
 ``mode_conflict``, when its timing moves the arrival of any leaf of another
-mode at either corner by more than 2 ps (``ARRIVAL_NOISE_PS``). The
-margin is for coupling. A rerouted wire changes the capacitance of its
-untouched neighbours, and on the small case a buffer inserted on the
-divider's leg moved the test-mode arrival behind the bypass mux by 1.2 ps
-through the mux output net, which both modes use. A round whose rerouting takes a
-trunk net off the trunk layers for longer than pin access allows (2 um of
-wire for each pin of the net) is undone and planned again without any of
-its moves. A round whose timing leaves a mode and corner over the bound with
-a skew more than 2 ps (``ARRIVAL_NOISE_PS``) above its skew before the round
-is undone and planned again without any of its moves, with the reason
-``timed_worse``. A correction on one mode's own
-leg is made in a round of its own. A move is a cell with its kind of
-change and its new master or location, so a cell whose move was undone may
-still take another. Rounds stop when every leaf is within the bound, setup
-and hold are not improved further, no move helps, or three rounds have been
-undone. An undone round is kept under ``rejected/STAGE_N_tryK/`` with its
-edits and, where it was timed, its timing. Every residual above the bound
-gets one reason from the list below. A round that is undone gives its reason
-to the leaves whose arrival its moves changed, in every mode they changed,
-and when it corrected the latest leaf of a mode at either corner, which sets
-the mode's target, to every leaf of that mode. A reason that a later round's
-planning gives a leaf takes the place of the undo's.
+mode at either corner by more than 2 ps (``ARRIVAL_NOISE_PS``). The margin
+is for coupling. A rerouted wire changes the capacitance of its untouched
+neighbours, and on the small case a buffer inserted on the divider's leg
+moved the test-mode arrival behind the bypass mux by 1.2 ps through the mux
+output net, which both modes use. A round whose rerouting takes a trunk net
+off the trunk layers for longer than pin access allows (2 um of wire for
+each pin of the net) is undone and planned again without any of its moves. A
+round whose timing leaves a mode and corner over the bound with a skew more
+than 2 ps (``ARRIVAL_NOISE_PS``) above its skew before the round is undone
+and planned again without any of its moves, with the reason ``timed_worse``.
+A setup recovery round is also undone in that way when its timing leaves any
+mode and corner above max(bound - 2 ps, its skew before the round). The
+comparison has no noise margin, so a skew exactly at that ceiling keeps the
+round. A correction on one mode's own leg is made in a round of its own. A
+move is a cell with its kind of change and its new master or location, so a
+cell whose move was undone may still take another. Rounds stop when every
+leaf is within the bound, setup and hold are not improved further, no move
+helps, or three rounds have been undone. An undone round is kept under
+``rejected/STAGE_N_tryK/`` with its edits and, where it was timed, its
+timing. Every residual above the bound gets one reason from the list below.
+A round that is undone gives its reason to the leaves whose arrival its
+moves changed, in every mode they changed, and when it corrected the latest
+leaf of a mode at either corner, which sets the mode's target, to every leaf
+of that mode. A reason that a later round's planning gives a leaf takes the
+place of the undo's.
 
 ================= ============================================================
 Reason            Meaning

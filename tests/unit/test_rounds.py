@@ -593,6 +593,65 @@ def test_timed_skew_worse_within_the_bound_keeps_the_round():
 
 
 # ------------------------------------------------------------------
+# Timed skew of a setup recovery round
+# ------------------------------------------------------------------
+# Under the 10 ps bound a recovery round may leave a mode and corner at
+# 8 ps, or at its skew before where that was higher. u_c stands `before`
+# ps early at the slow corner of each mode ahead of the round and `after`
+# ps early once it is timed. u_d is on time.
+
+RECOVERY_CASES = {
+    "up to the ceiling": (3.0, 8.0, False),
+    "just over the ceiling": (3.0, 8.1, True),
+    "over the ceiling within the bound": (3.0, 9.9, True),
+    "already above the ceiling, not worse": (9.0, 9.0, False),
+    "already above the ceiling, 0.1 ps worse": (9.0, 9.1, True),
+    "narrowed": (9.0, 5.0, False),
+}
+
+
+def recovery_round(before, after):
+    offsets = {(mode, "u_c/clk"): {"slow": before, "fast": 0.0} for mode in MODES}
+    timings = trio_timings(offsets=offsets)
+    trunk = trio_trunk()
+    analysis = refine.analyze(trunk, timings, TABLES, MODES, CORNERS, BOUND_PS)
+    planner = refine.Planner(trunk, analysis, timings, TABLES, technology(), Sites(), MODES,
+                             CORNERS, "place")
+    planner.chosen.append((("resize", "cuamba_buf_3", "BUF_F"), "u_c/clk", None, {}))
+    timed = {(mode, "u_c/clk"): {"slow": after, "fast": 0.0} for mode in MODES}
+    return trunk, planner, timings, trio_timings(offsets=timed), analysis
+
+
+@pytest.mark.parametrize("case", RECOVERY_CASES)
+def test_recovery_round_ceiling(case):
+    before, after, undone = RECOVERY_CASES[case]
+    trunk, planner, timings, after_timings, analysis = recovery_round(before, after)
+    planner.recovery = True
+
+    checked, rejection = rounds.check_round(make_inputs(), trunk, planner, timings,
+                                            after_timings, analysis)
+
+    assert checked.skews[("func", "slow")] == pytest.approx(after)
+    if undone:
+        assert rejection.reason == "timed_worse"
+        assert rejection.moves == {("resize", "cuamba_buf_3", "BUF_F")}
+        assert len(rejection.details) == len(MODES)
+    else:
+        assert rejection is None, rejection
+
+
+def test_correction_round_has_no_recovery_ceiling():
+    """The same timing after a correction round is kept, since it stays within the bound."""
+    trunk, planner, timings, after_timings, analysis = recovery_round(3.0, 9.9)
+    assert not planner.recovery
+
+    _, rejection = rounds.check_round(make_inputs(), trunk, planner, timings, after_timings,
+                                      analysis)
+
+    assert rejection is None, rejection
+
+
+# ------------------------------------------------------------------
 # Round and undo limits
 # ------------------------------------------------------------------
 

@@ -7,7 +7,7 @@ from cuamba_cts import model, refine
 
 MODES = ["func", "test"]
 CORNERS = ["slow", "fast"]
-LIMIT_MARGIN_PS = 10.0
+LIMIT_MARGIN_PS = 2.0
 GAIN_PS = 1.0
 
 
@@ -189,7 +189,7 @@ def skews(arrivals):
 # Both parsers launch to u_c with -10 ps at the slow corner of each mode.
 # Every inserted cell delays by at least 17 ps and BUF_F is 3 ps faster
 # than BUF_S at the slow corner (1.5 ps at the fast one), so with a 15 ps
-# bound only a faster cuamba_buf_2 stays 10 ps inside it.
+# bound only a faster cuamba_buf_2 stays 2 ps inside it.
 BOUND_PS = 15.0
 SHARED_SETUP = {("u_a0", "u_c"): {(mode, "slow"): -10.0 for mode in MODES},
                 ("u_a1", "u_c"): {(mode, "slow"): -10.0 for mode in MODES}}
@@ -242,12 +242,16 @@ def test_shared_stage_move_in_a_full_round():
 # ------------------------------------------------------------------
 # The faster cuamba_buf_2 makes both parsers 3 ps earlier at the slow
 # corner and 1.5 ps at the fast one. Under the 15 ps bound the skew may
-# reach 5 ps. Some cases start the test mode's fast corner with u_c later,
+# reach 13 ps. Some cases start the test mode's fast corner with u_c later,
 # or earlier, by the given amount.
 
-@pytest.mark.parametrize("bound", [12.9, 13.1])
+def test_recovery_margin_value():
+    assert refine.RECOVERY_SKEW_MARGIN_PS == LIMIT_MARGIN_PS
+
+
+@pytest.mark.parametrize("bound", [4.9, 5.1])
 def test_skew_margin_edge(bound):
-    """The move is refused once its 3 ps of skew would come within 10 ps of the bound."""
+    """The move is refused once its 3 ps of skew would come within 2 ps of the bound."""
     rules, _ = shared_case(bound=bound)
 
     rules.recover_setup()
@@ -258,7 +262,7 @@ def test_skew_margin_edge(bound):
         assert len(rules.edits) == 1 and shared_stage_edit(rules.edits[0]), rules.edits
 
 
-@pytest.mark.parametrize("u_c_later, taken", [(3.0, True), (4.0, False)])
+@pytest.mark.parametrize("u_c_later, taken", [(11.0, True), (12.0, False)])
 def test_skew_margin_in_one_mode_and_corner(u_c_later, taken):
     """Skew beyond the margin in one mode and corner alone refuses the move."""
     rules, _ = shared_case(arrivals={("test", "fast", "u_c/clk"): u_c_later})
@@ -268,7 +272,7 @@ def test_skew_margin_in_one_mode_and_corner(u_c_later, taken):
     assert bool(rules.edits) == taken, rules.edits
 
 
-@pytest.mark.parametrize("u_c_later, taken", [(-8.0, True), (8.0, False)])
+@pytest.mark.parametrize("u_c_later, taken", [(-14.0, True), (14.0, False)])
 def test_skew_already_beyond_margin_may_not_grow(u_c_later, taken):
     """Where the skew is already past the margin, the move may narrow it but not widen it."""
     rules, _ = shared_case(arrivals={("test", "fast", "u_c/clk"): u_c_later})
@@ -299,8 +303,9 @@ def test_setup_guard_counts_pairs_below_it(guard, taken):
 
     if taken:
         assert len(rules.edits) == 1 and shared_stage_edit(rules.edits[0]), rules.edits
+        assert rules.recovery
     else:
-        assert rules.edits == []
+        assert rules.edits == [] and not rules.recovery
 
 
 def test_setup_guard_figures():

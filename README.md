@@ -263,8 +263,10 @@ Where an issue has a history, the run record that holds it is named.
    `make leg_rounds` (0.819 ps at most in run 14). Record:
    runs/2026-12-22-full-rebuild-test-leg.md.
 10. The resize delay predicted by refine was short by 8.5 ps on the small
-    case. The timed re-check of each round catches it, and setup recovery
-    keeps 10 ps inside the bound for it.
+    case. The timed re-check of each round catches it. A setup recovery
+    round is undone when its timing leaves a mode and corner above the
+    bound less 2 ps, or above its skew before the round where that was
+    higher.
 11. CI is near its twenty minutes: 16.1 and 18.4 minutes on clean clones of
     6b1597b and f59656d, with the reduced chain ending last. Load has added
     about 25% to the chain before, and CI took up to 21.5 minutes on the
