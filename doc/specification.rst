@@ -381,24 +381,30 @@ corner.
 5.5 Realization, timing and refinement
 --------------------------------------
 
-The tool creates the cells and nets, legalizes the new cells with every other
-cell locked, routes the trunk nets alone on the trunk layers with the trunk
-rule, extracts them, and times each mode and corner in an OpenROAD session of
-its own. Its cells are written with the placement status FIRM (FIXED in
-DEF), because the flow's later legalization pads cells and would move an
-abutting trunk cell off the end of its wire. Extraction follows the kit's
-layer RC script, as the flow's does, since that script also sets the via
-resistances. A leaf's arrival is its pin arrival plus its latency at the slew it
+The tool creates the cells and nets, legalizes the new cells with every
+other cell locked, routes the trunk nets alone on the trunk layers with the
+trunk rule, extracts them, and times each mode and corner in an OpenROAD
+session of its own. Such a session sets the Tcl global
+``::clock_tree_built`` to 1 before it reads the mode's SDC files, as the
+flow does after its own tree, so a clock that the constraints create only
+once the tree is built (the divided clock of the test chip) exists and the
+paths that it clocks are timed. The sessions on the placed database before
+the trunk, for ``cuamba-pairs/1`` and for the divider's delay, leave it
+unset. The trunk cells are written with the placement status FIRM (FIXED in DEF),
+because the flow's later legalization pads cells and would move an abutting
+trunk cell off the end of its wire. Extraction follows the kit's layer RC
+script, as the flow's does, since that script also sets the via resistances.
+A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
-on the part of its path that it does not share, by a delay cell, a buffer size
-or a detour stage. A resize stays within the cell's own kind, buffer or
+on the part of its path that it does not share, by a delay cell, a buffer
+size or a detour stage. A resize stays within the cell's own kind, buffer or
 delay cell, read from its master, also after a detour has moved it. A
-detour's predicted delay includes the slower input edge that the longer
-wire from the stage's driver gives it, and a detour is not offered when
-that edge would end over the target slew at the slow corner and more than
-1 ps (``DETOUR_SLEW_MARGIN_PS``) slower than its timed edge. A move
-is rejected when it creates an inter-partition hold
-violation in any mode or corner, or moves another mode's arrival.
+detour's predicted delay includes the slower input edge that the longer wire
+from the stage's driver gives it, and a detour is not offered when that edge
+would end over the target slew at the slow corner and more than 1 ps
+(``DETOUR_SLEW_MARGIN_PS``) slower than its timed edge. A move is rejected
+when it creates an inter-partition hold violation in any mode or corner, or
+moves another mode's arrival.
 
 Once every mode and corner is within the bound and the worst inter-partition
 setup slack is below the setup guard G (``balance.setup_guard_ps``), a round

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# test_timing.py  Divided clock arrival against a one-corner run
+# test_timing.py  Divided clock in the tool's timing sessions
 # ------------------------------------------------------------------
 import os
 import re
@@ -62,3 +62,43 @@ def test_finding6_fast_corner_own_session(built_ok, scratch):
     assert len(rows) == 1, rows
     assert rows[0]["pin_arrival_ps"] == pytest.approx(ours, abs=2.0), (
         f"tool {rows[0]['pin_arrival_ps']:.1f} ps, one-corner sta {ours:.1f} ps")
+
+
+# ------------------------------------------------------------------
+# Clock created after the tree
+# ------------------------------------------------------------------
+
+def guarded_sdc(source, target):
+    """The small case's func.sdc with clk_div2 created only once the tree is built, as swchip's is."""
+    text = Path(source).read_text()
+    start = text.index("create_generated_clock")
+    end = text.index("\n\n", start)
+    body = text[start:end].replace("\n", "\n  ")
+    target.write_text(text[:start] + "if {[info exists ::clock_tree_built] && $::clock_tree_built} {\n  "
+                      + body + "\n}" + text[end:])
+    return target
+
+
+def divided_pairs(timings):
+    return sorted((mode, corner, path["from"], path["to"])
+                  for (mode, corner), timing in timings.items() for path in timing["paths"]
+                  if SMALL_DIVIDED in (path["from"], path["to"]) and path["setup_ps"] is not None)
+
+
+def test_divided_clock_made_after_the_tree_is_timed(built_ok, scratch):
+    """A timing session reads the constraints as after the tree, so u_b0's func paths are timed."""
+    from cuamba_cts import config as configuration, openroad, refine
+    config = configuration.load(built_ok.config)
+    plain = refine.collect_timing(openroad.time_all(config, built_ok.out / "trunk.odb", scratch / "plain"),
+                                  scratch / "plain", config.mode_names, config.corner_names)
+    for mode in config.modes:
+        mode.sdc = [guarded_sdc(path, scratch / path.name) if path.name == "func.sdc" else path
+                    for path in mode.sdc]
+
+    folder = scratch / "guarded"
+    guarded = refine.collect_timing(openroad.time_all(config, built_ok.out / "trunk.odb", folder),
+                                    folder, config.mode_names, config.corner_names)
+
+    expected = divided_pairs(plain)
+    assert any(mode == "func" for mode, *_ in expected), expected
+    assert divided_pairs(guarded) == expected
