@@ -25,6 +25,10 @@ ARRIVAL_NOISE_PS = 2.0
 REPORTED = ("partition", "register")
 # Above the target slew, a detour may still slow a stage's input edge by this much
 DETOUR_SLEW_MARGIN_PS = 1.0
+# A setup recovery move may raise a mode's skew to the bound less this
+# much. The round is timed and undone when it ends above that ceiling, so
+# the margin need not cover the error of the predicted delay.
+RECOVERY_SKEW_MARGIN_PS = 2.0
 
 
 class TimingError(CuambaError):
@@ -216,7 +220,7 @@ class Planner:
     DELAY_CELL_REACH_UM = 20.0
 
     def __init__(self, trunk, analysis, timings, tables, tech, site_map, modes, corners, stage,
-                 banned=None):
+                 banned=None, setup_guard=0.0):
         self.trunk = trunk
         self.analysis = analysis
         self.timings = timings
@@ -242,6 +246,8 @@ class Planner:
         self.banned = dict(banned or {})
         self.chosen = []
         self.round_leg = None
+        self.setup_guard = setup_guard
+        self.recovery = False
         # Modes whose own leg ends at a merge mux input, as the test leg
         # does, and not at a divider
         self.merge_modes = {mode for mux in trunk.get("muxes", [])
@@ -322,10 +328,10 @@ class Planner:
                               + shift.get(path["to"], 0.0))
         return slacks
 
-    def setup_figures(self, delta):
-        """Worst inter-partition setup slack, and the sum of the negative ones, after the move."""
+    def setup_figures(self, delta, guard=0.0):
+        """Worst inter-partition setup slack, and the sum of each slack's shortfall below guard."""
         slacks = self.setup_slacks(delta)
-        return min(slacks, default=0.0), sum(min(0.0, slack) for slack in slacks)
+        return min(slacks, default=0.0), sum(min(0.0, slack - guard) for slack in slacks)
 
     def setup_worst(self, delta):
         """Worst inter-partition setup slack over every mode and corner after the move."""
@@ -805,19 +811,19 @@ class Planner:
         return {"buf": "cuamba_buf_", "dly": "cuamba_dly_", "net": "cuamba_net_"}[prefix] \
             + str(self.counters[prefix])
 
-    # A setup move must leave room for the error of its predicted delay
-    # (a resize was 8.5 ps short on the small case), or the next round's
-    # skew correction takes it back.
-    SETUP_SKEW_MARGIN_PS = 10.0
-
     def recover_setup(self):
-        """Within the bound, shift a partition's arrival where that raises setup slack."""
+        """Within the bound, shift a partition's arrival where that raises setup slack.
+
+        A pair counts as failing below the setup guard, which covers the
+        known optimism of timing on the partitions' models.
+        """
         if not self.analysis.within() or self.edits:
             return
-        base_worst, base_total = self.setup_figures({})
-        if base_worst >= 0.0:
+        guard = self.setup_guard
+        base_worst, base_total = self.setup_figures({}, guard)
+        if base_worst >= guard:
             return
-        limit = self.analysis.bound - self.SETUP_SKEW_MARGIN_PS
+        limit = self.analysis.bound - RECOVERY_SKEW_MARGIN_PS
         before = self.skews()
         best = None
         for move in self.setup_moves():
@@ -830,7 +836,7 @@ class Planner:
             if move[0] == "insert" and instance_of(move[1]) in self.touched:
                 continue
             # every failing pair counts, and the worst may not fall
-            worst, total = self.setup_figures(delta)
+            worst, total = self.setup_figures(delta, guard)
             if worst < base_worst - 1e-6 or total <= base_total + 1.0:
                 continue
             area = self.tech.area(move[2]) if move[0] != "move" else 0.0
@@ -840,6 +846,7 @@ class Planner:
         if best is not None and self.apply(best[1]):
             # a move on one mode's own leg is timed alone, as a correction is
             self.round_leg = self.leg_of(best[1][3])
+            self.recovery = True
             self.chosen.append((move_key(best[1]), best[1][1], None, best[1][3]))
 
     def setup_moves(self):
@@ -946,6 +953,22 @@ def skews_worse(before, after):
         if old is not None and new > after.bound + 1e-9 and new > old + ARRIVAL_NOISE_PS:
             worse.append((key[0], key[1], old, new))
     return worse
+
+
+def recovery_over(before, after):
+    """Modes and corners that a setup recovery round left above its ceiling, as timed.
+
+    The ceiling is the bound less RECOVERY_SKEW_MARGIN_PS, or the skew
+    before the round where that was higher. Each is (mode, corner, skew
+    before, skew after).
+    """
+    over = []
+    ceiling = after.bound - RECOVERY_SKEW_MARGIN_PS
+    for key in sorted(after.skews):
+        old, new = before.skews.get(key, ceiling), after.skews[key]
+        if new > max(ceiling, old) + 1e-9:
+            over.append((key[0], key[1], old, new))
+    return over
 
 
 def _counters(trunk):

@@ -112,6 +112,7 @@ error. An example follows.
    period_ps     = 500          # T of the functional root clock
    skew_fraction = 0.03         # bound in every mode is skew_fraction * period_ps
    target_slew_ps = 60          # one slew for every leaf, at the slow corner
+   setup_guard_ps = 0.0         # setup recovery counts a pair failing below it
 
    [[corner]]
    name    = "slow"             # slow, fast or typical
@@ -179,6 +180,9 @@ design.rcx_rules            path     Extraction rules of the trunk nets; by
 balance.period_ps           float    Functional period T
 balance.skew_fraction       float    Skew bound as a fraction of T
 balance.target_slew_ps      float    Slew at every leaf clock pin, slow corner
+balance.setup_guard_ps      float    Setup slack below which recovery counts
+                                     a pair as failing (section 5.5); at
+                                     least 0, and 0 when left out
 corner.name                 string   slow, fast or typical
 corner.liberty              globs    Kit Liberty files of the corner
 corner.derate               float    Early and late derate of cells and nets
@@ -377,45 +381,55 @@ corner.
 5.5 Realization, timing and refinement
 --------------------------------------
 
-The tool creates the cells and nets, legalizes the new cells with every other
-cell locked, routes the trunk nets alone on the trunk layers with the trunk
-rule, extracts them, and times each mode and corner in an OpenROAD session of
-its own. Its cells are written with the placement status FIRM (FIXED in
-DEF), because the flow's later legalization pads cells and would move an
-abutting trunk cell off the end of its wire. Extraction follows the kit's
-layer RC script, as the flow's does, since that script also sets the via
-resistances. A leaf's arrival is its pin arrival plus its latency at the slew it
+The tool creates the cells and nets, legalizes the new cells with every
+other cell locked, routes the trunk nets alone on the trunk layers with the
+trunk rule, extracts them, and times each mode and corner in an OpenROAD
+session of its own. Such a session sets the Tcl global
+``::clock_tree_built`` to 1 before it reads the mode's SDC files, as the
+flow does after its own tree, so a clock that the constraints create only
+once the tree is built (the divided clock of the test chip) exists and the
+paths that it clocks are timed. The sessions on the placed database before
+the trunk, for ``cuamba-pairs/1`` and for the divider's delay, leave it
+unset. The trunk cells are written with the placement status FIRM (FIXED in DEF),
+because the flow's later legalization pads cells and would move an abutting
+trunk cell off the end of its wire. Extraction follows the kit's layer RC
+script, as the flow's does, since that script also sets the via resistances.
+A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
-on the part of its path that it does not share, by a delay cell, a buffer size
-or a detour stage. A resize stays within the cell's own kind, buffer or
+on the part of its path that it does not share, by a delay cell, a buffer
+size or a detour stage. A resize stays within the cell's own kind, buffer or
 delay cell, read from its master, also after a detour has moved it. A
-detour's predicted delay includes the slower input edge that the longer
-wire from the stage's driver gives it, and a detour is not offered when
-that edge would end over the target slew at the slow corner and more than
-1 ps (``DETOUR_SLEW_MARGIN_PS``) slower than its timed edge. A move
-is rejected when it creates an inter-partition hold
-violation in any mode or corner, or moves another mode's arrival.
+detour's predicted delay includes the slower input edge that the longer wire
+from the stage's driver gives it, and a detour is not offered when that edge
+would end over the target slew at the slow corner and more than 1 ps
+(``DETOUR_SLEW_MARGIN_PS``) slower than its timed edge. A move is rejected
+when it creates an inter-partition hold violation in any mode or corner, or
+moves another mode's arrival.
 
-Once every mode and corner is within the bound and the worst
-inter-partition setup slack is negative, a round without corrections may
-shift a partition's arrival to recover that slack. Its candidates are the
-moves of a correction (a delay cell or buffer inserted, a cell resized, or a
-detour stage) on the unshared path of any partition leaf, and a delay cell
-or buffer inserted at, or a resize of, any trunk cell on a partition
-leaf's path, shared or not, since partitions that one stage drives
-together have no unshared path of their own. A move at a shared cell
-changes every leaf behind it. On one mode's own leg to a merge input, a
-move on a net that another mode also uses is left out, as for a correction,
-and a move that
-changes one mode alone is timed in a round of its own. Of those whose
-predicted skew stays 10 ps inside the bound in every mode and corner (or no
-worse where it already was not), which keep hold, leave the worst setup slack
-no lower and raise the sum of the negative setup slacks of every pair, mode
-and corner by more than 1 ps, the one with the highest sum is taken, then the
-one with the highest worst slack, and then the one with the least cell area
-(that of the inserted or new cell, none for a detour). The 10 ps leave room for
-the error of the predicted delay, so that a later correction does not take
-the shift back. One such move is made a round.
+Once every mode and corner is within the bound and the worst inter-partition
+setup slack is below the setup guard G (``balance.setup_guard_ps``), a round
+without corrections may shift a partition's arrival to recover that slack. G
+covers the optimism of the tool's timing on the partitions' timing models
+against a flat timing of the chip, so a pair counts as failing below +G ps
+rather than below 0. Its candidates are the moves of a correction (a delay
+cell or buffer inserted, a cell resized, or a detour stage) on the unshared
+path of any partition leaf, and a delay cell or buffer inserted at, or a
+resize of, any trunk cell on a partition leaf's path, shared or not, since
+partitions that one stage drives together have no unshared path of their
+own. A move at a shared cell changes every leaf behind it. On one mode's own
+leg to a merge input, a move on a net that another mode also uses is left
+out, as for a correction, and a move that changes one mode alone is timed in
+a round of its own. Of those whose predicted skew in every mode and corner
+is no higher than the bound less 2 ps (``RECOVERY_SKEW_MARGIN_PS``), or than
+its skew before the move where that was higher, which keep hold, leave the
+worst setup slack no lower and raise the setup sum by more than 1 ps, the
+one with the highest sum is taken, then the one with the highest worst
+slack, and then the one with the least cell area (that of the inserted or
+new cell, none for a detour). The setup sum is the sum of min(0, s - G) over
+every pair, mode and corner, where s is the pair's predicted setup slack, so
+with G = 0 it is the sum of the negative slacks. The worst setup slack is
+min(s) with no guard. One such move is made a round. The error of the
+predicted delay is covered by the timed check below, not by the 2 ps.
 
 A cell that a round inserts at a pin stands 3 um up the net towards its
 driver (or half way, on a shorter net), so that no trunk net is left a few
@@ -427,28 +441,31 @@ worsens an inter-partition hold violation is undone and planned again
 without the moves that reached that path. A round made on the test leg alone
 is undone and planned again without its moves, with the reason
 ``mode_conflict``, when its timing moves the arrival of any leaf of another
-mode at either corner by more than 2 ps (``ARRIVAL_NOISE_PS``). The
-margin is for coupling. A rerouted wire changes the capacitance of its
-untouched neighbours, and on the small case a buffer inserted on the
-divider's leg moved the test-mode arrival behind the bypass mux by 1.2 ps
-through the mux output net, which both modes use. A round whose rerouting takes a
-trunk net off the trunk layers for longer than pin access allows (2 um of
-wire for each pin of the net) is undone and planned again without any of
-its moves. A round whose timing leaves a mode and corner over the bound with
-a skew more than 2 ps (``ARRIVAL_NOISE_PS``) above its skew before the round
-is undone and planned again without any of its moves, with the reason
-``timed_worse``. A correction on one mode's own
-leg is made in a round of its own. A move is a cell with its kind of
-change and its new master or location, so a cell whose move was undone may
-still take another. Rounds stop when every leaf is within the bound, setup
-and hold are not improved further, no move helps, or three rounds have been
-undone. An undone round is kept under ``rejected/STAGE_N_tryK/`` with its
-edits and, where it was timed, its timing. Every residual above the bound
-gets one reason from the list below. A round that is undone gives its reason
-to the leaves whose arrival its moves changed, in every mode they changed,
-and when it corrected the latest leaf of a mode at either corner, which sets
-the mode's target, to every leaf of that mode. A reason that a later round's
-planning gives a leaf takes the place of the undo's.
+mode at either corner by more than 2 ps (``ARRIVAL_NOISE_PS``). The margin
+is for coupling. A rerouted wire changes the capacitance of its untouched
+neighbours, and on the small case a buffer inserted on the divider's leg
+moved the test-mode arrival behind the bypass mux by 1.2 ps through the mux
+output net, which both modes use. A round whose rerouting takes a trunk net
+off the trunk layers for longer than pin access allows (2 um of wire for
+each pin of the net) is undone and planned again without any of its moves. A
+round whose timing leaves a mode and corner over the bound with a skew more
+than 2 ps (``ARRIVAL_NOISE_PS``) above its skew before the round is undone
+and planned again without any of its moves, with the reason ``timed_worse``.
+A setup recovery round is also undone in that way when its timing leaves any
+mode and corner above max(bound - 2 ps, its skew before the round). The
+comparison has no noise margin, so a skew exactly at that ceiling keeps the
+round. A correction on one mode's own leg is made in a round of its own. A
+move is a cell with its kind of change and its new master or location, so a
+cell whose move was undone may still take another. Rounds stop when every
+leaf is within the bound, setup and hold are not improved further, no move
+helps, or three rounds have been undone. An undone round is kept under
+``rejected/STAGE_N_tryK/`` with its edits and, where it was timed, its
+timing. Every residual above the bound gets one reason from the list below.
+A round that is undone gives its reason to the leaves whose arrival its
+moves changed, in every mode they changed, and when it corrected the latest
+leaf of a mode at either corner, which sets the mode's target, to every leaf
+of that mode. A reason that a later round's planning gives a leaf takes the
+place of the undo's.
 
 ================= ============================================================
 Reason            Meaning
