@@ -227,3 +227,107 @@ R25   Low      A recovery move below the      Only test-leg rounds are held  Alr
                mux moves test-mode arrival,   to not moving the other        leg alone (specification section 5.5)
                which the round rule undoes.   mode's arrival.
 ===== ======== ============================== ============================== ==============================================================
+
+3 Insertion delay of the trunk
+==============================
+
+A second change of method aimed the trunk at the least target that its
+fixed cells and distances allow, so that the port paths, whose input and
+output delays are referenced to the register nearest the mean clock
+arrival, lose less setup slack to the derate on the insertion delay. On
+the full chip of run 15 every branch was padded far above its floor, and
+the least target at both corners was about 480 / 256 ps (slow / fast)
+against 826.7 / 445.3 ps built. The plan gave each leaf a floor and the
+trunk an aim, considered moving the divider and the bypass mux, and added
+the reach above the aim to the merge cost. It was reviewed from the
+requirements and the plan alone before any part was built. The findings
+are listed below. The version built (merge window, section 5.3 of the
+specification on branch trial/trunk-window) was run at full size as run
+17 and, with the setup guard, as run 18 (runs/2026-12-24-bar-attempts.md),
+and was not kept on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R26
+     - High
+     - The gain is taken as the target's drop times 0.14 ps a ps, but a port
+       path follows its capture leaf against the reference register's leaf,
+       and the window lets the two move 26 ps against each other.
+     - Name the reference leaf and hold each capture leaf's arrival against
+       it.
+     - Stated as a limit; run 17 measured the judged WNS (+10.3 ps fast,
+       +13.6 ps typical).
+   * - R27
+     - Medium
+     - The leaf that sets the aim would hang on the unbuffered root net,
+       whose load the plan says makes the divider's path 47 ps too long.
+     - Time that leaf's floor with the root net's load, or give it a root
+       stage of its own.
+     - Divider timed at nominal slew was built and taken out (small case's
+       divided leaf 20 ps late); the placed timing stays, as a stated limit.
+   * - R28
+     - Medium
+     - At the aim a packet buffer needs a pad ratio of 2.386 to 2.394
+       against a cell limit of 2.39, which discrete cells cannot reach.
+     - Solve the aim over pads that the library can build, with a margin.
+     - Built on the branch: the window is solved over buildable chains and
+       wire, with 2 ps for the model.
+   * - R29
+     - Medium
+     - The aim is solved at slow and fast only, while the bars are fast and
+       typical WNS.
+     - Add the typical corner or check it.
+     - Stated as a limit; run 17's typical target measured (489.5 ps).
+   * - R30
+     - Medium
+     - Leaf pairs move against each other (the scheduler 54 ps later than a
+       packet buffer at slow), a hold and setup risk the plan checks only
+       through moved cells.
+     - Bound each pair's relative change.
+     - Stated as a limit; run 17 judged hold (0 violations) and 13 failing
+       endpoints.
+   * - R31
+     - Medium
+     - The window is taken from T alone; the test clock's bound is not
+       stated.
+     - Give the window per mode and clock.
+     - Built on the branch: one window in every mode, since every mode's
+       bound is 0.03 T.
+   * - R32
+     - Medium
+     - Every run re-aims to the least target, which an incremental run
+       would turn into edits on every leaf.
+     - Keep the earlier aim while it is still feasible.
+     - Stated for ``eco``, which is not built.
+   * - R33
+     - Medium
+     - A moved divider or mux and its legalized neighbours are not said to
+       go into the change list.
+     - Record every move and test replay with one.
+     - Does not apply: nothing is moved (the floor rose with both cells
+       beside the root driver).
+   * - R34
+     - Low
+     - A move is kept on a fast-corner gain even where the slow aim rises,
+       and the choice among places is not fixed.
+     - Require no slow rise and a fixed order.
+     - Does not apply: nothing is moved.
+   * - R35
+     - Low
+     - The 5% derates give 0.095 ps a ps, not 0.10.
+     - Quote 0.095 and measure the factor on the rebuilt trunk.
+     - The record uses 0.095; the factor on the rebuilt trunk was not
+       measured.
+   * - R36
+     - Low
+     - A distance is misquoted by 1 um and a limit is quoted against two
+       aims.
+     - State the offset convention and absolute limits.
+     - The record gives absolute targets.

@@ -148,7 +148,42 @@ misses T at its own level (known issue 5), and the baseline's slow WNS of
 -50.2 ps (-0.042 T) lies outside the window of -0.10 T to -0.05 T (known
 issue 21).
 
-### 4.2 Reduced chip
+### 4.2 Main after release 1.0
+
+Main holds three changes of the refine step made after the release (the
+timing sessions read the constraints with the tree built, the setup guard
+`balance.setup_guard_ps`, 30 ps in the full chip's configuration, and the
+recovery ceiling of the bound less 2 ps). Their full-size run is run 16,
+at commit 77316bb, on run 15's partitions and start database and judged
+against run 15's baseline and noise run
+(runs/2026-12-24-bar-attempts.md). It meets 20 of the 22 bars. The rows
+that differ from run 15 are listed below.
+
+| Figure | cuamba, run 16 | Baseline | Bar | Result | Issue |
+|---|---|---|---|---|---|
+| Leaf skew, func slow / fast (ps) | 24.669 / 29.426 | 544.422 / 257.812 | <= 36 | met | |
+| Leaf skew, test slow / fast (ps) | 24.669 / 33.956 | 556.494 / 275.583 | <= 36 | met | |
+| Inter-partition setup failing endpoints | 4 | 26 | <= 13 | met | 1 |
+| Top-level cell area (um2) | 316.94 | 355.038 | <= 362.1384 | met | |
+| Wire length (um) | 191314 | 194625 | <= 194625 | met | 1 |
+| Power, typical (W) | 0.0438432 | 0.0439401 | <= 0.0439401 | met | |
+| Setup WNS / TNS, slow (ps) | -15.9261 / -60.8618 | -50.1643 / -673.481 | no worse | met | |
+| Hold WNS slow / fast / typical (ps) | 23.1725 / 10.7114 / 33.427 | -263.529 / -120.171 / -166.608 | no worse | met | |
+| Setup WNS, fast (ps) | 400.554 | 426.06 | >= 426.06 | missed | 2 |
+| Setup WNS, typical (ps) | 282.367 | 306.122 | >= 306.122 | missed | 2 |
+| Tool run time, rerouting excluded (s) | 877.1 (build 803.3, refine 73.8), loaded machine | | < 1200 | met | |
+| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | |
+
+The trunk's own wire is run 15's (2,490.5 um at the build); the wire and
+part of the endpoint gain come from the flow's repair of data paths after
+a trunk whose arrivals differ, 3,524 um less data wire, which the tool does
+not steer and one run does not show to be repeatable. Runs 17 (the merge
+window of branch trial/trunk-window, 19 bars, fast and typical WNS 418.6
+and 303.7 ps) and 18 (both changes, 16 bars) are in the same record. No
+release has been made from main since 1.0, so the release's figures stay
+those of run 15.
+
+### 4.3 Reduced chip
 
 The reduced chip, built on small SRAMs, was run with `make test_chain` and
 the tool at commit 759a512 (run 14b, runs/2026-12-23-reduced-chip-in-ci.md).
@@ -201,28 +236,38 @@ tried and with one light step at depth 2 (run B2, -396.4 ps).
 
 Where an issue has a history, the run record that holds it is named.
 
-1. Inter-partition setup failing endpoints miss the bar by one in runs 13 and
-   14: 14 against at most 13, 13 on g_parser[1] to g_buffer[0] and one on
-   g_parser[3] to g_buffer[1] (-0.04 ps). The clock part of these paths
-   equals the baseline's; the loss is in the top-level data path after the
-   flow's repair (20 to 77 ps slower on the same route). The tool's own
-   timing, on the partitions' timing models, reads the two pairs 29 ps more
-   optimistic than the flat judge, and its setup recovery refused every move
-   that raised test slow skew above 26 ps, so it made none. A planned fix
-   (flat correction of pair slack, endpoint-counted recovery) was reviewed
-   and not built (design review R17, R19, R20, R22). Records:
-   runs/2026-12-23-release-plan-trials.md, runs/2026-12-23-global-route-lift.md.
-2. Setup WNS at the fast and typical corners (408.256 and 290.091 against
-   426.06 and 306.122 ps) is worse with a noise band of zero. The worst path
-   at both corners starts at the input in_valid[1], whose input delay is
-   referenced to a register clock that shares the trunk's insertion delay
-   with the capture clock, with derate and no pessimism removed. Zeroing the
-   four shared delay cells in the judge's session gave 423.0 ps fast and
-   311.1 ps typical, so the fast bar needs more than removing them (design
-   review R18, not built). Wire length misses by 0.11% (194,838 against
-   194,625 um); two trials on the synchronizers' legs, which take 414 um of
-   trunk, were measured at the build and not kept. Records:
-   runs/2026-12-23-release-plan-trials.md, runs/2026-12-23-reduced-chip-in-ci.md.
+1. Release 1.0 (run 15) misses the failing-endpoint bar by one (14
+   against at most 13: 13 on g_parser[1] to g_buffer[0], one on g_parser[3]
+   to g_buffer[1] at -0.04 ps) and the wire bar by 213 um (194,838 um).
+   Main meets both in run 16 (4 endpoints, 191,314 um), not yet in a
+   release run, and through the flow's data-path repair as much as through
+   the tool. The tool's pair timing on the partitions' timing models reads
+   the two pairs 29 and 4 ps more optimistic than the flat judge: the
+   models' setup arcs are not derated and are written at 0 ps data slew,
+   their clock arcs at 60 ps clock slew, and their clock-to-output arcs
+   include the partition's 5 fF output load. The views are frozen, and
+   the data-slew term cannot be computed from the tool's inputs, so the
+   tool covers the optimism with the setup guard instead. The trunk's
+   wire had three attempts (merges by wire plus area, registers hung
+   unbalanced, registers hung inside timed windows); the third cut 356 um
+   of trunk at the build, but the flow's hold repair then stopped
+   (RSZ-0060), because the port constraints take their reference from the
+   top-level register nearest the mean arrival, which the early registers
+   moved 183 ps. Records: runs/2026-12-24-bar-attempts.md,
+   runs/2026-12-23-release-plan-trials.md.
+2. Setup WNS at the fast and typical corners misses in every run: 408.3
+   and 290.1 ps in release 1.0, 400.6 and 282.4 ps on main (run 16),
+   against 426.1 and 306.1 ps. The worst paths start at input ports whose
+   delay is referenced to the register nearest the mean clock arrival, so
+   each ps of insertion delay costs about 0.095 to 0.14 ps. Every branch
+   is padded above its floor; the least target reachable at both corners is
+   about 480 / 256 ps against 826.7 / 445.3 ps built. Two attempts at full
+   size: the merge window (run 17, branch trial/trunk-window) lowered the
+   target to 692.2 / 378.1 ps and gave 418.6 and 303.7 ps, 7.5 and 2.4 ps
+   short; with the setup guard as well (run 18) it gave 391.6 and 271.4
+   ps. Moving the divider and the bypass mux beside the root driver would
+   raise the divided branch's floor. Records: runs/2026-12-24-bar-attempts.md,
+   design review section 3.
 3. Every noise run (router seed 7) came out identical to its baseline in
    every judged figure at depths 2, 3 and 4, byte for byte in run 14, so every
    noise band is zero and those bars allow no loss. Records:
@@ -275,7 +320,10 @@ Where an issue has a history, the run record that holds it is named.
     passed, 1 strict expected failure, the chain's 32 passed and 2 strict
     expected failures, 16570 testbench checks, 4 planted faults caught),
     both beside arrangement B's routing runs, so neither time is that of
-    an idle machine. Records: runs/2026-12-23-reduced-chip-in-ci.md,
+    an idle machine. On 24 December clean clones of 158adfd and 77316bb
+    passed in 33.4 and 22.4 minutes beside full-size runs; on 77316bb the
+    chain's expectations held unchanged (32 passed, 2 strict expected
+    failures). Records: runs/2026-12-23-reduced-chip-in-ci.md,
     runs/2026-12-22-reduced-chain-and-trunk-checks.md.
 12. `cuamba-cts eco` is not built. It exits with status 2 and "not
     supported in this release".
@@ -376,3 +424,14 @@ Where an issue has a history, the run record that holds it is named.
     buffer's registers and the reset spreads 853 ps inside the buffer, so
     it would read about -115 ps with equal clocks. A pipelined reset per
     partition, RTL that A shares, was not tried. Record: runs/2026-12-23-arrangement-b-freeze.md.
+28. The tool's pair timing keeps the worst path into each partition input
+    pin, so a pair whose paths are hidden there behind a worse path from
+    another launch gets no slack of its own, and later paths are read
+    without clock pessimism removal: on run 15's database five test-mode
+    setup slacks read 13 to 76.5 ps low (func and hold unchanged). Queries
+    per ordered pair mend both, on branch trial/register-windows, and are
+    not on main. Record: runs/2026-12-24-bar-attempts.md.
+29. Test fast skew in run 16 is 34.0 ps against the 36 ps bound, and the
+    recovery ceiling (bound less 2 ps) has no margin for coupling on modes
+    that a recovery move does not touch, so such a round can be undone by
+    up to 2 ps of noise.

@@ -134,11 +134,138 @@ the mean arrival fell from 645.5 ps to 462.7 ps, which moves every input
 port's launch 183 ps earlier. The windows were timed with ideal clocks, so
 they could not see that a register's own arrival sets the ports'
 constraints. The run was not judged, and the change stays on the branch
-trial/register-windows. On the small case it also made one tool test fail
-(the pair timing takes one path per capture pin, so an early
-synchronizer's hold path hid a partition pair's hold slack), which was not
-mended on main, since the change was not kept.
+trial/register-windows. On the small case it also made one tool test fail:
+the tool's pair timing keeps the worst path into each partition input pin,
+so the early synchronizer's hold path there hid the pair u_a3 to u_b0's hold
+slack. Queries per ordered pair (from the launching partition's clock pin
+to the capturing partition's inputs, first paths only) mended it on the
+branch. On run 15's routed database they gave the same pairs and the same
+func and hold slacks, and five test-mode setup slacks 13.0 to 76.5 ps
+higher, which the old query had read from later paths without clock
+pessimism removal. They are not on main (README known issue 28).
 
 The wire bar has now had three attempts, and stays missed at run 15's
 194,838 um. Its cause is the trunk's detour wire to leaves that the skew
 does not count, whose arrival the port constraints still depend on.
+
+## Failing endpoints: setup guard and recovery ceiling (run 16)
+
+Three changes were made to the tool from the causes above (design review
+R19, R20):
+
+- The timing sessions of the built trunk read the constraints with
+  `::clock_tree_built` set, as the flow does after its tree, so clk_div2
+  exists and the scheduler's func-mode pairs are timed.
+- A configuration value, `balance.setup_guard_ps` (G), makes setup
+  recovery count a pair as failing below +G ps. The full chip's
+  configuration sets 30 ps, above the 29.1 ps of optimism measured on the
+  first pair.
+- A recovery move may raise a mode's predicted skew to the bound less
+  2 ps (or its skew before, where higher) instead of the bound less 10 ps,
+  and a recovery round whose timing ends above that ceiling is undone.
+
+At the build on run 15's start database, the first change alone kept
+rounds 1 to 3 as in run 15 and then acted on the newly timed
+g_buffer[0] to u_sched pair (-106 ps before repair). With all three, the
+place stage resized and inserted other trunk cells (six rounds) and read
+the two failing pairs 8.6 and 9.1 ps better than run 15's place stage.
+Refine on run 15's own routed database made no recovery move: func slow
+had 2.45 ps of room under the ceiling, and the smallest move that shifts
+the packet buffers alone would have added 12.3 ps.
+
+The full run (run 16: `make cuamba judge_cuamba` at commit 77316bb on run
+15's partitions and start database, judged against run 15's baseline and
+noise run) gave:
+
+| Figure | Run 15 | Run 16 | Bar |
+|---|---|---|---|
+| Inter-partition setup failing endpoints | 14 | 4 (all g_parser[1] to g_buffer[0]) | <= 13, met |
+| Wire length (um) | 194,838 | 191,314 | <= 194,625, met |
+| Setup WNS / TNS, slow (ps) | -35.7 / -242.2 | -15.9 / -60.9 | met |
+| Setup WNS, fast (ps) | 408.3 | 400.6 | >= 426.1, missed |
+| Setup WNS, typical (ps) | 290.1 | 282.4 | >= 306.1, missed |
+| Leaf skew func slow / fast, test slow / fast (ps) | 31.9 / 18.6 / 27.7 / 27.9 | 24.7 / 29.4 / 24.7 / 34.0 | <= 36, met |
+| Top-level cell area (um2) | 339.0 | 316.9 | met |
+| Tool run time (s) | 768 | 877 (build 803, refine 74) | < 1200, met |
+
+20 of the 22 bars are met. The trunk's own wire is the same as run 15's
+(2,490.5 um at the build); the wire bar is met because the flow's repair
+after the trunk left 3,524 um less data wire (188,918 against 192,442 um)
+and 158 fewer top-level nets, from a trunk whose arrivals differ, which the
+tool does not steer. The same holds for part of the failing-endpoint gain:
+the flow's repair of the data paths is not the tool's, and one run shows
+no spread. Both stages of run 16's change list replayed with no
+difference (`make replay`). The fast and typical WNS are 7.7 ps worse than
+run 15's, and the test fast skew (34.0 ps) is 2 ps from the bound.
+
+## Fast and typical setup WNS: the trunk built toward its least target (run 17)
+
+The unchanged build pads because the two-corner merge at the divider's
+leg must agree exactly at both corners, while the leg's slow-to-fast ratio
+(2.0) lies outside what the partitions' branches (1.6 to 1.8) can match
+with cells, so the partitions took four delay cells (184 / 89 ps) and the
+divider's leg a 196 um detour. A blocked merge driver also took the
+nearest free site on the far side of a partition, 70 um of wire doubling
+back. The change (specification sections 5.3 and 5.4): a merge that pads
+is solved again at wider tolerances up to a window of the bound less 12 ps
+(10 for recovery, 2 for the delay model), and the solution with the least
+latest fast-corner delay is kept while the counted leaves stay within the
+window in every mode; a blocked merge driver takes the site that best
+keeps its branch lengths. Timing the divider's path with the trunk's
+nominal slew, also planned, made the small case's divided leaf 20 ps late
+and was taken out. Nothing is moved; the review's findings are covered in
+the design review, section 3.
+
+At the build, the target fell from 826.7 / 445.3 ps (slow / fast) to
+692.2 / 378.1 ps and the typical one from 581.8 to 489.5 ps, with 1,990.1
+um of trunk wire against 2,490.5. The full run (run 17, commit 8ddfbc2,
+on run 15's partitions and start database) gave:
+
+| Figure | Run 15 | Run 17 | Bar |
+|---|---|---|---|
+| Setup WNS, fast (ps) | 408.3 | 418.6 | >= 426.1, missed |
+| Setup WNS, typical (ps) | 290.1 | 303.7 | >= 306.1, missed |
+| Inter-partition setup failing endpoints | 14 | 13 (7 and 6 on the two pairs) | <= 13, met |
+| Wire length (um) | 194,838 | 194,754 | <= 194,625, missed |
+| Setup WNS, slow (ps) | -35.7 | -32.9 | met |
+| Leaf skew func slow / fast, test slow / fast (ps) | 31.9 / 18.6 / 27.7 / 27.9 | 26.3 / 34.3 / 35.3 / 21.6 | <= 36, met |
+| Tool run time (s) | 768 | 721 (build 661, refine 60) | < 1200, met |
+
+19 of the 22 bars are met. The lower target won back 10.3 ps at fast and
+13.6 ps at typical, short of the 17.8 and 16.0 ps needed; the target is
+still 212 / 122 ps above the least reachable one. The trunk's wire fell
+by 434 um as routed (1,962 against 2,396 um of clock wire), but the data
+wire rose by 350 um, so the wire bar stays missed by 129 um. The test
+slow skew (35.3 ps) is 0.7 ps from the bound.
+
+## Both changes together (run 18)
+
+The setup guard branch with the merge window merged into it (commit
+720857e, the same two sets of code, run as runs 16 and 17 were) gave 16 of
+22 bars: 31 failing endpoints, slow WNS -52.0 ps and TNS -1,832 ps, fast
+and typical WNS 391.6 and 271.4 ps, wire 194,714 um, skews within the
+bound (func fast 35.2 ps). The recovery moves that the guard allows took
+back what the lower target had won, and the flow's repair then left more
+failing paths than either change alone. The combination was not kept.
+
+## What was kept
+
+Run 16's changes (the tree flag in the timing sessions, the setup guard
+and the recovery ceiling) are on main with the tests written for them from
+the specification by an engineer who had not written the code (50 unit
+cases and one tool test, each seen to fail on a planted fault). The merge
+window of run 17 stays on the branch trial/trunk-window, with its own and
+independent tests (the latter found two departures, kept as strict
+expected failures there). With run 16, the failing-endpoint and wire bars
+are met, but not by a release run from a clean checkout, and both depend
+on the flow's repair of data paths, which one run cannot show to be
+repeatable. Fast and typical setup WNS have had two attempts at full size
+(runs 17 and 18); the best, run 17, is 7.5 and 2.4 ps short.
+
+| Run | Commit | Bars met | Failing endpoints | Wire (um) | WNS slow / fast / typical (ps) |
+|---|---|---|---|---|---|
+| 15 (release 1.0) | 158adfd | 18 | 14 | 194,838 | -35.7 / 408.3 / 290.1 |
+| 16 (setup guard) | 77316bb | 20 | 4 | 191,314 | -15.9 / 400.6 / 282.4 |
+| 17 (merge window) | 8ddfbc2 | 19 | 13 | 194,754 | -32.9 / 418.6 / 303.7 |
+| 18 (both) | 720857e | 16 | 31 | 194,714 | -52.0 / 391.6 / 271.4 |
+| Bar | | 22 | <= 13 | <= 194,625 | >= -50.2 / 426.1 / 306.1 |
