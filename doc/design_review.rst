@@ -331,3 +331,86 @@ and was not kept on main.
        aims.
      - State the offset convention and absolute limits.
      - The record gives absolute targets.
+
+4 Fan-out shape of the main tree
+================================
+
+A third change of method gave every leaf of the main tree a branch of its
+own from the root driver's location, so that padding would stand at the
+root end of each branch and the target would fall toward the divided
+leaf's floor. The plan was reviewed from the requirements and the plan
+alone before it was built. The findings are listed below. The version built
+(``topology.shape = "fanout"``, specification section 5.4 on branch
+trial/fanout) was run at full size as run 20
+(runs/2026-12-24-bar-attempts.md), raised the target from 820.3 / 451.6 ps
+to 906.7 / 479.8 ps and met 15 of 22 bars, and was not kept on main.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R37
+     - High
+     - Even at the expected 270 to 300 ps fast target the gain at 0.14 ps a
+       ps is 20.3 to 24.5 ps, short of the 25.5 ps that main needs; the
+       fast target would have to be 263 ps or less, 7 ps above the floor.
+     - State the expected miss and adopt the shape only on a full run that
+       meets the bars.
+     - Stated in the plan; run 20 judged at full size (fast WNS 408.5 ps)
+       and not adopted.
+   * - R38
+     - High
+     - Slow and typical WNS are not assessed, and the plan's own loss of
+       common clock path falls on the pair that is already critical.
+     - Estimate and measure all three corners.
+     - Run 20 measured all three (-131.6 / 408.5 / 236.7 ps).
+   * - R39
+     - High
+     - The growth of unshared clock path is worked for one pair only, while
+       the pairs that share most today lose most.
+     - Count the endpoints at risk from each pair's common path.
+     - Not built as a prediction; run 20 judged 52 failing endpoints on
+       three pairs.
+   * - R40
+     - Medium
+     - With nearly the whole path unshared, derated arrivals would spread
+       by about 50 ps if skew were judged from derated latencies.
+     - State the skew metric.
+     - Does not apply: the judged skew is the spread of leaf arrivals all
+       taken late with the late derate (specification section 7), which
+       scales the spread by 1.05 and adds no early-late term; run 20's
+       skews were 21.1 to 30.3 ps.
+   * - R41
+     - Medium
+     - Hold loses common-path credit too, and recovery may move the critical
+       pair in the direction that costs hold.
+     - Check hold before adoption.
+     - Run 20 judged hold at three corners (0 violations, worst +3.2 ps
+       slow).
+   * - R42
+     - Medium
+     - Padding on each branch, its area and its wire are not estimated, and
+       the wire bar is the stock run's.
+     - Estimate cell area and wire against the stock figures.
+     - Run 20 measured them: 28 delay cells, 2,109 um of detour, wire
+       200,318 um and area 389.4 um2, both bars missed.
+   * - R43
+     - Medium
+     - A dozen drivers and their padding crowd the root, and legalization
+       adds wire the merges do not model.
+     - Count free sites near the root first, and fall back with a message.
+     - Not built; every cell of run 20 found a site.
+   * - R44
+     - Low
+     - The divided leaf's depth depends on the merge cost, and the test leg
+       is not controlled.
+     - Fix the divided feeder's position and check test-mode skew.
+     - Built: the latest feeder joins at the top
+       (tests/unit/test_fanout_spec.py on the branch); test-mode skew is
+       reported in every mode, and the small case misses it
+       (tests/tool/test_fanout_small.py fails on the branch).

@@ -92,96 +92,83 @@ cells through the chain.
 
 ### 4.1 Full chip
 
-Release 1.0 is commit 158adfd. Its figures come from run 15
-(runs/2026-12-24-release-1.0.md), `make full` on a fresh clone of that
-commit with an empty build folder, which rebuilt every partition, view,
-database and judge report in 1 h 35 min. The chip is frozen at
-T = 1200 ps, IFACE_DEPTH = 4 and no light step (flow/frozen.txt). The judged
-rows are those of `judge.py compare` in build/top/full/judge/compare.txt, and
-they equal run 14's in every figure. The noise run came out identical to the
+Release 1.1 is commit 6d7ac15. Its figures come from run 19
+(runs/2026-12-24-release-1.1.md), `make full` on a fresh clone of that
+commit with an empty build folder on a new machine, which rebuilt every
+partition, view, database and judge report in 1 h 45 min. The chip is
+frozen at T = 1200 ps, IFACE_DEPTH = 4 and no light step
+(flow/frozen.txt). The judged rows are those of `judge.py compare` in
+build/top/full/judge/compare.txt. The noise run came out identical to the
 baseline, so every noise band is zero (known issue 3). The bars of
-arrangement A are listed below, 18 of the 22 judged ones met.
+arrangement A are listed below, 20 of the 22 judged ones met.
 
 | Figure | cuamba | Baseline | Bar | Result | Run | Issue |
 |---|---|---|---|---|---|---|
-| Leaf skew, func slow (ps) | 31.91 | 544.422 | <= 36 | met | 15 | |
-| Leaf skew, func fast (ps) | 18.586 | 257.812 | <= 36 | met | 15 | |
-| Leaf skew, test slow (ps) | 27.741 | 556.494 | <= 36 | met | 15 | |
-| Leaf skew, test fast (ps) | 27.891 | 275.583 | <= 36 | met | 15 | |
-| Trunk electrical violations | 0 | 0 | 0 | met | 15 | |
-| Inter-partition hold violations | 0 | 31 | 0 (+0 listed) | met | 15 | |
-| Inter-partition setup failing endpoints | 14 | 26 | <= 13 | missed | 15 | 1 |
-| Top-level cell area (um2) | 339.014 | 355.038 | <= 362.1384 | met | 15 | |
-| Wire length (um) | 194838 | 194625 | <= 194625 | missed | 15 | 2 |
-| Power, typical (W) | 0.0438469 | 0.0439401 | <= 0.0439401 | met | 15 | |
-| Setup WNS, slow (ps) | -35.6968 | -50.1643 | >= -50.1643 | met | 15 | |
-| Setup TNS, slow (ps) | -242.159 | -673.481 | >= -673.481 | met | 15 | |
-| Hold WNS, slow (ps) | 45.0237 | -263.529 | >= -263.529 | met | 15 | |
-| Hold TNS, slow (ps) | 0 | -2061.18 | >= -2061.18 | met | 15 | |
-| Setup WNS, fast (ps) | 408.256 | 426.06 | >= 426.06 | missed | 15 | 2 |
-| Setup TNS, fast (ps) | 0 | 0 | >= 0 | met | 15 | |
-| Hold WNS, fast (ps) | 15.4687 | -120.171 | >= -120.171 | met | 15 | |
-| Hold TNS, fast (ps) | 0 | -876.424 | >= -876.424 | met | 15 | |
-| Setup WNS, typical (ps) | 290.091 | 306.122 | >= 306.122 | missed | 15 | 2 |
-| Setup TNS, typical (ps) | 0 | 0 | >= 0 | met | 15 | |
-| Hold WNS, typical (ps) | 34.362 | -166.608 | >= -166.608 | met | 15 | |
-| Hold TNS, typical (ps) | 0 | -1112.49 | >= -1112.49 | met | 15 | |
-| Tool run time, rerouting excluded (s) | 768.3 (build 622.3, refine 146.0), on a loaded machine | | < 1200 | met | 15 | |
-| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | 15, `make replay` | |
+| Leaf skew, func slow (ps) | 24.669 | 544.422 | <= 36 | met | 19 | |
+| Leaf skew, func fast (ps) | 29.426 | 257.812 | <= 36 | met | 19 | |
+| Leaf skew, test slow (ps) | 24.669 | 556.494 | <= 36 | met | 19 | |
+| Leaf skew, test fast (ps) | 33.956 | 275.583 | <= 36 | met | 19 | 29 |
+| Trunk electrical violations | 0 | 0 | 0 | met | 19 | |
+| Inter-partition hold violations | 0 | 31 | 0 (+0 listed) | met | 19 | |
+| Inter-partition setup failing endpoints | 4 | 26 | <= 13 | met | 19 | 1 |
+| Top-level cell area (um2) | 316.94 | 355.038 | <= 362.1384 | met | 19 | |
+| Wire length (um) | 191314 | 194625 | <= 194625 | met | 19 | 1 |
+| Power, typical (W) | 0.0438432 | 0.0439401 | <= 0.0439401 | met | 19 | |
+| Setup WNS, slow (ps) | -15.9261 | -50.1643 | >= -50.1643 | met | 19 | |
+| Setup TNS, slow (ps) | -60.8618 | -673.481 | >= -673.481 | met | 19 | |
+| Hold WNS, slow (ps) | 23.1725 | -263.529 | >= -263.529 | met | 19 | |
+| Hold TNS, slow (ps) | 0 | -2061.18 | >= -2061.18 | met | 19 | |
+| Setup WNS, fast (ps) | 400.554 | 426.06 | >= 426.06 | missed | 19 | 2 |
+| Setup TNS, fast (ps) | 0 | 0 | >= 0 | met | 19 | |
+| Hold WNS, fast (ps) | 10.7114 | -120.171 | >= -120.171 | met | 19 | |
+| Hold TNS, fast (ps) | 0 | -876.424 | >= -876.424 | met | 19 | |
+| Setup WNS, typical (ps) | 282.367 | 306.122 | >= 306.122 | missed | 19 | 2 |
+| Setup TNS, typical (ps) | 0 | 0 | >= 0 | met | 19 | |
+| Hold WNS, typical (ps) | 33.427 | -166.608 | >= -166.608 | met | 19 | |
+| Hold TNS, typical (ps) | 0 | -1112.49 | >= -1112.49 | met | 19 | |
+| Tool run time, rerouting excluded (s) | 896.3 (build 818.2, refine 78.1), on a loaded machine | | < 1200 | met | 19 | |
+| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | 19, `make replay` | |
 
 The stock tree clocks the scheduler, behind the divider, at 1094.9 ps
 against 550.5 to 584.9 ps for the other partitions (judged leaf arrival,
-func, slow). The tool's run time comes from the cuamba run's stamps; run
-14 took 340.4 s on a lighter machine. Both
-stages of run 15's change list replay onto fresh copies of the start and
-routed databases with no difference in netlist, placement, trunk wires or
-the digest of every net's wiring, in 49 s (`make replay VARIANT=full`,
-runs/2026-12-23-full-replay.md for run 14); the reduced run 14b replays the same way.
-On the small case tests/tool/test_replay.py and test_refine.py check it.
+func, slow, run 15). The tool's run time comes from the cuamba run's
+stamps. Both stages of run 19's change list replay onto fresh copies of
+the start and routed databases with no difference in netlist, placement,
+trunk wires or the digest of every net's wiring (`make replay
+VARIANT=full`); the reduced run 14b replays the same way. On the small
+case tests/tool/test_replay.py and test_refine.py check it.
 
-Both tops of runs 14 and 15 end detailed routing with no violation.
-Sign-off of run 15 (`make release_signoff`, each check in a folder of its
-own) passes placement, routing, drc and logic equivalence on both, fails
-electrical on both on data-path slew, and finds no antenna rule to apply
-(known issue 6). Two conditions of the freeze are not met: the packet buffer
-misses T at its own level (known issue 5), and the baseline's slow WNS of
--50.2 ps (-0.042 T) lies outside the window of -0.10 T to -0.05 T (known
-issue 21).
+Sign-off of run 19 (`make release_signoff`, each check in a folder of its
+own) passes placement, routing, drc (228 sampled windows) and logic
+equivalence on both tops, fails electrical on both on data-path slew (the
+cuamba top 4 pins at SS, the baseline 11), and finds no antenna rule to
+apply (known issue 6).
+Two conditions of the freeze are not met: the packet buffer misses T at
+its own level (known issue 5), and the baseline's slow WNS of -50.2 ps
+(-0.042 T) lies outside the window of -0.10 T to -0.05 T (known issue 21).
 
-### 4.2 Main after release 1.0
+### 4.2 Releases and attempts
 
-Main holds three changes of the refine step made after the release (the
-timing sessions read the constraints with the tree built, the setup guard
-`balance.setup_guard_ps`, 30 ps in the full chip's configuration, and the
-recovery ceiling of the bound less 2 ps). Their full-size run is run 16,
-at commit 77316bb, on run 15's partitions and start database and judged
-against run 15's baseline and noise run
-(runs/2026-12-24-bar-attempts.md). It meets 20 of the 22 bars. The rows
-that differ from run 15 are listed below.
+Release 1.0 (commit 158adfd, run 15, runs/2026-12-24-release-1.0.md) met
+18 of the 22 bars. Release 1.1 adds the setup guard, the recovery ceiling
+and timing sessions that read the constraints with the tree built; it was
+first run as run 16 on run 15's inputs and gave the same figures as run 19.
+The failing-endpoint and wire bars are met through the flow's repair of
+data paths after a trunk whose arrivals differ as much as through the
+tool: the trunk's own wire is release 1.0's (2,490.5 um at the build), and
+the data wire is 3,524 um shorter. The full-size runs after release 1.0
+are listed below (runs/2026-12-24-bar-attempts.md). None of the branches
+was kept.
 
-| Figure | cuamba, run 16 | Baseline | Bar | Result | Issue |
-|---|---|---|---|---|---|
-| Leaf skew, func slow / fast (ps) | 24.669 / 29.426 | 544.422 / 257.812 | <= 36 | met | |
-| Leaf skew, test slow / fast (ps) | 24.669 / 33.956 | 556.494 / 275.583 | <= 36 | met | |
-| Inter-partition setup failing endpoints | 4 | 26 | <= 13 | met | 1 |
-| Top-level cell area (um2) | 316.94 | 355.038 | <= 362.1384 | met | |
-| Wire length (um) | 191314 | 194625 | <= 194625 | met | 1 |
-| Power, typical (W) | 0.0438432 | 0.0439401 | <= 0.0439401 | met | |
-| Setup WNS / TNS, slow (ps) | -15.9261 / -60.8618 | -50.1643 / -673.481 | no worse | met | |
-| Hold WNS slow / fast / typical (ps) | 23.1725 / 10.7114 / 33.427 | -263.529 / -120.171 / -166.608 | no worse | met | |
-| Setup WNS, fast (ps) | 400.554 | 426.06 | >= 426.06 | missed | 2 |
-| Setup WNS, typical (ps) | 282.367 | 306.122 | >= 306.122 | missed | 2 |
-| Tool run time, rerouting excluded (s) | 877.1 (build 803.3, refine 73.8), loaded machine | | < 1200 | met | |
-| Replay onto a fresh database | same netlist, placement, trunk wires and wire digest, both stages | | the same | met | |
-
-The trunk's own wire is run 15's (2,490.5 um at the build); the wire and
-part of the endpoint gain come from the flow's repair of data paths after
-a trunk whose arrivals differ, 3,524 um less data wire, which the tool does
-not steer and one run does not show to be repeatable. Runs 17 (the merge
-window of branch trial/trunk-window, 19 bars, fast and typical WNS 418.6
-and 303.7 ps) and 18 (both changes, 16 bars) are in the same record. No
-release has been made from main since 1.0, so the release's figures stay
-those of run 15.
+| Run | Commit | Change | Bars met | Failing endpoints | Wire (um) | Setup WNS slow / fast / typical (ps) |
+|---|---|---|---|---|---|---|
+| 15 | 158adfd | release 1.0 | 18 | 14 | 194,838 | -35.7 / 408.3 / 290.1 |
+| 16 | 77316bb | setup guard (main) | 20 | 4 | 191,314 | -15.9 / 400.6 / 282.4 |
+| 17 | 8ddfbc2 | merge window (branch trial/trunk-window) | 19 | 13 | 194,754 | -32.9 / 418.6 / 303.7 |
+| 18 | 720857e | both | 16 | 31 | 194,714 | -52.0 / 391.6 / 271.4 |
+| 19 | 6d7ac15 | release 1.1 | 20 | 4 | 191,314 | -15.9 / 400.6 / 282.4 |
+| 20 | 17608b0 | fan-out shape (branch trial/fanout) | 15 | 52 | 200,318 | -131.6 / 408.5 / 236.7 |
+| Bar | | | 22 | <= 13 | <= 194,625 | >= -50.2 / 426.1 / 306.1 |
 
 ### 4.3 Reduced chip
 
@@ -236,38 +223,38 @@ tried and with one light step at depth 2 (run B2, -396.4 ps).
 
 Where an issue has a history, the run record that holds it is named.
 
-1. Release 1.0 (run 15) misses the failing-endpoint bar by one (14
-   against at most 13: 13 on g_parser[1] to g_buffer[0], one on g_parser[3]
-   to g_buffer[1] at -0.04 ps) and the wire bar by 213 um (194,838 um).
-   Main meets both in run 16 (4 endpoints, 191,314 um), not yet in a
-   release run, and through the flow's data-path repair as much as through
-   the tool. The tool's pair timing on the partitions' timing models reads
-   the two pairs 29 and 4 ps more optimistic than the flat judge: the
+1. The failing-endpoint and wire bars are met in release 1.1 (4
+   endpoints, 191,314 um) through the flow's repair of data paths as much
+   as through the tool; release 1.0 missed them by one endpoint and 213 um.
+   The tool's pair timing on the partitions' timing models reads the
+   critical pairs 29 and 4 ps more optimistic than the flat judge (the
    models' setup arcs are not derated and are written at 0 ps data slew,
    their clock arcs at 60 ps clock slew, and their clock-to-output arcs
-   include the partition's 5 fF output load. The views are frozen, and
-   the data-slew term cannot be computed from the tool's inputs, so the
-   tool covers the optimism with the setup guard instead. The trunk's
-   wire had three attempts (merges by wire plus area, registers hung
-   unbalanced, registers hung inside timed windows); the third cut 356 um
-   of trunk at the build, but the flow's hold repair then stopped
-   (RSZ-0060), because the port constraints take their reference from the
-   top-level register nearest the mean arrival, which the early registers
-   moved 183 ps. Records: runs/2026-12-24-bar-attempts.md,
-   runs/2026-12-23-release-plan-trials.md.
-2. Setup WNS at the fast and typical corners misses in every run: 408.3
-   and 290.1 ps in release 1.0, 400.6 and 282.4 ps on main (run 16),
-   against 426.1 and 306.1 ps. The worst paths start at input ports whose
-   delay is referenced to the register nearest the mean clock arrival, so
-   each ps of insertion delay costs about 0.095 to 0.14 ps. Every branch
-   is padded above its floor; the least target reachable at both corners is
-   about 480 / 256 ps against 826.7 / 445.3 ps built. Two attempts at full
-   size: the merge window (run 17, branch trial/trunk-window) lowered the
-   target to 692.2 / 378.1 ps and gave 418.6 and 303.7 ps, 7.5 and 2.4 ps
-   short; with the setup guard as well (run 18) it gave 391.6 and 271.4
-   ps. Moving the divider and the bypass mux beside the root driver would
-   raise the divided branch's floor. Records: runs/2026-12-24-bar-attempts.md,
-   design review section 3.
+   include the partition's 5 fF output load). The views are frozen and the
+   data-slew term cannot be computed from the tool's inputs, so the setup
+   guard (30 ps) covers the optimism. The trunk's own wire had three
+   attempts and stays at 2,490.5 um; the best, registers hung inside
+   timed windows, cut 356 um at the build but stopped the flow's hold
+   repair (RSZ-0060), because the port constraints take their reference
+   from the top-level register nearest the mean arrival. Records:
+   runs/2026-12-24-bar-attempts.md, runs/2026-12-23-release-plan-trials.md.
+2. Setup WNS at the fast and typical corners is missed: 400.6 and 282.4 ps
+   in release 1.1 against 426.1 and 306.1 ps. The worst paths start at
+   input ports whose delay is referenced to the register nearest the mean
+   clock arrival, and the timer removes no common-path pessimism there, so
+   the derates act on the whole insertion delay of the reference and the
+   capturing parser. The tool must balance the scheduler behind the
+   divider, whose floor (480 ps slow, 248 ps fast) sets the least target
+   (about 480 / 256 ps), where the stock tree leaves it at 1,095 ps and
+   clocks the other partitions at 551 to 585 ps slow. Three attempts at full size missed: the merge
+   window (run 17, branch trial/trunk-window, the best at 418.6 and
+   303.7 ps, 7.5 and 2.4 ps short), the merge window with the setup guard
+   (run 18, 391.6 and 271.4 ps) and the fan-out shape (run 20, branch
+   trial/fanout, 408.5 and 236.7 ps, whose exact two-corner merges at one
+   point raised the target to 906.7 / 479.8 ps). Run 20 also showed that
+   the fast WNS follows the capturing parser's arrival against the
+   reference register's, not the target alone. Records:
+   runs/2026-12-24-bar-attempts.md, design review sections 3 and 4.
 3. Every noise run (router seed 7) came out identical to its baseline in
    every judged figure at depths 2, 3 and 4, byte for byte in run 14, so every
    noise band is zero and those bars allow no loss. Records:
@@ -290,6 +277,9 @@ Where an issue has a history, the run record that holds it is named.
    drc over all 1140 windows finds no judged marker on either, and 63 of
    the cuamba top's 981 stock markers that the baseline lacks lie within
    0.1 um of a trunk wire, all in rules that the baseline breaks too.
+   In release 1.1 (run 19) the cuamba top has 4 pins over at SS (worst
+   place3491/A, 379.0 ps), all inputs of the flow's placement buffers, and
+   the baseline the same 11 as in run 14.
    Antenna judges nothing, because the kit's LEFs hold no antenna rules.
    The flow writes no GDS, so `make release_signoff` (flow/signoff.mk)
    streams one for each top; signoff's own drc samples 228 windows, and the
@@ -323,7 +313,10 @@ Where an issue has a history, the run record that holds it is named.
     an idle machine. On 24 December clean clones of 158adfd and 77316bb
     passed in 33.4 and 22.4 minutes beside full-size runs; on 77316bb the
     chain's expectations held unchanged (32 passed, 2 strict expected
-    failures). Records: runs/2026-12-23-reduced-chip-in-ci.md,
+    failures). On a new machine, a clean clone of 6d7ac15 passed in 34
+    minutes beside the partitions of release 1.1's `make full` (763 + 10
+    passed, 1 strict expected failure, chain 32 passed and 2 strict
+    expected failures, 16570 testbench checks, 4 planted faults caught). Records: runs/2026-12-23-reduced-chip-in-ci.md,
     runs/2026-12-22-reduced-chain-and-trunk-checks.md.
 12. `cuamba-cts eco` is not built. It exits with status 2 and "not
     supported in this release".
@@ -431,7 +424,7 @@ Where an issue has a history, the run record that holds it is named.
     setup slacks read 13 to 76.5 ps low (func and hold unchanged). Queries
     per ordered pair mend both, on branch trial/register-windows, and are
     not on main. Record: runs/2026-12-24-bar-attempts.md.
-29. Test fast skew in run 16 is 34.0 ps against the 36 ps bound, and the
+29. Test fast skew in runs 16 and 19 is 34.0 ps against the 36 ps bound, and the
     recovery ceiling (bound less 2 ps) has no margin for coupling on modes
     that a recovery move does not touch, so such a round can be undone by
     up to 2 ps of noise.

@@ -241,7 +241,7 @@ corner (worst u_rootmux/mux/B2, 404.9 ps, and place3567/A, 398.6 ps).
 A picture of run 12's trunk over the placed top level, drawn from
 tool/trunk.odb by `make top_picture VARIANT=full` (flow/picture), was kept
 here until run 14's routed top replaced it
-(now runs/2026-12-24-release-1.0-cuamba-routed.png, the same file). Its purple line at the
+(later committed for release 1.0 as the same file, and since replaced by release 1.1's picture). Its purple line at the
 bottom was the clock input's net to the root mux, which the flow routes,
 not the tool, so it was drawn as an unrouted net.
 

@@ -185,7 +185,7 @@ was part of it, are listed below. Each caught the 4 planted faults.
 | dd875d3 | 8.4 min | 515 + 10 passed, 1 strict expected failure, testbench 16568 checks | |
 | 2093e25 | 7.7 min | 536 + 10 passed, 1 strict expected failure, testbench 16568 checks | |
 
-runs/2026-12-24-release-1.0-cuamba-routed.png (then named for run 14) is run 14's cuamba top as
+the committed picture (then named for run 14, later for release 1.0, and since replaced by release 1.1's) is run 14's cuamba top as
 judged, drawn from cuamba/final/results/6_final.odb by `make
 top_picture_routed VARIANT=full` (flow/picture). Every trunk net is routed
 there, the clock input's net into the root mux included.

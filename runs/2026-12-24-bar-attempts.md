@@ -248,6 +248,55 @@ bound (func fast 35.2 ps). The recovery moves that the guard allows took
 back what the lower target had won, and the flow's repair then left more
 failing paths than either change alone. The combination was not kept.
 
+## Fast and typical setup WNS, attempt 3: the fan-out shape (run 20)
+
+A third method gave every leaf of the main tree a branch of its own from
+the root driver's location (a feeder: a driver there and a repeated branch
+to the leaf), clustered the feeders there with the present merge cost, and
+joined the latest feeder at the top (specification section 5.4 on branch
+trial/fanout, configuration `topology.shape = "fanout"`). The plan expected
+a target of about 510 to 560 ps slow and 270 to 300 ps fast, and its review
+(design review, section 4) found that even then the fast WNS would gain
+20 to 25 ps, short of the 25.5 ps that main needs. Run 20 is `make cuamba judge_cuamba` at commit
+17608b0 of that branch on run 19's partitions and start database, judged
+against run 19's baseline and noise run.
+
+| Figure | Run 19 (release 1.1) | Run 20 (fan-out) | Bar |
+|---|---|---|---|
+| Target at the build, slow / fast (ps) | 820.3 / 451.6 | 906.7 / 479.8 | |
+| Trunk at the build: buffers, delay cells, wire, detour (um) | 19, 16, 2,490.5, 885.3 | 42, 28, 4,155.1, 2,109.1 | |
+| Setup WNS, fast (ps) | 400.6 | 408.5 | >= 426.1, missed |
+| Setup WNS, typical (ps) | 282.4 | 236.7 | >= 306.1, missed |
+| Setup WNS / TNS, slow (ps) | -15.9 / -60.9 | -131.6 / -6,634 | >= -50.2 / -673.5, missed |
+| Inter-partition setup failing endpoints | 4 | 52 (35, 16 and 1 on three pairs) | <= 13, missed |
+| Wire length (um) | 191,314 | 200,318 | <= 194,625, missed |
+| Top-level cell area (um2) | 316.9 | 389.4 | <= 362.1, missed |
+| Leaf skew func slow / fast, test slow / fast (ps) | 24.7 / 29.4 / 24.7 / 34.0 | 29.1 / 24.3 / 30.3 / 21.1 | <= 36, met |
+| Tool run time (s) | 896 | 1,899 (build 1,038, refine 861) | < 1200, missed |
+
+15 of the 22 bars are met. The target rose instead of falling. With every
+feeder at one point, each merge balances two feeders of unequal delay
+exactly at both corners, and since their slow-to-fast ratios differ, each
+level pads with delay cells on one side and detour wire on the other: 2,109
+um of detour loops stand near the root driver, and the partitions' leaves
+arrive at 882 to 901 ps slow against floors of 237 to 303 ps. At the place
+stage's first timing the divider's own clock pin was padded to 337.5 ps
+slow to match them. The loss of common clock path between partitions then cost
+the inter-partition pairs their setup (52 failing endpoints), and refine
+undid all three of its rounds, each of which ended over the recovery
+ceiling or the bound. The fast WNS
+came out 7.9 ps better than run 19's with a target 28 ps later, so the
+port paths do not follow the target alone: they follow the capturing
+parser's arrival against the reference register's (design review R26),
+which the shapes place differently. The change stays on the branch with
+its tests (tests/unit/test_fanout_spec.py, 37 cases written from the
+specification by an engineer who had not written the code, which caught
+each of 14 faults planted one at a time in a reference implementation of
+that engineer's own, pass on the branch; the three cases of
+tests/tool/test_fanout_small.py fail there, because the small case's
+fan-out build exits 1 with test-mode skew of 18.1 and 23.5 ps against its
+12 ps bound and one hold violation).
+
 ## What was kept
 
 Run 16's changes (the tree flag in the timing sessions, the setup guard
@@ -257,10 +306,11 @@ cases and one tool test, each seen to fail on a planted fault). The merge
 window of run 17 stays on the branch trial/trunk-window, with its own and
 independent tests (the latter found two departures, kept as strict
 expected failures there). With run 16, the failing-endpoint and wire bars
-are met, but not by a release run from a clean checkout, and both depend
-on the flow's repair of data paths, which one run cannot show to be
-repeatable. Fast and typical setup WNS have had two attempts at full size
-(runs 17 and 18); the best, run 17, is 7.5 and 2.4 ps short.
+are met, and both depend on the flow's repair of data paths; release 1.1 (run 19, from a clean
+checkout) gave the same figures again. Fast and typical setup WNS have had
+three attempts at full size: the merge window (run 17), the merge window
+with the setup guard (run 18) and the fan-out shape (run 20). The best, run
+17, is 7.5 and 2.4 ps short, and the bars stay missed.
 
 | Run | Commit | Bars met | Failing endpoints | Wire (um) | WNS slow / fast / typical (ps) |
 |---|---|---|---|---|---|
@@ -268,4 +318,6 @@ repeatable. Fast and typical setup WNS have had two attempts at full size
 | 16 (setup guard) | 77316bb | 20 | 4 | 191,314 | -15.9 / 400.6 / 282.4 |
 | 17 (merge window) | 8ddfbc2 | 19 | 13 | 194,754 | -32.9 / 418.6 / 303.7 |
 | 18 (both) | 720857e | 16 | 31 | 194,714 | -52.0 / 391.6 / 271.4 |
+| 19 (release 1.1) | 6d7ac15 | 20 | 4 | 191,314 | -15.9 / 400.6 / 282.4 |
+| 20 (fan-out) | 17608b0 | 15 | 52 | 200,318 | -131.6 / 408.5 / 236.7 |
 | Bar | | 22 | <= 13 | <= 194,625 | >= -50.2 / 426.1 / 306.1 |

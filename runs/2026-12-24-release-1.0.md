@@ -39,7 +39,7 @@ The partitions came out as before: hdr_parser 12,779 cells at +6.65 /
 pkt_buffer 16,822 cells at -34.91 / +76.92 ps (known issue 5). The judge's
 comparison (build/top/full/judge/compare.txt) is the same as run 14's in
 every figure, and the picture of the routed cuamba top is the same file,
-byte for byte, now committed as runs/2026-12-24-release-1.0-cuamba-routed.png.
+byte for byte. It was committed as runs/2026-12-24-release-1.0-cuamba-routed.png and has since been replaced by release 1.1's picture (runs/2026-12-24-release-1.1-cuamba-routed.png).
 
 ```
 inter-partition setup failing endpoints               26             -            14  <= 13                 missed

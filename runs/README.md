@@ -32,4 +32,5 @@ the repository.
 | [2026-12-23-release-plan-trials.md](2026-12-23-release-plan-trials.md) | Causes of run 14's missed bars read from the judge's sessions; a changed plan worked through on cases; two trials on the trunk's legs to uncounted synchronizers | The setup loss is in the data path after repair (13 + 1 endpoints), the tool's timing 29 ps optimistic there; the port paths stay 3.1 ps short at fast with no shared delay cell; nine faults in the plan (design review R17 to R25); neither wire trial kept |
 | [2026-12-23-arrangement-b-freeze.md](2026-12-23-arrangement-b-freeze.md) | Arrangement B's partitions, floorplan, start database, stock baseline at several interface depths and noise run; no cuamba-cts run | A's parser reused; the packet buffer routes at 48% and aspect 0.58 and closes at -161.0 ps; the chip's WNS is the root reset path (-433.8 ps at depth 4), outside the window at every depth; B frozen at depth 4 with 416 failing inter-partition endpoints on five pairs; picture in 2026-12-23-arrangement-b-baseline.png |
 | [2026-12-24-release-1.0.md](2026-12-24-release-1.0.md) | Release 1.0: `make full` on a fresh clone of 158adfd with an empty build folder (run 15) | Every partition, database and judged figure equal to run 14's, 18 of 22 bars; 1 h 35 min with the partitions side by side; replay equal at both stages; the routed picture the same file |
-| [2026-12-24-bar-attempts.md](2026-12-24-bar-attempts.md) | Causes of release 1.0's missed bars read on run 15; register windows at the flow; setup guard (run 16), merge window (run 17) and both (run 18) | Tool pair timing 29 and 4 ps optimistic from the views' arcs; register windows stopped the flow's hold repair through the port references; run 16 meets 20 of 22 bars (4 endpoints, 191,314 um) and is kept; run 17 gives the best fast and typical WNS (418.6, 303.7 ps), 19 bars, kept on a branch; run 18 16 bars |
+| [2026-12-24-bar-attempts.md](2026-12-24-bar-attempts.md) | Causes of release 1.0's missed bars read on run 15; register windows at the flow; setup guard (run 16), merge window (run 17), both (run 18) and the fan-out shape (run 20) | Tool pair timing 29 and 4 ps optimistic from the views' arcs; register windows stopped the flow's hold repair through the port references; run 16 meets 20 of 22 bars (4 endpoints, 191,314 um) and is kept; run 17 gives the best fast and typical WNS (418.6, 303.7 ps), 19 bars, kept on a branch; run 18 16 bars; run 20 (fan-out) raised the target, 15 bars, kept on a branch; fast and typical WNS have three attempts and stay missed |
+| [2026-12-24-release-1.1.md](2026-12-24-release-1.1.md) | Release 1.1: `make full` on a fresh clone of 6d7ac15 with an empty build folder on a new machine (run 19) | Every judged figure equal to run 16's, 20 of 22 bars; replay with no difference; `make full` exits 2 on the baseline's electrical sign-off (known issue 6) |
