@@ -251,9 +251,13 @@ Where an issue has a history, the run record that holds it is named.
    303.7 ps, 7.5 and 2.4 ps short), the merge window with the setup guard
    (run 18, 391.6 and 271.4 ps) and the fan-out shape (run 20, branch
    trial/fanout, 408.5 and 236.7 ps, whose exact two-corner merges at one
-   point raised the target to 906.7 / 479.8 ps). Run 20 also showed that
-   the fast WNS follows the capturing parser's arrival against the
-   reference register's, not the target alone. Records:
+   point raised the target to 906.7 / 479.8 ps). The judge's sessions show
+   that the fast WNS follows the capturing parser's early arrival against
+   the reference register's late arrival (399.1 against 477.7 ps in
+   release 1.1, 271.9 against 331.4 ps in the baseline), and that the
+   constraints pick that register in a packet buffer, so the port paths
+   want the parsers later than the buffers where the critical pair
+   g_parser[1] to g_buffer[0] wants them earlier. Records:
    runs/2026-12-24-bar-attempts.md, design review sections 3 and 4.
 3. Every noise run (router seed 7) came out identical to its baseline in
    every judged figure at depths 2, 3 and 4, byte for byte in run 14, so every

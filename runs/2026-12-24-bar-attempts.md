@@ -297,6 +297,36 @@ tests/tool/test_fanout_small.py fail there, because the small case's
 fan-out build exits 1 with test-mode skew of 18.1 and 23.5 ps against its
 12 ps bound and one hold violation).
 
+## What sets the fast WNS: the reference register against the capture
+
+The judge's func-fast session was run again on runs 19 and 20 and on the
+baseline, with the chosen reference pin printed after the constraints
+were read and the worst path reported with its clock paths (OpenSTA
+3.1.0, the judge's own script and settings). In all three the worst path
+is in_valid[1] into g_parser[1]. Its slack is T plus the capture
+register's early clock arrival, less the reference register's late
+arrival, the input delay of 360 ps, the data path and 0.2 ps of setup:
+
+| Run | Reference register chosen by the constraints | Reference, late (ps) | Capture, early (ps) | Data path (ps) | Slack (ps) |
+|---|---|---|---|---|---|
+| Baseline | g_parser[0].u_parser/u_ingress.entry[0][55] | 331.4 | 271.9 | 354.2 | 426.1 |
+| 19 (release 1.1) | g_buffer[1].u_buffer/g_input[0].u_beats.entry[2][55] | 477.7 | 399.1 | 360.7 | 400.6 |
+| 20 (fan-out) | g_parser[0].u_parser/u_ingress.entry[15][69] | 495.9 | 424.2 | 359.6 | 408.5 |
+
+Of release 1.1's 25.5 ps shortfall, 19.1 ps is the capture arriving
+further before the reference (78.6 against 59.5 ps) and 6.5 ps the data
+path after the flow's input buffering. The gap between the two clock
+arrivals is the derate on both insertion delays (about 0.1 ps a ps) plus
+their nominal offset. With the clustered trunk the constraints pick a
+register in a packet buffer, so the port paths into the parsers want the
+parsers later against the packet buffers, while the critical
+inter-partition pair, g_parser[1] to g_buffer[0], wants them earlier.
+Run 16, whose recovery moves acted on that pair, read 7.7 ps less fast
+WNS than run 15; run 15's reference register was not read, so that
+difference was not traced further.
+The fan-out shape made the constraints pick a parser register, which is
+why its fast WNS rose with a later target.
+
 ## What was kept
 
 Run 16's changes (the tree flag in the timing sessions, the setup guard
