@@ -320,7 +320,11 @@ Where an issue has a history, the run record that holds it is named.
     failures). On a new machine, a clean clone of 6d7ac15 passed in 34
     minutes beside the partitions of release 1.1's `make full` (763 + 10
     passed, 1 strict expected failure, chain 32 passed and 2 strict
-    expected failures, 16570 testbench checks, 4 planted faults caught). Records: runs/2026-12-23-reduced-chip-in-ci.md,
+    expected failures, 16570 testbench checks, 4 planted faults caught). A
+    clean clone of 9e39b4c on the same machine, with nothing else running
+    but three short timing sessions, passed in 22.3 minutes with the same
+    counts, so the twenty minutes are missed by about 2 minutes even
+    unloaded; the reduced chain is the critical path. Records: runs/2026-12-23-reduced-chip-in-ci.md,
     runs/2026-12-22-reduced-chain-and-trunk-checks.md.
 12. `cuamba-cts eco` is not built. It exits with status 2 and "not
     supported in this release".
