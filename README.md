@@ -140,9 +140,11 @@ case tests/tool/test_replay.py and test_refine.py check it.
 
 Sign-off of run 19 (`make release_signoff`, each check in a folder of its
 own) passes placement, routing, drc (228 sampled windows) and logic
-equivalence on both tops, fails electrical on both on data-path slew (the
-cuamba top 4 pins at SS, the baseline 11), and finds no antenna rule to
-apply (known issue 6).
+equivalence on both tops, fails electrical on both on slew at the flow's
+placement buffers and, in the baseline, the root mux (the cuamba top 4
+pins at SS, the baseline 11, none at a trunk cell), and finds no antenna
+rule to apply (known issue 6).
+
 Two conditions of the freeze are not met: the packet buffer misses T at
 its own level (known issue 5), and the baseline's slow WNS of -50.2 ps
 (-0.042 T) lies outside the window of -0.10 T to -0.05 T (known issue 21).
