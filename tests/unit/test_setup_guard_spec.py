@@ -10,6 +10,7 @@ import pytest
 from cuamba_cts import refine, rounds
 from support import error_parts, input_error
 from test_refine_checks import CORNERS, MODES, TABLES, Sites, element, leaf, technology
+from test_rounds import make_work
 
 # Figures of the refinement section
 SKEW_MARGIN_PS = 2.0
@@ -414,9 +415,6 @@ def test_correction_round_is_not_held_to_the_ceiling():
 # Every leaf is on time and u_a launches to u_c at +5 ps. After an edit
 # the stand-in session times the pair at +20 ps.
 
-BUILD_FILES = ("changes.tcl", "trunk.def", "trunk.odb")
-
-
 class Session:
     OffRangeError = type("OffRangeError", (Exception,), {})
 
@@ -437,10 +435,7 @@ class Session:
 
 @pytest.mark.parametrize("guard, rounds_made", [(0.0, 0), (10.0, 1)])
 def test_rounds_take_the_guard_from_the_configuration(tmp_path, guard, rounds_made):
-    work = tmp_path / "work"
-    work.mkdir()
-    for name in BUILD_FILES:
-        (work / name).write_text("build\n")
+    work = make_work(tmp_path)
     database = tmp_path / "placed.odb"
     database.write_text("start\n")
     session = Session()
