@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults unit tool rtl faults full small leg_rounds offsets test_chain ir_drop top_picture_routed
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets test_chain ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -34,6 +34,12 @@ test_rest:
 
 test_bench:
 	tb/run.sh reduced A icarus
+	tb/run.sh reduced B icarus
+
+# Arrangement A's partition netlists, which B's changes of the shared RTL
+# must leave as they were hardened
+netlists_a:
+	$(PYTHON) flow/netlist_hash.py check
 
 test_faults:
 	cd faults && $(PYTHON) run.py
@@ -106,6 +112,7 @@ full:
 	  test $$status -le 1
 	$(MAKE) leg_rounds offsets top_figures top_picture top_picture_routed replay VARIANT=full
 	python3 flow/freeze.py check
+	$(PYTHON) flow/netlist_hash.py check
 	$(MAKE) top_signoff VARIANT=full
 
 # The three kinds are hardened side by side, each with the cores that

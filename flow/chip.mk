@@ -128,6 +128,10 @@ top_final = $(TOP_STAMP) $(1)/stamps/final.json \
     $(1)/results/6_final_slow.spef $(1)/results/6_final_fast.spef $(1)/reports/6_figures.json \
   -- $(call top_orfs,$(1),$(2)) do-finish
 
+# The start database is top_place's, unless a run names another target
+# that provides it (the parser drop takes arrangement B's).
+START_DEPENDENCY ?= top_place
+
 # The stock tree builder, repair and routing on a copy of the start
 # database. $(1) names the run, $(2) gives the detailed router seed.
 define top_run
@@ -135,7 +139,7 @@ $(1): $(1)_cts
 	@$$(call top_route,$$(TOP_DIR)/$(1),$(2))
 	@$$(call top_final,$$(TOP_DIR)/$(1),$(2))
 
-$(1)_cts: top_place
+$(1)_cts: $$(START_DEPENDENCY)
 	@mkdir -p $$(TOP_DIR)/$(1)/results
 	@$$(TOP_STAMP) $$(TOP_DIR)/$(1)/stamps/cts.json \
 	  --inputs $$(TOP_FLOW)/config.mk $$(TOP_FLOW)/parasitics.tcl $$(TOP_FLOW)/cts_post.tcl \

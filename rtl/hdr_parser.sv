@@ -31,6 +31,26 @@ module hdr_parser
   localparam int FLOWS = 1 << FLOW_W;
 
   // ----------------------------------------------------------------
+  // Reset stage
+  // ----------------------------------------------------------------
+
+  // Arrangement B registers the top's reset on this partition's clock. The
+  // logic below names its reset through a macro, because even an alias of
+  // rst_n changes what synthesis makes of arrangement A's netlist.
+`ifdef SWCHIP_ARRANGEMENT_B
+  logic reset_n;
+
+  swchip_reset_stage #(.STAGES(RESET_STAGES)) u_reset_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .reset_n (reset_n)
+  );
+`define SWCHIP_RESET_N reset_n
+`else
+`define SWCHIP_RESET_N rst_n
+`endif
+
+  // ----------------------------------------------------------------
   // Table sweep after reset
   // ----------------------------------------------------------------
 
@@ -38,7 +58,7 @@ module hdr_parser
   logic [FLOW_W-1:0] sweep_flow;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!`SWCHIP_RESET_N) begin
       sweep      <= 1'b1;
       sweep_flow <= '0;
     end else if (sweep) begin
@@ -53,11 +73,11 @@ module hdr_parser
   logic              fifo_ready, fifo_empty, fifo_pop;
   logic [DATA_W+1:0] fifo_head;
 
-  assign in_ready = fifo_ready & ~sweep & rst_n;
+  assign in_ready = fifo_ready & ~sweep & `SWCHIP_RESET_N;
 
   swchip_fifo #(.WIDTH(DATA_W + 2), .DEPTH(FIFO_DEPTH)) u_ingress (
     .clk       (clk),
-    .clear     (!rst_n),
+    .clear     (!`SWCHIP_RESET_N),
     .push      (in_valid & in_ready),
     .push_data ({in_sop, in_eop, in_data}),
     .pop       (fifo_pop),
@@ -93,7 +113,7 @@ module hdr_parser
   wire table_start = table_state == TABLE_IDLE && !fifo_empty && head_sop && !sweep;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!`SWCHIP_RESET_N) begin
       table_state <= TABLE_IDLE;
     end else begin
       case (table_state)
@@ -116,7 +136,7 @@ module hdr_parser
     end
   end
 
-  assign table_ce   = rst_n & (sweep | table_state == TABLE_READ | table_state == TABLE_WRITE);
+  assign table_ce   = `SWCHIP_RESET_N & (sweep | table_state == TABLE_READ | table_state == TABLE_WRITE);
   assign table_we   = sweep | table_state == TABLE_WRITE;
   assign table_addr = SRAM_ADDR_W'(sweep ? sweep_flow : flow_q);
   wire [SEQ_W-1:0]   seq_next   = seq_q + 1'b1;
@@ -181,7 +201,7 @@ module hdr_parser
   wire [DESC_W-1:0] desc       = {count_q, seq_q, flow_q};
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!`SWCHIP_RESET_N) begin
       words    <= '0;
       overlong <= 1'b0;
     end else if (fifo_pop && word_ok) begin
@@ -196,7 +216,7 @@ module hdr_parser
     end
 
   always_ff @(posedge clk)
-    if (!rst_n)        out_valid_q <= 1'b0;
+    if (!`SWCHIP_RESET_N)        out_valid_q <= 1'b0;
     else if (out_free) out_valid_q <= forward;
 
   always_ff @(posedge clk)
@@ -221,10 +241,12 @@ module hdr_parser
     .tag_out (pb_tag)
   );
 
-  assign pb_valid = out_valid_q & rst_n;
+  assign pb_valid = out_valid_q & `SWCHIP_RESET_N;
   assign pb_data  = out_data_q;
   assign pb_last  = out_last_q;
   assign pb_error = out_error_q;
   assign pb_desc  = out_desc_q;
 
 endmodule
+
+`undef SWCHIP_RESET_N

@@ -29,6 +29,26 @@ module out_sched
   output logic [NUM_BUFFERS-1:0][TAG_W-1:0]   grant_tag
 );
 
+  // ----------------------------------------------------------------
+  // Reset stage
+  // ----------------------------------------------------------------
+
+  // Arrangement B registers the top's reset on this partition's clock. The
+  // logic below names its reset through a macro, because even an alias of
+  // rst_n changes what synthesis makes of arrangement A's netlist.
+`ifdef SWCHIP_ARRANGEMENT_B
+  logic reset_n;
+
+  swchip_reset_stage #(.STAGES(RESET_STAGES)) u_reset_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .reset_n (reset_n)
+  );
+`define SWCHIP_RESET_N reset_n
+`else
+`define SWCHIP_RESET_N rst_n
+`endif
+
   localparam int QUEUES     = NUM_RINGS;
   localparam int INPUTS     = PARSERS_PER_BUFFER;
   localparam int INPUT_W    = INPUTS > 1 ? $clog2(INPUTS) : 1;
@@ -58,7 +78,7 @@ module out_sched
     logic [ENTRY_W-1:0] entry_q;
 
     always_ff @(posedge clk)
-      if (!rst_n) begin
+      if (!`SWCHIP_RESET_N) begin
         up_q      <= 1'b1;
         enqueue_q <= 1'b0;
         credit_q  <= 1'b0;
@@ -77,7 +97,7 @@ module out_sched
     logic [1:0] link;
 
     always_ff @(posedge clk)
-      if (!rst_n) link <= LINK_FLUSH;
+      if (!`SWCHIP_RESET_N) link <= LINK_FLUSH;
       else
         case (link)
           LINK_FLUSH: if (!up_q) link <= LINK_WAIT;
@@ -85,7 +105,7 @@ module out_sched
           default:    if (!up_q) link <= LINK_FLUSH;
         endcase
 
-    wire clear   = !rst_n || link != LINK_UP;
+    wire clear   = !`SWCHIP_RESET_N || link != LINK_UP;
     wire enqueue = enqueue_q && link == LINK_UP;
 
     // --------------------------------------------------------------
@@ -132,7 +152,7 @@ module out_sched
           end
         if (store && int'(ring_q) % 2 == side) refill_issue[side] = 1'b0;
 
-        mem_ce[side]   = rst_n && ((store && int'(ring_q) % 2 == side) || refill_issue[side]);
+        mem_ce[side]   = `SWCHIP_RESET_N && ((store && int'(ring_q) % 2 == side) || refill_issue[side]);
         mem_we[side]   = store && int'(ring_q) % 2 == side;
         mem_addr[side] = mem_we[side] ? queue_addr(int'(ring_q), write_slot[ring_q])
                                       : queue_addr(int'(refill_pick[side]), read_slot[refill_pick[side]]);
@@ -274,7 +294,7 @@ module out_sched
     logic [ENTRY_W-1:0] grant_entry_q;
 
     always_ff @(posedge clk)
-      if (!rst_n) grant_valid_q <= 1'b0;
+      if (!`SWCHIP_RESET_N) grant_valid_q <= 1'b0;
       else        grant_valid_q <= grant;
 
     always_ff @(posedge clk)
@@ -284,7 +304,7 @@ module out_sched
       end
 
     assign grant_state[buffer]  = link;
-    assign grant_valid[buffer]  = grant_valid_q & rst_n;
+    assign grant_valid[buffer]  = grant_valid_q & `SWCHIP_RESET_N;
     assign grant_ring[buffer]   = grant_ring_q;
     assign grant_length[buffer] = grant_entry_q[ENTRY_W-1 -: LEN_W];
 
@@ -298,3 +318,5 @@ module out_sched
   end
 
 endmodule
+
+`undef SWCHIP_RESET_N

@@ -47,6 +47,26 @@ module pkt_buffer
   output logic                             out_eop
 );
 
+  // ----------------------------------------------------------------
+  // Reset stage
+  // ----------------------------------------------------------------
+
+  // Arrangement B registers the top's reset on this partition's clock. The
+  // logic below names its reset through a macro, because even an alias of
+  // rst_n changes what synthesis makes of arrangement A's netlist.
+`ifdef SWCHIP_ARRANGEMENT_B
+  logic reset_n;
+
+  swchip_reset_stage #(.STAGES(RESET_STAGES)) u_reset_stage (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .reset_n (reset_n)
+  );
+`define SWCHIP_RESET_N reset_n
+`else
+`define SWCHIP_RESET_N rst_n
+`endif
+
   localparam int RINGS       = NUM_INPUTS * NUM_CLASSES;
   localparam int ROWS        = BANK_ROWS / RINGS;
   localparam int PTR_W       = $clog2(ROWS);
@@ -74,7 +94,7 @@ module pkt_buffer
   logic phase, phase_d;
 
   always_ff @(posedge clk)
-    if (!rst_n) {phase, phase_d} <= 2'b00;
+    if (!`SWCHIP_RESET_N) {phase, phase_d} <= 2'b00;
     else        {phase, phase_d} <= {sched_phase, phase};
 
   wire launch = !phase || phase_d;
@@ -84,7 +104,7 @@ module pkt_buffer
   logic [GRANT_W-1:0] grant_q;
 
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!`SWCHIP_RESET_N) begin
       sched_state_q <= LINK_FLUSH;
       grant_valid_q <= 1'b0;
     end else if (phase) begin
@@ -112,10 +132,10 @@ module pkt_buffer
   end
 
   always_ff @(posedge clk)
-    if (!rst_n)      link <= BUF_FLUSH;
+    if (!`SWCHIP_RESET_N)      link <= BUF_FLUSH;
     else if (launch) link <= link_next;
 
-  wire clear   = !rst_n || link == BUF_FLUSH;
+  wire clear   = !`SWCHIP_RESET_N || link == BUF_FLUSH;
   wire link_up = link == BUF_UP;
 
   // ----------------------------------------------------------------
@@ -145,11 +165,11 @@ module pkt_buffer
 
     wire accept = pb_valid[input_index] & pb_ready[input_index];
 
-    assign pb_ready[input_index] = fifo_ready & link_up & rst_n;
+    assign pb_ready[input_index] = fifo_ready & link_up & `SWCHIP_RESET_N;
 
     // A flush in mid-packet leaves the rest of that packet to be dropped
     always_ff @(posedge clk)
-      if (!rst_n) begin
+      if (!`SWCHIP_RESET_N) begin
         port_open <= 1'b0;
         discard   <= 1'b0;
       end else begin
@@ -158,7 +178,11 @@ module pkt_buffer
         else if (accept && pb_last[input_index]) discard <= 1'b0;
       end
 
+`ifdef SWCHIP_ARRANGEMENT_B
+    swchip_fifo #(.WIDTH(BEAT_W), .DEPTH(FIFO_DEPTH), .FREE_WRITE(1'b1)) u_beats (
+`else
     swchip_fifo #(.WIDTH(BEAT_W), .DEPTH(FIFO_DEPTH)) u_beats (
+`endif
       .clk       (clk),
       .clear     (clear),
       .push      (accept & !discard),
@@ -269,10 +293,22 @@ module pkt_buffer
   logic [SRAM_ADDR_W-1:0] bank_address;
   logic [ROW_BITS-1:0]    bank_write_row, bank_read_row;
 
-  assign bank_ce        = rst_n & (read_request | (any_write & !clear));
+  // Arrangement B registers the port's inputs, so a read's row comes one
+  // cycle later and the egress engine stays two cycles in READ. Its three
+  // inputs' select reached wd_in with 161 ps too little at the slow corner.
+`ifdef SWCHIP_ARRANGEMENT_B
+  always_ff @(posedge clk) begin
+    bank_ce        <= `SWCHIP_RESET_N & (read_request | (any_write & !clear));
+    bank_we        <= !read_request;
+    bank_address   <= read_request ? read_addr : write_addr[chosen];
+    bank_write_row <= write_row[chosen];
+  end
+`else
+  assign bank_ce        = `SWCHIP_RESET_N & (read_request | (any_write & !clear));
   assign bank_we        = !read_request;
   assign bank_address   = read_request ? read_addr : write_addr[chosen];
   assign bank_write_row = write_row[chosen];
+`endif
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     logic [SRAM_BITS-1:0] read_word;
@@ -338,6 +374,9 @@ module pkt_buffer
   logic [TAG_W-1:0]   egress_tag;
   logic               first, word_index;
   logic [ROW_BITS-1:0] row_q;
+`ifdef SWCHIP_ARRANGEMENT_B
+  logic               read_second;
+`endif
 
   wire grant_new = phase_d & grant_valid_q & link_up;
 
@@ -375,8 +414,13 @@ module pkt_buffer
             first      <= 1'b1;
             egress     <= EGRESS_READ;
           end
+`ifdef SWCHIP_ARRANGEMENT_B
+        EGRESS_READ:
+          if (read_second) egress <= EGRESS_LOAD;
+`else
         EGRESS_READ:
           egress <= EGRESS_LOAD;
+`endif
         EGRESS_LOAD: begin
           row_q      <= bank_read_row;
           egress_ptr <= next_row(egress_ptr);
@@ -398,11 +442,30 @@ module pkt_buffer
       endcase
     end
 
-  assign out_valid = egress == EGRESS_SEND && rst_n;
+  assign out_valid = egress == EGRESS_SEND && `SWCHIP_RESET_N;
   assign out_sop   = first;
   assign out_eop   = !first && words_left == 1;
-  assign out_data  = first      ? DATA_W'({egress_tag, row_q[DESC_W-1:0]}) :
-                     word_index ? row_q[ROW_BITS-1 -: DATA_W] : row_q[DATA_W-1:0];
+
+`ifdef SWCHIP_ARRANGEMENT_B
+  // The second cycle's read repeats the first, since the address is held.
+  logic [DATA_W-1:0] out_word;
+
+  always_ff @(posedge clk)
+    read_second <= egress == EGRESS_READ && !read_second;
+
+  // The next word is loaded into a register, so the word select stays off
+  // the egress port's path.
+  always_ff @(posedge clk)
+    if (egress == EGRESS_LOAD)
+      out_word <= first ? DATA_W'({egress_tag, bank_read_row[DESC_W-1:0]}) : bank_read_row[DATA_W-1:0];
+    else if (send_accept && !first && !word_index)
+      out_word <= row_q[ROW_BITS-1 -: DATA_W];
+
+  assign out_data = out_word;
+`else
+  assign out_data = first      ? DATA_W'({egress_tag, row_q[DESC_W-1:0]}) :
+                    word_index ? row_q[ROW_BITS-1 -: DATA_W] : row_q[DATA_W-1:0];
+`endif
 
   // ----------------------------------------------------------------
   // Ring pointers
@@ -437,7 +500,7 @@ module pkt_buffer
 
   // Status holds for a whole scheduler cycle, so each pulse is seen once
   always_ff @(posedge clk)
-    if (!rst_n) begin
+    if (!`SWCHIP_RESET_N) begin
       status_up_q      <= 1'b0;
       status_enqueue_q <= 1'b0;
       status_credit_q  <= 1'b0;
@@ -465,3 +528,5 @@ module pkt_buffer
   );
 
 endmodule
+
+`undef SWCHIP_RESET_N

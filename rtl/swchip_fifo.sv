@@ -4,7 +4,8 @@
 
 module swchip_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit FREE_WRITE = 1'b0
 ) (
   input  logic             clk,
   input  logic             clear,
@@ -46,7 +47,9 @@ module swchip_fifo #(
     end
   end
 
+  // With FREE_WRITE the free entry under the write pointer is written in
+  // every cycle that the FIFO is not full, so push drives the pointers only.
   always_ff @(posedge clk)
-    if (push) entry[write_ptr] <= push_data;
+    if (FREE_WRITE ? !full : push) entry[write_ptr] <= push_data;
 
 endmodule

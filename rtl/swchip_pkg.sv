@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// swchip_pkg.sv  Sizes and shared functions of swchip
+// swchip_pkg.sv  Sizes, shared functions and reset stage of swchip
 // ------------------------------------------------------------------
 
 package swchip_pkg;
@@ -9,9 +9,11 @@ package swchip_pkg;
   // ----------------------------------------------------------------
 
 `ifdef SWCHIP_ARRANGEMENT_B
-  localparam int NUM_PARSERS = 6;
+  localparam int NUM_PARSERS  = 6;
+  localparam int RESET_STAGES = 1;
 `else
-  localparam int NUM_PARSERS = 4;
+  localparam int NUM_PARSERS  = 4;
+  localparam int RESET_STAGES = 0;
 `endif
 
 `ifdef SWCHIP_REDUCED
@@ -34,7 +36,11 @@ package swchip_pkg;
   localparam int SEQ_W             = 16;
   localparam int COUNT_W           = 32;
   localparam int TAG_W             = 16;
+`ifdef SWCHIP_PARSER_DROP
+  localparam int PARSER_FIFO_DEPTH = 24;
+`else
   localparam int PARSER_FIFO_DEPTH = 16;
+`endif
   localparam int BUFFER_FIFO_DEPTH = 5;
   localparam int HEAD_DEPTH        = 5;
   localparam int LEN_W             = 5;
@@ -114,3 +120,26 @@ package swchip_pkg;
   endfunction
 
 endpackage
+
+// ------------------------------------------------------------------
+// Partition reset stage
+// ------------------------------------------------------------------
+
+// Each stage registers the top's synchronized reset on the partition's own
+// clock, so the reset's path across the die ends at one register and its
+// spread inside the partition is timed there. Assertion and release both
+// come one cycle later for each stage.
+module swchip_reset_stage #(
+  parameter int STAGES = 1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset_n
+);
+  logic [STAGES-1:0] stage_n;
+
+  always_ff @(posedge clk)
+    stage_n <= STAGES'({stage_n, rst_n});
+
+  assign reset_n = stage_n[STAGES-1];
+endmodule

@@ -33,6 +33,12 @@ module swchip_tb;
 
   wire lane_clk = test_mode ? test_clk : clk;
 
+  // The ports follow rst_n once it has passed each partition's reset stages
+  int  reset_edges = 0;
+  wire ports_in_reset = !rst_n && reset_edges >= RESET_STAGES;
+
+  always @(posedge lane_clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
+
   logic [LANES-1:0]                   in_valid, in_ready, in_sop, in_eop;
   logic [LANES-1:0][DATA_W-1:0]       in_data;
   logic [NUM_BUFFERS-1:0]             out_valid, out_ready, out_sop, out_eop;
@@ -305,7 +311,7 @@ module swchip_tb;
 
   always @(posedge lane_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n) check(!in_ready[lane], $sformatf("lane %0d ready while clk domain is in reset", lane));
+      if (ports_in_reset) check(!in_ready[lane], $sformatf("lane %0d ready while clk domain is in reset", lane));
       if (!rst_n) clear_tables();
       if (!rst_n && !burst) begin
         in_valid[lane]  <= 1'b0;
@@ -378,8 +384,9 @@ module swchip_tb;
 
   always @(posedge lane_clk) begin
     for (int buffer = 0; buffer < NUM_BUFFERS; buffer++) begin
-      if (!rst_n) begin
+      if (ports_in_reset)
         check(!out_valid[buffer], $sformatf("egress %0d valid while clk domain is in reset", buffer));
+      if (!rst_n) begin
         if (receiving[buffer]) truncated++;
         receiving[buffer] = 1'b0;
       end else if (out_valid[buffer] && out_ready[buffer]) begin

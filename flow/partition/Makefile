@@ -74,9 +74,12 @@ floorplan: synth
 	  --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
 	  -- $(ORFS) do-floorplan
 
+# A kind whose pins come from another run names that run's files here.
+PLACE_INPUTS ?=
+
 place: floorplan
 	@$(STAMP) $(STAMPS)/place.json \
-	  --inputs $(SETTINGS) $(PARTITION_DIR)/pins.tcl $(PARTITION_DIR)/ports.tcl \
+	  --inputs $(SETTINGS) $(PARTITION_DIR)/pins.tcl $(PARTITION_DIR)/ports.tcl $(PLACE_INPUTS) \
 	    $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
 	  --values $(VALUES) \
 	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
