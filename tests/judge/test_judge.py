@@ -59,6 +59,20 @@ HOLD_SLACK = -7.0
 #   required 100 + 45 * 0.95 - 5 + 2.5                   = 140.25
 MEMORY_SETUP_SLACK = -16.0
 
+# Port delays referenced to u_p1/r2/CLK, func (nominal 65 ps slow, half
+# of it fast):
+#   slow late 65 * 1.05 = 68.25, early 65 * 0.95 = 61.75
+#   fast late 32.5 * 1.05 = 34.125, early 32.5 * 0.95 = 30.875
+REFERENCE_PIN = "u_p1/r2/CLK"
+REFERENCE_SLOW = (68.25, 61.75)
+REFERENCE_FAST = (34.125, 30.875)
+
+# at_mean_arrival picks among the clk registers (u_sync 25, u_p0 45, 45,
+# 55, 55, u_p1 55, 55, 65, 65 ps nominal, mean 51.7) one of the four at
+# 55 ps: late 57.75, early 52.25 at the slow corner.
+NEAREST_MEAN = {"u_p0/m0/clk", "u_p0/r2/CLK", "u_p1/r0/CLK", "u_p1/r1/CLK"}
+NEAREST_MEAN_SLOW = (57.75, 52.25)
+
 # Standard cells of the top: CKBUF 0.11 x 5, MUX2 0.17 x 2, DFF 0.31 x 2,
 # INV 0.05, DLY 0.23.
 TOP_AREA = 0.11 * 5 + 0.17 * 2 + 0.31 * 2 + 0.05 + 0.23
@@ -176,6 +190,62 @@ def test_finding9_inter_partition_hold_with_crpr(result):
     assert row["slack_ps"] == pytest.approx(HOLD_SLACK, abs=0.01)
     # u_sync > u_p0/r2 misses hold by 15.5 ps but starts at the top.
     assert result["slack"]["slow"]["func"]["wns_hold_ps"] == pytest.approx(-15.5, abs=0.01)
+
+
+# ------------------------------------------------------------------
+# Port reference register
+# ------------------------------------------------------------------
+
+def port_delays(name, reference):
+    folder = fresh(name)
+    sdc = folder / "func.sdc"
+    sdc.write_text((tiny.CASE / "func.sdc").read_text() + reference + """
+set_input_delay {*}$outside -max 20 [get_ports din]
+set_input_delay {*}$outside -min 5 [get_ports din]
+set_output_delay {*}$outside -max 20 [get_ports dout]
+set_output_delay {*}$outside -min 0 [get_ports dout]
+""")
+    run = tiny.build(folder / "case", sdc=sdc)
+    return tiny.run_judge(run, folder / "out"), folder
+
+
+def test_port_reference_pin_and_arrivals():
+    process, folder = port_delays(
+        "port_reference", f"set outside [list -clock clk -reference_pin [get_pins {REFERENCE_PIN}]]")
+    assert process.returncode == 0, process.stderr
+    result = json.loads((folder / "out" / "judge.json").read_text())
+    for corner, (late, early) in (("slow", REFERENCE_SLOW), ("fast", REFERENCE_FAST)):
+        rows = result["port_reference"]["func"][corner]
+        assert [(row["pin"], row["clock"], row["inputs"], row["outputs"]) for row in rows] == \
+            [(REFERENCE_PIN, "clk", 1, 1)]
+        assert rows[0]["late_ps"] == pytest.approx(late, abs=0.01)
+        assert rows[0]["early_ps"] == pytest.approx(early, abs=0.01)
+    assert all(result["port_reference"]["test"][corner] == [] for corner in tiny.CORNERS)
+    assert "Port reference" in process.stdout and REFERENCE_PIN in process.stdout
+
+
+def test_port_reference_follows_at_mean_arrival():
+    process, folder = port_delays(
+        "port_reference_mean", "source /opt/signoff/sdc.tcl\nset outside [at_mean_arrival clk]")
+    assert process.returncode == 0, process.stderr
+    result = json.loads((folder / "out" / "judge.json").read_text())
+    rows = result["port_reference"]["func"]["slow"]
+    assert len(rows) == 1 and rows[0]["pin"] in NEAREST_MEAN
+    assert (rows[0]["late_ps"], rows[0]["early_ps"]) == \
+        (pytest.approx(NEAREST_MEAN_SLOW[0], abs=0.01), pytest.approx(NEAREST_MEAN_SLOW[1], abs=0.01))
+
+
+def test_port_reference_without_clock_fails():
+    process, folder = port_delays(
+        "port_reference_unclocked", "set outside [list -clock clk -reference_pin [get_pins u_dly/A]]")
+    assert process.returncode == 2
+    assert "u_dly/A" in process.stderr and "no clk arrival" in process.stderr
+    assert not (folder / "out" / "judge.json").exists()
+
+
+def test_good_case_has_no_port_reference(result):
+    assert result["port_reference"] == {mode: {corner: [] for corner in tiny.CORNERS}
+                                        for mode in ("func", "test")}
 
 
 # ------------------------------------------------------------------
