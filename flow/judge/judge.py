@@ -389,6 +389,11 @@ def load_raw(path, mode, corner):
         raise JudgeError(f"{where}: no top-level standard cells were counted")
     if not raw["trunk_nets"]:
         raise JudgeError(f"{where}: no trunk net leads from the root net to a partition")
+    if "port_reference" not in raw:
+        raise JudgeError(f"{where}: port reference section missing")
+    for row in raw["port_reference"]:
+        if row["late_ps"] is None or row["early_ps"] is None:
+            raise JudgeError(f"{where}: reference pin {row['pin']} has no arrival")
     return raw
 
 
@@ -461,6 +466,12 @@ def figures(description, results, folder):
             "unclocked": len(raw["top_unclocked"]),
             "min_ps": round(min(registers), 3) if registers else None,
             "max_ps": round(max(registers), 3) if registers else None}
+
+    port_reference = {}
+    for (mode, corner), raw in raws.items():
+        port_reference.setdefault(mode, {})[corner] = [
+            dict(row, late_ps=round(row["late_ps"], 3), early_ps=round(row["early_ps"], 3))
+            for row in raw["port_reference"]]
 
     func = functional_mode(description)
     setup = {}
@@ -537,6 +548,7 @@ def figures(description, results, folder):
         "leaf_arrival": leaf_arrival,
         "leaf_skew_ps": leaf_skew,
         "top_registers": top_registers,
+        "port_reference": port_reference,
         "setup_failing_endpoints": len(setup),
         "setup_failing_pairs": dict(sorted(pairs.items())),
         "setup_list": [setup[key] for key in sorted(setup)],
@@ -586,6 +598,18 @@ def print_figures(result):
             value = result["top_registers"][mode][corner]["max_ps"]
             row += f"{'-' if value is None else format(value, '.2f'):>14}"
     print(row)
+    print()
+    rows = [(f"{mode}/{corner}", reference)
+            for mode, corners in result["port_reference"].items()
+            for corner, references in corners.items() for reference in references]
+    width = max([len(reference["pin"]) for _, reference in rows] + [24])
+    print(f"{'Port reference':<16}{'Pin':<{width}}  {'Clock':<10}"
+          f"{'Late (ps)':>12}{'Early (ps)':>12}")
+    for name, reference in rows:
+        print(f"{name:<16}{reference['pin']:<{width}}  {reference['clock']:<10}"
+              f"{reference['late_ps']:>12.2f}{reference['early_ps']:>12.2f}")
+    if not rows:
+        print("no port delay has a reference pin")
     print()
     print(f"{'Figure':<44}{'Value':>16}")
     lines = [

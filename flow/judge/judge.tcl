@@ -282,6 +282,78 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # ------------------------------------------------------------------
+# Port reference registers
+# ------------------------------------------------------------------
+
+# at_mean_arrival picks the reference pin while the SDC is read and keeps
+# no record of it, so the pins are read back from the constraints as the
+# timer holds them.
+set constraints_file [string map {.raw.json .constraints.sdc} $out]
+write_sdc -no_timestamp $constraints_file
+set stream [open $constraints_file]
+set constraints [read $stream]
+close $stream
+
+set reference_ports [dict create]
+set reference_objects [dict create]
+foreach line [split $constraints \n] {
+  if {[string first -reference_pin $line] < 0} {
+    continue
+  }
+  if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{([^\}]+)\}\] .*-reference_pin \[(get_pins|get_ports) \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+          $line -> direction clock_pattern getter pattern port]} {
+    error "judge: unparsed reference pin line in $constraints_file: $line"
+  }
+  set objects [$getter $pattern]
+  if {[llength $objects] != 1} {
+    error "judge: reference pin $pattern in $constraints_file matches [llength $objects] pins"
+  }
+  set name [get_full_name [lindex $objects 0]]
+  set clock [get_name [get_clocks $clock_pattern]]
+  dict set reference_objects $name [lindex $objects 0]
+  dict set reference_ports [list $name $clock] $direction $port 1
+}
+
+set reference_rows {}
+foreach key [lsort [dict keys $reference_ports]] {
+  lassign $key name clock
+  set waveform [[get_clocks $clock] waveform]
+  set arrivals [dict create]
+  foreach vertex [sta::Pin_vertices [dict get $reference_objects $name]] {
+    foreach side {max min} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\d+ \S+ \^(?:max|min) (\S+) ([\^v]) \(clock prop\)} [$path tag] -> path_clock sense]
+            || $path_clock != $clock} {
+          continue
+        }
+        set edge [lindex $waveform [expr {$sense == "v"}]]
+        set arrival [expr {[get_property $path arrival] - $edge * 1e12}]
+        if {![dict exists $arrivals $side]} {
+          dict set arrivals $side $arrival
+        } else {
+          dict set arrivals $side [tcl::mathfunc::$side [dict get $arrivals $side] $arrival]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {[dict size $arrivals] != 2} {
+    error "judge: reference pin $name of the port delays has no $clock arrival"
+  }
+  set counts {}
+  foreach direction {input output} {
+    lappend counts [expr {[dict exists $reference_ports $key $direction]
+                          ? [dict size [dict get $reference_ports $key $direction]] : 0}]
+  }
+  lappend reference_rows "{\"pin\": [json_string $name], \"clock\": [json_string $clock],\
+    \"inputs\": [lindex $counts 0], \"outputs\": [lindex $counts 1],\
+    \"late_ps\": [json_number [dict get $arrivals max]],\
+    \"early_ps\": [json_number [dict get $arrivals min]]}"
+}
+
+# ------------------------------------------------------------------
 # Inter-partition setup and hold
 # ------------------------------------------------------------------
 
@@ -502,6 +574,7 @@ puts $stream " \"unclocked\": [json_list $unclocked],"
 puts $stream " \"top_unclocked\": [json_list $top_unclocked],"
 puts $stream " \"leaves\": \[[join $leaf_rows ",\n  "]\],"
 puts $stream " \"top_registers\": \[[join $top_rows ",\n  "]\],"
+puts $stream " \"port_reference\": \[[join $reference_rows ",\n  "]\],"
 puts $stream " \"setup\": \[[join $setup_rows ",\n  "]\],"
 puts $stream " \"hold\": \[[join $hold_rows ",\n  "]\],"
 puts $stream " \"wns_setup_ps\": [json_number $wns_setup],"
