@@ -717,6 +717,12 @@ Leaf arrival                     Of a partition instance: the mean late
 Leaf skew (mode, corner)         Largest less smallest leaf arrival over
                                  every partition instance. Top-level
                                  registers are reported, not counted
+Port reference register (mode,   The pin that the port delays are
+corner)                          referenced to, the register nearest the
+                                 mean clock arrival as the constraints pick
+                                 it, with its late and early arrival from the
+                                 source of the mode's root clock, full
+                                 derates. Reported, with no bar
 Inter-partition path             A timing path whose launch register lies
                                  in one partition instance and whose capture
                                  register lies in another

@@ -16,6 +16,8 @@ Each session reads the corner's Liberty, the top's final netlist and every parti
 
 Common path pessimism removal is on. A Liberty file that appears in every corner's list is taken to be a single timing view, which in this kit means the fakeram macros.
 
+The top's constraints reference the port delays to the register nearest the mean clock arrival (`at_mean_arrival`), which is picked while the SDC is read. Each session writes the constraints back with `write_sdc` (`MODE_CORNER.constraints.sdc`) and takes every `-reference_pin` from that file, so the pin reported is the one that the timer uses.
+
 ## 2 Run description
 
 The run description is a TOML file (or JSON with the same keys). Relative paths count from its folder, `$NAME` expands from the environment, and Liberty entries may be globs. An unknown key, a missing key, a wrong type or a missing file stops the judge before any process starts. The keys are listed below.
@@ -69,13 +71,14 @@ env        = { PERIOD_PS = "500" }
 
 ## 3 Figures
 
-`judge.json` (format `cuamba-judge/1`) holds the figures below, with the per-process raw files, logs and electrical reports beside it.
+`judge.json` (format `cuamba-judge/1`) holds the figures below, with the per-process raw files, logs, electrical reports and constraints beside it.
 
 | Field | Figure |
 |---|---|
 | leaf_arrival | Per mode, corner and partition instance, the mean late arrival at its register and memory clock pins, from the root clock's source |
 | leaf_skew_ps | Per mode and corner, largest less smallest leaf arrival |
 | top_registers | Count and range of the top-level register arrivals, not counted in the skew |
+| port_reference | Per mode and corner, each pin that port delays are referenced to, with its clock, the number of input and output ports referenced to it, and its late and early clock arrival (`late_ps`, `early_ps`), derated as the leaves; empty where no port delay has a reference pin |
 | setup_failing_endpoints, setup_list, setup_failing_pairs | Inter-partition setup endpoints with negative slack, func mode, slow corner |
 | hold_violations, hold_list | Inter-partition hold endpoints with negative slack in any mode at the slow or fast corner, each with its worst slack |
 | slack, slack_worst | Setup and hold WNS and TNS per corner and mode, and the worst over modes |
@@ -90,4 +93,4 @@ env        = { PERIOD_PS = "500" }
 
 ## 4 Failures
 
-The judge exits with status 2 and names the cause when a figure cannot be read. This covers a missing file, a netlist instance without a Liberty cell (except physical-only cells), a SPEF or SDC warning (other than for a partition port left open at the top), a net with a load but no parasitics, a register or memory clock pin that gets no clock, a partition without clock sinks, a missing report section, an unparsed report line, an unrouted top net, and a crash, error or time-out of any process. `compare` exits with 1 when a bar is missed and 2 on a bad result file.
+The judge exits with status 2 and names the cause when a figure cannot be read. This covers a missing file, a netlist instance without a Liberty cell (except physical-only cells), a SPEF or SDC warning (other than for a partition port left open at the top), a net with a load but no parasitics, a register or memory clock pin that gets no clock, a partition without clock sinks, a reference pin without an arrival of its clock, a missing report section, an unparsed report line, an unrouted top net, and a crash, error or time-out of any process. `compare` exits with 1 when a bar is missed and 2 on a bad result file.
