@@ -35,6 +35,7 @@ test_rest:
 test_bench:
 	tb/run.sh reduced A icarus
 	tb/run.sh reduced B icarus
+	tb/run.sh reduced B icarus drop
 
 # Arrangement A's partition netlists, which B's changes of the shared RTL
 # must leave as they were hardened
@@ -84,6 +85,8 @@ small:
 rtl:
 	tb/run.sh reduced A icarus
 	tb/run.sh full A icarus
+	tb/run.sh full B verilator
+	tb/run.sh full B verilator drop
 
 faults:
 	cd faults && $(PYTHON) run.py

@@ -23,7 +23,11 @@ package swchip_pkg;
   localparam int SEQ_W             = 8;
   localparam int COUNT_W           = 12;
   localparam int TAG_W             = 8;
+`ifdef SWCHIP_PARSER_DROP
+  localparam int PARSER_FIFO_DEPTH = 12;
+`else
   localparam int PARSER_FIFO_DEPTH = 8;
+`endif
   localparam int BUFFER_FIFO_DEPTH = 2;
   localparam int HEAD_DEPTH        = 1;
   localparam int LEN_W             = 4;

@@ -2,15 +2,16 @@
 # ------------------------------------------------------------------
 # run.sh  Build and run the swchip testbench
 # ------------------------------------------------------------------
-# Usage: tb/run.sh [reduced|full] [A|B] [icarus|verilator]
+# Usage: tb/run.sh [reduced|full] [A|B] [icarus|verilator] [drop]
 
 set -uo pipefail
 
 variant=${1:-reduced}
 arrangement=${2:-A}
 simulator=${3:-icarus}
+parser=${4:-}
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${SWCHIP_TB_WORK:-$root/build/rtl/tb/$variant-$arrangement-$simulator}
+work=${SWCHIP_TB_WORK:-$root/build/rtl/tb/$variant-$arrangement-$simulator${parser:+-$parser}}
 
 # exit 1 is a failed check, exit 2 a run that could not start
 fail() { echo "tb/run.sh: $*" >&2; exit 1; }
@@ -28,6 +29,14 @@ case $arrangement in
   *) broken "unknown arrangement $arrangement" ;;
 esac
 
+# The parser drop exists only in arrangement B
+case $parser in
+  "")   ;;
+  drop) [ "$arrangement" = B ] || broken "the parser drop needs arrangement B"
+        defines="$defines -DSWCHIP_PARSER_DROP" ;;
+  *)    broken "unknown parser $parser" ;;
+esac
+
 mkdir -p "$work" || broken "cannot create $work"
 sources=$(sed "s|^|$root/|" "$root/rtl/swchip.f")
 sources="$sources $root/tb/fakeram_models.sv $root/tb/swchip_tb.sv"
@@ -43,7 +52,9 @@ case $simulator in
     ;;
   verilator)
     command -v verilator >/dev/null || broken "verilator not found"
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    jobs=${SWCHIP_TB_JOBS:-4}
+    [[ $jobs =~ ^[1-9][0-9]*$ ]] || broken "SWCHIP_TB_JOBS must be a positive count, not $jobs"
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
       --top-module swchip_tb -Mdir "$work/obj" \
       $defines $sources >"$work/build.log" 2>&1 \
       || { tail -20 "$work/build.log"; broken "verilator build failed"; }
@@ -56,6 +67,8 @@ case $simulator in
 esac
 
 grep -v '^VCD' "$log" | tail -40
+grep -q "^build $variant $arrangement${parser:+ $parser}," "$log" \
+  || fail "the simulation does not report the build $variant $arrangement $parser"
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
 [ -n "$summary" ] || fail "no summary line, the simulation did not finish"
 [ "$status" -eq 0 ] || fail "simulator exited with status $status"

@@ -572,7 +572,26 @@ module swchip_tb;
     reset_mid_traffic(1'b0, {name, " sched rst"});
   endtask
 
+  // The build as tb/run.sh names it, which the script compares with its
+  // arguments, so that a define that did not take effect fails the run
+`ifdef SWCHIP_REDUCED
+  localparam string BUILD_VARIANT = "reduced";
+`else
+  localparam string BUILD_VARIANT = "full";
+`endif
+`ifdef SWCHIP_ARRANGEMENT_B
+  localparam string BUILD_ARRANGEMENT = "B";
+`else
+  localparam string BUILD_ARRANGEMENT = "A";
+`endif
+
   initial begin
+    $write("build %s %s", BUILD_VARIANT, BUILD_ARRANGEMENT);
+`ifdef SWCHIP_PARSER_DROP
+    $write(" drop");
+`endif
+    $display(", %0d lanes, parser FIFO %0d words, %0d reset stages", LANES, PARSER_FIFO_DEPTH, RESET_STAGES);
+
     in_valid  = '0;
     out_ready = '0;
     for (int lane = 0; lane < LANES; lane++) begin
