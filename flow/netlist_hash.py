@@ -46,8 +46,11 @@ def read_list(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
-            if len(fields) != 3:
+            if (len(fields) != 3 or fields[0] not in VARIANTS or fields[1] not in KINDS
+                    or not re.fullmatch(r"[0-9a-f]{64}", fields[2])):
                 raise SystemExit(f"netlist_hash: {path} line {number} is not 'variant kind digest'")
+            if (fields[0], fields[1]) in digests:
+                raise SystemExit(f"netlist_hash: {path} line {number} lists {fields[0]} {fields[1]} again")
             digests[(fields[0], fields[1])] = fields[2]
     return digests
 

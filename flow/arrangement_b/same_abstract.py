@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)"
+
 
 def read_abstract(path):
     """Returns (macro name, size, {pin: sorted [(layer, rect)]})."""
@@ -20,7 +22,7 @@ def read_abstract(path):
             if words[0] == "MACRO":
                 macro = words[1]
             elif words[0] == "SIZE":
-                match = re.match(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", line.strip())
+                match = re.fullmatch(rf"SIZE\s+({NUMBER})\s+BY\s+({NUMBER})\s*;", line.strip())
                 if not match:
                     raise SystemExit(f"same_abstract: {path} line {number}: unparsed SIZE")
                 size = (float(match.group(1)), float(match.group(2)))
@@ -30,8 +32,10 @@ def read_abstract(path):
             elif words[0] == "LAYER":
                 layer = words[1]
             elif words[0] == "RECT" and pin is not None:
-                if layer is None or len(words) < 5:
+                if layer is None:
                     raise SystemExit(f"same_abstract: {path} line {number}: RECT without a layer")
+                if len(words) < 5 or not all(re.fullmatch(NUMBER, value) for value in words[1:5]):
+                    raise SystemExit(f"same_abstract: {path} line {number}: unparsed RECT")
                 pins[pin].append((layer, tuple(float(value) for value in words[1:5])))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
