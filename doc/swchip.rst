@@ -114,7 +114,8 @@ Port        Dir   Width      Function
 clk         in    1          clk_root
 rst_n       in    1          Reset of clk's domain
 in_valid    in    1          Ingress lane
-in_ready    out   1          Registered, and low while rst_n is low
+in_ready    out   1          Registered, and low while the parser is in
+                             reset (section 8)
 in_data     in    DATA_W
 in_sop      in    1
 in_eop      in    1
@@ -222,6 +223,12 @@ cycles, and the last word of a packet waits until its table results
 are ready. After a reset the parser writes zero to the 2^FLOW_W table entries
 that flows can use, one a cycle, and holds in_ready low until it has done so.
 
+The parser of the netlist drop (SWCHIP_PARSER_DROP, section 9) differs from
+B's parser only in its ingress FIFO, which holds 24 words in the full chip
+and 12 in the reduced one instead of 16 and 8. It accepts that many words
+ahead of a stall at its buffer port, and its latencies are those of B's
+parser.
+
 5.2 Buffer
 ----------
 
@@ -238,6 +245,39 @@ One bank access is made each cycle. An egress read has priority, and writes
 from the inputs are served in turn. A grant names a ring, and the packet at
 the head of that ring is read out, descriptor row first. A grant FIFO of two
 entries holds grants until the egress lane is free.
+
+Arrangement B adds two register stages to the buffer, because the select
+among three inputs missed the banks' write data by 161 ps at the slow corner
+(run B1, section 12). The bank port's inputs (ce, we, address and write row)
+are registered, so a granted write is made in the bank one cycle later, and
+a read returns its row one cycle later than in A. The egress engine
+therefore stays two cycles in READ, and the second cycle repeats the read at
+the same address. A row read thus holds the bank port for two cycles, and
+the inputs' writes wait during both. The egress word is loaded into a
+register, in LOAD with the descriptor word or the first word of a row, and
+with the row's second word when the first is taken, so out_data comes from a
+register rather than through the word select. The input FIFOs write the beat
+into the free entry under the write pointer in every cycle in which they are
+not full, and push only moves the pointers. This takes the push enable off
+the entry registers and changes nothing at the ports.
+
+The egress timing of both arrangements is listed below, with out_ready
+held high and a grant waiting. Cycles are clk_root cycles, and n is the
+number of words of the packet.
+
+=============================================== ==================== ====================
+Figure                                          A                    B
+=============================================== ==================== ====================
+Cycles in READ for each row                     1                    2
+First out_valid, cycles after the dequeue       3                    4
+Cycles with out_valid low before each later row 2                    3
+Cycles with out_valid low between two packets   3                    4
+Cycles for a packet of n words                  n + 2 ceil(n/2) + 4  n + 3 ceil(n/2) + 5
+Cycles for a full-chip packet of 32 words       68                   85
+=============================================== ==================== ====================
+
+A packet of n words leaves as n + 1 words with its descriptor word, so the
+longest full-chip packet takes 33 words in 68 cycles in A and 85 in B.
 
 5.3 Scheduler
 -------------
@@ -349,7 +389,9 @@ Each clock domain has its own reset input and a two-register synchronizer at
 the top, which asserts at once and releases on the domain's clock. The
 partitions use the synchronized reset as a synchronous reset. in_ready,
 pb_ready, pb_valid, out_valid and grant_valid are also gated by it, so no port
-accepts or offers a transfer while the logic behind it is in reset.
+accepts or offers a transfer while the logic behind it is in reset. In
+arrangement B each partition first registers the synchronized reset on its
+own clock (section 8.3).
 
 The gating gives setup paths from the root reset register through a parser's
 pb outputs or a buffer's pb_ready into the other partition, about 1.5 ns long
@@ -406,6 +448,59 @@ waits until it has seen the buffer flush. Ingress ready rises only when the
 buffer is UP. A buffer keeps status_up low for at least one scheduler cycle,
 so the scheduler always sees it.
 
+8.3 Reset stage in arrangement B
+--------------------------------
+
+In arrangement B each partition registers the synchronized reset of its
+domain once on its own clock (swchip_reset_stage, RESET_STAGES = 1 in
+swchip_pkg, 0 in A), and its logic and its port gating use that register.
+The reset's path from the synchronizer across the die then ends at one
+register in each partition. The divider and the synchronizers are top-level
+registers and have no stage.
+
+The edges at which a partition sees a reset are listed below. Edges are
+rising edges of the partition's own clock, counted from the change of
+rst_n or sched_rst_n at the chip's pin.
+
+=========================================== ================ ================
+Event                                       A                B
+=========================================== ================ ================
+Ports gated low after assertion             At once          After edge 1
+First edge at which the logic is reset      1                2
+Synchronizer output high after release      After edge 2     After edge 2
+Last edge at which the logic is reset       2                3
+Port gating lifted after release            After edge 2     After edge 3
+=========================================== ================ ================
+
+The stage thus delays assertion and release by exactly one cycle of the
+partition's clock. In func mode that is T for the parsers and buffers and
+2T for the scheduler on clk_div2, and in test mode 2T for every partition.
+
+A reset of clk's domain does what section 8.1 describes, one clk_root cycle
+later in the parsers and buffers. clk_div2 is held from edge 1 and starts
+at edge 3, as in A, and each buffer's phase follows it from the buffer's
+first edge out of reset. Until edge 1 the lanes can still transfer a word.
+An ingress word taken on edge 1 is cleared with the parser's FIFO on
+edge 2, so a source must treat the lanes as in reset from the moment rst_n
+falls, and a receiver must ignore egress words taken while rst_n is low.
+
+A reset of the scheduler's domain reaches the scheduler one scheduler cycle
+later than in A. A grant that is offered when sched_rst_n falls is still
+taken by its buffer, and the buffers see the scheduler leave UP, and flush,
+one scheduler cycle later. What either side discards is as in section 8.1.
+
+In func mode the scheduler's stage moves only on clk_div2, which is held
+during a reset of clk's domain. A reset of the scheduler's domain that
+begins during a reset of clk's domain therefore reaches the scheduler's
+logic at the second clk_div2 edge after clk's reset ends, and on the first
+the scheduler still runs on its previous state. Nothing it sends then is
+taken, because the buffers leave their own reset in FLUSH.
+
+The handshake outputs are gated by the stage register inside the sending
+partition, so their paths into the other partition are timed in one cycle
+like the other inter-partition paths. The exception that func.sdc sets
+from the root synchronizer (section 8.1) covers no path in B.
+
 9 Variants
 ==========
 
@@ -413,14 +508,26 @@ The variant and the arrangement are chosen by defines in the file list, and
 every partition is hardened with its default parameters, so no parameter is
 overridden at the top. The defines are listed below.
 
-============================================ ==================================
-Defines                                      Chip
-============================================ ==================================
-(none)                                       Full, arrangement A
-SWCHIP_REDUCED                               Reduced, arrangement A
-SWCHIP_ARRANGEMENT_B                         Full, arrangement B
-SWCHIP_REDUCED and SWCHIP_ARRANGEMENT_B      Reduced, arrangement B
-============================================ ==================================
+============================================================ ===========================
+Defines                                                      Chip
+============================================================ ===========================
+(none)                                                       Full, arrangement A
+SWCHIP_REDUCED                                               Reduced, arrangement A
+SWCHIP_ARRANGEMENT_B                                         Full, arrangement B
+SWCHIP_REDUCED and SWCHIP_ARRANGEMENT_B                      Reduced, arrangement B
+SWCHIP_ARRANGEMENT_B and SWCHIP_PARSER_DROP                  Full, B with the drop
+SWCHIP_REDUCED, SWCHIP_ARRANGEMENT_B and SWCHIP_PARSER_DROP  Reduced, B with the drop
+============================================================ ===========================
+
+SWCHIP_ARRANGEMENT_B sets six parsers instead of four, and adds the reset
+stage of section 8.3 to every partition and the stages of section 5.2 to
+the packet buffer. SWCHIP_PARSER_DROP is used only with
+SWCHIP_ARRANGEMENT_B, and grows the parser's ingress FIFO (section 5.1).
+The flow builds the drop's parser alone with it
+(flow/arrangement_b/hdr_parser_drop.mk) and keeps B's packet buffer and
+scheduler. A's partition netlists do not depend on B's stages, which
+``make netlists_a`` (flow/netlist_hash.py) checks against the digests in
+flow/netlists_a.txt, with source attributes and blank lines left out.
 
 The sources are read in the order of rtl/swchip.f, with the package first. A
 partition needs swchip_pkg.sv, swchip_fifo.sv, swchip_mix.sv and its own
@@ -435,7 +542,8 @@ CLASS_W                 2       1         Class bits, top of the flow field
 SEQ_W                   16      8         Sequence number
 COUNT_W                 32      12        Word count
 TAG_W                   16      8         Check tag
-PARSER_FIFO_DEPTH       16      8         Parser ingress FIFO, in words
+PARSER_FIFO_DEPTH       16      8         Parser ingress FIFO, in words (24
+                                          and 12 in the drop)
 BUFFER_FIFO_DEPTH       5       2         Buffer input FIFO, in beats
 HEAD_DEPTH              5       1         Scheduler head registers per queue
 LEN_W                   5       4         Packet length field, MAX_WORDS 32 or 16
@@ -464,8 +572,14 @@ the sequence number, the word count and the check tag, and the order of
 packets within each flow. The run covers func mode with clk and clk_div2, and
 test mode with test_clk at 2T through both muxes. In each mode it runs plain
 traffic, a reset of clk's domain in mid-traffic and a reset of the
-scheduler's domain in mid-traffic. Every lane offers a word in the first cycle
-after each reset ends.
+scheduler's domain in mid-traffic. Each of these resets is asserted alone,
+1500 to 1800 cycles into traffic, for 12 lane clock cycles. Both resets are
+asserted together only at the start of each mode, while test_mode changes.
+Every lane offers a word in the first cycle after each reset input rises
+and holds it until it is taken, so the word is also offered in the first
+cycle after the partitions' own reset ends, which in B is one edge later
+(section 8.3). The testbench does not depend on the arrangement beyond the
+number of lanes and RESET_STAGES.
 
 The checks are listed below. A packet that was queued when a reset began, or
 that entered while a link was down, may be lost. Every other packet must come
@@ -479,9 +593,12 @@ Order                             Within a flow, in ingress order, and none
                                   missing unless it may be lost
 Rejection                         No packet of wrong length comes out
 clk reset                         No packet queued at the reset comes out
-Ports in reset                    in_ready and out_valid low while rst_n is low
+Ports in reset                    in_ready and out_valid low on every lane
+                                  clock edge while rst_n is low, from edge
+                                  RESET_STAGES + 1 after it falls (edge 1 in
+                                  A, edge 2 in B)
 First access                      Every lane valid in the first cycle after
-                                  each reset
+                                  each reset input rises
 Grants                            Grants sent, grants taken and packets
                                   dequeued are equal for each buffer
 Status pulses                     Reports and credits sent equal those taken
@@ -490,14 +607,39 @@ Drain                             Every owed packet out within 20,000 cycles
 ================================= =============================================
 
 The grant and status counts restart while a link is down and are compared
-after each drain. The testbench ends with the line "N passed, N failed" and
-exits non-zero on any failure.
+after each drain. The ports are checked only while rst_n is low at the pin.
+After it rises the partitions stay in reset for two edges in A and three in
+B, where the gating keeps the ports low but the testbench does not check
+them. The testbench begins with a line that names its build (variant,
+arrangement, drop, lanes, parser FIFO depth and reset stages), and it ends
+with the line "N passed, N failed" and exits non-zero on any failure.
 
-tb/run.sh builds and runs it, with the variant, arrangement and simulator as
-arguments (defaults reduced, A and icarus). It fails if the simulator is
-missing, the build fails, the simulation exits non-zero or stops without the
-summary line, or any check failed. Both Icarus Verilog (iverilog -g2012) and
-Verilator (--binary --timing) run the same sources.
+tb/run.sh builds and runs it, as ``tb/run.sh [reduced|full] [A|B]
+[icarus|verilator] [drop]`` (defaults reduced, A and icarus). The fourth
+argument drop adds SWCHIP_PARSER_DROP and is refused without B.
+SWCHIP_TB_JOBS sets Verilator's build jobs (default 4), and SWCHIP_TB_WORK
+the work folder (default build/rtl/tb). The script exits 2 if the
+arguments are unknown, the simulator is missing or the build fails. It
+exits 1 if the simulation exits non-zero or stops without the summary
+line, if its build line does not match the arguments, or if any check
+failed. Both Icarus Verilog (iverilog -g2012) and Verilator (--binary
+--timing) run the same sources.
+
+The runs are listed below, with the checks that passed in each at this
+revision of the testbench. CI runs ``make test_bench``, and ``make rtl``
+runs the full chip outside CI. Each run took 7 to 22 s, a Verilator build
+on two jobs included.
+
+=============== ========= =========== ===================== =========
+Run             Simulator Parser FIFO Make target           Checks
+=============== ========= =========== ===================== =========
+reduced A       Icarus    8 words     test_bench and rtl    16,570
+reduced B       Icarus    8 words     test_bench            16,393
+reduced B drop  Icarus    12 words    test_bench            16,348
+full A          Icarus    16 words    rtl                   15,878
+full B          Verilator 16 words    rtl                   15,964
+full B drop     Verilator 24 words    rtl                   16,078
+=============== ========= =========== ===================== =========
 
 The testbench uses its own models of the fakeram macros (tb/fakeram_models.sv)
 with the same module names and ports. The kit's models write by OR-ing the new
@@ -902,3 +1044,11 @@ manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
 holds B's sources and flow settings, ``make freeze_b`` checks it, and
 ``make full_b`` rebuilds B from committed files. No cuamba-cts command has
 run on B.
+
+Since run B1 every partition of B carries the reset stage of section 8.3
+and the packet buffer the stages of section 5.2, so each kind, the parser
+included, is built with SWCHIP_ARRANGEMENT_B and no longer links A's
+parser. The partition figures and baselines above are those of run B1,
+from before these stages, and flow/frozen_b.txt and flow/frozen.txt still
+hold the sources of that time, so ``flow/freeze.py check`` names the
+changed RTL and flow files for both arrangements.
