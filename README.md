@@ -223,129 +223,93 @@ tried and with one light step at depth 2 (run B2, -396.4 ps).
 
 ## 6 Known issues
 
-Where an issue has a history, the run record that holds it is named.
+Each issue gives what is missed or not built, its best figure and its
+cause as now understood. Where an issue has a history, the record in runs/
+that holds it is named by its title.
 
 1. The failing-endpoint and wire bars are met in release 1.1 (4
    endpoints, 191,314 um) through the flow's repair of data paths as much
-   as through the tool; release 1.0 missed them by one endpoint and 213 um.
-   The tool's pair timing on the partitions' timing models reads the
-   critical pairs 29 and 4 ps more optimistic than the flat judge (the
-   models' setup arcs are not derated and are written at 0 ps data slew,
-   their clock arcs at 60 ps clock slew, and their clock-to-output arcs
-   include the partition's 5 fF output load). The views are frozen and the
-   data-slew term cannot be computed from the tool's inputs, so the setup
-   guard (30 ps) covers the optimism. The trunk's own wire had three
-   attempts and stays at 2,490.5 um; the best, registers hung inside
-   timed windows, cut 356 um at the build but stopped the flow's hold
-   repair (RSZ-0060), because the port constraints take their reference
-   from the top-level register nearest the mean arrival. Records:
-   runs/2026-12-24-bar-attempts.md, runs/2026-12-23-release-plan-trials.md.
+   as through the tool, whose own trunk wire stays at 2,490.5 um after
+   three attempts. The tool's pair timing read run 15's critical pairs 29
+   and 4 ps more optimistic than the flat judge, from the arcs of the
+   frozen timing models, and the setup guard (30 ps) covers it. Records:
+   "The three missed bars of release 1.0: causes read on run 15, and
+   attempts", "Causes of run 14's three missed bars, a changed plan and
+   two wire trials".
 2. Setup WNS at the fast and typical corners is missed: 400.6 and 282.4 ps
-   in release 1.1 against 426.1 and 306.1 ps. The worst paths start at
-   input ports whose delay is referenced to the register nearest the mean
-   clock arrival, and the timer removes no common-path pessimism there, so
-   the derates act on the whole insertion delay of the reference and the
-   capturing parser. The tool must balance the scheduler behind the
-   divider, whose floor (480 ps slow, 248 ps fast) sets the least target
-   (about 480 / 256 ps), where the stock tree leaves it at 1,095 ps and
-   clocks the other partitions at 551 to 585 ps slow. Three attempts at full size missed: the merge
-   window (run 17, branch trial/trunk-window, the best at 418.6 and
-   303.7 ps, 7.5 and 2.4 ps short), the merge window with the setup guard
-   (run 18, 391.6 and 271.4 ps) and the fan-out shape (run 20, branch
-   trial/fanout, 408.5 and 236.7 ps, whose exact two-corner merges at one
-   point raised the target to 906.7 / 479.8 ps). The judge's sessions show
-   that the fast WNS follows the capturing parser's early arrival against
-   the reference register's late arrival (399.1 against 477.7 ps in
-   release 1.1, 271.9 against 331.4 ps in the baseline), and that the
-   constraints pick that register in a packet buffer, so the port paths
-   want the parsers later than the buffers where the critical pair
-   g_parser[1] to g_buffer[0] wants them earlier. Records:
-   runs/2026-12-24-bar-attempts.md, design review sections 3 and 4.
+   in release 1.1 against 426.1 and 306.1 ps, and 418.6 and 303.7 ps at
+   best after three attempts (run 17, branch trial/trunk-window). The
+   worst path runs from an input port into a parser, and its slack follows
+   the parser's early clock arrival against the late one of the reference
+   register that the constraints pick, in a packet buffer. So the port
+   paths want the parsers later than the buffers, where the critical pair
+   g_parser[1] to g_buffer[0] wants them earlier. Records: "The three
+   missed bars of release 1.0: causes read on run 15, and attempts",
+   design review sections 3 and 4.
 3. Every noise run (router seed 7) came out identical to its baseline in
-   every judged figure at depths 2, 3 and 4, byte for byte in run 14, so every
-   noise band is zero and those bars allow no loss. Records:
-   runs/2026-12-21-full-depth3-tool.md, runs/2026-12-23-divided-clock-latency.md.
+   every judged figure at depths 2, 3 and 4, byte for byte in run 14, so
+   every noise band is zero and those bars allow no loss. Records: "The
+   tool on the frozen depth-3 chip", "The divided clock in the flow's
+   two-corner repair (run 11)".
 4. The topology cannot yet make a critical pair siblings without losing
    balance: merging it first (run 5, commit 806d1fb) put the small case's
-   divided leaf 43.3 ps off its 12 ps bound and was reverted. Record:
-   runs/2026-12-21-full-depth3-tool.md.
+   divided leaf 43.3 ps off its 12 ps bound and was reverted. Record: "The
+   tool on the frozen depth-3 chip".
 5. T is 1200 ps with the full packet buffer 34.9 ps short of slow setup at
    its own level. Six attempts missed, the best (-11.2 ps) being RTL without
    three high-fanout selects on branch trial/pkt-buffer-selects, not frozen
-   since it changes the baseline's failing paths. Records:
-   runs/2026-12-21-partitions-t1200.md, runs/2026-12-22-packet-buffer-attempts.md.
-6. Sign-off's electrical check fails on both full tops of run 14 at the
-   slow corner, over the 320 ps slew limit: the baseline has 11 pins at SS
-   and 3 at TT and FF (worst u_rootmux/mux/B2, 404.9 ps, on test_mode), the
-   cuamba top 9 at SS and 1 at TT (worst place3493/A, 395.9 ps), all
-   placement buffers on data nets that a partition drives, none on a trunk
-   cell or net. Placement, routing, drc and equivalence pass on both tops;
-   drc over all 1140 windows finds no judged marker on either, and 63 of
-   the cuamba top's 981 stock markers that the baseline lacks lie within
-   0.1 um of a trunk wire, all in rules that the baseline breaks too.
-   In release 1.1 (run 19) the cuamba top has 4 pins over at SS (worst
-   place3491/A, 379.0 ps), all inputs of the flow's placement buffers, and
-   the baseline the same 11 as in run 14.
-   Antenna judges nothing, because the kit's LEFs hold no antenna rules.
-   The flow writes no GDS, so `make release_signoff` (flow/signoff.mk)
-   streams one for each top; signoff's own drc samples 228 windows, and the
-   whole-die figures come from a run with the sample raised. lvs, power and
-   timing were not run by sign-off. Record: runs/2026-12-23-full-signoff.md.
+   since it changes the baseline's failing paths. Records: "Full partitions
+   routed at 1200 ps", "Packet buffer at T: attempts four to six".
+6. Sign-off's electrical check fails on both full tops of release 1.1 (run
+   19) on slew at the slow corner, over the 320 ps limit: the cuamba top
+   has 4 pins (worst place3491/A, 379.0 ps), all inputs of the flow's
+   placement buffers, and the baseline 11 (worst u_rootmux/mux/B2, 404.9
+   ps), none at a trunk cell. Placement, routing, drc and equivalence pass.
+   Antenna judges nothing, because the kit's LEFs hold no antenna rules,
+   and lvs, power and timing were not run by sign-off. Records: "Release
+   1.1: `make full` from a clean checkout", "Sign-off of run 14's
+   full-size tops, one check a run".
 7. The partitions are hardened at 56 to 58% utilization against the 65%
    planned. At a core utilization of 63% the parser missed T (-17.5 and
    -24.7 ps) and the packet buffer's global routing stopped on congestion
-   over its SRAMs, in three attempts. Records:
-   runs/2026-12-22-full-rebuild-test-leg.md, runs/2026-12-22-partition-utilization.md.
+   over its SRAMs, in three attempts. Records: "Full chip rebuilt from
+   committed files, and the test leg's joining net", "Partitions at 65%
+   utilization: attempts two and three".
 8. The trunk rule is double spacing at the minimum width, because the width
    tables of M6 and M7 allow no double width.
 9. `test_finding7_functional_arrival_unchanged_by_test_leg` is a strict
    expected failure, since the small case's trunk makes no test-leg round to
    compare. tests/tool/test_test_leg_edit.py covers the rule, and at full size
-   `make leg_rounds` (0.819 ps at most in run 14). Record:
-   runs/2026-12-22-full-rebuild-test-leg.md.
+   `make leg_rounds` (0.819 ps at most in run 14). Record: "Full chip
+   rebuilt from committed files, and the test leg's joining net".
 10. The resize delay predicted by refine was short by 8.5 ps on the small
     case. The timed re-check of each round catches it. A setup recovery
     round is undone when its timing leaves a mode and corner above the
     bound less 2 ps, or above its skew before the round where that was
     higher.
-11. CI is near its twenty minutes: 16.1 and 18.4 minutes on clean clones of
-    6b1597b and f59656d, with the reduced chain ending last. Load has added
-    about 25% to the chain before, and CI took up to 21.5 minutes on the
-    earlier machine. On 23 December `.ci/run` on clean clones passed on
-    3f4f5f2 in 40.7 minutes and on 78c7bbc in 26.3 minutes (691 + 10
-    passed, 1 strict expected failure, the chain's 32 passed and 2 strict
-    expected failures, 16570 testbench checks, 4 planted faults caught),
-    both beside arrangement B's routing runs, so neither time is that of
-    an idle machine. On 24 December clean clones of 158adfd and 77316bb
-    passed in 33.4 and 22.4 minutes beside full-size runs; on 77316bb the
-    chain's expectations held unchanged (32 passed, 2 strict expected
-    failures). On a new machine, a clean clone of 6d7ac15 passed in 34
-    minutes beside the partitions of release 1.1's `make full` (763 + 10
-    passed, 1 strict expected failure, chain 32 passed and 2 strict
-    expected failures, 16570 testbench checks, 4 planted faults caught). A
-    clean clone of 9e39b4c on the same machine, with nothing else running
-    but three short timing sessions, passed in 22.3 minutes with the same
-    counts, so the twenty minutes are missed by about 2 minutes even
-    unloaded; the reduced chain is the critical path. Records: runs/2026-12-23-reduced-chip-in-ci.md,
-    runs/2026-12-22-reduced-chain-and-trunk-checks.md.
+11. CI misses its twenty minutes. A clean clone of 9e39b4c passed in 22.3
+    minutes on release 1.1's machine with nothing else running but three
+    short timing sessions, where clean clones of 6b1597b and f59656d had
+    taken 16.1 and 18.4 minutes on an earlier, idle machine. The reduced
+    chain is the critical path, and load beside it lengthens CI. Records:
+    "Known-issue histories" (section 11), "The reduced chip on small
+    SRAMs, and refine rounds checked on their timing (run 14)".
 12. `cuamba-cts eco` is not built. It exits with status 2 and "not
     supported in this release".
 13. Arrangement B's partitions place 43% (packet buffer, 23,985 cells) and
     44% (scheduler, 19,432 cells) over A's masters, so B holds 144,076
     partition cells as placed against the 118,000 that the requirements
     give; the RTL was neither padded nor cut to meet the plan. Record:
-    runs/2026-12-23-arrangement-b-freeze.md.
-14. Static IR drop (`make ir_drop`) meets the partitions' 3% share
-    (hdr_parser 0.216%, pkt_buffer 0.435%, out_sched 0.215%) and misses
-    the top grid's 2% on the run-14 baseline: 5.67% on VDD at g_buffer[0]
-    and 4.26% on VSS, over every partition copy (swchip datasheet, section
-    11.4). The top grid ends at M6, with bumps assumed at a 50 um pitch per
-    rail; no grid above M6 was tried. The flow leaves the supply pins of its
-    20 dont_touch repeaters on no net (global_connect skips dont_touch
-    cells), so the top was analysed on a copy with them joined
-    (signoff/held_supplies.tcl); the fix belongs in the frozen
-    flow/top/dont_touch.tcl. The cuamba top was not analysed. Record:
-    runs/2026-12-23-ir-drop.md.
+    "Arrangement B frozen as a held-out block".
+14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
+    baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
+    partition copy, while every partition meets its 3% share (swchip
+    datasheet, section 11.4). The top grid ends at M6, with bumps assumed
+    at a 50 um pitch per rail, and no grid above M6 was tried. The flow
+    leaves the supply pins of its 20 dont_touch repeaters on no net, so the
+    top was analysed on a copy with them joined, and the fix belongs in
+    the frozen flow/top/dont_touch.tcl. The cuamba top was not analysed.
+    Record: "Static IR drop of the partitions and the baseline top".
 15. The divider's reset gate and the scheduler phase enable put data loads
     on clk_div2, where the flow's hold repair can insert a buffer (item 20).
 16. The flow's own final report times both corners in one session and
@@ -357,49 +321,48 @@ Where an issue has a history, the run record that holds it is named.
     early from the slow and late from the fast corner, so its repair sees
     hold at slow and setup at fast into the scheduler 286 to 447 ps
     optimistic. All 31 baseline hold violations lie on status paths into the
-    scheduler. Record: runs/2026-12-23-divided-clock-latency.md.
+    scheduler. Record: "The divided clock in the flow's two-corner repair
+    (run 11)".
 19. The judge's flat max-slew reports at the slow corner hold 249 pins in
     run 14's baseline and 243 in its cuamba top, of which 233 and 234 lie
     inside the packet buffers, which only hardening the packet buffer again
-    can mend. The judge's bar counts trunk nets alone. Records:
-    runs/2026-12-22-full-size-review-covers.md, runs/2026-12-23-views-slew-limit.md.
+    can mend. The judge's bar counts trunk nets alone. Records: "Full-size
+    covers of review findings 1, 3 and 5, and data-net slew", "Partition
+    views with a slew limit, and the chip built again (run 10)".
 20. On the reduced chip the scheduler arrives 20.6 ps earlier after the
     flow's routing (run 14b, func slow), for a cause not traced, and the
     final round corrects it (50.8 to 29.9 ps). Setup WNS misses at the fast
     and typical corners as in item 2, strict expected failures in
-    tests/chain. Record: runs/2026-12-23-reduced-chip-in-ci.md.
+    tests/chain. Record: "The reduced chip on small SRAMs, and refine
+    rounds checked on their timing (run 14)".
 21. The baseline's slow WNS misses the freeze's window of -0.10 T to
     -0.05 T by 9.8 ps at depth 4. No depth or light step reaches it on
     several pairs, since one step moves the WNS by up to 197 ps against a
-    60 ps window (swchip datasheet, section 11.2). Records:
-    runs/2026-12-23-divided-clock-latency.md, runs/2026-12-23-global-route-lift.md.
+    60 ps window (swchip datasheet, section 11.2). Records: "The divided
+    clock in the flow's two-corner repair (run 11)", "The trunk in the
+    flow's global-route repair, and stage trials (run 13)".
 22. Duplicated scripts remain: flow/partition/pins.tcl and flow/top/pins.tcl,
     the two pdn.tcl, flow/partition/grt_post.tcl and record.tcl, and the
     argument parsing of record.py and write_views.py. The partition files
     are content-stamped inputs of the partition runs, so merging them
     hardens every partition again.
-23. The small case's flow stand-in now runs the hold repair after the
-    tree that the top flow runs (flow/top/cts_post.tcl, with the margins of
-    flow/top/config.mk), and refine on its routed database meets the
-    tool's own bars with exit status 0 (func slow skew 11.2 ps against the
-    12 ps bound, worst inter-partition hold +22.3 ps), which the tests
-    assert. The margin to the bound is 0.8 ps at build and at refine. The
-    repair estimates the routed trunk from placement, as the flow's does,
-    and read u_a3 to u_b0 hold at -72.9 ps where the trunk's own parasitics
-    give a clock about 180 ps earlier at u_b0/clk, so it inserts six hold
-    buffers; the real flow may over-repair hold the same way, which was not
-    checked at full size. Before, refine missed its bars (25.1 ps) and the
-    tests accepted exit status 1. Record: runs/2026-12-21-small-case-tool.md.
+23. On the small case the tool meets its own bars at build and at refine
+    with 0.8 ps to spare on the 12 ps bound (func slow skew 11.2 ps), which
+    the tests assert. The flow stand-in's hold repair estimates the routed
+    trunk from placement, as the flow's does, and over-repairs u_a3 to
+    u_b0 with six hold buffers. The flow may do the same at full size,
+    which was not checked. Record: "The tool on the small case".
 24. The timed check undoes a test-leg round that moves a functional leaf
     arrival by more than 2 ps. The margin covers coupling (1.2 ps seen on
     the small case) and rests on that one observation. At the fast corner
     only the planner's joining-net rule keeps out a resize of the leg's
-    first cell (1.7 ps). Record: runs/2026-12-22-full-rebuild-test-leg.md.
+    first cell (1.7 ps). Record: "Full chip rebuilt from committed files,
+    and the test leg's joining net".
 25. The joining-net rule holds on the test leg only. On the divider's leg
     as well (commit 64bf074, run 8) it cost setup between partitions (81
     failing endpoints), so a divider-leg round may move test-mode arrivals,
-    which the test leg then corrects. Record:
-    runs/2026-12-22-full-rebuild-test-leg.md.
+    which the test leg then corrects. Record: "Full chip rebuilt from
+    committed files, and the test leg's joining net".
 26. A walk-through of the user guide on the small case from a clean clone
     left three faults unmended. A merge mux whose mode inputs are swapped in
     the configuration passes check, and build then exits with status 3
@@ -410,30 +373,21 @@ Where an issue has a history, the run record that holds it is named.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
 27. Arrangement B misses two conditions of its freeze. Its packet buffer
-    takes three parsers and places 23,985 cells (plan 16,000); at A's core
-    settings its global routing overflowed, at 48% and aspect 0.55 the
-    repair after global routing stopped on an OpenROAD fault (GRT-0183),
-    and at 48% and 0.58 it routed and closed at -161.0 ps slow and -50.3
-    ps fast setup. The chip's slow WNS is set by the root reset's paths
-    from u_root_rstsync across the 463 um die into the buffers (-433.8 ps
-    at depth 4), which the interface depth does not move. Whole depths 2
-    to 5 all leave it outside the window of -120 to -60 ps (at depth 5
-    the interface paths are worse still). At depth 2 the inter-partition
-    WNS (-85.1 ps, four pairs) lies inside the window, but that run has no
-    noise run and was judged after the freeze, so B stays at depth 4. Depth
-    2 with one light step (run B2) gave -396.4 ps, the same reset path,
-    with the inter-partition WNS at -181.6 ps on four pairs. On that path
-    the stock tree clocks the synchronizer 298 ps after the packet
-    buffer's registers and the reset spreads 853 ps inside the buffer, so
-    it would read about -115 ps with equal clocks. A pipelined reset per
-    partition, RTL that A shares, was not tried. Record: runs/2026-12-23-arrangement-b-freeze.md.
+    (23,985 cells, plan 16,000) closes at -161.0 ps slow and -50.3 ps fast
+    at its own level. The chip's slow WNS is the root reset's path from
+    u_root_rstsync across the 463 um die into the buffers (-433.8 ps at
+    depth 4), which the interface depth does not move, so whole depths 2
+    to 5 and depth 2 with one light step (run B2, -396.4 ps) all leave it
+    outside the window of -120 to -60 ps. Record: "Arrangement B frozen as
+    a held-out block".
 28. The tool's pair timing keeps the worst path into each partition input
     pin, so a pair whose paths are hidden there behind a worse path from
     another launch gets no slack of its own, and later paths are read
     without clock pessimism removal: on run 15's database five test-mode
     setup slacks read 13 to 76.5 ps low (func and hold unchanged). Queries
     per ordered pair mend both, on branch trial/register-windows, and are
-    not on main. Record: runs/2026-12-24-bar-attempts.md.
+    not on main. Record: "The three missed bars of release 1.0: causes
+    read on run 15, and attempts".
 29. Test fast skew in runs 16 and 19 is 34.0 ps against the 36 ps bound, and the
     recovery ceiling (bound less 2 ps) has no margin for coupling on modes
     that a recovery move does not touch, so such a round can be undone by

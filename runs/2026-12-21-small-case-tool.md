@@ -72,6 +72,22 @@ undone on that path (test slow hold -6.8 to -7.9 ps). The second try moved
 cuamba_dly_11 by 3 um as a detour stage of 5.9 um and was kept, and refine
 stopped there with u_b0 given the reason hold_limit.
 
+## Stage final with the stand-in's hold repair
+
+Commit 03cfbb9 gave the stand-in the hold repair after the tree that the
+top flow runs (flow/top/cts_post.tcl, with the margins of
+flow/top/config.mk). Refine on its routed database then met the tool's own
+bars with exit status 0: func slow skew 11.2 ps against the 12 ps bound
+(25.1 ps before), 0.8 ps to spare at build and at refine, and worst
+inter-partition hold +22.3 ps. The tests now assert exit status 0 where
+they had accepted 1.
+
+The repair estimates the routed trunk from placement, as the flow's does.
+It read u_a3 to u_b0 hold at -72.9 ps where the trunk's own parasitics
+give a clock about 180 ps earlier at u_b0/clk, so it inserted six hold
+buffers. Whether the flow over-repairs hold the same way at full size was
+not checked.
+
 ## Run time
 
 A build of the small case takes about 4 to 5.5 minutes on three threads, of

@@ -67,9 +67,10 @@ the flow's repair cannot see. The judge and sign-off read the mode's own
 SDC with one corner a session, and see every check. The values go into
 4_cts.sdc, which the later stages read.
 
-The same commit (17e8511) makes the dont_touch repeaters FIRM (known issue
-28), and lets the tool's setup recovery resize, or put a cell at, a trunk
-stage that several partitions share. Parsers 1 and 3 sit behind one
+The same commit (17e8511) makes the dont_touch repeaters FIRM (the
+README's known issue on the moved repeater), and lets the tool's setup
+recovery resize, or put a cell at, a trunk stage that several partitions
+share. Parsers 1 and 3 sit behind one
 buffer pair, cuamba_buf_12 and cuamba_buf_13, and had no unshared path of
 their own. Replayed on run 10's final timing, the recovery picks
 cuamba_buf_13 as BUFx6f, for a predicted worst slack of -133.5 ps from

@@ -98,7 +98,7 @@ at the fast corner, and
 left the root synchronizer 284 to 419 ps early, whose hold the flow would
 have to repair with buffers on the reset nets. Neither was run through
 the flow or judged, and both were reverted. The wire bar stays missed
-(known issue 2).
+(known issue 1).
 
 ## Not done
 

@@ -109,8 +109,8 @@ cell place3072: location [215.622, 204.12] became [215.19, 204.12]
 The cell stands where it was in 3_trunk.odb, 4_1_cts.odb and 4_cts.odb,
 and has moved in 5_1_grt.odb, so the flow's repair and legalization after
 global routing moved it, not the tool. It is PLACED, and dont_touch does
-not stop the detailed placer. The test stays as it is, and the miss is
-README known issue 28.
+not stop the detailed placer. The test stays as it is, and the miss was
+listed among the README's known issues.
 
 Commit 17e8511 made the dont_touch repeaters FIRM, and the test passed on
 all four databases of run 12 (runs/2026-12-23-divided-clock-latency.md),

@@ -79,6 +79,10 @@ cannot avoid plus its latency:
 | u_sched, func, through the divider | 159 | 480 / 248 / 334 | 799 / 422 / 557 |
 | u_sched, test, through the bypass leg | 148 | 339 / 184 / 242 | 812 / 421 / 561 |
 
+The stock tree of run 15's baseline clocks the scheduler at 1094.9 ps and
+the other partitions at 550.5 to 584.9 ps (judged leaf arrival, func,
+slow).
+
 Every branch is padded: four delay cells above all six partitions, a
 231 um detour and a delay cell on the divider's leg, and five delay cells
 on the test leg. Padding adds delay with a slow-to-fast ratio between 1.0
@@ -122,8 +126,9 @@ built them (design review R21). On run 15's start database the build gave:
 | Root synchronizer offset, slow / fast (ps) | -64.9 / -41.1 | -301.1 / -174.0 |
 | Scheduler synchronizer (rst_n) offset, slow / fast (ps) | -19.9 / -30.4 | -187.8 / -115.1 |
 
-The flow then stopped in its hold repair after the tree: 530 endpoints
-with hold violations, 2,567 hold buffers inserted and RSZ-0060 (buffer
+The windows cut 356 um of trunk wire at the build, the best of the three
+attempts. The flow then stopped in its hold repair after the tree: 530
+endpoints with hold violations, 2,567 hold buffers inserted and RSZ-0060 (buffer
 limit reached) with the worst at -147.9 ps, all on input ports into the
 parsers. The constraints reference the port delays to the register nearest
 the mean clock arrival, and in the flow's sessions, where the partitions

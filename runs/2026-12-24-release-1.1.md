@@ -28,7 +28,11 @@ beside the top-level runs. Each time below is the stage's own stamp.
 | Judge, three runs side by side (3 cores) | 269 to 279 s |
 
 The tool's own time, rerouting excluded, is 896 s (build 818 s, refine
-78 s) against the bar of 1200 s.
+78 s) against the bar of 1200 s. The `.ci/run` beside the partitions, on
+a clean clone of 6d7ac15, passed in 34 minutes: 763 + 10 tests passed
+with 1 strict expected failure, the chain's 32 passed with 2 strict
+expected failures, 16570 testbench checks passed and 4 planted faults were
+caught.
 
 ## Figures
 

@@ -34,3 +34,4 @@ the repository.
 | [2026-12-24-release-1.0.md](2026-12-24-release-1.0.md) | Release 1.0: `make full` on a fresh clone of 158adfd with an empty build folder (run 15) | Every partition, database and judged figure equal to run 14's, 18 of 22 bars; 1 h 35 min with the partitions side by side; replay equal at both stages; the routed picture the same file |
 | [2026-12-24-bar-attempts.md](2026-12-24-bar-attempts.md) | Causes of release 1.0's missed bars read on run 15; register windows at the flow; setup guard (run 16), merge window (run 17), both (run 18) and the fan-out shape (run 20) | Tool pair timing 29 and 4 ps optimistic from the views' arcs; register windows stopped the flow's hold repair through the port references; run 16 meets 20 of 22 bars (4 endpoints, 191,314 um) and is kept; run 17 gives the best fast and typical WNS (418.6, 303.7 ps), 19 bars, kept on a branch; run 18 16 bars; run 20 (fan-out) raised the target, 15 bars, kept on a branch; fast and typical WNS have three attempts and stay missed |
 | [2026-12-24-release-1.1.md](2026-12-24-release-1.1.md) | Release 1.1: `make full` on a fresh clone of 6d7ac15 with an empty build folder on a new machine (run 19) | Every judged figure equal to run 16's, 20 of 22 bars; replay with no difference; `make full` exits 2 on the baseline's electrical sign-off (known issue 6) |
+| [2026-12-24-known-issue-histories.md](2026-12-24-known-issue-histories.md) | Histories of README known issues whose runs have no record of their own: CI time of five clean clones on 23 and 24 December | Every clone passed; 22.3 minutes unloaded at 9e39b4c, over the twenty, and 22.4 to 40.7 minutes beside other runs |
