@@ -394,6 +394,9 @@ unset. The trunk cells are written with the placement status FIRM (FIXED in DEF)
 because the flow's later legalization pads cells and would move an abutting
 trunk cell off the end of its wire. Extraction follows the kit's layer RC
 script, as the flow's does, since that script also sets the via resistances.
+A routed database is timed from its SPEF, which must annotate every driver
+that has a load. A driver without one (a dummy clock load of the stock tree,
+whose output has no net) is passed over, as the judge passes it over.
 A leaf's arrival is its pin arrival plus its latency at the slew it
 receives. A refine round corrects each leaf's offset from its mode's target
 on the part of its path that it does not share, by a delay cell, a buffer
