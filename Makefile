@@ -7,7 +7,7 @@ export PYTHONPATH := $(CURDIR)
 # the same database on 3 and 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets test_chain ir_drop top_picture_routed
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -140,6 +140,14 @@ leg_rounds: cuamba
 offsets: judge_cuamba
 	$(PYTHON) flow/top/cuamba_offsets.py $(CUAMBA_TOOL) $(JUDGE_DIR)/cuamba/judge.json \
 	  --json $(TOP_DIR)/offsets.json
+
+# The stock baseline's routed database timed by the tool's own session
+# against the judge's failing endpoints, which gives balance.setup_guard_ps.
+setup_guard: judge_baseline
+	PERIOD_PS=$(TOP_PERIOD_PS) $(PYTHON) flow/top/setup_guard.py $(JUDGE_DIR)/baseline/judge.json \
+	  --config $(CUAMBA_CONFIG) --database $(TOP_DIR)/baseline/results/6_final.odb \
+	  --spef $(TOP_DIR)/baseline/results/6_final.spef --work $(TOP_DIR)/setup_guard \
+	  --json $(TOP_DIR)/setup_guard.json
 
 # Static IR drop of each full partition and of the baseline top against
 # their shares (datasheet, section 11.4), each run in a folder of its own.
