@@ -199,8 +199,7 @@ balance.period_ps           400                              1200; must equal th
 balance.skew_fraction       0.03                             0.03
 balance.target_slew_ps      60                               60; slew at every leaf, slow
                                                              corner
-balance.setup_guard_ps      (default 0)                      30; the pair timing's optimism
-                                                             against the flat timing
+balance.setup_guard_ps      (default 0)                      30; measured as in section 3.1
 corner.name                 slow, fast                       slow, fast; both required,
                                                              typical optional
 corner.liberty              kit RVT files of the corner      ``*RVT_SS*`` and ``*RVT_FF*``
@@ -241,6 +240,73 @@ The swchip constraints read the period from the environment variable
 ``PERIOD_PS``, so a hand run of the full configuration needs
 ``PERIOD_PS=1200`` set. ``flow/chip.mk`` sets it from the partition views,
 and refuses to run the tool when the configuration's period differs.
+
+3.1 Setup guard
+---------------
+
+Setup recovery counts an inter-partition pair as failing while the tool's
+own setup slack on it lies below ``balance.setup_guard_ps`` (G). The tool
+times the partitions through their timing models, whose check arcs are
+scalar and carry no derate, while the judge times their netlists flat. The
+tool therefore reads the failing pairs optimistically, and G must cover
+that optimism. It is measured before the tool runs, on the stock
+baseline's routed database, which is timed by both. The figures are listed
+below, both in ps at the slow corner in the judge's functional mode.
+
+=============== ======================================= ======================================
+Figure          Source                                  Field
+=============== ======================================= ======================================
+Tool slack      The tool's timing session on the        ``paths[].setup_ps`` of
+                baseline's ``6_final.odb`` and          ``setup_guard/timing_func_slow.json``
+                ``6_final.spef``                        (``cuamba-timing/1``)
+Flat slack      The judge of the baseline               ``setup_list[].slack_ps`` of
+                                                        ``judge/baseline/judge.json``
+=============== ======================================= ======================================
+
+For every pair (launch and capture partition instance) with a failing
+endpoint in the judge, the difference is the tool slack less the worst flat
+slack of that pair. G is the largest difference rounded up to a whole ps,
+and 0 when every difference is negative. ``make setup_guard VARIANT=full``
+(after ``judge_baseline``) runs the session, prints one row per pair and
+the value, and writes ``build/top/full/setup_guard.json``. For another
+configuration or database, ``flow/top/setup_guard.py`` is called with the
+judge file, ``--config``, ``--database``, ``--spef`` and ``--work``. Arrangement
+A's baseline gives the rows below, so G = 28 ps.
+
+============================================ ======== ======== ==========
+Pair                                         Tool     Flat     Difference
+============================================ ======== ======== ==========
+g_parser[1].u_parser to g_buffer[0].u_buffer -23.14   -50.16   27.03
+g_parser[3].u_parser to g_buffer[1].u_buffer +13.77   -5.48    19.25
+============================================ ======== ======== ==========
+
+A's configured 30 ps was read later, on run 15's cuamba result, where the
+tool's final stage gave the first pair -6.64 ps against the judge's
+-35.70 ps (29.06 ps, rounded up). The difference follows the slew at the
+capture port, which the flow's repair sets, so it moves between databases.
+On release 1.1's own result (run 19, with G = 30 ps) the same pair reads
++27.31 ps against -8.85 ps, a difference of 36.2 ps. No run has been made
+with the larger value. After each judged run the figure is therefore read
+again from the tool's last final timing::
+
+    python3 flow/top/setup_guard.py build/top/full/judge/cuamba/judge.json \
+        --timing build/top/full/cuamba/tool/timing/final_N/timing_func_slow.json
+
+where N is the highest round number, which times the judged database. A
+larger G lets recovery spend more of the skew bound, so a raised value
+needs a new judged run before it is kept.
+
+The script exits with status 2 and prints no value when a figure is
+missing. A baseline without failing inter-partition endpoints gives no
+flat figure, since the judge lists failing endpoints only. G then stays 0
+until a judged cuamba run has failing endpoints to measure. A pair that
+fails in the judge but has no setup path in the tool's timing points to a
+clock missing from the constraints or to a view, and is mended there
+rather than guessed. The tool's pair query on the placed database
+(``pairs/pairs_func_slow.json``, ``cuamba-pairs/1``) is refused. It times
+ideal clocks before the flow's repair and read A's two pairs at -74.01 and
++6.44 ps, 23.9 ps pessimistic and 11.9 ps optimistic against the flat
+figures.
 
 4 Input checks
 ==============
