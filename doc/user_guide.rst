@@ -270,8 +270,10 @@ and 0 when every difference is negative. ``make setup_guard VARIANT=full``
 (after ``judge_baseline``) runs the session, prints one row per pair and
 the value, and writes ``build/top/full/setup_guard.json``. For another
 configuration or database, ``flow/top/setup_guard.py`` is called with the
-judge file, ``--config``, ``--database``, ``--spef`` and ``--work``. Arrangement
-A's baseline gives the rows below, so G = 28 ps.
+judge file, ``--config``, ``--database``, ``--spef`` and ``--work``. Called so
+on copies of release 1.1's baseline database and judge file (run 19), it
+gave the rows below for arrangement A in 17 s, so G = 28 ps. The make
+target itself was not run for this guide.
 
 ============================================ ======== ======== ==========
 Pair                                         Tool     Flat     Difference
