@@ -628,8 +628,44 @@ def print_prediction(prediction, timings, leaves):
 # ------------------------------------------------------------------
 
 def check_sdc(openroad, config, folder):
-    for path, message in openroad.check_sdc(config, config.design.database, folder):
+    checked = openroad.check_sdc(config, config.design.database, folder)
+    for path, message in checked:
         raise InputError(path, "sdc", f"cannot be read by the timer ({message})")
+    check_merge_inputs(config, checked.selections)
+
+
+def check_merge_inputs(config, selections):
+    """Every merge mux must pass, in each mode, the input configured for it.
+
+    selections holds, per mode name, the state of each configured input pin
+    of each mux as the mode's constraints leave it: {mode: {instance: {pin:
+    state}}}, state being selected, disabled, no_arc or missing.
+    """
+    for mode in config.modes:
+        for mux in config.clocks.merges:
+            states = selections.get(mode.name, {}).get(mux.instance)
+            if states is None or set(states) != set(mux.inputs.values()):
+                raise InputError(config.path, f"clocks.merge[{mux.instance}]",
+                                 f"the inputs of mode {mode.name} were not read by the timer")
+            pin = mux.inputs[mode.name]
+            where = f"clocks.merge[{mux.instance}].inputs.{mode.name}"
+            if states[pin] == "missing":
+                raise InputError(config.path, where, f"{mux.instance} has no pin {pin}")
+            if states[pin] == "no_arc":
+                raise InputError(config.path, where,
+                                 f"pin {pin} has no timing arc to the mux output {mux.output}")
+            chosen = sorted(name for name, state in states.items() if state == "selected")
+            if pin not in chosen:
+                found = " and ".join(chosen) if chosen else "no configured input"
+                raise InputError(config.path, where,
+                                 f"pin {pin} is not selected in mode {mode.name}, whose "
+                                 f"constraints select {found} of {mux.instance}")
+            others = [name for name in chosen if name != pin]
+            if others:
+                owner = next(name for name, value in mux.inputs.items() if value == others[0])
+                raise InputError(config.path, where,
+                                 f"mode {mode.name} selects pin {others[0]} of mode {owner} "
+                                 f"as well as {pin}; its constraints must select one input")
 
 
 def command_check(args):

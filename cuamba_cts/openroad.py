@@ -303,8 +303,21 @@ def trunk_routes(config, database, out_json):
     return _expect_json(out_json, "cuamba-routes/1", log, out_json.stem)
 
 
+class SdcCheck(list):
+    """Problems of the SDC files as (path, message), with the merge mux
+    inputs that each mode selects: {mode: {instance: {pin: state}}}."""
+
+    def __init__(self, items=(), selections=None):
+        super().__init__(items)
+        self.selections = dict(selections or {})
+
+
+MERGE_STATES = {"selected", "disabled", "no_arc", "missing"}
+
+
 def check_sdc(config, database, out_dir):
-    """Problems of each mode's SDC files as the timer reads them, as (path, message)."""
+    """Problems of each mode's SDC files as the timer reads them, as (path,
+    message), and the state of every configured merge mux input per mode."""
     out_dir = Path(out_dir).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     slow = next(corner for corner in config.corners if corner.name == "slow")
@@ -322,6 +335,7 @@ def check_sdc(config, database, out_dir):
         jobs.append((name, session))
 
     problems = []
+    selections = {}
     for name, session, log, data in _run_parallel("sdc_check.tcl", "sdc", "cuamba-sdc/1",
                                                   jobs, out_dir):
         read = [item["path"] for item in data.get("files", [])]
@@ -329,7 +343,27 @@ def check_sdc(config, database, out_dir):
         if not found and read != session["sdc"]:
             raise SessionError(f"{name}: not every SDC file was read", log)
         problems += found
-    return problems
+        selections[session["mode"]] = _merge_states(data, session, log, name)
+    return SdcCheck(problems, selections)
+
+
+def _merge_states(data, session, log, name):
+    merges = data.get("merges")
+    if not isinstance(merges, list):
+        raise SessionError(f"{name}: {session['out_json']} has no merges list", log)
+    states = {}
+    for item in merges:
+        inputs = item.get("inputs") if isinstance(item, dict) else None
+        if not isinstance(inputs, dict) or any(state not in MERGE_STATES
+                                               for state in inputs.values()):
+            raise SessionError(f"{name}: {session['out_json']}: unreadable merge entry {item!r}", log)
+        states[item.get("instance")] = dict(inputs)
+    for merge in session["merges"]:
+        pins = set(merge["inputs"].values())
+        if set(states.get(merge["instance"], {})) != pins:
+            raise SessionError(f"{name}: {session['out_json']} does not give every input "
+                               f"of {merge['instance']}", log)
+    return states
 
 
 def divider_delays(config, database, out_dir):

@@ -86,6 +86,8 @@ The input is rejected in each of these cases:
 * a cell with a pin on a clock net that is dont_touch (ODB-0369 and ODB-0370
   would stop the edit),
 * an SDC file that the timer cannot read,
+* a merge mux input that its mode's constraints do not select, or another
+  mode's input that they select as well (section 3),
 * a build output that ``refine`` has already refined (its change list holds
   stage ``final``),
 * a routed database given to ``refine`` in which the wire of a trunk net
@@ -212,6 +214,38 @@ trunk.dont_touch_nets       strings  Extra nets that the tool leaves alone
 A corner named ``slow`` and one named ``fast`` must be present. The skew
 bound is the same in every mode, ``skew_fraction * period_ps``, also in a mode
 whose clock runs at another period.
+
+Each ``clocks.merge`` entry gives, for every mode, the input pin of the mux
+that passes that mode's clock. ``check`` and ``build`` compare it with the
+constraints before anything is built or written. For each mode, one session
+at the slow corner reads the mode's SDC files on the placed database, with
+``::clock_tree_built`` unset, and a configured input counts as selected in
+that mode when at least one of its timing arcs to the mux output
+(``clocks.merge.output``) is left enabled. An arc is disabled by a constant
+of the mode, as set by ``set_case_analysis``, ``set_logic_zero`` or
+``set_logic_one`` and propagated by the timer through the select logic, or
+by ``set_disable_timing``. Modes are taken in the order of the
+configuration, and muxes in the order of their entries. In every mode the
+mode's own input must be selected, and the configured input of any other
+mode must not be. The configuration is rejected in the cases below, with the
+configuration file as ``FILE`` and ``clocks.merge[INSTANCE].inputs.MODE`` as
+``OBJECT``, MODE being the mode whose timing found the fault.
+
+================================= ===========================================
+Case                              Rule
+================================= ===========================================
+The mux has no such pin           ``INSTANCE has no pin PIN``
+The pin has no arc to the output  ``pin PIN has no timing arc to the mux
+                                  output OUTPUT``
+The mode does not select its pin  ``pin PIN is not selected in mode MODE,
+(inputs swapped, for example)     whose constraints select PINS of
+                                  INSTANCE``, PINS being the selected
+                                  configured pins joined by ``and``, or
+                                  ``no configured input``
+The mode also selects the pin of  ``mode MODE selects pin OTHER of mode
+another mode (no constant on the  OWNER as well as PIN; its constraints
+select)                           must select one input``
+================================= ===========================================
 
 4 Latency table
 ===============
@@ -389,8 +423,8 @@ session of its own. Such a session sets the Tcl global
 flow does after its own tree, so a clock that the constraints create only
 once the tree is built (the divided clock of the test chip) exists and the
 paths that it clocks are timed. The sessions on the placed database before
-the trunk, for ``cuamba-pairs/1`` and for the divider's delay, leave it
-unset. The trunk cells are written with the placement status FIRM (FIXED in DEF),
+the trunk, for ``cuamba-pairs/1``, for the divider's delay and for the SDC
+check, leave it unset. The trunk cells are written with the placement status FIRM (FIXED in DEF),
 because the flow's later legalization pads cells and would move an abutting
 trunk cell off the end of its wire. Extraction follows the kit's layer RC
 script, as the flow's does, since that script also sets the via resistances.
@@ -887,6 +921,26 @@ vias            ``[bottom_layer, top_layer, x, y]``
 patches         ``[layer, x0, y0, x1, y1]``
 =============== ==============================================================
 
+8.7 SDC check, ``cuamba-sdc/1``
+-------------------------------
+
+Written by one session per mode at the slow corner on the placed database,
+for the checks of sections 2 and 3.
+
+=============== ==============================================================
+Field           Content
+=============== ==============================================================
+mode            Name
+files           ``{"path", "error"}`` per SDC file in the order read,
+                ``error`` being null or the first timer warning or error
+                that the file drew. Reading stops at a file that fails
+merges          ``{"instance", "output", "inputs": {PIN: STATE}}`` per
+                configured merge mux, with one entry for each configured
+                input pin. STATE is ``selected``, ``disabled``, ``no_arc``
+                (the pin has no timing arc to the output) or ``missing``
+                (the mux has no such pin)
+=============== ==============================================================
+
 9 Python interface
 ==================
 
@@ -925,6 +979,12 @@ Call                                             Result
                                                  ``pair_weights``, a dict
                                                  ``{(i, j): weight}`` over
                                                  leaf indices (section 5.4)
+``cli.check_merge_inputs(config, selections)``   Nothing, or ``InputError``
+                                                 for the first fault of
+                                                 section 3; ``selections``
+                                                 is ``{mode: {instance:
+                                                 {pin: STATE}}}`` with the
+                                                 states of ``cuamba-sdc/1``
 ``cli.pair_weights(leaves, represents, ...)``    ``{(i, j): weight}`` from
                                                  ``slacks``, a dict
                                                  ``{(launch, capture): ps}``,
@@ -1004,6 +1064,13 @@ Call                                                    Writes and returns
                                                         ps}``, the worst over
                                                         the modes
 ``trunk_routes(config, database, out_json)``            ``cuamba-routes/1``
+``check_sdc(config, database, out_dir)``                ``cuamba-sdc/1`` per
+                                                        mode; returns the
+                                                        list of (path,
+                                                        message) problems,
+                                                        with ``selections``
+                                                        as for
+                                                        ``check_merge_inputs``
 ``replay(config, changes, stage, database, out_db)``    The edited database
 ``compare(config, database_a, database_b, out_dir)``    List of differences
                                                         in netlist, placement

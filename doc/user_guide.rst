@@ -246,8 +246,11 @@ and refuses to run the tool when the configuration's period differs.
 ==============
 
 ``check`` reads the configuration, the views and the database, dumps the
-database in an OpenROAD session and reads every SDC with the timer. It
-prints one line and writes nothing::
+database in an OpenROAD session and reads every SDC with the timer. In the
+same timing session of each mode it checks that the mode's constants
+(``set_case_analysis`` on ``test_mode`` in the small case) select the merge
+mux input that ``clocks.merge`` gives the mode, and no other mode's input.
+It prints one line and writes nothing::
 
     $ cuamba-cts check --config tests/cases/small/cuamba.toml
     cuamba-cts check: .../tests/cases/small/cuamba.toml: 12 clock sinks, 2 partition masters, inputs accepted
@@ -280,6 +283,12 @@ Table for another pin    ``part_a.latency.json: clock_pin: table is for pin clk,
 Clock pin not in LEF     ``part_a.lef: part_a/clk_in: clock pin is not in the abstract``      No leaf location
 SDC unreadable           ``unreadable.sdc: sdc: cannot be read by the timer ([ERROR           No timing of that mode
                          STA-0341] incomplete command at end of file.)``
+Merge inputs swapped     ``swapped.toml: clocks.merge[u_bypass].inputs.func: pin B1 is not    The trunk would feed the
+                         selected in mode func, whose constraints select A1 of u_bypass``     divided leaf through the
+                                                                                              wrong input
+No case analysis         ``config.toml: clocks.merge[u_bypass].inputs.test: mode test         The test leg cannot be
+                         selects pin A1 of mode func as well as B1; its constraints must      told from the functional
+                         select one input``                                                   path
 Unknown key              ``unknown_key.toml: balance.skew_bound_ps: unknown key``             A misspelt key would be
                                                                                               ignored
 Missing key              ``missing_key.toml: balance.target_slew_ps: missing key``            No default is assumed

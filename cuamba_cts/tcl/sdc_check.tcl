@@ -37,8 +37,44 @@ foreach path [dict get $session sdc] {
   }
 }
 
+# ------------------------------------------------------------------
+# Merge mux inputs
+# ------------------------------------------------------------------
+# An input is selected when the mode's constants and disabled arcs leave
+# at least one of its timing arcs to the mux output enabled.
+set merge_records {}
+foreach merge [dict get $session merges] {
+  set name [dict get $merge instance]
+  set output [get_pins -quiet "$name/[dict get $merge output]"]
+  if {$output == ""} {
+    cuamba::fail "clocks.merge: $name/[dict get $merge output] is not a pin of the timing graph"
+  }
+  set states {}
+  foreach pin [lsort -unique [dict values [dict get $merge inputs]]] {
+    set input [get_pins -quiet "$name/$pin"]
+    if {$input == ""} {
+      lappend states $pin [cuamba::jstr missing]
+      continue
+    }
+    set edges [get_timing_edges -from $input -to $output]
+    set state [expr {$edges == "" ? "no_arc" : "disabled"}]
+    foreach edge $edges {
+      if {![$edge is_disabled_constant] && ![$edge is_disabled_constraint]
+          && ![$edge is_disabled_cond_default]} {
+        set state selected
+      }
+    }
+    lappend states $pin [cuamba::jstr $state]
+  }
+  lappend merge_records [cuamba::jobject \
+    instance [cuamba::jstr $name] \
+    output [cuamba::jstr [dict get $merge output]] \
+    inputs [cuamba::jobject {*}$states]]
+}
+
 cuamba::write_text [dict get $session out_json] "[cuamba::jobject \
   format [cuamba::jstr cuamba-sdc/1] \
   generated_by [cuamba::jstr "cuamba-cts [dict get $session version] sdc_check.tcl"] \
   mode [cuamba::jstr [dict get $session mode]] \
-  files [cuamba::jlist $records]]\n"
+  files [cuamba::jlist $records] \
+  merges [cuamba::jlist $merge_records]]\n"

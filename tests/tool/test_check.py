@@ -11,6 +11,7 @@ from support import (CASES, SMALL_SOURCES, config_copy, digest, error_parts, run
 pytestmark = pytest.mark.openroad
 
 UNREADABLE_SDC = CASES / "tool_errors" / "unreadable.sdc"
+MERGE_INPUTS = 'inputs = { func = "A1", test = "B1" }'
 
 
 def test_check_passes_on_good_case(small, scratch):
@@ -32,6 +33,22 @@ def bad_case(small, scratch, variant):
         config = config_copy(small / "config.toml", scratch / "config.toml",
                              output=str(out), **{"func.sdc": str(UNREADABLE_SDC)})
         return config, small / "placed.odb", UNREADABLE_SDC, out
+    if variant == "swapped_merge":
+        config = config_copy(small / "config.toml", scratch / "config.toml", output=str(out))
+        text = config.read_text()
+        assert text.count(MERGE_INPUTS) == 1
+        config.write_text(text.replace(MERGE_INPUTS, 'inputs = { func = "B1", test = "A1" }'))
+        return config, small / "placed.odb", config, out
+    if variant == "no_case_analysis":
+        # test.sdc without its constant on test_mode, so both bypass inputs pass
+        sdc = scratch / "test.sdc"
+        lines = (SMALL_SOURCES / "test.sdc").read_text().splitlines()
+        kept = [line for line in lines if not line.startswith("set_case_analysis")]
+        assert len(kept) == len(lines) - 1
+        sdc.write_text("\n".join(kept) + "\n")
+        config = config_copy(small / "config.toml", scratch / "config.toml",
+                             output=str(out), **{"test.sdc": str(sdc)})
+        return config, small / "placed.odb", config, out
     if variant == "missing_clock_pin":
         # The latency table is made to agree with the renamed pin, so that
         # only the abstract lacks it.
@@ -77,6 +94,7 @@ def expect_rejected(small, scratch, command, variant, words):
     assert not out.exists(), f"{command} wrote {out} on bad input"
     assert digest(database) == before, "input database changed"
     assert tree_digest(database.parent) == folder_before, "files beside the database changed"
+    return obj, rule
 
 
 @pytest.mark.parametrize("command", ["check", "build"])
@@ -89,6 +107,18 @@ def expect_rejected(small, scratch, command, variant, words):
 ])
 def test_bad_input_exits_2_and_writes_nothing(small, scratch, command, variant, words):
     expect_rejected(small, scratch, command, variant, words)
+
+
+@pytest.mark.parametrize("command", ["check", "build"])
+@pytest.mark.parametrize("variant, obj, rule", [
+    ("swapped_merge", "clocks.merge[u_bypass].inputs.func",
+     "pin B1 is not selected in mode func, whose constraints select A1 of u_bypass"),
+    ("no_case_analysis", "clocks.merge[u_bypass].inputs.test",
+     "mode test selects pin A1 of mode func as well as B1; its constraints must select one input"),
+])
+def test_merge_inputs_against_constraints(small, scratch, command, variant, obj, rule):
+    assert expect_rejected(small, scratch, command, variant, [obj]) == (obj, rule)
+    assert [item.name for item in scratch.iterdir() if "out" in item.name] == []
 
 
 @pytest.mark.parametrize("command", ["check", "build"])
