@@ -3,8 +3,10 @@
 # ------------------------------------------------------------------
 PYTHON ?= python3
 export PYTHONPATH := $(CURDIR)
-# Threads of the tool's routing sessions. The trunk's detailed routing gave
-# the same database on 3 and 12 threads, so this sets only the run time.
+# Most OpenROAD threads of the tool at once: each routing session runs this
+# many, and its one-thread timing sessions run at most this many (and four)
+# side by side. The trunk's detailed routing gave the same database on 3 and
+# 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
 .PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets test_chain ir_drop top_picture_routed

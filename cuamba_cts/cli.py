@@ -38,15 +38,14 @@ class BarMissed(CuambaError):
     pass
 
 
-# Threads of each routing session (trunk realization and edit rounds):
-# --threads, else CUAMBA_THREADS from the environment, else 3. Timing
-# sessions run one thread each, four of them at once.
-def routing_threads():
-    text = os.environ.get("CUAMBA_THREADS", "3")
-    try:
-        return positive_int(text)
-    except argparse.ArgumentTypeError as error:
-        raise SystemExit(f"cuamba-cts: CUAMBA_THREADS: {error}") from None
+# Threads of the OpenROAD sessions: --threads, else CUAMBA_THREADS from
+# the environment, else 3. Each routing session (trunk realization and
+# edit rounds) runs that many, and the timing sessions, one thread each,
+# run at most that many side by side.
+def session_threads(args):
+    if getattr(args, "threads", None):
+        return args.threads
+    return positive_int(os.environ.get("CUAMBA_THREADS", "3"))
 
 
 def _openroad():
@@ -672,14 +671,27 @@ def command_check(args):
     config = configuration.load(args.config, database=args.database)
     inputs = read_views(config)
     openroad = _openroad()
-    with tempfile.TemporaryDirectory(prefix="cuamba-check-") as folder:
-        design_json = Path(folder) / "design.json"
+    # The scratch folder is kept after a failed session, for its logs
+    folder = Path(tempfile.mkdtemp(prefix="cuamba-check-"))
+    try:
+        design_json = folder / "design.json"
         try:
             openroad.dump_design(config, config.design.database, design_json)
         except _session_error(openroad) as error:
-            raise InputError(config.design.database, "database", f"cannot be read ({error})") from None
+            # The scratch folder goes with its log, so the log's lines are given alone
+            tail = getattr(error, "tail", "")
+            raise InputError(config.design.database, "database",
+                             f"cannot be read ({getattr(error, 'message', error)})"
+                             + (f"\n{tail}" if tail else "")) from None
         read_design(inputs, design_json)
-        check_sdc(openroad, config, Path(folder) / "sdc")
+        check_sdc(openroad, config, folder / "sdc")
+    except BaseException as error:
+        if _is_session_error(error):
+            error.moved(folder, folder)
+        else:
+            shutil.rmtree(folder, ignore_errors=True)
+        raise
+    shutil.rmtree(folder, ignore_errors=True)
     read_libraries(inputs)
     build_site_map(inputs)
     print(f"cuamba-cts check: {config.path}: {len(inputs.sinks)} clock sinks, "
@@ -711,8 +723,9 @@ def _discard(work, error):
     if _is_session_error(error):
         kept = work.parent / f"{work.name[1:].rsplit('.', 1)[0]}.failed"
         shutil.rmtree(kept, ignore_errors=True)
+        work = work.resolve()
         work.rename(kept)
-        error.args = (f"{error.args[0] if error.args else error}\nworking files kept in {kept}",)
+        error.moved(work, kept)
         return
     shutil.rmtree(work, ignore_errors=True)
 
@@ -940,16 +953,16 @@ def parser():
     build.add_argument("--config", required=True)
     build.add_argument("--database", help="placed top level, in place of design.database")
     build.add_argument("--output", help="output folder, in place of design.output")
-    build.add_argument("--threads", type=positive_int, default=routing_threads(),
-                       help="threads of each routing session (default %(default)s)")
+    build.add_argument("--threads", type=positive_int,
+                       help="most OpenROAD threads at once (default CUAMBA_THREADS, else 3)")
 
     refine = commands.add_parser("refine", help="last refine round on the routed database")
     refine.add_argument("--config", required=True)
     refine.add_argument("--output", help="build output folder, in place of design.output")
     refine.add_argument("--database", required=True, help="routed and extracted database")
     refine.add_argument("--spef", help="its parasitics")
-    refine.add_argument("--threads", type=positive_int, default=routing_threads(),
-                        help="threads of each routing session (default %(default)s)")
+    refine.add_argument("--threads", type=positive_int,
+                        help="most OpenROAD threads at once (default CUAMBA_THREADS, else 3)")
 
     replay = commands.add_parser("replay", help="apply one stage of a change list")
     replay.add_argument("--config", required=True)
@@ -966,11 +979,15 @@ def parser():
 
 def main(argv=None):
     args = parser().parse_args(argv)
-    if getattr(args, "threads", None):
-        _openroad().SESSION_THREADS = args.threads
+    try:
+        threads = session_threads(args)
+    except argparse.ArgumentTypeError as error:
+        print(f"cuamba-cts: CUAMBA_THREADS: {error}", file=sys.stderr)
+        return 2
     handlers = {"check": command_check, "build": command_build, "refine": command_refine,
                 "replay": command_replay, "eco": command_eco}
     try:
+        _openroad().SESSION_THREADS = threads
         return handlers[args.command](args)
     except InputError as error:
         print(f"{error}", file=sys.stderr)

@@ -16,6 +16,9 @@ from .lef import width_tables
 
 TCL = Path(__file__).resolve().parent / "tcl"
 LOG_LINES = 25
+# Most OpenROAD threads at once: each routing session runs this many, and
+# at most this many one-thread sessions (PARALLEL_SESSIONS at the most)
+# run side by side
 SESSION_THREADS = 3
 PARALLEL_SESSIONS = 4
 
@@ -49,13 +52,33 @@ class SessionError(CuambaError):
     """An OpenROAD session failed or left an output missing or unreadable."""
 
     def __init__(self, message, log=None):
-        self.log = Path(log) if log else None
-        tail = ""
+        self.message = message
+        self.log = Path(log).resolve() if log else None
+        self.kept = None
+        self.tail = ""
         if self.log and self.log.is_file():
             lines = self.log.read_text(errors="replace").splitlines()
-            tail = "\n".join(lines[-LOG_LINES:])
-        text = message if not tail else f"{message}\n--- {self.log} ---\n{tail}"
-        super().__init__(text)
+            self.tail = "\n".join(lines[-LOG_LINES:])
+        super().__init__(self._text())
+
+    def _text(self):
+        lines = [self.message]
+        if self.log is not None:
+            lines.append(f"log: {self.log}")
+        if self.kept is not None:
+            lines.append(f"working files kept in {self.kept}")
+        if self.tail:
+            lines.append(f"--- last lines of {self.log} ---")
+            lines.append(self.tail)
+        return "\n".join(lines)
+
+    def moved(self, folder, kept):
+        """Names the log where it lies after folder has been renamed to kept."""
+        folder, kept = Path(folder).resolve(), Path(kept).resolve()
+        if self.log is not None and self.log.is_relative_to(folder):
+            self.log = kept / self.log.relative_to(folder)
+        self.kept = kept
+        self.args = (self._text(),)
 
 
 class OffRangeError(SessionError):
@@ -117,8 +140,13 @@ def _run_parallel(script, kind, form, jobs, out_dir):
         log = _run(script, name, session, out_dir, kind)
         return name, session, log, _expect_json(session["out_json"], form, log, name)
 
-    with ThreadPoolExecutor(max_workers=PARALLEL_SESSIONS) as pool:
+    with ThreadPoolExecutor(max_workers=parallel_sessions()) as pool:
         return list(pool.map(run, jobs))
+
+
+def parallel_sessions():
+    """One-thread sessions that run side by side under SESSION_THREADS."""
+    return max(1, min(PARALLEL_SESSIONS, SESSION_THREADS))
 
 
 def _read_input(path, form):

@@ -50,6 +50,18 @@ and 3 when an OpenROAD session failed. On exit status 2 the message names the fi
 (``FILE: OBJECT: RULE``), and nothing is written. The input database is never
 written.
 
+On exit status 3 the message names the failed session, gives the path of its
+log at the place where the log is kept after the command has ended
+(``log: PATH``), names the folder of kept working files, and shows the log's
+last 25 lines. ``build`` and ``refine`` keep their working files beside the
+output folder as ``NAME.failed`` (section 6), so the log lies in that folder,
+in the subfolder where the session ran (``out.failed/sdc/sdc_func.log`` for
+the SDC check of mode ``func``). ``check`` keeps its scratch folder
+(``cuamba-check-*`` in the system's temporary folder) after a failed session,
+and deletes it otherwise. A fault that the tool finds outside a session's
+process, such as ``openroad`` missing from PATH or a trunk net that a
+session left unjoined (section 5.6), has no log line.
+
 The options beyond ``--config`` are listed below.
 
 =========== =================== ===============================================
@@ -60,10 +72,12 @@ check       ``--database DB``   Placed top level, in place of
 build       ``--database DB``   Placed top level, in place of
                                 design.database
 build       ``--output DIR``    Output folder, in place of design.output
+build       ``--threads N``     Most OpenROAD threads at once
 refine      ``--database DB``   The flow's routed and extracted top level
 refine      ``--output DIR``    Output folder of the build, in place of
                                 design.output
 refine      ``--spef FILE``     Its parasitics
+refine      ``--threads N``     Most OpenROAD threads at once
 replay      ``--changes FILE``  Change list
 replay      ``--stage NAME``    Stage to apply, ``place`` by default
 replay      ``--database DB``   Fresh copy of the database the stage expects
@@ -73,6 +87,18 @@ replay      ``--compare DB``    Reference to compare the result with
 
 Paths given as options count from the current folder, and paths in the
 configuration file from the file's folder.
+
+The tool runs at most N OpenROAD threads at once. N is ``--threads``, else
+the environment variable CUAMBA_THREADS, else 3, and ``check`` and
+``replay``, which take no ``--threads``, read CUAMBA_THREADS in the same
+way. Each routing session (the trunk's realization and the edit session of
+every refine round) runs N threads. Every other session runs one thread,
+and the sessions that the tool starts side by side (the SDC check, the
+divider delays, the pair timing and the timing of each mode and corner) run
+at most min(N, 4) at once, so with N = 1 they run one after another. A value
+of CUAMBA_THREADS that is not a whole number of 1 or more stops every command
+with exit status 2 and the message ``cuamba-cts: CUAMBA_THREADS: RULE``
+before any session.
 
 The input is rejected in each of these cases:
 
@@ -658,7 +684,8 @@ files of each refine round (``edits/`` and ``timing/``) and of undone rounds
 checks (``sdc/`` and ``divider/``), the probe wires' parasitics
 (``probe_*.spef``), and the predicted against timed arrival of every leaf
 (``prediction.txt``). After a failed session (exit 3) the working files are
-kept beside the output folder as ``out.failed``.
+kept beside the output folder as ``out.failed``, and the message names the
+failed session's log in that folder (section 2).
 
 6.1 Change list
 ---------------
@@ -1042,6 +1069,11 @@ The module ``openroad`` runs every OpenROAD session. Each call starts a fresh
 ``openroad -exit -no_init`` process with the tool's own Tcl, raises
 ``SessionError`` with the log's last lines when the process fails or a
 written file is missing, and is the only place that knows the Tcl scripts.
+A ``SessionError`` holds the session's ``message``, the path of its ``log``
+(None when no session ran), and the log's last lines (``tail``). Its text
+is the message, then ``log: PATH``, then ``working files kept in FOLDER``
+once the command has kept them, and the last lines below a line that names
+the log again. The module variable ``SESSION_THREADS`` holds N of section 2.
 
 ======================================================= ======================
 Call                                                    Writes and returns

@@ -356,9 +356,13 @@ timing/, edits/  Timing and edits of each round, ``rejected/`` for undone ones
 The trunk cells are named ``cuamba_buf_N`` and ``cuamba_dly_N`` and their
 nets ``cuamba_net_N``. The cells are placed FIRM, because the flow's
 padded legalization would otherwise move an abutting cell off the ends of
-its wires. ``--threads N`` (or CUAMBA_THREADS, 3 by default) sets the
-threads of the routing sessions; the timing sessions run one thread each,
-four at once.
+its wires.
+
+``--threads N`` (or CUAMBA_THREADS, 3 by default) is the most OpenROAD
+threads that the tool uses at once. Each routing session runs N threads,
+and the timing sessions run one thread each, at most N of them (and never
+more than four) side by side. ``check`` reads CUAMBA_THREADS too. On a
+shared machine, N is therefore the number of cores to give the tool.
 
 6 Place in the flow
 ===================
@@ -641,8 +645,11 @@ Status Meaning
        found a difference
 2      Bad or unsupported input, one ``FILE: OBJECT: RULE`` line, nothing
        written
-3      An OpenROAD session failed; its working files are kept beside the
-       output folder as ``NAME.failed``
+3      An OpenROAD session failed. The message names its log (``log:
+       PATH``) where it is kept: with the working files beside the output
+       folder as ``NAME.failed`` for ``build`` and ``refine``, in the
+       scratch folder ``cuamba-check-*`` of the temporary folder for
+       ``check``
 ====== ========================================================================
 
 Status 1 is the tool's own reading of its bars. The bars that the chip is
