@@ -16,6 +16,9 @@ from .lef import width_tables
 
 TCL = Path(__file__).resolve().parent / "tcl"
 LOG_LINES = 25
+# Most OpenROAD threads at once: each routing session runs this many, and
+# at most this many one-thread sessions (PARALLEL_SESSIONS at the most)
+# run side by side
 SESSION_THREADS = 3
 PARALLEL_SESSIONS = 4
 
@@ -49,13 +52,33 @@ class SessionError(CuambaError):
     """An OpenROAD session failed or left an output missing or unreadable."""
 
     def __init__(self, message, log=None):
-        self.log = Path(log) if log else None
-        tail = ""
+        self.message = message
+        self.log = Path(log).resolve() if log else None
+        self.kept = None
+        self.tail = ""
         if self.log and self.log.is_file():
             lines = self.log.read_text(errors="replace").splitlines()
-            tail = "\n".join(lines[-LOG_LINES:])
-        text = message if not tail else f"{message}\n--- {self.log} ---\n{tail}"
-        super().__init__(text)
+            self.tail = "\n".join(lines[-LOG_LINES:])
+        super().__init__(self._text())
+
+    def _text(self):
+        lines = [self.message]
+        if self.log is not None:
+            lines.append(f"log: {self.log}")
+        if self.kept is not None:
+            lines.append(f"working files kept in {self.kept}")
+        if self.tail:
+            lines.append(f"--- last lines of {self.log} ---")
+            lines.append(self.tail)
+        return "\n".join(lines)
+
+    def moved(self, folder, kept):
+        """Names the log where it lies after folder has been renamed to kept."""
+        folder, kept = Path(folder).resolve(), Path(kept).resolve()
+        if self.log is not None and self.log.is_relative_to(folder):
+            self.log = kept / self.log.relative_to(folder)
+        self.kept = kept
+        self.args = (self._text(),)
 
 
 class OffRangeError(SessionError):
@@ -117,8 +140,13 @@ def _run_parallel(script, kind, form, jobs, out_dir):
         log = _run(script, name, session, out_dir, kind)
         return name, session, log, _expect_json(session["out_json"], form, log, name)
 
-    with ThreadPoolExecutor(max_workers=PARALLEL_SESSIONS) as pool:
+    with ThreadPoolExecutor(max_workers=parallel_sessions()) as pool:
         return list(pool.map(run, jobs))
+
+
+def parallel_sessions():
+    """One-thread sessions that run side by side under SESSION_THREADS."""
+    return max(1, min(PARALLEL_SESSIONS, SESSION_THREADS))
 
 
 def _read_input(path, form):
@@ -303,8 +331,21 @@ def trunk_routes(config, database, out_json):
     return _expect_json(out_json, "cuamba-routes/1", log, out_json.stem)
 
 
+class SdcCheck(list):
+    """Problems of the SDC files as (path, message), with the merge mux
+    inputs that each mode selects: {mode: {instance: {pin: state}}}."""
+
+    def __init__(self, items=(), selections=None):
+        super().__init__(items)
+        self.selections = dict(selections or {})
+
+
+MERGE_STATES = {"selected", "disabled", "no_arc", "missing"}
+
+
 def check_sdc(config, database, out_dir):
-    """Problems of each mode's SDC files as the timer reads them, as (path, message)."""
+    """Problems of each mode's SDC files as the timer reads them, as (path,
+    message), and the state of every configured merge mux input per mode."""
     out_dir = Path(out_dir).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
     slow = next(corner for corner in config.corners if corner.name == "slow")
@@ -322,6 +363,7 @@ def check_sdc(config, database, out_dir):
         jobs.append((name, session))
 
     problems = []
+    selections = {}
     for name, session, log, data in _run_parallel("sdc_check.tcl", "sdc", "cuamba-sdc/1",
                                                   jobs, out_dir):
         read = [item["path"] for item in data.get("files", [])]
@@ -329,7 +371,27 @@ def check_sdc(config, database, out_dir):
         if not found and read != session["sdc"]:
             raise SessionError(f"{name}: not every SDC file was read", log)
         problems += found
-    return problems
+        selections[session["mode"]] = _merge_states(data, session, log, name)
+    return SdcCheck(problems, selections)
+
+
+def _merge_states(data, session, log, name):
+    merges = data.get("merges")
+    if not isinstance(merges, list):
+        raise SessionError(f"{name}: {session['out_json']} has no merges list", log)
+    states = {}
+    for item in merges:
+        inputs = item.get("inputs") if isinstance(item, dict) else None
+        if not isinstance(inputs, dict) or any(state not in MERGE_STATES
+                                               for state in inputs.values()):
+            raise SessionError(f"{name}: {session['out_json']}: unreadable merge entry {item!r}", log)
+        states[item.get("instance")] = dict(inputs)
+    for merge in session["merges"]:
+        pins = set(merge["inputs"].values())
+        if set(states.get(merge["instance"], {})) != pins:
+            raise SessionError(f"{name}: {session['out_json']} does not give every input "
+                               f"of {merge['instance']}", log)
+    return states
 
 
 def divider_delays(config, database, out_dir):

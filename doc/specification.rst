@@ -50,6 +50,18 @@ and 3 when an OpenROAD session failed. On exit status 2 the message names the fi
 (``FILE: OBJECT: RULE``), and nothing is written. The input database is never
 written.
 
+On exit status 3 the message names the failed session, gives the path of its
+log at the place where the log is kept after the command has ended
+(``log: PATH``), names the folder of kept working files, and shows the log's
+last 25 lines. ``build`` and ``refine`` keep their working files beside the
+output folder as ``NAME.failed`` (section 6), so the log lies in that folder,
+in the subfolder where the session ran (``out.failed/sdc/sdc_func.log`` for
+the SDC check of mode ``func``). ``check`` keeps its scratch folder
+(``cuamba-check-*`` in the system's temporary folder) after a failed session,
+and deletes it otherwise. A fault that the tool finds outside a session's
+process, such as ``openroad`` missing from PATH or a trunk net that a
+session left unjoined (section 5.6), has no log line.
+
 The options beyond ``--config`` are listed below.
 
 =========== =================== ===============================================
@@ -60,10 +72,12 @@ check       ``--database DB``   Placed top level, in place of
 build       ``--database DB``   Placed top level, in place of
                                 design.database
 build       ``--output DIR``    Output folder, in place of design.output
+build       ``--threads N``     Most OpenROAD threads at once
 refine      ``--database DB``   The flow's routed and extracted top level
 refine      ``--output DIR``    Output folder of the build, in place of
                                 design.output
 refine      ``--spef FILE``     Its parasitics
+refine      ``--threads N``     Most OpenROAD threads at once
 replay      ``--changes FILE``  Change list
 replay      ``--stage NAME``    Stage to apply, ``place`` by default
 replay      ``--database DB``   Fresh copy of the database the stage expects
@@ -73,6 +87,18 @@ replay      ``--compare DB``    Reference to compare the result with
 
 Paths given as options count from the current folder, and paths in the
 configuration file from the file's folder.
+
+The tool runs at most N OpenROAD threads at once. N is ``--threads``, else
+the environment variable CUAMBA_THREADS, else 3, and ``check`` and
+``replay``, which take no ``--threads``, read CUAMBA_THREADS in the same
+way. Each routing session (the trunk's realization and the edit session of
+every refine round) runs N threads. Every other session runs one thread,
+and the sessions that the tool starts side by side (the SDC check, the
+divider delays, the pair timing and the timing of each mode and corner) run
+at most min(N, 4) at once, so with N = 1 they run one after another. A value
+of CUAMBA_THREADS that is not a whole number of 1 or more stops every command
+with exit status 2 and the message ``cuamba-cts: CUAMBA_THREADS: RULE``
+before any session.
 
 The input is rejected in each of these cases:
 
@@ -86,6 +112,8 @@ The input is rejected in each of these cases:
 * a cell with a pin on a clock net that is dont_touch (ODB-0369 and ODB-0370
   would stop the edit),
 * an SDC file that the timer cannot read,
+* a merge mux input that its mode's constraints do not select, or another
+  mode's input that they select as well (section 3),
 * a build output that ``refine`` has already refined (its change list holds
   stage ``final``),
 * a routed database given to ``refine`` in which the wire of a trunk net
@@ -212,6 +240,38 @@ trunk.dont_touch_nets       strings  Extra nets that the tool leaves alone
 A corner named ``slow`` and one named ``fast`` must be present. The skew
 bound is the same in every mode, ``skew_fraction * period_ps``, also in a mode
 whose clock runs at another period.
+
+Each ``clocks.merge`` entry gives, for every mode, the input pin of the mux
+that passes that mode's clock. ``check`` and ``build`` compare it with the
+constraints before anything is built or written. For each mode, one session
+at the slow corner reads the mode's SDC files on the placed database, with
+``::clock_tree_built`` unset, and a configured input counts as selected in
+that mode when at least one of its timing arcs to the mux output
+(``clocks.merge.output``) is left enabled. An arc is disabled by a constant
+of the mode, as set by ``set_case_analysis``, ``set_logic_zero`` or
+``set_logic_one`` and propagated by the timer through the select logic, or
+by ``set_disable_timing``. Modes are taken in the order of the
+configuration, and muxes in the order of their entries. In every mode the
+mode's own input must be selected, and the configured input of any other
+mode must not be. The configuration is rejected in the cases below, with the
+configuration file as ``FILE`` and ``clocks.merge[INSTANCE].inputs.MODE`` as
+``OBJECT``, MODE being the mode whose timing found the fault.
+
+================================= ===========================================
+Case                              Rule
+================================= ===========================================
+The mux has no such pin           ``INSTANCE has no pin PIN``
+The pin has no arc to the output  ``pin PIN has no timing arc to the mux
+                                  output OUTPUT``
+The mode does not select its pin  ``pin PIN is not selected in mode MODE,
+(inputs swapped, for example)     whose constraints select PINS of
+                                  INSTANCE``, PINS being the selected
+                                  configured pins joined by ``and``, or
+                                  ``no configured input``
+The mode also selects the pin of  ``mode MODE selects pin OTHER of mode
+another mode (no constant on the  OWNER as well as PIN; its constraints
+select)                           must select one input``
+================================= ===========================================
 
 4 Latency table
 ===============
@@ -389,8 +449,8 @@ session of its own. Such a session sets the Tcl global
 flow does after its own tree, so a clock that the constraints create only
 once the tree is built (the divided clock of the test chip) exists and the
 paths that it clocks are timed. The sessions on the placed database before
-the trunk, for ``cuamba-pairs/1`` and for the divider's delay, leave it
-unset. The trunk cells are written with the placement status FIRM (FIXED in DEF),
+the trunk, for ``cuamba-pairs/1``, for the divider's delay and for the SDC
+check, leave it unset. The trunk cells are written with the placement status FIRM (FIXED in DEF),
 because the flow's later legalization pads cells and would move an abutting
 trunk cell off the end of its wire. Extraction follows the kit's layer RC
 script, as the flow's does, since that script also sets the via resistances.
@@ -627,7 +687,8 @@ files of each refine round (``edits/`` and ``timing/``) and of undone rounds
 checks (``sdc/`` and ``divider/``), the probe wires' parasitics
 (``probe_*.spef``), and the predicted against timed arrival of every leaf
 (``prediction.txt``). After a failed session (exit 3) the working files are
-kept beside the output folder as ``out.failed``.
+kept beside the output folder as ``out.failed``, and the message names the
+failed session's log in that folder (section 2).
 
 6.1 Change list
 ---------------
@@ -896,6 +957,26 @@ vias            ``[bottom_layer, top_layer, x, y]``
 patches         ``[layer, x0, y0, x1, y1]``
 =============== ==============================================================
 
+8.7 SDC check, ``cuamba-sdc/1``
+-------------------------------
+
+Written by one session per mode at the slow corner on the placed database,
+for the checks of sections 2 and 3.
+
+=============== ==============================================================
+Field           Content
+=============== ==============================================================
+mode            Name
+files           ``{"path", "error"}`` per SDC file in the order read,
+                ``error`` being null or the first timer warning or error
+                that the file drew. Reading stops at a file that fails
+merges          ``{"instance", "output", "inputs": {PIN: STATE}}`` per
+                configured merge mux, with one entry for each configured
+                input pin. STATE is ``selected``, ``disabled``, ``no_arc``
+                (the pin has no timing arc to the output) or ``missing``
+                (the mux has no such pin)
+=============== ==============================================================
+
 9 Python interface
 ==================
 
@@ -934,6 +1015,12 @@ Call                                             Result
                                                  ``pair_weights``, a dict
                                                  ``{(i, j): weight}`` over
                                                  leaf indices (section 5.4)
+``cli.check_merge_inputs(config, selections)``   Nothing, or ``InputError``
+                                                 for the first fault of
+                                                 section 3; ``selections``
+                                                 is ``{mode: {instance:
+                                                 {pin: STATE}}}`` with the
+                                                 states of ``cuamba-sdc/1``
 ``cli.pair_weights(leaves, represents, ...)``    ``{(i, j): weight}`` from
                                                  ``slacks``, a dict
                                                  ``{(launch, capture): ps}``,
@@ -991,6 +1078,11 @@ The module ``openroad`` runs every OpenROAD session. Each call starts a fresh
 ``openroad -exit -no_init`` process with the tool's own Tcl, raises
 ``SessionError`` with the log's last lines when the process fails or a
 written file is missing, and is the only place that knows the Tcl scripts.
+A ``SessionError`` holds the session's ``message``, the path of its ``log``
+(None when no session ran), and the log's last lines (``tail``). Its text
+is the message, then ``log: PATH``, then ``working files kept in FOLDER``
+once the command has kept them, and the last lines below a line that names
+the log again. The module variable ``SESSION_THREADS`` holds N of section 2.
 
 ======================================================= ======================
 Call                                                    Writes and returns
@@ -1013,6 +1105,13 @@ Call                                                    Writes and returns
                                                         ps}``, the worst over
                                                         the modes
 ``trunk_routes(config, database, out_json)``            ``cuamba-routes/1``
+``check_sdc(config, database, out_dir)``                ``cuamba-sdc/1`` per
+                                                        mode; returns the
+                                                        list of (path,
+                                                        message) problems,
+                                                        with ``selections``
+                                                        as for
+                                                        ``check_merge_inputs``
 ``replay(config, changes, stage, database, out_db)``    The edited database
 ``compare(config, database_a, database_b, out_dir)``    List of differences
                                                         in netlist, placement

@@ -314,8 +314,11 @@ figures.
 ==============
 
 ``check`` reads the configuration, the views and the database, dumps the
-database in an OpenROAD session and reads every SDC with the timer. It
-prints one line and writes nothing::
+database in an OpenROAD session and reads every SDC with the timer. In the
+same timing session of each mode it checks that the mode's constants
+(``set_case_analysis`` on ``test_mode`` in the small case) select the merge
+mux input that ``clocks.merge`` gives the mode, and no other mode's input.
+It prints one line and writes nothing::
 
     $ cuamba-cts check --config tests/cases/small/cuamba.toml
     cuamba-cts check: .../tests/cases/small/cuamba.toml: 12 clock sinks, 2 partition masters, inputs accepted
@@ -348,6 +351,12 @@ Table for another pin    ``part_a.latency.json: clock_pin: table is for pin clk,
 Clock pin not in LEF     ``part_a.lef: part_a/clk_in: clock pin is not in the abstract``      No leaf location
 SDC unreadable           ``unreadable.sdc: sdc: cannot be read by the timer ([ERROR           No timing of that mode
                          STA-0341] incomplete command at end of file.)``
+Merge inputs swapped     ``swapped.toml: clocks.merge[u_bypass].inputs.func: pin B1 is not    The trunk would feed the
+                         selected in mode func, whose constraints select A1 of u_bypass``     divided leaf through the
+                                                                                              wrong input
+No case analysis         ``config.toml: clocks.merge[u_bypass].inputs.test: mode test         The test leg cannot be
+                         selects pin A1 of mode func as well as B1; its constraints must      told from the functional
+                         select one input``                                                   path
 Unknown key              ``unknown_key.toml: balance.skew_bound_ps: unknown key``             A misspelt key would be
                                                                                               ignored
 Missing key              ``missing_key.toml: balance.target_slew_ps: missing key``            No default is assumed
@@ -415,9 +424,13 @@ timing/, edits/  Timing and edits of each round, ``rejected/`` for undone ones
 The trunk cells are named ``cuamba_buf_N`` and ``cuamba_dly_N`` and their
 nets ``cuamba_net_N``. The cells are placed FIRM, because the flow's
 padded legalization would otherwise move an abutting cell off the ends of
-its wires. ``--threads N`` (or CUAMBA_THREADS, 3 by default) sets the
-threads of the routing sessions; the timing sessions run one thread each,
-four at once.
+its wires.
+
+``--threads N`` (or CUAMBA_THREADS, 3 by default) is the most OpenROAD
+threads that the tool uses at once. Each routing session runs N threads,
+and the timing sessions run one thread each, at most N of them (and never
+more than four) side by side. ``check`` reads CUAMBA_THREADS too. On a
+shared machine, N is therefore the number of cores to give the tool.
 
 6 Place in the flow
 ===================
@@ -700,8 +713,11 @@ Status Meaning
        found a difference
 2      Bad or unsupported input, one ``FILE: OBJECT: RULE`` line, nothing
        written
-3      An OpenROAD session failed; its working files are kept beside the
-       output folder as ``NAME.failed``
+3      An OpenROAD session failed. The message names its log (``log:
+       PATH``) where it is kept: with the working files beside the output
+       folder as ``NAME.failed`` for ``build`` and ``refine``, in the
+       scratch folder ``cuamba-check-*`` of the temporary folder for
+       ``check``
 ====== ========================================================================
 
 Status 1 is the tool's own reading of its bars. The bars that the chip is
