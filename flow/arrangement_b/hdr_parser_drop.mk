@@ -20,4 +20,4 @@ export CORE_AREA = $(CORE_AREA_$(VARIANT))
 
 # B's parser abstract, whose pins the drop takes
 export DROP_PINS_LEF
-export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/../arrangement_b/pins_drop.tcl
+override export PRE_IO_PLACEMENT_TCL = $(PARTITION_DIR)/../arrangement_b/pins_drop.tcl

@@ -12,12 +12,14 @@ set lines [split [read $handle] "\n"]
 close $handle
 
 set pins {}
+set supplies {}
 set pin ""
 set layer ""
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
     PIN   { set pin [lindex $words 1]; set layer "" }
+    USE   { if {[lindex $words 1] in {POWER GROUND}} { lappend supplies $pin; set pin "" } }
     LAYER { set layer [lindex $words 1] }
     RECT {
       if {$pin ne "" && $layer ne ""} {
