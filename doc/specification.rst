@@ -16,7 +16,10 @@ constraints of every mode. It places and routes a buffered trunk from the
 clock root to every partition clock pin and balances the arrival at the
 partitions' registers at the slow and the fast corner at once, in every mode.
 It writes a replayable change list, the trunk's placement and routing, a
-report for each instance and corner, and a new database.
+report for each instance and corner, and a new database. When a partition is
+hardened again in the same outline with new views, it rebalances the routed
+trunk with the fewest edits that the new latencies allow, and appends them to
+the change list.
 
 Times are in ps, capacitances in fF, lengths in um and areas in um2 in every
 file that the tool reads or writes, whatever the units of the Liberty, LEF or
@@ -36,12 +39,16 @@ Command                        Action
                                section 6 into the output folder
 ``cuamba-cts refine``          Runs the last refine round on the flow's
                                routed and extracted database and appends the
-                               ``final`` stage to the change list
+                               ``final`` stage to the change list, or the
+                               ``eco_final`` stage to that of an eco output
 ``cuamba-cts replay``          Applies one stage of a change list to a fresh
                                copy of a database, and with ``--compare DB``
                                compares the result with a reference database
-``cuamba-cts eco``             Rebalances an existing trunk for new partition
-                               views with the fewest edits
+``cuamba-cts eco``             Rebalances the routed trunk of a refined
+                               output for new partition views with the
+                               fewest edits, and writes a new output folder
+                               whose change list ends with stage ``eco``
+                               (section 5.7)
 ============================== ===============================================
 
 The exit status is 0 on success, 1 when the trunk was built but a bar of
@@ -69,7 +76,20 @@ replay      ``--stage NAME``    Stage to apply, ``place`` by default
 replay      ``--database DB``   Fresh copy of the database the stage expects
 replay      ``--output DB``     Database to write
 replay      ``--compare DB``    Reference to compare the result with
+eco         ``--previous DIR``  Refined build output whose trunk the database
+                                holds
+eco         ``--database DB``   That output's routed and extracted top level
+                                (its ``final.odb``, or a copy)
+eco         ``--spef FILE``     Its parasitics
+eco         ``--rebuild DIR``   Refined output of a full build on the new
+                                views, whose edits the report counts beside
+                                the eco's (section 6.3)
+eco         ``--output DIR``    Output folder, required, and neither the
+                                previous nor the rebuild folder
 =========== =================== ===============================================
+
+Every option of ``eco`` is required. Its configuration names the new views,
+and ``design.output`` is not used.
 
 Paths given as options count from the current folder, and paths in the
 configuration file from the file's folder.
@@ -86,11 +106,33 @@ The input is rejected in each of these cases:
 * a cell with a pin on a clock net that is dont_touch (ODB-0369 and ODB-0370
   would stop the edit),
 * an SDC file that the timer cannot read,
-* a build output that ``refine`` has already refined (its change list holds
-  stage ``final``),
+* an output that ``refine`` has already refined (its change list ends with
+  stage ``final`` or ``eco_final``),
 * a routed database given to ``refine`` in which the wire of a trunk net
   does not join every pin of the net (section 5.6),
 * an unknown key, a missing key or a wrong type in the configuration.
+
+``eco`` also rejects its input in each of the cases below.
+
+* ``--previous`` or ``--rebuild`` is not a refined build output. It lacks
+  ``changes.tcl``, ``trunk.json``, ``trunk.def`` or ``report.json`` (and
+  ``plan.json`` for the rebuild), or its change list does not hold exactly
+  the stages ``place`` and ``final``, in that order. An eco output is
+  therefore refused as ``--previous``.
+* The previous report has no ``final`` row for a leaf, mode or corner that
+  the database and the configuration give.
+* The database's trunk is not the one that the previous change list left.
+  A cell or net of the previous output's ``trunk.def`` is missing from the
+  database, or has another master, location, orientation or set of pins, or
+  the database holds a cell or net named ``cuamba_*`` that the DEF lacks.
+* A trunk net's wire does not join every pin of the net (section 5.6).
+* A configured abstract differs from the partition master in the database
+  (section 8.1) in its outline, or in the layer or shapes of a pin, a moved
+  clock pin included, or it adds or lacks a pin.
+* A master is missing. The master of a trunk cell in the database, or a
+  configured trunk cell, is not in the database's libraries or in the
+  Liberty files of every corner.
+* ``--spef`` is not given, or the database or the SPEF does not exist.
 
 3 Configuration
 ===============
@@ -593,6 +635,202 @@ wire that reaches no pin is not a failure. The trunk nets are the root net,
 the output net of each merge mux and every net whose name begins with
 ``cuamba_``, and nets are checked in the order of their names.
 
+5.7 Eco
+-------
+
+A partition that is hardened again in the same outline and with the same
+pins leaves the top placement legal, and only its timing model, latency
+table and clock-pin load change. ``eco`` rebalances the trunk of a refined
+output for such views on the routed and extracted top level that the
+output's last stage left. It keeps the trunk's topology and every cell whose
+branch needs no change, and writes a new output folder, which holds the
+previous one's files and the stage ``eco``::
+
+    cuamba-cts eco --config NEW.toml --previous OLD_DIR --database OLD_DIR/final.odb \
+        --spef OLD_DIR/final.spef --rebuild REBUILD_DIR --output ECO_DIR
+
+5.7.1 Required change
+~~~~~~~~~~~~~~~~~~~~~
+
+The kept trunk is timed on the given database and SPEF with the new timing
+models, each mode and corner in a session of its own (section 5.5), into
+``timing/eco_0``. The new models give the new clock-pin loads, so every leaf
+that shares a driver with a changed partition is timed with the load that
+the new pin leaves on that driver. A partition leaf's arrival takes its
+latency from the new table at the slew that it receives.
+
+The aim of every leaf, mode and corner is its leaf arrival in the previous
+report (stage ``final``), and its required change r is the aim less the new
+arrival. A counted leaf is changed when abs(r) exceeds ``ECO_TOLERANCE_PS``
+(2.0 ps) in any mode and corner. The tolerance is the coupling noise of
+section 5.5, below which a timed shift cannot be told from an edit's own.
+Leaves whose required change is within it get no edit, siblings of changed
+leaves included. The required changes are written to
+``eco/required.json``.
+
+5.7.2 Candidate edits
+~~~~~~~~~~~~~~~~~~~~~
+
+An edit pin is the input pin of a trunk cell or a leaf pin. The kinds of
+candidate at an edit pin p are listed below, in two groups.
+
+===== ===================== ==================================================
+Group Kind                  Candidates at p
+===== ===================== ==================================================
+1     delay_cell_resized    The delay cell whose input is p, to each other
+                            delay cell master
+1     swapped               That delay cell to each buffer master, or the
+                            buffer whose input is p to each delay cell master
+1     detour_shortened      The stage at p, where it has a detour, moved
+                            towards the straight line between its driver and
+                            its load by 5, 10, 20, 40 and 80 um, never past it
+1     detour_lengthened     The stage at p moved off its direct path as a
+                            refine detour is (section 5.5)
+1     delay_cell_added      Each delay cell master inserted at p, placed as a
+                            refine insertion is
+1     delay_cell_removed    The delay cell whose input is p removed, its
+                            loads joined to its input net
+2     buffer_removed        The buffer whose input is p removed in the same
+                            way
+2     buffer_added          Each buffer master inserted at p, on the free
+                            site nearest the middle of the straight line
+                            from p's driver to p
+===== ===================== ==================================================
+
+A detour move applies to a stage that drives one load, with the reach of
+section 5.5. Every candidate is characterized at both corners with the delay
+model of section 5.2, from the timed arrivals and slews of the kept trunk.
+Its change of arrival is taken over three stages: the stage that drives p's
+net, whose delay and output slew change with the load that the candidate
+leaves on it, the edited stage, and each stage whose input slew the edit
+changes. The first term reaches every leaf below that driver, siblings
+included. A changed slew at a partition pin changes its latency by its
+table. Changes further down are left out, and the timed check of the round
+covers them. A detour is characterized in the same way, so its slow to fast
+ratio is that of its wire with the driving stage and not that of the wire
+alone. A removed cell's input and output nets are taken as one net routed
+straight from the driver to each load, since the router straightens a wire
+between fixed pins.
+
+5.7.3 Selection
+~~~~~~~~~~~~~~~
+
+The plan is made by the rules below, which fix the order of trial, the
+acceptance test and the tie-breaks.
+
+1. The changed leaves are taken one at a time, in order of decreasing
+   largest abs(r) over modes and corners, ties by pin name. A leaf that an
+   earlier edit has matched is skipped.
+2. The edit pins of a leaf are the pins of its path, in the mode of its
+   largest abs(r), whose counted users in every mode are all changed and not
+   yet matched, and which the leg rules of section 5.1 allow. They are
+   listed from the root end, so the first is the root of the leaf's changed
+   subtree. A cell takes at most one edit in the plan.
+3. Candidates are tried in four levels. The first level that holds a
+   passing candidate gives the edit: group 1 singles, then pairs of group 1
+   candidates at two different edit pins, then group 2 singles, then a
+   group 2 single paired with a group 1 single at another edit pin. Within a level the
+   edit pins are taken from the root end, a pair at the higher of its two
+   pins, and the first pin with a passing candidate gives the edit. A pair's
+   change of arrival is the sum of its two.
+4. The branch of a candidate is the set of leaves that use its pin, the
+   higher pin of a pair. With the candidate's change D, it passes when every
+   test below holds.
+
+   a. Every leaf of the branch ends with abs(r - D) at most
+      ``ECO_TOLERANCE_PS`` at both corners, in every mode in which it uses
+      the pin.
+   b. Every other counted leaf ends with abs(r - D) at most the larger of
+      ``ECO_TOLERANCE_PS`` and its abs(r) before the candidate.
+   c. At the slow corner the slew at every pin whose slew the candidate
+      changes is at most the target slew, or at most
+      ``DETOUR_SLEW_MARGIN_PS`` above its timed slew where that was already
+      above. The driver's load is within its Liberty maximum capacitance at
+      both corners, and its fanout within ``trunk.max_fanout``.
+   d. No inter-partition hold slack becomes negative, or more negative, as
+      the refine planner predicts it (section 5.5).
+   e. Every inserted or moved cell, and a resized or swapped cell that grows,
+      finds free sites in the site map (section 5.7.5).
+   f. No mode and corner is pushed over the skew bound, or further over it.
+
+5. Among the passing candidates of the chosen pin the key below is the
+   least, compared item by item.
+
+   a. The kind rank: delay_cell_resized 1, swapped 2, detour_shortened and
+      detour_lengthened 3, delay_cell_added 4, delay_cell_removed 5,
+      buffer_removed and buffer_added 6. A pair ranks as its higher rank,
+      then its lower one. A resize or a swap is therefore taken over a bare
+      removal whenever one passes.
+   b. The sum of abs(r - D) over the branch's leaves, modes and corners.
+   c. The change of capacitance on the driver's net at the slow corner, as
+      an absolute value.
+   d. The cell area added, negative for a removal.
+   e. The instance name, then the master name.
+
+6. The chosen edit updates the predicted arrivals and slews, the trunk
+   description and the site map, and r becomes r - D at every leaf. The
+   leaves of its branch are matched.
+7. A changed leaf with no edit pin gets ``shared_path``, or
+   ``mode_conflict`` where a leg rule removed its pins. A leaf whose every
+   candidate failed gets ``slew_limit`` when each one failed test c,
+   ``hold_limit`` when each failed c or d, ``no_free_site`` when each failed
+   c, d or e, ``step_size`` when the least change that any candidate gives
+   it at either corner is more than twice its abs(r), and ``corner_ratio``
+   otherwise. The leaf is unmatched, and the plan goes on with the next.
+
+The candidates tried, the test that each failed and the edit chosen for
+each branch are written to ``eco/plan.txt``.
+
+5.7.4 Rounds and new target
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan is applied as rounds of stage ``eco`` with the round control of
+section 5.5.1. Its edits on one mode's own leg go in a round of their own
+after the others. Each round is timed and checked as a refine round is,
+and an undone round bans its edits with the undo's reason and the plan is
+made again from the same timing without them. The target of every mode is
+kept, since the aims are the previous arrivals. A wholly new target is
+taken only where the timed skew of a mode and corner is over the bound after
+the plan, because a changed leaf could not be matched or the residuals added
+up. Refine rounds of section 5.5 then follow in the same stage, with the
+mode's latest partition leaf as the target. They make corrections only,
+without setup recovery, and the plan's rounds count towards ``MAX_ROUNDS``
+and ``MAX_REJECTIONS``. Stage ``eco`` is written even when it makes no edit.
+Its edit sessions write ``eco.odb`` and ``eco.spef``, which holds every net
+as in stage ``final``. New cells and nets are named by section 6.1.
+
+5.7.5 Fill
+~~~~~~~~~~
+
+The routed database is filled, and the site map counts fill sites as free.
+The edit sessions of stages ``eco`` and ``eco_final`` take out every fill
+cell that overlaps the wanted outline of an inserted, moved or resized cell,
+grown by ``trunk.grid_um`` on every side, and note its name, master and
+place. The edited cells are legalized with every other cell locked. Each
+noted fill cell that then overlaps no cell is put back under its own name,
+and the gaps left where fill was taken out, and in the outline of every
+removed cell and beside every cell resized to a narrower master, are filled
+with the noted masters under the prefix ``STAGE_fill_``. None of these steps
+is written to the change list, which holds trunk edits only. Replay of such
+a stage runs the same step after it sources the stage, with the stage's
+cells at the places that it records. It takes out the fill cells that
+overlap them and fills the same gaps, so a replay onto a filled database
+gives the eco's own fill, and one onto a database without fill adds none.
+
+5.7.6 Flow after the eco
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow treats ``eco.odb`` as it treats a build's ``trunk.odb``. With the
+baseline's settings it runs the repair that follows the tree step, routes
+the nets that the repair changed incrementally, keeping the trunk's wires,
+and fills and extracts the result. ``cuamba-cts refine --output ECO_DIR``
+then runs the eco's last round on that database and its SPEF as stage
+``eco_final``, with the rules of sections 5.5 and 5.6 and the fill step of
+section 5.7.5. Refine of an eco output also checks the given database's
+trunk against ``trunk.def`` by the rule of section 2, and lists the flow's
+data-path edits (section 6.3). Its report describes the database that is
+judged.
+
 6 Outputs
 =========
 
@@ -626,6 +864,16 @@ checks (``sdc/`` and ``divider/``), the probe wires' parasitics
 (``prediction.txt``). After a failed session (exit 3) the working files are
 kept beside the output folder as ``out.failed``.
 
+An eco output starts as a copy of the previous folder. ``eco`` adds
+``eco.odb`` and ``eco.spef``, appends stage ``eco`` to ``changes.tcl``,
+rewrites ``trunk.def``, ``trunk.json``, ``report.txt`` and ``report.json``
+for stage ``eco``, and keeps the previous report as ``previous.json``. Its
+working files go to ``eco/`` (``required.json``, ``plan.txt`` and the design
+dump of the given database), beside the rounds' ``edits/`` and ``timing/``.
+``refine`` on an eco output adds ``eco_final.odb`` and ``eco_final.spef``,
+appends stage ``eco_final`` and its rows, and leaves stage ``eco_final`` in
+``report.json``. Nothing is written into ``--previous`` or ``--rebuild``.
+
 6.1 Change list
 ---------------
 
@@ -634,6 +882,9 @@ The change list is a Tcl file of plain OpenROAD and odb commands that an
 deterministic: ``cuamba_buf_N``, ``cuamba_dly_N`` and ``cuamba_net_N``, with
 N counted from 1 in the order of a depth-first walk of the trunk from the
 root, children in order of increasing instance name of their first leaf.
+Cells and nets that a later round or stage adds take the next number above
+the highest that the change list has used, in the order of the round's
+edits, so the name of a removed cell or net is never used again.
 Commands come in replay order: cells, nets, connections, placement, then the
 trunk wires. Running the list twice on the same database in a row is an
 error that the list detects at its start.
@@ -646,7 +897,11 @@ and ends by rerouting the nets it touched. A round on a filled database
 removes the fill cells before it places its cells, and puts fill of the same
 masters back after a placement pass with every cell locked, which makes the
 placer read the database again when several rounds are replayed in one
-session. ``cuamba-cts replay --stage NAME``
+session. The stages ``eco`` and ``eco_final`` of an eco output apply to
+the previous output's routed database and to the flow's routed database
+after the eco, in that order, and handle fill outside the list by section
+5.7.5. The list of an eco output thus holds ``place``, ``final``, ``eco``
+and ``eco_final``. ``cuamba-cts replay --stage NAME``
 applies one stage. The header records the tool version and a digest of the
 netlist, placement and routing (the wire shapes of every net) that each stage
 expects, and replay refuses a database whose digest differs.
@@ -693,6 +948,61 @@ The JSON copy, format ``cuamba-report/1``, holds the same figures:
         "reason": null}]}]}],
     "trunk": {"buffers": 14, "delay_cells": 3, "detour_um": 42.0,
               "wire_um": 3120.0, "cell_area_um2": 21.4}}
+
+6.3 Edit counts
+---------------
+
+The report of an eco output counts the trunk edits by kind beside those of a
+full rebuild, which is a build and refine on the drop's own start database
+with the new views (``--rebuild``). Each kind is listed below.
+
+==================== =========================================================
+Kind                 Edit
+==================== =========================================================
+delay_cell_added     ``insert`` of a delay cell
+delay_cell_removed   ``remove`` of a delay cell
+delay_cell_resized   ``resize`` of a delay cell to another delay cell
+swapped              ``resize`` of a delay cell to a buffer, or of a buffer to
+                     a delay cell
+detour_lengthened    ``move`` whose ``detour_um`` is positive
+detour_shortened     ``move`` whose ``detour_um`` is negative
+buffer_added         ``insert`` of a buffer
+buffer_removed       ``remove`` of a buffer
+buffer_resized       ``resize`` of a buffer to another buffer
+==================== =========================================================
+
+The eco's counts are those of the kept rounds of stages ``eco`` and
+``eco_final``, read from ``edits/``. The rebuild's are read from its output
+folder, where every cell of ``plan.json`` counts once, as ``buffer_added``
+or ``delay_cell_added`` by its master (a detour stage is a buffer), and
+every kept round of stages ``place`` and ``final`` counts by the table.
+Undone rounds, under ``rejected/``, are not counted. ``report.txt`` ends
+with one line per kind and a total, in the columns ``eco``, ``eco_final``
+and ``rebuild``, and the rebuild's folder. Before refine the ``eco_final``
+column reads ``-``.
+
+Refine of an eco output also lists the flow's data-path edits between the
+eco and its last round. A snapshot of ``eco.odb`` and one of the given
+database, as ``replay --compare`` takes them, are compared over every cell
+that is neither a trunk cell nor fill. The cells that the flow inserted,
+removed or resized are listed by name and master, and the cells that it
+moved are counted. The trunk edits and these edits are never added
+together. ``report.json`` holds both, as below.
+
+.. code-block:: json
+
+   {"edits": {"rebuild": "../drop_rebuild/tool",
+              "kinds": {"delay_cell_removed": {"eco": 1, "eco_final": 0,
+                                               "rebuild": 0}}},
+    "flow_edits": {"inserted": [{"instance": "hold1203",
+                                 "master": "BUFx2_ASAP7_75t_R"}],
+                   "removed": [], "resized": [{"instance": "_08412_",
+                   "from": "BUFx2_ASAP7_75t_R", "to": "BUFx4_ASAP7_75t_R"}],
+                   "moved": 14}}
+
+Every residual above the bound in an eco output carries a reason from
+section 5.5, as in a build. A changed leaf that the plan left unmatched
+keeps the plan's reason unless a later round gives it another.
 
 7 Judged figures
 ================
@@ -741,7 +1051,8 @@ Noise band of a figure           The absolute difference of that figure
 ================================ =============================================
 
 The bars, for the tool's result against the baseline on the same placed
-database, are listed below.
+database, are listed below. For the parser drop, the eco result and the full
+rebuild are each judged against the drop's own baseline and noise run.
 
 ========================================= ====================================
 Figure                                    Bar
@@ -797,6 +1108,10 @@ layers          ``{"name", "direction", "pitch_um", "width_um",
                 "rule_c_ff_per_um"}`` per routing layer, the last two from
                 the probe wire of the trunk rule
 dont_touch      Names of dont_touch nets and instances
+masters         Every partition master of the database, as
+                ``{NAME: {"size": [w, h], "pins": {PIN: [[layer, x0, y0,
+                x1, y1]]}}}`` with the shapes in the master's frame. ``eco``
+                compares a configured abstract with it to the database unit
 =============== ==============================================================
 
 8.2 Plan, ``cuamba-plan/1``
@@ -846,7 +1161,7 @@ the brackets of generated names escaped.
 8.5 Edits, ``cuamba-edits/1``
 -----------------------------
 
-Written by the Python side for a refine round, as ``{"format", "stage",
+Written by the Python side for a refine or eco round, as ``{"format", "stage",
 "edits": [...]}``. Each edit is one of the objects below, applied in order.
 The session legalizes moved and new cells with every other cell locked,
 reroutes the nets whose pins changed, and appends the edits to the change
@@ -857,8 +1172,12 @@ op         Fields
 ========== ===================================================================
 insert     ``name``, ``master``, ``net``, ``loads`` (pins moved from ``net``
            to the new cell's output net ``output_net``), ``location``
-resize     ``instance``, ``master``
-move       ``instance``, ``location``
+resize     ``instance``, ``master``. In stage ``eco`` the master may be of
+           the other kind (a swap), with the same signal pin names
+move       ``instance``, ``location``, and ``detour_um``, the change of the
+           stage's detour length, which the session does not read
+remove     ``instance``. The cell's loads are moved to its input net, and the
+           cell and its output net are deleted (stage ``eco`` only)
 ========== ===================================================================
 
 8.6 Routes, ``cuamba-routes/1``
@@ -968,6 +1287,49 @@ the failures of section 5.6 as a list of sentences per net name, with no
 entry for a net that passes. It raises ``routes.RouteData`` for another
 format.
 
+The module ``eco`` holds the method of section 5.7, with the constants
+``ECO_TOLERANCE_PS`` and ``KIND_RANK`` (the ranks of rule 5a). Its calls are
+listed below.
+
+==================================================== ==========================
+Call                                                 Result
+==================================================== ==========================
+``eco.required(analysis, previous)``                 ``{(pin, mode, corner):
+                                                     ps}``, the required change
+                                                     of every counted leaf,
+                                                     from the ``Analysis`` of
+                                                     the kept trunk and the
+                                                     previous
+                                                     ``cuamba-report/1``
+                                                     document
+``eco.Planner(trunk, analysis, ..., required)``      Planner of one eco round.
+                                                     ``run()`` gives the edits
+                                                     of section 8.5, ``chosen``
+                                                     holds ``(kind, edits,
+                                                     branch)`` in the order
+                                                     made, ``reasons`` holds
+                                                     ``{(pin, mode): reason}``
+                                                     for every unmatched
+                                                     changed leaf, and
+                                                     ``residual`` the predicted
+                                                     r after the plan
+``eco.count_edits(documents, plan=None)``            ``{kind: count}`` over
+                                                     ``cuamba-edits/1``
+                                                     documents, with the cells
+                                                     of a ``cuamba-plan/1``
+                                                     document counted as added
+``lef.abstract_differences(path, master, stored)``   One sentence per
+                                                     difference in outline or
+                                                     pins between an abstract
+                                                     and its ``masters`` entry
+                                                     (section 8.1), empty when
+                                                     they agree
+==================================================== ==========================
+
+The arguments of ``eco.Planner`` are those of ``refine.Planner``, with
+``required`` from ``eco.required``. A test builds ``trunk``, ``timings`` and
+``tech`` by hand as it does for refine.
+
 ``cuamba-cts replay`` exits 2 when it refuses a database whose digest
 differs. With ``--compare`` it compares the instances with their masters,
 the net of every instance and port terminal, the placement of every
@@ -1016,3 +1378,7 @@ Call                                                    Writes and returns
                                                         ``compare`` without
                                                         it
 ======================================================= ======================
+
+``apply_edits`` and ``replay`` run the fill step of section 5.7.5 in stages
+``eco`` and ``eco_final``, outside the change list. ``apply_edits`` writes
+the database and SPEF of those stages under the stage's name.
