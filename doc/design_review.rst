@@ -414,3 +414,92 @@ to 906.7 / 479.8 ps and met 15 of 22 bars, and was not kept on main.
        (tests/unit/test_fanout_spec.py on the branch); test-mode skew is
        reported in every mode, and the small case misses it
        (tests/tool/test_fanout_small.py fails on the branch).
+
+5 Second release
+================
+
+The second release places arrangement B, drops a grown parser with new
+latency into it, and rebalances the trunk with ``cuamba-cts eco``. That part
+of the plan was reviewed from the requirements and the plan alone before any
+of it was built, and the findings below were taken into the plan and into
+section 5.7 of the specification. Nothing that covers them has been written
+or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 26 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R45
+     - High
+     - The drop makes the parser later and the eco removes a delay cell from
+       a parser branch. The cell's input load, about 40 fF, now falls on the
+       upstream driver, so every other leaf under it arrives about 27 ps
+       later at slow and 13 ps at fast, and the parser pin's slew roughly
+       doubles. The new parser's own clock-pin load moves its siblings too.
+       Edits sized from the latency changes alone spend the skew bound on
+       branches taken as unchanged.
+     - The eco times the kept trunk with the new views and pin loads, per
+       mode and corner, for the required change at every leaf, siblings
+       included. Each candidate is judged with its driver's load and the
+       slews it causes, and a resize or a swap to a cell of similar input
+       load is preferred to a bare removal.
+     - To be written, a unit test in which removing a cell moves a sibling
+       under the same driver and the plan accounts for it. Planned, the
+       full-size eco run with the tool's predicted leaf arrivals against the
+       judge's.
+   * - R46
+     - High
+     - The drop moves the parser by +40 ps at slow and +10 ps at fast. The
+       stock builder gets one insertion delay per partition and cancels the
+       shift at one corner only, so the drop's baseline lands outside the
+       WNS window with far more failing endpoints, and halving them proves
+       nothing. A shift of the other sign can lift the baseline above
+       -0.05 T with a handful of failing endpoints.
+     - The drop's stock baseline is held to B's window and spread of failing
+       pairs, with B's interface depth, before the drop is frozen. A drop
+       that misses it is replaced by another parser change, under the rule
+       of three attempts.
+     - Planned, the drop's frozen baseline run, with its slow WNS against
+       the window and its failing endpoints per pair recorded before any
+       tool run on it.
+   * - R47
+     - Medium
+     - The new parser's shortest input path is 15 ps shorter at the fast
+       corner. The drop baseline's repair adds hold delay on the nets into
+       the six parsers, while an eco result that keeps B's repair fails hold
+       there, and trunk edits could mend that only by spending most of the
+       skew bound.
+     - After the eco the flow runs the repair, incremental routing and
+       extraction that follow the build, and the eco's last refine round
+       runs on that result. The report lists the flow's data-path edits
+       apart from the trunk edits.
+     - Planned, the full-size eco run judged against the drop's baseline,
+       with the repair's edits counted apart.
+   * - R48
+     - Medium
+     - A detour's extra wire also loads the stage that drives it, so its
+       slow to fast ratio is near 1.3 to 1.5 and not 1. A shift of +20 ps at
+       slow and -6 ps at fast, matched with the ideal ratio, leaves 10 to
+       16 ps at slow, and the true match needs a detour past the slew limit.
+     - Every candidate, detours included, is characterized per corner with
+       its driving stage, and the corners are matched with those figures.
+       Where a shift lies beyond what the other kinds reach within the
+       target slew, a buffer stage is added or removed.
+     - To be written, a unit test with a corner-dependent shift that the
+       ideal detour ratio cannot meet, and the plan's choice of a stage.
+   * - R49
+     - Medium
+     - The eco reads the routed top, whose free channel sites the flow has
+       filled, so no legal site is left for an added delay cell. Removing
+       the fill inside the change list breaks replay onto a database without
+       it.
+     - Fill is cleared around an edit and restored outside the change list,
+       which holds trunk edits only, and replay runs the same fill step.
+     - To be written, a small-case eco test that adds a cell in a filled
+       row, and a replay of stage ``eco`` onto a fresh copy of the routed
+       database, compared with the eco's result.
