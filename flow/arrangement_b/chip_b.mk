@@ -14,6 +14,8 @@ B_KINDS        = hdr_parser pkt_buffer out_sched
 B_IFACE_DEPTH ?= 4
 B_IFACE_TAIL  ?=
 B_TOP_CORES   ?= 10
+# Kinds that miss the period at their own level, listed in the known issues
+B_PARTITION_OPEN = $(if $(filter full,$(VARIANT)),hdr_parser pkt_buffer)
 B_ARGS         = ARRANGEMENT=b VARIANT=$(VARIANT) VIEWS_DIR=$(B_VIEWS_DIR) \
                  IFACE_DEPTH=$(B_IFACE_DEPTH) $(if $(B_IFACE_TAIL),IFACE_TAIL=$(B_IFACE_TAIL))
 B_TOP_DIR      = $(CURDIR)/build/top/$(VARIANT)_b_d$(B_IFACE_DEPTH)$(if $(B_IFACE_TAIL),_t$(B_IFACE_TAIL))
@@ -36,7 +38,7 @@ partitions_b:
 	$(foreach kind,$(B_KINDS),$(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$(kind) \
 	  VARIANT=$(VARIANT) KIND_MK=$(CURDIR)/flow/arrangement_b/$(kind).mk RUN_DIR=$(B_VIEWS_DIR)/$(kind) \
 	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(PARTITION_CORES) all &&) true
-	python3 flow/partition/views_ready.py $(B_VIEWS_DIR) --accept-open $(PARTITION_OPEN)
+	python3 flow/partition/views_ready.py $(B_VIEWS_DIR) --accept-open $(B_PARTITION_OPEN)
 
 # The drop's parser is checked against B's for its outline and pins
 # before its views are marked complete.
@@ -48,7 +50,7 @@ partition_drop:
 	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(PARTITION_CORES) all
 	$(foreach kind,pkt_buffer out_sched,ln -sfn ../$(VARIANT)_b/$(kind) $(DROP_VIEWS_DIR)/$(kind) &&) true
 	python3 flow/arrangement_b/same_abstract.py $(DROP_PINS_LEF) $(DROP_VIEWS_DIR)/hdr_parser/views/hdr_parser.lef
-	python3 flow/partition/views_ready.py $(DROP_VIEWS_DIR) --accept-open $(PARTITION_OPEN)
+	python3 flow/partition/views_ready.py $(DROP_VIEWS_DIR) --accept-open $(B_PARTITION_OPEN)
 
 # ------------------------------------------------------------------
 # Start database, baseline and noise run
