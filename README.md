@@ -294,13 +294,13 @@ that holds it is named by its title.
     chain is the critical path, and load beside it lengthens CI. Records:
     "Known-issue histories" (section 11), "The reduced chip on small
     SRAMs, and refine rounds checked on their timing (run 14)".
-12. `cuamba-cts eco` is not built. It exits with status 2 and "not
-    supported in this release".
-13. Arrangement B's partitions place 43% (packet buffer, 23,985 cells) and
-    44% (scheduler, 19,432 cells) over A's masters, so B holds 144,076
-    partition cells as placed against the 118,000 that the requirements
-    give; the RTL was neither padded nor cut to meet the plan. Record:
-    "Arrangement B frozen as a held-out block".
+12. `cuamba-cts eco` is specified (specification, section 5.7) and its
+    plan was reviewed (design review, section 5), but it is not built on
+    main. It exits with status 2 and "not supported in this release".
+13. Arrangement B's partitions place 6 x 12,770 + 2 x 24,294 + 20,050 =
+    145,258 cells against the 118,000 that the requirements give; the RTL
+    was neither padded nor cut to meet the plan. Record: "Arrangement B
+    with its reset mended, and the parser drop: not frozen".
 14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
     baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
     partition copy, while every partition meets its 3% share (swchip
@@ -372,14 +372,19 @@ that holds it is named by its title.
     sessions, so the tool uses more cores than it is given.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
-27. Arrangement B misses two conditions of its freeze. Its packet buffer
-    (23,985 cells, plan 16,000) closes at -161.0 ps slow and -50.3 ps fast
-    at its own level. The chip's slow WNS is the root reset's path from
-    u_root_rstsync across the 463 um die into the buffers (-433.8 ps at
-    depth 4), which the interface depth does not move, so whole depths 2
-    to 5 and depth 2 with one light step (run B2, -396.4 ps) all leave it
-    outside the window of -120 to -60 ps. Record: "Arrangement B frozen as
-    a held-out block".
+27. Arrangement B and the parser drop are not frozen, and no cuamba-cts
+    command has run on either. The reset stage took the root reset off the
+    chip's WNS, but the baselines miss the window of -120 to -60 ps: B at
+    depth 2 reads -209.2 ps (122 endpoints, 3 pairs), the drop -176.0 ps
+    at depth 2 and -203.8 ps at depth 3, each set by g_parser[1] to
+    g_buffer[0]'s pb_tag path, which is not traced; B's depth-3 noise run
+    was killed in routing. B's packet buffer misses its period by 51.5 ps
+    (attempt 1, used in the tops) and the drop's parser by 44.0 ps, both
+    beyond A's 34.9 ps; attempt 3 of the buffer (branch
+    trial/buffer-input-stage) reaches -17.5 ps but misses fast hold by 9.8
+    ps. flow/frozen_b.txt still holds the failed freeze of 23 December.
+    Records: "Arrangement B with its reset mended, and the parser drop:
+    not frozen", "Arrangement B frozen as a held-out block".
 28. The tool's pair timing keeps the worst path into each partition input
     pin, so a pair whose paths are hidden there behind a worse path from
     another launch gets no slack of its own, and later paths are read

@@ -1,5 +1,10 @@
 # Arrangement B frozen as a held-out block
 
+This freeze failed: its chip WNS was the root reset's path across the die,
+and its packet buffer missed its period by 161 ps. B is being rebuilt with
+a reset stage in each partition ("Arrangement B with its reset mended, and
+the parser drop: not frozen").
+
 Arrangement B (six header parsers, two packet buffers, one output
 scheduler) was hardened, placed, routed by the stock flow and judged, and
 then frozen, before any change of the tool for its first release. No
