@@ -195,31 +195,27 @@ place of the noise run as in tests/chain. It meets 20 of 22 bars.
 | Setup WNS, typical (ps) | 410.953 | 421.412 | >= 421.412 | missed | 14b | 20 |
 | Setup TNS, hold WNS and hold TNS at each corner (8 bars) | | | no worse | met | 14b | |
 
-## 5 Arrangement B
+## 5 Arrangement B and the parser drop
 
-Arrangement B (six parsers, two packet buffers, one scheduler; 144,076
-partition cells as placed against 118,000 planned) is frozen as a held-out
-block, and no cuamba-cts command has been run on it
-(runs/2026-12-23-arrangement-b-freeze.md, swchip datasheet section 12). It
-reuses A's header parser and hardens its own packet buffer and scheduler
-(`make full_b`, manifest flow/frozen_b.txt, `make freeze_b`). Its stock
-baseline at IFACE_DEPTH 4 (run B1, with the flow files of commit 1c5654e),
-with the noise run identical to it, reads:
+Arrangement B (six parsers, two packet buffers, one scheduler) and the
+parser drop are not frozen, and no cuamba-cts command has been run on
+either. Their first freeze (run B1, runs/2026-12-23-arrangement-b-freeze.md)
+failed on the root reset's path across the die and on the packet buffer's
+161 ps miss. Each of B's partitions now registers the top's reset on its
+own clock, and the packet buffer registers its bank port and egress word,
+with A's netlists unchanged (`make netlists_a`). B's baselines after that
+change, and the drop's (a 24-word ingress FIFO in B's parser outline), are
+judged in runs/2026-12-24-arrangement-b-reset-and-drop.md, with the files
+of commit 6663a9f:
 
-| Figure | Baseline B1 |
-|---|---|
-| Leaf skew, func slow / fast (ps) | 780.3 / 382.7 |
-| Leaf skew, test slow / fast (ps) | 760.5 / 392.5 |
-| Inter-partition setup failing endpoints | 416, on five parser-to-buffer pairs (worst -235.4 ps) |
-| Inter-partition hold violations | 34 |
-| Setup WNS / TNS, slow | -433.8 ps / -2226.5 ns (root reset path) |
-| Top-level cell area | 689.3 um2 |
-| Wire length | 455,001 um |
+| Figure | B, depth 2 | Drop, depth 2 | Drop, depth 3 |
+|---|---|---|---|
+| Setup WNS, slow (ps) | -209.2 | -176.0 | -203.8 |
+| Inter-partition setup failing endpoints | 122, 3 pairs | 584, 6 pairs | 733, 8 pairs |
+| Inter-partition hold violations | 34 | 36 | 45 |
 
-B misses two conditions of its freeze (known issue 27): its packet buffer
-closes at -161.0 ps at its own level, and the chip's slow WNS, set by the
-root reset, lies outside the window of -0.10 T to -0.05 T at every depth
-tried and with one light step at depth 2 (run B2, -396.4 ps).
+Each WNS is the g_parser[1] to g_buffer[0] pb_tag path, outside the window
+of -0.10 T to -0.05 T, and known issue 27 lists what else is missed.
 
 ## 6 Known issues
 
