@@ -425,6 +425,14 @@ of it was built, and the findings below were taken into the plan and into
 section 5.7 of the specification. Nothing that covers them has been written
 or run yet.
 
+The specification of ``cuamba-cts eco`` (specification section 2 on eco,
+section 5.7 and the eco parts of sections 6 to 9) was then reviewed in the
+same way, from the requirements and the specification alone. Its findings
+are rows R50 to R62, each worked through a case of the skew bound of 15 ps
+(0.03 of a 500 ps period). Two of them (R51 and R57) concern behaviour that
+build and refine already have and that the specification did not state.
+R58 replaces the fill step of R49.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 36 26 24
@@ -498,8 +506,182 @@ or run yet.
        filled, so no legal site is left for an added delay cell. Removing
        the fill inside the change list breaks replay onto a database without
        it.
-     - Fill is cleared around an edit and restored outside the change list,
-       which holds trunk edits only, and replay runs the same fill step.
+     - The site map counts fill sites as free. Stage ``eco`` removes the
+       fill in its first round, in the change list as stage ``final`` does,
+       and puts none back, and stage ``eco_final`` handles fill as stage
+       ``final`` does (R58).
      - To be written, a small-case eco test that adds a cell in a filled
        row, and a replay of stage ``eco`` onto a fresh copy of the routed
        database, compared with the eco's result.
+   * - R50
+     - High
+     - A drop moves every parser copy by +12 ps slow and +7 ps fast. With
+       the previous arrivals as fixed aims, the plan speeds up five parser
+       subtrees where delaying the branches of the two packet buffers and
+       the scheduler takes three edits. At +20 ps, with 8 ps of removable
+       delay, no parser edit passes, the leaves are given ``corner_ratio``
+       falsely, and a new target has refine pad every other branch while the
+       parsers keep padding that no longer serves.
+     - The aims move by one shift per corner, common to every leaf and mode,
+       which changes no skew and no inter-partition path. The shift that
+       leaves the most leaves within ``ECO_TOLERANCE_PS`` is proposed, the
+       plan is made with it and without it, and the plan with fewer
+       unmatched leaves, then fewer edits, is kept. A leaf that must arrive
+       earlier than any edit can make it gets the new reason ``min_delay``
+       (specification sections 5.5, 5.7.1, 5.7.3 and 5.7.4).
+     - To be written, unit tests of the shift and of both cases: three edits
+       at +12 and +7 ps with the shift kept, and no parser edit at +20 ps.
+       A unit test that a leaf with too little removable delay gets
+       ``min_delay``.
+   * - R51
+     - High
+     - A refine round inserts ``cuamba_dly_21`` or resizes ``cuamba_buf_7``.
+       If only the realization wrote ``trunk.def``, the refined
+       ``final.odb`` would differ from it, eco would refuse the database
+       that it asks for, and ``trunk.json`` would lack the cells.
+     - Build and refine already rewrite ``trunk.def`` in every edit session,
+       put it back with an undone round, and write ``trunk.json`` after
+       their rounds, so both files follow the last kept round. The
+       specification now says so (sections 6 and 9), and no code changes. On
+       a build of the small case, kept rounds moved and resized
+       ``cuamba_buf_15``, and both files held its last master and place.
+     - To be written, a small-case test that ``trunk.def`` and
+       ``trunk.json`` after build and after refine hold the master and place
+       of every cell that a kept round changed.
+   * - R52
+     - Medium
+     - Pin p drives leaf A's branch and leaves B, C and D, with r = -12 ps at
+       A and -4 ps at the others. A, the largest, goes first, no single edit
+       at p matches all four, A is matched at its own pin, and B, C and D
+       take one edit each. That makes four edits, where -4 ps at p and -8 ps
+       at A's pin make two.
+     - A candidate passes when no leaf of its branch ends further from its
+       aim and at least one ends within ``ECO_TOLERANCE_PS``. Only those are
+       matched, and the others keep r - D and their lower pins and are taken
+       again at once. The key compares the leaves left unmatched first, so a
+       partial edit yields to a full one at the same pin, ahead of R45's
+       preference of a resize over a removal (specification section 5.7.3,
+       rules 1, 4a, 5a and 6).
+     - To be written, a unit test of the case above, which must plan two
+       edits.
+   * - R53
+     - Medium
+     - Pin p1 feeds leaves A and B, both with r = -10 ps slow and -6 ps
+       fast, and p2 lies on A's branch alone. A pair of a removal at p1
+       (-6 and -3.5 ps) and a resize at p2 (-4 and -2.5 ps) was credited
+       -10 and -6 ps at both leaves, so B was taken as matched while it ends
+       4.0 ps off at slow and 2.5 ps at fast.
+     - A pair's change at a leaf is the sum of its two candidates' changes
+       at that leaf, and its branch is the union of the users of both pins
+       (specification section 5.7.3, rule 4). B keeps its remaining r and is
+       not matched.
+     - To be written, a unit test of the case above, in which B keeps
+       -4.0 ps and -2.5 ps and stays unmatched.
+   * - R54
+     - Medium
+     - A ``buffer_removed`` of -9.2 ps slow and -5.4 ps fast passes alone,
+       but pairs of group 1 candidates were tried before group 2 singles, so
+       a pair of two edits was taken over one edit.
+     - Every single, group 1 and then group 2, is tried before any pair
+       (specification section 5.7.3, rule 3).
+     - To be written, a unit test in which a group 2 single and a group 1
+       pair both pass and the single is planned.
+   * - R55
+     - Medium
+     - A leaf behind buffers alone needs -8 ps slow and -5 ps fast. No
+       candidate resized a buffer, so the leaf stays unmatched with 17 ps of
+       skew against the 15 ps bound, and refine pads every other leaf.
+     - ``buffer_resized``, each buffer to every other buffer master, joins
+       group 1 with the rank of ``delay_cell_resized`` (specification
+       section 5.7.2 and section 5.7.3, rule 5b).
+     - To be written, a unit test on a path of buffers alone in which the
+       plan resizes a buffer.
+   * - R56
+     - Medium
+     - One hold failure that edit E4 caused undid a round of six edits and
+       banned all six. The others fell back to pairs or went unmatched, and
+       three undone rounds ended the stage with ``round_limit``.
+     - An undone eco round bans by refine's rule. A hold failure bans only
+       the edits whose predicted change reaches a partition of the failing
+       path, and the other reasons ban every edit of the round
+       (specification section 5.7.4).
+     - To be written, a test on a stand-in session in which a round breaks
+       one hold path and only the edit that reaches it is banned from the
+       next plan.
+   * - R57
+     - Medium
+     - If the design dump wrote fill as cells, the site map would have no
+       free site in a filled row, and test e would refuse every insertion,
+       detour and growing resize with ``no_free_site``.
+     - The dump already leaves cells of LEF class CORE SPACER (fill and
+       decaps) out of the obstructions, so their sites are free, and keeps
+       taps and end caps as cells. The specification now says so (section
+       8.1), and no code changes. A separate kind for fill would have no
+       reader.
+     - To be written, a small-case test that the site map built from the
+       dump of the routed and filled database counts a filled site as free
+       and a tap's site as taken.
+   * - R58
+     - Medium
+     - The planned fill step ran once per round in the eco and once per
+       stage in replay. A cell inserted at L in one round and moved to L'
+       in a later one leaves a hole at L in the eco and L's fill in the
+       replay. A stage of removals alone noted no fill master, and a replay
+       onto a database without fill was promised although the stage's
+       digest refuses it.
+     - The fill step of R49 is dropped. Stage ``eco`` removes every fill
+       cell in its first round, in the change list as stage ``final`` does,
+       and puts none back, so ``eco.odb`` holds no fill, like
+       ``trunk.odb``, and the flow fills it. Stage ``eco_final`` handles
+       fill as stage ``final`` does, round by round in the change list,
+       which replays today with no difference. Replay has no fill step of
+       its own, and the digest already refuses a database without fill,
+       which was R49's worry about a removal in the list (specification
+       sections 5.7.5 and 6.1).
+     - To be written, a small-case eco in which one round inserts a cell and
+       a later round moves it, with ``eco.odb`` holding no fill and stages
+       ``eco`` and ``eco_final`` replayed onto fresh copies with no
+       difference.
+   * - R59
+     - Medium
+     - The flow after the eco runs its repair on the filled ``eco.odb``,
+       and a hold buffer (``hold1203``, BUFx2) finds no free site.
+     - With R58, ``eco.odb`` holds no fill, so the repair finds free sites
+       as after a build, and the flow fills after its incremental routing
+       (specification section 5.7.6). The flow needs no fill removal of its
+       own.
+     - Planned, the full-size eco run, with every cell that the repair
+       inserted placed legally in ``eco_final.odb``.
+   * - R60
+     - Medium
+     - The SPEF given to eco is the one from before the last refine round's
+       42 um detour. It times that net short, unchanged masters count as
+       changed, and the eco ends late by the detour's delay.
+     - Refine records in ``report.json`` the netlist, placement and routing
+       digest of the database that it writes and the SHA-256 of its SPEF.
+       Eco refuses a database or SPEF that differs, and a previous output
+       without the digests (specification sections 2, 6, 6.2 and 8.1).
+     - To be written, a small-case test in which eco given the SPEF that
+       refine was given exits with status 2 and writes nothing, and one in
+       which refine's ``report.json`` holds digests that match its
+       ``final.odb`` and ``final.spef``.
+   * - R61
+     - Low
+     - ``--rebuild`` equal to ``--previous`` was accepted, and counts the
+       previous build's edits as a rebuild's. ``--output OLD_DIR/eco`` lay
+       inside ``--previous``, which eco must not write into.
+     - Eco refuses a ``--rebuild`` that is, lies inside or contains
+       ``--previous``, and an ``--output`` that exists or lies inside or
+       contains either folder (specification section 2).
+     - To be written, unit tests of the three refusals, each with status 2
+       and nothing written.
+   * - R62
+     - Low
+     - Removing the test leg's first delay cell joins the leg's first net
+       onto the functional net and moves functional arrival. The leg rule
+       forbade only a resize, a move and an insertion there.
+     - The leg rule also forbids removing or swapping the leg's first cell
+       (specification section 5.1). Refine makes no removals, so it is not
+       affected.
+     - To be written, a unit test that the eco plan offers no removal of
+       the test leg's first cell.

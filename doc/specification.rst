@@ -98,8 +98,7 @@ eco         ``--spef FILE``     Its parasitics
 eco         ``--rebuild DIR``   Refined output of a full build on the new
                                 views, whose edits the report counts beside
                                 the eco's (section 6.3)
-eco         ``--output DIR``    Output folder, required, and neither the
-                                previous nor the rebuild folder
+eco         ``--output DIR``    Output folder, which must not exist yet
 =========== =================== ===============================================
 
 Every option of ``eco`` is required. Its configuration names the new views,
@@ -144,9 +143,21 @@ The input is rejected in each of these cases:
 
 * ``--previous`` or ``--rebuild`` is not a refined build output. It lacks
   ``changes.tcl``, ``trunk.json``, ``trunk.def`` or ``report.json`` (and
-  ``plan.json`` for the rebuild), or its change list does not hold exactly
-  the stages ``place`` and ``final``, in that order. An eco output is
-  therefore refused as ``--previous``.
+  ``plan.json`` for the rebuild), its change list does not hold exactly
+  the stages ``place`` and ``final``, in that order, or its report does not
+  record the digests of ``final.odb`` and ``final.spef`` (section 6.2). An
+  eco output is therefore refused as ``--previous``, and so is an output
+  refined by a release that did not record the digests.
+* ``--rebuild`` and ``--previous`` are the same folder, or one lies inside
+  the other.
+* ``--output`` exists, or lies inside ``--previous`` or ``--rebuild``, or
+  contains either of them.
+* The database's netlist, placement and routing digest (section 6.1) differs
+  from the one that the previous report records for ``final.odb``, or the
+  SHA-256 of the file given as ``--spef`` differs from the one that it
+  records for ``final.spef``. A SPEF extracted again from the same database
+  is refused too, because the previous arrivals, which are the aims of the
+  eco, were timed with the output's own.
 * The previous report has no ``final`` row for a leaf, mode or corner that
   the database and the configuration give.
 * The database's trunk is not the one that the previous change list left.
@@ -305,14 +316,14 @@ Case                              Rule
 The mux has no such pin           ``INSTANCE has no pin PIN``
 The pin has no arc to the output  ``pin PIN has no timing arc to the mux
                                   output OUTPUT``
-The mode does not select its pin  ``pin PIN is not selected in mode MODE,
-(inputs swapped, for example)     whose constraints select PINS of
-                                  INSTANCE``, PINS being the selected
+The mode does not select its pin  ``pin PIN is not selected in mode MODE,``
+(inputs swapped, for example)     ``whose constraints select PINS of``
+                                  ``INSTANCE``, PINS being the selected
                                   configured pins joined by ``and``, or
                                   ``no configured input``
-The mode also selects the pin of  ``mode MODE selects pin OTHER of mode
-another mode (no constant on the  OWNER as well as PIN; its constraints
-select)                           must select one input``
+The mode also selects the pin of  ``mode MODE selects pin OTHER of mode``
+another mode (no constant on the  ``OWNER as well as PIN; its constraints``
+select)                           ``must select one input``
 ================================= ===========================================
 
 4 Latency table
@@ -386,15 +397,16 @@ both modes are timed again.
 
 A correction on the leg to a merge mux input (the test leg) changes no net
 that another mode's leaves use. The leg's first cell, whose input pin loads
-the net where the leg joins the trunk, is neither resized nor moved, and no
-cell is inserted on that net, because a new load there would move every
-functional arrival behind it. The leg's own nets, from the first cell's
-output to the mux input, take the corrections. The divider's leg is not
-held to this. A cell that it adds on its joining net moves the test-mode
-arrival of every leaf but the divided one by the same amount (2.6 ps at the
-slow corner in the first round of the full chip's build), and the test leg
-then corrects the divided leaf without moving functional arrival, so the
-rounds cannot swing between the modes.
+the net where the leg joins the trunk, is neither resized, swapped, moved
+nor removed, and no cell is inserted on that net, because a new load there
+would move every functional arrival behind it. A removal of that cell would
+join the leg's first net onto the net where it joins, with the same effect.
+The leg's own nets, from the first cell's output to the mux input, take the
+corrections. The divider's leg is not held to this. A cell that it adds on
+its joining net moves the test-mode arrival of every leaf but the divided
+one by the same amount (2.6 ps at the slow corner in the first round of the
+full chip's build), and the test leg then corrects the divided leaf without
+moving functional arrival, so the rounds cannot swing between the modes.
 
 5.2 Delay model
 ---------------
@@ -577,6 +589,8 @@ Reason            Meaning
 ================= ============================================================
 corner_ratio      The slow to fast ratio needed is beyond every cell and wire
                   combination on the unshared path
+min_delay         The leaf must arrive earlier, and no edit at its pins takes
+                  off as much delay as it needs (``eco`` only)
 no_free_site      No legal site within reach for the element needed
 shared_path       The correction lies on a path shared with leaves that need
                   the opposite one
@@ -723,12 +737,31 @@ the new pin leaves on that driver. A partition leaf's arrival takes its
 latency from the new table at the slew that it receives.
 
 The aim of every leaf, mode and corner is its leaf arrival in the previous
-report (stage ``final``), and its required change r is the aim less the new
-arrival. A counted leaf is changed when abs(r) exceeds ``ECO_TOLERANCE_PS``
-(2.0 ps) in any mode and corner. The tolerance is the coupling noise of
-section 5.5, below which a timed shift cannot be told from an edit's own.
-Leaves whose required change is within it get no edit, siblings of changed
-leaves included. The required changes are written to
+report (stage ``final``) moved by the shift t of the corner, and its required
+change r is the aim less the new arrival. A counted leaf is changed when
+abs(r) exceeds ``ECO_TOLERANCE_PS`` (2.0 ps) in any mode and corner. The
+tolerance is the coupling noise of section 5.5, below which a timed shift
+cannot be told from an edit's own. Leaves whose required change is within it
+get no edit, siblings of changed leaves included.
+
+The shift is one pair (t_slow, t_fast) for every leaf and mode, so it changes
+no skew and no inter-partition path. It saves edits when a drop moves every
+copy of one master alike, because delaying the few other branches then
+takes fewer edits than speeding up every copy, and a copy with too little
+removable delay cannot be sped up at all. The shift moves the partitions
+against the top-level registers and ports by t, as a rebuild moves them.
+Two shifts are tried. The first is zero. The candidates for the second are
+the leaves' own changes of arrival, the pair (-r_slow, -r_fast) that the
+zero shift gives each counted leaf in each mode. The candidate that leaves
+the most counted leaves with abs(r) at most ``ECO_TOLERANCE_PS`` at both
+corners in every mode is taken, ties going to the least abs(t_slow) +
+abs(t_fast), then to the lower t_slow and then to the lower t_fast. The plan
+of section 5.7.3 is made for each shift. The plan with fewer unmatched
+changed leaves is kept, then the one with fewer edits (a pair counts as
+two), then the one with the zero shift. The count of leaves only proposes
+the second shift, since changed leaves that share a pin may need one edit
+where each branch left outside the shift needs its own. The required
+changes of both shifts and the shift kept are written to
 ``eco/required.json``.
 
 5.7.2 Candidate edits
@@ -742,6 +775,8 @@ Group Kind                  Candidates at p
 ===== ===================== ==================================================
 1     delay_cell_resized    The delay cell whose input is p, to each other
                             delay cell master
+1     buffer_resized        The buffer whose input is p, to each other buffer
+                            master
 1     swapped               That delay cell to each buffer master, or the
                             buffer whose input is p to each delay cell master
 1     detour_shortened      The stage at p, where it has a detour, moved
@@ -761,19 +796,20 @@ Group Kind                  Candidates at p
 ===== ===================== ==================================================
 
 A detour move applies to a stage that drives one load, with the reach of
-section 5.5. Every candidate is characterized at both corners with the delay
-model of section 5.2, from the timed arrivals and slews of the kept trunk.
-Its change of arrival is taken over three stages: the stage that drives p's
-net, whose delay and output slew change with the load that the candidate
-leaves on it, the edited stage, and each stage whose input slew the edit
-changes. The first term reaches every leaf below that driver, siblings
-included. A changed slew at a partition pin changes its latency by its
-table. Changes further down are left out, and the timed check of the round
-covers them. A detour is characterized in the same way, so its slow to fast
-ratio is that of its wire with the driving stage and not that of the wire
-alone. A removed cell's input and output nets are taken as one net routed
-straight from the driver to each load, since the router straightens a wire
-between fixed pins.
+section 5.5. A buffer resize lets a path of buffers alone be sped up without
+a change in its number of stages. Every candidate is characterized at both
+corners with the delay model of section 5.2, from the timed arrivals and
+slews of the kept trunk. Its change of arrival is taken over three stages:
+the stage that drives p's net, whose delay and output slew change with the
+load that the candidate leaves on it, the edited stage, and each stage whose
+input slew the edit changes. The first term reaches every leaf below that
+driver, siblings included. A changed slew at a partition pin changes its
+latency by its table. Changes further down are left out, and the timed check
+of the round covers them. A detour is characterized in the same way, so its
+slow to fast ratio is that of its wire with the driving stage and not that
+of the wire alone. A removed cell's input and output nets are taken as one
+net routed straight from the driver to each load, since the router
+straightens a wire between fixed pins.
 
 5.7.3 Selection
 ~~~~~~~~~~~~~~~
@@ -783,26 +819,34 @@ acceptance test and the tie-breaks.
 
 1. The changed leaves are taken one at a time, in order of decreasing
    largest abs(r) over modes and corners, ties by pin name. A leaf that an
-   earlier edit has matched is skipped.
+   earlier edit has matched is skipped. A leaf that an edit moved without
+   matching it is taken again at once, with its new r.
 2. The edit pins of a leaf are the pins of its path, in the mode of its
    largest abs(r), whose counted users in every mode are all changed and not
    yet matched, and which the leg rules of section 5.1 allow. They are
    listed from the root end, so the first is the root of the leaf's changed
-   subtree. A cell takes at most one edit in the plan.
+   subtree. A pin, and the cell whose input it is, take at most one edit in
+   the plan.
 3. Candidates are tried in four levels. The first level that holds a
-   passing candidate gives the edit: group 1 singles, then pairs of group 1
-   candidates at two different edit pins, then group 2 singles, then a
-   group 2 single paired with a group 1 single at another edit pin. Within a level the
-   edit pins are taken from the root end, a pair at the higher of its two
-   pins, and the first pin with a passing candidate gives the edit. A pair's
-   change of arrival is the sum of its two.
-4. The branch of a candidate is the set of leaves that use its pin, the
-   higher pin of a pair. With the candidate's change D, it passes when every
-   test below holds.
+   passing candidate gives the edit: group 1 singles, then group 2 singles,
+   then pairs of group 1 candidates at two different edit pins, then a
+   group 2 single paired with a group 1 single at another edit pin. Every
+   single is therefore tried before any pair. Within a level the edit pins
+   are taken from the root end, a pair at the higher of its two pins, and
+   the first pin with a passing candidate gives the edit.
+4. A candidate's change D is taken at every leaf that it reaches (section
+   5.7.2), siblings below its driver included, and is zero elsewhere. A
+   pair's D at a leaf is the sum of its two candidates' changes at that
+   leaf, so a leaf below the higher pin alone gets that pin's change alone.
+   The branch of a single is the set of leaves that use its pin, and that of
+   a pair the union of the sets of its two pins. A candidate passes when
+   every test below holds.
 
-   a. Every leaf of the branch ends with abs(r - D) at most
-      ``ECO_TOLERANCE_PS`` at both corners, in every mode in which it uses
-      the pin.
+   a. Every leaf of the branch ends with abs(r - D) no larger than its
+      abs(r), and at least one ends with abs(r - D) at most
+      ``ECO_TOLERANCE_PS``, at both corners in every mode in which it uses
+      a pin of the candidate. An edit at a pin shared by leaves of unequal
+      r can thus take their common part and leave the rest to lower pins.
    b. Every other counted leaf ends with abs(r - D) at most the larger of
       ``ECO_TOLERANCE_PS`` and its abs(r) before the candidate.
    c. At the slow corner the slew at every pin whose slew the candidate
@@ -813,33 +857,43 @@ acceptance test and the tie-breaks.
    d. No inter-partition hold slack becomes negative, or more negative, as
       the refine planner predicts it (section 5.5).
    e. Every inserted or moved cell, and a resized or swapped cell that grows,
-      finds free sites in the site map (section 5.7.5).
+      finds free sites in the site map, where fill counts as free (section
+      8.1).
    f. No mode and corner is pushed over the skew bound, or further over it.
 
 5. Among the passing candidates of the chosen pin the key below is the
    least, compared item by item.
 
-   a. The kind rank: delay_cell_resized 1, swapped 2, detour_shortened and
-      detour_lengthened 3, delay_cell_added 4, delay_cell_removed 5,
-      buffer_removed and buffer_added 6. A pair ranks as its higher rank,
-      then its lower one. A resize or a swap is therefore taken over a bare
-      removal whenever one passes.
-   b. The sum of abs(r - D) over the branch's leaves, modes and corners.
-   c. The change of capacitance on the driver's net at the slow corner, as
+   a. The number of the branch's leaves that it leaves unmatched.
+   b. The kind rank: delay_cell_resized and buffer_resized 1, swapped 2,
+      detour_shortened and detour_lengthened 3, delay_cell_added 4,
+      delay_cell_removed 5, buffer_removed and buffer_added 6. A pair ranks
+      as its higher rank, then its lower one. A resize or a swap is
+      therefore taken over a bare removal whenever both match the same
+      leaves.
+   c. The sum of abs(r - D) over the branch's leaves, modes and corners.
+   d. The change of capacitance on the driver's net at the slow corner, as
       an absolute value.
-   d. The cell area added, negative for a removal.
-   e. The instance name, then the master name.
+   e. The cell area added, negative for a removal.
+   f. The instance name, then the master name.
 
 6. The chosen edit updates the predicted arrivals and slews, the trunk
    description and the site map, and r becomes r - D at every leaf. The
-   leaves of its branch are matched.
-7. A changed leaf with no edit pin gets ``shared_path``, or
-   ``mode_conflict`` where a leg rule removed its pins. A leaf whose every
-   candidate failed gets ``slew_limit`` when each one failed test c,
-   ``hold_limit`` when each failed c or d, ``no_free_site`` when each failed
-   c, d or e, ``step_size`` when the least change that any candidate gives
-   it at either corner is more than twice its abs(r), and ``corner_ratio``
-   otherwise. The leaf is unmatched, and the plan goes on with the next.
+   leaves of its branch that end within ``ECO_TOLERANCE_PS`` at both
+   corners in every mode are matched. The others keep their new r and
+   their lower edit pins (rule 1).
+7. A changed leaf that has no edit pin from the start gets ``shared_path``,
+   or ``mode_conflict`` where a leg rule removed its pins. A leaf whose
+   every candidate failed, or whose edit pins have all taken an edit, is
+   judged by the candidates last tried for it. It gets ``slew_limit`` when
+   each one failed test c, ``hold_limit`` when each failed c or d,
+   ``no_free_site`` when each failed c, d or e, and ``min_delay`` when r is
+   below -``ECO_TOLERANCE_PS`` at a corner and no candidate, pairs
+   included, moves the leaf earlier there by abs(r) - ``ECO_TOLERANCE_PS``
+   or more. It gets ``step_size`` when the least change that any candidate
+   gives it at either corner is more than twice its abs(r), and
+   ``corner_ratio`` otherwise. The leaf is unmatched, and the plan goes on
+   with the next.
 
 The candidates tried, the test that each failed and the edit chosen for
 each branch are written to ``eco/plan.txt``.
@@ -849,50 +903,54 @@ each branch are written to ``eco/plan.txt``.
 
 The plan is applied as rounds of stage ``eco`` with the round control of
 section 5.5.1. Its edits on one mode's own leg go in a round of their own
-after the others. Each round is timed and checked as a refine round is,
-and an undone round bans its edits with the undo's reason and the plan is
-made again from the same timing without them. The target of every mode is
-kept, since the aims are the previous arrivals. A wholly new target is
-taken only where the timed skew of a mode and corner is over the bound after
-the plan, because a changed leaf could not be matched or the residuals added
-up. Refine rounds of section 5.5 then follow in the same stage, with the
-mode's latest partition leaf as the target. They make corrections only,
-without setup recovery, and the plan's rounds count towards ``MAX_ROUNDS``
-and ``MAX_REJECTIONS``. Stage ``eco`` is written even when it makes no edit.
-Its edit sessions write ``eco.odb`` and ``eco.spef``, which holds every net
-as in stage ``final``. New cells and nets are named by section 6.1.
+after the others. Each round is timed and checked as a refine round is, and
+an undone round bans edits as refine bans moves (section 5.5). A round that
+creates or worsens an inter-partition hold violation bans only the edits
+whose predicted change reaches a partition of the failing path, or every
+edit of the round when none does. A round undone for ``mode_conflict``,
+``route_limit`` or ``timed_worse`` bans every edit it made. Each banned edit
+keeps the undo's reason, and the plan is made again, with the same shift,
+from the same timing without them. An edit is keyed as a refine move is, so
+a banned cell can still take an edit of another kind. The target of every
+mode moves by the shift kept, since the aims are the previous arrivals moved
+by it. A wholly new target is taken only where the timed skew of a mode and
+corner is over the bound after the plan, because a changed leaf could not be
+matched or the residuals added up. Refine rounds of section 5.5 then follow
+in the same stage, with the mode's latest partition leaf as the target. They
+make corrections only, without setup recovery, and the plan's rounds count
+towards ``MAX_ROUNDS`` and ``MAX_REJECTIONS``. Stage ``eco`` is written even
+when it makes no edit. Its edit sessions write ``eco.odb`` and ``eco.spef``,
+which holds every net as in stage ``final``. New cells and nets are named by
+section 6.1.
 
 5.7.5 Fill
 ~~~~~~~~~~
 
-The routed database is filled, and the site map counts fill sites as free.
-The edit sessions of stages ``eco`` and ``eco_final`` take out every fill
-cell that overlaps the wanted outline of an inserted, moved or resized cell,
-grown by ``trunk.grid_um`` on every side, and note its name, master and
-place. The edited cells are legalized with every other cell locked. Each
-noted fill cell that then overlaps no cell is put back under its own name,
-and the gaps left where fill was taken out, and in the outline of every
-removed cell and beside every cell resized to a narrower master, are filled
-with the noted masters under the prefix ``STAGE_fill_``. None of these steps
-is written to the change list, which holds trunk edits only. Replay of such
-a stage runs the same step after it sources the stage, with the stage's
-cells at the places that it records. It takes out the fill cells that
-overlap them and fills the same gaps, so a replay onto a filled database
-gives the eco's own fill, and one onto a database without fill adds none.
+The routed database is filled, and the design dump leaves the fill out of
+the site map's obstructions (section 8.1). The first edit session of stage
+``eco`` takes out every fill cell, as a round of stage ``final`` does, and
+no session of the stage puts fill back, so ``eco.odb`` holds no fill, like a
+build's ``trunk.odb``. The removal is written to the change list in the
+stage's first round, before that round's cells are legalized, and a stage
+without edits still makes it. Replay of the stage therefore removes the same
+fill at the same point and adds none, and needs no step beyond the change
+list. A replay onto a database without fill is refused by the stage's
+digest. Stage ``eco_final`` handles fill as stage ``final`` does (section
+6.1), round by round and in the change list.
 
 5.7.6 Flow after the eco
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow treats ``eco.odb`` as it treats a build's ``trunk.odb``. With the
-baseline's settings it runs the repair that follows the tree step, routes
-the nets that the repair changed incrementally, keeping the trunk's wires,
-and fills and extracts the result. ``cuamba-cts refine --output ECO_DIR``
-then runs the eco's last round on that database and its SPEF as stage
-``eco_final``, with the rules of sections 5.5 and 5.6 and the fill step of
-section 5.7.5. Refine of an eco output also checks the given database's
-trunk against ``trunk.def`` by the rule of section 2, and lists the flow's
-data-path edits (section 6.3). Its report describes the database that is
-judged.
+baseline's settings it runs the repair that follows the tree step, which
+finds the free sites that it needs because the eco has taken the fill out,
+routes the nets that the repair changed incrementally, keeping the trunk's
+wires, and fills and extracts the result. ``cuamba-cts refine --output
+ECO_DIR`` then runs the eco's last round on that database and its SPEF as
+stage ``eco_final``, with the rules of sections 5.5 and 5.6. Refine of an
+eco output also checks the given database's trunk against ``trunk.def`` by
+the rule of section 2, and lists the flow's data-path edits (section 6.3).
+Its report describes the database that is judged.
 
 6 Outputs
 =========
@@ -904,6 +962,7 @@ File                 Content
 ==================== ==========================================================
 changes.tcl          The change list (section 6.1)
 trunk.def            Placement of the trunk cells and routing of trunk nets
+                     after the last kept round
 report.txt           Report per instance, mode and corner (section 6.2)
 report.json          The same report for scripts
 trunk.odb            The placed top level with the trunk, for the flow
@@ -915,7 +974,16 @@ database after the last refine round and its parasitics, and appends stage
 
 ``refine`` needs ``--spef``, writes stage ``final`` even when it makes no
 edit, appends its rows to ``report.txt``, and leaves stage ``final`` in
-``report.json``.
+``report.json``. It records in ``report.json`` the netlist, placement and
+routing digest of ``final.odb`` (section 6.1) and the SHA-256 of
+``final.spef``, which ``eco`` checks its inputs against (section 2).
+
+Every edit session rewrites ``trunk.def`` from the database that it writes,
+and an undone round puts back the file of the round before. ``build`` and
+``refine`` write ``trunk.json`` once their rounds have ended. After either
+command both files therefore describe the trunk of its last kept round,
+cells inserted, resized and moved by refine rounds included, as
+``trunk.odb`` or ``final.odb`` holds it.
 
 The folder also keeps the working files of the run: the design dump
 (``design.json``), the plan (``plan.json``), the trunk structure that refine
@@ -929,14 +997,16 @@ kept beside the output folder as ``out.failed``, and the message names the
 failed session's log in that folder (section 2).
 
 An eco output starts as a copy of the previous folder. ``eco`` adds
-``eco.odb`` and ``eco.spef``, appends stage ``eco`` to ``changes.tcl``,
-rewrites ``trunk.def``, ``trunk.json``, ``report.txt`` and ``report.json``
-for stage ``eco``, and keeps the previous report as ``previous.json``. Its
-working files go to ``eco/`` (``required.json``, ``plan.txt`` and the design
-dump of the given database), beside the rounds' ``edits/`` and ``timing/``.
-``refine`` on an eco output adds ``eco_final.odb`` and ``eco_final.spef``,
-appends stage ``eco_final`` and its rows, and leaves stage ``eco_final`` in
-``report.json``. Nothing is written into ``--previous`` or ``--rebuild``.
+``eco.odb``, which holds no fill (section 5.7.5), and ``eco.spef``, appends
+stage ``eco`` to ``changes.tcl``, rewrites ``trunk.def``, ``trunk.json``,
+``report.txt`` and ``report.json`` for stage ``eco``, and keeps the previous
+report as ``previous.json``. Its working files go to ``eco/``
+(``required.json``, ``plan.txt`` and the design dump of the given database),
+beside the rounds' ``edits/`` and ``timing/``. ``refine`` on an eco output
+adds ``eco_final.odb`` and ``eco_final.spef``, appends stage ``eco_final``
+and its rows, leaves stage ``eco_final`` in ``report.json``, and records the
+digests of those two files in place of those of ``final.odb`` and
+``final.spef``. Nothing is written into ``--previous`` or ``--rebuild``.
 
 6.1 Change list
 ---------------
@@ -961,14 +1031,15 @@ and ends by rerouting the nets it touched. A round on a filled database
 removes the fill cells before it places its cells, and puts fill of the same
 masters back after a placement pass with every cell locked, which makes the
 placer read the database again when several rounds are replayed in one
-session. The stages ``eco`` and ``eco_final`` of an eco output apply to
-the previous output's routed database and to the flow's routed database
-after the eco, in that order, and handle fill outside the list by section
-5.7.5. The list of an eco output thus holds ``place``, ``final``, ``eco``
-and ``eco_final``. ``cuamba-cts replay --stage NAME``
+session. The stages ``eco`` and ``eco_final`` of an eco output apply to the
+previous output's routed database and to the flow's routed database after
+the eco, in that order. Stage ``eco`` removes the fill in its first round
+and puts none back, and stage ``eco_final`` handles fill as stage ``final``
+does (section 5.7.5). The list of an eco output thus holds ``place``,
+``final``, ``eco`` and ``eco_final``. ``cuamba-cts replay --stage NAME``
 applies one stage. The header records the tool version and a digest of the
-netlist, placement and routing (the wire shapes of every net) that each stage
-expects, and replay refuses a database whose digest differs.
+netlist, placement and routing (the wire shapes of every net) that each
+stage expects, and replay refuses a database whose digest differs.
 
 6.2 Report
 ----------
@@ -1012,6 +1083,17 @@ The JSON copy, format ``cuamba-report/1``, holds the same figures:
         "reason": null}]}]}],
     "trunk": {"buffers": 14, "delay_cells": 3, "detour_um": 42.0,
               "wire_um": 3120.0, "cell_area_um2": 21.4}}
+
+After ``refine`` the JSON copy also holds ``written``, the database and SPEF
+that the stage wrote, by file name in the output folder, with the digest of
+the database in the form of the change list's header and the SHA-256 of the
+SPEF as 64 hexadecimal digits. The field is missing before refine.
+
+.. code-block:: json
+
+   {"written": {"database": "final.odb",
+                "digest": "INSTANCES-NETS-CRC32-ADLER32",
+                "spef": "final.spef", "spef_sha256": "HEX64"}}
 
 6.3 Edit counts
 ---------------
@@ -1164,7 +1246,11 @@ blocks          Partitions and macros: ``{"name", "master", "kind"
                 the placed outline), "orient", "bbox",
                 "placed", "dont_touch"}``
 obstructions    Placed standard cells and blockages: ``{"bbox", "kind"
-                ("cell", "blockage", "dont_touch"), "name"}``
+                ("cell", "blockage", "dont_touch"), "name"}``. Cells of
+                LEF class CORE SPACER (fill, and in this kit the decaps)
+                are left out, so the site map counts their sites as free.
+                Taps and end caps (CORE WELLTAP, ENDCAP) are of kind
+                ``cell``
 root            ``{"net", "driver": "INST/PIN", "location": [x, y]}``
 sinks           Every load of the root net and of a merge mux output:
                 ``{"pin": "INST/PIN", "instance", "master", "kind"
@@ -1178,6 +1264,9 @@ layers          ``{"name", "direction", "pitch_um", "width_um",
                 "rule_c_ff_per_um"}`` per routing layer, the last two from
                 the probe wire of the trunk rule
 dont_touch      Names of dont_touch nets and instances
+digest          The database's netlist, placement and routing digest
+                (section 6.1), which ``eco`` compares with the previous
+                report's
 masters         Every partition master of the database, as
                 ``{NAME: {"size": [w, h], "pins": {PIN: [[layer, x0, y0,
                 x1, y1]]}}}`` with the shapes in the master's frame. ``eco``
@@ -1384,20 +1473,27 @@ entry for a net that passes. It raises ``routes.RouteData`` for another
 format.
 
 The module ``eco`` holds the method of section 5.7, with the constants
-``ECO_TOLERANCE_PS`` and ``KIND_RANK`` (the ranks of rule 5a). Its calls are
-listed below.
+``ECO_TOLERANCE_PS`` and ``KIND_RANK`` (the ranks of rule 5b of section
+5.7.3). Its calls are listed below.
 
 ==================================================== ==========================
 Call                                                 Result
 ==================================================== ==========================
-``eco.required(analysis, previous)``                 ``{(pin, mode, corner):
+``eco.required(analysis, previous, shift=None)``     ``{(pin, mode, corner):
                                                      ps}``, the required change
                                                      of every counted leaf,
                                                      from the ``Analysis`` of
                                                      the kept trunk and the
                                                      previous
                                                      ``cuamba-report/1``
-                                                     document
+                                                     document, with the aims
+                                                     moved by ``shift``
+                                                     (``{corner: ps}``, zero
+                                                     when None)
+``eco.shift(required)``                              ``{corner: ps}``, the
+                                                     second shift of section
+                                                     5.7.1, from the required
+                                                     changes of the zero shift
 ``eco.Planner(trunk, analysis, ..., required)``      Planner of one eco round.
                                                      ``run()`` gives the edits
                                                      of section 8.5, ``chosen``
@@ -1408,7 +1504,9 @@ Call                                                 Result
                                                      for every unmatched
                                                      changed leaf, and
                                                      ``residual`` the predicted
-                                                     r after the plan
+                                                     r after the plan.
+                                                     ``edit_count`` counts a
+                                                     pair as two
 ``eco.count_edits(documents, plan=None)``            ``{kind: count}`` over
                                                      ``cuamba-edits/1``
                                                      documents, with the cells
@@ -1454,8 +1552,10 @@ Call                                                    Writes and returns
                                                         ``changes.tcl`` stage
                                                         ``place``,
                                                         ``trunk.def``
-``apply_edits(config, database, edits_json, out_dir)``  New database, stage
-                                                        appended to
+``apply_edits(config, database, edits_json, out_dir)``  New database,
+                                                        ``trunk.def``
+                                                        rewritten from it,
+                                                        stage appended to
                                                         ``changes.tcl``
 ``time_all(config, database, out_dir, spef=None)``      ``cuamba-timing/1``
                                                         per mode and corner,
@@ -1487,6 +1587,10 @@ Call                                                    Writes and returns
                                                         it
 ======================================================= ======================
 
-``apply_edits`` and ``replay`` run the fill step of section 5.7.5 in stages
-``eco`` and ``eco_final``, outside the change list. ``apply_edits`` writes
-the database and SPEF of those stages under the stage's name.
+In stage ``eco`` the first ``apply_edits`` removes every fill cell and puts
+none back, and in stage ``eco_final`` it handles fill as in stage ``final``.
+Both are written to the change list, so ``replay`` applies an eco stage as
+it applies any other. ``apply_edits`` writes the database and SPEF of those
+stages under the stage's name. Its result also holds ``written_digest``,
+the digest of the database that it wrote, which ``refine`` records with
+the SPEF's SHA-256 (section 6.2).
