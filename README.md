@@ -205,8 +205,8 @@ failed on the root reset's path across the die and on the packet buffer's
 own clock, and the packet buffer registers its bank port and egress word,
 with A's netlists unchanged (`make netlists_a`). B's baselines after that
 change, and the drop's (a 24-word ingress FIFO in B's parser outline), are
-judged in runs/2026-12-24-arrangement-b-reset-and-drop.md, with the files
-of commit 6663a9f:
+judged in runs/2026-12-24-arrangement-b-reset-and-drop.md, which names
+the commits whose files each run read:
 
 | Figure | B, depth 2 | Drop, depth 2 | Drop, depth 3 |
 |---|---|---|---|

@@ -6,9 +6,13 @@ B's placed top. No cuamba-cts command ran on B or the drop. Neither is
 frozen: the baselines miss the window at the two depths tried, and the
 packet buffer and the drop's parser miss their own period by more than
 arrangement A's packet buffer. Figures come from build/partition/full_b,
-full_drop, and build/top/full_b_d2, full_drop_d2, full_drop_d3 of commit
-6663a9f's files, on this machine, with three cores a partition and three a
-top run beside other runs.
+full_drop, and build/top/full_b_d2, full_drop_d2, full_drop_d3, on this
+machine, with three cores a partition and three a top run beside other
+runs. B's partitions were started from the working tree before commit
+063d5b4, whose rtl/swchip_pkg.sv then also held the drop's define; the
+later edits of the files that they read change only the drop and the
+reduced variant. The drop's parser ran with the pin script of a1219d2, and
+the judge was that of c8afb40.
 
 ## RTL changes and arrangement A
 
