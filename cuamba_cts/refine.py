@@ -14,7 +14,7 @@ TIMING_FORMAT = "cuamba-timing/1"
 EDITS_FORMAT = "cuamba-edits/1"
 REASONS = ("corner_ratio", "no_free_site", "shared_path", "mode_conflict", "hold_limit",
            "root_late", "slew_limit", "route_limit", "timed_worse", "step_size", "round_limit",
-           "not_counted")
+           "not_counted", "min_delay")
 COUNTED = ("partition",)
 # Slacks are written to 1 fs, and an untouched path times the same again
 HOLD_NOISE_PS = 0.05

@@ -23,7 +23,7 @@ SS_INVBUF = KIT / "lib" / "NLDM" / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
 REASONS = {"corner_ratio", "no_free_site", "shared_path", "mode_conflict",
            "hold_limit", "root_late", "slew_limit", "route_limit", "timed_worse", "step_size",
-           "round_limit", "not_counted"}
+           "round_limit", "not_counted", "min_delay"}
 
 ELEMENT_KINDS = {"delay_cell", "buffer", "detour"}
 
