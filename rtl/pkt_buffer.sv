@@ -179,10 +179,32 @@ module pkt_buffer
       end
 
 `ifdef SWCHIP_ARRANGEMENT_B
-    swchip_fifo #(.WIDTH(BEAT_W), .DEPTH(FIFO_DEPTH), .FREE_WRITE(1'b1)) u_beats (
+    // B registers each accepted beat at the port and pushes it one cycle
+    // later, so the port's path ends at one register and not at every FIFO
+    // entry across the input side. The FIFO holds one entry more and is
+    // ready with one in reserve, for the beat in flight.
+    logic              push_q;
+    logic [BEAT_W-1:0] beat_q;
+
+    always_ff @(posedge clk) begin
+      push_q <= accept & !discard;
+      beat_q <= {pb_data[input_index], pb_last[input_index], pb_error[input_index],
+                 pb_desc[input_index], pb_tag[input_index]};
+    end
+
+    swchip_fifo #(.WIDTH(BEAT_W), .DEPTH(FIFO_DEPTH + 1), .FREE_WRITE(1'b1), .RESERVE(1)) u_beats (
+      .clk       (clk),
+      .clear     (clear),
+      .push      (push_q),
+      .push_data (beat_q),
+      .pop       (pop),
+      .head      (head),
+      .empty     (fifo_empty),
+      .full      (),
+      .ready     (fifo_ready)
+    );
 `else
     swchip_fifo #(.WIDTH(BEAT_W), .DEPTH(FIFO_DEPTH)) u_beats (
-`endif
       .clk       (clk),
       .clear     (clear),
       .push      (accept & !discard),
@@ -194,6 +216,7 @@ module pkt_buffer
       .full      (),
       .ready     (fifo_ready)
     );
+`endif
 
     assign {head_data, head_last, head_error, head_desc, head_tag} = head;
 

@@ -5,7 +5,8 @@
 module swchip_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter bit FREE_WRITE = 1'b0
+  parameter bit FREE_WRITE = 1'b0,
+  parameter int RESERVE = 0
 ) (
   input  logic             clk,
   input  logic             clear,
@@ -43,7 +44,7 @@ module swchip_fifo #(
       if (push) write_ptr <= next(write_ptr);
       if (pop)  read_ptr  <= next(read_ptr);
       count <= count_next;
-      ready <= count_next < (PTR_W+1)'(DEPTH);
+      ready <= count_next < (PTR_W+1)'(DEPTH - RESERVE);
     end
   end
 

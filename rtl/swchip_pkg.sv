@@ -41,7 +41,7 @@ package swchip_pkg;
   localparam int COUNT_W           = 32;
   localparam int TAG_W             = 16;
 `ifdef SWCHIP_PARSER_DROP
-  localparam int PARSER_FIFO_DEPTH = 24;
+  localparam int PARSER_FIFO_DEPTH = 20;
 `else
   localparam int PARSER_FIFO_DEPTH = 16;
 `endif
