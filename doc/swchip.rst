@@ -224,10 +224,12 @@ are ready. After a reset the parser writes zero to the 2^FLOW_W table entries
 that flows can use, one a cycle, and holds in_ready low until it has done so.
 
 The parser of the netlist drop (SWCHIP_PARSER_DROP, section 9) differs from
-B's parser only in its ingress FIFO, which holds 24 words in the full chip
+B's parser only in its ingress FIFO, which holds 20 words in the full chip
 and 12 in the reduced one instead of 16 and 8. It accepts that many words
 ahead of a stall at its buffer port, and its latencies are those of B's
-parser.
+parser. The FIFO writes the free entry under its write pointer in every
+cycle in which it is not full, as the buffer's input FIFOs of B do, so
+in_valid moves only the pointers.
 
 5.2 Buffer
 ----------
@@ -246,7 +248,7 @@ from the inputs are served in turn. A grant names a ring, and the packet at
 the head of that ring is read out, descriptor row first. A grant FIFO of two
 entries holds grants until the egress lane is free.
 
-Arrangement B adds two register stages to the buffer, because the select
+Arrangement B adds three register stages to the buffer, because the select
 among three inputs missed the banks' write data by 161 ps at the slow corner
 (run B1, section 12). The bank port's inputs (ce, we, address and write row)
 are registered, so a granted write is made in the bank one cycle later, and
@@ -260,6 +262,14 @@ register rather than through the word select. The input FIFOs write the beat
 into the free entry under the write pointer in every cycle in which they are
 not full, and push only moves the pointers. This takes the push enable off
 the entry registers and changes nothing at the ports.
+
+Each input of B also registers every accepted beat (pb_data, pb_last,
+pb_error, pb_desc and pb_tag) at the port and pushes it into its FIFO one
+cycle later, so the port's paths end at one register a bit and not at every
+FIFO entry. The FIFO counts a beat one cycle after it is accepted, so
+pb_ready can fall one cycle later than in A. It holds BUFFER_FIFO_DEPTH + 1
+beats and lowers pb_ready at BUFFER_FIFO_DEPTH, and the extra entry takes
+the beat in flight. A beat reaches the banks one cycle later than in A.
 
 The egress timing of both arrangements is listed below, with out_ready
 held high and a grant waiting. Cycles are clk_root cycles, and n is the
@@ -542,7 +552,7 @@ CLASS_W                 2       1         Class bits, top of the flow field
 SEQ_W                   16      8         Sequence number
 COUNT_W                 32      12        Word count
 TAG_W                   16      8         Check tag
-PARSER_FIFO_DEPTH       16      8         Parser ingress FIFO, in words (24
+PARSER_FIFO_DEPTH       16      8         Parser ingress FIFO, in words (20
                                           and 12 in the drop)
 BUFFER_FIFO_DEPTH       5       2         Buffer input FIFO, in beats
 HEAD_DEPTH              5       1         Scheduler head registers per queue
@@ -638,7 +648,7 @@ reduced B       Icarus    8 words     test_bench            16,393
 reduced B drop  Icarus    12 words    test_bench            16,348
 full A          Icarus    16 words    rtl                   15,878
 full B          Verilator 16 words    rtl                   15,964
-full B drop     Verilator 24 words    rtl                   16,078
+full B drop     Verilator 20 words    rtl                   16,078
 =============== ========= =========== ===================== =========
 
 The testbench uses its own models of the fakeram macros (tb/fakeram_models.sv)

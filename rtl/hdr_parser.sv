@@ -75,7 +75,7 @@ module hdr_parser
 
   assign in_ready = fifo_ready & ~sweep & `SWCHIP_RESET_N;
 
-  swchip_fifo #(.WIDTH(DATA_W + 2), .DEPTH(FIFO_DEPTH)) u_ingress (
+  swchip_fifo #(.WIDTH(DATA_W + 2), .DEPTH(FIFO_DEPTH), .FREE_WRITE(PARSER_FREE_WRITE)) u_ingress (
     .clk       (clk),
     .clear     (!`SWCHIP_RESET_N),
     .push      (in_valid & in_ready),

@@ -52,6 +52,15 @@ package swchip_pkg;
   localparam int SRAM_BITS         = 32;
 `endif
 
+  // The drop's parser writes the free entry of its deeper ingress FIFO in
+  // every cycle, so that the input's valid drives the pointers only and
+  // not the enable of every entry.
+`ifdef SWCHIP_PARSER_DROP
+  localparam bit PARSER_FREE_WRITE = 1'b1;
+`else
+  localparam bit PARSER_FREE_WRITE = 1'b0;
+`endif
+
   // The flow tables and the data banks are fakeram7_64x21 macros in the
   // reduced chip and fakeram7_256x32 in the full one; hdr_parser and
   // pkt_buffer pick the master by the same define. The reduced chip's
