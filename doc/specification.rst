@@ -469,9 +469,9 @@ The merge cost is the sum of:
   every pair.
 
 The pair weights come from the worst setup slack ``s`` between the two
-partitions at the slow corner in any mode, timed on the placed database with
-ideal clocks before the trunk exists (one OpenROAD session per mode): a pair
-weighs ``max(0.1 T - s, 0.05 T)``, summed over both directions, and a pair with
+partitions (section 5.5) at the slow corner in any mode, timed on the placed
+database with ideal clocks before the trunk exists (one OpenROAD session per
+mode): a pair weighs ``max(0.1 T - s, 0.05 T)``, summed over both directions, and a pair with
 no path between its partitions weighs nothing. A divider's clock pin and a
 merge mux input stand for the partitions behind the mux, and a top-level
 register for none. Where no pair has a path, every pair of partition leaves
@@ -522,6 +522,22 @@ would end over the target slew at the slow corner and more than 1 ps
 (``DETOUR_SLEW_MARGIN_PS``) slower than its timed edge. A move is rejected
 when it creates an inter-partition hold violation in any mode or corner, or
 moves another mode's arrival.
+
+The setup and hold slack of an ordered pair of partition instances is the
+least slack of the pair's first paths, queried once for each pair and check
+from the launching instance's clock pin to the capturing instance's input
+pins (setup on late paths, hold on early ones). A first path is the worst
+path that the timer keeps from that launch at an endpoint, with its own
+clock pessimism removal. A path that runs through another partition's
+combinational arc counts for the partition that launched it, and a path
+launched by a top-level register counts for no pair. A pair with no path of
+either check has no slack. The pairs are not read from one query of all
+launches into an input pin, because the worst path there can come from
+another launch (a reset synchronizer whose path runs through the launching
+partition's combinational arc), and a later path that enumeration gives
+behind it can lose its clock pessimism removal or be dropped. On the full
+chip's routed database such later paths read four test-mode setup slacks
+79.8 ps low at the slow corner.
 
 Once every mode and corner is within the bound and the worst inter-partition
 setup slack is below the setup guard G (``balance.setup_guard_ps``), a round
@@ -1302,9 +1318,11 @@ mode, corner    Names
 pins            ``{"pin", "arrival_ps", "slew_ps"}`` at every leaf and
                 trunk cell input, rise, late, from the root net's driver
                 output
-paths           Worst inter-partition ``{"from", "to", "setup_ps",
-                "hold_ps"}`` per ordered pair of instances, named as the
-                database names them (``g_parser\[1\].u_parser``)
+paths           ``{"from", "to", "setup_ps", "hold_ps"}`` for every
+                ordered pair of partition instances with a path (section
+                5.5), named as the database names them
+                (``g_parser\[1\].u_parser``). A check without a path is
+                ``null``
 electrical      Slew, capacitance and fanout violations on trunk nets
 =============== ==============================================================
 
@@ -1314,8 +1332,9 @@ electrical      Slew, capacitance and fanout violations on trunk nets
 Written by one session per mode at the slow corner on the placed database,
 with ideal clocks and the corner's derates, before the trunk is planned.
 Its ``mode``, ``corner`` and ``paths`` fields are those of
-``cuamba-timing/1``; instances are named as the database names them, with
-the brackets of generated names escaped.
+``cuamba-timing/1``, and each pair's slacks come from the same queries per
+ordered pair (section 5.5). Instances are named as the database names them,
+with the brackets of generated names escaped.
 
 8.5 Edits, ``cuamba-edits/1``
 -----------------------------
