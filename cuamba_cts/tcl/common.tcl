@@ -467,87 +467,76 @@ proc cuamba::legalize {names} {
 # ------------------------------------------------------------------
 # Worst inter-partition paths
 # ------------------------------------------------------------------
-# The worst setup and hold slack of the paths from each partition instance
-# to each other one, as a list of JSON objects (from, to, setup_ps,
-# hold_ps). A path launches at the first register clock pin of its pin
-# list, and only paths between two partition instances count.
+# Setup and hold slack of each ordered pair of partition instances that
+# has a path, as a list of JSON objects (from, to, setup_ps, hold_ps).
+#
+# Each pair is queried on its own, from the launching instance's clock pin
+# to the capturing instance's input pins, and only the first path of each
+# endpoint is read. Paths enumerated into one input pin behind a worse path
+# from another launch can lose their clock pessimism removal or be dropped.
 #
 # The database escapes the brackets of a generated instance name
-# (g_parser\[1\].u_parser), and OpenSTA's full names do not, so a launch
-# instance is looked up by its name without escapes and recorded by its
-# database name, as every other record names it.
+# (g_parser\[1\].u_parser), and every record names an instance that way.
 proc cuamba::partition_paths {session} {
   set block $::cuamba::block
   set partitions [dict create]
-  set by_plain [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[lsearch -exact [dict get $session partitions] $master] >= 0} {
       dict set partitions [$inst getName] $master
-      dict set by_plain [string map {\\ {}} [$inst getName]] [$inst getName]
     }
   }
-  set worst [dict create]
-  foreach {capture master} $partitions {
+
+  # Launch clock pins and capture input pins
+  set clock_pins [dict create]
+  set input_pins [dict create]
+  foreach {name master} $partitions {
     set clock_pin [dict get [dict get $session clock_pins] $master]
-    foreach iterm [[$block findInst $capture] getITerms] {
+    set inputs {}
+    foreach iterm [[$block findInst $name] getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getIoType] != "INPUT" || [$mterm getName] == $clock_pin} {
+      if {[$iterm getNet] == "NULL" || [$mterm getIoType] != "INPUT"} {
         continue
       }
-      if {[$iterm getNet] == "NULL"} {
+      if {[$mterm getName] == $clock_pin} {
+        dict set clock_pins $name [get_pins "$name/$clock_pin"]
+      } else {
+        lappend inputs [get_pins "$name/[$mterm getName]"]
+      }
+    }
+    dict set input_pins $name $inputs
+  }
+
+  # One query per ordered pair and check
+  set path_records {}
+  foreach launch [lsort [dict keys $clock_pins]] {
+    foreach capture [lsort [dict keys $input_pins]] {
+      if {$capture == $launch || [dict get $input_pins $capture] == {}} {
         continue
       }
-      set pin "$capture/[$mterm getName]"
+      set slacks [dict create setup null hold null]
       foreach {check delay} {setup max hold min} {
-        set ends [find_timing_paths -to [get_pins $pin] -path_delay $delay \
-                    -group_path_count 1000 -endpoint_path_count 1000 \
-                    -unique_paths_to_endpoint]
+        set ends [find_timing_paths -from [dict get $clock_pins $launch] \
+                    -to [dict get $input_pins $capture] -path_delay $delay \
+                    -group_path_count 1 -endpoint_path_count 1]
+        set worst ""
         foreach end $ends {
-          # Path pins run from the endpoint back to the clock source. The
-          # launch is the first register clock pin, and the pins behind it
-          # are not queried, since the property crashes on a port.
-          set launch ""
-          foreach path_pin [[$end path] pins] {
-            if {[get_property $path_pin is_register_clock]} {
-              set launch [get_full_name [sta::Pin_instance $path_pin]]
-              break
-            }
-          }
-          if {![dict exists $by_plain $launch]} {
-            continue
-          }
-          set launch [dict get $by_plain $launch]
-          if {$launch == $capture} {
-            continue
-          }
           set slack [sta::time_sta_ui [$end slack]]
-          set key [list $launch $capture $check]
-          if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
-            dict set worst $key $slack
+          if {$worst == "" || $slack < $worst} {
+            set worst $slack
           }
         }
+        if {$worst != ""} {
+          dict set slacks $check [cuamba::jnum $worst 3]
+        }
       }
+      if {[dict get $slacks setup] == "null" && [dict get $slacks hold] == "null"} {
+        continue
+      }
+      lappend path_records [cuamba::jobject \
+        from [cuamba::jstr $launch] to [cuamba::jstr $capture] \
+        setup_ps [dict get $slacks setup] hold_ps [dict get $slacks hold]]
     }
-  }
-  set pairs [dict create]
-  foreach key [dict keys $worst] {
-    dict set pairs [lrange $key 0 1] 1
-  }
-  set path_records {}
-  foreach pair [lsort [dict keys $pairs]] {
-    lassign $pair launch capture
-    set setup null
-    set hold null
-    if {[dict exists $worst [list $launch $capture setup]]} {
-      set setup [cuamba::jnum [dict get $worst [list $launch $capture setup]] 3]
-    }
-    if {[dict exists $worst [list $launch $capture hold]]} {
-      set hold [cuamba::jnum [dict get $worst [list $launch $capture hold]] 3]
-    }
-    lappend path_records [cuamba::jobject \
-      from [cuamba::jstr $launch] to [cuamba::jstr $capture] \
-      setup_ps $setup hold_ps $hold]
   }
   return $path_records
 }
