@@ -37,3 +37,4 @@ the repository.
 | [2026-12-24-judge-reference-register.md](2026-12-24-judge-reference-register.md) | The judge's new port reference register on release 1.1's baseline and cuamba results | Every existing figure equal to the release's; func fast references g_parser[0] entry[0][55] (331.4 ps late) in the baseline and g_buffer[1] entry[2][55] (477.7 ps) in release 1.1, as read in scratch sessions; the pick changes partition from corner to corner |
 | [2026-12-24-known-issue-histories.md](2026-12-24-known-issue-histories.md) | Histories of README known issues whose runs have no record of their own: CI time of five clean clones on 23 and 24 December | Every clone passed; 22.3 minutes unloaded at 9e39b4c, over the twenty, and 22.4 to 40.7 minutes beside other runs |
 | [2026-12-24-arrangement-b-reset-and-drop.md](2026-12-24-arrangement-b-reset-and-drop.md) | B rebuilt with a reset stage in each partition and new packet buffer stages; the parser drop (24-word ingress FIFO) hardened in B's outline; baselines at depths 2 and 3 | Reset off the WNS; A's netlists unchanged; window missed (B -209.2 ps at depth 2, drop -176.0 and -203.8 ps); buffer -51.5 ps, third attempt -17.5 ps with a fast hold miss; drop parser -44.0 ps; not frozen |
+| [2026-12-24-pair-queries.md](2026-12-24-pair-queries.md) | The tool's pair timing queried per ordered pair, old and new queries on run 19's routed and placed databases, two small-case tests | Nine test-mode setup slacks 4.5 to 79.8 ps higher on the routed database, every func and hold slack and the pairs sessions unchanged; both tests failed on the old query; the pair queries of a session 1.8 to 2.3 s against 9.6 to 28.4 s |
