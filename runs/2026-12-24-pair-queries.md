@@ -95,6 +95,10 @@ The pair queries of one session took the times below (one thread, s).
 | Old query | 13.3 | 28.4 | 9.6 | 19.8 |
 | New query | 2.3 | 1.8 | 1.9 | 2.2 |
 
+The small case's build with the old and the new query (5.0 and 5.1
+minutes on two cores) wrote the same change list and report byte for byte,
+and the same pair records in all 20 timing files of its five rounds.
+
 ## Not checked
 
 No full-size build, refine or judge was run with the new query, on
