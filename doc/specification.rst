@@ -471,8 +471,8 @@ The merge cost is the sum of:
 The pair weights come from the worst setup slack ``s`` between the two
 partitions (section 5.5) at the slow corner in any mode, timed on the placed
 database with ideal clocks before the trunk exists (one OpenROAD session per
-mode): a pair weighs ``max(0.1 T - s, 0.05 T)``, summed over both directions, and a pair with
-no path between its partitions weighs nothing. A divider's clock pin and a
+mode): a pair weighs ``max(0.1 T - s, 0.05 T)``, summed over both directions,
+and a pair with no path between its partitions weighs nothing. A divider's clock pin and a
 merge mux input stand for the partitions behind the mux, and a top-level
 register for none. Where no pair has a path, every pair of partition leaves
 weighs 1. The effect is that delay which balances a generated clock, or a
