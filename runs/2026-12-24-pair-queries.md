@@ -99,8 +99,19 @@ The small case's build with the old and the new query (5.0 and 5.1
 minutes on two cores) wrote the same change list and report byte for byte,
 and the same pair records in all 20 timing files of its five rounds.
 
+## Full-size rerun of arrangement A
+
+`make cuamba judge_cuamba VARIANT=full` then ran with the new query on a
+copy of run 19's partitions and start database (commit 2c5f519 rebased on
+867a364, five cores for the tool and the flow, three for the judge, beside
+B's hardening runs). The build, the flow and refine wrote the same change
+list, plan, prediction, report and trunk as run 19, byte for byte, and only
+the session logs' timing files differ. The judge's comparison against run
+19's baseline and noise run is equal to run 19's in every figure, so no bar
+of A is lost: 20 of 22 met, with setup WNS at the fast and typical corners
+(400.554 and 282.367 ps) still missed.
+
 ## Not checked
 
-No full-size build, refine or judge was run with the new query, on
-arrangement A or B. The comparison reads one routed database, and a build
-whose place-stage timing differs could make other choices.
+No run on arrangement B used the new query, since no cuamba-cts command
+has run on B.
