@@ -381,14 +381,13 @@ that holds it is named by its title.
     ps. flow/frozen_b.txt still holds the failed freeze of 23 December.
     Records: "Arrangement B with its reset mended, and the parser drop:
     not frozen", "Arrangement B frozen as a held-out block".
-28. The tool's pair timing keeps the worst path into each partition input
-    pin, so a pair whose paths are hidden there behind a worse path from
-    another launch gets no slack of its own, and later paths are read
-    without clock pessimism removal: on run 15's database five test-mode
-    setup slacks read 13 to 76.5 ps low (func and hold unchanged). Queries
-    per ordered pair mend both, on branch trial/register-windows, and are
-    not on main. Record: "The three missed bars of release 1.0: causes
-    read on run 15, and attempts".
+28. The tool's pair timing was queried per input pin, which hid a pair
+    behind a worse path from another launch and read later paths without
+    clock pessimism removal. It is now queried per ordered pair. On run
+    19's routed database nine test-mode setup slacks read 4.5 to 79.8 ps
+    higher, and a full-size rerun of A with it wrote run 19's change list
+    and judged equal in every figure. The item stays listed because no run
+    on B has used it yet. Record: "Pair timing queried per ordered pair".
 29. Test fast skew in runs 16 and 19 is 34.0 ps against the 36 ps bound, and the
     recovery ceiling (bound less 2 ps) has no margin for coupling on modes
     that a recovery move does not touch, so such a round can be undone by
