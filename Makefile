@@ -20,13 +20,16 @@ export CUAMBA_THREADS ?= 8
 # stand-in's routing and the refine step on it) run in a pytest process of
 # their own, beside the rest; each process builds the small case's trunk in
 # its own scratch folder. The reduced chip's chain is the longest, and
-# starts with them.
+# starts with them. Only the two pytest processes read the small case, so
+# they alone wait for it.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
 
-test: small
+test:
 	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults
 
 test_pytest: test_refined test_rest
+
+test_refined test_rest: small
 
 test_refined:
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
@@ -53,10 +56,8 @@ test_faults:
 # every recorded noise run gave the baseline's figures. Each sub-make gets
 # its own -j, so the chain does not wait for the other tests' job slots.
 # The start database runs with one job, because the flow's synthesis steps
-# read each other's outputs and broke when make ran them side by side. The
-# packet buffer takes longest, so it gets the most cores.
+# read each other's outputs and broke when make ran them side by side.
 CHAIN_KINDS = hdr_parser pkt_buffer out_sched
-CHAIN_CORES_pkt_buffer = 7
 
 test_chain:
 	$(MAKE) --no-print-directory -j 3 $(CHAIN_KINDS:%=chain_partition_%)
@@ -65,9 +66,19 @@ test_chain:
 	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=10 CUAMBA_THREADS=10
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests/chain
 
+# One kind's flow with one job up to its finished database, for the same
+# reason as the start database. The views and the run record read only
+# that database, so they are written side by side. The packet buffer takes
+# longest, so it gets the most cores.
+CHAIN_CORES_hdr_parser = 4
+CHAIN_CORES_pkt_buffer = 7
+CHAIN_CORES_out_sched  = 4
+chain_flow = $(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$(1) VARIANT=reduced \
+  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(CHAIN_CORES_$(1))
+
 chain_partition_%:
-	$(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$* VARIANT=reduced \
-	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(or $(CHAIN_CORES_$*),4) all
+	$(call chain_flow,$*) -j 1 finish
+	$(call chain_flow,$*) -j 2 views record
 
 unit:
 	$(PYTHON) -m pytest -q -m "not openroad" tests/unit
