@@ -58,21 +58,25 @@ test_faults:
 # The start database runs with one job, because the flow's synthesis steps
 # read each other's outputs and broke when make ran them side by side.
 CHAIN_KINDS = hdr_parser pkt_buffer out_sched
+CHAIN_START_CORES = 12
 
 test_chain:
 	$(MAKE) --no-print-directory -j 3 $(CHAIN_KINDS:%=chain_partition_%)
 	$(MAKE) --no-print-directory -j 1 partitions VARIANT=reduced
-	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=8
+	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=$(CHAIN_START_CORES)
 	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=10 CUAMBA_THREADS=10
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests/chain
 
 # One kind's flow with one job up to its finished database, for the same
 # reason as the start database. The views and the run record read only
-# that database, so they are written side by side. The packet buffer takes
-# longest, so it gets the most cores.
+# that database, so they are written side by side. Detailed routing takes
+# most of each kind's time, and it took 1,417, 767 and 564 s of CPU for the
+# packet buffer, the scheduler and the parser, so the cores follow that
+# order. Their sum is over 15, because the kinds route at the same time
+# for only part of the run.
 CHAIN_CORES_hdr_parser = 4
-CHAIN_CORES_pkt_buffer = 7
-CHAIN_CORES_out_sched  = 4
+CHAIN_CORES_pkt_buffer = 10
+CHAIN_CORES_out_sched  = 5
 chain_flow = $(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$(1) VARIANT=reduced \
   PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(CHAIN_CORES_$(1))
 
