@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)
 # 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain ir_drop top_picture_routed
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain chain_baseline chain_cuamba ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -58,14 +58,26 @@ test_faults:
 # The start database runs with one job, because the flow's synthesis steps
 # read each other's outputs and broke when make ran them side by side.
 CHAIN_KINDS = hdr_parser pkt_buffer out_sched
-CHAIN_START_CORES = 12
+CHAIN_START_CORES    = 12
+CHAIN_BASELINE_CORES = 8
+CHAIN_CUAMBA_CORES   = 14
 
 test_chain:
 	$(MAKE) --no-print-directory -j 3 $(CHAIN_KINDS:%=chain_partition_%)
 	$(MAKE) --no-print-directory -j 1 partitions VARIANT=reduced
 	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=$(CHAIN_START_CORES)
-	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=10 CUAMBA_THREADS=10
+	$(MAKE) --no-print-directory -j 2 chain_baseline chain_cuamba
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests/chain
+
+# The cuamba run and its judge end about four minutes after the baseline's,
+# so the baseline runs at a lower priority and takes the cores that the
+# tool's one-thread timing sessions leave idle.
+chain_baseline:
+	nice -n 5 $(MAKE) --no-print-directory -j 1 judge_baseline VARIANT=reduced TOP_CORES=$(CHAIN_BASELINE_CORES)
+
+chain_cuamba:
+	$(MAKE) --no-print-directory -j 1 judge_cuamba VARIANT=reduced TOP_CORES=$(CHAIN_CUAMBA_CORES) \
+	  CUAMBA_THREADS=$(CHAIN_CUAMBA_CORES)
 
 # One kind's flow with one job up to its finished database, for the same
 # reason as the start database. The views and the run record read only
