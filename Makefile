@@ -21,26 +21,31 @@ export CUAMBA_THREADS ?= 8
 # their own, beside the rest; each process builds the small case's trunk in
 # its own scratch folder. The reduced chip's chain is the longest, and
 # starts with them. Only the two pytest processes read the small case, so
-# they alone wait for it.
+# they alone wait for it. The chain sets the time of the whole run, so the
+# other groups run at a lower priority and take the cores that it leaves
+# idle. In earlier CI runs the last of them ended at least 12 minutes
+# before the chain.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
+SIDE_NICE ?=
 
 test:
-	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults
+	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults \
+	  SIDE_NICE="nice -n 5"
 
 test_pytest: test_refined test_rest
 
 test_refined test_rest: small
 
 test_refined:
-	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
+	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
 
 test_rest:
-	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
+	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
 
 test_bench:
-	tb/run.sh reduced A icarus
-	tb/run.sh reduced B icarus
-	tb/run.sh reduced B icarus drop
+	$(SIDE_NICE) tb/run.sh reduced A icarus
+	$(SIDE_NICE) tb/run.sh reduced B icarus
+	$(SIDE_NICE) tb/run.sh reduced B icarus drop
 
 # Arrangement A's partition netlists, which B's changes of the shared RTL
 # must leave as they were hardened
@@ -48,7 +53,7 @@ netlists_a:
 	$(PYTHON) flow/netlist_hash.py check
 
 test_faults:
-	cd faults && $(PYTHON) run.py
+	cd faults && $(SIDE_NICE) $(PYTHON) run.py
 
 # The reduced chip through the whole chain: the partitions side by side,
 # the start database, the stock baseline and the cuamba run, each judged
