@@ -62,8 +62,11 @@ test_faults:
 # its own -j, so the chain does not wait for the other tests' job slots.
 # The start database runs with one job, because the flow's synthesis steps
 # read each other's outputs and broke when make ran them side by side.
+# The cores set only the run time: every partition and top database, the
+# views, the change list and the judged figures came out the same with 1
+# or 2 cores per kind and 2 to 4 per top as with 4 to 10.
 CHAIN_KINDS = hdr_parser pkt_buffer out_sched
-CHAIN_START_CORES    = 12
+CHAIN_START_CORES    = 8
 CHAIN_BASELINE_CORES = 8
 CHAIN_CUAMBA_CORES   = 14
 
