@@ -34,9 +34,8 @@ detailed routing ran 312 s at 454% CPU on 7 threads (1,417 s of CPU),
 the scheduler's 260 s at 294% on 4 (767 s) and the parser's 206 s at 274%
 on 4 (564 s), while the other test groups ran beside them. Run 14a had
 hardened the same partitions, 5 cores each, in 5.7 minutes with nothing
-beside them, on an earlier machine. The
-start database's placement (3_3_place_gp) ran at 270% on 8 threads. The
-baseline's branch (tree 14 s, routing 234 s, final report 51 s, judge 23
+beside them, on an earlier machine. The start database's placement
+(3_3_place_gp) ran at 270% on 8 threads. The baseline's branch (tree 14 s, routing 234 s, final report 51 s, judge 23
 s) ended 4 min 16 s before the cuamba judge. Its detailed routing (205 s
 at 770%) ran beside the cuamba build. The cuamba routing's detailed pass
 took 101 s at 814% on 10 threads (822 s of CPU).
@@ -82,8 +81,9 @@ The baseline at nice 5 ended 9.8 minutes before the cuamba judge. Every
 stage's database of the three partitions, the start database, the
 baseline and the cuamba run has the sha1 of the clone of 9e39b4c that the
 flow's logs print. The final databases, the partition views, the trunk
-database, the change list and the final netlist have its SHA-256. The SPEF files differ only in their date lines, and both judges'
-figures are equal in every number. The flow and the tool therefore give
+database, the change list and the final netlist have its SHA-256. The
+SPEF files differ only in their date lines, and both judges' figures are
+equal in every number. The flow and the tool therefore give
 the same result on 1 or 2 cores per partition and 2 or 4 per top as on 4
 to 10, and the cores set only the run time. The start database's placement
 took 137 s on 4 cores against 135 s on 8 in the clone, so it stays at 8.
