@@ -36,5 +36,5 @@ the repository.
 | [2026-12-24-release-1.1.md](2026-12-24-release-1.1.md) | Release 1.1: `make full` on a fresh clone of 6d7ac15 with an empty build folder on a new machine (run 19) | Every judged figure equal to run 16's, 20 of 22 bars; replay with no difference; `make full` exits 2 on the baseline's electrical sign-off (known issue 6) |
 | [2026-12-24-judge-reference-register.md](2026-12-24-judge-reference-register.md) | The judge's new port reference register on release 1.1's baseline and cuamba results | Every existing figure equal to the release's; func fast references g_parser[0] entry[0][55] (331.4 ps late) in the baseline and g_buffer[1] entry[2][55] (477.7 ps) in release 1.1, as read in scratch sessions; the pick changes partition from corner to corner |
 | [2026-12-24-known-issue-histories.md](2026-12-24-known-issue-histories.md) | Histories of README known issues whose runs have no record of their own: CI time of five clean clones on 23 and 24 December | Every clone passed; 22.3 minutes unloaded at 9e39b4c, over the twenty, and 22.4 to 40.7 minutes beside other runs |
-| [2026-12-24-ci-critical-path.md](2026-12-24-ci-critical-path.md) | The reduced chain's critical path read from two CI clones; the chain once on four cores with the new core counts' Makefile | Packet buffer routing, start database and cuamba run set the 22.3 minutes; cores moved to the critical stages and the rest at nice 5; the 4-core run gave every database and judged figure of the clone; idle CI estimated at 19.0 to 20.9 minutes, not measured |
+| [2026-12-24-ci-critical-path.md](2026-12-24-ci-critical-path.md) | The reduced chain's critical path read from two CI clones; the chain once on four cores with the changed Makefile | Packet buffer routing, start database and cuamba run set the 22.3 minutes; cores moved to the critical stages and the rest at nice 5; the 4-core run gave every database and judged figure of the clone; idle CI estimated at 19.0 to 20.9 minutes, not measured |
 | [2026-12-24-arrangement-b-reset-and-drop.md](2026-12-24-arrangement-b-reset-and-drop.md) | B rebuilt with a reset stage in each partition and new packet buffer stages; the parser drop (24-word ingress FIFO) hardened in B's outline; baselines at depths 2 and 3 | Reset off the WNS; A's netlists unchanged; window missed (B -209.2 ps at depth 2, drop -176.0 and -203.8 ps); buffer -51.5 ps, third attempt -17.5 ps with a fast hold miss; drop parser -44.0 ps; not frozen |
