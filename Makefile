@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)
 # 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain ir_drop top_picture_routed
+.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain chain_baseline chain_cuamba ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -20,24 +20,32 @@ export CUAMBA_THREADS ?= 8
 # stand-in's routing and the refine step on it) run in a pytest process of
 # their own, beside the rest; each process builds the small case's trunk in
 # its own scratch folder. The reduced chip's chain is the longest, and
-# starts with them.
+# starts with them. Only the two pytest processes read the small case, so
+# they alone wait for it. The chain sets the time of the whole run, so the
+# other groups run at a lower priority and take the cores that it leaves
+# idle. In earlier CI runs the last of them ended at least 12 minutes
+# before the chain.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
+SIDE_NICE ?=
 
-test: small
-	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults
+test:
+	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults \
+	  SIDE_NICE="nice -n 5"
 
 test_pytest: test_refined test_rest
 
+test_refined test_rest: small
+
 test_refined:
-	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
+	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
 
 test_rest:
-	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
+	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
 
 test_bench:
-	tb/run.sh reduced A icarus
-	tb/run.sh reduced B icarus
-	tb/run.sh reduced B icarus drop
+	$(SIDE_NICE) tb/run.sh reduced A icarus
+	$(SIDE_NICE) tb/run.sh reduced B icarus
+	$(SIDE_NICE) tb/run.sh reduced B icarus drop
 
 # Arrangement A's partition netlists, which B's changes of the shared RTL
 # must leave as they were hardened
@@ -45,7 +53,7 @@ netlists_a:
 	$(PYTHON) flow/netlist_hash.py check
 
 test_faults:
-	cd faults && $(PYTHON) run.py
+	cd faults && $(SIDE_NICE) $(PYTHON) run.py
 
 # The reduced chip through the whole chain: the partitions side by side,
 # the start database, the stock baseline and the cuamba run, each judged
@@ -53,21 +61,48 @@ test_faults:
 # every recorded noise run gave the baseline's figures. Each sub-make gets
 # its own -j, so the chain does not wait for the other tests' job slots.
 # The start database runs with one job, because the flow's synthesis steps
-# read each other's outputs and broke when make ran them side by side. The
-# packet buffer takes longest, so it gets the most cores.
+# read each other's outputs and broke when make ran them side by side.
+# The cores set only the run time: every partition and top database, the
+# views, the change list and the judged figures came out the same with 1
+# or 2 cores per kind and 2 to 4 per top as with 4 to 10.
 CHAIN_KINDS = hdr_parser pkt_buffer out_sched
-CHAIN_CORES_pkt_buffer = 7
+CHAIN_START_CORES    = 8
+CHAIN_BASELINE_CORES = 8
+CHAIN_CUAMBA_CORES   = 14
 
 test_chain:
 	$(MAKE) --no-print-directory -j 3 $(CHAIN_KINDS:%=chain_partition_%)
 	$(MAKE) --no-print-directory -j 1 partitions VARIANT=reduced
-	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=8
-	$(MAKE) --no-print-directory -j 2 judge_baseline judge_cuamba VARIANT=reduced TOP_CORES=10 CUAMBA_THREADS=10
+	$(MAKE) --no-print-directory -j 1 top_place VARIANT=reduced TOP_CORES=$(CHAIN_START_CORES)
+	$(MAKE) --no-print-directory -j 2 chain_baseline chain_cuamba
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests/chain
 
+# The cuamba run and its judge end about four minutes after the baseline's,
+# so the baseline runs at a lower priority and takes the cores that the
+# tool's one-thread timing sessions leave idle.
+chain_baseline:
+	nice -n 5 $(MAKE) --no-print-directory -j 1 judge_baseline VARIANT=reduced TOP_CORES=$(CHAIN_BASELINE_CORES)
+
+chain_cuamba:
+	$(MAKE) --no-print-directory -j 1 judge_cuamba VARIANT=reduced TOP_CORES=$(CHAIN_CUAMBA_CORES) \
+	  CUAMBA_THREADS=$(CHAIN_CUAMBA_CORES)
+
+# One kind's flow with one job up to its finished database, for the same
+# reason as the start database. The views and the run record read only
+# that database, so they are written side by side. Detailed routing takes
+# most of each kind's time, and it took 1,417, 767 and 564 s of CPU for the
+# packet buffer, the scheduler and the parser, so the cores follow that
+# order. Their sum is over 15, because the kinds route at the same time
+# for only part of the run.
+CHAIN_CORES_hdr_parser = 4
+CHAIN_CORES_pkt_buffer = 10
+CHAIN_CORES_out_sched  = 5
+chain_flow = $(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$(1) VARIANT=reduced \
+  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(CHAIN_CORES_$(1))
+
 chain_partition_%:
-	$(MAKE) --no-print-directory -f flow/partition/Makefile KIND=$* VARIANT=reduced \
-	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(or $(CHAIN_CORES_$*),4) all
+	$(call chain_flow,$*) -j 1 finish
+	$(call chain_flow,$*) -j 2 views record
 
 unit:
 	$(PYTHON) -m pytest -q -m "not openroad" tests/unit
