@@ -14,6 +14,7 @@ from pathlib import Path
 
 from . import __version__
 from . import config as configuration
+from . import eco_checks
 from . import embed as embedding
 from . import liberty
 from . import merge as merging
@@ -198,9 +199,9 @@ def read_design(inputs, path):
     return design
 
 
-def read_libraries(inputs):
+def read_libraries(inputs, extra=()):
     config = inputs.config
-    needed = set(config.trunk.buffers) | set(config.trunk.delay_cells)
+    needed = set(config.trunk.buffers) | set(config.trunk.delay_cells) | set(extra)
     needed |= {sink["master"] for sink in inputs.sinks if sink["kind"] != "partition"}
     for mux in config.clocks.merges:
         block = inputs.blocks.get(mux.instance)
@@ -920,9 +921,53 @@ def command_replay(args):
     return 0
 
 
+def eco_inputs(args, openroad, scratch):
+    """Reads and checks every input of eco in a scratch folder, before anything is written."""
+    eco_checks.options(args)
+    config = configuration.load(args.config, database=args.database, output=args.output)
+    previous = eco_checks.refined_output(args.previous, "--previous")
+    rebuild = eco_checks.refined_output(args.rebuild, "--rebuild", needs_plan=True)
+    trunk = eco_checks.read_json(previous / "trunk.json", "--previous")
+    report = eco_checks.read_json(previous / "report.json", "--previous", reporting.REPORT_FORMAT)
+    eco_checks.report_rows(previous / "report.json", report, trunk, config.mode_names,
+                           config.corner_names)
+    inputs = read_views(config)
+
+    database = Path(args.database)
+    design_json = scratch / "design.json"
+    openroad.dump_design(config, database, design_json, probe=False)
+    design = json.loads(design_json.read_text())
+    eco_checks.trunk_matches(previous / "trunk.def", design, database)
+    _check_routes(openroad, config, database, scratch / "routes" / "given.json", given=True)
+    eco_checks.abstracts(config, design, database)
+    masters = eco_checks.masters_present(config, design, database)
+
+    # The trunk rule's parasitics come from the build's probe, as in refine
+    inputs.design = design
+    built = eco_checks.read_json(previous / "design.json", "--previous")
+    inputs.design["layers"] = built["layers"]
+    inputs.design_file = str(design_json)
+    for block in design.get("blocks", []):
+        inputs.blocks[block["name"]] = block
+    root_master = design.get("root", {}).get("master")
+    read_libraries(inputs, extra=masters + ([root_master] if root_master else []))
+    build_site_map(inputs)
+    return config, inputs, previous, rebuild, trunk, report
+
+
 def command_eco(args):
-    configuration.load(args.config)
-    raise InputError(args.config, "eco", "not supported in this release")
+    openroad = _openroad()
+    scratch = Path(tempfile.mkdtemp(prefix="cuamba-eco-"))
+    try:
+        eco_inputs(args, openroad, scratch)
+    except BaseException as error:
+        if _is_session_error(error):
+            error.moved(scratch, scratch)
+        else:
+            shutil.rmtree(scratch, ignore_errors=True)
+        raise
+    shutil.rmtree(scratch, ignore_errors=True)
+    raise CuambaError(f"{args.config}: eco: inputs accepted, but the rebalancing is not built yet")
 
 
 # ------------------------------------------------------------------
@@ -972,8 +1017,13 @@ def parser():
     replay.add_argument("--output", required=True, help="database to write")
     replay.add_argument("--compare", help="reference database")
 
-    eco = commands.add_parser("eco", help="not supported in this release")
+    eco = commands.add_parser("eco", help="rebalance a refined trunk for new partition views")
     eco.add_argument("--config", required=True)
+    eco.add_argument("--previous", help="refined build output whose trunk the database holds")
+    eco.add_argument("--database", help="that output's routed and extracted top level")
+    eco.add_argument("--spef", help="its parasitics")
+    eco.add_argument("--rebuild", help="refined output of a full build on the new views")
+    eco.add_argument("--output", help="output folder, neither the previous nor the rebuild one")
     return top
 
 

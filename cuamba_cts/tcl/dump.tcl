@@ -245,8 +245,14 @@ foreach bterm [$root_net getBTerms] {
                                         [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+set root_master null
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set root_master [cuamba::jstr [[[$iterm getInst] getMaster] getName]]
+  }
+}
 set root [cuamba::jobject net [cuamba::jstr $root_name] driver $driver \
-            location $driver_location]
+            location $driver_location master $root_master]
 
 set divider_pins [dict create]
 foreach divider [dict get $session dividers] {
@@ -309,6 +315,59 @@ foreach net $sink_nets {
 }
 
 # ------------------------------------------------------------------
+# Partition masters, trunk cells and nets, library cells
+# ------------------------------------------------------------------
+set masters {}
+set library_cells {}
+foreach lib [$cuamba::db getLibs] {
+  foreach master [$lib getMasters] {
+    lappend library_cells [$master getName]
+    if {![$master isBlock] || [lsearch -exact $partition_masters [$master getName]] < 0} {
+      continue
+    }
+    set pins {}
+    foreach mterm [$master getMTerms] {
+      set shapes {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer == "NULL"} {
+            continue
+          }
+          set values [list [cuamba::jstr [$layer getName]]]
+          foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            lappend values [cuamba::jnum [cuamba::um $value]]
+          }
+          lappend shapes [cuamba::jlist $values]
+        }
+      }
+      lappend pins [$mterm getName] [cuamba::jlist $shapes]
+    }
+    lappend masters [$master getName] [cuamba::jobject \
+      size [cuamba::jlist [list [cuamba::jnum [cuamba::um [$master getWidth]]] \
+                                [cuamba::jnum [cuamba::um [$master getHeight]]]]] \
+      pins [cuamba::jobject {*}$pins]]
+  }
+}
+
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if {![string match cuamba_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend trunk_cells [cuamba::jobject \
+    name [cuamba::jstr [$inst getName]] \
+    master [cuamba::jstr [[$inst getMaster] getName]] \
+    location [cuamba::jlist [list $x $y]] \
+    orient [cuamba::jstr [$inst getOrient]]]
+}
+set trunk_net_pins {}
+foreach name [cuamba::trunk_nets $session] {
+  lappend trunk_net_pins $name [cuamba::jstrings [cuamba::net_terms [$block findNet $name]]]
+}
+
+# ------------------------------------------------------------------
 # Output
 # ------------------------------------------------------------------
 set die [$block getDieArea]
@@ -327,5 +386,9 @@ set design [cuamba::jobject \
   sinks [cuamba::jlist $sinks] \
   merges [cuamba::jlist $merges] \
   layers [cuamba::jlist $layers] \
+  masters [cuamba::jobject {*}$masters] \
+  trunk_cells [cuamba::jlist $trunk_cells] \
+  trunk_nets [cuamba::jobject {*}$trunk_net_pins] \
+  library_cells [cuamba::jstrings [lsort -unique $library_cells]] \
   dont_touch [cuamba::jstrings [lsort [concat [dict keys $dont_touch_nets] [dict keys $dont_touch_cells]]]]]
 cuamba::write_text [dict get $session out_json] "$design\n"
