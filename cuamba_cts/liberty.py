@@ -178,6 +178,11 @@ class Cell:
         except KeyError:
             raise MissingCell(self.source, f"{self.name}/{pin}", "pin not in Liberty") from None
 
+    def max_capacitance(self, pin=None):
+        """Largest load of an output pin in fF, or None where the Liberty gives none."""
+        pin = pin or self.output_pin
+        return self.pins.get(pin, {}).get("max_capacitance")
+
     def arc(self, from_pin=None, to_pin=None):
         if from_pin is None and to_pin is None:
             if self._default is None:
@@ -310,6 +315,8 @@ def _build_cell(name, source, text):
         direction = pin.attrs.get("direction", "")
         cap = pin.attrs.get("capacitance", pin.attrs.get("rise_capacitance", 0.0))
         pins[pin_name] = {"direction": direction, "capacitance": float(cap) * source.cap_scale}
+        if "max_capacitance" in pin.attrs:
+            pins[pin_name]["max_capacitance"] = float(pin.attrs["max_capacitance"]) * source.cap_scale
         if direction != "output":
             continue
         for timing in pin.children("timing"):

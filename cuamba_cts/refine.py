@@ -739,7 +739,8 @@ class Planner:
             width = self.tech.area(element["master"]) / self.site_map.row_height
             self.site_map.occupy(spot[0], spot[1], width)
             self.edits.append({"op": "move", "instance": target,
-                               "location": [round(spot[0], 4), round(spot[1], 4)]})
+                               "location": [round(spot[0], 4), round(spot[1], 4)],
+                               "detour_um": round(added, 3)})
             element["location"] = [round(centre[0], 4), round(centre[1], 4)]
             element["kind"] = "detour"
             element["detour_um"] = round(element.get("detour_um", 0.0) + added, 3)
@@ -980,6 +981,10 @@ def _counters(trunk):
         match = pattern.match(name)
         if match:
             counters[match.group(1)] = max(counters[match.group(1)], int(match.group(2)))
+    # an eco keeps the numbers of removed cells and nets, which are never given again
+    for prefix, number in trunk.get("counters", {}).items():
+        if prefix in counters:
+            counters[prefix] = max(counters[prefix], int(number))
     return counters
 
 

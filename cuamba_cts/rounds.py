@@ -16,7 +16,33 @@ from .errors import CuambaError
 MAX_ROUNDS = 6
 MAX_REJECTIONS = 3
 
+# Stages that edit the flow's routed database, whose SPEF holds every net
+ROUTED_STAGES = ("final", "eco", "eco_final")
+
 Rejection = namedtuple("Rejection", "moves reason leg details")
+
+
+class RoundState:
+    """Where the rounds of a stage stand: the kept timing and what the rounds so far left."""
+
+    def __init__(self, timings, analysis, database, spef=None):
+        self.timings = timings
+        self.analysis = analysis
+        self.database = database
+        self.spef = spef
+        self.number = 0
+        self.rejections = 0
+        self.applied = False
+        self.banned = {}
+        self.held = {}
+        self.reasons = {}
+
+
+def stage_files(stage):
+    """Database and SPEF that an edit session of the stage writes."""
+    if stage in ROUTED_STAGES:
+        return f"{stage}.odb", f"{stage}.spef"
+    return "trunk.odb", "trunk.spef"
 
 
 # ------------------------------------------------------------------
@@ -56,8 +82,7 @@ def _write_json(path, data):
 
 def round_files(work, stage):
     """Files that an edit session of the stage replaces in the work folder."""
-    names = ["changes.tcl", "trunk.def"]
-    names += ["final.odb", "final.spef"] if stage == "final" else ["trunk.odb", "trunk.spef"]
+    names = ["changes.tcl", "trunk.def"] + list(stage_files(stage))
     return [work / name for name in names]
 
 
@@ -161,24 +186,31 @@ def check_round(inputs, trunk, planner, timings, after_timings, analysis):
 # Rounds
 # ------------------------------------------------------------------
 
-def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
+def refine_rounds(inputs, trunk, session, work, database, stage, spef=None, state=None,
+                  planner=None, setup=True):
+    """Refine rounds of a stage. state, where given, continues the rounds of
+    another planner in the same stage, and planner replaces refine.Planner;
+    setup=False leaves out setup recovery."""
     config = inputs.config
     bound = config.balance.bound_ps
     modes, corners = config.mode_names, config.corner_names
-    reasons = {}
-    applied = False
-    banned = {}
-    held = {}
-    rejections = 0
-    number = 0
-    timings = time_database(session, config, database, work / "timing" / f"{stage}_0", spef)
-    analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
-    while number < MAX_ROUNDS:
+    make = planner or refining.Planner
+    if state is None:
+        timings = time_database(session, config, database, work / "timing" / f"{stage}_0", spef)
+        analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
+        state = RoundState(timings, analysis, database, spef)
+    timings, analysis, database, spef = state.timings, state.analysis, state.database, state.spef
+    reasons, banned, held = state.reasons, state.banned, state.held
+    default_database = stage_files(stage)[0]
+    while state.number < MAX_ROUNDS and state.rejections < MAX_REJECTIONS:
+        number = state.number
         trunk_before = copy.deepcopy(trunk)
         sites_before = copy.deepcopy(inputs.site_map)
-        planner = refining.Planner(trunk, analysis, timings, inputs.tables, inputs.tech,
-                                   inputs.site_map, modes, corners, stage, banned,
-                                   setup_guard=config.balance.setup_guard_ps)
+        planner = make(trunk, analysis, timings, inputs.tables, inputs.tech,
+                       inputs.site_map, modes, corners, stage, banned,
+                       setup_guard=config.balance.setup_guard_ps)
+        if not setup:
+            planner.recover_setup = lambda: None
         edits = planner.run()
         if not edits:
             reasons.update(planner.reasons)
@@ -190,11 +222,10 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
 
         def undo(rejection):
             """Puts the round back, bans its moves and tells whether the rounds must stop."""
-            nonlocal rejections
             inputs.site_map = sites_before
-            rejections += 1
+            state.rejections += 1
             folder = undo_round(work, stage, keep, saved, trunk, trunk_before,
-                                number + 1, rejections)
+                                number + 1, state.rejections)
             banned.update(dict.fromkeys(rejection.moves, rejection.reason))
             held.update(refining.undone_reasons(
                 analysis, [item for item in planner.chosen if item[0] in rejection.moves],
@@ -203,7 +234,7 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
             for detail in rejection.details:
                 print(f"cuamba-cts: {stage} round {number + 1}{leg} undone, {detail} "
                       f"({folder.name})", file=sys.stderr)
-            return rejections >= MAX_REJECTIONS
+            return state.rejections >= MAX_REJECTIONS
 
         try:
             result = session.apply_edits(config, database, edits_json, work)
@@ -214,15 +245,15 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
             if undo(Rejection(every_move, "route_limit", None, [str(error).splitlines()[0]])):
                 break
             continue
-        after = database_after(result, work, "final.odb" if stage == "final" else "trunk.odb")
+        after = database_after(result, work, default_database)
 
         # The place stage's SPEF holds the trunk nets only, and time_all
-        # extracts them again itself. The final stage's SPEF holds every net.
+        # extracts them again itself. A routed stage's SPEF holds every net.
         after_spef = spef
-        if stage == "final":
+        if stage in ROUTED_STAGES:
             after_spef = spef_after(result)
             if after_spef is None:
-                raise CuambaError(f"{work}: final.spef: the edit session wrote no parasitics")
+                raise CuambaError(f"{work}: {stage}.spef: the edit session wrote no parasitics")
         after_timings = time_database(session, config, after,
                                       work / "timing" / f"{stage}_{number + 1}", after_spef)
 
@@ -234,29 +265,31 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None):
             continue
 
         shutil.rmtree(keep, ignore_errors=True)
-        number += 1
-        applied = True
+        state.number += 1
+        state.applied = True
         database, spef, timings = after, after_spef, after_timings
         reasons.update(planner.reasons)
         analysis = after_analysis
 
-    # A final stage without edits is still written, so that the change list
+    # A routed stage without edits is still written, so that the change list
     # records the routed database it expects and replay can check it.
-    if stage == "final" and not applied:
-        edits_json = work / "edits" / "final_1.json"
+    if stage in ROUTED_STAGES and not state.applied:
+        edits_json = work / "edits" / f"{stage}_{state.number + 1}.json"
         edits_json.parent.mkdir(parents=True, exist_ok=True)
         _write_json(edits_json, refining.edits_document(stage, []))
         result = session.apply_edits(config, database, edits_json, work)
-        database = database_after(result, work, "final.odb")
+        database = database_after(result, work, default_database)
         # every round kept under edits/ has its timing, so the empty one is timed too
         spef = spef_after(result)
         if spef is None:
-            raise CuambaError(f"{work}: final.spef: the edit session wrote no parasitics")
-        timings = time_database(session, config, database, work / "timing" / "final_1", spef)
+            raise CuambaError(f"{work}: {stage}.spef: the edit session wrote no parasitics")
+        timings = time_database(session, config, database,
+                                work / "timing" / f"{stage}_{state.number + 1}", spef)
         analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
     for key, reason in held.items():
         reasons.setdefault(key, reason)
     refining.assign_reasons(analysis, reasons)
+    state.timings, state.analysis, state.database, state.spef = timings, analysis, database, spef
     return analysis, timings, database
 
 
