@@ -14,6 +14,7 @@ from pathlib import Path
 
 from . import __version__
 from . import config as configuration
+from . import eco as eco_module
 from . import eco_checks
 from . import embed as embedding
 from . import liberty
@@ -950,24 +951,169 @@ def eco_inputs(args, openroad, scratch):
     for block in design.get("blocks", []):
         inputs.blocks[block["name"]] = block
     root_master = design.get("root", {}).get("master")
-    read_libraries(inputs, extra=masters + ([root_master] if root_master else []))
+    extra = masters + ([root_master] if root_master else [])
+    extra += [leaf["master"] for leaf in trunk["leaves"] if leaf["kind"] != "partition"]
+    read_libraries(inputs, extra=extra)
     build_site_map(inputs)
     return config, inputs, previous, rebuild, trunk, report
+
+
+def _name_counters(changes):
+    """Highest number of each cuamba_ name kind that a change list has used."""
+    counters = {"buf": 0, "dly": 0, "net": 0}
+    for kind, number in re.findall(r"cuamba_(buf|dly|net)_(\d+)", Path(changes).read_text()):
+        counters[kind] = max(counters[kind], int(number))
+    return counters
+
+
+def _planner_settings(inputs, trunk, changes):
+    """What the eco planner needs from the database and the configuration."""
+    config = inputs.config
+    design = inputs.design
+    root = design.get("root", {})
+    settings = {"max_fanout": config.trunk.max_fanout,
+                "derate": {corner.name: 1.0 + corner.derate for corner in config.corners},
+                "counters": _name_counters(changes)}
+    if root.get("master"):
+        settings["root_cells"] = {corner: inputs.libraries[corner].cell(root["master"])
+                                  for corner in CORNERS}
+        settings["root_location"] = tuple(root["location"])
+    caps = {}
+    for leaf in trunk["leaves"]:
+        if leaf["kind"] == "partition" or "/" not in leaf["pin"]:
+            continue
+        pin = leaf["pin"].rsplit("/", 1)[1]
+        try:
+            caps[leaf["pin"]] = {corner: inputs.libraries[corner].cell(leaf["master"]).input_cap(pin)
+                                 for corner in CORNERS}
+        except (KeyError, InputError):
+            continue
+    settings["pin_caps"] = caps
+    return settings
+
+
+def _edit_documents(folder, stages):
+    documents = []
+    edits = Path(folder) / "edits"
+    if not edits.is_dir():
+        return documents
+    for path in sorted(edits.glob("*.json"), key=lambda item: _round_order(item.stem)):
+        data = json.loads(path.read_text())
+        if data.get("stage") in stages:
+            documents.append(data)
+    return documents
+
+
+def _round_order(stem):
+    stage, _, number = stem.rpartition("_")
+    return (stage, int(number) if number.isdigit() else 0)
+
+
+def edit_counts(work, rebuild, trunk_before, tech):
+    """Trunk edits by kind of the eco, its last round and the full rebuild."""
+    buffers = set(tech.buffer_names)
+    masters = {name: element["master"] for name, element in trunk_before["elements"].items()}
+    eco_documents = _edit_documents(work, ("eco",))
+    final_documents = _edit_documents(work, ("eco_final",))
+    eco_counts = eco_module.count_edits(eco_documents, buffers=buffers, masters=masters)
+    final_counts = None
+    if final_documents:
+        after = dict(masters)
+        for document in eco_documents:
+            for edit in document["edits"]:
+                if edit["op"] == "insert":
+                    after[edit["name"]] = edit["master"]
+                elif edit["op"] == "resize":
+                    after[edit["instance"]] = edit["master"]
+        final_counts = eco_module.count_edits(final_documents, buffers=buffers, masters=after)
+    plan = json.loads((Path(rebuild) / "plan.json").read_text())
+    rebuild_counts = eco_module.count_edits(_edit_documents(rebuild, ("place", "final")), plan=plan,
+                                            buffers=buffers)
+    kinds = {}
+    for kind in eco_module.EDIT_KINDS:
+        kinds[kind] = {"eco": eco_counts[kind],
+                       "eco_final": None if final_counts is None else final_counts[kind],
+                       "rebuild": rebuild_counts[kind]}
+    return {"rebuild": str(rebuild), "kinds": kinds}
+
+
+def edit_count_lines(edits):
+    lines = ["", f"trunk edits, full rebuild in {edits['rebuild']}",
+             f"{'kind':20s}  {'eco':>5s}  {'eco_final':>9s}  {'rebuild':>7s}"]
+    totals = {"eco": 0, "eco_final": None, "rebuild": 0}
+    for kind, counts in edits["kinds"].items():
+        final = "-" if counts["eco_final"] is None else str(counts["eco_final"])
+        lines.append(f"{kind:20s}  {counts['eco']:5d}  {final:>9s}  {counts['rebuild']:7d}")
+        totals["eco"] += counts["eco"]
+        totals["rebuild"] += counts["rebuild"]
+        if counts["eco_final"] is not None:
+            totals["eco_final"] = (totals["eco_final"] or 0) + counts["eco_final"]
+    final = "-" if totals["eco_final"] is None else str(totals["eco_final"])
+    lines.append(f"{'total':20s}  {totals['eco']:5d}  {final:>9s}  {totals['rebuild']:7d}")
+    return lines
 
 
 def command_eco(args):
     openroad = _openroad()
     scratch = Path(tempfile.mkdtemp(prefix="cuamba-eco-"))
     try:
-        eco_inputs(args, openroad, scratch)
+        config, inputs, previous, rebuild, trunk, report = eco_inputs(args, openroad, scratch)
     except BaseException as error:
         if _is_session_error(error):
             error.moved(scratch, scratch)
         else:
             shutil.rmtree(scratch, ignore_errors=True)
         raise
-    shutil.rmtree(scratch, ignore_errors=True)
-    raise CuambaError(f"{args.config}: eco: inputs accepted, but the rebalancing is not built yet")
+    output = Path(args.output)
+    work = _workspace(output)
+    try:
+        for item in previous.iterdir():
+            if item.is_dir():
+                shutil.copytree(item, work / item.name)
+            elif item.is_file():
+                shutil.copyfile(item, work / item.name)
+        shutil.copytree(scratch, work / "eco")
+        shutil.rmtree(scratch, ignore_errors=True)
+        inputs.design_file = str(work / "eco" / "design.json")
+        _write_json(work / "previous.json", report)
+        trunk_before = json.loads(json.dumps(trunk))
+
+        settings = _planner_settings(inputs, trunk, previous / "changes.tcl")
+        analysis, timings, database, first, plan_lines = eco_module.eco_rounds(
+            inputs, trunk, openroad, work, Path(args.database), Path(args.spef), report, settings)
+        _write_json(work / "eco" / "required.json", {
+            "format": "cuamba-eco-required/1", "tolerance_ps": eco_module.ECO_TOLERANCE_PS,
+            "changed": eco_module.changed_leaves(first),
+            "required": [{"pin": pin, "mode": mode, "corner": corner, "ps": round(value, 3)}
+                         for (pin, mode, corner), value in sorted(first.items())]})
+        (work / "eco" / "plan.txt").write_text("\n".join(plan_lines) + "\n")
+        _check_routes(openroad, config, database, work / "routes" / "eco.json")
+
+        trunk["counters"] = _name_counters(work / "changes.tcl")
+        _write_json(work / "trunk.json", trunk)
+        document = reporting.build(analysis, trunk, inputs.tech, "eco", config.balance.period_ps,
+                                   config.mode_names, config.corner_names)
+        document["edits"] = edit_counts(work, Path(args.rebuild), trunk_before, inputs.tech)
+        bars = rounds.missed_bars(analysis, timings)
+        reporting.write(work, document, bars)
+        with open(work / "report.txt", "a") as stream:
+            stream.write("\n".join(edit_count_lines(document["edits"])) + "\n")
+        for name in ("eco.odb", "eco.spef", "changes.tcl", "trunk.def"):
+            if not (work / name).exists():
+                raise CuambaError(f"{work / name}: output: the edit session did not write it")
+    except BaseException as error:
+        shutil.rmtree(scratch, ignore_errors=True)
+        _discard(work, error)
+        raise
+    _publish(work, output)
+    for line in bars:
+        print(f"cuamba-cts eco: bar missed: {line}", file=sys.stderr)
+    counts = document["edits"]["kinds"]
+    print(f"cuamba-cts eco: {output}: skew "
+          + ", ".join(f"{mode}/{corner} {skew:.1f} ps" for (mode, corner), skew in sorted(analysis.skews.items()))
+          + f", bound {analysis.bound:.1f} ps, {sum(item['eco'] for item in counts.values())} trunk edits "
+          f"against {sum(item['rebuild'] for item in counts.values())} of the full rebuild")
+    return 1 if bars else 0
 
 
 # ------------------------------------------------------------------

@@ -45,6 +45,9 @@ TIMEOUT = {
 OFF_RANGE_PER_PIN_UM = 2.0
 
 STAGE_LINE = "# cuamba-cts stage: "
+ROUTED_STAGES = ("final", "eco", "eco_final")
+# Stages whose fill is handled outside the change list
+FILL_STAGES = ("eco", "eco_final")
 DIGEST_LINE = re.compile(r"^# stage (\S+) expects digest (\S+)$")
 
 
@@ -490,11 +493,12 @@ def _finish_edit(out_dir, session, log, name, stage):
             Path(session[key]).unlink(missing_ok=True)
         raise kind(f"{name}: " + "; ".join(summary["errors"]), log)
 
-    # The final stage leaves the placed trunk database and its SPEF as
-    # they were, and its SPEF holds every net
-    database = out_dir / ("final.odb" if stage == "final" else "trunk.odb")
+    # A routed stage leaves the placed trunk database and its SPEF as they
+    # were, and its SPEF holds every net
+    routed = stage in ROUTED_STAGES
+    database = out_dir / (f"{stage}.odb" if routed else "trunk.odb")
     os.replace(session["out_db"], database)
-    spef = out_dir / ("final.spef" if stage == "final" else "trunk.spef")
+    spef = out_dir / (f"{stage}.spef" if routed else "trunk.spef")
     os.replace(session["out_spef"], spef)
     _filter_def(session["out_def"], out_dir / "trunk.def", summary["trunk_nets"])
     _append_stage(out_dir / "changes.tcl", stage, summary["digest"], body)
@@ -539,6 +543,8 @@ def apply_edits(config, database, edits_json, out_dir):
         "edits": str(Path(edits_json).resolve()),
         "stage": edits["stage"],
         "segment": segment,
+        "fill_outside": edits["stage"] in FILL_STAGES,
+        "grid_um": config.trunk.grid_um,
     })
     log = _run("edits.tcl", "edits", session, out_dir, "edits",
                threads=SESSION_THREADS)
@@ -594,6 +600,7 @@ def replay(config, changes, stage, database, out_db):
     session.update({
         "database": str(Path(database).resolve()),
         "stage": stage,
+        "fill_outside": stage in FILL_STAGES,
         "digest": digests[stage],
         "stage_file": str(stage_file),
         "out_db": str(out_db),

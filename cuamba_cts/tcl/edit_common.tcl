@@ -464,7 +464,7 @@ proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra}
   # layer RC script sets the via resistances, as it does in the flow.
   cuamba::source_layer_rc $session
   extract_parasitics -ext_model_file [dict get $session rcx_rules]
-  if {[dict get $session stage] == "final"} {
+  if {[lsearch {final eco eco_final} [dict get $session stage]] >= 0} {
     write_spef [dict get $session out_spef]
   } else {
     write_spef -nets [join $trunk_nets] [dict get $session out_spef]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] edit_common.tcl]
+source [file join [file dirname [info script]] fill.tcl]
 
 set session [cuamba::read_session]
 cuamba::open_database [dict get $session database]
@@ -14,6 +15,13 @@ set edits [json::json2dict [read $stream]]
 close $stream
 
 set digest [cuamba::digest]
+
+# Stages eco and eco_final keep their fill outside the change list
+set fill_outside [expr {[dict exists $session fill_outside] && [dict get $session fill_outside]}]
+set trunk_before [dict create]
+if {$fill_outside} {
+  set trunk_before [cuamba::trunk_cell_boxes]
+}
 
 # Wire geometry of every routed net, to find wires that the router moved.
 # The router writes back every wire in its own encoding, so the shapes are
@@ -58,6 +66,10 @@ cuamba::open_stage [dict get $session stage] [dict get $session segment]
 set touched {}
 set changed {}
 set wanted {}
+set fill_boxes {}
+set removed_nets {}
+set removed_cells {}
+set margin [expr {[dict exists $session grid_um] ? [dict get $session grid_um] : 0.0}]
 foreach edit [dict get $edits edits] {
   switch [dict get $edit op] {
     insert {
@@ -86,6 +98,7 @@ foreach edit [dict get $edits edits] {
       lappend wanted $name [dict get $edit location]
       lappend touched $net $output_net
       lappend changed $name
+      lappend fill_boxes [cuamba::wanted_box $master [dict get $edit location] $margin]
     }
     resize {
       set name [dict get $edit instance]
@@ -97,6 +110,9 @@ foreach edit [dict get $edits edits] {
       cuamba::do "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster [dict get $edit master]\]"
       lappend touched {*}[signal_nets $inst]
       lappend changed $name
+      lassign [$inst getLocation] x y
+      lappend fill_boxes [cuamba::wanted_box [dict get $edit master] \
+                            [list [cuamba::um $x] [cuamba::um $y]] $margin]
     }
     move {
       set name [dict get $edit instance]
@@ -105,14 +121,52 @@ foreach edit [dict get $edits edits] {
       lappend wanted $name [dict get $edit location]
       lappend touched {*}[signal_nets $inst]
       lappend changed $name
+      lappend fill_boxes [cuamba::wanted_box [[$inst getMaster] getName] [dict get $edit location] $margin]
+    }
+    remove {
+      set name [dict get $edit instance]
+      set inst [cuamba::check_inst $name]
+      set master [[$inst getMaster] getName]
+      set input_net [[$inst findITerm [master_pin $master INPUT]] getNet]
+      set output_net [[$inst findITerm [master_pin $master OUTPUT]] getNet]
+      if {$input_net == "NULL" || $output_net == "NULL"} {
+        cuamba::fail "remove $name: its input or output is not connected"
+      }
+      if {[$output_net isDoNotTouch] || [llength [$output_net getBTerms]] > 0} {
+        cuamba::fail "remove $name: its output net [$output_net getName] is dont_touch or drives a port"
+      }
+      set input_name [$input_net getName]
+      set output_name [$output_net getName]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] != $inst} {
+          cuamba::connect "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $input_name
+        }
+      }
+      cuamba::do "odb::dbInst_destroy \[\$block findInst [list $name]\]"
+      cuamba::do "odb::dbNet_destroy \[\$block findNet [list $output_name]\]"
+      lappend touched $input_name
+      lappend removed_nets $output_name
+      lappend removed_cells $name
     }
     default {
       cuamba::fail "unknown edit op [dict get $edit op]"
     }
   }
 }
-set touched [lsort -unique $touched]
-set changed [lsort -unique $changed]
+set kept {}
+foreach name [lsort -unique $touched] {
+  if {[lsearch -exact $removed_nets $name] < 0} {
+    lappend kept $name
+  }
+}
+set touched $kept
+set kept {}
+foreach name [lsort -unique $changed] {
+  if {[lsearch -exact $removed_cells $name] < 0} {
+    lappend kept $name
+  }
+}
+set changed $kept
 foreach name $touched {
   if {[[$block findNet $name] isDoNotTouch]} {
     cuamba::fail "net $name is dont_touch"
@@ -122,11 +176,22 @@ foreach name $touched {
 # ------------------------------------------------------------------
 # Placement, rule and routing of the touched nets
 # ------------------------------------------------------------------
-set fill [cuamba::take_out_fill]
-cuamba::legalize $changed
-set moved [cuamba::displacement $wanted]
-cuamba::record_placement $changed
-cuamba::put_back_fill $fill
+if {$fill_outside} {
+  set noted [cuamba::take_out_fill_at $fill_boxes]
+  cuamba::legalize $changed
+  set moved [cuamba::displacement $wanted]
+  cuamba::record_placement $changed
+  # The legalizer may pass over fill, so fill under a placed cell is taken
+  # out as a replay takes it out
+  lappend noted {*}[cuamba::take_out_covered_fill]
+  cuamba::settle_fill $noted $trunk_before "[dict get $session stage]_fill_"
+} else {
+  set fill [cuamba::take_out_fill]
+  cuamba::legalize $changed
+  set moved [cuamba::displacement $wanted]
+  cuamba::record_placement $changed
+  cuamba::put_back_fill $fill
+}
 
 set trunk_nets [cuamba::trunk_nets $session]
 cuamba::apply_rule $session $touched
@@ -214,7 +279,7 @@ cuamba::record_wires $routed
 set errors {}
 set neighbours {}
 foreach name [dict keys $before] {
-  if {[lsearch -exact $routed $name] >= 0} {
+  if {[lsearch -exact $routed $name] >= 0 || [lsearch -exact $removed_nets $name] >= 0} {
     continue
   }
   set net [$block findNet $name]
