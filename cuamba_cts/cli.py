@@ -831,8 +831,12 @@ def command_refine(args):
     # A second refine would start from the refined trunk description on the
     # flow's unrefined database, and append a second final stage.
     changes = output / "changes.tcl"
-    if changes.exists() and any(line.strip() == openroad.STAGE_LINE + "final"
-                                for line in changes.read_text().splitlines()):
+    stages = eco_checks.stages(changes) if changes.exists() else []
+    if "eco_final" in stages:
+        raise InputError(changes, "stage eco_final",
+                         "the eco output was refined already; run the eco again to refine anew")
+    stage = "eco_final" if stages and stages[-1] == "eco" else "final"
+    if stage == "final" and "final" in stages:
         raise InputError(changes, "stage final", "the build output was refined already; build again to refine anew")
     database = Path(args.database)
     if not database.exists():
@@ -852,6 +856,8 @@ def command_refine(args):
         design_json = work / "design_final.json"
         openroad.dump_design(config, database, design_json, probe=False)
         inputs.design = json.loads(design_json.read_text())
+        if stage == "eco_final":
+            eco_checks.trunk_matches(output / "trunk.def", inputs.design, database)
         # The trunk rule's parasitics come from the build's probe, because
         # extraction on a routed database covers every net
         built = json.loads((work / "design.json").read_text())
@@ -862,20 +868,31 @@ def command_refine(args):
         read_libraries(inputs)
         build_site_map(inputs)
         analysis, timings, final = rounds.refine_rounds(inputs, trunk, openroad, work, database,
-                                                        "final", spef=args.spef)
+                                                        stage, spef=args.spef)
         if Path(final) != database:
-            _check_routes(openroad, config, final, work / "routes" / "final.json")
+            _check_routes(openroad, config, final, work / "routes" / f"{stage}.json")
         _write_json(work / "trunk.json", trunk)
-        document = reporting.build(analysis, trunk, inputs.tech, "final",
+        document = reporting.build(analysis, trunk, inputs.tech, stage,
                                    config.balance.period_ps, config.mode_names, config.corner_names)
+        if stage == "eco_final":
+            previous = json.loads((output / "report.json").read_text()).get("edits", {})
+            rebuild = (output / previous.get("rebuild", "")).resolve()
+            trunk_before = json.loads((work / "eco" / "trunk_before.json").read_text())
+            document["edits"] = edit_counts(work, rebuild, trunk_before, inputs.tech, output)
+            document["flow_edits"] = flow_edits(openroad, config, work / "eco.odb", database,
+                                                work / "flow_edits")
         bars = rounds.missed_bars(analysis, timings)
         # The text report keeps the place rows above the final ones, while the
         # JSON copy holds the final stage, which is the one judged.
         earlier = (work / "report.txt").read_text() if (work / "report.txt").exists() else ""
         reporting.write(work, document, bars)
+        if stage == "eco_final":
+            lines = edit_count_lines(document["edits"]) + flow_edit_lines(document["flow_edits"])
+            with open(work / "report.txt", "a") as stream:
+                stream.write("\n".join(lines) + "\n")
         if earlier:
             (work / "report.txt").write_text(earlier + "\n" + (work / "report.txt").read_text())
-        for name in ("final.odb", "final.spef", "changes.tcl"):
+        for name in (f"{stage}.odb", f"{stage}.spef", "changes.tcl"):
             if not (work / name).exists():
                 raise CuambaError(f"{work / name}: output: the edit session did not write it")
     except BaseException as error:
@@ -1009,7 +1026,42 @@ def _round_order(stem):
     return (stage, int(number) if number.isdigit() else 0)
 
 
-def edit_counts(work, rebuild, trunk_before, tech):
+def flow_edits(openroad, config, eco_database, database, folder):
+    """Cells other than trunk cells and fill that the flow inserted, removed,
+    resized or moved between the eco and its last round."""
+    folder.mkdir(parents=True, exist_ok=True)
+    before = openroad.snapshot(config, eco_database, folder / "eco.json")
+    after = openroad.snapshot(config, database, folder / "given.json")
+    spacers = set(before.get("spacers", [])) | set(after.get("spacers", []))
+
+    def cells(snapshot):
+        return {name: master for name, master in snapshot["instances"].items()
+                if not name.startswith("cuamba_") and master not in spacers}
+
+    old, new = cells(before), cells(after)
+    moved = sum(1 for name in old.keys() & new.keys() if old[name] == new[name]
+                and before["placement"][name] != after["placement"][name])
+    return {"inserted": [{"instance": name, "master": new[name]} for name in sorted(new.keys() - old.keys())],
+            "removed": [{"instance": name, "master": old[name]} for name in sorted(old.keys() - new.keys())],
+            "resized": [{"instance": name, "from": old[name], "to": new[name]}
+                        for name in sorted(old.keys() & new.keys()) if old[name] != new[name]],
+            "moved": moved}
+
+
+def flow_edit_lines(edits):
+    lines = ["", f"flow's data-path edits between the eco and its last round: "
+             f"{len(edits['inserted'])} inserted, {len(edits['removed'])} removed, "
+             f"{len(edits['resized'])} resized, {edits['moved']} moved"]
+    for item in edits["inserted"]:
+        lines.append(f"inserted  {item['instance']}  {item['master']}")
+    for item in edits["removed"]:
+        lines.append(f"removed   {item['instance']}  {item['master']}")
+    for item in edits["resized"]:
+        lines.append(f"resized   {item['instance']}  {item['from']} -> {item['to']}")
+    return lines
+
+
+def edit_counts(work, rebuild, trunk_before, tech, output=None):
     """Trunk edits by kind of the eco, its last round and the full rebuild."""
     buffers = set(tech.buffer_names)
     masters = {name: element["master"] for name, element in trunk_before["elements"].items()}
@@ -1034,7 +1086,9 @@ def edit_counts(work, rebuild, trunk_before, tech):
         kinds[kind] = {"eco": eco_counts[kind],
                        "eco_final": None if final_counts is None else final_counts[kind],
                        "rebuild": rebuild_counts[kind]}
-    return {"rebuild": str(rebuild), "kinds": kinds}
+    # the rebuild is named from the output folder, which the eco's last round reads
+    where = os.path.relpath(Path(rebuild).resolve(), Path(output or work).resolve())
+    return {"rebuild": where, "kinds": kinds}
 
 
 def edit_count_lines(edits):
@@ -1077,6 +1131,7 @@ def command_eco(args):
         inputs.design_file = str(work / "eco" / "design.json")
         _write_json(work / "previous.json", report)
         trunk_before = json.loads(json.dumps(trunk))
+        _write_json(work / "eco" / "trunk_before.json", trunk_before)
 
         settings = _planner_settings(inputs, trunk, previous / "changes.tcl")
         analysis, timings, database, first, plan_lines = eco_module.eco_rounds(
@@ -1093,7 +1148,7 @@ def command_eco(args):
         _write_json(work / "trunk.json", trunk)
         document = reporting.build(analysis, trunk, inputs.tech, "eco", config.balance.period_ps,
                                    config.mode_names, config.corner_names)
-        document["edits"] = edit_counts(work, Path(args.rebuild), trunk_before, inputs.tech)
+        document["edits"] = edit_counts(work, Path(args.rebuild), trunk_before, inputs.tech, output)
         bars = rounds.missed_bars(analysis, timings)
         reporting.write(work, document, bars)
         with open(work / "report.txt", "a") as stream:

@@ -3,12 +3,14 @@
 # ------------------------------------------------------------------
 
 import copy
+import shutil
+import sys
 from collections import Counter
 from dataclasses import dataclass, field
-from itertools import combinations
 
 from . import refine as refining
-from .errors import InputError
+from . import rounds
+from .errors import CuambaError, InputError
 from .model import instance_of, manhattan, wire_slew
 
 # ------------------------------------------------------------------
@@ -360,7 +362,7 @@ class Planner(refining.Planner):
         limit = getattr(cell, "max_capacitance", lambda: None)()
         return limit is not None and load > limit
 
-    def _below(self, element, corner, out_slew, location, mode):
+    def _below(self, element, corner, out_slew, location):
         """Arrival change from the new edge at the loads of an element's output net:
         {point: (wire delay, slew, stage change)}."""
         result = {}
@@ -411,8 +413,8 @@ class Planner(refining.Planner):
             old_out = old_cell.slew(timed, load)
             new_out = new_cell.slew(slew, load)
             delta, slews = {}, {point: slew}
-            below_old = self._below(element, corner, old_out, location, mode)
-            below_new = self._below(element, corner, new_out, location, mode)
+            below_old = self._below(element, corner, old_out, location)
+            below_new = self._below(element, corner, new_out, location)
             for next_point in below_old:
                 timed_next = self.slew_at(next_point, mode, corner)
                 next_slew = timed_next + below_new[next_point][1] - below_old[next_point][1]
@@ -1159,8 +1161,7 @@ def check_plan_round(inputs, trunk, planner, leg, group, state, after_timings):
 
 
 def refining_rejection(keys, reason, leg, details):
-    from .rounds import Rejection
-    return Rejection(keys, reason, leg, details)
+    return rounds.Rejection(keys, reason, leg, details)
 
 
 def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=None,
@@ -1168,9 +1169,6 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
     """Plan rounds of stage eco and the corrections after them.
 
     Gives (analysis, timings, database, first required change, plan lines)."""
-    import sys
-    from . import rounds
-
     config = inputs.config
     settings = dict(settings or {})
     modes, corners = config.mode_names, config.corner_names
@@ -1218,7 +1216,7 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
                 after = rounds.database_after(result, work, "eco.odb")
                 after_spef = rounds.spef_after(result)
                 if after_spef is None:
-                    raise refining.CuambaError(f"{work}: eco.spef: the edit session wrote no parasitics")
+                    raise CuambaError(f"{work}: eco.spef: the edit session wrote no parasitics")
                 after_timings = rounds.time_database(session, config, after,
                                                      work / "timing" / f"eco_{number}", after_spef)
                 after_analysis, rejection = check_plan_round(inputs, trunk, planner, leg, group,
@@ -1239,7 +1237,6 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
                           file=sys.stderr)
                 again = True
                 break
-            import shutil
             shutil.rmtree(keep, ignore_errors=True)
             state.number = number
             state.applied = True

@@ -197,4 +197,11 @@ def masters_present(config, design, database):
             if name not in known:
                 raise InputError(config.path, f"trunk.{key}",
                                  f"cell {name} is not in the database's libraries")
+    # The eco characterizes and resizes trunk cells as cells of the trunk's own kit
+    allowed = set(config.trunk.buffers) | set(config.trunk.delay_cells)
+    for cell in design.get("trunk_cells", []):
+        if cell["master"] not in allowed:
+            raise InputError(config.path, "trunk",
+                             f"master {cell['master']} of trunk cell {cell['name']} is in neither "
+                             "trunk.buffers nor trunk.delay_cells")
     return sorted({cell["master"] for cell in design.get("trunk_cells", [])})

@@ -618,6 +618,11 @@ def _snapshot(config, database, out_json):
     return _expect_json(out_json, "cuamba-snapshot/1", log, "snapshot")
 
 
+def snapshot(config, database, out_json):
+    """Instances, placement, connections and trunk wires of a database, as cuamba-snapshot/1."""
+    return _snapshot(config, database, Path(out_json).resolve())
+
+
 class Differences(list):
     """Differences found by compare, with the count of each part compared."""
 

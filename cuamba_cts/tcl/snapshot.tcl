@@ -38,8 +38,18 @@ foreach name [cuamba::trunk_nets $session] {
   lappend wires $name [cuamba::jlist $shapes]
 }
 
+set spacers {}
+foreach lib [$cuamba::db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] == "CORE_SPACER"} {
+      lappend spacers [$master getName]
+    }
+  }
+}
+
 set result [cuamba::jobject \
   format [cuamba::jstr cuamba-snapshot/1] \
+  spacers [cuamba::jstrings [lsort $spacers]] \
   instances [cuamba::jobject {*}$instances] \
   placement [cuamba::jobject {*}$placement] \
   connections [cuamba::jobject {*}$connections] \
