@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)
 # 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain ir_drop top_picture_routed
+.PHONY: test test_pytest test_refined test_eco test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -22,17 +22,23 @@ export CUAMBA_THREADS ?= 8
 # its own scratch folder. The reduced chip's chain is the longest, and
 # starts with them.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
+# The eco's tests build, route and refine the small case twice, once on
+# the drop's views as the full rebuild, so they run in a process of their own
+ECO_TESTS = tests/tool/test_eco.py
 
 test: small
-	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults
+	$(MAKE) --no-print-directory -j 6 --output-sync=target test_chain test_refined test_eco test_rest test_bench test_faults
 
-test_pytest: test_refined test_rest
+test_pytest: test_refined test_eco test_rest
 
 test_refined:
 	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
 
+test_eco:
+	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(ECO_TESTS)
+
 test_rest:
-	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
+	$(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) $(ECO_TESTS:%=--ignore=%) --ignore=tests/chain
 
 test_bench:
 	tb/run.sh reduced A icarus

@@ -707,7 +707,7 @@ The exit statuses are listed below.
 Status Meaning
 ====== ========================================================================
 0      Success
-1      ``build`` or ``refine`` wrote its outputs, but the tool's own timing
+1      ``build``, ``refine`` or ``eco`` wrote its outputs, but the tool's own timing
        shows a leaf skew over the bound, a trunk slew, capacitance or fanout
        violation, or an inter-partition hold violation; ``replay --compare``
        found a difference
@@ -715,25 +715,121 @@ Status Meaning
        written
 3      An OpenROAD session failed. The message names its log (``log:
        PATH``) where it is kept: with the working files beside the output
-       folder as ``NAME.failed`` for ``build`` and ``refine``, in the
-       scratch folder ``cuamba-check-*`` of the temporary folder for
-       ``check``
+       folder as ``NAME.failed`` for ``build``, ``refine`` and ``eco``, in
+       the scratch folder ``cuamba-check-*`` (``cuamba-eco-*`` for the
+       eco's input checks) of the temporary folder for ``check``
 ====== ========================================================================
 
 Status 1 is the tool's own reading of its bars. The bars that the chip is
 judged on (setup endpoints, area, slack and the rest) are read by the
 flat judge on the final database, not by the tool.
 
-9 Limits
-========
+9 Eco
+=====
+
+9.1 Rebalancing for new views
+-----------------------------
+
+A partition hardened again in the same outline and with the same pins
+changes only its timing model, latency table and clock-pin load.
+``cuamba-cts eco`` rebalances a refined trunk for such views on the routed
+and extracted database that the refine left, and keeps every cell whose
+branch needs no change. Its configuration is the build's, with the new
+views. The small case's drop (``tests/cases/small_drop``, written by its
+``views.py``) lowers part_a's latency by 12 ps at the slow corner and 5 ps
+at the fast one and adds 0.6 fF to its clock pin::
+
+    $ cuamba-cts eco --config drop.toml --previous OUT --database OUT/final.odb \
+        --spef OUT/final.spef --rebuild REBUILD --output ECO
+
+Every option is required. ``--rebuild`` is the refined output of a full
+build on the new views, whose edits the report counts beside the eco's.
+
+The eco times the kept trunk with the new models, each mode and corner in a
+session of its own, and takes as required change of each partition leaf
+its arrival in the previous report less its new arrival. Leaves within
+2 ps at every mode and corner get no edit. The others are matched one by
+one, largest change first, at the pin nearest the root whose leaves all
+need a change. Each candidate (a delay cell resized, added or removed, a
+swap between delay cell and buffer, a detour lengthened or shortened, a
+buffer added or removed) is characterized at both corners with its
+driving stage, so its effect on the siblings under the same driver counts.
+``eco/plan.txt`` lists every candidate tried with the tests that it failed,
+and ``eco/required.json`` the required changes.
+
+The plan is applied in rounds of stage ``eco``, each timed and checked as
+a refine round is. An undone round bans its edits and the plan is made
+again. Refine corrections follow only where a mode is still over the
+bound. Fill is taken out around each edit and put back outside the change
+list, and replay does the same after it sources the stage.
+
+On the small case the eco ran for 12 minutes with ``CUAMBA_THREADS=2``.
+Its first plan removed the buffer above the four part_a copies and added a
+delay cell in its place, which the timed round undid (the sibling
+partition u_b1 came 2.5 ps early and the slow skew rose from 5.8 to
+12.2 ps). The second plan kept three edits::
+
+    cuamba-cts eco: ECO: skew func/fast 4.6 ps, func/slow 9.2 ps, test/fast 4.6 ps, test/slow 9.2 ps, bound 12.0 ps, 3 trunk edits against 46 of the full rebuild
+
+The full rebuild on the same views missed the test-mode bound at its
+place stage (12.5 ps against 12 ps).
+
+9.2 Flow after the eco
+----------------------
+
+The flow treats ``eco.odb`` as a build's ``trunk.odb``: repair, incremental
+routing, fill and extraction. ``cuamba-cts refine --output ECO`` then runs
+the eco's last round as stage ``eco_final``, checks the given database's
+trunk against ``trunk.def``, and lists the flow's data-path edits apart
+from the trunk edits. ``report.txt`` ends with the edit counts, for
+example after the small case's last round::
+
+    kind                    eco  eco_final  rebuild
+    swapped                   1          0        0
+    detour_lengthened         1          0        3
+    buffer_added              1          0       20
+    delay_cell_added          0          0       21
+    total                     3          0       46
+
+9.3 What the eco refuses
+------------------------
+
+The eco exits with status 2 and writes nothing in the cases below, each
+run on the small case by tests/tool/test_eco.py.
+
+======================================= =======================================================
+Case                                    Message
+======================================= =======================================================
+Clock pin moved in the abstract         ``part_a_pin_moved.lef: part_a: pin clk has shapes M5
+                                        (23.964 0 24.036 0.3), the database's master M5 (19.964 0
+                                        20.036 0.3); the eco needs the same outline and pins``
+Larger outline                          ``part_a_outline.lef: part_a: outline 40 x 32 um differs
+                                        from the database's 40 x 30 um; ...``
+Configured cell in no library           ``CONFIG: trunk.buffers: cell BUFx99_ASAP7_75t_R is not in
+                                        the database's libraries``
+Trunk cell moved by one site            ``moved.odb: cuamba_buf_1: is placed at ...``
+Build output not refined                ``OUT/changes.tcl: --previous: holds the stages place, where
+                                        a refined build output holds exactly place and final, in
+                                        that order``
+No ``--spef``                           ``CONFIG: eco: --spef is required, since the routed database
+                                        is timed from its parasitics``
+======================================= =======================================================
+
+A trunk cell whose master is in neither ``trunk.buffers`` nor
+``trunk.delay_cells`` is refused too, since the eco characterizes and
+resizes trunk cells as cells of the configured kit.
+
+10 Limits
+=========
 
 The tool has the limits below. The README's known issues hold the figures.
 
 * A rotated partition instance (R90, R180, R270 and the mirrored
   rotations) is rejected; R0, MX and MY are accepted.
-* ``cuamba-cts eco`` is not built. It exits with status 2 and ``eco: not
-  supported in this release``, so a partition hardened again with a new
-  latency needs a new build.
+* The eco sums the changes of a pair of candidates, each characterized on
+  the kept trunk. A pair in which one part removes the driver of the
+  other's pin is mispredicted, and only the timed check of its round
+  catches it (section 9.1).
 * The trunk rule on the kit's M6 and M7 is double spacing at the minimum
   width, since their width tables allow no double width (item 8).
 * A mode other than the divider's has its corrections on its own leg to

@@ -112,7 +112,7 @@ def report_problems(report, tolerance_ps=0.15):
         return ["report is not an object"]
     if report.get("format") != "cuamba-report/1":
         problems.append(f"format is {report.get('format')!r}")
-    if report.get("stage") not in ("place", "final"):
+    if report.get("stage") not in ("place", "final", "eco", "eco_final"):
         problems.append(f"stage is {report.get('stage')!r}")
     for key in ("period_ps", "bound_ps"):
         if not _typed(report.get(key), float):
