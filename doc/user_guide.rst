@@ -794,8 +794,9 @@ example after the small case's last round::
 9.3 What the eco refuses
 ------------------------
 
-The eco exits with status 2 and writes nothing in the cases below, each
-run on the small case by tests/tool/test_eco.py.
+The eco exits with status 2 and writes nothing in the cases below. The
+first five are run on the small case by tests/tool/test_eco.py, the last by
+tests/unit/test_cli.py.
 
 ======================================= =======================================================
 Case                                    Message
