@@ -867,8 +867,9 @@ def command_refine(args):
             inputs.blocks[block["name"]] = block
         read_libraries(inputs)
         build_site_map(inputs)
+        state = rounds.RoundState(None, None, database, args.spef)
         analysis, timings, final = rounds.refine_rounds(inputs, trunk, openroad, work, database,
-                                                        stage, spef=args.spef)
+                                                        stage, spef=args.spef, state=state)
         if Path(final) != database:
             _check_routes(openroad, config, final, work / "routes" / f"{stage}.json")
         _write_json(work / "trunk.json", trunk)
@@ -881,6 +882,9 @@ def command_refine(args):
             document["edits"] = edit_counts(work, rebuild, trunk_before, inputs.tech, output)
             document["flow_edits"] = flow_edits(openroad, config, work / "eco.odb", database,
                                                 work / "flow_edits")
+        document["written"] = {"database": f"{stage}.odb", "digest": state.written,
+                               "spef": f"{stage}.spef",
+                               "spef_sha256": eco_checks.sha256(work / f"{stage}.spef")}
         bars = rounds.missed_bars(analysis, timings)
         # The text report keeps the place rows above the final ones, while the
         # JSON copy holds the final stage, which is the one judged.
@@ -947,14 +951,18 @@ def eco_inputs(args, openroad, scratch):
     rebuild = eco_checks.refined_output(args.rebuild, "--rebuild", needs_plan=True)
     trunk = eco_checks.read_json(previous / "trunk.json", "--previous")
     report = eco_checks.read_json(previous / "report.json", "--previous", reporting.REPORT_FORMAT)
+    written = eco_checks.written(previous / "report.json", report, "--previous")
+    eco_checks.spef_matches(args.spef, written)
     eco_checks.report_rows(previous / "report.json", report, trunk, config.mode_names,
                            config.corner_names)
     inputs = read_views(config)
+    eco_checks.trunk_cells_in_liberty(config)
 
     database = Path(args.database)
     design_json = scratch / "design.json"
     openroad.dump_design(config, database, design_json, probe=False)
     design = json.loads(design_json.read_text())
+    eco_checks.database_matches(database, design, written)
     eco_checks.trunk_matches(previous / "trunk.def", design, database)
     _check_routes(openroad, config, database, scratch / "routes" / "given.json", given=True)
     eco_checks.abstracts(config, design, database)
@@ -1224,7 +1232,7 @@ def parser():
     eco.add_argument("--database", help="that output's routed and extracted top level")
     eco.add_argument("--spef", help="its parasitics")
     eco.add_argument("--rebuild", help="refined output of a full build on the new views")
-    eco.add_argument("--output", help="output folder, neither the previous nor the rebuild one")
+    eco.add_argument("--output", help="output folder, which must not exist yet")
     return top
 
 

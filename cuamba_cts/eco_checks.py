@@ -2,10 +2,12 @@
 # eco_checks.py  Input checks of the eco command
 # ------------------------------------------------------------------
 
+import hashlib
 import json
 import re
 from pathlib import Path
 
+from . import liberty
 from .errors import InputError
 from .lef import abstract_differences
 
@@ -35,13 +37,25 @@ def options(args):
         path = Path(getattr(args, name))
         if not path.is_file():
             raise InputError(path, name, "does not exist")
-    output = Path(args.output).resolve()
-    for name in ("previous", "rebuild"):
-        folder = Path(getattr(args, name)).resolve()
-        if output == folder or folder in output.parents:
+    previous = Path(args.previous).resolve()
+    rebuild = Path(args.rebuild).resolve()
+    if nested(previous, rebuild):
+        raise InputError(args.rebuild, "rebuild",
+                         "is, lies inside or contains the --previous folder, whose edits are "
+                         "not a rebuild's")
+    output = Path(args.output)
+    if output.exists():
+        raise InputError(args.output, "output", "exists, and the eco writes a new folder")
+    for name, folder in (("previous", previous), ("rebuild", rebuild)):
+        if nested(output.resolve(), folder):
             raise InputError(args.output, "output",
-                             f"must be neither the --{name} folder nor inside it, "
-                             "since nothing is written there")
+                             f"lies inside or contains the --{name} folder, into which "
+                             "nothing is written")
+
+
+def nested(first, second):
+    """Whether two resolved folders are the same or one lies inside the other."""
+    return first == second or first in second.parents or second in first.parents
 
 
 # ------------------------------------------------------------------
@@ -75,6 +89,41 @@ def refined_output(folder, option, needs_plan=False):
                          f"holds the stages {shown}, where a refined build output holds "
                          "exactly place and final, in that order")
     return folder
+
+
+def written(path, report, option):
+    """The digests of final.odb and final.spef that refine recorded in its report."""
+    record = report.get("written")
+    wanted = {"database": "final.odb", "spef": "final.spef"}
+    if not isinstance(record, dict) or any(record.get(key) != value for key, value in wanted.items()):
+        raise InputError(path, option, "records no digests of final.odb and final.spef, so "
+                         "the output was not refined by this release")
+    if not isinstance(record.get("digest"), str) or \
+            not re.fullmatch(r"[0-9a-f]{64}", str(record.get("spef_sha256"))):
+        raise InputError(path, option, "records the digests of final.odb and final.spef "
+                         "in another form")
+    return record
+
+
+def spef_matches(spef, record):
+    if sha256(spef) != record["spef_sha256"]:
+        raise InputError(spef, "spef", "SHA-256 differs from that of final.spef in the previous "
+                         "report, whose arrivals were timed with it")
+
+
+def database_matches(database, design, record):
+    if design.get("digest") != record["digest"]:
+        raise InputError(database, "digest", f"netlist, placement and routing digest "
+                         f"{design.get('digest')} differs from {record['digest']} of final.odb "
+                         "in the previous report")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 def read_json(path, option, form=None):
@@ -183,6 +232,19 @@ def abstracts(config, design, database):
         if found:
             raise InputError(partition.lef, partition.master,
                              "; ".join(found) + "; the eco needs the same outline and pins")
+
+
+def trunk_cells_in_liberty(config):
+    """Every configured trunk cell is in the Liberty files of every corner."""
+    names = list(config.trunk.buffers) + list(config.trunk.delay_cells)
+    for corner in config.corners:
+        found = liberty.read(corner.liberty, cells=set(names))
+        for key in ("buffers", "delay_cells"):
+            for name in getattr(config.trunk, key):
+                if name not in found:
+                    raise InputError(config.path, f"trunk.{key}",
+                                     f"cell {name} is not in the Liberty files of corner "
+                                     f"{corner.name}")
 
 
 def masters_present(config, design, database):

@@ -46,8 +46,6 @@ OFF_RANGE_PER_PIN_UM = 2.0
 
 STAGE_LINE = "# cuamba-cts stage: "
 ROUTED_STAGES = ("final", "eco", "eco_final")
-# Stages whose fill is handled outside the change list
-FILL_STAGES = ("eco", "eco_final")
 DIGEST_LINE = re.compile(r"^# stage (\S+) expects digest (\S+)$")
 
 
@@ -543,8 +541,6 @@ def apply_edits(config, database, edits_json, out_dir):
         "edits": str(Path(edits_json).resolve()),
         "stage": edits["stage"],
         "segment": segment,
-        "fill_outside": edits["stage"] in FILL_STAGES,
-        "grid_um": config.trunk.grid_um,
     })
     log = _run("edits.tcl", "edits", session, out_dir, "edits",
                threads=SESSION_THREADS)
@@ -600,7 +596,6 @@ def replay(config, changes, stage, database, out_db):
     session.update({
         "database": str(Path(database).resolve()),
         "stage": stage,
-        "fill_outside": stage in FILL_STAGES,
         "digest": digests[stage],
         "stage_file": str(stage_file),
         "out_db": str(out_db),

@@ -36,6 +36,7 @@ class RoundState:
         self.banned = {}
         self.held = {}
         self.reasons = {}
+        self.written = None
 
 
 def stage_files(stage):
@@ -79,6 +80,11 @@ def _write_json(path, data):
 # ------------------------------------------------------------------
 # Undo
 # ------------------------------------------------------------------
+
+def written_digest(result):
+    """Digest of the database that an edit session wrote, where it names one."""
+    return result.get("written_digest") if isinstance(result, dict) else None
+
 
 def round_files(work, stage):
     """Files that an edit session of the stage replaces in the work folder."""
@@ -196,9 +202,12 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None, stat
     modes, corners = config.mode_names, config.corner_names
     make = planner or refining.Planner
     if state is None:
-        timings = time_database(session, config, database, work / "timing" / f"{stage}_0", spef)
-        analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
-        state = RoundState(timings, analysis, database, spef)
+        state = RoundState(None, None, database, spef)
+    if state.timings is None:
+        state.timings = time_database(session, config, state.database,
+                                      work / "timing" / f"{stage}_0", state.spef)
+        state.analysis = refining.analyze(trunk, state.timings, inputs.tables, modes, corners,
+                                          bound)
     timings, analysis, database, spef = state.timings, state.analysis, state.database, state.spef
     reasons, banned, held = state.reasons, state.banned, state.held
     default_database = stage_files(stage)[0]
@@ -267,6 +276,7 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None, stat
         shutil.rmtree(keep, ignore_errors=True)
         state.number += 1
         state.applied = True
+        state.written = written_digest(result)
         database, spef, timings = after, after_spef, after_timings
         reasons.update(planner.reasons)
         analysis = after_analysis
@@ -279,6 +289,7 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None, stat
         _write_json(edits_json, refining.edits_document(stage, []))
         result = session.apply_edits(config, database, edits_json, work)
         database = database_after(result, work, default_database)
+        state.written = written_digest(result)
         # every round kept under edits/ has its timing, so the empty one is timed too
         spef = spef_after(result)
         if spef is None:

@@ -8,6 +8,7 @@ set session [cuamba::read_session]
 cuamba::open_database [dict get $session database]
 set block $cuamba::block
 set tech  $cuamba::tech
+set digest [cuamba::digest]
 
 # ------------------------------------------------------------------
 # Layer RC from the configured script
@@ -390,5 +391,6 @@ set design [cuamba::jobject \
   trunk_cells [cuamba::jlist $trunk_cells] \
   trunk_nets [cuamba::jobject {*}$trunk_net_pins] \
   library_cells [cuamba::jstrings [lsort -unique $library_cells]] \
-  dont_touch [cuamba::jstrings [lsort [concat [dict keys $dont_touch_nets] [dict keys $dont_touch_cells]]]]]
+  dont_touch [cuamba::jstrings [lsort [concat [dict keys $dont_touch_nets] [dict keys $dont_touch_cells]]]] \
+  digest [cuamba::jstr $digest]]
 cuamba::write_text [dict get $session out_json] "$design\n"

@@ -457,6 +457,7 @@ proc cuamba::drc_count {path} {
 proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra} {
   # Extraction re-encodes the wires it reads, so the database and DEF are
   # written first to keep them equal to the change list.
+  set written [cuamba::digest]
   write_db [dict get $session out_db]
   write_def [dict get $session out_def]
   # On the routed database every net is written, so that the next timing
@@ -477,6 +478,7 @@ proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra}
     format [cuamba::jstr cuamba-realize/1] \
     stage [cuamba::jstr [dict get $session stage]] \
     digest [cuamba::jstr $digest] \
+    written_digest [cuamba::jstr $written] \
     trunk_nets [cuamba::jstrings $trunk_nets] \
     routed_nets [cuamba::jstrings $routed] \
     moved_cells [cuamba::jobject {*}$moved] \

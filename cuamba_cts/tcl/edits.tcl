@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] edit_common.tcl]
-source [file join [file dirname [info script]] fill.tcl]
 
 set session [cuamba::read_session]
 cuamba::open_database [dict get $session database]
@@ -15,13 +14,6 @@ set edits [json::json2dict [read $stream]]
 close $stream
 
 set digest [cuamba::digest]
-
-# Stages eco and eco_final keep their fill outside the change list
-set fill_outside [expr {[dict exists $session fill_outside] && [dict get $session fill_outside]}]
-set trunk_before [dict create]
-if {$fill_outside} {
-  set trunk_before [cuamba::trunk_cell_boxes]
-}
 
 # Wire geometry of every routed net, to find wires that the router moved.
 # The router writes back every wire in its own encoding, so the shapes are
@@ -66,10 +58,8 @@ cuamba::open_stage [dict get $session stage] [dict get $session segment]
 set touched {}
 set changed {}
 set wanted {}
-set fill_boxes {}
 set removed_nets {}
 set removed_cells {}
-set margin [expr {[dict exists $session grid_um] ? [dict get $session grid_um] : 0.0}]
 foreach edit [dict get $edits edits] {
   switch [dict get $edit op] {
     insert {
@@ -98,7 +88,6 @@ foreach edit [dict get $edits edits] {
       lappend wanted $name [dict get $edit location]
       lappend touched $net $output_net
       lappend changed $name
-      lappend fill_boxes [cuamba::wanted_box $master [dict get $edit location] $margin]
     }
     resize {
       set name [dict get $edit instance]
@@ -110,9 +99,6 @@ foreach edit [dict get $edits edits] {
       cuamba::do "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster [dict get $edit master]\]"
       lappend touched {*}[signal_nets $inst]
       lappend changed $name
-      lassign [$inst getLocation] x y
-      lappend fill_boxes [cuamba::wanted_box [dict get $edit master] \
-                            [list [cuamba::um $x] [cuamba::um $y]] $margin]
     }
     move {
       set name [dict get $edit instance]
@@ -121,7 +107,6 @@ foreach edit [dict get $edits edits] {
       lappend wanted $name [dict get $edit location]
       lappend touched {*}[signal_nets $inst]
       lappend changed $name
-      lappend fill_boxes [cuamba::wanted_box [[$inst getMaster] getName] [dict get $edit location] $margin]
     }
     remove {
       set name [dict get $edit instance]
@@ -176,20 +161,14 @@ foreach name $touched {
 # ------------------------------------------------------------------
 # Placement, rule and routing of the touched nets
 # ------------------------------------------------------------------
-if {$fill_outside} {
-  set noted [cuamba::take_out_fill_at $fill_boxes]
-  cuamba::legalize $changed
-  set moved [cuamba::displacement $wanted]
-  cuamba::record_placement $changed
-  # The legalizer may pass over fill, so fill under a placed cell is taken
-  # out as a replay takes it out
-  lappend noted {*}[cuamba::take_out_covered_fill]
-  cuamba::settle_fill $noted $trunk_before "[dict get $session stage]_fill_"
-} else {
-  set fill [cuamba::take_out_fill]
-  cuamba::legalize $changed
-  set moved [cuamba::displacement $wanted]
-  cuamba::record_placement $changed
+# Stage eco leaves its database without fill, as a build leaves
+# trunk.odb, so that the flow's repair after it finds free sites. Its first
+# round takes the fill out and no round puts it back.
+set fill [cuamba::take_out_fill]
+cuamba::legalize $changed
+set moved [cuamba::displacement $wanted]
+cuamba::record_placement $changed
+if {[dict get $session stage] != "eco"} {
   cuamba::put_back_fill $fill
 }
 

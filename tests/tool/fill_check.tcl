@@ -6,16 +6,12 @@ read_db $::env(FILL_CHECK_DB)
 set block [ord::get_db_block]
 
 set fill 0
-set eco_fill 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] == "CORE_SPACER"} {
     incr fill
-  }
-  if {[string match eco_fill_* [$inst getName]]} {
-    incr eco_fill
   }
 }
 
 # check_placement stops the session on an overlap or an off-site cell
 check_placement -verbose
-puts "fill $fill eco_fill $eco_fill placement ok"
+puts "fill $fill placement ok"
