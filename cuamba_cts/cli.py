@@ -983,6 +983,21 @@ def eco_inputs(args, openroad, scratch):
     return config, inputs, previous, rebuild, trunk, report
 
 
+def required_document(shifts):
+    """The required changes of every shift tried and the shift kept, as eco/required.json."""
+    tried = []
+    for entry in shifts["tried"]:
+        change = entry["required"]
+        tried.append({"shift_ps": {corner: round(value, 3) for corner, value in entry["shift"].items()},
+                      "changed": eco_module.changed_leaves(change),
+                      "required": [{"pin": pin, "mode": mode, "corner": corner, "ps": round(value, 3)}
+                                   for (pin, mode, corner), value in sorted(change.items())]})
+    kept = next(index for index, entry in enumerate(shifts["tried"])
+                if entry["shift"] == shifts["kept"])
+    return {"format": "cuamba-eco-required/1", "tolerance_ps": eco_module.ECO_TOLERANCE_PS,
+            "shifts": tried, "kept": kept, "changed": tried[kept]["changed"]}
+
+
 def _name_counters(changes):
     """Highest number of each cuamba_ name kind that a change list has used."""
     counters = {"buf": 0, "dly": 0, "net": 0}
@@ -1142,13 +1157,9 @@ def command_eco(args):
         _write_json(work / "eco" / "trunk_before.json", trunk_before)
 
         settings = _planner_settings(inputs, trunk, previous / "changes.tcl")
-        analysis, timings, database, first, plan_lines = eco_module.eco_rounds(
+        analysis, timings, database, shifts, plan_lines = eco_module.eco_rounds(
             inputs, trunk, openroad, work, Path(args.database), Path(args.spef), report, settings)
-        _write_json(work / "eco" / "required.json", {
-            "format": "cuamba-eco-required/1", "tolerance_ps": eco_module.ECO_TOLERANCE_PS,
-            "changed": eco_module.changed_leaves(first),
-            "required": [{"pin": pin, "mode": mode, "corner": corner, "ps": round(value, 3)}
-                         for (pin, mode, corner), value in sorted(first.items())]})
+        _write_json(work / "eco" / "required.json", required_document(shifts))
         (work / "eco" / "plan.txt").write_text("\n".join(plan_lines) + "\n")
         _check_routes(openroad, config, database, work / "routes" / "eco.json")
 

@@ -21,9 +21,11 @@ from .model import instance_of, manhattan, wire_slew
 # edit's own, so a leaf within it needs no edit.
 ECO_TOLERANCE_PS = 2.0
 
-# Rule 5a: a resize or a swap is taken over a bare removal whenever one passes
+# Rule 5b: a resize or a swap is taken over a bare removal that matches the
+# same leaves
 KIND_RANK = {
     "delay_cell_resized": 1,
+    "buffer_resized": 1,
     "swapped": 2,
     "detour_shortened": 3,
     "detour_lengthened": 3,
@@ -32,14 +34,15 @@ KIND_RANK = {
     "buffer_removed": 6,
     "buffer_added": 6,
 }
-GROUP_ONE = ("delay_cell_resized", "swapped", "detour_shortened", "detour_lengthened",
-             "delay_cell_added", "delay_cell_removed")
+GROUP_ONE = ("delay_cell_resized", "buffer_resized", "swapped", "detour_shortened",
+             "detour_lengthened", "delay_cell_added", "delay_cell_removed")
 GROUP_TWO = ("buffer_removed", "buffer_added")
 
-# Levels of rule 3, each a list of the groups of its one or two candidates
+# Levels of rule 3, each a list of the groups of its one or two candidates.
+# Every single comes before any pair.
 LEVELS = (("single", GROUP_ONE, None),
-          ("pair", GROUP_ONE, GROUP_ONE),
           ("single", GROUP_TWO, None),
+          ("pair", GROUP_ONE, GROUP_ONE),
           ("pair", GROUP_TWO, GROUP_ONE))
 
 # Steps of a shortened detour towards the straight line
@@ -71,8 +74,11 @@ def aims(previous):
     return found
 
 
-def required(analysis, previous):
-    """Aim less new arrival of every counted leaf, {(pin, mode, corner): ps}."""
+def required(analysis, previous, shift=None):
+    """Aim less new arrival of every counted leaf, {(pin, mode, corner): ps}.
+
+    The aims are the previous arrivals moved by shift, {corner: ps}."""
+    shift = shift or {}
     wanted = aims(previous)
     result = {}
     for (mode, corner), rows in analysis.rows.items():
@@ -83,8 +89,45 @@ def required(analysis, previous):
             if key not in wanted:
                 raise InputError("previous report", f"{key[0]} {mode}/{corner}",
                                  "the previous report has no final row for this leaf")
-            result[key] = wanted[key] - row.arrival
+            result[key] = wanted[key] + shift.get(corner, 0.0) - row.arrival
     return result
+
+
+def shift(required_change, tolerance=ECO_TOLERANCE_PS):
+    """The second shift of the aims, {corner: ps}, from the required changes of the zero shift.
+
+    Each counted leaf and mode proposes the shift that would bring it onto
+    its aim, and the one that leaves the most leaves within the tolerance
+    everywhere is taken."""
+    corners = []
+    for _, _, corner in required_change:
+        if corner not in corners:
+            corners.append(corner)
+    proposals = set()
+    by_leaf = {}
+    for (pin, mode, corner), value in required_change.items():
+        by_leaf.setdefault(pin, {})[(mode, corner)] = value
+    for pin, values in by_leaf.items():
+        for mode in {mode for mode, _ in values}:
+            if all((mode, corner) in values for corner in corners):
+                proposals.add(tuple(round(-values[(mode, corner)], 6) for corner in corners))
+    if not proposals:
+        return {corner: 0.0 for corner in corners}
+
+    def within(proposal):
+        moved = dict(zip(corners, proposal))
+        return sum(1 for values in by_leaf.values()
+                   if all(abs(value + moved[corner]) <= tolerance + 1e-9
+                          for (_, corner), value in values.items()))
+
+    best = min(proposals, key=lambda proposal: (-within(proposal),
+                                                sum(abs(value) for value in proposal), proposal))
+    return dict(zip(corners, best))
+
+
+def shifted(required_change, moved):
+    """The required changes with the aims moved by moved, {corner: ps}."""
+    return {key: value + moved.get(key[2], 0.0) for key, value in required_change.items()}
 
 
 def changed_leaves(required_change, tolerance=ECO_TOLERANCE_PS):
@@ -199,6 +242,7 @@ class Planner(refining.Planner):
         self.slew_override = {}
         self.log = []
         self.chosen = []
+        self.last_tried = {}
         self.legs = []
         self.keys = []
         self.deltas = []
@@ -389,6 +433,9 @@ class Planner(refining.Planner):
             for master in self.tech.buffer_names:
                 found.append(self.resize(point, name, element, master, "swapped"))
         else:
+            for master in self.tech.buffer_names:
+                if master != element["master"]:
+                    found.append(self.resize(point, name, element, master, "buffer_resized"))
             for master in self.tech.delay_names:
                 found.append(self.resize(point, name, element, master, "swapped"))
         return found
@@ -737,25 +784,42 @@ class Planner(refining.Planner):
     # Acceptance
     # ------------------------------------------------------------------
 
-    def branch(self, point):
-        return frozenset(user[0] for user in self.users.get(point, ()))
+    def branch(self, choice):
+        """Leaves that use a pin of the choice."""
+        return frozenset(user[0] for part in choice.parts for user in self.users.get(part.pin, ()))
+
+    def branch_keys(self, choice):
+        """(leaf, mode, corner) of every counted leaf in each mode in which it uses a pin of the choice."""
+        keys = set()
+        for part in choice.parts:
+            for leaf, mode in self.users.get(part.pin, ()):
+                if self.kinds.get(leaf) in COUNTED:
+                    keys |= {(leaf, mode, corner) for corner in self.corners}
+        return keys
+
+    def ends_matched(self, leaf, delta):
+        """Whether a leaf ends within the tolerance at every corner of every mode."""
+        return all(abs(self.remaining.get((leaf, mode, corner), 0.0)
+                       - delta.get((leaf, mode, corner), 0.0)) <= self.tolerance + 1e-9
+                   for mode in self.modes for corner in self.corners)
 
     def judge(self, choice):
         """The tests of rule 4 that a choice fails, as letters."""
         failed = set()
         delta = choice.delta
-        point = choice.pin
-        branch_keys = set()
-        for leaf, mode in self.users.get(point, ()):
-            if self.kinds.get(leaf) not in COUNTED:
-                continue
-            for corner in self.corners:
-                key = (leaf, mode, corner)
-                branch_keys.add(key)
-                if abs(self.remaining.get(key, 0.0) - delta.get(key, 0.0)) > self.tolerance + 1e-9:
-                    failed.add("a")
+        keys = self.branch_keys(choice)
+        ends = {}
+        for key in keys:
+            before = abs(self.remaining.get(key, 0.0))
+            after = abs(self.remaining.get(key, 0.0) - delta.get(key, 0.0))
+            if after > before + 1e-9:
+                failed.add("a")
+            ends.setdefault(key[0], []).append(after)
+        if not any(all(value <= self.tolerance + 1e-9 for value in values)
+                   for values in ends.values()):
+            failed.add("a")
         for key, value in self.remaining.items():
-            if key in branch_keys:
+            if key in keys:
                 continue
             if abs(value - delta.get(key, 0.0)) > max(self.tolerance, abs(value)) + 1e-9:
                 failed.add("b")
@@ -779,44 +843,56 @@ class Planner(refining.Planner):
         return failed
 
     def sort_key(self, choice):
-        point = choice.pin
-        spread = 0.0
-        for leaf, mode in self.users.get(point, ()):
-            if self.kinds.get(leaf) not in COUNTED:
-                continue
-            for corner in self.corners:
-                key = (leaf, mode, corner)
-                spread += abs(self.remaining.get(key, 0.0) - choice.delta.get(key, 0.0))
-        return (choice.rank(), round(spread, 6), round(abs(choice.cap_change), 6),
+        keys = self.branch_keys(choice)
+        unmatched = sum(1 for leaf in {key[0] for key in keys}
+                        if not self.ends_matched(leaf, choice.delta))
+        spread = sum(abs(self.remaining.get(key, 0.0) - choice.delta.get(key, 0.0)) for key in keys)
+        return (unmatched, choice.rank(), round(spread, 6), round(abs(choice.cap_change), 6),
                 round(choice.area, 6), choice.names())
 
     # ------------------------------------------------------------------
     # Plan
     # ------------------------------------------------------------------
 
+    @property
+    def edit_count(self):
+        """Edits of the plan, a pair counting as two."""
+        return sum(len(edits) for _, edits, _ in self.chosen)
+
+    def unmatched(self):
+        """Changed leaves that the plan left unmatched."""
+        return sorted(self.changed - self.matched)
+
     def run(self):
-        order = sorted(self.changed, key=lambda pin: (-self.largest(pin)[0], pin))
-        for leaf in order:
+        waiting = sorted(self.changed, key=lambda pin: (-self.largest(pin)[0], pin))
+        while waiting:
+            leaf = waiting.pop(0)
             if leaf in self.matched:
                 continue
-            if all(abs(self.remaining.get((leaf, mode, corner), 0.0)) <= self.tolerance
-                   for mode in self.modes for corner in self.corners):
+            if self.ends_matched(leaf, {}):
                 self.matched.add(leaf)
                 self.log.append(f"leaf {leaf}: within {self.tolerance:g} ps after earlier edits")
                 continue
-            self.plan_leaf(leaf)
+            moved = self.plan_leaf(leaf)
+            # a leaf that the edit moved without matching it is taken again at once
+            again = sorted((pin for pin in moved if pin in self.changed and pin not in self.matched),
+                           key=lambda pin: (pin != leaf, -self.largest(pin)[0], pin))
+            waiting = again + [pin for pin in waiting if pin not in again]
         return self.edits
 
     def plan_leaf(self, leaf):
+        """Plans one edit for a leaf and gives the leaves that it moved, none when it failed."""
         value, mode = self.largest(leaf)
         figures = ", ".join(f"{m}/{c} {self.remaining.get((leaf, m, c), 0.0):+.1f}"
                             for m in self.modes for c in self.corners)
         self.log.append(f"leaf {leaf}: required {figures} ps, edit pins taken in mode {mode}")
         pins, reason = self.edit_pins(leaf, mode)
         if not pins:
+            if leaf in self.last_tried:
+                reason = self.failure_reason(leaf, self.last_tried[leaf])
             self.set_reason(leaf, reason)
             self.log.append(f"  no edit pin, {reason}")
-            return
+            return set()
         tried = []
         cache = {}
 
@@ -852,11 +928,13 @@ class Planner(refining.Planner):
                     if not choice.failed:
                         passing.append(choice)
                 if passing:
+                    self.last_tried[leaf] = tried
                     best = min(passing, key=self.sort_key)
-                    self.take(best, leaf)
-                    return
+                    return self.take(best, leaf)
+        self.last_tried[leaf] = tried
         self.set_reason(leaf, self.failure_reason(leaf, tried))
         self.log.append(f"  unmatched, {self.reasons[(leaf, mode)]}")
+        return set()
 
     def _delta_text(self, choice, leaf, mode):
         return "D " + "/".join(f"{choice.delta.get((leaf, mode, corner), 0.0):+.1f}"
@@ -876,6 +954,15 @@ class Planner(refining.Planner):
             return "hold_limit"
         if all(failed & {"c", "d", "e"} for failed in fails):
             return "no_free_site"
+        for mode in self.modes:
+            for corner in self.corners:
+                need = self.remaining.get((leaf, mode, corner), 0.0)
+                if need >= -self.tolerance:
+                    continue
+                earliest = max((-choice.delta.get((leaf, mode, corner), 0.0) for choice in tried),
+                               default=0.0)
+                if earliest < abs(need) - self.tolerance - 1e-9:
+                    return "min_delay"
         value, _ = self.largest(leaf)
         least = min((abs(choice.delta.get((leaf, mode, corner), 0.0))
                      for choice in tried for mode in self.modes for corner in self.corners
@@ -885,12 +972,15 @@ class Planner(refining.Planner):
         return "corner_ratio"
 
     def take(self, choice, leaf):
-        branch = self.branch(choice.pin)
+        branch = self.branch(choice)
         edits = []
         for part in choice.parts:
             edit = self.realize(part)
             if edit is not None:
                 edits.append(edit)
+        matched = {pin for pin in branch if pin in self.changed and self.ends_matched(pin, choice.delta)}
+        moved = {key[0] for key, value in choice.delta.items()
+                 if key[0] in self.changed and abs(value) > 1e-9}
         for key, value in choice.delta.items():
             if key in self.arrival:
                 self.arrival[key] += value
@@ -901,8 +991,8 @@ class Planner(refining.Planner):
             if isinstance(point, str) and "@" not in point:
                 self.slew_override[(point, mode, corner)] = slew
         self.refresh()
-        self.matched |= {pin for pin in branch if pin in self.changed}
-        for pin in branch:
+        self.matched |= matched
+        for pin in matched:
             for mode in self.modes:
                 self.reasons.pop((pin, mode), None)
         self.chosen.append((choice.kind, edits, branch))
@@ -910,7 +1000,10 @@ class Planner(refining.Planner):
         self.deltas.append(dict(choice.delta))
         leg = self.leg_of(choice.delta)
         self.legs.append(leg if leg in self.merge_modes else None)
-        self.log.append(f"  chosen for branch {', '.join(sorted(branch))}: {choice.describe()}")
+        self.log.append(f"  chosen for branch {', '.join(sorted(branch))}: {choice.describe()}"
+                        + ("" if matched >= (branch & self.changed) else
+                           f", unmatched {', '.join(sorted((branch & self.changed) - matched))}"))
+        return moved - matched
 
     def realize(self, part):
         """Makes one candidate an edit of cuamba-edits/1 and applies it to the trunk description."""
@@ -1120,11 +1213,10 @@ def plan_groups(planner):
     groups = {}
     for index, (kind, edits, branch) in enumerate(planner.chosen):
         leg = planner.legs[index]
-        entry = groups.setdefault(leg, {"edits": [], "keys": set(), "branches": [], "deltas": []})
+        entry = groups.setdefault(leg, {"edits": [], "keys": set(), "items": []})
         entry["edits"] += edits
         entry["keys"] |= set(planner.keys[index])
-        entry["branches"].append(branch)
-        entry["deltas"].append((set(planner.keys[index]), planner.deltas[index]))
+        entry["items"].append((set(planner.keys[index]), planner.deltas[index], branch))
     order = [None] + [mode for mode in planner.modes if mode in groups]
     return [(leg, groups[leg]) for leg in order if leg in groups]
 
@@ -1134,10 +1226,13 @@ def check_plan_round(inputs, trunk, planner, leg, group, state, after_timings):
     config = inputs.config
     broken = refining.hold_broken(state.timings, after_timings)
     if broken:
+        # Only the edits whose predicted change reaches a partition of a
+        # broken path are banned, as refine bans its moves
         instances = {item[2] for item in broken} | {item[3] for item in broken}
         keys = set()
-        for item_keys, delta in group["deltas"]:
-            if any(planner.instances.get(pin, pin) in instances for pin, _, _ in delta):
+        for item_keys, delta, _ in group["items"]:
+            if any(planner.instances.get(key[0], key[0]) in instances and abs(value) > 1e-9
+                   for key, value in delta.items()):
                 keys |= item_keys
         details = [f"{mode}/{corner} hold {source} -> {sink} {old:.1f} ps became "
                    + ("not timed" if new is None else f"{new:.1f} ps")
@@ -1168,7 +1263,8 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
                report=print):
     """Plan rounds of stage eco and the corrections after them.
 
-    Gives (analysis, timings, database, first required change, plan lines)."""
+    Gives (analysis, timings, database, shifts, plan lines), shifts holding
+    the required change of each shift tried and the one kept."""
     config = inputs.config
     settings = dict(settings or {})
     modes, corners = config.mode_names, config.corner_names
@@ -1176,18 +1272,36 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
     timings = rounds.time_database(session, config, database, work / "timing" / "eco_0", spef)
     analysis = refining.analyze(trunk, timings, inputs.tables, modes, corners, bound)
     state = rounds.RoundState(timings, analysis, database, spef)
-    first = required(analysis, previous)
+    zero = required(analysis, previous)
+    tried = [{corner: 0.0 for corner in corners}]
+    second = shift(zero)
+    if any(abs(value) > 1e-9 for value in second.values()):
+        tried.append(second)
+    shifts = {"tried": [{"shift": moved, "required": shifted(zero, moved)} for moved in tried]}
+    kept = None
     lines = []
     plan = 0
     while state.number < rounds.MAX_ROUNDS and state.rejections < rounds.MAX_REJECTIONS:
         plan += 1
-        change = required(state.analysis, previous)
-        planning_trunk = copy.deepcopy(trunk)
-        planner = make_planner(inputs, planning_trunk, state, change, settings)
-        planner.site_map = copy.deepcopy(inputs.site_map)
-        edits = planner.run()
-        lines.append(f"plan {plan}, after {state.number} kept rounds")
-        lines += planner.log
+
+        # The first plan is made for each shift, and later ones with the kept shift
+        options = tried if kept is None else [kept]
+        made = []
+        for moved in options:
+            change = required(state.analysis, previous, moved)
+            planning_trunk = copy.deepcopy(trunk)
+            planner = make_planner(inputs, planning_trunk, state, change, settings)
+            planner.site_map = copy.deepcopy(inputs.site_map)
+            planner.run()
+            shown = ", ".join(f"{corner} {value:+.1f}" for corner, value in moved.items())
+            lines.append(f"plan {plan}, after {state.number} kept rounds, aims moved by {shown} ps: "
+                         f"{len(planner.unmatched())} changed leaves unmatched, "
+                         f"{planner.edit_count} edits")
+            lines += planner.log
+            made.append((len(planner.unmatched()), planner.edit_count, len(made), moved, planner))
+        _, _, _, kept, planner = min(made, key=lambda item: item[:3])
+        shifts["kept"] = kept
+        edits = planner.edits
         state.reasons.update(planner.reasons)
         if not edits:
             break
@@ -1227,10 +1341,11 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
                 folder = rounds.undo_round(work, "eco", keep, saved, trunk, trunk_before,
                                            number, state.rejections)
                 state.banned.update(dict.fromkeys(rejection.moves, rejection.reason))
-                for branch in group["branches"]:
-                    for pin in branch:
-                        for mode in modes:
-                            state.held[(pin, mode)] = rejection.reason
+                for item_keys, _, branch in group["items"]:
+                    if item_keys & set(rejection.moves):
+                        for pin in branch:
+                            for mode in modes:
+                                state.held[(pin, mode)] = rejection.reason
                 where = f" on the {rejection.leg} leg" if rejection.leg else ""
                 for detail in rejection.details:
                     print(f"cuamba-cts: eco round {number}{where} undone, {detail} ({folder.name})",
@@ -1240,6 +1355,7 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
             shutil.rmtree(keep, ignore_errors=True)
             state.number = number
             state.applied = True
+            state.written = rounds.written_digest(result)
             state.database, state.spef, state.timings = after, after_spef, after_timings
             state.analysis = after_analysis
         if not again:
@@ -1255,4 +1371,4 @@ def eco_rounds(inputs, trunk, session, work, database, spef, previous, settings=
     analysis, timings, database = rounds.refine_rounds(
         inputs, trunk, session, work, state.database, "eco", spef=state.spef, state=state,
         planner=Corrections, setup=False)
-    return analysis, timings, database, first, lines
+    return analysis, timings, database, shifts, lines

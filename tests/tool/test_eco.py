@@ -371,10 +371,15 @@ def test_eco_meets_bars_with_fewer_edits_than_rebuild(eco_run, runs):
 
 def test_eco_required_change_and_plan(eco_run):
     required = json.loads((eco_run.out / "eco" / "required.json").read_text())
-    changed = set(required["changed"])
+    zero = required["shifts"][0]
+    assert set(zero["shift_ps"].values()) == {0.0}, zero["shift_ps"]
+    changed = set(zero["changed"])
     # the drop changes part_a alone, and its four copies move
     assert {"u_a0/clk", "u_a1/clk", "u_a2/clk", "u_a3/clk"} <= changed, changed
     assert not any(pin.startswith("u_b") for pin in changed), changed
+    # the second shift, where tried, is the one that puts the part_a copies on their aims
+    assert len(required["shifts"]) in (1, 2) and required["changed"] == \
+        required["shifts"][required["kept"]]["changed"]
     plan = (eco_run.out / "eco" / "plan.txt").read_text()
     assert "chosen for branch" in plan
     assert (eco_run.out / "previous.json").exists()
