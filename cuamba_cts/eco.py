@@ -57,6 +57,7 @@ EDIT_KINDS = ("delay_cell_added", "delay_cell_removed", "delay_cell_resized", "s
               "buffer_resized")
 
 COUNTED = refining.COUNTED
+PLAN_FORMAT = "cuamba-plan/1"
 
 
 # ------------------------------------------------------------------
@@ -941,7 +942,11 @@ class Planner(refining.Planner):
                                for corner in self.corners) + " ps"
 
     def set_reason(self, leaf, reason):
-        for mode in self.modes:
+        """The reason of an unmatched leaf, in each mode in which it is off its aim."""
+        modes = [mode for mode in self.modes
+                 if any(abs(self.remaining.get((leaf, mode, corner), 0.0)) > self.tolerance + 1e-9
+                        for corner in self.corners)]
+        for mode in modes or self.modes:
             self.reasons[(leaf, mode)] = reason
 
     def failure_reason(self, leaf, tried):
@@ -1118,11 +1123,12 @@ def update_trunk(trunk, edit, tech, stage):
 def _is_buffer(master, name, buffers):
     if buffers is not None:
         return master in buffers
+    # a swap keeps the name, so the master decides where it is known
+    if master:
+        return "BUF" in master.upper()
     if name and name.startswith("cuamba_buf_"):
         return True
-    if name and name.startswith("cuamba_dly_"):
-        return False
-    return "BUF" in master.upper()
+    return False
 
 
 def count_edits(documents, plan=None, buffers=None, masters=None):
@@ -1144,6 +1150,13 @@ def count_edits(documents, plan=None, buffers=None, masters=None):
             return kinds[master]
         return _is_buffer(master, name, buffers)
 
+    wanted = [(document, refining.EDITS_FORMAT) for document in documents]
+    if plan is not None:
+        wanted.append((plan, PLAN_FORMAT))
+    for document, form in wanted:
+        found = document.get("format") if isinstance(document, dict) else None
+        if found != form:
+            raise InputError("edit counts", f"format {found}", f"a {form} document was expected")
     if plan is not None:
         for cell in plan.get("cells", []):
             is_buffer = _is_buffer(cell["master"], cell.get("name"), buffers)

@@ -391,7 +391,7 @@ def test_eco_checked_the_digest_that_refine_recorded(eco_run, refined):
     assert dumped["digest"] == written["digest"]
 
 
-def test_eco_change_list_removes_fill_once_and_keeps_earlier_stages(eco_run, refined):
+def test_eco_removes_fill_once_in_its_first_round(eco_run, refined):
     blocks = stage_blocks(eco_run.out / "changes.tcl")
     assert stage_names(eco_run.out / "changes.tcl") == ["place", "final", "eco"]
     eco_blocks = [body for name, body in blocks if name == "eco"]

@@ -196,6 +196,8 @@ def test_group_1_single_before_group_2_nearer_the_root(tmp_path):
     assert kinds(plan) == ["delay_cell_added"]
 
 
+@pytest.mark.xfail(strict=True, reason="specification section 5.7.3, rule 3: every single, "
+                   "group 2 singles included, is tried before any pair")
 def test_group_1_pair_before_group_2_single(tmp_path):
     trunk_data, caps, tech, shift = rule_3_case(tmp_path, ["BUF_R", "BUF_R2"], ["DLY_K"])
     need = total(shift("cuamba_buf_3/A", "DLY_K"), shift("u_a0/clk", "DLY_K"))
