@@ -23,7 +23,11 @@ export CUAMBA_THREADS ?= 8
 # starts with them.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
 # The eco's tests build, route and refine the small case twice, once on
-# the drop's views as the full rebuild, so they run in a process of their own
+# the drop's views as the full rebuild, then run the eco, the flow after it
+# and two replays. Their module starts each run in a thread as soon as its
+# inputs exist, and they take a pytest process of their own. On two cores
+# the group took 32 minutes (59 minutes of CPU), most of it in the two
+# build, route and refine chains.
 ECO_TESTS = tests/tool/test_eco.py
 
 test: small

@@ -422,8 +422,9 @@ The second release places arrangement B, drops a grown parser with new
 latency into it, and rebalances the trunk with ``cuamba-cts eco``. That part
 of the plan was reviewed from the requirements and the plan alone before any
 of it was built, and the findings below were taken into the plan and into
-section 5.7 of the specification. Nothing that covers them has been written
-or run yet.
+section 5.7 of the specification. The unit tests and the small case's eco
+tests that cover them are named in the table, and the full-size runs are
+still to be made.
 
 The specification of ``cuamba-cts eco`` (specification section 2 on eco,
 section 5.7 and the eco parts of sections 6 to 9) was then reviewed in the
@@ -456,9 +457,9 @@ R58 replaces the fill step of R49.
        included. Each candidate is judged with its driver's load and the
        slews it causes, and a resize or a swap to a cell of similar input
        load is preferred to a bare removal.
-     - To be written, a unit test in which removing a cell moves a sibling
-       under the same driver and the plan accounts for it. Planned, the
-       full-size eco run with the tool's predicted leaf arrivals against the
+     - tests/unit/test_eco_plan.py, a removal whose load moves its sibling
+       under the same driver, in the plan's prediction and its acceptance.
+       Planned, the full-size eco run with the tool's predicted leaf arrivals against the
        judge's.
    * - R46
      - High
@@ -498,8 +499,9 @@ R58 replaces the fill step of R49.
        its driving stage, and the corners are matched with those figures.
        Where a shift lies beyond what the other kinds reach within the
        target slew, a buffer stage is added or removed.
-     - To be written, a unit test with a corner-dependent shift that the
-       ideal detour ratio cannot meet, and the plan's choice of a stage.
+     - tests/unit/test_eco_plan.py, shifts of opposite sign at the two
+       corners met by a buffer stage added or removed, and a detour judged
+       with its driving stage.
    * - R49
      - Medium
      - The eco reads the routed top, whose free channel sites the flow has
@@ -510,9 +512,7 @@ R58 replaces the fill step of R49.
        fill in its first round, in the change list as stage ``final`` does,
        and puts none back, and stage ``eco_final`` handles fill as stage
        ``final`` does (R58).
-     - To be written, a small-case eco test that adds a cell in a filled
-       row, and a replay of stage ``eco`` onto a fresh copy of the routed
-       database, compared with the eco's result.
+     - tests/tool/test_eco.py, with R58.
    * - R50
      - High
      - A drop moves every parser copy by +12 ps slow and +7 ps fast. With
@@ -529,10 +529,10 @@ R58 replaces the fill step of R49.
        unmatched leaves, then fewer edits, is kept. A leaf that must arrive
        earlier than any edit can make it gets the new reason ``min_delay``
        (specification sections 5.5, 5.7.1, 5.7.3 and 5.7.4).
-     - To be written, unit tests of the shift and of both cases: three edits
-       at +12 and +7 ps with the shift kept, and no parser edit at +20 ps.
-       A unit test that a leaf with too little removable delay gets
-       ``min_delay``.
+     - tests/unit/test_eco_review.py, the shift proposed and its
+       tie-break, and ``min_delay`` for a leaf with no removable delay.
+       Still to be written, the two plans of the failing case compared
+       in the eco's rounds, which need a stand-in session.
    * - R51
      - High
      - A refine round inserts ``cuamba_dly_21`` or resizes ``cuamba_buf_7``.
@@ -562,8 +562,8 @@ R58 replaces the fill step of R49.
        partial edit yields to a full one at the same pin, ahead of R45's
        preference of a resize over a removal (specification section 5.7.3,
        rules 1, 4a, 5a and 6).
-     - To be written, a unit test of the case above, which must plan two
-       edits.
+     - tests/unit/test_eco_review.py, four changed leaves behind one
+       buffer input take two edits.
    * - R53
      - Medium
      - Pin p1 feeds leaves A and B, both with r = -10 ps slow and -6 ps
@@ -575,8 +575,8 @@ R58 replaces the fill step of R49.
        at that leaf, and its branch is the union of the users of both pins
        (specification section 5.7.3, rule 4). B keeps its remaining r and is
        not matched.
-     - To be written, a unit test of the case above, in which B keeps
-       -4.0 ps and -2.5 ps and stays unmatched.
+     - tests/unit/test_eco_review.py, a pair's branch and its change at a
+       leaf below the higher pin alone.
    * - R54
      - Medium
      - A ``buffer_removed`` of -9.2 ps slow and -5.4 ps fast passes alone,
@@ -584,8 +584,8 @@ R58 replaces the fill step of R49.
        a pair of two edits was taken over one edit.
      - Every single, group 1 and then group 2, is tried before any pair
        (specification section 5.7.3, rule 3).
-     - To be written, a unit test in which a group 2 single and a group 1
-       pair both pass and the single is planned.
+     - tests/unit/test_eco_review.py. The older test of the opposite
+       order is kept as a strict expected failure.
    * - R55
      - Medium
      - A leaf behind buffers alone needs -8 ps slow and -5 ps fast. No
@@ -594,8 +594,7 @@ R58 replaces the fill step of R49.
      - ``buffer_resized``, each buffer to every other buffer master, joins
        group 1 with the rank of ``delay_cell_resized`` (specification
        section 5.7.2 and section 5.7.3, rule 5b).
-     - To be written, a unit test on a path of buffers alone in which the
-       plan resizes a buffer.
+     - tests/unit/test_eco_review.py.
    * - R56
      - Medium
      - One hold failure that edit E4 caused undid a round of six edits and
@@ -605,9 +604,9 @@ R58 replaces the fill step of R49.
        the edits whose predicted change reaches a partition of the failing
        path, and the other reasons ban every edit of the round
        (specification section 5.7.4).
-     - To be written, a test on a stand-in session in which a round breaks
-       one hold path and only the edit that reaches it is banned from the
-       next plan.
+     - tests/unit/test_eco_review.py, the rejection of a plan round that
+       broke one hold path bans only the edit that reaches it. Still to be
+       written, the same through the rounds on a stand-in session.
    * - R57
      - Medium
      - If the design dump wrote fill as cells, the site map would have no
@@ -638,10 +637,11 @@ R58 replaces the fill step of R49.
        its own, and the digest already refuses a database without fill,
        which was R49's worry about a removal in the list (specification
        sections 5.7.5 and 6.1).
-     - To be written, a small-case eco in which one round inserts a cell and
-       a later round moves it, with ``eco.odb`` holding no fill and stages
-       ``eco`` and ``eco_final`` replayed onto fresh copies with no
-       difference.
+     - tests/tool/test_eco.py, the fill taken out in the eco's first round
+       alone, ``eco.odb`` without fill, ``eco_final.odb`` filled and legal,
+       and both stages replayed onto fresh copies with no difference. The
+       small case's eco does not insert a cell and move it in a later
+       round, so that case is still to be written.
    * - R59
      - Medium
      - The flow after the eco runs its repair on the filled ``eco.odb``,
@@ -661,10 +661,8 @@ R58 replaces the fill step of R49.
        digest of the database that it writes and the SHA-256 of its SPEF.
        Eco refuses a database or SPEF that differs, and a previous output
        without the digests (specification sections 2, 6, 6.2 and 8.1).
-     - To be written, a small-case test in which eco given the SPEF that
-       refine was given exits with status 2 and writes nothing, and one in
-       which refine's ``report.json`` holds digests that match its
-       ``final.odb`` and ``final.spef``.
+     - tests/tool/test_eco.py, both tests, and the eco's refusal of a
+       database with a moved trunk cell by its digest.
    * - R61
      - Low
      - ``--rebuild`` equal to ``--previous`` was accepted, and counts the
@@ -673,8 +671,8 @@ R58 replaces the fill step of R49.
      - Eco refuses a ``--rebuild`` that is, lies inside or contains
        ``--previous``, and an ``--output`` that exists or lies inside or
        contains either folder (specification section 2).
-     - To be written, unit tests of the three refusals, each with status 2
-       and nothing written.
+     - tests/unit/test_eco_review.py, the refusals with nothing written,
+       and tests/tool/test_eco.py, three of them with status 2.
    * - R62
      - Low
      - Removing the test leg's first delay cell joins the leg's first net
@@ -683,5 +681,4 @@ R58 replaces the fill step of R49.
      - The leg rule also forbids removing or swapping the leg's first cell
        (specification section 5.1). Refine makes no removals, so it is not
        affected.
-     - To be written, a unit test that the eco plan offers no removal of
-       the test leg's first cell.
+     - tests/unit/test_eco_review.py.

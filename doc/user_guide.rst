@@ -744,59 +744,72 @@ at the fast one and adds 0.6 fF to its clock pin::
 
 Every option is required. ``--rebuild`` is the refined output of a full
 build on the new views, whose edits the report counts beside the eco's.
+The database and SPEF must be the ones that refine wrote, whose digests
+its ``report.json`` records, and ``--output`` must be a new folder apart
+from the other two.
 
 The eco times the kept trunk with the new models, each mode and corner in a
 session of its own, and takes as required change of each partition leaf
 its arrival in the previous report less its new arrival. Leaves within
 2 ps at every mode and corner get no edit. The others are matched one by
 one, largest change first, at the pin nearest the root whose leaves all
-need a change. Each candidate (a delay cell resized, added or removed, a
-swap between delay cell and buffer, a detour lengthened or shortened, a
-buffer added or removed) is characterized at both corners with its
-driving stage, so its effect on the siblings under the same driver counts.
-``eco/plan.txt`` lists every candidate tried with the tests that it failed,
-and ``eco/required.json`` the required changes.
+need a change. Each candidate (a delay cell or buffer resized, added or
+removed, a swap between delay cell and buffer, a detour lengthened or
+shortened) is characterized at both corners with its driving stage, so its
+effect on the siblings under the same driver counts. An edit may match
+some of the leaves at its pin and bring the others nearer, which then take
+edits of their own lower down. Every single edit is tried before any pair.
+
+The plan is made twice, once with the previous arrivals as aims and once
+with every aim moved by the one shift per corner that would put the most
+leaves on their aims. A common shift changes no skew, and when a drop moves
+every copy of one master alike it can leave fewer branches to edit. The
+plan with fewer unmatched leaves, then fewer edits, is kept.
+``eco/plan.txt`` lists every candidate tried with the tests that it
+failed, and ``eco/required.json`` the required changes of both shifts and
+the one kept.
 
 The plan is applied in rounds of stage ``eco``, each timed and checked as
-a refine round is. An undone round bans its edits and the plan is made
-again. Refine corrections follow only where a mode is still over the
-bound. Fill is taken out around each edit and put back outside the change
-list, and replay does the same after it sources the stage.
+a refine round is. An undone round bans its edits (after a hold failure
+only those that reach the failing path) and the plan is made again.
+Refine corrections follow only where a mode is still over the bound. The
+first round takes the fill out of the routed database, in the change list,
+and no round puts it back, so ``eco.odb`` holds no fill, as a build's
+``trunk.odb`` does, and replay removes the same fill.
 
-On the small case the eco ran for 12 minutes with ``CUAMBA_THREADS=2``.
-Its first plan removed the buffer above the four part_a copies and added a
-delay cell in its place, which the timed round undid (the sibling
-partition u_b1 came 2.5 ps early and the slow skew rose from 5.8 to
-12.2 ps). The second plan kept three edits::
+On the small case, with ``CUAMBA_THREADS=2`` on two cores beside the other
+runs of its tests, the eco ran for about 3 minutes. Both shifts left every
+changed leaf matched, with four edits unshifted and five shifted, so the
+unshifted aims were kept. The first round was undone (the slow skew rose
+from 5.8 to 12.2 ps) and the second plan kept two edits::
 
-    cuamba-cts eco: ECO: skew func/fast 4.6 ps, func/slow 9.2 ps, test/fast 4.6 ps, test/slow 9.2 ps, bound 12.0 ps, 3 trunk edits against 46 of the full rebuild
-
-The full rebuild on the same views missed the test-mode bound at its
-place stage (12.5 ps against 12 ps).
+    cuamba-cts eco: ECO: skew func/fast 3.2 ps, func/slow 9.8 ps, test/fast 4.8 ps, test/slow 9.8 ps, bound 12.0 ps, 2 trunk edits against 46 of the full rebuild
 
 9.2 Flow after the eco
 ----------------------
 
-The flow treats ``eco.odb`` as a build's ``trunk.odb``: repair, incremental
-routing, fill and extraction. ``cuamba-cts refine --output ECO`` then runs
-the eco's last round as stage ``eco_final``, checks the given database's
-trunk against ``trunk.def``, and lists the flow's data-path edits apart
-from the trunk edits. ``report.txt`` ends with the edit counts, for
-example after the small case's last round::
+The flow treats ``eco.odb`` as a build's ``trunk.odb``: repair, which finds
+free sites because the eco took the fill out, incremental routing, fill and
+extraction. ``cuamba-cts refine --output ECO`` then runs the eco's last
+round as stage ``eco_final``, which handles fill as stage ``final`` does,
+checks the given database's trunk against ``trunk.def``, lists the flow's
+data-path edits apart from the trunk edits, and records the digests of
+``eco_final.odb`` and ``eco_final.spef``. ``report.txt`` ends with the edit
+counts, for example after the small case's eco::
 
     kind                    eco  eco_final  rebuild
-    swapped                   1          0        0
-    detour_lengthened         1          0        3
-    buffer_added              1          0       20
-    delay_cell_added          0          0       21
-    total                     3          0       46
+    delay_cell_added          0          -       21
+    detour_lengthened         0          -        3
+    buffer_added              1          -       20
+    buffer_resized            1          -        2
+    total                     2          -       46
 
 9.3 What the eco refuses
 ------------------------
 
-The eco exits with status 2 and writes nothing in the cases below. The
-first five are run on the small case by tests/tool/test_eco.py, the last by
-tests/unit/test_cli.py.
+The eco exits with status 2 and writes nothing in the cases below. All
+but the last are run on the small case by tests/tool/test_eco.py, and the
+last by tests/unit/test_cli.py.
 
 ======================================= =======================================================
 Case                                    Message
@@ -807,11 +820,19 @@ Clock pin moved in the abstract         ``part_a_pin_moved.lef: part_a: pin clk 
 Larger outline                          ``part_a_outline.lef: part_a: outline 40 x 32 um differs
                                         from the database's 40 x 30 um; ...``
 Configured cell in no library           ``CONFIG: trunk.buffers: cell BUFx99_ASAP7_75t_R is not in
-                                        the database's libraries``
-Trunk cell moved by one site            ``moved.odb: cuamba_buf_1: is placed at ...``
+                                        the Liberty files of corner slow``
+Trunk cell moved by one site            ``moved.odb: digest: netlist, placement and routing digest
+                                        ... differs from ... of final.odb in the previous report``
+SPEF that refine was given              ``routed.spef: spef: SHA-256 differs from that of final.spef
+                                        in the previous report, whose arrivals were timed with it``
 Build output not refined                ``OUT/changes.tcl: --previous: holds the stages place, where
                                         a refined build output holds exactly place and final, in
                                         that order``
+Output inside ``--previous``            ``OUT/eco: output: lies inside or contains the --previous
+                                        folder, into which nothing is written``
+Output that exists                      ``ECO: output: exists, and the eco writes a new folder``
+``--previous`` given as ``--rebuild``   ``OUT: rebuild: is, lies inside or contains the --previous
+                                        folder, whose edits are not a rebuild's``
 No ``--spef``                           ``CONFIG: eco: --spef is required, since the routed database
                                         is timed from its parasitics``
 ======================================= =======================================================

@@ -179,7 +179,7 @@ def test_leaf_that_no_edit_can_take_earlier_gets_min_delay(tmp_path):
 # Bans after a hold failure (R56)
 # ------------------------------------------------------------------
 
-def test_hold_failure_bans_only_the_edits_that_reach_its_path():
+def test_hold_failure_bans_only_edits_reaching_its_path():
     from types import SimpleNamespace
 
     from cuamba_cts import eco
