@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)
 # 12 threads, so this sets only the run time.
 export CUAMBA_THREADS ?= 8
 
-.PHONY: test test_pytest test_refined test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain chain_baseline chain_cuamba ir_drop top_picture_routed
+.PHONY: test test_pytest test_refined test_eco test_rest test_bench test_faults netlists_a unit tool rtl faults full small leg_rounds offsets setup_guard test_chain chain_baseline chain_cuamba ir_drop top_picture_routed
 
 # ==================================================================
 # CI
@@ -20,27 +20,37 @@ export CUAMBA_THREADS ?= 8
 # stand-in's routing and the refine step on it) run in a pytest process of
 # their own, beside the rest; each process builds the small case's trunk in
 # its own scratch folder. The reduced chip's chain is the longest, and
-# starts with them. Only the two pytest processes read the small case, so
+# starts with them. Only the pytest processes read the small case, so
 # they alone wait for it. The chain sets the time of the whole run, so the
 # other groups run at a lower priority and take the cores that it leaves
 # idle. In earlier CI runs the last of them ended at least 12 minutes
 # before the chain.
 REFINE_TESTS = tests/tool/test_refine.py tests/tool/test_connectivity.py tests/tool/test_refine_twice.py
 SIDE_NICE ?=
+# The eco's tests build, route and refine the small case twice, once on
+# the drop's views as the full rebuild, then run the eco, the flow after it
+# and two replays. Their module starts each run in a thread as soon as its
+# inputs exist, and they take a pytest process of their own. On two cores
+# the group took 32 minutes (59 minutes of CPU), most of it in the two
+# build, route and refine chains.
+ECO_TESTS = tests/tool/test_eco.py
 
 test:
-	$(MAKE) --no-print-directory -j 5 --output-sync=target test_chain test_refined test_rest test_bench test_faults \
+	$(MAKE) --no-print-directory -j 6 --output-sync=target test_chain test_refined test_eco test_rest test_bench test_faults \
 	  SIDE_NICE="nice -n 5"
 
-test_pytest: test_refined test_rest
+test_pytest: test_refined test_eco test_rest
 
-test_refined test_rest: small
+test_refined test_eco test_rest: small
 
 test_refined:
 	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(REFINE_TESTS)
 
+test_eco:
+	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider $(ECO_TESTS)
+
 test_rest:
-	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) --ignore=tests/chain
+	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) $(ECO_TESTS:%=--ignore=%) --ignore=tests/chain
 
 test_bench:
 	$(SIDE_NICE) tb/run.sh reduced A icarus

@@ -14,6 +14,8 @@ from pathlib import Path
 
 from . import __version__
 from . import config as configuration
+from . import eco as eco_module
+from . import eco_checks
 from . import embed as embedding
 from . import liberty
 from . import merge as merging
@@ -198,9 +200,9 @@ def read_design(inputs, path):
     return design
 
 
-def read_libraries(inputs):
+def read_libraries(inputs, extra=()):
     config = inputs.config
-    needed = set(config.trunk.buffers) | set(config.trunk.delay_cells)
+    needed = set(config.trunk.buffers) | set(config.trunk.delay_cells) | set(extra)
     needed |= {sink["master"] for sink in inputs.sinks if sink["kind"] != "partition"}
     for mux in config.clocks.merges:
         block = inputs.blocks.get(mux.instance)
@@ -829,8 +831,12 @@ def command_refine(args):
     # A second refine would start from the refined trunk description on the
     # flow's unrefined database, and append a second final stage.
     changes = output / "changes.tcl"
-    if changes.exists() and any(line.strip() == openroad.STAGE_LINE + "final"
-                                for line in changes.read_text().splitlines()):
+    stages = eco_checks.stages(changes) if changes.exists() else []
+    if "eco_final" in stages:
+        raise InputError(changes, "stage eco_final",
+                         "the eco output was refined already; run the eco again to refine anew")
+    stage = "eco_final" if stages and stages[-1] == "eco" else "final"
+    if stage == "final" and "final" in stages:
         raise InputError(changes, "stage final", "the build output was refined already; build again to refine anew")
     database = Path(args.database)
     if not database.exists():
@@ -850,6 +856,8 @@ def command_refine(args):
         design_json = work / "design_final.json"
         openroad.dump_design(config, database, design_json, probe=False)
         inputs.design = json.loads(design_json.read_text())
+        if stage == "eco_final":
+            eco_checks.trunk_matches(output / "trunk.def", inputs.design, database)
         # The trunk rule's parasitics come from the build's probe, because
         # extraction on a routed database covers every net
         built = json.loads((work / "design.json").read_text())
@@ -859,21 +867,36 @@ def command_refine(args):
             inputs.blocks[block["name"]] = block
         read_libraries(inputs)
         build_site_map(inputs)
+        state = rounds.RoundState(None, None, database, args.spef)
         analysis, timings, final = rounds.refine_rounds(inputs, trunk, openroad, work, database,
-                                                        "final", spef=args.spef)
+                                                        stage, spef=args.spef, state=state)
         if Path(final) != database:
-            _check_routes(openroad, config, final, work / "routes" / "final.json")
+            _check_routes(openroad, config, final, work / "routes" / f"{stage}.json")
         _write_json(work / "trunk.json", trunk)
-        document = reporting.build(analysis, trunk, inputs.tech, "final",
+        document = reporting.build(analysis, trunk, inputs.tech, stage,
                                    config.balance.period_ps, config.mode_names, config.corner_names)
+        if stage == "eco_final":
+            previous = json.loads((output / "report.json").read_text()).get("edits", {})
+            rebuild = (output / previous.get("rebuild", "")).resolve()
+            trunk_before = json.loads((work / "eco" / "trunk_before.json").read_text())
+            document["edits"] = edit_counts(work, rebuild, trunk_before, inputs.tech, output)
+            document["flow_edits"] = flow_edits(openroad, config, work / "eco.odb", database,
+                                                work / "flow_edits")
+        document["written"] = {"database": f"{stage}.odb", "digest": state.written,
+                               "spef": f"{stage}.spef",
+                               "spef_sha256": eco_checks.sha256(work / f"{stage}.spef")}
         bars = rounds.missed_bars(analysis, timings)
         # The text report keeps the place rows above the final ones, while the
         # JSON copy holds the final stage, which is the one judged.
         earlier = (work / "report.txt").read_text() if (work / "report.txt").exists() else ""
         reporting.write(work, document, bars)
+        if stage == "eco_final":
+            lines = edit_count_lines(document["edits"]) + flow_edit_lines(document["flow_edits"])
+            with open(work / "report.txt", "a") as stream:
+                stream.write("\n".join(lines) + "\n")
         if earlier:
             (work / "report.txt").write_text(earlier + "\n" + (work / "report.txt").read_text())
-        for name in ("final.odb", "final.spef", "changes.tcl"):
+        for name in (f"{stage}.odb", f"{stage}.spef", "changes.tcl"):
             if not (work / name).exists():
                 raise CuambaError(f"{work / name}: output: the edit session did not write it")
     except BaseException as error:
@@ -920,9 +943,251 @@ def command_replay(args):
     return 0
 
 
+def eco_inputs(args, openroad, scratch):
+    """Reads and checks every input of eco in a scratch folder, before anything is written."""
+    eco_checks.options(args)
+    config = configuration.load(args.config, database=args.database, output=args.output)
+    previous = eco_checks.refined_output(args.previous, "--previous")
+    rebuild = eco_checks.refined_output(args.rebuild, "--rebuild", needs_plan=True)
+    trunk = eco_checks.read_json(previous / "trunk.json", "--previous")
+    report = eco_checks.read_json(previous / "report.json", "--previous", reporting.REPORT_FORMAT)
+    written = eco_checks.written(previous / "report.json", report, "--previous")
+    eco_checks.spef_matches(args.spef, written)
+    eco_checks.report_rows(previous / "report.json", report, trunk, config.mode_names,
+                           config.corner_names)
+    inputs = read_views(config)
+    eco_checks.trunk_cells_in_liberty(config)
+
+    database = Path(args.database)
+    design_json = scratch / "design.json"
+    openroad.dump_design(config, database, design_json, probe=False)
+    design = json.loads(design_json.read_text())
+    eco_checks.database_matches(database, design, written)
+    eco_checks.trunk_matches(previous / "trunk.def", design, database)
+    _check_routes(openroad, config, database, scratch / "routes" / "given.json", given=True)
+    eco_checks.abstracts(config, design, database)
+    masters = eco_checks.masters_present(config, design, database)
+
+    # The trunk rule's parasitics come from the build's probe, as in refine
+    inputs.design = design
+    built = eco_checks.read_json(previous / "design.json", "--previous")
+    inputs.design["layers"] = built["layers"]
+    inputs.design_file = str(design_json)
+    for block in design.get("blocks", []):
+        inputs.blocks[block["name"]] = block
+    root_master = design.get("root", {}).get("master")
+    extra = masters + ([root_master] if root_master else [])
+    extra += [leaf["master"] for leaf in trunk["leaves"] if leaf["kind"] != "partition"]
+    read_libraries(inputs, extra=extra)
+    build_site_map(inputs)
+    return config, inputs, previous, rebuild, trunk, report
+
+
+def required_document(shifts):
+    """The required changes of every shift tried and the shift kept, as eco/required.json."""
+    tried = []
+    for entry in shifts["tried"]:
+        change = entry["required"]
+        tried.append({"shift_ps": {corner: round(value, 3) for corner, value in entry["shift"].items()},
+                      "changed": eco_module.changed_leaves(change),
+                      "required": [{"pin": pin, "mode": mode, "corner": corner, "ps": round(value, 3)}
+                                   for (pin, mode, corner), value in sorted(change.items())]})
+    kept = next(index for index, entry in enumerate(shifts["tried"])
+                if entry["shift"] == shifts["kept"])
+    return {"format": "cuamba-eco-required/1", "tolerance_ps": eco_module.ECO_TOLERANCE_PS,
+            "shifts": tried, "kept": kept, "changed": tried[kept]["changed"]}
+
+
+def _name_counters(changes):
+    """Highest number of each cuamba_ name kind that a change list has used."""
+    counters = {"buf": 0, "dly": 0, "net": 0}
+    for kind, number in re.findall(r"cuamba_(buf|dly|net)_(\d+)", Path(changes).read_text()):
+        counters[kind] = max(counters[kind], int(number))
+    return counters
+
+
+def _planner_settings(inputs, trunk, changes):
+    """What the eco planner needs from the database and the configuration."""
+    config = inputs.config
+    design = inputs.design
+    root = design.get("root", {})
+    settings = {"max_fanout": config.trunk.max_fanout,
+                "derate": {corner.name: 1.0 + corner.derate for corner in config.corners},
+                "counters": _name_counters(changes)}
+    if root.get("master"):
+        settings["root_cells"] = {corner: inputs.libraries[corner].cell(root["master"])
+                                  for corner in CORNERS}
+        settings["root_location"] = tuple(root["location"])
+    caps = {}
+    for leaf in trunk["leaves"]:
+        if leaf["kind"] == "partition" or "/" not in leaf["pin"]:
+            continue
+        pin = leaf["pin"].rsplit("/", 1)[1]
+        try:
+            caps[leaf["pin"]] = {corner: inputs.libraries[corner].cell(leaf["master"]).input_cap(pin)
+                                 for corner in CORNERS}
+        except (KeyError, InputError):
+            continue
+    settings["pin_caps"] = caps
+    return settings
+
+
+def _edit_documents(folder, stages):
+    documents = []
+    edits = Path(folder) / "edits"
+    if not edits.is_dir():
+        return documents
+    for path in sorted(edits.glob("*.json"), key=lambda item: _round_order(item.stem)):
+        data = json.loads(path.read_text())
+        if data.get("stage") in stages:
+            documents.append(data)
+    return documents
+
+
+def _round_order(stem):
+    stage, _, number = stem.rpartition("_")
+    return (stage, int(number) if number.isdigit() else 0)
+
+
+def flow_edits(openroad, config, eco_database, database, folder):
+    """Cells other than trunk cells and fill that the flow inserted, removed,
+    resized or moved between the eco and its last round."""
+    folder.mkdir(parents=True, exist_ok=True)
+    before = openroad.snapshot(config, eco_database, folder / "eco.json")
+    after = openroad.snapshot(config, database, folder / "given.json")
+    spacers = set(before.get("spacers", [])) | set(after.get("spacers", []))
+
+    def cells(snapshot):
+        return {name: master for name, master in snapshot["instances"].items()
+                if not name.startswith("cuamba_") and master not in spacers}
+
+    old, new = cells(before), cells(after)
+    moved = sum(1 for name in old.keys() & new.keys() if old[name] == new[name]
+                and before["placement"][name] != after["placement"][name])
+    return {"inserted": [{"instance": name, "master": new[name]} for name in sorted(new.keys() - old.keys())],
+            "removed": [{"instance": name, "master": old[name]} for name in sorted(old.keys() - new.keys())],
+            "resized": [{"instance": name, "from": old[name], "to": new[name]}
+                        for name in sorted(old.keys() & new.keys()) if old[name] != new[name]],
+            "moved": moved}
+
+
+def flow_edit_lines(edits):
+    lines = ["", f"flow's data-path edits between the eco and its last round: "
+             f"{len(edits['inserted'])} inserted, {len(edits['removed'])} removed, "
+             f"{len(edits['resized'])} resized, {edits['moved']} moved"]
+    for item in edits["inserted"]:
+        lines.append(f"inserted  {item['instance']}  {item['master']}")
+    for item in edits["removed"]:
+        lines.append(f"removed   {item['instance']}  {item['master']}")
+    for item in edits["resized"]:
+        lines.append(f"resized   {item['instance']}  {item['from']} -> {item['to']}")
+    return lines
+
+
+def edit_counts(work, rebuild, trunk_before, tech, output=None):
+    """Trunk edits by kind of the eco, its last round and the full rebuild."""
+    buffers = set(tech.buffer_names)
+    masters = {name: element["master"] for name, element in trunk_before["elements"].items()}
+    eco_documents = _edit_documents(work, ("eco",))
+    final_documents = _edit_documents(work, ("eco_final",))
+    eco_counts = eco_module.count_edits(eco_documents, buffers=buffers, masters=masters)
+    final_counts = None
+    if final_documents:
+        after = dict(masters)
+        for document in eco_documents:
+            for edit in document["edits"]:
+                if edit["op"] == "insert":
+                    after[edit["name"]] = edit["master"]
+                elif edit["op"] == "resize":
+                    after[edit["instance"]] = edit["master"]
+        final_counts = eco_module.count_edits(final_documents, buffers=buffers, masters=after)
+    plan = json.loads((Path(rebuild) / "plan.json").read_text())
+    rebuild_counts = eco_module.count_edits(_edit_documents(rebuild, ("place", "final")), plan=plan,
+                                            buffers=buffers)
+    kinds = {}
+    for kind in eco_module.EDIT_KINDS:
+        kinds[kind] = {"eco": eco_counts[kind],
+                       "eco_final": None if final_counts is None else final_counts[kind],
+                       "rebuild": rebuild_counts[kind]}
+    # the rebuild is named from the output folder, which the eco's last round reads
+    where = os.path.relpath(Path(rebuild).resolve(), Path(output or work).resolve())
+    return {"rebuild": where, "kinds": kinds}
+
+
+def edit_count_lines(edits):
+    lines = ["", f"trunk edits, full rebuild in {edits['rebuild']}",
+             f"{'kind':20s}  {'eco':>5s}  {'eco_final':>9s}  {'rebuild':>7s}"]
+    totals = {"eco": 0, "eco_final": None, "rebuild": 0}
+    for kind, counts in edits["kinds"].items():
+        final = "-" if counts["eco_final"] is None else str(counts["eco_final"])
+        lines.append(f"{kind:20s}  {counts['eco']:5d}  {final:>9s}  {counts['rebuild']:7d}")
+        totals["eco"] += counts["eco"]
+        totals["rebuild"] += counts["rebuild"]
+        if counts["eco_final"] is not None:
+            totals["eco_final"] = (totals["eco_final"] or 0) + counts["eco_final"]
+    final = "-" if totals["eco_final"] is None else str(totals["eco_final"])
+    lines.append(f"{'total':20s}  {totals['eco']:5d}  {final:>9s}  {totals['rebuild']:7d}")
+    return lines
+
+
 def command_eco(args):
-    configuration.load(args.config)
-    raise InputError(args.config, "eco", "not supported in this release")
+    openroad = _openroad()
+    scratch = Path(tempfile.mkdtemp(prefix="cuamba-eco-"))
+    try:
+        config, inputs, previous, rebuild, trunk, report = eco_inputs(args, openroad, scratch)
+    except BaseException as error:
+        if _is_session_error(error):
+            error.moved(scratch, scratch)
+        else:
+            shutil.rmtree(scratch, ignore_errors=True)
+        raise
+    output = Path(args.output)
+    work = _workspace(output)
+    try:
+        for item in previous.iterdir():
+            if item.is_dir():
+                shutil.copytree(item, work / item.name)
+            elif item.is_file():
+                shutil.copyfile(item, work / item.name)
+        shutil.copytree(scratch, work / "eco")
+        shutil.rmtree(scratch, ignore_errors=True)
+        inputs.design_file = str(work / "eco" / "design.json")
+        _write_json(work / "previous.json", report)
+        trunk_before = json.loads(json.dumps(trunk))
+        _write_json(work / "eco" / "trunk_before.json", trunk_before)
+
+        settings = _planner_settings(inputs, trunk, previous / "changes.tcl")
+        analysis, timings, database, shifts, plan_lines = eco_module.eco_rounds(
+            inputs, trunk, openroad, work, Path(args.database), Path(args.spef), report, settings)
+        _write_json(work / "eco" / "required.json", required_document(shifts))
+        (work / "eco" / "plan.txt").write_text("\n".join(plan_lines) + "\n")
+        _check_routes(openroad, config, database, work / "routes" / "eco.json")
+
+        trunk["counters"] = _name_counters(work / "changes.tcl")
+        _write_json(work / "trunk.json", trunk)
+        document = reporting.build(analysis, trunk, inputs.tech, "eco", config.balance.period_ps,
+                                   config.mode_names, config.corner_names)
+        document["edits"] = edit_counts(work, Path(args.rebuild), trunk_before, inputs.tech, output)
+        bars = rounds.missed_bars(analysis, timings)
+        reporting.write(work, document, bars)
+        with open(work / "report.txt", "a") as stream:
+            stream.write("\n".join(edit_count_lines(document["edits"])) + "\n")
+        for name in ("eco.odb", "eco.spef", "changes.tcl", "trunk.def"):
+            if not (work / name).exists():
+                raise CuambaError(f"{work / name}: output: the edit session did not write it")
+    except BaseException as error:
+        shutil.rmtree(scratch, ignore_errors=True)
+        _discard(work, error)
+        raise
+    _publish(work, output)
+    for line in bars:
+        print(f"cuamba-cts eco: bar missed: {line}", file=sys.stderr)
+    counts = document["edits"]["kinds"]
+    print(f"cuamba-cts eco: {output}: skew "
+          + ", ".join(f"{mode}/{corner} {skew:.1f} ps" for (mode, corner), skew in sorted(analysis.skews.items()))
+          + f", bound {analysis.bound:.1f} ps, {sum(item['eco'] for item in counts.values())} trunk edits "
+          f"against {sum(item['rebuild'] for item in counts.values())} of the full rebuild")
+    return 1 if bars else 0
 
 
 # ------------------------------------------------------------------
@@ -972,8 +1237,13 @@ def parser():
     replay.add_argument("--output", required=True, help="database to write")
     replay.add_argument("--compare", help="reference database")
 
-    eco = commands.add_parser("eco", help="not supported in this release")
+    eco = commands.add_parser("eco", help="rebalance a refined trunk for new partition views")
     eco.add_argument("--config", required=True)
+    eco.add_argument("--previous", help="refined build output whose trunk the database holds")
+    eco.add_argument("--database", help="that output's routed and extracted top level")
+    eco.add_argument("--spef", help="its parasitics")
+    eco.add_argument("--rebuild", help="refined output of a full build on the new views")
+    eco.add_argument("--output", help="output folder, which must not exist yet")
     return top
 
 

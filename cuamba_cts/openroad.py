@@ -45,6 +45,7 @@ TIMEOUT = {
 OFF_RANGE_PER_PIN_UM = 2.0
 
 STAGE_LINE = "# cuamba-cts stage: "
+ROUTED_STAGES = ("final", "eco", "eco_final")
 DIGEST_LINE = re.compile(r"^# stage (\S+) expects digest (\S+)$")
 
 
@@ -490,11 +491,12 @@ def _finish_edit(out_dir, session, log, name, stage):
             Path(session[key]).unlink(missing_ok=True)
         raise kind(f"{name}: " + "; ".join(summary["errors"]), log)
 
-    # The final stage leaves the placed trunk database and its SPEF as
-    # they were, and its SPEF holds every net
-    database = out_dir / ("final.odb" if stage == "final" else "trunk.odb")
+    # A routed stage leaves the placed trunk database and its SPEF as they
+    # were, and its SPEF holds every net
+    routed = stage in ROUTED_STAGES
+    database = out_dir / (f"{stage}.odb" if routed else "trunk.odb")
     os.replace(session["out_db"], database)
-    spef = out_dir / ("final.spef" if stage == "final" else "trunk.spef")
+    spef = out_dir / (f"{stage}.spef" if routed else "trunk.spef")
     os.replace(session["out_spef"], spef)
     _filter_def(session["out_def"], out_dir / "trunk.def", summary["trunk_nets"])
     _append_stage(out_dir / "changes.tcl", stage, summary["digest"], body)
@@ -609,6 +611,11 @@ def _snapshot(config, database, out_json):
                     "out_json": str(out_json)})
     log = _run("snapshot.tcl", out_json.stem, session, out_json.parent, "snapshot")
     return _expect_json(out_json, "cuamba-snapshot/1", log, "snapshot")
+
+
+def snapshot(config, database, out_json):
+    """Instances, placement, connections and trunk wires of a database, as cuamba-snapshot/1."""
+    return _snapshot(config, database, Path(out_json).resolve())
 
 
 class Differences(list):

@@ -707,7 +707,7 @@ The exit statuses are listed below.
 Status Meaning
 ====== ========================================================================
 0      Success
-1      ``build`` or ``refine`` wrote its outputs, but the tool's own timing
+1      ``build``, ``refine`` or ``eco`` wrote its outputs, but the tool's own timing
        shows a leaf skew over the bound, a trunk slew, capacitance or fanout
        violation, or an inter-partition hold violation; ``replay --compare``
        found a difference
@@ -715,25 +715,143 @@ Status Meaning
        written
 3      An OpenROAD session failed. The message names its log (``log:
        PATH``) where it is kept: with the working files beside the output
-       folder as ``NAME.failed`` for ``build`` and ``refine``, in the
-       scratch folder ``cuamba-check-*`` of the temporary folder for
-       ``check``
+       folder as ``NAME.failed`` for ``build``, ``refine`` and ``eco``, in
+       the scratch folder ``cuamba-check-*`` (``cuamba-eco-*`` for the
+       eco's input checks) of the temporary folder for ``check``
 ====== ========================================================================
 
 Status 1 is the tool's own reading of its bars. The bars that the chip is
 judged on (setup endpoints, area, slack and the rest) are read by the
 flat judge on the final database, not by the tool.
 
-9 Limits
-========
+9 Eco
+=====
+
+9.1 Rebalancing for new views
+-----------------------------
+
+A partition hardened again in the same outline and with the same pins
+changes only its timing model, latency table and clock-pin load.
+``cuamba-cts eco`` rebalances a refined trunk for such views on the routed
+and extracted database that the refine left, and keeps every cell whose
+branch needs no change. Its configuration is the build's, with the new
+views. The small case's drop (``tests/cases/small_drop``, written by its
+``views.py``) lowers part_a's latency by 12 ps at the slow corner and 5 ps
+at the fast one and adds 0.6 fF to its clock pin::
+
+    $ cuamba-cts eco --config drop.toml --previous OUT --database OUT/final.odb \
+        --spef OUT/final.spef --rebuild REBUILD --output ECO
+
+Every option is required. ``--rebuild`` is the refined output of a full
+build on the new views, whose edits the report counts beside the eco's.
+The database and SPEF must be the ones that refine wrote, whose digests
+its ``report.json`` records, and ``--output`` must be a new folder apart
+from the other two.
+
+The eco times the kept trunk with the new models, each mode and corner in a
+session of its own, and takes as required change of each partition leaf
+its arrival in the previous report less its new arrival. Leaves within
+2 ps at every mode and corner get no edit. The others are matched one by
+one, largest change first, at the pin nearest the root whose leaves all
+need a change. Each candidate (a delay cell or buffer resized, added or
+removed, a swap between delay cell and buffer, a detour lengthened or
+shortened) is characterized at both corners with its driving stage, so its
+effect on the siblings under the same driver counts. An edit may match
+some of the leaves at its pin and bring the others nearer, which then take
+edits of their own lower down. Every single edit is tried before any pair.
+
+The plan is made twice, once with the previous arrivals as aims and once
+with every aim moved by the one shift per corner that would put the most
+leaves on their aims. A common shift changes no skew, and when a drop moves
+every copy of one master alike it can leave fewer branches to edit. The
+plan with fewer unmatched leaves, then fewer edits, is kept.
+``eco/plan.txt`` lists every candidate tried with the tests that it
+failed, and ``eco/required.json`` the required changes of both shifts and
+the one kept.
+
+The plan is applied in rounds of stage ``eco``, each timed and checked as
+a refine round is. An undone round bans its edits (after a hold failure
+only those that reach the failing path) and the plan is made again.
+Refine corrections follow only where a mode is still over the bound. The
+first round takes the fill out of the routed database, in the change list,
+and no round puts it back, so ``eco.odb`` holds no fill, as a build's
+``trunk.odb`` does, and replay removes the same fill.
+
+On the small case, with ``CUAMBA_THREADS=2`` on two cores beside the other
+runs of its tests, the eco ran for about 3 minutes. Both shifts left every
+changed leaf matched, with four edits unshifted and five shifted, so the
+unshifted aims were kept. The first round was undone (the slow skew rose
+from 5.8 to 12.2 ps) and the second plan kept two edits::
+
+    cuamba-cts eco: ECO: skew func/fast 3.2 ps, func/slow 9.8 ps, test/fast 4.8 ps, test/slow 9.8 ps, bound 12.0 ps, 2 trunk edits against 46 of the full rebuild
+
+9.2 Flow after the eco
+----------------------
+
+The flow treats ``eco.odb`` as a build's ``trunk.odb``: repair, which finds
+free sites because the eco took the fill out, incremental routing, fill and
+extraction. ``cuamba-cts refine --output ECO`` then runs the eco's last
+round as stage ``eco_final``, which handles fill as stage ``final`` does,
+checks the given database's trunk against ``trunk.def``, lists the flow's
+data-path edits apart from the trunk edits, and records the digests of
+``eco_final.odb`` and ``eco_final.spef``. ``report.txt`` ends with the edit
+counts, for example after the small case's eco::
+
+    kind                    eco  eco_final  rebuild
+    delay_cell_added          0          -       21
+    detour_lengthened         0          -        3
+    buffer_added              1          -       20
+    buffer_resized            1          -        2
+    total                     2          -       46
+
+9.3 What the eco refuses
+------------------------
+
+The eco exits with status 2 and writes nothing in the cases below. All
+but the last are run on the small case by tests/tool/test_eco.py, and the
+last by tests/unit/test_cli.py.
+
+======================================= =======================================================
+Case                                    Message
+======================================= =======================================================
+Clock pin moved in the abstract         ``part_a_pin_moved.lef: part_a: pin clk has shapes M5
+                                        (23.964 0 24.036 0.3), the database's master M5 (19.964 0
+                                        20.036 0.3); the eco needs the same outline and pins``
+Larger outline                          ``part_a_outline.lef: part_a: outline 40 x 32 um differs
+                                        from the database's 40 x 30 um; ...``
+Configured cell in no library           ``CONFIG: trunk.buffers: cell BUFx99_ASAP7_75t_R is not in
+                                        the Liberty files of corner slow``
+Trunk cell moved by one site            ``moved.odb: digest: netlist, placement and routing digest
+                                        ... differs from ... of final.odb in the previous report``
+SPEF that refine was given              ``routed.spef: spef: SHA-256 differs from that of final.spef
+                                        in the previous report, whose arrivals were timed with it``
+Build output not refined                ``OUT/changes.tcl: --previous: holds the stages place, where
+                                        a refined build output holds exactly place and final, in
+                                        that order``
+Output inside ``--previous``            ``OUT/eco: output: lies inside or contains the --previous
+                                        folder, into which nothing is written``
+Output that exists                      ``ECO: output: exists, and the eco writes a new folder``
+``--previous`` given as ``--rebuild``   ``OUT: rebuild: is, lies inside or contains the --previous
+                                        folder, whose edits are not a rebuild's``
+No ``--spef``                           ``CONFIG: eco: --spef is required, since the routed database
+                                        is timed from its parasitics``
+======================================= =======================================================
+
+A trunk cell whose master is in neither ``trunk.buffers`` nor
+``trunk.delay_cells`` is refused too, since the eco characterizes and
+resizes trunk cells as cells of the configured kit.
+
+10 Limits
+=========
 
 The tool has the limits below. The README's known issues hold the figures.
 
 * A rotated partition instance (R90, R180, R270 and the mirrored
   rotations) is rejected; R0, MX and MY are accepted.
-* ``cuamba-cts eco`` is not built. It exits with status 2 and ``eco: not
-  supported in this release``, so a partition hardened again with a new
-  latency needs a new build.
+* The eco sums the changes of a pair of candidates, each characterized on
+  the kept trunk. A pair in which one part removes the driver of the
+  other's pin is mispredicted, and only the timed check of its round
+  catches it (section 9.1).
 * The trunk rule on the kit's M6 and M7 is double spacing at the minimum
   width, since their width tables allow no double width (item 8).
 * A mode other than the divider's has its corrections on its own leg to

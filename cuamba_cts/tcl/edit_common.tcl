@@ -457,6 +457,7 @@ proc cuamba::drc_count {path} {
 proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra} {
   # Extraction re-encodes the wires it reads, so the database and DEF are
   # written first to keep them equal to the change list.
+  set written [cuamba::digest]
   write_db [dict get $session out_db]
   write_def [dict get $session out_def]
   # On the routed database every net is written, so that the next timing
@@ -464,7 +465,7 @@ proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra}
   # layer RC script sets the via resistances, as it does in the flow.
   cuamba::source_layer_rc $session
   extract_parasitics -ext_model_file [dict get $session rcx_rules]
-  if {[dict get $session stage] == "final"} {
+  if {[lsearch {final eco eco_final} [dict get $session stage]] >= 0} {
     write_spef [dict get $session out_spef]
   } else {
     write_spef -nets [join $trunk_nets] [dict get $session out_spef]
@@ -477,6 +478,7 @@ proc cuamba::write_outputs {session digest trunk_nets routed moved errors extra}
     format [cuamba::jstr cuamba-realize/1] \
     stage [cuamba::jstr [dict get $session stage]] \
     digest [cuamba::jstr $digest] \
+    written_digest [cuamba::jstr $written] \
     trunk_nets [cuamba::jstrings $trunk_nets] \
     routed_nets [cuamba::jstrings $routed] \
     moved_cells [cuamba::jobject {*}$moved] \

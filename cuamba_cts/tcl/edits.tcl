@@ -58,6 +58,8 @@ cuamba::open_stage [dict get $session stage] [dict get $session segment]
 set touched {}
 set changed {}
 set wanted {}
+set removed_nets {}
+set removed_cells {}
 foreach edit [dict get $edits edits] {
   switch [dict get $edit op] {
     insert {
@@ -106,13 +108,50 @@ foreach edit [dict get $edits edits] {
       lappend touched {*}[signal_nets $inst]
       lappend changed $name
     }
+    remove {
+      set name [dict get $edit instance]
+      set inst [cuamba::check_inst $name]
+      set master [[$inst getMaster] getName]
+      set input_net [[$inst findITerm [master_pin $master INPUT]] getNet]
+      set output_net [[$inst findITerm [master_pin $master OUTPUT]] getNet]
+      if {$input_net == "NULL" || $output_net == "NULL"} {
+        cuamba::fail "remove $name: its input or output is not connected"
+      }
+      if {[$output_net isDoNotTouch] || [llength [$output_net getBTerms]] > 0} {
+        cuamba::fail "remove $name: its output net [$output_net getName] is dont_touch or drives a port"
+      }
+      set input_name [$input_net getName]
+      set output_name [$output_net getName]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] != $inst} {
+          cuamba::connect "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $input_name
+        }
+      }
+      cuamba::do "odb::dbInst_destroy \[\$block findInst [list $name]\]"
+      cuamba::do "odb::dbNet_destroy \[\$block findNet [list $output_name]\]"
+      lappend touched $input_name
+      lappend removed_nets $output_name
+      lappend removed_cells $name
+    }
     default {
       cuamba::fail "unknown edit op [dict get $edit op]"
     }
   }
 }
-set touched [lsort -unique $touched]
-set changed [lsort -unique $changed]
+set kept {}
+foreach name [lsort -unique $touched] {
+  if {[lsearch -exact $removed_nets $name] < 0} {
+    lappend kept $name
+  }
+}
+set touched $kept
+set kept {}
+foreach name [lsort -unique $changed] {
+  if {[lsearch -exact $removed_cells $name] < 0} {
+    lappend kept $name
+  }
+}
+set changed $kept
 foreach name $touched {
   if {[[$block findNet $name] isDoNotTouch]} {
     cuamba::fail "net $name is dont_touch"
@@ -122,11 +161,16 @@ foreach name $touched {
 # ------------------------------------------------------------------
 # Placement, rule and routing of the touched nets
 # ------------------------------------------------------------------
+# Stage eco leaves its database without fill, as a build leaves
+# trunk.odb, so that the flow's repair after it finds free sites. Its first
+# round takes the fill out and no round puts it back.
 set fill [cuamba::take_out_fill]
 cuamba::legalize $changed
 set moved [cuamba::displacement $wanted]
 cuamba::record_placement $changed
-cuamba::put_back_fill $fill
+if {[dict get $session stage] != "eco"} {
+  cuamba::put_back_fill $fill
+}
 
 set trunk_nets [cuamba::trunk_nets $session]
 cuamba::apply_rule $session $touched
@@ -214,7 +258,7 @@ cuamba::record_wires $routed
 set errors {}
 set neighbours {}
 foreach name [dict keys $before] {
-  if {[lsearch -exact $routed $name] >= 0} {
+  if {[lsearch -exact $routed $name] >= 0 || [lsearch -exact $removed_nets $name] >= 0} {
     continue
   }
   set net [$block findNet $name]
