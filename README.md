@@ -195,31 +195,27 @@ place of the noise run as in tests/chain. It meets 20 of 22 bars.
 | Setup WNS, typical (ps) | 410.953 | 421.412 | >= 421.412 | missed | 14b | 20 |
 | Setup TNS, hold WNS and hold TNS at each corner (8 bars) | | | no worse | met | 14b | |
 
-## 5 Arrangement B
+## 5 Arrangement B and the parser drop
 
-Arrangement B (six parsers, two packet buffers, one scheduler; 144,076
-partition cells as placed against 118,000 planned) is frozen as a held-out
-block, and no cuamba-cts command has been run on it
-(runs/2026-12-23-arrangement-b-freeze.md, swchip datasheet section 12). It
-reuses A's header parser and hardens its own packet buffer and scheduler
-(`make full_b`, manifest flow/frozen_b.txt, `make freeze_b`). Its stock
-baseline at IFACE_DEPTH 4 (run B1, with the flow files of commit 1c5654e),
-with the noise run identical to it, reads:
+Arrangement B (six parsers, two packet buffers, one scheduler) and the
+parser drop are not frozen, and no cuamba-cts command has been run on
+either. Their first freeze (run B1, runs/2026-12-23-arrangement-b-freeze.md)
+failed on the root reset's path across the die and on the packet buffer's
+161 ps miss. Each of B's partitions now registers the top's reset on its
+own clock, and the packet buffer registers its bank port and egress word,
+with A's netlists unchanged (`make netlists_a`). B's baselines after that
+change, and the drop's (a 24-word ingress FIFO in B's parser outline), are
+judged in runs/2026-12-24-arrangement-b-reset-and-drop.md, which names
+the commits whose files each run read:
 
-| Figure | Baseline B1 |
-|---|---|
-| Leaf skew, func slow / fast (ps) | 780.3 / 382.7 |
-| Leaf skew, test slow / fast (ps) | 760.5 / 392.5 |
-| Inter-partition setup failing endpoints | 416, on five parser-to-buffer pairs (worst -235.4 ps) |
-| Inter-partition hold violations | 34 |
-| Setup WNS / TNS, slow | -433.8 ps / -2226.5 ns (root reset path) |
-| Top-level cell area | 689.3 um2 |
-| Wire length | 455,001 um |
+| Figure | B, depth 2 | Drop, depth 2 | Drop, depth 3 |
+|---|---|---|---|
+| Setup WNS, slow (ps) | -209.2 | -176.0 | -203.8 |
+| Inter-partition setup failing endpoints | 122, 3 pairs | 584, 6 pairs | 733, 8 pairs |
+| Inter-partition hold violations | 34 | 36 | 45 |
 
-B misses two conditions of its freeze (known issue 27): its packet buffer
-closes at -161.0 ps at its own level, and the chip's slow WNS, set by the
-root reset, lies outside the window of -0.10 T to -0.05 T at every depth
-tried and with one light step at depth 2 (run B2, -396.4 ps).
+Each WNS is the g_parser[1] to g_buffer[0] pb_tag path, outside the window
+of -0.10 T to -0.05 T, and known issue 27 lists what else is missed.
 
 ## 6 Known issues
 
@@ -294,13 +290,13 @@ that holds it is named by its title.
     chain is the critical path, and load beside it lengthens CI. Records:
     "Known-issue histories" (section 11), "The reduced chip on small
     SRAMs, and refine rounds checked on their timing (run 14)".
-12. `cuamba-cts eco` is not built. It exits with status 2 and "not
-    supported in this release".
-13. Arrangement B's partitions place 43% (packet buffer, 23,985 cells) and
-    44% (scheduler, 19,432 cells) over A's masters, so B holds 144,076
-    partition cells as placed against the 118,000 that the requirements
-    give; the RTL was neither padded nor cut to meet the plan. Record:
-    "Arrangement B frozen as a held-out block".
+12. `cuamba-cts eco` is specified (specification, section 5.7) and its
+    plan was reviewed (design review, section 5), but it is not built on
+    main. It exits with status 2 and "not supported in this release".
+13. Arrangement B's partitions place 6 x 12,770 + 2 x 24,294 + 20,050 =
+    145,258 cells against the 118,000 that the requirements give; the RTL
+    was neither padded nor cut to meet the plan. Record: "Arrangement B
+    with its reset mended, and the parser drop: not frozen".
 14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
     baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
     partition copy, while every partition meets its 3% share (swchip
@@ -372,14 +368,19 @@ that holds it is named by its title.
     sessions, so the tool uses more cores than it is given.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
-27. Arrangement B misses two conditions of its freeze. Its packet buffer
-    (23,985 cells, plan 16,000) closes at -161.0 ps slow and -50.3 ps fast
-    at its own level. The chip's slow WNS is the root reset's path from
-    u_root_rstsync across the 463 um die into the buffers (-433.8 ps at
-    depth 4), which the interface depth does not move, so whole depths 2
-    to 5 and depth 2 with one light step (run B2, -396.4 ps) all leave it
-    outside the window of -120 to -60 ps. Record: "Arrangement B frozen as
-    a held-out block".
+27. Arrangement B and the parser drop are not frozen, and no cuamba-cts
+    command has run on either. The reset stage took the root reset off the
+    chip's WNS, but the baselines miss the window of -120 to -60 ps: B at
+    depth 2 reads -209.2 ps (122 endpoints, 3 pairs), the drop -176.0 ps
+    at depth 2 and -203.8 ps at depth 3, each set by g_parser[1] to
+    g_buffer[0]'s pb_tag path, which is not traced; B's depth-3 noise run
+    was killed in routing. B's packet buffer misses its period by 51.5 ps
+    (attempt 1, used in the tops) and the drop's parser by 44.0 ps, both
+    beyond A's 34.9 ps; attempt 3 of the buffer (branch
+    trial/buffer-input-stage) reaches -17.5 ps but misses fast hold by 9.8
+    ps. flow/frozen_b.txt still holds the failed freeze of 23 December.
+    Records: "Arrangement B with its reset mended, and the parser drop:
+    not frozen", "Arrangement B frozen as a held-out block".
 28. The tool's pair timing keeps the worst path into each partition input
     pin, so a pair whose paths are hidden there behind a worse path from
     another launch gets no slack of its own, and later paths are read
