@@ -6,7 +6,7 @@ import pytest
 from eco_support import (CORNERS, TOLERANCE_PS, branch_pins, driver_location, edit_summary,
                          element, inserted_at, latency_table, leaf, location_of, middle, plan_for,
                          residual_of, shift_of, sibling_case, site_map, technology, trunk,
-                         with_insert, with_master)
+                         with_insert, with_master, with_removal)
 
 # Unless a case says otherwise, every stand-in cell and partition pin here
 # loads its driver with 1 fF, so an edit moves no leaf but those behind it,
@@ -92,9 +92,10 @@ def insert_shift(folder, trunk_data, caps, tech, point, master, pin, buffer=Fals
 def test_tolerance_and_ranks():
     from cuamba_cts import eco
     assert eco.ECO_TOLERANCE_PS == TOLERANCE_PS
-    ranks = {"delay_cell_resized": 1, "swapped": 2, "detour_shortened": 3, "detour_lengthened": 3,
-             "delay_cell_added": 4, "delay_cell_removed": 5, "buffer_removed": 6,
-             "buffer_added": 6}
+    # buffer_resized ranks with delay_cell_resized (R55)
+    ranks = {"delay_cell_resized": 1, "buffer_resized": 1, "swapped": 2, "detour_shortened": 3,
+             "detour_lengthened": 3, "delay_cell_added": 4, "delay_cell_removed": 5,
+             "buffer_removed": 6, "buffer_added": 6}
     assert {kind: eco.KIND_RANK[kind] for kind in ranks} == ranks
 
 
@@ -196,7 +197,8 @@ def test_group_1_single_before_group_2_nearer_the_root(tmp_path):
     assert kinds(plan) == ["delay_cell_added"]
 
 
-def test_group_1_pair_before_group_2_single(tmp_path):
+def test_r54_group_2_single_before_group_1_pair(tmp_path):
+    """Two DLY_K add what one BUF_R2 at cuamba_buf_3/A adds, and the single is planned."""
     trunk_data, caps, tech, shift = rule_3_case(tmp_path, ["BUF_R", "BUF_R2"], ["DLY_K"])
     need = total(shift("cuamba_buf_3/A", "DLY_K"), shift("u_a0/clk", "DLY_K"))
     stage = shift("cuamba_buf_3/A", "BUF_R2", buffer=True)
@@ -205,10 +207,83 @@ def test_group_1_pair_before_group_2_single(tmp_path):
 
     edits = plan.run()
 
-    assert summaries(edits) == [("insert", "DLY_K", ("cuamba_buf_3/A",)),
-                                ("insert", "DLY_K", ("u_a0/clk",))]
-    assert len(plan.chosen) == 1 and len(plan.chosen[0][1]) == 2
+    assert summaries(edits) == [("insert", "BUF_R2", ("cuamba_buf_3/A",))]
+    assert kinds(plan) == ["buffer_added"]
     assert all(abs(value) <= TOLERANCE_PS for value in residual_of(plan, "u_a0/clk"))
+
+
+# u_a0 lies behind its own buffer cuamba_buf_3 (BUF_W, 15.6 ps at slow into
+# 1 fF), then cuamba_dly_1 (DLY_J, 9 ps flat) and cuamba_dly_2 (DLY_S1,
+# 21.5 ps). The root buffer BUF_FLAT does not change with load. Removing
+# the buffer gives -15.6 ps, and the pair of the DLY_J's removal and the
+# DLY_S1 resized to BUF_R2 (15 ps) gives -15.5 ps, both within the
+# tolerance of -15.5 ps. No group 1 single comes within 2 ps: the
+# DLY_S1's resize to the DLY_J (-12.5 ps) and its swap to BUF_FLAT
+# (-11.5 ps) come nearest.
+
+def buffer_removal_trunk():
+    tech = technology(["BUF_FLAT", "BUF_W"], ["DLY_J", "DLY_S1", "BUF_R2"])
+    elements = [element("cuamba_buf_1", "BUF_FLAT", "clk_root", "cuamba_net_1", (10.0, 50.0)),
+                element("cuamba_buf_2", "BUF_FLAT", "cuamba_net_1", "cuamba_net_2", (10.0, 30.0)),
+                element("cuamba_buf_3", "BUF_W", "cuamba_net_1", "cuamba_net_3", (20.0, 50.0)),
+                element("cuamba_dly_1", "DLY_J", "cuamba_net_3", "cuamba_net_4", (30.0, 50.0)),
+                element("cuamba_dly_2", "DLY_S1", "cuamba_net_4", "cuamba_net_5", (40.0, 50.0))]
+    leaves = [leaf("u_a0/clk", "part_a0",
+                   ["cuamba_buf_1", "cuamba_buf_3", "cuamba_dly_1", "cuamba_dly_2"],
+                   "cuamba_net_5", (50.0, 50.0)),
+              leaf("u_e/clk", "part_e", ["cuamba_buf_1", "cuamba_buf_2"], "cuamba_net_2",
+                   (20.0, 30.0))]
+    return trunk(elements, leaves), tech, {"part_a0": 1.0, "part_e": 1.0}
+
+
+def test_r54_buffer_removed_before_a_pair(tmp_path):
+    trunk_data, tech, caps = buffer_removal_trunk()
+    removal = shift_of(tmp_path, trunk_data, with_removal(trunk_data, "cuamba_buf_3"), tech, caps,
+                       "u_a0/clk")
+    pair = shift_of(tmp_path, trunk_data,
+                    with_master(with_removal(trunk_data, "cuamba_dly_1"), "cuamba_dly_2", "BUF_R2"),
+                    tech, caps, "u_a0/clk")
+    assert removal == pytest.approx((-15.6, -7.8), abs=0.05)
+    assert pair == pytest.approx((-15.5, -7.75), abs=0.05)
+    plan = plan_for(tmp_path, trunk_data, tech, caps, {"u_a0/clk": (-15.5, -7.75)})
+
+    edits = plan.run()
+
+    assert edits == [{"op": "remove", "instance": "cuamba_buf_3"}]
+    assert kinds(plan) == ["buffer_removed"]
+    assert all(abs(value) <= TOLERANCE_PS for value in residual_of(plan, "u_a0/clk"))
+
+
+# ------------------------------------------------------------------
+# R55: a buffer resized on a path of buffers alone
+# ------------------------------------------------------------------
+# u_a0 lies behind cuamba_buf_3 (BUF_R2, 15 ps at slow into 1 fF), under
+# the root buffer that it shares with u_e. Resizing it to BUF_R (10.5 ps)
+# takes 4.5 ps and 2.25 ps off, with the same input load. Removing it
+# takes 15 ps off, and there is no delay cell to resize or swap to.
+
+def test_r55_buffer_resized_on_a_path_of_buffers(tmp_path):
+    tech = technology(["BUF_R", "BUF_R2"], [])
+    elements = [element("cuamba_buf_1", "BUF_R", "clk_root", "cuamba_net_1", (10.0, 50.0)),
+                element("cuamba_buf_2", "BUF_R", "cuamba_net_1", "cuamba_net_2", (10.0, 30.0)),
+                element("cuamba_buf_3", "BUF_R2", "cuamba_net_1", "cuamba_net_3", (20.0, 50.0))]
+    leaves = [leaf("u_a0/clk", "part_a0", ["cuamba_buf_1", "cuamba_buf_3"], "cuamba_net_3",
+                   (30.0, 50.0)),
+              leaf("u_e/clk", "part_e", ["cuamba_buf_1", "cuamba_buf_2"], "cuamba_net_2",
+                   (20.0, 30.0))]
+    trunk_data = trunk(elements, leaves)
+    caps = {"part_a0": 1.0, "part_e": 1.0}
+    need = shift_of(tmp_path, trunk_data, with_master(trunk_data, "cuamba_buf_3", "BUF_R"), tech,
+                    caps, "u_a0/clk")
+    assert need == pytest.approx((-4.5, -2.25), abs=0.01)
+    plan = plan_for(tmp_path, trunk_data, tech, caps, {"u_a0/clk": need})
+
+    edits = plan.run()
+
+    assert edits == [{"op": "resize", "instance": "cuamba_buf_3", "master": "BUF_R"}]
+    assert kinds(plan) == ["buffer_resized"]
+    assert all(abs(value) <= TOLERANCE_PS for value in residual_of(plan, "u_a0/clk"))
+    assert all(abs(value) <= TOLERANCE_PS for value in residual_of(plan, "u_e/clk"))
 
 
 def test_group_2_paired_with_group_1_last(tmp_path):
@@ -466,6 +541,28 @@ def leg_trunk():
     return data
 
 
+def hand_timed_planner(trunk_data, tech, tables, arrivals, need):
+    """eco.Planner on timing set by hand, {mode: {pin: ps}} at slow and half that at fast.
+
+    Every slew is 20 ps at slow and 10 ps at fast, and no path is timed.
+    """
+    from cuamba_cts import eco, refine
+    modes = list(arrivals)
+    timing = {}
+    for mode in modes:
+        for corner in CORNERS:
+            scale = 1.0 if corner == "slow" else 0.5
+            timing[(mode, corner)] = {
+                "mode": mode, "corner": corner,
+                "pins": {pin: (scale * value, 20.0 * scale, None)
+                         for pin, value in arrivals[mode].items()},
+                "paths": [], "electrical": [], "file": f"timing/eco_0/{mode}_{corner}.json"}
+    analysis = refine.analyze(trunk_data, timing, tables, modes, CORNERS, 15.0)
+    return eco.Planner(trunk=trunk_data, analysis=analysis, timings=timing, tables=tables,
+                       tech=tech, site_map=site_map(), modes=modes, corners=CORNERS,
+                       stage="eco", required=need)
+
+
 def test_mode_conflict_reason(tmp_path):
     """A test-mode change at u_b0 has no pin of its own, because the test leg has no net of its own."""
     trunk_data = leg_trunk()
@@ -480,21 +577,105 @@ def test_mode_conflict_reason(tmp_path):
                 "cuamba_buf_3/A": 21.0, "cuamba_buf_4/A": 21.0, "cuamba_buf_5/A": 21.0,
                 "cuamba_dly_1/A": 31.5, "u_a0/clk": 31.5, "u_a1/clk": 31.5, "u_div/CLK": 40.5,
                 "cuamba_buf_6/A": 140.0, "u_b0/clk": 150.5}
-    timing = {}
-    for mode in modes:
-        for corner in CORNERS:
-            scale = 1.0 if corner == "slow" else 0.5
-            timing[(mode, corner)] = {
-                "mode": mode, "corner": corner,
-                "pins": {pin: (scale * value, 20.0 * scale, None) for pin, value in arrivals.items()},
-                "paths": [], "electrical": [], "file": f"timing/eco_0/{mode}_{corner}.json"}
-    from cuamba_cts import eco, refine
-    analysis = refine.analyze(trunk_data, timing, tables, list(modes), CORNERS, 15.0)
-    plan = eco.Planner(trunk=trunk_data, analysis=analysis, timings=timing, tables=tables,
-                       tech=tech, site_map=site_map(), modes=list(modes), corners=CORNERS,
-                       stage="eco", required=need)
+    plan = hand_timed_planner(trunk_data, tech, tables, {mode: arrivals for mode in modes}, need)
 
     edits = plan.run()
 
     assert edits == []
     assert plan.reasons == {("u_b0/clk", "test"): "mode_conflict"}
+
+
+# ------------------------------------------------------------------
+# R62: the test leg's first cell
+# ------------------------------------------------------------------
+# The test leg leaves cuamba_net_1 through cuamba_dly_1 (DLY_J, 9 ps flat)
+# and reaches the bypass mux's test input through cuamba_net_6, or through
+# a second DLY_J, cuamba_dly_2, and cuamba_net_7. u_b0 behind the mux is
+# 9 ps late in test mode at slow and 4.5 ps at fast, which either
+# removal would meet. cuamba_dly_1's input loads cuamba_net_1, which
+# u_a0, u_a1 and the divider use, so it is neither removed nor swapped,
+# and its pin is no edit pin. The leg's own nets take the edits. With a
+# buffer, cuamba_buf_7, ahead of it on the leg, cuamba_dly_1 is no longer
+# the first cell and its removal is taken.
+
+def first_cell_trunk(second_cell, leading_buffer=False):
+    wiring = {"cuamba_buf_1": ("BUF_R", "clk_root", "cuamba_net_1", (10.0, 50.0)),
+              "cuamba_buf_2": ("BUF_R", "cuamba_net_1", "cuamba_net_2", (20.0, 50.0)),
+              "cuamba_buf_5": ("BUF_R", "cuamba_net_2", "cuamba_net_5", (30.0, 40.0)),
+              "cuamba_dly_1": ("DLY_J", "cuamba_net_1", "cuamba_net_6", (15.0, 30.0)),
+              "cuamba_buf_6": ("BUF_R", "clk_sched", "cuamba_net_9", (60.0, 30.0))}
+    leg = ["cuamba_buf_1", "cuamba_dly_1"]
+    if leading_buffer:
+        wiring["cuamba_buf_7"] = ("BUF_R", "cuamba_net_1", "cuamba_net_8", (12.0, 40.0))
+        wiring["cuamba_dly_1"] = ("DLY_J", "cuamba_net_8", "cuamba_net_6", (15.0, 30.0))
+        leg.insert(1, "cuamba_buf_7")
+    mux_net = "cuamba_net_6"
+    if second_cell:
+        wiring["cuamba_dly_2"] = ("DLY_J", "cuamba_net_6", "cuamba_net_7", (30.0, 30.0))
+        leg.append("cuamba_dly_2")
+        mux_net = "cuamba_net_7"
+    elements = [element(name, *entry) for name, entry in wiring.items()]
+    shared = ["cuamba_buf_1", "cuamba_buf_2"]
+    leaves = [
+        leaf("u_a0/clk", "part_a0", shared, "cuamba_net_2", (30.0, 50.0)),
+        leaf("u_a1/clk", "part_a1", shared, "cuamba_net_2", (20.0, 60.0)),
+        dict(leaf("u_div/CLK", "DFF", shared + ["cuamba_buf_5"], "cuamba_net_5", (40.0, 40.0),
+                  kind="divider"), mode="func"),
+        dict(leaf("u_bypass/B1", "AO22", leg, mux_net, (45.0, 30.0), kind="merge"), mode="test"),
+        dict(leaf("u_b0/clk", "part_b0", ["cuamba_buf_6"], "cuamba_net_9", (70.0, 30.0)),
+             net="clk_sched", source="clk_sched"),
+    ]
+    data = trunk(elements, leaves)
+    data["muxes"] = [{"instance": "u_bypass", "net": "clk_sched",
+                      "inputs": {"func": {"pin": "u_div/CLK", "through": []},
+                                 "test": {"pin": "u_bypass/B1", "through": []}}}]
+    return data
+
+
+def first_cell_plan(tmp_path, second_cell, leading_buffer=False):
+    """Planner on hand-set timing at slow, halved at fast, with u_b0 late in test mode alone.
+
+    BUF_R drives 2 fF on cuamba_net_1 (11 ps) and 3 fF on cuamba_net_2
+    (11.5 ps). The latencies put u_a0, u_a1 and u_b0 at one arrival in
+    func mode.
+    """
+    trunk_data = first_cell_trunk(second_cell, leading_buffer)
+    tech = technology(["BUF_R"], ["DLY_J"])
+    tables = {"part_a0": latency_table(tmp_path, "part_a0", {"slow": 328.0, "fast": 164.0}),
+              "part_a1": latency_table(tmp_path, "part_a1", {"slow": 328.0, "fast": 164.0}),
+              "part_b0": latency_table(tmp_path, "part_b0", {"slow": 200.0, "fast": 100.0})}
+    arrivals = {"cuamba_buf_1/A": 0.0, "cuamba_buf_2/A": 11.0, "u_a0/clk": 22.5,
+                "u_a1/clk": 22.5, "cuamba_buf_5/A": 22.5, "u_div/CLK": 33.0}
+    leg = ["cuamba_buf_7/A"] * leading_buffer + ["cuamba_dly_1/A"] + \
+        ["cuamba_dly_2/A"] * second_cell + ["u_bypass/B1"]
+    for number, pin in enumerate(leg):
+        arrivals[pin] = 11.0 + 9.0 * number + (1.5 if leading_buffer and number else 0.0)
+    behind = {"func": {"cuamba_buf_6/A": 140.0, "u_b0/clk": 150.5},
+              "test": {"cuamba_buf_6/A": 149.0, "u_b0/clk": 159.5}}
+    need = {(pin, mode, corner): 0.0 for pin in ("u_a0/clk", "u_a1/clk", "u_b0/clk")
+            for mode in behind for corner in CORNERS}
+    need.update({("u_b0/clk", "test", "slow"): -9.0, ("u_b0/clk", "test", "fast"): -4.5})
+    return hand_timed_planner(trunk_data, tech, tables,
+                              {mode: {**arrivals, **pins} for mode, pins in behind.items()}, need)
+
+
+def test_r62_second_leg_cell_removed_not_the_first(tmp_path):
+    """Both removals give -9 ps, and the first cell's, nearer the root, is not offered."""
+    plan = first_cell_plan(tmp_path, second_cell=True)
+
+    edits = plan.run()
+
+    assert edits == [{"op": "remove", "instance": "cuamba_dly_2"}]
+    assert [entry[0] for entry in plan.chosen] == ["delay_cell_removed"]
+    assert plan.reasons == {}
+
+
+def test_r62_first_leg_cell_never_removed(tmp_path):
+    """With the first cell alone on the leg, u_b0 is left unmatched in test mode."""
+    plan = first_cell_plan(tmp_path, second_cell=False)
+
+    edits = plan.run()
+
+    assert not [edit for edit in edits if touches_first_cell(edit)], edits
+    assert edits == []
+    assert ("u_b0/clk", "test") in plan.reasons
