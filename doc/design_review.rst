@@ -422,8 +422,9 @@ The second release places arrangement B, drops a grown parser with new
 latency into it, and rebalances the trunk with ``cuamba-cts eco``. That part
 of the plan was reviewed from the requirements and the plan alone before any
 of it was built, and the findings below were taken into the plan and into
-section 5.7 of the specification. Nothing that covers them has been written
-or run yet.
+section 5.7 of the specification. The unit tests named below are written
+from the specification alone, and the small-case and full-size covers have
+not run yet.
 
 The specification of ``cuamba-cts eco`` (specification section 2 on eco,
 section 5.7 and the eco parts of sections 6 to 9) was then reviewed in the
@@ -456,10 +457,11 @@ R58 replaces the fill step of R49.
        included. Each candidate is judged with its driver's load and the
        slews it causes, and a resize or a swap to a cell of similar input
        load is preferred to a bare removal.
-     - To be written, a unit test in which removing a cell moves a sibling
-       under the same driver and the plan accounts for it. Planned, the
-       full-size eco run with the tool's predicted leaf arrivals against the
-       judge's.
+     - Unit tests ``test_removal_prediction_moves_the_sibling``,
+       ``test_removal_refused_when_the_sibling_moves_too_far`` and
+       ``test_similar_input_load_preferred_to_removal``
+       (tests/unit/test_eco_plan.py). Planned, the full-size eco run with the
+       tool's predicted leaf arrivals against the judge's.
    * - R46
      - High
      - The drop moves the parser by +40 ps at slow and +10 ps at fast. The
@@ -498,8 +500,10 @@ R58 replaces the fill step of R49.
        its driving stage, and the corners are matched with those figures.
        Where a shift lies beyond what the other kinds reach within the
        target slew, a buffer stage is added or removed.
-     - To be written, a unit test with a corner-dependent shift that the
-       ideal detour ratio cannot meet, and the plan's choice of a stage.
+     - Unit tests ``test_buffer_stage_added_for_opposite_corner_shift``,
+       ``test_buffer_stage_removed_for_opposite_corner_shift`` and
+       ``test_detour_judged_with_its_driving_stage``
+       (tests/unit/test_eco_plan.py).
    * - R49
      - Medium
      - The eco reads the routed top, whose free channel sites the flow has
@@ -529,10 +533,19 @@ R58 replaces the fill step of R49.
        unmatched leaves, then fewer edits, is kept. A leaf that must arrive
        earlier than any edit can make it gets the new reason ``min_delay``
        (specification sections 5.5, 5.7.1, 5.7.3 and 5.7.4).
-     - To be written, unit tests of the shift and of both cases: three edits
-       at +12 and +7 ps with the shift kept, and no parser edit at +20 ps.
-       A unit test that a leaf with too little removable delay gets
-       ``min_delay``.
+     - Unit tests in tests/unit/test_eco_shift.py. The second shift is
+       covered by ``test_r50_shift_is_the_change_that_most_leaves_share``,
+       ``test_r50_shift_counts_leaves_within_the_tolerance``,
+       ``test_r50_shift_counts_a_leaf_only_within_in_every_mode`` and
+       ``test_r50_shift_ties``, and the moved aims by
+       ``test_r50_required_moves_every_aim_by_the_shift``. Both cases are
+       ``test_r50_common_shift_takes_three_edits_in_place_of_five`` and
+       ``test_r50_large_drop_needs_no_parser_edit``, at +9 and +21.6 ps slow,
+       because the stand-in cells are exactly twice as slow at slow as at
+       fast. ``min_delay`` is covered by
+       ``test_r50_min_delay_when_too_little_delay_can_go``. The choice
+       between the two plans is made inside the command, so only a tool run
+       covers it.
    * - R51
      - High
      - A refine round inserts ``cuamba_dly_21`` or resizes ``cuamba_buf_7``.
@@ -562,8 +575,9 @@ R58 replaces the fill step of R49.
        partial edit yields to a full one at the same pin, ahead of R45's
        preference of a resize over a removal (specification section 5.7.3,
        rules 1, 4a, 5a and 6).
-     - To be written, a unit test of the case above, which must plan two
-       edits.
+     - Unit test ``test_r52_shared_pin_takes_the_common_part``
+       (tests/unit/test_eco_partial.py), with -13.5 ps and -4.5 ps at slow,
+       which must plan two edits.
    * - R53
      - Medium
      - Pin p1 feeds leaves A and B, both with r = -10 ps slow and -6 ps
@@ -575,8 +589,9 @@ R58 replaces the fill step of R49.
        at that leaf, and its branch is the union of the users of both pins
        (specification section 5.7.3, rule 4). B keeps its remaining r and is
        not matched.
-     - To be written, a unit test of the case above, in which B keeps
-       -4.0 ps and -2.5 ps and stays unmatched.
+     - Unit test ``test_r53_pair_change_is_summed_per_leaf``
+       (tests/unit/test_eco_partial.py), in which B keeps -6.5 ps and
+       -3.25 ps and stays unmatched.
    * - R54
      - Medium
      - A ``buffer_removed`` of -9.2 ps slow and -5.4 ps fast passes alone,
@@ -584,8 +599,9 @@ R58 replaces the fill step of R49.
        a pair of two edits was taken over one edit.
      - Every single, group 1 and then group 2, is tried before any pair
        (specification section 5.7.3, rule 3).
-     - To be written, a unit test in which a group 2 single and a group 1
-       pair both pass and the single is planned.
+     - Unit tests ``test_r54_group_2_single_before_group_1_pair`` and
+       ``test_r54_buffer_removed_before_a_pair``
+       (tests/unit/test_eco_selection.py).
    * - R55
      - Medium
      - A leaf behind buffers alone needs -8 ps slow and -5 ps fast. No
@@ -594,8 +610,9 @@ R58 replaces the fill step of R49.
      - ``buffer_resized``, each buffer to every other buffer master, joins
        group 1 with the rank of ``delay_cell_resized`` (specification
        section 5.7.2 and section 5.7.3, rule 5b).
-     - To be written, a unit test on a path of buffers alone in which the
-       plan resizes a buffer.
+     - Unit test ``test_r55_buffer_resized_on_a_path_of_buffers``, and the
+       rank in ``test_tolerance_and_ranks``
+       (tests/unit/test_eco_selection.py).
    * - R56
      - Medium
      - One hold failure that edit E4 caused undid a round of six edits and
@@ -605,9 +622,10 @@ R58 replaces the fill step of R49.
        the edits whose predicted change reaches a partition of the failing
        path, and the other reasons ban every edit of the round
        (specification section 5.7.4).
-     - To be written, a test on a stand-in session in which a round breaks
-       one hold path and only the edit that reaches it is banned from the
-       next plan.
+     - Unit tests ``test_r56_hold_failure_bans_only_the_edit_that_reaches_it``
+       and ``test_r56_hold_failure_reached_by_no_edit_bans_the_round``
+       (tests/unit/test_eco_bans.py), through the round control's check of
+       the timed round.
    * - R57
      - Medium
      - If the design dump wrote fill as cells, the site map would have no
@@ -661,10 +679,11 @@ R58 replaces the fill step of R49.
        digest of the database that it writes and the SHA-256 of its SPEF.
        Eco refuses a database or SPEF that differs, and a previous output
        without the digests (specification sections 2, 6, 6.2 and 8.1).
-     - To be written, a small-case test in which eco given the SPEF that
-       refine was given exits with status 2 and writes nothing, and one in
-       which refine's ``report.json`` holds digests that match its
-       ``final.odb`` and ``final.spef``.
+     - Unit tests ``test_r60_previous_without_digests_refused`` and
+       ``test_r60_spef_other_than_final_refused``
+       (tests/unit/test_eco_folders.py), on folders that the tests write. To
+       be written, a small-case test in which refine's ``report.json`` holds
+       digests that match its ``final.odb`` and ``final.spef``.
    * - R61
      - Low
      - ``--rebuild`` equal to ``--previous`` was accepted, and counts the
@@ -673,8 +692,9 @@ R58 replaces the fill step of R49.
      - Eco refuses a ``--rebuild`` that is, lies inside or contains
        ``--previous``, and an ``--output`` that exists or lies inside or
        contains either folder (specification section 2).
-     - To be written, unit tests of the three refusals, each with status 2
-       and nothing written.
+     - Unit test ``test_r61_folders_refused``
+       (tests/unit/test_eco_folders.py), seven layouts of the folders, each
+       with status 2 and nothing written.
    * - R62
      - Low
      - Removing the test leg's first delay cell joins the leg's first net
@@ -683,5 +703,7 @@ R58 replaces the fill step of R49.
      - The leg rule also forbids removing or swapping the leg's first cell
        (specification section 5.1). Refine makes no removals, so it is not
        affected.
-     - To be written, a unit test that the eco plan offers no removal of
-       the test leg's first cell.
+     - Unit tests ``test_r62_second_leg_cell_removed_not_the_first`` and
+       ``test_r62_first_leg_cell_never_removed``, with the control
+       ``test_r62_leg_cell_behind_the_first_may_be_removed``
+       (tests/unit/test_eco_selection.py).
