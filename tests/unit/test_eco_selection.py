@@ -659,6 +659,11 @@ def first_cell_plan(tmp_path, second_cell, leading_buffer=False):
                               {mode: {**arrivals, **pins} for mode, pins in behind.items()}, need)
 
 
+def touches_first_cell(edit):
+    return edit.get("instance") == "cuamba_dly_1" or "cuamba_dly_1/A" in edit.get("loads", []) \
+        or edit.get("net") == "cuamba_net_1"
+
+
 def test_r62_second_leg_cell_removed_not_the_first(tmp_path):
     """Both removals give -9 ps, and the first cell's, nearer the root, is not offered."""
     plan = first_cell_plan(tmp_path, second_cell=True)
@@ -679,3 +684,12 @@ def test_r62_first_leg_cell_never_removed(tmp_path):
     assert not [edit for edit in edits if touches_first_cell(edit)], edits
     assert edits == []
     assert ("u_b0/clk", "test") in plan.reasons
+
+
+def test_r62_leg_cell_behind_the_first_may_be_removed(tmp_path):
+    """Control: behind cuamba_buf_7 the same DLY_J is the root end of the leg's own nets."""
+    plan = first_cell_plan(tmp_path, second_cell=True, leading_buffer=True)
+
+    edits = plan.run()
+
+    assert edits == [{"op": "remove", "instance": "cuamba_dly_1"}]
