@@ -864,6 +864,19 @@ class Planner(refining.Planner):
         """Changed leaves that the plan left unmatched."""
         return sorted(self.changed - self.matched)
 
+    def round_moves(self):
+        """Keys of every edit of the plan, which an undone round bans."""
+        return set().union(*map(set, self.keys))
+
+    def moves_touching(self, instances):
+        """Keys of the edits whose predicted change reaches any of the instances."""
+        keys = set()
+        for edit_keys, delta in zip(self.keys, self.deltas):
+            if any(self.instances.get(key[0], key[0]) in instances and abs(value) > 1e-9
+                   for key, value in delta.items()):
+                keys |= set(edit_keys)
+        return keys
+
     def run(self):
         waiting = sorted(self.changed, key=lambda pin: (-self.largest(pin)[0], pin))
         while waiting:

@@ -886,6 +886,10 @@ class Planner:
                 add(move)
         return moves
 
+    def round_moves(self):
+        """Keys of every move of this round, which an undone round bans."""
+        return {item[0] for item in self.chosen}
+
     def moves_touching(self, instances):
         """Keys of this round's moves whose predicted change reaches any of the instances."""
         keys = set()

@@ -139,7 +139,7 @@ def undo_round(work, stage, keep, saved, trunk, trunk_before, number, attempt):
 def check_round(inputs, trunk, planner, timings, after_timings, analysis):
     """The analysis of a timed round, and the Rejection that undoes it, if any."""
     config = inputs.config
-    every_move = {item[0] for item in planner.chosen}
+    every_move = planner.round_moves()
 
     # The planner's hold check is a prediction, so the timed round is
     # checked again and undone when it broke a hold path that it had not.
@@ -250,7 +250,7 @@ def refine_rounds(inputs, trunk, session, work, database, stage, spef=None, stat
         except session.OffRangeError as error:
             # The router took a trunk net off the trunk layers. The round is
             # undone and planned again without its moves, as for hold.
-            every_move = {item[0] for item in planner.chosen}
+            every_move = planner.round_moves()
             if undo(Rejection(every_move, "route_limit", None, [str(error).splitlines()[0]])):
                 break
             continue

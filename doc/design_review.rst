@@ -423,8 +423,9 @@ latency into it, and rebalances the trunk with ``cuamba-cts eco``. That part
 of the plan was reviewed from the requirements and the plan alone before any
 of it was built, and the findings below were taken into the plan and into
 section 5.7 of the specification. The unit tests and the small case's eco
-tests that cover them are named in the table, and the full-size runs are
-still to be made.
+tests that cover them are named in the table, with those written from the
+specification alone by an engineer who did not write the eco, and the
+full-size runs are still to be made.
 
 The specification of ``cuamba-cts eco`` (specification section 2 on eco,
 section 5.7 and the eco parts of sections 6 to 9) was then reviewed in the
@@ -461,6 +462,11 @@ R58 replaces the fill step of R49.
        under the same driver, in the plan's prediction and its acceptance.
        Planned, the full-size eco run with the tool's predicted leaf arrivals against the
        judge's.
+       Unit tests ``test_removal_prediction_moves_the_sibling``,
+       ``test_removal_refused_when_the_sibling_moves_too_far`` and
+       ``test_similar_input_load_preferred_to_removal``
+       (tests/unit/test_eco_plan.py). Planned, the full-size eco run with the
+       tool's predicted leaf arrivals against the judge's.
    * - R46
      - High
      - The drop moves the parser by +40 ps at slow and +10 ps at fast. The
@@ -502,6 +508,10 @@ R58 replaces the fill step of R49.
      - tests/unit/test_eco_plan.py, shifts of opposite sign at the two
        corners met by a buffer stage added or removed, and a detour judged
        with its driving stage.
+       Unit tests ``test_buffer_stage_added_for_opposite_corner_shift``,
+       ``test_buffer_stage_removed_for_opposite_corner_shift`` and
+       ``test_detour_judged_with_its_driving_stage``
+       (tests/unit/test_eco_plan.py).
    * - R49
      - Medium
      - The eco reads the routed top, whose free channel sites the flow has
@@ -533,6 +543,19 @@ R58 replaces the fill step of R49.
        tie-break, and ``min_delay`` for a leaf with no removable delay.
        Still to be written, the two plans of the failing case compared
        in the eco's rounds, which need a stand-in session.
+       Unit tests in tests/unit/test_eco_shift.py. The second shift is
+       covered by ``test_r50_shift_is_the_change_that_most_leaves_share``,
+       ``test_r50_shift_counts_leaves_within_the_tolerance``,
+       ``test_r50_shift_counts_a_leaf_only_within_in_every_mode`` and
+       ``test_r50_shift_ties``, and the moved aims by
+       ``test_r50_required_moves_every_aim_by_the_shift``. Both cases are
+       ``test_r50_common_shift_takes_three_edits_in_place_of_five`` and
+       ``test_r50_large_drop_needs_no_parser_edit``, at +9 and +21.6 ps slow,
+       because the stand-in cells are exactly twice as slow at slow as at
+       fast. ``min_delay`` is covered by
+       ``test_r50_min_delay_when_too_little_delay_can_go``. The choice
+       between the two plans is made inside the command, so only a tool run
+       covers it.
    * - R51
      - High
      - A refine round inserts ``cuamba_dly_21`` or resizes ``cuamba_buf_7``.
@@ -564,6 +587,9 @@ R58 replaces the fill step of R49.
        rules 1, 4a, 5a and 6).
      - tests/unit/test_eco_review.py, four changed leaves behind one
        buffer input take two edits.
+       Unit test ``test_r52_shared_pin_takes_the_common_part``
+       (tests/unit/test_eco_partial.py), with -13.5 ps and -4.5 ps at slow,
+       which must plan two edits.
    * - R53
      - Medium
      - Pin p1 feeds leaves A and B, both with r = -10 ps slow and -6 ps
@@ -577,6 +603,9 @@ R58 replaces the fill step of R49.
        not matched.
      - tests/unit/test_eco_review.py, a pair's branch and its change at a
        leaf below the higher pin alone.
+       Unit test ``test_r53_pair_change_is_summed_per_leaf``
+       (tests/unit/test_eco_partial.py), in which B keeps -6.5 ps and
+       -3.25 ps and stays unmatched.
    * - R54
      - Medium
      - A ``buffer_removed`` of -9.2 ps slow and -5.4 ps fast passes alone,
@@ -586,6 +615,9 @@ R58 replaces the fill step of R49.
        (specification section 5.7.3, rule 3).
      - tests/unit/test_eco_review.py. The older test of the opposite
        order is kept as a strict expected failure.
+       Unit tests ``test_r54_group_2_single_before_group_1_pair`` and
+       ``test_r54_buffer_removed_before_a_pair``
+       (tests/unit/test_eco_selection.py).
    * - R55
      - Medium
      - A leaf behind buffers alone needs -8 ps slow and -5 ps fast. No
@@ -595,6 +627,9 @@ R58 replaces the fill step of R49.
        group 1 with the rank of ``delay_cell_resized`` (specification
        section 5.7.2 and section 5.7.3, rule 5b).
      - tests/unit/test_eco_review.py.
+       Unit test ``test_r55_buffer_resized_on_a_path_of_buffers``, and the
+       rank in ``test_tolerance_and_ranks``
+       (tests/unit/test_eco_selection.py).
    * - R56
      - Medium
      - One hold failure that edit E4 caused undid a round of six edits and
@@ -607,6 +642,10 @@ R58 replaces the fill step of R49.
      - tests/unit/test_eco_review.py, the rejection of a plan round that
        broke one hold path bans only the edit that reaches it. Still to be
        written, the same through the rounds on a stand-in session.
+       Unit tests ``test_r56_hold_failure_bans_only_the_edit_that_reaches_it``
+       and ``test_r56_hold_failure_reached_by_no_edit_bans_the_round``
+       (tests/unit/test_eco_bans.py), through the round control's check of
+       the timed round.
    * - R57
      - Medium
      - If the design dump wrote fill as cells, the site map would have no
@@ -663,6 +702,11 @@ R58 replaces the fill step of R49.
        without the digests (specification sections 2, 6, 6.2 and 8.1).
      - tests/tool/test_eco.py, both tests, and the eco's refusal of a
        database with a moved trunk cell by its digest.
+       Unit tests ``test_r60_previous_without_digests_refused`` and
+       ``test_r60_spef_other_than_final_refused``
+       (tests/unit/test_eco_folders.py), on folders that the tests write. To
+       be written, a small-case test in which refine's ``report.json`` holds
+       digests that match its ``final.odb`` and ``final.spef``.
    * - R61
      - Low
      - ``--rebuild`` equal to ``--previous`` was accepted, and counts the
@@ -673,6 +717,9 @@ R58 replaces the fill step of R49.
        contains either folder (specification section 2).
      - tests/unit/test_eco_review.py, the refusals with nothing written,
        and tests/tool/test_eco.py, three of them with status 2.
+       Unit test ``test_r61_folders_refused``
+       (tests/unit/test_eco_folders.py), seven layouts of the folders, each
+       with status 2 and nothing written.
    * - R62
      - Low
      - Removing the test leg's first delay cell joins the leg's first net
@@ -682,3 +729,7 @@ R58 replaces the fill step of R49.
        (specification section 5.1). Refine makes no removals, so it is not
        affected.
      - tests/unit/test_eco_review.py.
+       Unit tests ``test_r62_second_leg_cell_removed_not_the_first`` and
+       ``test_r62_first_leg_cell_never_removed``, with the control
+       ``test_r62_leg_cell_behind_the_first_may_be_removed``
+       (tests/unit/test_eco_selection.py).
