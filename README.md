@@ -294,9 +294,24 @@ that holds it is named by its title.
     The idle-machine time is estimated at 19.0 to 20.9 minutes and has not
     been measured. Records: "Known-issue histories" (section 11), "CI time:
     the reduced chain's critical path and its cores".
-12. `cuamba-cts eco` is specified (specification, section 5.7) and its
-    plan was reviewed (design review, section 5), but it is not built on
-    main. It exits with status 2 and "not supported in this release".
+12. `cuamba-cts eco` is built to the reviewed specification (section 5.7)
+    and tested on the small case's drop, where it meets the tool's bars
+    with 2 trunk edits against 46 for a full rebuild and both its stages
+    replay with no difference (`make test_eco`, 19 tool tests). It has not
+    run at full size, since B and the drop are not yet run by the tool.
+    The eco's tool tests took 32 minutes on two cores (59 minutes of CPU),
+    which adds to CI's time. Of the unit tests written from the
+    specification alone, two of review row R56 are strict expected
+    failures: by section 5.7.2 an edit on the root net changes the root
+    stage's load and so reaches every leaf, and a hold failure then bans
+    it as well. The older test of pairs before group 2 singles is a strict
+    expected failure against rule 3 of section 5.7.3. The same tests found
+    faults in the specification that are not yet mended: tests 4b and 4f
+    of section 5.7.3 have no margin, so a change of a few fs at a sibling
+    refuses an edit, and section 2 does not order the eco's input checks
+    against its first session. Rows R51, R57 and R59 have no test of their
+    own. The user guide's eco section has not been walked through by a
+    new user.
 13. Arrangement B's partitions place 6 x 12,770 + 2 x 24,294 + 20,050 =
     145,258 cells against the 118,000 that the requirements give; the RTL
     was neither padded nor cut to meet the plan. Record: "Arrangement B
