@@ -31,6 +31,8 @@ Command                        Step
 ``cuamba-cts refine``          Last refine round on the flow's routed database
 ``cuamba-cts replay``          Applies one stage of the change list to a fresh
                                database and compares the result
+``cuamba-cts eco``             Rebalances a refined trunk after a partition is
+                               hardened again (section 9)
 ============================== ================================================
 
 The examples in this guide were run on the small test case at commit
