@@ -744,11 +744,44 @@ at the fast one and adds 0.6 fF to its clock pin::
     $ cuamba-cts eco --config drop.toml --previous OUT --database OUT/final.odb \
         --spef OUT/final.spef --rebuild REBUILD --output ECO
 
-Every option is required. ``--rebuild`` is the refined output of a full
-build on the new views, whose edits the report counts beside the eco's.
-The database and SPEF must be the ones that refine wrote, whose digests
-its ``report.json`` records, and ``--output`` must be a new folder apart
-from the other two.
+Every option is required, although ``--help`` shows all but ``--config``
+in brackets. ``OUT`` is the refined output of the build on the old views.
+``--rebuild`` is the refined output of a full build on the new views, whose
+edits the report counts beside the eco's. The database and SPEF must be the
+ones that refine wrote, whose digests its ``report.json`` records, and
+``--output`` must be a new folder apart from the other two.
+
+No configuration of the drop is committed. On the small case it is made
+from ``build/cases/small/config.toml``, the copy with absolute paths that
+``make small`` writes, by pointing part_a's ``latency`` and its slow and
+fast models at ``tests/cases/small_drop`` and ``design.output`` at the
+rebuild's folder. part_a's abstract is unchanged. Note that
+``clocks.merge`` holds an ``output`` key too, which must stay ``Y``. After
+the build, route and refine of section 6.3, the rebuild and the eco are
+run from the repository root by::
+
+    $ mkdir -p build/cases/small_drop
+    $ sed -e 's#tests/cases/small/part_a\.latency#tests/cases/small_drop/part_a.latency#' \
+          -e 's#tests/cases/small/part_a_\(slow\|fast\)\.lib#tests/cases/small_drop/part_a_\1.lib#g' \
+          -e '/^\[design\]/,/^\[/s#^output = .*#output = "'$PWD'/build/cases/small_drop/rebuild"#' \
+          build/cases/small/config.toml > build/cases/small_drop/drop.toml
+    $ cuamba-cts build --config build/cases/small_drop/drop.toml
+    $ python3 tests/cases/small/build.py --route build/cases/small_drop/rebuild/trunk.odb \
+        --out build/cases/small_drop/rebuild_route
+    $ cuamba-cts refine --config build/cases/small_drop/drop.toml \
+        --database build/cases/small_drop/rebuild_route/routed.odb \
+        --spef build/cases/small_drop/rebuild_route/routed.spef
+    $ cuamba-cts eco --config build/cases/small_drop/drop.toml --previous build/cases/small/out \
+        --database build/cases/small/out/final.odb --spef build/cases/small/out/final.spef \
+        --rebuild build/cases/small_drop/rebuild --output build/cases/small_drop/eco
+
+The rebuild's build exited with status 1 on a ``bar missed: leaf skew
+12.5 ps over 12.0 ps in test/slow`` line, and its refine with status 0.
+The eco only counts the rebuild's edits, so a missed bar there does not
+stop it. The stand-in route reads the Liberty files of ``cuamba.toml``,
+so its hold repair of the rebuild sees part_a's old models. With
+``CUAMBA_THREADS=2`` on a loaded machine the rebuild took 13 minutes
+(build 8.1, route 2.3 and refine 2.9) and the eco 4.4 minutes.
 
 The eco times the kept trunk with the new models, each mode and corner in a
 session of its own, and takes as required change of each partition leaf
@@ -767,9 +800,26 @@ with every aim moved by the one shift per corner that would put the most
 leaves on their aims. A common shift changes no skew, and when a drop moves
 every copy of one master alike it can leave fewer branches to edit. The
 plan with fewer unmatched leaves, then fewer edits, is kept.
-``eco/plan.txt`` lists every candidate tried with the tests that it
-failed, and ``eco/required.json`` the required changes of both shifts and
-the one kept.
+``ECO/eco/plan.txt`` lists every candidate tried with the tests that it
+failed, and ``ECO/eco/required.json`` the required changes of both shifts
+and the one kept. A failed test is named by its letter in rule 4 of the
+specification's section 5.7.3, as listed below, so ``fails af`` marks a
+candidate that missed its own leaves and pushed a mode over the bound.
+
+====== ==================================================================
+Letter Test that the candidate failed
+====== ==================================================================
+a      A leaf of its branch ends farther from its aim, or none ends within
+       the 2 ps tolerance
+b      Another counted leaf is moved off its aim
+c      A slew, capacitance or fanout limit
+d      An inter-partition hold slack becomes negative or worse
+e      No free site for a cell that is inserted, moved or grows
+f      A mode and corner is pushed over the skew bound
+====== ==================================================================
+
+Each plan line starts with the candidate's level of rule 3 of that section
+(1 and 2 for single edits of groups 1 and 2, 3 and 4 for pairs).
 
 The plan is applied in rounds of stage ``eco``, each timed and checked as
 a refine round is. An undone round bans its edits (after a hold failure
@@ -779,13 +829,21 @@ first round takes the fill out of the routed database, in the change list,
 and no round puts it back, so ``eco.odb`` holds no fill, as a build's
 ``trunk.odb`` does, and replay removes the same fill.
 
-On the small case, with ``CUAMBA_THREADS=2`` on two cores beside the other
-runs of its tests, the eco ran for about 3 minutes. Both shifts left every
-changed leaf matched, with four edits unshifted and five shifted, so the
-unshifted aims were kept. The first round was undone (the slow skew rose
-from 5.8 to 12.2 ps) and the second plan kept two edits::
+On the small case both shifts left every changed leaf matched, with four
+edits unshifted and five shifted, so the unshifted aims were kept. The
+first round was undone, which the eco prints once for each mode that it
+pushed over the bound, and the second plan kept two edits. The eco printed
+the lines below and exited with status 0::
 
-    cuamba-cts eco: ECO: skew func/fast 3.2 ps, func/slow 9.8 ps, test/fast 4.8 ps, test/slow 9.8 ps, bound 12.0 ps, 2 trunk edits against 46 of the full rebuild
+    cuamba-cts: eco round 1 undone, func/slow skew 5.8 ps became 12.2 ps (eco_1_try1)
+    cuamba-cts: eco round 1 undone, test/slow skew 5.5 ps became 12.2 ps (eco_1_try1)
+    cuamba-cts eco: build/cases/small_drop/eco: skew func/fast 3.2 ps, func/slow 9.8 ps, test/fast 4.8 ps, test/slow 9.8 ps, bound 12.0 ps, 2 trunk edits against 46 of the full rebuild
+
+The undone round is kept in ``ECO/rejected/eco_1_try1``. The output
+folder holds the previous output's files, its change list with stage
+``eco`` appended, ``eco.odb`` and ``eco.spef``, and the report rows of
+stage ``eco`` followed by the edit counts of section 9.2. The eco wrote
+nothing into ``--previous`` or ``--rebuild``.
 
 9.2 Flow after the eco
 ----------------------
