@@ -854,15 +854,53 @@ extraction. ``cuamba-cts refine --output ECO`` then runs the eco's last
 round as stage ``eco_final``, which handles fill as stage ``final`` does,
 checks the given database's trunk against ``trunk.def``, lists the flow's
 data-path edits apart from the trunk edits, and records the digests of
-``eco_final.odb`` and ``eco_final.spef``. ``report.txt`` ends with the edit
-counts, for example after the small case's eco::
+``eco_final.odb`` and ``eco_final.spef``. On the small case the stand-in
+route of section 6.3 plays the flow::
 
+    $ python3 tests/cases/small/build.py --route build/cases/small_drop/eco/eco.odb \
+        --out build/cases/small_drop/eco_route
+    $ cuamba-cts refine --config build/cases/small_drop/drop.toml --output build/cases/small_drop/eco \
+        --database build/cases/small_drop/eco_route/routed.odb \
+        --spef build/cases/small_drop/eco_route/routed.spef
+
+The route took 1.5 minutes and refine 2.0 minutes. Refine printed nothing,
+exited with status 0 and made no edit, and the skews of ``eco_final`` equal
+the eco's. ``report.txt`` holds the rows of stage ``eco``, then those of
+``eco_final``, and each stage ends with the edit counts. After
+``eco_final`` they read::
+
+    trunk edits, full rebuild in ../rebuild
     kind                    eco  eco_final  rebuild
-    delay_cell_added          0          -       21
-    detour_lengthened         0          -        3
-    buffer_added              1          -       20
-    buffer_resized            1          -        2
-    total                     2          -       46
+    delay_cell_added          0          0       21
+    delay_cell_removed        0          0        0
+    delay_cell_resized        0          0        0
+    swapped                   0          0        0
+    detour_lengthened         0          0        3
+    detour_shortened          0          0        0
+    buffer_added              1          0       20
+    buffer_removed            0          0        0
+    buffer_resized            1          0        2
+    total                     2          0       46
+
+    flow's data-path edits between the eco and its last round: 0 inserted, 0 removed, 0 resized, 0 moved
+
+After the eco alone the ``eco_final`` column holds ``-``. The ``rebuild``
+column counts every cell of the rebuild's trunk as added, and
+``report.json`` holds the same counts under ``edits``.
+
+Stage ``eco`` replays onto a fresh copy of the previous ``final.odb`` as
+the stages of section 7 do::
+
+    $ mkdir -p build/cases/small_drop/fresh
+    $ cp build/cases/small/out/final.odb build/cases/small_drop/fresh/
+    $ cuamba-cts replay --config build/cases/small_drop/drop.toml \
+        --changes build/cases/small_drop/eco/changes.tcl --stage eco \
+        --database build/cases/small_drop/fresh/final.odb \
+        --output build/cases/small_drop/fresh/eco.odb --compare build/cases/small_drop/eco/eco.odb
+    cuamba-cts replay: stage eco against build/cases/small_drop/eco/eco.odb: 66 instances, 71 connected nets (157 terminals), 43 trunk nets with 292 wire segments, 363 vias and 140 patches compared, 0 differences
+
+It took 11 s. The 66 instances show that the replay took the fill out, as
+the eco did. Stage ``eco_final`` was not replayed for this guide.
 
 9.3 What the eco refuses
 ------------------------
