@@ -514,7 +514,10 @@ net::
     $ cuamba-cts refine --config tests/cases/small/cuamba.toml \
         --database build/cases/small/route/routed.odb --spef build/cases/small/route/routed.spef
 
-The route took 2.0 minutes and refine 1.7 minutes. The stand-in's repair
+The route took 2.0 minutes and refine 1.7 minutes. The stand-in runs
+OpenROAD on 3 threads whatever ``CUAMBA_THREADS`` is (``ORD-0030`` in
+``route.log``), so it takes one core more than a tool run on two
+threads. The stand-in's repair
 inserted six hold buffers on the u_a3 to u_b0 path (``route.log``), as the
 small case's README explains. Refine printed nothing and exited with
 status 0. Its one final round resized ``cuamba_dly_11`` to
