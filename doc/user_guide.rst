@@ -938,6 +938,23 @@ No ``--spef``                           ``CONFIG: eco: --spef is required, since
                                         is timed from its parasitics``
 ======================================= =======================================================
 
+The two abstracts of the first cases are written by the drop's
+``views.py`` beside its other views. A configuration for the moved pin is
+``drop.toml`` with part_a's ``lef`` pointed at
+``tests/cases/small_drop/part_a_pin_moved.lef``::
+
+    $ sed 's#tests/cases/small/part_a\.lef#tests/cases/small_drop/part_a_pin_moved.lef#' \
+          build/cases/small_drop/drop.toml > build/cases/small_drop/pin_moved.toml
+    $ cuamba-cts eco --config build/cases/small_drop/pin_moved.toml --previous build/cases/small/out \
+        --database build/cases/small/out/final.odb --spef build/cases/small/out/final.spef \
+        --rebuild build/cases/small_drop/rebuild --output build/cases/small_drop/eco_pin
+
+It exited with status 2 after 23 s, since the abstract is compared with
+the database in an OpenROAD session. The existing output, ``--previous``
+given as ``--rebuild`` and the missing ``--spef`` exited with status 2 in
+under a second. None of the four created its output folder, and the
+first three changed no file under ``build/cases``.
+
 A trunk cell whose master is in neither ``trunk.buffers`` nor
 ``trunk.delay_cells`` is refused too, since the eco characterizes and
 resizes trunk cells as cells of the configured kit.
