@@ -37,7 +37,10 @@ Command                        Step
 
 The examples in this guide were run on the small test case at commit
 417d0e1 with ``CUAMBA_THREADS=3``, on a fresh clone with the virtual
-environment of the README. It is built by::
+environment of the README. Those of section 9, and the build and refine
+before them, were run again at commit 9490551 with ``CUAMBA_THREADS=2``
+and gave the same figures for the build and refine. The small case is
+built by::
 
     make small
 
