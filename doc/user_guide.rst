@@ -31,11 +31,16 @@ Command                        Step
 ``cuamba-cts refine``          Last refine round on the flow's routed database
 ``cuamba-cts replay``          Applies one stage of the change list to a fresh
                                database and compares the result
+``cuamba-cts eco``             Rebalances a refined trunk after a partition is
+                               hardened again (section 9)
 ============================== ================================================
 
 The examples in this guide were run on the small test case at commit
 417d0e1 with ``CUAMBA_THREADS=3``, on a fresh clone with the virtual
-environment of the README. It is built by::
+environment of the README. Those of section 9, and the build and refine
+before them, were run again at commit 9490551 with ``CUAMBA_THREADS=2``
+and gave the same figures for the build and refine. The small case is
+built by::
 
     make small
 
@@ -512,7 +517,10 @@ net::
     $ cuamba-cts refine --config tests/cases/small/cuamba.toml \
         --database build/cases/small/route/routed.odb --spef build/cases/small/route/routed.spef
 
-The route took 2.0 minutes and refine 1.7 minutes. The stand-in's repair
+The route took 2.0 minutes and refine 1.7 minutes. The stand-in runs
+OpenROAD on 3 threads whatever ``CUAMBA_THREADS`` is (``ORD-0030`` in
+``route.log``), so it takes one core more than a tool run on two
+threads. The stand-in's repair
 inserted six hold buffers on the u_a3 to u_b0 path (``route.log``), as the
 small case's README explains. Refine printed nothing and exited with
 status 0. Its one final round resized ``cuamba_dly_11`` to
@@ -742,11 +750,44 @@ at the fast one and adds 0.6 fF to its clock pin::
     $ cuamba-cts eco --config drop.toml --previous OUT --database OUT/final.odb \
         --spef OUT/final.spef --rebuild REBUILD --output ECO
 
-Every option is required. ``--rebuild`` is the refined output of a full
-build on the new views, whose edits the report counts beside the eco's.
-The database and SPEF must be the ones that refine wrote, whose digests
-its ``report.json`` records, and ``--output`` must be a new folder apart
-from the other two.
+Every option is required, although ``--help`` shows all but ``--config``
+in brackets. ``OUT`` is the refined output of the build on the old views.
+``--rebuild`` is the refined output of a full build on the new views, whose
+edits the report counts beside the eco's. The database and SPEF must be the
+ones that refine wrote, whose digests its ``report.json`` records, and
+``--output`` must be a new folder apart from the other two.
+
+No configuration of the drop is committed. On the small case it is made
+from ``build/cases/small/config.toml``, the copy with absolute paths that
+``make small`` writes, by pointing part_a's ``latency`` and its slow and
+fast models at ``tests/cases/small_drop`` and ``design.output`` at the
+rebuild's folder. part_a's abstract is unchanged. Note that
+``clocks.merge`` holds an ``output`` key too, which must stay ``Y``. After
+the build, route and refine of section 6.3, the rebuild and the eco are
+run from the repository root by::
+
+    $ mkdir -p build/cases/small_drop
+    $ sed -e 's#tests/cases/small/part_a\.latency#tests/cases/small_drop/part_a.latency#' \
+          -e 's#tests/cases/small/part_a_\(slow\|fast\)\.lib#tests/cases/small_drop/part_a_\1.lib#g' \
+          -e '/^\[design\]/,/^\[/s#^output = .*#output = "'$PWD'/build/cases/small_drop/rebuild"#' \
+          build/cases/small/config.toml > build/cases/small_drop/drop.toml
+    $ cuamba-cts build --config build/cases/small_drop/drop.toml
+    $ python3 tests/cases/small/build.py --route build/cases/small_drop/rebuild/trunk.odb \
+        --out build/cases/small_drop/rebuild_route
+    $ cuamba-cts refine --config build/cases/small_drop/drop.toml \
+        --database build/cases/small_drop/rebuild_route/routed.odb \
+        --spef build/cases/small_drop/rebuild_route/routed.spef
+    $ cuamba-cts eco --config build/cases/small_drop/drop.toml --previous build/cases/small/out \
+        --database build/cases/small/out/final.odb --spef build/cases/small/out/final.spef \
+        --rebuild build/cases/small_drop/rebuild --output build/cases/small_drop/eco
+
+The rebuild's build exited with status 1 on a ``bar missed: leaf skew
+12.5 ps over 12.0 ps in test/slow`` line, and its refine with status 0.
+The eco only counts the rebuild's edits, so a missed bar there does not
+stop it. The stand-in route reads the Liberty files of ``cuamba.toml``,
+so its hold repair of the rebuild sees part_a's old models. With
+``CUAMBA_THREADS=2`` on a loaded machine the rebuild took 13 minutes
+(build 8.1, route 2.3 and refine 2.9) and the eco 4.4 minutes.
 
 The eco times the kept trunk with the new models, each mode and corner in a
 session of its own, and takes as required change of each partition leaf
@@ -765,9 +806,26 @@ with every aim moved by the one shift per corner that would put the most
 leaves on their aims. A common shift changes no skew, and when a drop moves
 every copy of one master alike it can leave fewer branches to edit. The
 plan with fewer unmatched leaves, then fewer edits, is kept.
-``eco/plan.txt`` lists every candidate tried with the tests that it
-failed, and ``eco/required.json`` the required changes of both shifts and
-the one kept.
+``ECO/eco/plan.txt`` lists every candidate tried with the tests that it
+failed, and ``ECO/eco/required.json`` the required changes of both shifts
+and the one kept. A failed test is named by its letter in rule 4 of the
+specification's section 5.7.3, as listed below, so ``fails af`` marks a
+candidate that missed its own leaves and pushed a mode over the bound.
+
+====== ==================================================================
+Letter Test that the candidate failed
+====== ==================================================================
+a      A leaf of its branch ends farther from its aim, or none ends within
+       the 2 ps tolerance
+b      Another counted leaf is moved off its aim
+c      A slew, capacitance or fanout limit
+d      An inter-partition hold slack becomes negative or worse
+e      No free site for a cell that is inserted, moved or grows
+f      A mode and corner is pushed over the skew bound
+====== ==================================================================
+
+Each plan line starts with the candidate's level of rule 3 of that section
+(1 and 2 for single edits of groups 1 and 2, 3 and 4 for pairs).
 
 The plan is applied in rounds of stage ``eco``, each timed and checked as
 a refine round is. An undone round bans its edits (after a hold failure
@@ -777,13 +835,21 @@ first round takes the fill out of the routed database, in the change list,
 and no round puts it back, so ``eco.odb`` holds no fill, as a build's
 ``trunk.odb`` does, and replay removes the same fill.
 
-On the small case, with ``CUAMBA_THREADS=2`` on two cores beside the other
-runs of its tests, the eco ran for about 3 minutes. Both shifts left every
-changed leaf matched, with four edits unshifted and five shifted, so the
-unshifted aims were kept. The first round was undone (the slow skew rose
-from 5.8 to 12.2 ps) and the second plan kept two edits::
+On the small case both shifts left every changed leaf matched, with four
+edits unshifted and five shifted, so the unshifted aims were kept. The
+first round was undone, which the eco prints once for each mode that it
+pushed over the bound, and the second plan kept two edits. The eco printed
+the lines below and exited with status 0::
 
-    cuamba-cts eco: ECO: skew func/fast 3.2 ps, func/slow 9.8 ps, test/fast 4.8 ps, test/slow 9.8 ps, bound 12.0 ps, 2 trunk edits against 46 of the full rebuild
+    cuamba-cts: eco round 1 undone, func/slow skew 5.8 ps became 12.2 ps (eco_1_try1)
+    cuamba-cts: eco round 1 undone, test/slow skew 5.5 ps became 12.2 ps (eco_1_try1)
+    cuamba-cts eco: build/cases/small_drop/eco: skew func/fast 3.2 ps, func/slow 9.8 ps, test/fast 4.8 ps, test/slow 9.8 ps, bound 12.0 ps, 2 trunk edits against 46 of the full rebuild
+
+The undone round is kept in ``ECO/rejected/eco_1_try1``. The output
+folder holds the previous output's files, its change list with stage
+``eco`` appended, ``eco.odb`` and ``eco.spef``, and the report rows of
+stage ``eco`` followed by the edit counts of section 9.2. The eco wrote
+nothing into ``--previous`` or ``--rebuild``.
 
 9.2 Flow after the eco
 ----------------------
@@ -794,15 +860,53 @@ extraction. ``cuamba-cts refine --output ECO`` then runs the eco's last
 round as stage ``eco_final``, which handles fill as stage ``final`` does,
 checks the given database's trunk against ``trunk.def``, lists the flow's
 data-path edits apart from the trunk edits, and records the digests of
-``eco_final.odb`` and ``eco_final.spef``. ``report.txt`` ends with the edit
-counts, for example after the small case's eco::
+``eco_final.odb`` and ``eco_final.spef``. On the small case the stand-in
+route of section 6.3 plays the flow::
 
+    $ python3 tests/cases/small/build.py --route build/cases/small_drop/eco/eco.odb \
+        --out build/cases/small_drop/eco_route
+    $ cuamba-cts refine --config build/cases/small_drop/drop.toml --output build/cases/small_drop/eco \
+        --database build/cases/small_drop/eco_route/routed.odb \
+        --spef build/cases/small_drop/eco_route/routed.spef
+
+The route took 1.5 minutes and refine 2.0 minutes. Refine printed nothing,
+exited with status 0 and made no edit, and the skews of ``eco_final`` equal
+the eco's. ``report.txt`` holds the rows of stage ``eco``, then those of
+``eco_final``, and each stage ends with the edit counts. After
+``eco_final`` they read::
+
+    trunk edits, full rebuild in ../rebuild
     kind                    eco  eco_final  rebuild
-    delay_cell_added          0          -       21
-    detour_lengthened         0          -        3
-    buffer_added              1          -       20
-    buffer_resized            1          -        2
-    total                     2          -       46
+    delay_cell_added          0          0       21
+    delay_cell_removed        0          0        0
+    delay_cell_resized        0          0        0
+    swapped                   0          0        0
+    detour_lengthened         0          0        3
+    detour_shortened          0          0        0
+    buffer_added              1          0       20
+    buffer_removed            0          0        0
+    buffer_resized            1          0        2
+    total                     2          0       46
+
+    flow's data-path edits between the eco and its last round: 0 inserted, 0 removed, 0 resized, 0 moved
+
+After the eco alone the ``eco_final`` column holds ``-``. The ``rebuild``
+column counts every cell of the rebuild's trunk as added, and
+``report.json`` holds the same counts under ``edits``.
+
+Stage ``eco`` replays onto a fresh copy of the previous ``final.odb`` as
+the stages of section 7 do::
+
+    $ mkdir -p build/cases/small_drop/fresh
+    $ cp build/cases/small/out/final.odb build/cases/small_drop/fresh/
+    $ cuamba-cts replay --config build/cases/small_drop/drop.toml \
+        --changes build/cases/small_drop/eco/changes.tcl --stage eco \
+        --database build/cases/small_drop/fresh/final.odb \
+        --output build/cases/small_drop/fresh/eco.odb --compare build/cases/small_drop/eco/eco.odb
+    cuamba-cts replay: stage eco against build/cases/small_drop/eco/eco.odb: 66 instances, 71 connected nets (157 terminals), 43 trunk nets with 292 wire segments, 363 vias and 140 patches compared, 0 differences
+
+It took 11 s. The 66 instances show that the replay took the fill out, as
+the eco did. Stage ``eco_final`` was not replayed for this guide.
 
 9.3 What the eco refuses
 ------------------------
@@ -836,6 +940,23 @@ Output that exists                      ``ECO: output: exists, and the eco write
 No ``--spef``                           ``CONFIG: eco: --spef is required, since the routed database
                                         is timed from its parasitics``
 ======================================= =======================================================
+
+The two abstracts of the first cases are written by the drop's
+``views.py`` beside its other views. A configuration for the moved pin is
+``drop.toml`` with part_a's ``lef`` pointed at
+``tests/cases/small_drop/part_a_pin_moved.lef``::
+
+    $ sed 's#tests/cases/small/part_a\.lef#tests/cases/small_drop/part_a_pin_moved.lef#' \
+          build/cases/small_drop/drop.toml > build/cases/small_drop/pin_moved.toml
+    $ cuamba-cts eco --config build/cases/small_drop/pin_moved.toml --previous build/cases/small/out \
+        --database build/cases/small/out/final.odb --spef build/cases/small/out/final.spef \
+        --rebuild build/cases/small_drop/rebuild --output build/cases/small_drop/eco_pin
+
+It exited with status 2 after 23 s, since the abstract is compared with
+the database in an OpenROAD session. The existing output, ``--previous``
+given as ``--rebuild`` and the missing ``--spef`` exited with status 2 in
+under a second. None of the four created its output folder, and the
+first three changed no file under ``build/cases``.
 
 A trunk cell whose master is in neither ``trunk.buffers`` nor
 ``trunk.delay_cells`` is refused too, since the eco characterizes and
