@@ -644,11 +644,11 @@ on two jobs included.
 Run             Simulator Parser FIFO Make target           Checks
 =============== ========= =========== ===================== =========
 reduced A       Icarus    8 words     test_bench and rtl    16,570
-reduced B       Icarus    8 words     test_bench            16,393
-reduced B drop  Icarus    12 words    test_bench            16,348
+reduced B       Icarus    8 words     test_bench            16,471
+reduced B drop  Icarus    12 words    test_bench            16,328
 full A          Icarus    16 words    rtl                   15,878
-full B          Verilator 16 words    rtl                   15,964
-full B drop     Verilator 20 words    rtl                   16,078
+full B          Verilator 16 words    rtl                   15,739
+full B drop     Verilator 20 words    rtl                   16,709
 =============== ========= =========== ===================== =========
 
 The testbench uses its own models of the fakeram macros (tb/fakeram_models.sv)
@@ -1001,64 +1001,56 @@ and ``make full`` ends with it. The tool's own configuration of the chip
 Arrangement B is frozen as a block that the tool has never run on. It uses
 the partition and top-level flows of arrangement A through
 flow/arrangement_b/chip_b.mk, with its views in build/partition/full_b
-(``make full_b``). The header parser's netlist does not depend on the
-arrangement, so B links A's parser run and views. The packet buffer and
-the scheduler take a third parser's rings under SWCHIP_ARRANGEMENT_B and
-are hardened again at T = 1200 ps, as listed below (run B1,
-runs/2026-12-23-arrangement-b-freeze.md).
+(``make full_b``). Every kind is built with SWCHIP_ARRANGEMENT_B, which
+adds the reset stage of section 8.3 to each, and the three buffer stages
+of section 5.2 to the packet buffer. The kinds are hardened at T = 1200 ps
+as listed below (runs/2026-12-24-arrangement-b-and-drop-frozen.md).
 
 ============ ====== ======= ====== ========== ===== ================ ===============
 Kind         Copies Plan    Cells  Die (um)   Util. Setup slow/fast  Hold slow/fast
                                                     (ps)             (ps)
 ============ ====== ======= ====== ========== ===== ================ ===============
-hdr_parser   6      12,000  12,779 70 x 70    58 %  +6.7 / +170.9    +76.8 / +12.8
-pkt_buffer   2      16,000  23,985 150 x 88   51 %  -161.0 / -50.3   +42.7 / +5.2
-out_sched    1      14,000  19,432 77 x 77    56 %  +125.9 / +196.8  +48.8 / +15.7
+hdr_parser   6      12,000  12,770 70 x 70    58 %  -4.7 / +239.8    +20.8 / +14.0
+pkt_buffer   2      16,000  30,482 166 x 97   48 %  -23.5 / +113.4   +41.7 / +29.6
+out_sched    1      14,000  20,050 78 x 78    56 %  +150.6 / +226.3  +43.9 / +14.7
 ============ ====== ======= ====== ========== ===== ================ ===============
 
-The packet buffer's core is 48% of its cells at an aspect of 0.58, against
-A's 55% and 0.45, because a third input's logic and pins crowd the left
-edge: at A's settings its global routing overflowed. It misses T by
-161 ps at its own level, as A's misses by 34.9 ps.
+The packet buffer's core is set at 44% of its cells at an aspect of 0.58,
+against A's 55% and 0.45, because a third input's logic and pins crowd the
+left edge, and with its input stage global routing overflowed at 48%. Its
+hold is repaired to 40 ps, since detailed routing took up to 25 ps of the
+margin at the SRAMs' address pins. It misses T by 23.5 ps at its own
+level, as A's misses by 34.9 ps, and the parser by 4.7 ps.
 
 The nine instances stand on a grid of three columns and three rows. The
 buffers are at both ends of the middle row, each with its three parsers
 beside, above and below it, and the scheduler is at the top middle,
 farthest from the clock ports. The bottom row is mirrored about x and the
-right column about y. The die is 463.5 x 326.2 um with 21 um channels.
+right column about y. The die is 496.8 x 337.0 um with 21 um channels.
 
-The stock baseline (run B1) was built at IFACE_DEPTH 3, 4 and 5 and
-judged flat. At depths 3 and 4 its slow-corner WNS is set by the root
-reset, which runs from u_root_rstsync across the die into every partition
-(-433.8 ps at depth 4), not by the interface stage, and at depth 5 the
-interface paths are worse still, so no depth brings it into the window of
--120 ps to -60 ps. The inter-partition paths fail on five or six pairs at
-each depth, as listed below (slack in ps at the slow corner). At depth 2
-the inter-partition WNS (-85.1 ps, four pairs) lies inside the window while
-the chip's does not. Depth 2 has no noise run, and runs with one light step
-at depths 2 and 3 had not finished when B was frozen.
+IFACE_DEPTH for B is frozen at 2 (B_IFACE_DEPTH in chip_b.mk). The stock
+baseline and its noise run were judged flat and came out identical. Their
+slow-corner WNS is -97.8 ps, inside the window of -120 to -60 ps, with 14
+failing inter-partition setup endpoints on three pairs. The drop's
+baseline at the same depth reads -88.4 ps with 12 endpoints on four pairs.
+The failing endpoints and the worst slack of each pair at the slow corner
+are listed below.
 
-===== ========= ================= ========= =====
-Depth Chip WNS  Inter-partition   Failing   Pairs
-                WNS               endpoints
-===== ========= ================= ========= =====
-3     -426.4    -175.7            255       5
-4     -433.8    -235.4            416       5
-5     -362.4    -362.4            1035      6
-2     -388.8    -85.1             938       4
-===== ========= ================= ========= =====
+============================ ============== ==============
+Pair                         B              Drop
+============================ ============== ==============
+g_parser[1] to g_buffer[0]   8, -97.8 ps    6, -88.4 ps
+g_parser[3] to g_buffer[1]   5, -30.3 ps    3, -36.0 ps
+g_parser[2] to g_buffer[0]   none           2, -21.8 ps
+g_parser[0] to g_buffer[0]   1, -3.1 ps     1, -2.5 ps
+============================ ============== ==============
 
-IFACE_DEPTH for B is frozen at 4, the default of SWCHIP_IFACE_DEPTH and
-A's depth, with its baseline and noise run, which came out identical. The
-manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
-holds B's sources and flow settings, ``make freeze_b`` checks it, and
-``make full_b`` rebuilds B from committed files. No cuamba-cts command has
-run on B.
+The manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
+holds the sources and flow settings of B and of the drop, ``make freeze_b``
+checks it, and ``make full_b`` and ``make full_drop`` rebuild both from
+committed files. No cuamba-cts command has run on B or on the drop.
 
-Since run B1 every partition of B carries the reset stage of section 8.3
-and the packet buffer the stages of section 5.2, so each kind, the parser
-included, is built with SWCHIP_ARRANGEMENT_B and no longer links A's
-parser. The partition figures and baselines above are those of run B1,
-from before these stages, and flow/frozen_b.txt and flow/frozen.txt still
-hold the sources of that time, so ``flow/freeze.py check`` names the
-changed RTL and flow files for both arrangements.
+The first freeze of B (run B1, runs/2026-12-23-arrangement-b-freeze.md)
+failed. Its slow WNS was the root reset's path from u_root_rstsync across
+the die into g_buffer[0] (-433.8 ps at depth 4), and its packet buffer
+missed T by 161.0 ps.

@@ -11,7 +11,8 @@
 
 B_VIEWS_DIR    = $(CURDIR)/build/partition/$(VARIANT)_b
 B_KINDS        = hdr_parser pkt_buffer out_sched
-B_IFACE_DEPTH ?= 4
+# At depth 2 the baselines of B and of the drop lie in the freeze's window
+B_IFACE_DEPTH ?= 2
 B_IFACE_TAIL  ?=
 B_TOP_CORES   ?= 10
 # Kinds that miss the period at their own level, listed in the known issues
