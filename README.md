@@ -198,24 +198,28 @@ place of the noise run as in tests/chain. It meets 20 of 22 bars.
 ## 5 Arrangement B and the parser drop
 
 Arrangement B (six parsers, two packet buffers, one scheduler) and the
-parser drop are not frozen, and no cuamba-cts command has been run on
-either. Their first freeze (run B1, runs/2026-12-23-arrangement-b-freeze.md)
-failed on the root reset's path across the die and on the packet buffer's
-161 ps miss. Each of B's partitions now registers the top's reset on its
-own clock, and the packet buffer registers its bank port and egress word,
-with A's netlists unchanged (`make netlists_a`). B's baselines after that
-change, and the drop's (a 24-word ingress FIFO in B's parser outline), are
-judged in runs/2026-12-24-arrangement-b-reset-and-drop.md, which names
-the commits whose files each run read:
+parser drop are frozen at interface depth 2 (flow/frozen_b.txt, checked by
+`make freeze_b`; `make full_b` and `make full_drop` rebuild them), and no
+cuamba-cts command has run on either. Each partition of B registers the
+top's reset on its own clock, the packet buffer registers its bank port,
+its egress word and each accepted beat, and the drop's parser has a
+20-word ingress FIFO with free-entry writes in B's outline and pins. The
+figures below come from runs/2026-12-24-arrangement-b-and-drop-frozen.md,
+at the slow corner:
 
-| Figure | B, depth 2 | Drop, depth 2 | Drop, depth 3 |
-|---|---|---|---|
-| Setup WNS, slow (ps) | -209.2 | -176.0 | -203.8 |
-| Inter-partition setup failing endpoints | 122, 3 pairs | 584, 6 pairs | 733, 8 pairs |
-| Inter-partition hold violations | 34 | 36 | 45 |
+| Figure | B (baseline = noise run) | Drop (baseline) |
+|---|---|---|
+| Setup WNS (ps) | -97.8 | -88.4 |
+| Setup TNS (ns) | -0.56 | -0.44 |
+| Inter-partition setup failing endpoints | 14, 3 pairs | 12, 4 pairs |
+| Inter-partition hold violations | 34 | 37 |
+| Worst pair | g_parser[1] to g_buffer[0] | g_parser[1] to g_buffer[0] |
 
-Each WNS is the g_parser[1] to g_buffer[0] pb_tag path, outside the window
-of -0.10 T to -0.05 T, and known issue 27 lists what else is missed.
+Both WNS lie in the window of -0.10 T to -0.05 T. The drop's parser moves
+its latency by +4.0 ps at slow and +2.6 ps at fast. The drop's noise run
+was not judged when this was written (known issue 27). The earlier
+attempts are in runs/2026-12-23-arrangement-b-freeze.md and
+runs/2026-12-24-arrangement-b-reset-and-drop.md, both failed freezes.
 
 ## 6 Known issues
 
@@ -312,10 +316,12 @@ that holds it is named by its title.
     against its first session. Rows R51, R57 and R59 have no test of their
     own. The user guide's eco section has not been walked through by a
     new user.
-13. Arrangement B's partitions place 6 x 12,770 + 2 x 24,294 + 20,050 =
-    145,258 cells against the 118,000 that the requirements give; the RTL
-    was neither padded nor cut to meet the plan. Record: "Arrangement B
-    with its reset mended, and the parser drop: not frozen".
+13. Arrangement B's partitions place 6 x 12,770 + 2 x 30,482 + 20,050 =
+    157,634 cells against the 118,000 that the requirements give; the RTL
+    was neither padded nor cut to meet the plan. B's packet buffer misses
+    T by 23.5 ps and its parser by 4.7 ps at their own level, within A's
+    packet buffer's 34.9 ps. Record: "Arrangement B and the parser drop
+    frozen at depth 2".
 14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
     baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
     partition copy, while every partition meets its 3% share (swchip
@@ -387,18 +393,11 @@ that holds it is named by its title.
     sessions, so the tool uses more cores than it is given.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
-27. Arrangement B and the parser drop are not frozen, and no cuamba-cts
-    command has run on either. The reset stage took the root reset off the
-    chip's WNS, but the baselines miss the window of -120 to -60 ps: B at
-    depth 2 reads -209.2 ps (122 endpoints, 3 pairs), the drop -176.0 ps
-    at depth 2 and -203.8 ps at depth 3, each set by g_parser[1] to
-    g_buffer[0]'s pb_tag path, which is not traced; B's depth-3 noise run
-    was killed in routing. B's packet buffer misses its period by 51.5 ps
-    (attempt 1, used in the tops) and the drop's parser by 44.0 ps, both
-    beyond A's 34.9 ps; attempt 3 of the buffer (branch
-    trial/buffer-input-stage) reaches -17.5 ps but misses fast hold by 9.8
-    ps. flow/frozen_b.txt still holds the failed freeze of 23 December.
-    Records: "Arrangement B with its reset mended, and the parser drop:
+27. Arrangement B and the parser drop are frozen, but the tool has not yet
+    run on them, so release 2.0's held-out run, the eco at full size and
+    their sign-off are not built. The drop's noise run had not been judged
+    when B was frozen. Records: "Arrangement B and the parser drop frozen
+    at depth 2", "Arrangement B with its reset mended, and the parser drop:
     not frozen", "Arrangement B frozen as a held-out block".
 28. The tool's pair timing was queried per input pin, which hid a pair
     behind a worse path from another launch and read later paths without
