@@ -295,8 +295,12 @@ that holds it is named by its title.
     the other test groups run at nice 5 beside it, and the chain no longer
     waits for the small case. A chain run on four cores gave every database
     and judged figure of that clone, so the cores set only the run time.
-    The idle-machine time is estimated at 19.0 to 20.9 minutes and has not
-    been measured. Records: "Known-issue histories" (section 11), "CI time:
+    The idle-machine time of that chain is estimated at 19.0 to 20.9
+    minutes and has not been measured. The eco's tool tests (`make
+    test_eco`) have since joined CI as a group of their own and are now
+    its longest: a clean clone of 0533f5b passed in 31.8 minutes with
+    make test_eco at 31.3, beside one full-size routing run on six cores.
+    Records: "Known-issue histories" (section 11), "CI time:
     the reduced chain's critical path and its cores".
 12. `cuamba-cts eco` is built to the reviewed specification (section 5.7)
     and tested on the small case's drop, where it meets the tool's bars
