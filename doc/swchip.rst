@@ -1032,7 +1032,8 @@ IFACE_DEPTH for B is frozen at 2 (B_IFACE_DEPTH in chip_b.mk). The stock
 baseline and its noise run were judged flat and came out identical. Their
 slow-corner WNS is -97.8 ps, inside the window of -120 to -60 ps, with 14
 failing inter-partition setup endpoints on three pairs. The drop's
-baseline at the same depth reads -88.4 ps with 12 endpoints on four pairs.
+baseline and noise run at the same depth, also identical, read -88.4 ps
+with 12 endpoints on four pairs.
 The failing endpoints and the worst slack of each pair at the slow corner
 are listed below.
 

@@ -207,7 +207,7 @@ its egress word and each accepted beat, and the drop's parser has a
 figures below come from runs/2026-12-24-arrangement-b-and-drop-frozen.md,
 at the slow corner:
 
-| Figure | B (baseline = noise run) | Drop (baseline) |
+| Figure | B (baseline = noise run) | Drop (baseline = noise run) |
 |---|---|---|
 | Setup WNS (ps) | -97.8 | -88.4 |
 | Setup TNS (ns) | -0.56 | -0.44 |
@@ -216,8 +216,8 @@ at the slow corner:
 | Worst pair | g_parser[1] to g_buffer[0] | g_parser[1] to g_buffer[0] |
 
 Both WNS lie in the window of -0.10 T to -0.05 T. The drop's parser moves
-its latency by +4.0 ps at slow and +2.6 ps at fast. The drop's noise run
-was not judged when this was written (known issue 27). The earlier
+its latency by +4.0 ps at slow and +2.6 ps at fast. Each noise run equals
+its baseline in every judged figure. The earlier
 attempts are in runs/2026-12-23-arrangement-b-freeze.md and
 runs/2026-12-24-arrangement-b-reset-and-drop.md, both failed freezes.
 
@@ -399,8 +399,7 @@ that holds it is named by its title.
     options in --help.
 27. Arrangement B and the parser drop are frozen, but the tool has not yet
     run on them, so release 2.0's held-out run, the eco at full size and
-    their sign-off are not built. The drop's noise run had not been judged
-    when B was frozen. Records: "Arrangement B and the parser drop frozen
+    their sign-off are not built. Records: "Arrangement B and the parser drop frozen
     at depth 2", "Arrangement B with its reset mended, and the parser drop:
     not frozen", "Arrangement B frozen as a held-out block".
 28. The tool's pair timing was queried per input pin, which hid a pair

@@ -81,13 +81,13 @@ figure of them was needed.
 
 ## Baselines at depth 2
 
-Slow-corner figures from the judge. B's noise run equals its baseline in
-every figure.
+Slow-corner figures from the judge. B's noise run and the drop's each
+equal their baseline in every figure.
 
 | Run | Setup WNS (ps) | Setup TNS (ns) | Failing endpoints | Pairs | Hold violations |
 |---|---|---|---|---|---|
-| B, baseline and noise | -97.8 | -0.56 | 14 | 3 | 34 |
-| Drop, baseline | -88.4 | -0.44 | 12 | 4 | 37 |
+| B, baseline and noise run | -97.8 | -0.56 | 14 | 3 | 34 |
+| Drop, baseline and noise run | -88.4 | -0.44 | 12 | 4 | 37 |
 
 | Pair | B | Drop |
 |---|---|---|
@@ -128,9 +128,12 @@ routing 57 min, final report 3 min); each judge 14 to 16 min on two cores.
 The die is 496.8 x 337.0 um with 21 um channels
 (2026-12-24-arrangement-b-depth-2-baseline.png).
 
+The drop's noise run was started after B's judge, on six cores beside a
+CI run, and took 38 min to route and 8.6 min to judge.
+
 ## Not done
 
-The drop's noise run was started after B's judge and was still routing
-when this record was written. No sign-off or IR drop ran on these tops.
+No sign-off or IR drop ran on these tops. `make full_b` and `make
+full_drop` were not run from a clean checkout.
 The earlier B freeze (run B1) and the rebuild of 24 December stay in runs/
 as failed.
