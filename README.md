@@ -82,7 +82,7 @@ judge's tests, the chip's testbench on the reduced variant, the reduced
 chip's chain (`make test_chain`: its partitions, start database, stock
 baseline, cuamba run and judge, and the bars in tests/chain), and the
 planted faults of faults/table.csv, each of which must be caught by its
-check. A clean clone of 9e39b4c took 22.3 minutes on an idle machine (known issue 11).
+check. A clean clone of fc11e8a took 18.4 minutes on an idle machine (known issue 11).
 `make unit` runs the pure Python tests alone, and `make tool` the tests
 that call OpenROAD. With CHAIN_TOP_DIR=build/top/full,
 tests/chain/test_held_objects.py checks the full chip's dont_touch nets and
@@ -287,28 +287,22 @@ that holds it is named by its title.
     round is undone when its timing leaves a mode and corner above the
     bound less 2 ps, or above its skew before the round where that was
     higher.
-11. CI misses its twenty minutes. A clean clone of 9e39b4c passed in 22.3
-    minutes on an idle machine, with the reduced chain as its critical
-    path: the partitions took 9.0 minutes (the packet buffer's routing
-    6.1), the start database 3.0 and the cuamba run with its judge 9.6.
-    The chain's cores now follow each stage's CPU time, the baseline and
-    the other test groups run at nice 5 beside it, and the chain no longer
-    waits for the small case. A chain run on four cores gave every database
-    and judged figure of that clone, so the cores set only the run time.
-    The idle-machine time of that chain is estimated at 19.0 to 20.9
-    minutes and has not been measured. The eco's tool tests (`make
-    test_eco`) have since joined CI as a group of their own and are now
-    its longest: a clean clone of 0533f5b passed in 31.8 minutes with
-    make test_eco at 31.3, beside one full-size routing run on six cores.
-    Records: "Known-issue histories" (section 11), "CI time:
-    the reduced chain's critical path and its cores".
+11. CI time rests on one measurement. A clean clone of fc11e8a passed
+    `.ci/run` in 18.4 minutes on an idle machine, within the twenty, with
+    the eco's tool tests (16.8 minutes) beside the reduced chain. A clone
+    of 9e39b4c had taken 22.3 minutes before the chain's cores were set
+    by each stage's CPU time and the side groups were put at nice 5, and
+    a clone of 0533f5b took 31.8 minutes beside a full-size routing run,
+    so load beside CI still lengthens it past the twenty. Records:
+    "Known-issue histories" (section 11), "CI time: the reduced chain's
+    critical path and its cores".
 12. `cuamba-cts eco` is built to the reviewed specification (section 5.7)
     and tested on the small case's drop, where it meets the tool's bars
     with 2 trunk edits against 46 for a full rebuild and both its stages
     replay with no difference (`make test_eco`, 19 tool tests). It has not
     run at full size, since B and the drop are not yet run by the tool.
-    The eco's tool tests took 32 minutes on two cores (59 minutes of CPU),
-    which adds to CI's time. Of the unit tests written from the
+    The eco's tool tests took 32 minutes on two cores (59 minutes of CPU)
+    and 16.8 minutes in CI on an idle machine. Of the unit tests written from the
     specification alone, two of review row R56 are strict expected
     failures: by section 5.7.2 an edit on the root net changes the root
     stage's load and so reaches every leaf, and a hold failure then bans
