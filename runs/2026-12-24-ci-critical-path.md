@@ -122,3 +122,13 @@ other groups beside the chain and the time on fifteen cores are not
 measured. The chain did not run with the new core counts of 10, 5 and 4
 or 14 and 8, only with fewer. The planted faults and the testbench were
 not run.
+
+## Measured after the merge
+
+With the eco's tool tests added as a sixth group at nice 5, `.ci/run` on a
+clean clone of 0533f5b passed in 1907 s (31.8 minutes) beside a full-size
+routing run on six cores, make test_eco taking 31.3 minutes. A clean clone
+of fc11e8a passed in 1105 s (18.4 minutes) on an idle machine: the other
+tests 10.1 minutes, the routed small case's tests 10.9, the eco's tool
+tests 16.8, the testbench and the planted faults within them, and the
+chain's tests ending the run.
