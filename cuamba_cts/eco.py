@@ -870,12 +870,7 @@ class Planner(refining.Planner):
 
     def moves_touching(self, instances):
         """Keys of the edits whose predicted change reaches any of the instances."""
-        keys = set()
-        for edit_keys, delta in zip(self.keys, self.deltas):
-            if any(self.instances.get(key[0], key[0]) in instances and abs(value) > 1e-9
-                   for key, value in delta.items()):
-                keys |= set(edit_keys)
-        return keys
+        return keys_reaching(self.instances, instances, zip(self.keys, self.deltas))
 
     def run(self):
         waiting = sorted(self.changed, key=lambda pin: (-self.largest(pin)[0], pin))
@@ -1247,6 +1242,17 @@ def plan_groups(planner):
     return [(leg, groups[leg]) for leg in order if leg in groups]
 
 
+def keys_reaching(owners, instances, items):
+    """Keys of the items (keys, predicted delta) whose change reaches any of the
+    instances, owners naming the instance of each pin."""
+    keys = set()
+    for edit_keys, delta in items:
+        if any(owners.get(key[0], key[0]) in instances and abs(value) > 1e-9
+               for key, value in delta.items()):
+            keys |= set(edit_keys)
+    return keys
+
+
 def check_plan_round(inputs, trunk, planner, leg, group, state, after_timings):
     """The analysis of a timed plan round, and the Rejection that undoes it, if any."""
     config = inputs.config
@@ -1255,11 +1261,8 @@ def check_plan_round(inputs, trunk, planner, leg, group, state, after_timings):
         # Only the edits whose predicted change reaches a partition of a
         # broken path are banned, as refine bans its moves
         instances = {item[2] for item in broken} | {item[3] for item in broken}
-        keys = set()
-        for item_keys, delta, _ in group["items"]:
-            if any(planner.instances.get(key[0], key[0]) in instances and abs(value) > 1e-9
-                   for key, value in delta.items()):
-                keys |= item_keys
+        keys = keys_reaching(planner.instances, instances,
+                             ((item_keys, delta) for item_keys, delta, _ in group["items"]))
         details = [f"{mode}/{corner} hold {source} -> {sink} {old:.1f} ps became "
                    + ("not timed" if new is None else f"{new:.1f} ps")
                    for mode, corner, source, sink, old, new in broken]
