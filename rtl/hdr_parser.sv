@@ -46,8 +46,12 @@ module hdr_parser
     .reset_n (reset_n)
   );
 `define SWCHIP_RESET_N reset_n
+  // The lane port also closes on the synchronized reset itself, because the
+  // stage falls one edge late and the lane partner is not reset with it.
+`define SWCHIP_LANE_OPEN (reset_n & rst_n)
 `else
 `define SWCHIP_RESET_N rst_n
+`define SWCHIP_LANE_OPEN rst_n
 `endif
 
   // ----------------------------------------------------------------
@@ -73,7 +77,7 @@ module hdr_parser
   logic              fifo_ready, fifo_empty, fifo_pop;
   logic [DATA_W+1:0] fifo_head;
 
-  assign in_ready = fifo_ready & ~sweep & `SWCHIP_RESET_N;
+  assign in_ready = fifo_ready & ~sweep & `SWCHIP_LANE_OPEN;
 
   swchip_fifo #(.WIDTH(DATA_W + 2), .DEPTH(FIFO_DEPTH), .FREE_WRITE(PARSER_FREE_WRITE)) u_ingress (
     .clk       (clk),
@@ -250,3 +254,4 @@ module hdr_parser
 endmodule
 
 `undef SWCHIP_RESET_N
+`undef SWCHIP_LANE_OPEN

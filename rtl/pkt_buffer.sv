@@ -63,8 +63,12 @@ module pkt_buffer
     .reset_n (reset_n)
   );
 `define SWCHIP_RESET_N reset_n
+  // The lane port also closes on the synchronized reset itself, because the
+  // stage falls one edge late and the lane partner is not reset with it.
+`define SWCHIP_LANE_OPEN (reset_n & rst_n)
 `else
 `define SWCHIP_RESET_N rst_n
+`define SWCHIP_LANE_OPEN rst_n
 `endif
 
   localparam int RINGS       = NUM_INPUTS * NUM_CLASSES;
@@ -465,7 +469,7 @@ module pkt_buffer
       endcase
     end
 
-  assign out_valid = egress == EGRESS_SEND && `SWCHIP_RESET_N;
+  assign out_valid = egress == EGRESS_SEND && `SWCHIP_LANE_OPEN;
   assign out_sop   = first;
   assign out_eop   = !first && words_left == 1;
 
@@ -553,3 +557,4 @@ module pkt_buffer
 endmodule
 
 `undef SWCHIP_RESET_N
+`undef SWCHIP_LANE_OPEN

@@ -56,6 +56,18 @@ set_max_delay -ignore_clock_latency $period -from $resets
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from $resets
 
+# Arrangement B (six parsers) also gates in_ready and out_valid with the
+# synchronized root reset, so that the lanes close as soon as rst_n falls.
+# The paths from the root reset register to those ports need no
+# single-cycle setup: at the release edge every port is held low on both
+# sides of the edge by its partition's reset stage, which releases one edge
+# after the synchronizer. A was frozen with these paths timed, so the
+# exception is set for B alone. Hold stays timed.
+if {[llength [get_cells -quiet -filter "ref_name == hdr_parser" *]] == 6} {
+  set lane_gates [get_pins {g_parser*/in_ready g_buffer*/out_valid}]
+  set_false_path -setup -from [get_cells {u_root_rstsync.rst_n*}] -through $lane_gates -to $outputs
+}
+
 # ------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------
