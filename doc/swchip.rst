@@ -203,6 +203,9 @@ Sequence numbers and word counts are kept per parser and flow, and count
 every accepted header, including those of packets that are dropped later.
 Both start at zero after a reset of clk's domain and wrap at their width.
 
+A word that arrives outside a packet without in_sop is discarded, and in_sop
+on a later word of a packet is ignored.
+
 A packet whose word count differs from its header, or which is longer than
 MAX_WORDS words, is dropped in the buffer. Words past the last that a packet
 may have are discarded in the parser, so such a packet cannot fill a ring. Packets of one flow leave in the
@@ -219,15 +222,16 @@ Ingress words enter a FIFO of PARSER_FIFO_DEPTH words. When a header reaches
 the head of the FIFO, the parser reads both tables at the flow's address,
 registers the read data in the next cycle and writes the incremented sequence
 number and word count back one cycle later. A header is handled in five
-cycles, and the last word of a packet waits until its table results
+cycles, so a parser starts at most one packet every five cycles, and the last word of a packet waits until its table results
 are ready. After a reset the parser writes zero to the 2^FLOW_W table entries
 that flows can use, one a cycle, and holds in_ready low until it has done so.
+A parser accepts PARSER_FIFO_DEPTH + 1 words ahead of a stall at its buffer
+port, in the FIFO and its beat register.
 
 The parser of the netlist drop (SWCHIP_PARSER_DROP, section 9) differs from
 B's parser only in its ingress FIFO, which holds 20 words in the full chip
-and 12 in the reduced one instead of 16 and 8. It accepts that many words
-ahead of a stall at its buffer port, and its latencies are those of B's
-parser. The FIFO writes the free entry under its write pointer in every
+and 12 in the reduced one instead of 16 and 8. Its latencies are those of
+B's parser. The FIFO writes the free entry under its write pointer in every
 cycle in which it is not full, as the buffer's input FIFOs of B do, so
 in_valid moves only the pointers.
 
@@ -237,8 +241,8 @@ in_valid moves only the pointers.
 The banks form one memory of BANK_ROWS rows by 8 x BANK_BITS bits, and a row
 holds two words. The rows are split evenly into one ring for each parser and class.
 A packet takes one row for its descriptor and one row for every two words.
-Its rows are allocated at its first word, filled as its words arrive, and the
-descriptor row is written with its last word. The packet is then committed and
+Its descriptor row is allocated at its first word, and each later row as its
+words arrive. The descriptor row is written with its last word. The packet is then committed and
 reported to the scheduler. A dropped packet is never committed and its rows
 are reused. Each ring must hold a longest packet (MAX_WORDS/2 + 1 rows) plus
 one spare.
@@ -289,6 +293,11 @@ Cycles for a full-chip packet of 32 words       68                   85
 A packet of n words leaves as n + 1 words with its descriptor word, so the
 longest full-chip packet takes 33 words in 68 cycles in A and 85 in B.
 
+In func mode a lane keeps a grant waiting only for packets of at least 4
+words (A) or 3 (B), because two credits must come back through the
+scheduler first. Between shorter ones out_valid can stay low for up to 7
+cycles.
+
 5.3 Scheduler
 -------------
 
@@ -299,10 +308,11 @@ queue are kept in registers, and the memory is refilled from in the
 background. A report goes straight to the registers while its queue has
 nothing in memory, which keeps the queue in order.
 
-Classes are served in strict priority, the highest class first. The queues of
-one class are served by deficit round robin with a quantum of MAX_WORDS words. A
-buffer is granted only while it has a credit, and each buffer starts with two
-credits, which the status_credit pulses return. A queue memory never
+Classes are served in strict priority, the class of the largest value first.
+The queues of one class are served by deficit round robin with a quantum of
+MAX_WORDS words, a packet costing its data words. A buffer is granted only
+while it has a credit. Each buffer has two credits whenever its link is not
+UP, and the status_credit pulses return those that its grants take. A queue memory never
 overflows, because a queue's depth plus HEAD_DEPTH is at least the number of
 packets that its ring can hold.
 
@@ -361,8 +371,12 @@ XOR a constant of the step, one XOR level. A round takes about 400 ps at
 the slow corner. A step took about 95 ps in synthesis against ideal inputs
 (6 steps of the full variant, 565 ps), but after placement and the stock
 repair one step changed the worst routed path by 10 to 196 ps (section
-11.2). Every stage restarts its count at zero. The parser seeds the tag by
-folding its descriptor to TAG_W bits with XOR.
+11.2). Every stage restarts its count at zero. The constant of round r is
+the low TAG_W bits of 0x9E37 XOR (r x 0x3C6B), that of step s those of
+0x5A3C XOR (s x 0x2F1B), and that of light step s those of 0xC3A5 XOR
+(s x 0x1D2F), each product taken to 16 bits. The parser seeds the tag with
+the XOR of its descriptor's TAG_W-bit pieces, cut from bit 0 of the layout
+of section 4, with the last piece padded with zeros.
 
 The stages are listed below. The top-level stage can be changed without
 hardening the partitions again.
@@ -401,7 +415,9 @@ partitions use the synchronized reset as a synchronous reset. in_ready,
 pb_ready, pb_valid, out_valid and grant_valid are also gated by it, so no port
 accepts or offers a transfer while the logic behind it is in reset. In
 arrangement B each partition first registers the synchronized reset on its
-own clock (section 8.3).
+own clock (section 8.3). A reset input may be pulsed for any time, also
+between two clock edges, because its synchronizer asserts at once and holds
+the reset for at least two edges.
 
 The gating gives setup paths from the root reset register through a parser's
 pb outputs or a buffer's pb_ready into the other partition, about 1.5 ns long
@@ -416,12 +432,14 @@ registers stay timed.
 
 A reset of clk's domain resets the parsers, the buffers and the divider, and
 holds clk_div2 low until it ends. It discards every packet in the parsers and
-buffers. A packet being sent on an egress lane stops without out_eop, and its
-receiver drops it when out_sop starts the next packet. The flow tables are
+buffers. A packet being sent on an egress lane stops without out_eop, and
+any word on offer is withdrawn. The receiver drops the packet when out_sop
+starts the next one. The flow tables are
 cleared (section 5.1). The scheduler is not reset, but it sees status_up low
 once its clock runs again and clears its queues.
 
-A reset of the scheduler's domain clears the scheduler's queues and credits.
+A reset of the scheduler's domain clears the scheduler's queues and sets the
+credits to two.
 The buffers then flush. Every packet stored in a buffer is discarded, and so
 is a packet partly received from a parser, whose remaining words are dropped
 as they arrive. A packet being sent on an egress lane stops as above. Packets
@@ -465,22 +483,26 @@ In arrangement B each partition registers the synchronized reset of its
 domain once on its own clock (swchip_reset_stage, RESET_STAGES = 1 in
 swchip_pkg, 0 in A), and its logic and its port gating use that register.
 The reset's path from the synchronizer across the die then ends at one
-register in each partition. The divider and the synchronizers are top-level
-registers and have no stage.
+register in each partition. The lane ports in_ready and out_valid are gated
+by the synchronized reset as well, so they close as soon as rst_n falls, as
+in A. The divider and the synchronizers are top-level registers and have no
+stage.
 
 The edges at which a partition sees a reset are listed below. Edges are
 rising edges of the partition's own clock, counted from the change of
 rst_n or sched_rst_n at the chip's pin.
 
-=========================================== ================ ================
-Event                                       A                B
-=========================================== ================ ================
-Ports gated low after assertion             At once          After edge 1
-First edge at which the logic is reset      1                2
-Synchronizer output high after release      After edge 2     After edge 2
-Last edge at which the logic is reset       2                3
-Port gating lifted after release            After edge 2     After edge 3
-=========================================== ================ ================
+=========================================== ================== ==================
+Event                                       A                  B
+=========================================== ================== ==================
+Lane ports gated low after assertion        At once            At once
+Handshake ports gated low after assertion   At once            After edge 1
+First edge at which the logic is reset      1                  2
+Synchronizer output high after release      After edge 2       After edge 2
+Last edge at which the logic is reset       2                  3
+Port gating lifted after release            After edge 2       After edge 3
+First ingress word taken after release      Edge 3 + 2^FLOW_W  Edge 4 + 2^FLOW_W
+=========================================== ================== ==================
 
 The stage thus delays assertion and release by exactly one cycle of the
 partition's clock. In func mode that is T for the parsers and buffers and
@@ -489,10 +511,11 @@ partition's clock. In func mode that is T for the parsers and buffers and
 A reset of clk's domain does what section 8.1 describes, one clk_root cycle
 later in the parsers and buffers. clk_div2 is held from edge 1 and starts
 at edge 3, as in A, and each buffer's phase follows it from the buffer's
-first edge out of reset. Until edge 1 the lanes can still transfer a word.
-An ingress word taken on edge 1 is cleared with the parser's FIFO on
-edge 2, so a source must treat the lanes as in reset from the moment rst_n
-falls, and a receiver must ignore egress words taken while rst_n is low.
+first edge out of reset. The handshakes between parsers and buffers can
+still move a word on edge 1, but both sides take the reset on edge 2 and
+discard it, as they discard every packet that they hold. A grant taken on
+edge 1 is cleared with its buffer in the same way, and the scheduler
+clears its queues when it sees status_up low.
 
 A reset of the scheduler's domain reaches the scheduler one scheduler cycle
 later than in A. A grant that is offered when sched_rst_n falls is still
@@ -509,7 +532,14 @@ taken, because the buffers leave their own reset in FLUSH.
 The handshake outputs are gated by the stage register inside the sending
 partition, so their paths into the other partition are timed in one cycle
 like the other inter-partition paths. The exception that func.sdc sets
-from the root synchronizer (section 8.1) covers no path in B.
+from the root synchronizer through the pb ports (section 8.1) covers no path
+in B. The lane ports' gating gives paths from the root reset register
+across the die to in_ready and out_valid. They need no single-cycle setup,
+because at the release edge the stage, which releases one edge later, holds
+every lane port low on both sides of the edge, and the testbench checks the
+ports low through that edge. func.sdc and test.sdc exclude them for setup
+where the top has six parsers. Hold and the assertion's path from the
+rst_n pin stay timed.
 
 9 Variants
 ==========
@@ -872,11 +902,9 @@ The lane ports are timed against an outside agent clocked like the
 partitions, counted from the mean register clock arrival. The outside takes
 0.30 T at every lane port (0.60 T of the 2T test clock). An input arrives
 0.30 T after the edge, and an output is required 0.30 T before the next
-edge. This is the share that the parser keeps for its own ingress logic, so
-the sender and receiver outside the chip count as one more partition of the
-same kind. The rest of each lane path goes to the top-level wiring between
-the pin and the partition port: 0.40 T on in_data, in_sop and in_eop, 0.20 T
-on in_valid and out_ready, and 0.25 T on in_ready and the egress outputs.
+edge. The rest of each lane path goes to the top-level wiring between the
+pin and the partition port: 0.35 T on in_data, in_sop and in_eop, 0.20 T on
+in_valid and out_ready, and 0.25 T on in_ready and the egress outputs.
 This keeps the lane paths out of the inter-partition figures that are
 judged. The minimum input delay is 0.05 T, the partitions' hold floor, and
 outputs carry no hold requirement. Inputs are driven by a BUFx4 and outputs
