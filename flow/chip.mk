@@ -286,7 +286,7 @@ top_signoff: baseline
 PARTITION_PERIOD_PS ?= 1200
 PARTITION_CORES     ?= 3
 # pkt_buffer misses 1200 ps by 34.9 ps, a listed known issue
-PARTITION_OPEN      ?= $(if $(filter full,$(VARIANT)),pkt_buffer)
+PARTITION_OPEN      ?= $(if $(filter full,$(VARIANT)),pkt_buffer=-34.9)
 
 partitions:
 	rm -f $(VIEWS_DIR)/VIEWS_READY

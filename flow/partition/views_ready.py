@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import math
 import os
 import sys
 
@@ -18,9 +19,12 @@ def view_files(kind):
     return names
 
 
-def check(folder, kinds, accept_open=()):
-    """Returns (lines of the file, problems). A kind in accept_open may
-    miss its period; it is marked open in the file."""
+def check(folder, kinds, accept_open=None):
+    """Returns (lines of the file, problems). accept_open maps a kind to
+    its listed slow-corner setup miss in ps. Such a kind may miss the
+    period by no more than that, and must close hold at both corners and
+    setup at the fast one. It is marked open in the file."""
+    accept_open = accept_open or {}
     problems, lines, periods = [], [], {}
     for kind in kinds:
         path = os.path.join(folder, kind, "record.json")
@@ -40,10 +44,18 @@ def check(folder, kinds, accept_open=()):
                 problems.append(f"{view}: missing or empty")
         periods[path] = float(record["period_ps"])
         slow, fast = record["corners"]["slow"], record["corners"]["fast"]
-        if not record.get("closed") and kind not in accept_open:
-            problems.append(f"{path}: {kind} did not close at {record['period_ps']:g} ps "
-                            f"(setup {slow['setup_ps']:+.1f}/{fast['setup_ps']:+.1f} ps, "
-                            f"hold {slow['hold_ps']:+.1f}/{fast['hold_ps']:+.1f} ps)")
+        figures = (f"setup {slow['setup_ps']:+.1f}/{fast['setup_ps']:+.1f} ps, "
+                   f"hold {slow['hold_ps']:+.1f}/{fast['hold_ps']:+.1f} ps")
+        if kind in accept_open:
+            listed = accept_open[kind]
+            misses = [name for name, slack, floor in (
+                ("slow setup", slow["setup_ps"], listed), ("fast setup", fast["setup_ps"], 0.0),
+                ("slow hold", slow["hold_ps"], 0.0), ("fast hold", fast["hold_ps"], 0.0)) if slack < floor]
+            if misses:
+                problems.append(f"{path}: {kind} misses more than its listed {listed:+.1f} ps slow setup "
+                                f"allows ({', '.join(misses)}; {figures})")
+        elif not record.get("closed"):
+            problems.append(f"{path}: {kind} did not close at {record['period_ps']:g} ps ({figures})")
         lines.append(f"{kind}: PERIOD_PS={record['period_ps']:g}, setup {slow['setup_ps']:+.1f}/"
                      f"{fast['setup_ps']:+.1f} ps, hold {slow['hold_ps']:+.1f}/{fast['hold_ps']:+.1f} ps "
                      f"(slow/fast), {record['cells']} cells, "
@@ -59,13 +71,25 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="build/partition/VARIANT")
     parser.add_argument("--kinds", nargs="+", default=list(KINDS))
-    parser.add_argument("--accept-open", nargs="*", default=[], metavar="KIND",
-                        help="kinds whose miss of the period is a listed known issue")
+    parser.add_argument("--accept-open", nargs="*", default=[], metavar="KIND=PS",
+                        help="kinds whose slow setup miss is a listed known issue, with its figure "
+                             "in ps (hdr_parser=-4.7)")
     args = parser.parse_args(argv)
     marker = os.path.join(args.folder, "VIEWS_READY")
     if os.path.exists(marker):
         os.remove(marker)
-    lines, problems = check(args.folder, args.kinds, args.accept_open)
+    accept_open = {}
+    for item in args.accept_open:
+        kind, _, figure = item.partition("=")
+        try:
+            listed = float(figure)
+        except ValueError:
+            parser.error(f"--accept-open {item}: give KIND=PS, the listed slow setup miss in ps")
+        if kind not in KINDS or not math.isfinite(listed) or listed > 0:
+            parser.error(f"--accept-open {item}: the kind must be one of {', '.join(KINDS)} "
+                         "and the figure a miss (0 or less)")
+        accept_open[kind] = listed
+    lines, problems = check(args.folder, args.kinds, accept_open)
     if problems:
         for problem in problems:
             print(f"views_ready: {problem}", file=sys.stderr)

@@ -1,6 +1,7 @@
 # ------------------------------------------------------------------
 # test_views_ready.py  Completion marker of the partition views
 # ------------------------------------------------------------------
+import importlib.util
 import json
 import re
 import shutil
@@ -12,6 +13,10 @@ import pytest
 from support import REPO
 
 SCRIPT = REPO / "flow" / "partition" / "views_ready.py"
+SPEC = importlib.util.spec_from_file_location("views_ready", SCRIPT)
+views_module = importlib.util.module_from_spec(SPEC)
+SPEC.loader.exec_module(views_module)
+
 KINDS = ("hdr_parser", "pkt_buffer", "out_sched")
 PERIOD_PS = 1200.0
 
@@ -23,6 +28,9 @@ SLACKS = {
     "out_sched": {"slow": (146.9, 51.0), "fast": (214.1, 13.2)},
 }
 
+# packet buffer as routed at 1200 ps, 34.9 ps short of the period
+PKT_FIGURE = "-34.9"
+
 
 def view_names(kind):
     names = [f"{kind}.lef", f"{kind}.latency.json", f"{kind}.v"]
@@ -31,12 +39,26 @@ def view_names(kind):
     return names
 
 
-def record(kind, period_ps=PERIOD_PS, closed=True):
+def record(kind, period_ps=PERIOD_PS, closed=None, slacks=None):
+    """closed is judged from the slacks as record.py does, unless given."""
+    slacks = slacks or SLACKS[kind]
     corners = {corner: {"setup_ps": setup, "hold_ps": hold,
-                        "setup_failing": 0, "hold_failing": 0}
-               for corner, (setup, hold) in SLACKS[kind].items()}
+                        "setup_failing": int(setup < 0), "hold_failing": int(hold < 0)}
+               for corner, (setup, hold) in slacks.items()}
+    if closed is None:
+        closed = all(value >= 0 for pair in slacks.values() for value in pair)
     return {"kind": kind, "period_ps": period_ps, "corners": corners,
             "cells": 2962, "macros": 4, "closed": closed}
+
+
+def changed(kind, **figures):
+    """SLACKS[kind] with some figures replaced, as in slow_setup=-20.0."""
+    table = {corner: {"setup": setup, "hold": hold}
+             for corner, (setup, hold) in SLACKS[kind].items()}
+    for name, value in figures.items():
+        corner, check = name.split("_")
+        table[corner][check] = value
+    return {corner: (values["setup"], values["hold"]) for corner, values in table.items()}
 
 
 def write_record(folder, kind, **fields):
@@ -75,8 +97,13 @@ def numbers(line):
     return [float(text) for text in re.findall(r"-?\d+(?:\.\d+)?", line)]
 
 
-def shows(values, wanted):
-    return any(abs(value - wanted) <= 0.51 for value in values)
+def shows(values, wanted, within=0.51):
+    return any(abs(value - wanted) <= within for value in values)
+
+
+def kind_lines(lines, kind, folder):
+    """Lines naming kind, with the folder's own path taken out."""
+    return [line.replace(str(folder), "") for line in lines if kind in line]
 
 
 # ------------------------------------------------------------------
@@ -154,18 +181,6 @@ def test_kind_not_closed_fails(folder):
     assert_refused(folder, "pkt_buffer/record.json")
 
 
-def test_accepted_open_kind_is_marked_open(folder):
-    write_record(folder, "pkt_buffer", closed=False)
-    result = views_ready(folder, "--accept-open", "pkt_buffer")
-    assert result.returncode == 0, result.stderr
-    lines = (folder / "VIEWS_READY").read_text().splitlines()
-    assert any(line.startswith("pkt_buffer") and line.endswith("open") for line in lines), lines
-
-    # only the kind named is accepted
-    write_record(folder, "out_sched", closed=False)
-    assert_refused(folder, "out_sched/record.json", args=("--accept-open", "pkt_buffer"))
-
-
 def test_record_without_closed_fails(folder):
     fields = record("hdr_parser")
     del fields["closed"]
@@ -191,3 +206,163 @@ def test_one_line_per_problem(folder):
     record_lines = [line for line in lines if "hdr_parser/record.json" in line]
     view_lines = [line for line in lines if "out_sched_fast.lib" in line]
     assert not set(record_lines) & set(view_lines), "two problems share one line"
+
+
+# ------------------------------------------------------------------
+# Kinds accepted open
+# ------------------------------------------------------------------
+
+def test_accepted_open_kind_is_marked_open(folder):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-20.0))
+    result = views_ready(folder, "--accept-open", f"pkt_buffer={PKT_FIGURE}")
+    assert result.returncode == 0, result.stderr
+    lines = (folder / "VIEWS_READY").read_text().splitlines()
+    line = next((line for line in lines if line.startswith("pkt_buffer")), None)
+    assert line is not None and line.endswith("open"), lines
+    assert shows(numbers(line.replace("pkt_buffer", "")), -20.0, within=0.051), line
+
+    # only the kind named is accepted
+    write_record(folder, "out_sched", slacks=changed("out_sched", slow_setup=-10.0))
+    assert_refused(folder, "out_sched/record.json", args=("--accept-open", f"pkt_buffer={PKT_FIGURE}"))
+
+
+def test_open_kind_beyond_setup_and_hold_fails(folder):
+    (folder / "VIEWS_READY").write_text("stale\n")
+    write_record(folder, "pkt_buffer", slacks={"slow": (-250.0, -80.0), "fast": (50.0, -120.0)})
+    lines = assert_refused(folder, "pkt_buffer/record.json", args=("--accept-open", f"pkt_buffer={PKT_FIGURE}"))
+    named = kind_lines(lines, "pkt_buffer", folder)
+    assert any(shows(numbers(line), float(PKT_FIGURE), within=0.051) for line in named), \
+        f"the figure {PKT_FIGURE} ps is not named: {lines}"
+
+
+def test_bare_kind_of_an_open_kind_is_refused(folder):
+    write_record(folder, "pkt_buffer", slacks={"slow": (-250.0, -80.0), "fast": (50.0, -120.0)})
+    result = views_ready(folder, "--accept-open", "pkt_buffer")
+    assert result.returncode == 2, (result.returncode, result.stderr)
+    assert not (folder / "VIEWS_READY").exists(), "VIEWS_READY written for a bare kind"
+
+
+@pytest.mark.parametrize("kind, figure", [("pkt_buffer", PKT_FIGURE), ("pkt_buffer", "-23.5"),
+                                          ("hdr_parser", "-4.7")])
+def test_slow_setup_at_the_figure_passes(folder, kind, figure):
+    write_record(folder, kind, slacks=changed(kind, slow_setup=float(figure)))
+    result = views_ready(folder, "--accept-open", f"{kind}={figure}")
+    assert result.returncode == 0, result.stderr
+    lines = (folder / "VIEWS_READY").read_text().splitlines()
+    assert any(line.startswith(kind) and line.endswith("open") for line in lines), lines
+
+
+@pytest.mark.parametrize("slack", [-35.0, -34.91])
+def test_slow_setup_below_the_figure_fails(folder, slack):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=slack))
+    assert_refused(folder, "pkt_buffer/record.json", args=("--accept-open", f"pkt_buffer={PKT_FIGURE}"))
+
+
+@pytest.mark.parametrize("figures", [
+    {"slow_hold": -0.1},
+    {"fast_hold": -0.1},
+    {"slow_hold": -80.0, "fast_hold": -120.0},
+], ids=["slow", "fast", "both"])
+def test_hold_must_close_whatever_the_figure(folder, figures):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-20.0, **figures))
+    lines = assert_refused(folder, "pkt_buffer/record.json", args=("--accept-open", f"pkt_buffer={PKT_FIGURE}"))
+    assert any("hold" in line for line in kind_lines(lines, "pkt_buffer", folder)), lines
+
+
+@pytest.mark.parametrize("slack", [-0.1, -20.0])
+def test_fast_setup_must_close_whatever_the_figure(folder, slack):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-20.0, fast_setup=slack))
+    lines = assert_refused(folder, "pkt_buffer/record.json", args=("--accept-open", f"pkt_buffer={PKT_FIGURE}"))
+    assert any("setup" in line for line in kind_lines(lines, "pkt_buffer", folder)), lines
+
+
+def test_each_kind_has_its_own_figure(folder):
+    accepted = ("--accept-open", "hdr_parser=-4.7", "pkt_buffer=-23.5")
+    write_record(folder, "hdr_parser", slacks=changed("hdr_parser", slow_setup=-4.7))
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-23.5))
+    result = views_ready(folder, *accepted)
+    assert result.returncode == 0, result.stderr
+
+    # the packet buffer's larger figure is not lent to the parser
+    write_record(folder, "hdr_parser", slacks=changed("hdr_parser", slow_setup=-20.0))
+    assert_refused(folder, "hdr_parser/record.json", args=accepted)
+
+
+@pytest.mark.parametrize("figure", [PKT_FIGURE, "0"])
+def test_listed_kind_that_closes_passes(folder, figure):
+    result = views_ready(folder, "--accept-open", f"pkt_buffer={figure}")
+    assert result.returncode == 0, result.stderr
+    lines = (folder / "VIEWS_READY").read_text().splitlines()
+    assert any(line.startswith("pkt_buffer") and line.endswith("closed") for line in lines), lines
+
+
+def test_empty_accept_open_as_make_passes_it(folder):
+    # PARTITION_OPEN is empty for every variant but full
+    result = views_ready(folder, "--accept-open")
+    assert result.returncode == 0, result.stderr
+
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-20.0))
+    assert_refused(folder, "pkt_buffer/record.json", args=("--accept-open",))
+
+
+# ------------------------------------------------------------------
+# Refused --accept-open items
+# ------------------------------------------------------------------
+
+# The second field is the text that the refusal must quote.
+REFUSED = [
+    (["pkt_buffer"], "pkt_buffer"),
+    (["hdr_parser=-4.7", "pkt_buffer"], "pkt_buffer"),
+    (["pkt_buffer="], "pkt_buffer"),
+    (["pkt_buffer=abc"], "abc"),
+    (["pkt_buffer=-34.9ps"], "-34.9ps"),
+    (["pkt_buffer=-34,9"], "-34,9"),
+    (["pkt_buffer=nan"], "nan"),
+    (["pkt_buffer=-inf"], "-inf"),
+    (["pkt_buffer=12.5"], "12.5"),
+    (["pkt_buffer=+0.1"], "+0.1"),
+    (["hdr_parser=-4.7", "pkt_buffer=23.5"], "23.5"),
+    (["pkt_buffr=-34.9"], "pkt_buffr"),
+    (["clock_trunk=-1"], "clock_trunk"),
+    (["=-34.9"], "=-34.9"),
+]
+
+
+@pytest.mark.parametrize("items, quoted", REFUSED, ids=[" ".join(items) for items, _ in REFUSED])
+def test_bad_item_is_refused(folder, items, quoted):
+    result = views_ready(folder, "--accept-open", *items)
+    assert result.returncode == 2, (result.returncode, result.stderr)
+    assert "error" in result.stderr, result.stderr
+    assert quoted in result.stderr, (quoted, result.stderr)
+    assert not (folder / "VIEWS_READY").exists(), "VIEWS_READY written after a refused item"
+
+
+# ------------------------------------------------------------------
+# check() called from Python
+# ------------------------------------------------------------------
+
+def test_check_passes_within_the_figure(folder):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-34.9))
+    lines, problems = views_module.check(str(folder), KINDS, {"pkt_buffer": -34.9})
+    assert problems == []
+    assert any(line.startswith("pkt_buffer") and line.endswith("open") for line in lines), lines
+
+
+def test_check_names_kind_and_figure(folder):
+    write_record(folder, "pkt_buffer", slacks={"slow": (-250.0, -80.0), "fast": (50.0, -120.0)})
+    _, problems = views_module.check(str(folder), KINDS, {"pkt_buffer": -34.9})
+    named = kind_lines(problems, "pkt_buffer", folder)
+    assert named, problems
+    assert any(shows(numbers(line), -34.9, within=0.051) for line in named), problems
+
+
+def test_check_holds_an_accepted_kind_to_hold(folder):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-20.0, fast_hold=-0.1))
+    _, problems = views_module.check(str(folder), KINDS, {"pkt_buffer": -34.9})
+    assert any("hold" in line for line in kind_lines(problems, "pkt_buffer", folder)), problems
+
+
+def test_check_with_nothing_accepted_needs_closure(folder):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=-20.0))
+    _, problems = views_module.check(str(folder), KINDS, {})
+    assert kind_lines(problems, "pkt_buffer", folder), problems
