@@ -33,11 +33,19 @@ module swchip_tb;
 
   wire lane_clk = test_mode ? test_clk : clk;
 
-  // The ports follow rst_n once it has passed each partition's reset stages
-  int  reset_edges = 0;
-  wire ports_in_reset = !rst_n && reset_edges >= RESET_STAGES;
+  // The lane ports stay closed from the fall of rst_n up to the last edge
+  // at which the partitions' logic is reset. The top's setup false path
+  // from the root reset register to in_ready and out_valid rests on the
+  // edges after the rise, so those are checked too.
+  localparam int CLOSED_EDGES = 2 + RESET_STAGES;
 
-  always @(posedge lane_clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
+  int  release_edges = CLOSED_EDGES;
+  wire ports_closed  = !rst_n || release_edges < CLOSED_EDGES;
+
+  always @(negedge rst_n) release_edges = 0;
+
+  always @(posedge lane_clk)
+    if (rst_n && release_edges < CLOSED_EDGES) release_edges <= release_edges + 1;
 
   logic [LANES-1:0]                   in_valid, in_ready, in_sop, in_eop;
   logic [LANES-1:0][DATA_W-1:0]       in_data;
@@ -82,7 +90,10 @@ module swchip_tb;
 
   // The func-mode multicycle path from clk_div2 to clk (2 setup, 1 hold)
   // holds only while a buffer loads grants on clk edges that are also
-  // rising edges of clk_div2. Counted once per buffer and edge.
+  // rising edges of clk_div2. Counted once per buffer and edge. Edges at
+  // which the root reset is asserted are left out, because the divider is
+  // held there and launches no grant. After a short rst_n pulse, B's phase
+  // register still reads high at such an edge.
   realtime div2_rise = -1.0;
   always @(posedge dut.clk_div2) div2_rise = $realtime;
 
@@ -90,10 +101,10 @@ module swchip_tb;
     bit      loads;
     realtime moment;
     always @(posedge dut.clk_root) begin
-      loads  = dut.g_buffer[buffer].u_buffer.phase;
+      loads  = dut.g_buffer[buffer].u_buffer.phase && dut.root_rst_n;
       moment = $realtime;
       #1;
-      if (!test_mode && dut.root_rst_n && loads)
+      if (!test_mode && loads)
         check(div2_rise == moment, "a buffer loads a grant off a clk_div2 edge");
     end
   end
@@ -252,15 +263,16 @@ module swchip_tb;
   bit     send_busy    [LANES];
   longint send_start   [LANES];
 
-  task automatic start_packet(input int lane);
+  // A packet of the given length is always declared right
+  task automatic start_packet(input int lane, input int words = 0);
     int flow_index;
     send_serial[lane] = next_serial[lane] % RECORDS;
     next_serial[lane]++;
     flow_index         = $urandom % FLOW_SET;
     send_flow[lane]    = flow_index;
-    send_words[lane]   = 1 + $urandom % MAX_WORDS;
+    send_words[lane]   = words > 0 ? words : 1 + $urandom % MAX_WORDS;
     send_declared[lane] = send_words[lane];
-    if ($urandom % 100 < bad_rate)
+    if (words == 0 && $urandom % 100 < bad_rate)
       send_declared[lane] = send_words[lane] == MAX_WORDS ? 1 : send_words[lane] + 1;
     send_word[lane]    = 0;
     send_busy[lane]    = 1'b1;
@@ -311,7 +323,7 @@ module swchip_tb;
 
   always @(posedge lane_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (ports_in_reset) check(!in_ready[lane], $sformatf("lane %0d ready while clk domain is in reset", lane));
+      if (ports_closed) check(!in_ready[lane], $sformatf("lane %0d ready while clk domain is in reset", lane));
       if (!rst_n) clear_tables();
       if (!rst_n && !burst) begin
         in_valid[lane]  <= 1'b0;
@@ -384,7 +396,7 @@ module swchip_tb;
 
   always @(posedge lane_clk) begin
     for (int buffer = 0; buffer < NUM_BUFFERS; buffer++) begin
-      if (ports_in_reset)
+      if (ports_closed)
         check(!out_valid[buffer], $sformatf("egress %0d valid while clk domain is in reset", buffer));
       if (!rst_n) begin
         if (receiving[buffer]) truncated++;
@@ -550,6 +562,70 @@ module swchip_tb;
     drain(label);
   endtask
 
+  // ----------------------------------------------------------------
+  // Directed resets on idle lanes
+  // ----------------------------------------------------------------
+
+  int watched [LANES];
+
+  task automatic quiet_lanes();
+    out_rate = 100;
+    burst    = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic offer(input int lane, input int words);
+    start_packet(lane, words);
+    present(lane);
+    watched[lane] = send_serial[lane];
+  endtask
+
+  task automatic settle(input string label);
+    wait_cycles(CLOSED_EDGES + 2);
+    wait_links(label);
+    drain(label);
+    out_rate = 80;
+    burst    = 1'b0;
+  endtask
+
+  // rst_n low for T/16 between two edges, and a one-word packet offered
+  // on every lane as soon as it has risen
+  task automatic reset_pulse(input string label);
+    quiet_lanes();
+    @(posedge lane_clk);
+    #(PERIOD / 4);
+    rst_n = 1'b0;
+    mark_queued(1'b1);
+    #(PERIOD / 16);
+    rst_n = 1'b1;
+    check(!dut.root_rst_n, $sformatf("%s: the pulse asserts the root reset", label));
+
+    // The parsers clear their tables, although rst_n is low at no edge
+    clear_tables();
+    for (int lane = 0; lane < LANES; lane++) offer(lane, 1);
+    settle(label);
+    for (int lane = 0; lane < LANES; lane++)
+      check(record_state[lane][watched[lane]] == DELIVERED,
+            $sformatf("%s: lane %0d packet %0d offered after the pulse is lost", label, lane, watched[lane]));
+  endtask
+
+  // The first word of a packet offered from the cycle in which rst_n
+  // falls and held through a reset of the given number of edges
+  task automatic reset_held_word(input int edges, input string label);
+    quiet_lanes();
+    @(negedge lane_clk);
+    rst_n = 1'b0;
+    mark_queued(1'b1);
+    for (int lane = 0; lane < LANES; lane++) offer(lane, 1 + $urandom % MAX_WORDS);
+    repeat (edges) @(posedge lane_clk);
+    @(negedge lane_clk);
+    rst_n = 1'b1;
+    settle(label);
+    for (int lane = 0; lane < LANES; lane++)
+      check(record_state[lane][watched[lane]] == DELIVERED,
+            $sformatf("%s: lane %0d packet %0d held through the reset is lost", label, lane, watched[lane]));
+  endtask
+
   task automatic run_mode(input bit mode, input string name);
     @(negedge lane_clk);
     rst_n       = 1'b0;
@@ -570,6 +646,10 @@ module swchip_tb;
 
     reset_mid_traffic(1'b1, {name, " clk rst"});
     reset_mid_traffic(1'b0, {name, " sched rst"});
+
+    reset_pulse({name, " rst pulse"});
+    for (int edges = 1; edges <= 6; edges++)
+      reset_held_word(edges, $sformatf("%s rst %0d held", name, edges));
   endtask
 
   // The build as tb/run.sh names it, which the script compares with its
