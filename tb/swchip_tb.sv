@@ -183,6 +183,7 @@ module swchip_tb;
   int          record_flow  [LANES][RECORDS];
   int          record_words [LANES][RECORDS];
   logic [DATA_W-1:0] record_desc [LANES][RECORDS];
+  longint      record_entry [LANES][RECORDS];
   bit          may_drop     [LANES][RECORDS];
   bit          must_drop    [LANES][RECORDS];
 
@@ -194,6 +195,7 @@ module swchip_tb;
   logic [COUNT_W-1:0] model_count [LANES][FLOW_SET];
 
   int delivered = 0, dropped = 0, rejected = 0, truncated = 0;
+  longint latest_lost = -1;
 
   task automatic clear_tables();
     for (int lane = 0; lane < LANES; lane++)
@@ -231,6 +233,12 @@ module swchip_tb;
         end
   endtask
 
+  task automatic mark_lost(input int lane, input int serial);
+    record_state[lane][serial] = DROPPED;
+    dropped++;
+    if (record_entry[lane][serial] > latest_lost) latest_lost = record_entry[lane][serial];
+  endtask
+
   // ----------------------------------------------------------------
   // Settling after resets
   // ----------------------------------------------------------------
@@ -247,6 +255,32 @@ module swchip_tb;
     cycle <= cycle + 1;
     if (unsettled) unsettled_cycle <= cycle + 1;
   end
+
+  // ----------------------------------------------------------------
+  // Scheduler reset window
+  // ----------------------------------------------------------------
+
+  longint sched_fall = -1, sched_loss_cycle = -1;
+  int     sched_window_edges = 0;
+
+  // A first word that enters a parser within this many edges after
+  // sched_rst_n falls can reach its buffer before pb_ready falls, and the
+  // flush then discards its packet. In func mode the first scheduler edge
+  // after the fall is edge 1 or 2, as clk_div2 is low or high.
+  function automatic int sched_window();
+    if (test_mode) return RESET_STAGES;
+    return (dut.clk_div2 ? 2 : 1) + 2 * RESET_STAGES;
+  endfunction
+
+  // Called as sched_rst_n falls, between two edges, so a first word taken
+  // at edge k after the fall reads cycle as sched_fall + k - 1
+  task automatic sched_reset_falls();
+    sched_fall         = cycle;
+    sched_window_edges = sched_window();
+    sched_loss_cycle   = cycle + sched_window_edges - 1;
+    latest_lost        = -1;
+    mark_queued(1'b0);
+  endtask
 
   // ----------------------------------------------------------------
   // Ingress drivers
@@ -298,6 +332,7 @@ module swchip_tb;
     record_desc[lane][serial]  = DATA_W'({egress_tag(desc), desc});
     record_flow[lane][serial]  = flow;
     record_words[lane][serial] = send_words[lane];
+    record_entry[lane][serial] = cycle;
     may_drop[lane][serial]     = 1'b0;
     must_drop[lane][serial]    = 1'b0;
     send_start[lane]           = cycle;
@@ -313,7 +348,7 @@ module swchip_tb;
       rejected++;
     end else begin
       record_state[lane][serial] = QUEUED;
-      may_drop[lane][serial]     = unsettled || send_start[lane] <= unsettled_cycle;
+      may_drop[lane][serial]     = send_start[lane] <= sched_loss_cycle;
       check(order_tail[lane][flow] - order_head[lane][flow] < ORDER, "order table overflow");
       order[lane][flow][order_tail[lane][flow] % ORDER] = serial;
       order_tail[lane][flow]++;
@@ -377,8 +412,7 @@ module swchip_tb;
         slot = order[lane][flow][order_head[lane][flow] % ORDER];
         check(may_drop[lane][slot], $sformatf("lane %0d flow %0d: packet %0d missing before %0d",
                                               lane, flow, slot, serial));
-        record_state[lane][slot] = DROPPED;
-        dropped++;
+        mark_lost(lane, slot);
         order_head[lane][flow]++;
       end
       order_head[lane][flow]++;
@@ -524,8 +558,7 @@ module swchip_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int flow = 0; flow < FLOW_SET; flow++)
         while (order_head[lane][flow] < order_tail[lane][flow]) begin
-          record_state[lane][order[lane][flow][order_head[lane][flow] % ORDER]] = DROPPED;
-          dropped++;
+          mark_lost(lane, order[lane][flow][order_head[lane][flow] % ORDER]);
           order_head[lane][flow]++;
         end
     check_counts(label);
@@ -543,9 +576,13 @@ module swchip_tb;
 
     // Resets change on the falling edge, away from every register
     @(negedge lane_clk);
-    if (clk_domain) rst_n = 1'b0;
-    else            sched_rst_n = 1'b0;
-    mark_queued(clk_domain);
+    if (clk_domain) begin
+      rst_n = 1'b0;
+      mark_queued(1'b1);
+    end else begin
+      sched_rst_n = 1'b0;
+      sched_reset_falls();
+    end
     wait_cycles(12);
 
     // Access on every lane in the first cycle after the reset ends
@@ -560,11 +597,22 @@ module swchip_tb;
     wait_links(label);
     wait_cycles(1500);
     drain(label);
+    if (!clk_domain) show_window(label);
+  endtask
+
+  task automatic show_window(input string label);
+    if (latest_lost < 0)
+      $display("%-12s window %0d edges, no packet lost", label, sched_window_edges);
+    else
+      $display("%-12s window %0d edges, latest lost packet entered at edge %0d", label,
+               sched_window_edges, latest_lost - sched_fall + 1);
   endtask
 
   // ----------------------------------------------------------------
   // Directed resets on idle lanes
   // ----------------------------------------------------------------
+
+  localparam int ENTRY_EDGES = 16;
 
   int watched [LANES];
 
@@ -626,6 +674,55 @@ module swchip_tb;
             $sformatf("%s: lane %0d packet %0d held through the reset is lost", label, lane, watched[lane]));
   endtask
 
+  // The lanes of each buffer offer their first words to enter at the last
+  // edge of the window and at the edges after it (from edge 1 when the
+  // window is empty). In func mode the fall is placed with clk_div2 low or
+  // high.
+  task automatic sched_reset_window(input bit div2_high, input string label);
+    int entry [LANES];
+    int last_entry = 0, offered [ENTRY_EDGES], lost [ENTRY_EDGES];
+    string tally = "";
+
+    quiet_lanes();
+    do @(negedge lane_clk); while (!test_mode && dut.clk_div2 != div2_high);
+    sched_rst_n = 1'b0;
+    sched_reset_falls();
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry[lane] = (sched_window_edges > 0 ? sched_window_edges : 1) + lane % PER_BUFFER;
+      if (entry[lane] > last_entry) last_entry = entry[lane];
+    end
+    for (int edge_index = 1; edge_index <= last_entry; edge_index++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (entry[lane] == edge_index) offer(lane, 2 + $urandom % (MAX_WORDS - 1));
+      @(negedge lane_clk);
+    end
+    wait_cycles(12 - last_entry);
+    @(negedge lane_clk);
+    sched_rst_n = 1'b1;
+    settle(label);
+
+    for (int index = 0; index < ENTRY_EDGES; index++) begin
+      offered[index] = 0;
+      lost[index]    = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int serial = watched[lane];
+      check(record_entry[lane][serial] - sched_fall + 1 == entry[lane],
+            $sformatf("%s: lane %0d first word entered at edge %0d, not %0d", label, lane,
+                      record_entry[lane][serial] - sched_fall + 1, entry[lane]));
+      if (entry[lane] > sched_window_edges)
+        check(record_state[lane][serial] == DELIVERED,
+              $sformatf("%s: lane %0d packet %0d entering at edge %0d after the window of %0d is lost",
+                        label, lane, serial, entry[lane], sched_window_edges));
+      offered[entry[lane]]++;
+      if (record_state[lane][serial] != DELIVERED) lost[entry[lane]]++;
+    end
+    for (int index = 0; index < ENTRY_EDGES; index++)
+      if (offered[index] != 0) tally = {tally, $sformatf(", edge %0d %0d of %0d lost", index, lost[index], offered[index])};
+    $display("%-12s window %0d edges%s", label, sched_window_edges, tally);
+  endtask
+
   task automatic run_mode(input bit mode, input string name);
     @(negedge lane_clk);
     rst_n       = 1'b0;
@@ -650,6 +747,13 @@ module swchip_tb;
     reset_pulse({name, " rst pulse"});
     for (int edges = 1; edges <= 6; edges++)
       reset_held_word(edges, $sformatf("%s rst %0d held", name, edges));
+
+    if (mode) begin
+      sched_reset_window(1'b0, {name, " sched window"});
+    end else begin
+      sched_reset_window(1'b0, {name, " sched div2 low"});
+      sched_reset_window(1'b1, {name, " sched div2 high"});
+    end
   endtask
 
   // The build as tb/run.sh names it, which the script compares with its
