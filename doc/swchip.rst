@@ -591,9 +591,44 @@ cycle after the partitions' own reset ends, which in B is one edge later
 (section 8.3). The testbench does not depend on the arrangement beyond the
 number of lanes and RESET_STAGES.
 
-The checks are listed below. A packet that was queued when a reset began, or
-that entered while a link was down, may be lost. Every other packet must come
-out.
+Each mode then applies the directed resets below, with the lanes idle, the
+links up and out_ready held high. Edges are rising edges of clk_root,
+counted from the change of the reset at the pin.
+
+================== ============================================================
+Reset              Stimulus
+================== ============================================================
+rst_n pulse        rst_n is low for T/16 between two edges, so it is low at no
+                   edge. Every lane offers a one-word packet as soon as rst_n
+                   has risen, in the same cycle.
+rst_n held word    rst_n is low over 1 to 6 edges, in six resets. Every lane
+                   offers the first word of a new packet from the cycle in
+                   which rst_n falls and holds it until it is taken.
+sched_rst_n window sched_rst_n is low for 12 cycles. The lanes of each buffer
+                   offer packets of two words or more, whose first words
+                   enter at the last edge of the window below and at the
+                   edges after it. Func mode runs it twice, with clk_div2
+                   low and high at the fall.
+================== ============================================================
+
+A packet that was queued when a reset began may be lost. At a reset of the
+scheduler's domain, so may a packet whose first word entered a parser within
+the window, the edges after the fall of sched_rst_n in which a first word
+can still reach its buffer before pb_ready falls, since the flush then
+discards it. Every other packet must come out, including one that entered
+while a link was down. The window that the testbench applies is listed
+below, in edges after the fall. It is RESET_STAGES edges in test mode, and
+in func mode twice RESET_STAGES plus the edge at which clk_div2 first rises.
+
+====== ================================ ======== ========
+Mode   First scheduler edge             A        B
+====== ================================ ======== ========
+func   Edge 1 (clk_div2 low at fall)    1        3
+func   Edge 2 (clk_div2 high at fall)   2        4
+test   Edge 1                           0        1
+====== ================================ ======== ========
+
+The checks are listed below.
 
 ================================= =============================================
 Check                             Rule
@@ -603,12 +638,25 @@ Order                             Within a flow, in ingress order, and none
                                   missing unless it may be lost
 Rejection                         No packet of wrong length comes out
 clk reset                         No packet queued at the reset comes out
-Ports in reset                    in_ready and out_valid low on every lane
-                                  clock edge while rst_n is low, from edge
-                                  RESET_STAGES + 1 after it falls (edge 1 in
-                                  A, edge 2 in B)
+Ports in reset                    in_ready and out_valid low on every lane at
+                                  every clock edge from the fall of rst_n up
+                                  to the last edge at which the partitions'
+                                  logic is reset (edge 2 after the rise in A,
+                                  edge 3 in B)
+rst_n pulse                       The pulse asserts the root reset, and every
+                                  packet offered after it comes out
+Held word                         Every packet held through a reset comes out
+Scheduler window                  Every first word enters at its planned edge,
+                                  and every packet entering after the window
+                                  comes out
 First access                      Every lane valid in the first cycle after
                                   each reset input rises
+Grant edges                       In func mode a buffer loads grants only on
+                                  clk edges at which clk_div2 rises, apart
+                                  from edges at which the root reset is
+                                  asserted and the divider is held
+Reset release                     No parser-to-buffer signal changes at the
+                                  release edge of the root reset
 Grants                            Grants sent, grants taken and packets
                                   dequeued are equal for each buffer
 Status pulses                     Reports and credits sent equal those taken
@@ -617,12 +665,20 @@ Drain                             Every owed packet out within 20,000 cycles
 ================================= =============================================
 
 The grant and status counts restart while a link is down and are compared
-after each drain. The ports are checked only while rst_n is low at the pin.
-After it rises the partitions stay in reset for two edges in A and three in
-B, where the gating keeps the ports low but the testbench does not check
-them. The testbench begins with a line that names its build (variant,
-arrangement, drop, lanes, parser FIFO depth and reset stages), and it ends
-with the line "N passed, N failed" and exits non-zero on any failure.
+after each drain. The ports are also checked at the edges after rst_n rises,
+because the top's setup false path from the root reset register to in_ready
+and out_valid in B holds only while the partitions' reset stages keep the
+ports low on both sides of the synchronizer's release edge. After every
+reset of the scheduler's domain the testbench prints the window and the edge
+at which the latest lost packet entered, or for the directed reset how many
+packets were lost at each entry edge. In every run listed below the directed
+reset lost the packets entering at the last edge of each window that is not
+empty, and delivered those entering one edge later. The latest packet lost
+in a mid-traffic reset of the scheduler's domain entered before sched_rst_n
+fell, so only the directed reset tests the end of the window. The testbench
+begins with a line that names its build (variant, arrangement, drop, lanes,
+parser FIFO depth and reset stages), and it ends with the line "N passed, N
+failed" and exits non-zero on any failure.
 
 tb/run.sh builds and runs it, as ``tb/run.sh [reduced|full] [A|B]
 [icarus|verilator] [drop]`` (defaults reduced, A and icarus). The fourth
@@ -637,18 +693,18 @@ failed. Both Icarus Verilog (iverilog -g2012) and Verilator (--binary
 
 The runs are listed below, with the checks that passed in each at this
 revision of the testbench. CI runs ``make test_bench``, and ``make rtl``
-runs the full chip outside CI. Each run took 7 to 22 s, a Verilator build
-on two jobs included.
+runs the full chip outside CI. Each run took 7 to 31 s, a Verilator build
+on four jobs included.
 
 =============== ========= =========== ===================== =========
 Run             Simulator Parser FIFO Make target           Checks
 =============== ========= =========== ===================== =========
-reduced A       Icarus    8 words     test_bench and rtl    16,570
-reduced B       Icarus    8 words     test_bench            16,471
-reduced B drop  Icarus    12 words    test_bench            16,328
-full A          Icarus    16 words    rtl                   15,878
-full B          Verilator 16 words    rtl                   15,739
-full B drop     Verilator 20 words    rtl                   16,709
+reduced A       Icarus    8 words     test_bench and rtl    21,770
+reduced B       Icarus    8 words     test_bench            22,585
+reduced B drop  Icarus    12 words    test_bench            22,426
+full A          Icarus    16 words    rtl                   23,113
+full B          Verilator 16 words    rtl                   24,197
+full B drop     Verilator 20 words    rtl                   25,120
 =============== ========= =========== ===================== =========
 
 The testbench uses its own models of the fakeram macros (tb/fakeram_models.sv)
