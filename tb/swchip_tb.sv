@@ -33,11 +33,19 @@ module swchip_tb;
 
   wire lane_clk = test_mode ? test_clk : clk;
 
-  // The ports follow rst_n once it has passed each partition's reset stages
-  int  reset_edges = 0;
-  wire ports_in_reset = !rst_n && reset_edges >= RESET_STAGES;
+  // The lane ports stay closed from the fall of rst_n up to the last edge
+  // at which the partitions' logic is reset. The top's setup false path
+  // from the root reset register to in_ready and out_valid rests on the
+  // edges after the rise, so those are checked too.
+  localparam int CLOSED_EDGES = 2 + RESET_STAGES;
 
-  always @(posedge lane_clk) reset_edges <= rst_n ? 0 : reset_edges + 1;
+  int  release_edges = CLOSED_EDGES;
+  wire ports_closed  = !rst_n || release_edges < CLOSED_EDGES;
+
+  always @(negedge rst_n) release_edges = 0;
+
+  always @(posedge lane_clk)
+    if (rst_n && release_edges < CLOSED_EDGES) release_edges <= release_edges + 1;
 
   logic [LANES-1:0]                   in_valid, in_ready, in_sop, in_eop;
   logic [LANES-1:0][DATA_W-1:0]       in_data;
@@ -82,7 +90,10 @@ module swchip_tb;
 
   // The func-mode multicycle path from clk_div2 to clk (2 setup, 1 hold)
   // holds only while a buffer loads grants on clk edges that are also
-  // rising edges of clk_div2. Counted once per buffer and edge.
+  // rising edges of clk_div2. Counted once per buffer and edge. Edges at
+  // which the root reset is asserted are left out, because the divider is
+  // held there and launches no grant. After a short rst_n pulse, B's phase
+  // register still reads high at such an edge.
   realtime div2_rise = -1.0;
   always @(posedge dut.clk_div2) div2_rise = $realtime;
 
@@ -90,10 +101,10 @@ module swchip_tb;
     bit      loads;
     realtime moment;
     always @(posedge dut.clk_root) begin
-      loads  = dut.g_buffer[buffer].u_buffer.phase;
+      loads  = dut.g_buffer[buffer].u_buffer.phase && dut.root_rst_n;
       moment = $realtime;
       #1;
-      if (!test_mode && dut.root_rst_n && loads)
+      if (!test_mode && loads)
         check(div2_rise == moment, "a buffer loads a grant off a clk_div2 edge");
     end
   end
@@ -172,6 +183,7 @@ module swchip_tb;
   int          record_flow  [LANES][RECORDS];
   int          record_words [LANES][RECORDS];
   logic [DATA_W-1:0] record_desc [LANES][RECORDS];
+  longint      record_entry [LANES][RECORDS];
   bit          may_drop     [LANES][RECORDS];
   bit          must_drop    [LANES][RECORDS];
 
@@ -183,6 +195,7 @@ module swchip_tb;
   logic [COUNT_W-1:0] model_count [LANES][FLOW_SET];
 
   int delivered = 0, dropped = 0, rejected = 0, truncated = 0;
+  longint latest_lost = -1;
 
   task automatic clear_tables();
     for (int lane = 0; lane < LANES; lane++)
@@ -220,6 +233,12 @@ module swchip_tb;
         end
   endtask
 
+  task automatic mark_lost(input int lane, input int serial);
+    record_state[lane][serial] = DROPPED;
+    dropped++;
+    if (record_entry[lane][serial] > latest_lost) latest_lost = record_entry[lane][serial];
+  endtask
+
   // ----------------------------------------------------------------
   // Settling after resets
   // ----------------------------------------------------------------
@@ -238,6 +257,32 @@ module swchip_tb;
   end
 
   // ----------------------------------------------------------------
+  // Scheduler reset window
+  // ----------------------------------------------------------------
+
+  longint sched_fall = -1, sched_loss_cycle = -1;
+  int     sched_window_edges = 0;
+
+  // A first word that enters a parser within this many edges after
+  // sched_rst_n falls can reach its buffer before pb_ready falls, and the
+  // flush then discards its packet. In func mode the first scheduler edge
+  // after the fall is edge 1 or 2, as clk_div2 is low or high.
+  function automatic int sched_window();
+    if (test_mode) return RESET_STAGES;
+    return (dut.clk_div2 ? 2 : 1) + 2 * RESET_STAGES;
+  endfunction
+
+  // Called as sched_rst_n falls, between two edges, so a first word taken
+  // at edge k after the fall reads cycle as sched_fall + k - 1
+  task automatic sched_reset_falls();
+    sched_fall         = cycle;
+    sched_window_edges = sched_window();
+    sched_loss_cycle   = cycle + sched_window_edges - 1;
+    latest_lost        = -1;
+    mark_queued(1'b0);
+  endtask
+
+  // ----------------------------------------------------------------
   // Ingress drivers
   // ----------------------------------------------------------------
 
@@ -252,15 +297,16 @@ module swchip_tb;
   bit     send_busy    [LANES];
   longint send_start   [LANES];
 
-  task automatic start_packet(input int lane);
+  // A packet of the given length is always declared right
+  task automatic start_packet(input int lane, input int words = 0);
     int flow_index;
     send_serial[lane] = next_serial[lane] % RECORDS;
     next_serial[lane]++;
     flow_index         = $urandom % FLOW_SET;
     send_flow[lane]    = flow_index;
-    send_words[lane]   = 1 + $urandom % MAX_WORDS;
+    send_words[lane]   = words > 0 ? words : 1 + $urandom % MAX_WORDS;
     send_declared[lane] = send_words[lane];
-    if ($urandom % 100 < bad_rate)
+    if (words == 0 && $urandom % 100 < bad_rate)
       send_declared[lane] = send_words[lane] == MAX_WORDS ? 1 : send_words[lane] + 1;
     send_word[lane]    = 0;
     send_busy[lane]    = 1'b1;
@@ -286,6 +332,7 @@ module swchip_tb;
     record_desc[lane][serial]  = DATA_W'({egress_tag(desc), desc});
     record_flow[lane][serial]  = flow;
     record_words[lane][serial] = send_words[lane];
+    record_entry[lane][serial] = cycle;
     may_drop[lane][serial]     = 1'b0;
     must_drop[lane][serial]    = 1'b0;
     send_start[lane]           = cycle;
@@ -301,7 +348,7 @@ module swchip_tb;
       rejected++;
     end else begin
       record_state[lane][serial] = QUEUED;
-      may_drop[lane][serial]     = unsettled || send_start[lane] <= unsettled_cycle;
+      may_drop[lane][serial]     = send_start[lane] <= sched_loss_cycle;
       check(order_tail[lane][flow] - order_head[lane][flow] < ORDER, "order table overflow");
       order[lane][flow][order_tail[lane][flow] % ORDER] = serial;
       order_tail[lane][flow]++;
@@ -311,7 +358,7 @@ module swchip_tb;
 
   always @(posedge lane_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (ports_in_reset) check(!in_ready[lane], $sformatf("lane %0d ready while clk domain is in reset", lane));
+      if (ports_closed) check(!in_ready[lane], $sformatf("lane %0d ready while clk domain is in reset", lane));
       if (!rst_n) clear_tables();
       if (!rst_n && !burst) begin
         in_valid[lane]  <= 1'b0;
@@ -365,8 +412,7 @@ module swchip_tb;
         slot = order[lane][flow][order_head[lane][flow] % ORDER];
         check(may_drop[lane][slot], $sformatf("lane %0d flow %0d: packet %0d missing before %0d",
                                               lane, flow, slot, serial));
-        record_state[lane][slot] = DROPPED;
-        dropped++;
+        mark_lost(lane, slot);
         order_head[lane][flow]++;
       end
       order_head[lane][flow]++;
@@ -384,7 +430,7 @@ module swchip_tb;
 
   always @(posedge lane_clk) begin
     for (int buffer = 0; buffer < NUM_BUFFERS; buffer++) begin
-      if (ports_in_reset)
+      if (ports_closed)
         check(!out_valid[buffer], $sformatf("egress %0d valid while clk domain is in reset", buffer));
       if (!rst_n) begin
         if (receiving[buffer]) truncated++;
@@ -512,8 +558,7 @@ module swchip_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int flow = 0; flow < FLOW_SET; flow++)
         while (order_head[lane][flow] < order_tail[lane][flow]) begin
-          record_state[lane][order[lane][flow][order_head[lane][flow] % ORDER]] = DROPPED;
-          dropped++;
+          mark_lost(lane, order[lane][flow][order_head[lane][flow] % ORDER]);
           order_head[lane][flow]++;
         end
     check_counts(label);
@@ -531,9 +576,13 @@ module swchip_tb;
 
     // Resets change on the falling edge, away from every register
     @(negedge lane_clk);
-    if (clk_domain) rst_n = 1'b0;
-    else            sched_rst_n = 1'b0;
-    mark_queued(clk_domain);
+    if (clk_domain) begin
+      rst_n = 1'b0;
+      mark_queued(1'b1);
+    end else begin
+      sched_rst_n = 1'b0;
+      sched_reset_falls();
+    end
     wait_cycles(12);
 
     // Access on every lane in the first cycle after the reset ends
@@ -548,6 +597,130 @@ module swchip_tb;
     wait_links(label);
     wait_cycles(1500);
     drain(label);
+    if (!clk_domain) show_window(label);
+  endtask
+
+  task automatic show_window(input string label);
+    if (latest_lost < 0)
+      $display("%-12s window %0d edges, no packet lost", label, sched_window_edges);
+    else
+      $display("%-12s window %0d edges, latest lost packet entered at edge %0d", label,
+               sched_window_edges, latest_lost - sched_fall + 1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Directed resets on idle lanes
+  // ----------------------------------------------------------------
+
+  localparam int ENTRY_EDGES = 16;
+
+  int watched [LANES];
+
+  task automatic quiet_lanes();
+    out_rate = 100;
+    burst    = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic offer(input int lane, input int words);
+    start_packet(lane, words);
+    present(lane);
+    watched[lane] = send_serial[lane];
+  endtask
+
+  task automatic settle(input string label);
+    wait_cycles(CLOSED_EDGES + 2);
+    wait_links(label);
+    drain(label);
+    out_rate = 80;
+    burst    = 1'b0;
+  endtask
+
+  // rst_n low for T/16 between two edges, and a one-word packet offered
+  // on every lane as soon as it has risen
+  task automatic reset_pulse(input string label);
+    quiet_lanes();
+    @(posedge lane_clk);
+    #(PERIOD / 4);
+    rst_n = 1'b0;
+    mark_queued(1'b1);
+    #(PERIOD / 16);
+    rst_n = 1'b1;
+    check(!dut.root_rst_n, $sformatf("%s: the pulse asserts the root reset", label));
+
+    // The parsers clear their tables, although rst_n is low at no edge
+    clear_tables();
+    for (int lane = 0; lane < LANES; lane++) offer(lane, 1);
+    settle(label);
+    for (int lane = 0; lane < LANES; lane++)
+      check(record_state[lane][watched[lane]] == DELIVERED,
+            $sformatf("%s: lane %0d packet %0d offered after the pulse is lost", label, lane, watched[lane]));
+  endtask
+
+  // The first word of a packet offered from the cycle in which rst_n
+  // falls and held through a reset of the given number of edges
+  task automatic reset_held_word(input int edges, input string label);
+    quiet_lanes();
+    @(negedge lane_clk);
+    rst_n = 1'b0;
+    mark_queued(1'b1);
+    for (int lane = 0; lane < LANES; lane++) offer(lane, 1 + $urandom % MAX_WORDS);
+    repeat (edges) @(posedge lane_clk);
+    @(negedge lane_clk);
+    rst_n = 1'b1;
+    settle(label);
+    for (int lane = 0; lane < LANES; lane++)
+      check(record_state[lane][watched[lane]] == DELIVERED,
+            $sformatf("%s: lane %0d packet %0d held through the reset is lost", label, lane, watched[lane]));
+  endtask
+
+  // The lanes of each buffer offer their first words to enter at the last
+  // edge of the window and at the edges after it (from edge 1 when the
+  // window is empty). In func mode the fall is placed with clk_div2 low or
+  // high.
+  task automatic sched_reset_window(input bit div2_high, input string label);
+    int entry [LANES];
+    int last_entry = 0, offered [ENTRY_EDGES], lost [ENTRY_EDGES];
+    string tally = "";
+
+    quiet_lanes();
+    do @(negedge lane_clk); while (!test_mode && dut.clk_div2 != div2_high);
+    sched_rst_n = 1'b0;
+    sched_reset_falls();
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry[lane] = (sched_window_edges > 0 ? sched_window_edges : 1) + lane % PER_BUFFER;
+      if (entry[lane] > last_entry) last_entry = entry[lane];
+    end
+    for (int edge_index = 1; edge_index <= last_entry; edge_index++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (entry[lane] == edge_index) offer(lane, 2 + $urandom % (MAX_WORDS - 1));
+      @(negedge lane_clk);
+    end
+    wait_cycles(12 - last_entry);
+    @(negedge lane_clk);
+    sched_rst_n = 1'b1;
+    settle(label);
+
+    for (int index = 0; index < ENTRY_EDGES; index++) begin
+      offered[index] = 0;
+      lost[index]    = 0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int serial = watched[lane];
+      check(record_entry[lane][serial] - sched_fall + 1 == entry[lane],
+            $sformatf("%s: lane %0d first word entered at edge %0d, not %0d", label, lane,
+                      record_entry[lane][serial] - sched_fall + 1, entry[lane]));
+      if (entry[lane] > sched_window_edges)
+        check(record_state[lane][serial] == DELIVERED,
+              $sformatf("%s: lane %0d packet %0d entering at edge %0d after the window of %0d is lost",
+                        label, lane, serial, entry[lane], sched_window_edges));
+      offered[entry[lane]]++;
+      if (record_state[lane][serial] != DELIVERED) lost[entry[lane]]++;
+    end
+    for (int index = 0; index < ENTRY_EDGES; index++)
+      if (offered[index] != 0) tally = {tally, $sformatf(", edge %0d %0d of %0d lost", index, lost[index], offered[index])};
+    $display("%-12s window %0d edges%s", label, sched_window_edges, tally);
   endtask
 
   task automatic run_mode(input bit mode, input string name);
@@ -570,6 +743,17 @@ module swchip_tb;
 
     reset_mid_traffic(1'b1, {name, " clk rst"});
     reset_mid_traffic(1'b0, {name, " sched rst"});
+
+    reset_pulse({name, " rst pulse"});
+    for (int edges = 1; edges <= 6; edges++)
+      reset_held_word(edges, $sformatf("%s rst %0d held", name, edges));
+
+    if (mode) begin
+      sched_reset_window(1'b0, {name, " sched window"});
+    end else begin
+      sched_reset_window(1'b0, {name, " sched div2 low"});
+      sched_reset_window(1'b1, {name, " sched div2 high"});
+    end
   endtask
 
   // The build as tb/run.sh names it, which the script compares with its
