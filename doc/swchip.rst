@@ -351,7 +351,9 @@ from the scheduler to a buffer is captured on the coinciding edge two clk
 periods after its launch, so a setup multicycle of 2 clk periods (hold 1) is
 valid for it, and func.sdc declares it from clk_div2 to clk. The testbench
 checks on every clk edge at which a buffer loads a grant in func mode that
-clk_div2 rises at the same time. Zero-delay simulation of func mode sees the
+clk_div2 rises at the same time, apart from edges at which the root reset
+holds the divider. A grant loaded there is cleared with the buffer at the
+next edge (section 8.3). Zero-delay simulation of func mode sees the
 same capture edges.
 
 7 Interface stages
@@ -444,6 +446,20 @@ The buffers then flush. Every packet stored in a buffer is discarded, and so
 is a packet partly received from a parser, whose remaining words are dropped
 as they arrive. A packet being sent on an egress lane stops as above. Packets
 still in the parsers are kept, and the parsers wait for pb_ready.
+
+A packet whose first word enters a parser within W clk_root edges after
+sched_rst_n falls can reach its buffer before pb_ready falls, and the flush
+then discards it. A packet entering at a later edge is kept. W is listed
+below. It is RESET_STAGES in test mode, and in func mode twice
+RESET_STAGES plus the edge at which clk_div2 first rises after the fall.
+
+====== ================================ ======== ========
+Mode   First scheduler edge             A        B
+====== ================================ ======== ========
+func   Edge 1 (clk_div2 low at fall)    1        3
+func   Edge 2 (clk_div2 high at fall)   2        4
+test   Edge 1                           0        1
+====== ================================ ======== ========
 
 8.2 Link handshake
 ------------------
@@ -643,20 +659,8 @@ sched_rst_n window sched_rst_n is low for 12 cycles. The lanes of each buffer
 
 A packet that was queued when a reset began may be lost. At a reset of the
 scheduler's domain, so may a packet whose first word entered a parser within
-the window, the edges after the fall of sched_rst_n in which a first word
-can still reach its buffer before pb_ready falls, since the flush then
-discards it. Every other packet must come out, including one that entered
-while a link was down. The window that the testbench applies is listed
-below, in edges after the fall. It is RESET_STAGES edges in test mode, and
-in func mode twice RESET_STAGES plus the edge at which clk_div2 first rises.
-
-====== ================================ ======== ========
-Mode   First scheduler edge             A        B
-====== ================================ ======== ========
-func   Edge 1 (clk_div2 low at fall)    1        3
-func   Edge 2 (clk_div2 high at fall)   2        4
-test   Edge 1                           0        1
-====== ================================ ======== ========
+the window of section 8.1. Every other packet must come out, including one
+that entered while a link was down.
 
 The checks are listed below.
 

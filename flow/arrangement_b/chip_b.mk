@@ -15,10 +15,9 @@ B_KINDS        = hdr_parser pkt_buffer out_sched
 B_IFACE_DEPTH ?= 2
 B_IFACE_TAIL  ?=
 B_TOP_CORES   ?= 10
-# Kinds that miss slow setup at their own level, with the misses listed
-# in the known issues. The drop's parser closes.
-B_PARTITION_OPEN    = $(if $(filter full,$(VARIANT)),hdr_parser=-4.7 pkt_buffer=-23.5)
-DROP_PARTITION_OPEN = $(if $(filter full,$(VARIANT)),pkt_buffer=-23.5)
+# The packet buffer misses slow setup at its own level, by no more than
+# the figure listed in the known issues. Both parsers close.
+B_PARTITION_OPEN = $(if $(filter full,$(VARIANT)),pkt_buffer=-23.5)
 B_ARGS         = ARRANGEMENT=b VARIANT=$(VARIANT) VIEWS_DIR=$(B_VIEWS_DIR) \
                  IFACE_DEPTH=$(B_IFACE_DEPTH) $(if $(B_IFACE_TAIL),IFACE_TAIL=$(B_IFACE_TAIL))
 B_TOP_DIR      = $(CURDIR)/build/top/$(VARIANT)_b_d$(B_IFACE_DEPTH)$(if $(B_IFACE_TAIL),_t$(B_IFACE_TAIL))
@@ -53,7 +52,7 @@ partition_drop:
 	  PERIOD_PS=$(PARTITION_PERIOD_PS) NUM_CORES=$(PARTITION_CORES) all
 	$(foreach kind,pkt_buffer out_sched,ln -sfn ../$(VARIANT)_b/$(kind) $(DROP_VIEWS_DIR)/$(kind) &&) true
 	python3 flow/arrangement_b/same_abstract.py $(DROP_PINS_LEF) $(DROP_VIEWS_DIR)/hdr_parser/views/hdr_parser.lef
-	python3 flow/partition/views_ready.py $(DROP_VIEWS_DIR) --accept-open $(DROP_PARTITION_OPEN)
+	python3 flow/partition/views_ready.py $(DROP_VIEWS_DIR) --accept-open $(B_PARTITION_OPEN)
 
 # ------------------------------------------------------------------
 # Start database, baseline and noise run
