@@ -29,7 +29,7 @@ DROP_ARGS      = ARRANGEMENT=b VARIANT=$(VARIANT) VIEWS_DIR=$(DROP_VIEWS_DIR) \
                  IFACE_DEPTH=$(B_IFACE_DEPTH) $(if $(B_IFACE_TAIL),IFACE_TAIL=$(B_IFACE_TAIL)) \
                  TOP_DIR=$(DROP_TOP_DIR) START_DEPENDENCY=drop_start
 
-.PHONY: full_b partitions_b top_b judge_b freeze_b full_drop partition_drop top_drop drop_start
+.PHONY: full_b partitions_b top_b judge_b freeze_b full_drop partition_drop top_drop drop_start signoff_b
 
 # ------------------------------------------------------------------
 # Partitions
@@ -75,7 +75,7 @@ drop_start:
 	  --values $(TOP_VALUES) \
 	  --outputs $(START)/3_place.odb $(START)/3_place.sdc \
 	  -- bash -c 'cp $(B_TOP_DIR)/start/results/3_place.odb $(B_TOP_DIR)/start/results/3_place.sdc $(START)/ && \
-	    cp $(B_TOP_DIR)/start/results/dont_touch.txt $(START)/'
+	    cp $(B_TOP_DIR)/start/results/dont_touch.txt $(B_TOP_DIR)/start/results/1_2_yosys.v $(START)/'
 
 top_drop:
 	$(MAKE) --no-print-directory drop_start $(DROP_ARGS)
@@ -112,6 +112,31 @@ judge_b_%:
 	  --values $(TOP_VALUES) \
 	  --outputs $(JUDGE_DIR)/$*/judge.json \
 	  -- python3 flow/judge/judge.py run $(JUDGE_DIR)/$*.toml --out $(JUDGE_DIR)/$* --jobs $(TOP_CORES)
+
+# ------------------------------------------------------------------
+# Sign-off of the baseline
+# ------------------------------------------------------------------
+
+# The checks of the release sign-off (flow/signoff.mk), on the baseline
+# alone, since no cuamba run exists for B. Each check gets a folder of its
+# own, because a run empties its --out, and the verdicts are read from
+# their report.json files.
+B_SIGNOFF_CHECKS ?= placement routing antenna drc electrical equiv
+B_SIGNOFF_GDS     = $(TOP_DIR)/signoff_gds/baseline
+
+signoff_b:
+	@test "$(ARRANGEMENT)" = b || { echo "chip_b.mk: $@ needs $(B_ARGS) or $(DROP_ARGS)" >&2; exit 2; }
+	mkdir -p $(B_SIGNOFF_GDS)/results $(B_SIGNOFF_GDS)/logs
+	cp $(TOP_DIR)/baseline/results/6_final.def $(B_SIGNOFF_GDS)/results/6_final.def
+	$(call top_orfs,$$(realpath $(B_SIGNOFF_GDS)),) GDS_ALLOW_EMPTY='$(subst $(signoff_space),|,$(TOP_KINDS))' do-gds
+	-for check in $(B_SIGNOFF_CHECKS); do \
+	  signoff run signoff/swchip_gds.toml -j $$(test $$check = drc && echo 3 || echo 1) \
+	    -D variant=$(notdir $(VIEWS_DIR)) -D top=$(notdir $(TOP_DIR)) -D run=baseline -D period_ps=$(TOP_PERIOD_PS) \
+	    -D gds=$(B_SIGNOFF_GDS:$(CURDIR)/%=%)/results/6_final.gds --only $$check --out $(TOP_DIR)/signoff_baseline_$$check; \
+	done
+	@for check in $(B_SIGNOFF_CHECKS); do printf '%-11s ' $$check; \
+	  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(TOP_DIR)/signoff_baseline_$$check/report.json || exit 2; done
 
 # ------------------------------------------------------------------
 # Every result of arrangement B from committed files
