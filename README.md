@@ -312,8 +312,13 @@ that holds it is named by its title.
     of section 5.7.3 have no margin, so a change of a few fs at a sibling
     refuses an edit, and section 2 does not order the eco's input checks
     against its first session. Rows R51, R57 and R59 have no test of their
-    own. The user guide's eco section has not been walked through by a
-    new user.
+    own. A walk-through of the guide's eco section on the small case's
+    drop, by a user new to it, led to the guide's section 9 as it stands.
+    What it found in the code is not mended: eco --help does not mark its
+    required options, tests/cases/small/build.py fixes 3 routing threads,
+    tests/cases/small_drop/views.py ignores --help, and no configuration
+    of the small case's drop is committed, so the guide makes one with sed.
+    A full rebuild on the small drop misses its own 12 ps bound by 0.5 ps.
 13. Arrangement B's partitions place 6 x 12,770 + 2 x 30,482 + 20,050 =
     157,634 cells against the 118,000 that the requirements give; the RTL
     was neither padded nor cut to meet the plan. B's packet buffer misses
