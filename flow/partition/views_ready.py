@@ -22,8 +22,9 @@ def view_files(kind):
 def check(folder, kinds, accept_open=None):
     """Returns (lines of the file, problems). accept_open maps a kind to
     its listed slow-corner setup miss in ps. Such a kind may miss the
-    period by no more than that, and must close hold at both corners and
-    setup at the fast one. It is marked open in the file."""
+    period by no more than that, read to the 0.1 ps that the figures are
+    listed in, and must close hold at both corners and setup at the fast
+    one. It is marked open in the file."""
     accept_open = accept_open or {}
     problems, lines, periods = [], [], {}
     for kind in kinds:
@@ -49,7 +50,7 @@ def check(folder, kinds, accept_open=None):
         if kind in accept_open:
             listed = accept_open[kind]
             misses = [name for name, slack, floor in (
-                ("slow setup", slow["setup_ps"], listed), ("fast setup", fast["setup_ps"], 0.0),
+                ("slow setup", round(slow["setup_ps"], 1), listed), ("fast setup", fast["setup_ps"], 0.0),
                 ("slow hold", slow["hold_ps"], 0.0), ("fast hold", fast["hold_ps"], 0.0)) if slack < floor]
             if misses:
                 problems.append(f"{path}: {kind} misses more than its listed {listed:+.1f} ps slow setup "

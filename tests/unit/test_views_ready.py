@@ -252,7 +252,15 @@ def test_slow_setup_at_the_figure_passes(folder, kind, figure):
     assert any(line.startswith(kind) and line.endswith("open") for line in lines), lines
 
 
-@pytest.mark.parametrize("slack", [-35.0, -34.91])
+# The figures are listed to 0.1 ps, so a record is read to the same
+@pytest.mark.parametrize("slack", [-34.94, -34.86])
+def test_slow_setup_that_reads_as_the_figure_passes(folder, slack):
+    write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=slack))
+    result = views_ready(folder, "--accept-open", f"pkt_buffer={PKT_FIGURE}")
+    assert result.returncode == 0, result.stderr
+
+
+@pytest.mark.parametrize("slack", [-35.0, -34.96])
 def test_slow_setup_below_the_figure_fails(folder, slack):
     write_record(folder, "pkt_buffer", slacks=changed("pkt_buffer", slow_setup=slack))
     assert_refused(folder, "pkt_buffer/record.json", args=("--accept-open", f"pkt_buffer={PKT_FIGURE}"))
