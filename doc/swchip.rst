@@ -1086,19 +1086,25 @@ and ``make full`` ends with it. The tool's own configuration of the chip
 12 Arrangement B
 ================
 
-Arrangement B is frozen as a block that the tool has never run on. It uses
-the partition and top-level flows of arrangement A through
+Arrangement B is a block that the tool has never run on. It uses the
+partition and top-level flows of arrangement A through
 flow/arrangement_b/chip_b.mk, with its views in build/partition/full_b
 (``make full_b``). Every kind is built with SWCHIP_ARRANGEMENT_B, which
 adds the reset stage of section 8.3 to each, and the three buffer stages
-of section 5.2 to the packet buffer. The kinds are hardened at T = 1200 ps
-as listed below (runs/2026-12-24-arrangement-b-and-drop-frozen.md).
+of section 5.2 to the packet buffer. B was frozen at depth 2 before its
+lane ports were gated by the synchronized reset (section 8.3), and is not
+frozen again. Hardened again with that gating at T = 1200 ps, the parser
+and the scheduler close, and the packet buffer's global routing stopped on
+congestion after its hold repair (runs/2026-12-25-arrangement-b-lane-ports.md).
+The kinds are listed below, with the packet buffer of the earlier freeze
+(runs/2026-12-24-arrangement-b-and-drop-frozen.md), whose RTL lacks the
+gating.
 
 ============ ====== ======= ====== ========== ===== ================ ===============
 Kind         Copies Plan    Cells  Die (um)   Util. Setup slow/fast  Hold slow/fast
                                                     (ps)             (ps)
 ============ ====== ======= ====== ========== ===== ================ ===============
-hdr_parser   6      12,000  12,770 70 x 70    58 %  -4.7 / +239.8    +20.8 / +14.0
+hdr_parser   6      12,000  12,745 70 x 70    58 %  +18.7 / +174.5   +47.7 / +11.9
 pkt_buffer   2      16,000  30,482 166 x 97   48 %  -23.5 / +113.4   +41.7 / +29.6
 out_sched    1      14,000  20,050 78 x 78    56 %  +150.6 / +226.3  +43.9 / +14.7
 ============ ====== ======= ====== ========== ===== ================ ===============
@@ -1108,7 +1114,9 @@ against A's 55% and 0.45, because a third input's logic and pins crowd the
 left edge, and with its input stage global routing overflowed at 48%. Its
 hold is repaired to 40 ps, since detailed routing took up to 25 ps of the
 margin at the SRAMs' address pins. It misses T by 23.5 ps at its own
-level, as A's misses by 34.9 ps, and the parser by 4.7 ps.
+level, as A's misses by 34.9 ps. With the lane gating the same settings
+left 576 endpoints under the hold margin, and the incremental global route
+after their repair overflowed (GRT-0232).
 
 The nine instances stand on a grid of three columns and three rows. The
 buffers are at both ends of the middle row, each with its three parsers
@@ -1116,13 +1124,16 @@ beside, above and below it, and the scheduler is at the top middle,
 farthest from the clock ports. The bottom row is mirrored about x and the
 right column about y. The die is 496.8 x 337.0 um with 21 um channels.
 
-IFACE_DEPTH for B is frozen at 2 (B_IFACE_DEPTH in chip_b.mk). The stock
-baseline and its noise run were judged flat and came out identical. Their
-slow-corner WNS is -97.8 ps, inside the window of -120 to -60 ps, with 14
-failing inter-partition setup endpoints on three pairs. The drop's
-baseline and noise run at the same depth, also identical, read -88.4 ps
-with 12 endpoints on four pairs.
-The failing endpoints and the worst slack of each pair at the slow corner
+The drop's parser, hardened again with the lane gating in B's outline and
+pins, closes at 15,540 cells (+24.8 / +169.8 ps setup, +54.4 / +15.0 ps
+hold, slow and fast).
+
+IFACE_DEPTH for B is 2 (B_IFACE_DEPTH in chip_b.mk). In the freeze before
+the lane gating, the stock baseline and its noise run were judged flat and
+came out identical. Their slow-corner WNS was -97.8 ps, inside the window
+of -120 to -60 ps, with 14 failing inter-partition setup endpoints on three
+pairs. The drop's baseline and noise run at the same depth, also
+identical, read -88.4 ps with 12 endpoints on four pairs. The failing endpoints and the worst slack of each pair at the slow corner
 are listed below.
 
 ============================ ============== ==============
@@ -1135,9 +1146,10 @@ g_parser[0] to g_buffer[0]   1, -3.1 ps     1, -2.5 ps
 ============================ ============== ==============
 
 The manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
-holds the sources and flow settings of B and of the drop, ``make freeze_b``
-checks it, and ``make full_b`` and ``make full_drop`` rebuild both from
-committed files. No cuamba-cts command has run on B or on the drop.
+holds the sources and flow settings of that freeze, and ``make freeze_b``
+names the files changed since. ``make full_b`` and ``make full_drop``
+rebuild both from committed files, and ``make signoff_b`` signs off a
+baseline of either. No cuamba-cts command has run on B or on the drop.
 
 The first freeze of B (run B1, runs/2026-12-23-arrangement-b-freeze.md)
 failed. Its slow WNS was the root reset's path from u_root_rstsync across

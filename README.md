@@ -82,7 +82,7 @@ judge's tests, the chip's testbench on the reduced variant, the reduced
 chip's chain (`make test_chain`: its partitions, start database, stock
 baseline, cuamba run and judge, and the bars in tests/chain), and the
 planted faults of faults/table.csv, each of which must be caught by its
-check. A clean clone of fc11e8a took 18.4 minutes on an idle machine (known issue 11).
+check. A clean clone of 459c4e3 took 15.4 minutes (known issue 11).
 `make unit` runs the pure Python tests alone, and `make tool` the tests
 that call OpenROAD. With CHAIN_TOP_DIR=build/top/full,
 tests/chain/test_held_objects.py checks the full chip's dont_touch nets and
@@ -198,14 +198,19 @@ place of the noise run as in tests/chain. It meets 20 of 22 bars.
 ## 5 Arrangement B and the parser drop
 
 Arrangement B (six parsers, two packet buffers, one scheduler) and the
-parser drop are frozen at interface depth 2 (flow/frozen_b.txt, checked by
-`make freeze_b`; `make full_b` and `make full_drop` rebuild them), and no
-cuamba-cts command has run on either. Each partition of B registers the
-top's reset on its own clock, the packet buffer registers its bank port,
-its egress word and each accepted beat, and the drop's parser has a
-20-word ingress FIFO with free-entry writes in B's outline and pins. The
-figures below come from runs/2026-12-24-arrangement-b-and-drop-frozen.md,
-at the slow corner:
+parser drop were frozen at interface depth 2 before B's lane ports in_ready
+and out_valid were gated by the synchronized reset as well as by each
+partition's reset stage (commit 4cd2d0d, swchip datasheet section 8.3).
+That freeze is void, and B is not frozen again (known issue 27). No
+cuamba-cts command has run on B or the drop. Hardened again at 4cd2d0d
+(runs/2026-12-25-arrangement-b-lane-ports.md), B's parser closes (+18.7
+ps slow setup), the scheduler gives the figures of the earlier freeze, and
+the drop's parser closes in B's outline and pins (+24.8 ps). B's packet
+buffer stopped in global routing (GRT-0232) after its hold repair, with
+the frozen core of 44%, and a run at 40% is on branch trial/b-buffer-40.
+
+The baselines of the earlier freeze, at the slow corner
+(runs/2026-12-24-arrangement-b-and-drop-frozen.md), are listed below.
 
 | Figure | B (baseline = noise run) | Drop (baseline = noise run) |
 |---|---|---|
@@ -215,10 +220,9 @@ at the slow corner:
 | Inter-partition hold violations | 34 | 37 |
 | Worst pair | g_parser[1] to g_buffer[0] | g_parser[1] to g_buffer[0] |
 
-Both WNS lie in the window of -0.10 T to -0.05 T. The drop's parser moves
-its latency by +4.0 ps at slow and +2.6 ps at fast. Each noise run equals
-its baseline in every judged figure. The earlier
-attempts are in runs/2026-12-23-arrangement-b-freeze.md and
+Both WNS lay in the window of -0.10 T to -0.05 T, and each noise run
+equalled its baseline in every judged figure. The earlier attempts are in
+runs/2026-12-23-arrangement-b-freeze.md and
 runs/2026-12-24-arrangement-b-reset-and-drop.md, both failed freezes.
 
 ## 6 Known issues
@@ -287,15 +291,17 @@ that holds it is named by its title.
     round is undone when its timing leaves a mode and corner above the
     bound less 2 ps, or above its skew before the round where that was
     higher.
-11. CI time rests on one measurement. A clean clone of fc11e8a passed
-    `.ci/run` in 18.4 minutes on an idle machine, within the twenty, with
-    the eco's tool tests (16.8 minutes) beside the reduced chain. A clone
-    of 9e39b4c had taken 22.3 minutes before the chain's cores were set
-    by each stage's CPU time and the side groups were put at nice 5, and
-    a clone of 0533f5b took 31.8 minutes beside a full-size routing run,
-    so load beside CI still lengthens it past the twenty. Records:
+11. CI time varies around the twenty minutes. Clean clones passed
+    `.ci/run` in 18.4 minutes (fc11e8a) and 21.4 minutes (76bc98a) on an
+    idle machine, and in 15.4 minutes (459c4e3) on another machine of the
+    same kind beside a packet buffer's hardening, the eco's tool tests
+    (15.1 minutes) being the longest group. A clone of 9e39b4c had taken
+    22.3 minutes before the chain's cores were set by each stage's CPU time
+    and the side groups were put at nice 5, and a clone of 0533f5b took
+    31.8 minutes beside a full-size routing run. Records:
     "Known-issue histories" (section 11), "CI time: the reduced chain's
-    critical path and its cores".
+    critical path and its cores", "Arrangement B's lane ports closed at
+    once, and B and the drop rebuilt".
 12. `cuamba-cts eco` is built to the reviewed specification (section 5.7)
     and tested on the small case's drop, where it meets the tool's bars
     with 2 trunk edits against 46 for a full rebuild and both its stages
@@ -319,12 +325,13 @@ that holds it is named by its title.
     tests/cases/small_drop/views.py ignores --help, and no configuration
     of the small case's drop is committed, so the guide makes one with sed.
     A full rebuild on the small drop misses its own 12 ps bound by 0.5 ps.
-13. Arrangement B's partitions place 6 x 12,770 + 2 x 30,482 + 20,050 =
-    157,634 cells against the 118,000 that the requirements give; the RTL
-    was neither padded nor cut to meet the plan. B's packet buffer misses
-    T by 23.5 ps and its parser by 4.7 ps at their own level, within A's
-    packet buffer's 34.9 ps. Record: "Arrangement B and the parser drop
-    frozen at depth 2".
+13. Arrangement B's partitions place 6 x 12,745 + 2 x 30,482 + 20,050 =
+    157,484 cells against the 118,000 that the requirements give, with the
+    packet buffer of the earlier freeze; the RTL was neither padded nor cut
+    to meet the plan. That buffer missed T by 23.5 ps at its own level,
+    within A's packet buffer's 34.9 ps. Records: "Arrangement B and the
+    parser drop frozen at depth 2", "Arrangement B's lane ports closed at
+    once, and B and the drop rebuilt".
 14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
     baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
     partition copy, while every partition meets its 3% share (swchip
@@ -396,11 +403,21 @@ that holds it is named by its title.
     sessions, so the tool uses more cores than it is given.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
-27. Arrangement B and the parser drop are frozen, but the tool has not yet
-    run on them, so release 2.0's held-out run, the eco at full size and
-    their sign-off are not built. Records: "Arrangement B and the parser drop frozen
-    at depth 2", "Arrangement B with its reset mended, and the parser drop:
-    not frozen", "Arrangement B frozen as a held-out block".
+27. Arrangement B and the parser drop are not frozen. Their freeze at depth
+    2 predates the gating of B's lane ports by the synchronized reset, and
+    with it B's packet buffer, hardened again with the frozen settings,
+    stopped in global routing: the hold repair to 40 ps left 576 endpoints
+    to mend, and the incremental global route after it overflowed
+    (GRT-0232). A run with the core at 40% was started on branch
+    trial/b-buffer-40 and had not ended when this was written. So no views
+    folder of B or the drop is complete, and their start databases,
+    baselines, noise runs and sign-off (`make signoff_b`) are not built.
+    flow/frozen_b.txt is the earlier freeze's manifest, and `make freeze_b`
+    names the files changed since. The tool has not run on B, so release
+    2.0's held-out run and the eco at full size are not built either.
+    Records: "Arrangement B's lane ports closed at once, and B and the drop
+    rebuilt", "Arrangement B and the parser drop frozen at depth 2",
+    "Arrangement B frozen as a held-out block".
 28. The tool's pair timing was queried per input pin, which hid a pair
     behind a worse path from another launch and read later paths without
     clock pessimism removal. It is now queried per ordered pair. On run

@@ -1,0 +1,115 @@
+# Arrangement B's lane ports closed at once, and B and the drop rebuilt
+
+In arrangement B the lane ports in_ready and out_valid were gated only by
+each partition's reset stage, which falls at the first clk_root edge after
+the root synchronizer asserts. A parser therefore took an ingress word at
+edge 1 of a clk reset and cleared it with its FIFO at edge 2. A source that
+offered a word just after a short rst_n pulse, or held its word through a
+reset as the lane handshake allows, saw it accepted and the packet never
+came out. The buffers offered an egress word at edge 1 in the same way.
+Under SWCHIP_ARRANGEMENT_B both ports now also take the synchronized reset
+(commit 4cd2d0d), so they close when rst_n falls, as in A.
+The handshakes between partitions keep the stage alone, because both sides
+of each take the reset at the same edge and discard what moved at edge 1.
+
+The new paths from u_root_rstsync through g_parser*/in_ready and
+g_buffer*/out_valid to the lane outputs get a setup false path in func.sdc
+and test.sdc, set where the top has six parsers. At the release edge the
+stage, which releases one edge after the synchronizer, holds every lane
+port low on both sides, and the testbench now checks the ports low from
+the fall of rst_n up to the last edge at which the logic is reset.
+
+## Testbench
+
+The "Ports in reset" check now starts at the fall of rst_n, where it
+started at edge RESET_STAGES + 1 before, and runs to the last edge at which
+the logic is reset. Two directed resets were added in each mode: an rst_n
+pulse of T/16 between two edges with every lane offering a one-word packet
+right after it, and six resets of 1 to 6 edges with every lane holding its
+first word from the fall of rst_n. On the RTL of 76bc98a, reduced B failed
+198 checks (with the time limit raised tenfold in a scratch copy): in_ready
+high at edge 1 in 96 cases, out_valid in 4, every pulse and held-word
+packet lost, and the drain's owed packets. Reduced A passed. On 4cd2d0d
+every run passes:
+
+| Run | Checks |
+|---|---|
+| reduced A, Icarus | 21,770 |
+| reduced B, Icarus | 22,585 |
+| reduced B drop, Icarus | 22,426 |
+| full A, Icarus | 23,113 |
+| full B, Verilator | 24,197 |
+| full B drop, Verilator | 25,120 |
+
+The window after the fall of sched_rst_n within which an entering packet
+can be flushed was derived from the RTL and is now in datasheet 8.1: 1 or 2
+clk_root edges in A and 3 or 4 in B in func mode, 0 and 1 in test mode. A
+directed scheduler reset loses exactly the packets entering at the window's
+last edge and delivers those one edge later, in all six builds. The
+testbench allows no other loss at a scheduler reset. With the scheduler's
+reset stage made two registers deep in a scratch copy, it failed 13 checks
+on packets entering after the window, where the old testbench passed.
+
+## Views gate
+
+views_ready.py skipped every check of a kind named in --accept-open. It
+now takes KIND=PS and holds the kind to its listed slow setup miss (read to
+0.1 ps), with fast setup and hold at both corners required to close. 23 of
+the 59 unit tests fail on the old gate.
+
+## Partitions hardened again
+
+Commit 4cd2d0d, on 15 cores, with B's kinds side by side (parser 4 cores,
+buffer 5, scheduler 4) and the drop's parser after B's parser.
+
+| Kind | Cells | Setup slow / fast (ps) | Hold slow / fast (ps) | Flow (min) | Before the mend |
+|---|---|---|---|---|---|
+| B's hdr_parser | 12,745 | +18.7 / +174.5 | +47.7 / +11.9 | 19.2 | 12,770, -4.7 / +239.8 |
+| B's out_sched | 20,050 | +150.6 / +226.3 | +43.9 / +14.7 | 33.1 | the same figures |
+| The drop's hdr_parser | 15,540 | +24.8 / +169.8 | +54.4 / +15.0 | 18.3 | 15,535, +3.8 / +191.2 |
+| B's pkt_buffer, core 44% | - | global routing stopped, GRT-0232 | - | 140 in global routing | 30,482, -23.5 / +113.4 |
+
+B's parser came out 69.998 um square at its 55% floorplan, 1 nm smaller
+than before, and the drop's first run stopped at same_abstract.py on the
+size alone. The drop's die was set to the new size (3d9cb48) and its
+second run matches B's outline and 340 pins. The drop's latency table now
+lies +7.6 ps (slow), +4.5 ps (fast) and +5.7 ps (typical) from B's parser's
+at a 25 ps clock-pin slew.
+
+The packet buffer ran with the frozen settings (core 44%, aspect 0.58,
+hold repaired to 40 ps). Its first global route already needed 11 extra
+iterations to clear overflow. The hold repair then found 576 endpoints
+under the 40 ps margin, worked through 50 iterations (TNS -1000.9 to
+-123.8 ps, WNS stuck at -19.2 ps on bank_write_row[89]), and the
+incremental global route after it stopped:
+
+```
+       50 |       1 |       0 |            0 |    +0.2% | -19.174 | -123.752 | bank_write_row[89]$_DFF_P_/D
+[WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+[ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+```
+
+The frozen buffer of 2026-12-24 passed the same step with the same
+settings and about 1,900 hold buffers, so the core at 44% has little
+routing margin left once the hold buffers go in, and the one gate that the
+mend adds was enough to tip it. A second run with the core at 40%, the one
+change that the failure supports, was started on branch
+trial/b-buffer-40 (bf5a81e).
+
+Without the buffer no views folder of B or the drop is complete, so no
+start database, baseline, noise run or sign-off of B or the drop was built,
+and B is not frozen again. flow/frozen_b.txt is the manifest of the freeze
+before the mend, and `make freeze_b` names the files changed since.
+
+## Arrangement A
+
+`make netlists_a` finds A's six netlists as listed after the RTL change,
+the SDC exception applies only to a top with six parsers, and
+flow/frozen.txt was written again (6387abc). A's results were not rebuilt.
+
+## CI
+
+A clean clone of 459c4e3 passed `.ci/run` in 921 s beside the buffer's run:
+1001 unit and judge tests and 4 strict xfails, 10 refine and 19 eco tool
+tests, the chain's 32 and 2 xfails, the three testbench runs above and the
+4 planted faults caught.
