@@ -101,6 +101,39 @@ start database, baseline, noise run or sign-off of B or the drop was built,
 and B is not frozen again. flow/frozen_b.txt is the manifest of the freeze
 before the mend, and `make freeze_b` names the files changed since.
 
+## Sign-off of the rebuilt partitions
+
+signoff/partition.toml takes its feed points from A's routed top, so the
+rebuilt kinds were signed off through signoff/partition_b.toml, without
+power and ir, each kind in a folder of its own (`--only
+placement,routing,antenna,equiv,electrical,slack`). No GDS was written,
+so drc and lvs did not run, and the kit has no antenna rules.
+
+| Check | B's parser | B's scheduler | The drop's parser |
+|---|---|---|---|
+| placement | pass | pass | pass |
+| routing | pass | pass | pass |
+| equiv | pass | pass | pass |
+| slack | pass | pass | pass |
+| electrical | pass | pass | fail, slew |
+
+```
+FAIL  electrical   4 of 7 items passed, 64 s
+  slew/func/SS  26 pins over; worst _12825_/A 0.3442 ns (at most 0.32), _13566_/C 0.344 ns (at most 0.32)
+```
+
+Every pin over the limit is a load of net1598, 46 loads driven by the
+placement buffer place1599 (BUFx6f) from one register. The flow's repair
+left it at 344 ps. It is listed in the known issues and not mended.
+
+## Testbench gaps
+
+The lane ports' check after the release can fail only where a fault also
+breaks the table sweep or the FIFO's registered ready, which hold the
+ports low there too. Random traffic never reaches the end of the
+scheduler-reset window. The mutation link_up = link != BUF_FLUSH in
+pkt_buffer.sv passes both the old and the new testbench on reduced A.
+
 ## Arrangement A
 
 `make netlists_a` finds A's six netlists as listed after the RTL change,
