@@ -14,11 +14,12 @@ override export VERILOG_DEFINES = $(VARIANT_DEFINES_$(VARIANT)) -DSWCHIP_ARRANGE
 # global routing ended with 2102 overflows, all in the left half. At 48%
 # and 0.55 it had none, but the repair after it stopped on an OpenROAD
 # fault in the incremental router (GRT-0183, heap underflow in 3D maze
-# routing). The core is therefore lower and taller than A's, and at 44%,
+# routing). The core is therefore lower and taller than A's, and at 40%,
 # since a stage at each input (registered beats) overflowed global routing
-# at 48% (279 overflows, GRT-0116). The bank row still fits along the top
-# edge.
-CORE_UTILIZATION_full  = 44
+# at 48% (279 overflows, GRT-0116), and at 44% the hold repair's buffers
+# overflowed the incremental global route (GRT-0232). The bank row still
+# fits along the top edge.
+CORE_UTILIZATION_full  = 40
 CORE_ASPECT_RATIO_full = 0.58
 
 # With that core and the stock hold margin of 15 ps, global routing left
