@@ -15,9 +15,8 @@ B_KINDS        = hdr_parser pkt_buffer out_sched
 B_IFACE_DEPTH ?= 2
 B_IFACE_TAIL  ?=
 B_TOP_CORES   ?= 10
-# The packet buffer misses slow setup at its own level, by no more than
-# the figure listed in the known issues. Both parsers close.
-B_PARTITION_OPEN = $(if $(filter full,$(VARIANT)),pkt_buffer=-23.5)
+# Every kind of B and the drop's parser close at their own level
+B_PARTITION_OPEN =
 B_ARGS         = ARRANGEMENT=b VARIANT=$(VARIANT) VIEWS_DIR=$(B_VIEWS_DIR) \
                  IFACE_DEPTH=$(B_IFACE_DEPTH) $(if $(B_IFACE_TAIL),IFACE_TAIL=$(B_IFACE_TAIL))
 B_TOP_DIR      = $(CURDIR)/build/top/$(VARIANT)_b_d$(B_IFACE_DEPTH)$(if $(B_IFACE_TAIL),_t$(B_IFACE_TAIL))
