@@ -1093,30 +1093,25 @@ flow/arrangement_b/chip_b.mk, with its views in build/partition/full_b
 adds the reset stage of section 8.3 to each, and the three buffer stages
 of section 5.2 to the packet buffer. B was frozen at depth 2 before its
 lane ports were gated by the synchronized reset (section 8.3), and is not
-frozen again. Hardened again with that gating at T = 1200 ps, the parser
-and the scheduler close, and the packet buffer's global routing stopped on
-congestion after its hold repair (runs/2026-12-25-arrangement-b-lane-ports.md).
-The kinds are listed below, with the packet buffer of the earlier freeze
-(runs/2026-12-24-arrangement-b-and-drop-frozen.md), whose RTL lacks the
-gating.
+frozen again. Hardened again with that gating at T = 1200 ps, every kind
+closes at its own level, as listed below
+(runs/2026-12-25-arrangement-b-lane-ports.md).
 
 ============ ====== ======= ====== ========== ===== ================ ===============
 Kind         Copies Plan    Cells  Die (um)   Util. Setup slow/fast  Hold slow/fast
                                                     (ps)             (ps)
 ============ ====== ======= ====== ========== ===== ================ ===============
 hdr_parser   6      12,000  12,745 70 x 70    58 %  +18.7 / +174.5   +47.7 / +11.9
-pkt_buffer   2      16,000  30,482 166 x 97   48 %  -23.5 / +113.4   +41.7 / +29.6
+pkt_buffer   2      16,000  29,596 173 x 102  43 %  +3.2 / +137.0    +37.7 / +23.3
 out_sched    1      14,000  20,050 78 x 78    56 %  +150.6 / +226.3  +43.9 / +14.7
 ============ ====== ======= ====== ========== ===== ================ ===============
 
-The packet buffer's core is set at 44% of its cells at an aspect of 0.58,
+The packet buffer's core is set at 40% of its cells at an aspect of 0.58,
 against A's 55% and 0.45, because a third input's logic and pins crowd the
-left edge, and with its input stage global routing overflowed at 48%. Its
-hold is repaired to 40 ps, since detailed routing took up to 25 ps of the
-margin at the SRAMs' address pins. It misses T by 23.5 ps at its own
-level, as A's misses by 34.9 ps. With the lane gating the same settings
-left 576 endpoints under the hold margin, and the incremental global route
-after their repair overflowed (GRT-0232).
+left edge. With its input stage global routing overflowed at 48%, and at
+44% the incremental global route after the hold repair overflowed
+(GRT-0232). Its hold is repaired to 40 ps, since detailed routing took up
+to 25 ps of the margin at the SRAMs' address pins.
 
 The nine instances stand on a grid of three columns and three rows. The
 buffers are at both ends of the middle row, each with its three parsers

@@ -429,15 +429,17 @@ that holds it is named by its title.
     recovery ceiling (bound less 2 ps) has no margin for coupling on modes
     that a recovery move does not touch, so such a round can be undone by
     up to 2 ps of noise.
-30. Sign-off of the drop's parser as hardened at 4cd2d0d fails electrical
-    on slew: 26 pins over the 320 ps limit at SS (worst _12825_/A, 344.2
+30. Sign-off of the rebuilt partitions fails electrical on slew at two
+    kinds (`signoff run signoff/partition_b.toml`, limit 320 ps). B's
+    packet buffer has 29 pins over at SS (worst _30515_/A, 514.7 ps), 8 at
+    TT and 5 at FF. The drop's parser has 26 at SS (worst _12825_/A, 344.2
     ps), 19 at TT and 22 at FF, all loads of one 46-load net that a
     register drives through the placement buffer place1599. Placement,
-    routing, equiv and slack pass, and B's parser and scheduler pass the
-    same checks (`signoff run signoff/partition_b.toml`). B's packet
-    buffer and the tops of B and the drop are not signed off, since they
-    are not built. Record: "Arrangement B's lane ports closed at once, and
-    B and the drop rebuilt".
+    routing, equiv and slack pass at every kind, and B's parser and
+    scheduler pass electrical too. Power and ir were left out, since the
+    feed points come from A's top, and no partition GDS was written for
+    drc. Record: "Arrangement B's lane ports closed at once, and B and the
+    drop rebuilt".
 31. The testbench's checks have known gaps. The lane ports' check after
     the release of rst_n can fail only where a fault also breaks the
     parser's table sweep or the FIFO's registered ready, which hold the

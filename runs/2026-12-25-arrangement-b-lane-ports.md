@@ -68,6 +68,7 @@ buffer 5, scheduler 4) and the drop's parser after B's parser.
 | B's out_sched | 20,050 | +150.6 / +226.3 | +43.9 / +14.7 | 33.1 | the same figures |
 | The drop's hdr_parser | 15,540 | +24.8 / +169.8 | +54.4 / +15.0 | 18.3 | 15,535, +3.8 / +191.2 |
 | B's pkt_buffer, core 44% | - | global routing stopped, GRT-0232 | - | 140 in global routing | 30,482, -23.5 / +113.4 |
+| B's pkt_buffer, core 40% | 29,596 | +3.2 / +137.0 | +37.7 / +23.3 | 71.8 | |
 
 B's parser came out 69.998 um square at its 55% floorplan, 1 nm smaller
 than before, and the drop's first run stopped at same_abstract.py on the
@@ -93,13 +94,18 @@ The frozen buffer of 2026-12-24 passed the same step with the same
 settings and about 1,900 hold buffers, so the core at 44% has little
 routing margin left once the hold buffers go in, and the one gate that the
 mend adds was enough to tip it. A second run with the core at 40%, the one
-change that the failure supports, was started on branch
-trial/b-buffer-40 (bf5a81e).
+change that the failure supports, was made on branch trial/b-buffer-40
+(bf5a81e, merged in f498f3d), on 8 cores. Its hold repair found 329
+endpoints under the margin and ended at +40.0 ps, global routing passed,
+and the routed buffer closes:
 
-Without the buffer no views folder of B or the drop is complete, so no
-start database, baseline, noise run or sign-off of B or the drop was built,
-and B is not frozen again. flow/frozen_b.txt is the manifest of the freeze
-before the mend, and `make freeze_b` names the files changed since.
+| Core | Cells | Util. | Die (um) | Setup slow / fast (ps) | Hold slow / fast (ps) | Flow (min) |
+|---|---|---|---|---|---|---|
+| 44% (frozen settings) | - | - | - | GRT-0232 after hold repair | - | 140 in global routing |
+| 40% | 29,596 | 43% | 173.4 x 101.8 | +3.2 / +137.0 | +37.7 / +23.3 | 71.8 |
+
+So every kind of B and the drop's parser now close at T, and chip_b.mk
+accepts none of them open.
 
 ## Sign-off of the rebuilt partitions
 
@@ -109,20 +115,20 @@ power and ir, each kind in a folder of its own (`--only
 placement,routing,antenna,equiv,electrical,slack`). No GDS was written,
 so drc and lvs did not run, and the kit has no antenna rules.
 
-| Check | B's parser | B's scheduler | The drop's parser |
-|---|---|---|---|
-| placement | pass | pass | pass |
-| routing | pass | pass | pass |
-| equiv | pass | pass | pass |
-| slack | pass | pass | pass |
-| electrical | pass | pass | fail, slew |
+| Check | B's parser | B's scheduler | B's packet buffer (40%) | The drop's parser |
+|---|---|---|---|---|
+| placement | pass | pass | pass | pass |
+| routing | pass | pass | pass | pass |
+| equiv | pass | pass | pass | pass |
+| slack | pass | pass | pass | pass |
+| electrical | pass | pass | fail, slew | fail, slew |
 
 ```
-FAIL  electrical   4 of 7 items passed, 64 s
-  slew/func/SS  26 pins over; worst _12825_/A 0.3442 ns (at most 0.32), _13566_/C 0.344 ns (at most 0.32)
+pkt_buffer-full_b   fail slew/func/SS: 29 pins over; worst _30515_/A 0.5147 ns (at most 0.32), _25712_/A2 0.5147 ns (at most 0.32)
+hdr_parser-full_drop  slew/func/SS  26 pins over; worst _12825_/A 0.3442 ns (at most 0.32), _13566_/C 0.344 ns (at most 0.32)
 ```
 
-Every pin over the limit is a load of net1598, 46 loads driven by the
+In the drop's parser every pin over the limit is a load of net1598, 46 loads driven by the
 placement buffer place1599 (BUFx6f) from one register. The flow's repair
 left it at 344 ps. It is listed in the known issues and not mended.
 
