@@ -202,12 +202,13 @@ parser drop were frozen at interface depth 2 before B's lane ports in_ready
 and out_valid were gated by the synchronized reset as well as by each
 partition's reset stage (commit 4cd2d0d, swchip datasheet section 8.3).
 That freeze is void, and B is not frozen again (known issue 27). No
-cuamba-cts command has run on B or the drop. Hardened again at 4cd2d0d
-(runs/2026-12-25-arrangement-b-lane-ports.md), B's parser closes (+18.7
-ps slow setup), the scheduler gives the figures of the earlier freeze, and
-the drop's parser closes in B's outline and pins (+24.8 ps). B's packet
-buffer stopped in global routing (GRT-0232) after its hold repair, with
-the frozen core of 44%, and a run at 40% is on branch trial/b-buffer-40.
+cuamba-cts command has run on B or the drop. Hardened again with the
+gating (runs/2026-12-25-arrangement-b-lane-ports.md), every kind closes at
+T: B's parser (+18.7 ps slow setup), the scheduler (the figures of the
+earlier freeze), the drop's parser in B's outline and pins (+24.8 ps), and
+B's packet buffer (+3.2 ps) once its core went from 44% to 40%, since at
+44% the incremental global route after its hold repair overflowed
+(GRT-0232).
 
 The baselines of the earlier freeze, at the slow corner
 (runs/2026-12-24-arrangement-b-and-drop-frozen.md), are listed below.
@@ -325,13 +326,10 @@ that holds it is named by its title.
     tests/cases/small_drop/views.py ignores --help, and no configuration
     of the small case's drop is committed, so the guide makes one with sed.
     A full rebuild on the small drop misses its own 12 ps bound by 0.5 ps.
-13. Arrangement B's partitions place 6 x 12,745 + 2 x 30,482 + 20,050 =
-    157,484 cells against the 118,000 that the requirements give, with the
-    packet buffer of the earlier freeze; the RTL was neither padded nor cut
-    to meet the plan. That buffer missed T by 23.5 ps at its own level,
-    within A's packet buffer's 34.9 ps. Records: "Arrangement B and the
-    parser drop frozen at depth 2", "Arrangement B's lane ports closed at
-    once, and B and the drop rebuilt".
+13. Arrangement B's partitions place 6 x 12,745 + 2 x 29,596 + 20,050 =
+    155,712 cells against the 118,000 that the requirements give; the RTL
+    was neither padded nor cut to meet the plan. Record: "Arrangement B's
+    lane ports closed at once, and B and the drop rebuilt".
 14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
     baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
     partition copy, while every partition meets its 3% share (swchip
@@ -404,14 +402,10 @@ that holds it is named by its title.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
 27. Arrangement B and the parser drop are not frozen. Their freeze at depth
-    2 predates the gating of B's lane ports by the synchronized reset, and
-    with it B's packet buffer, hardened again with the frozen settings,
-    stopped in global routing: the hold repair to 40 ps left 576 endpoints
-    to mend, and the incremental global route after it overflowed
-    (GRT-0232). A run with the core at 40% was started on branch
-    trial/b-buffer-40 and had not ended when this was written. So no views
-    folder of B or the drop is complete, and their start databases,
-    baselines, noise runs and sign-off (`make signoff_b`) are not built.
+    2 predates the gating of B's lane ports by the synchronized reset.
+    Every partition view of B and the drop has been built again with it,
+    but their start databases, baselines, noise runs and top sign-off
+    (`make signoff_b`) are not built again.
     flow/frozen_b.txt is the earlier freeze's manifest, and `make freeze_b`
     names the files changed since. The tool has not run on B, so release
     2.0's held-out run and the eco at full size are not built either.
