@@ -554,8 +554,10 @@ across the die to in_ready and out_valid. They need no single-cycle setup,
 because at the release edge the stage, which releases one edge later, holds
 every lane port low on both sides of the edge, and the testbench checks the
 ports low through that edge. func.sdc and test.sdc exclude them for setup
-where the top has six parsers. Hold and the assertion's path from the
-rst_n pin stay timed.
+where the top has six parsers. Hold stays timed. The assertion's path
+from the rst_n pin through the synchronizer's asynchronous clear to the
+ports is not timed, since OpenSTA does not time through clear arcs by
+default.
 
 9 Variants
 ==========

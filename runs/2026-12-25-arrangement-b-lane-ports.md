@@ -107,6 +107,45 @@ and the routed buffer closes:
 So every kind of B and the drop's parser now close at T, and chip_b.mk
 accepts none of them open.
 
+## B's start database and the stock tree
+
+With every view complete, `make top_place` built B's start database at
+depth 2 (build/top/full_b_d2/start). At placement, with ideal clocks and
+placement parasitics on the slow corner (a scratch script in the manner of
+depth_trial.tcl), the exception takes effect on the top with six parsers:
+
+```
+=== setup, root reset register through the lane gates (expect none)
+No paths found.
+=== max delay from the rst_n pin to the lane outputs
+No paths found.
+=== hold, root reset register to the lane outputs
+in_ready[2] (output)                    0.00  530.88  530.88 (MET)
+```
+
+No path from the rst_n pin reaches the lane outputs, because OpenSTA
+does not time through the synchronizer's clear arc
+(sta_preset_clear_arcs_enabled is 0). Datasheet 8.3 says so. The worst
+setup endpoints at placement were the root reset into g_parser[4] and
+g_parser[0] (-25.9 and -18.8 ps), ahead of the stock tree and its repair.
+
+The baseline's and the noise run's stock tree then stopped at once:
+
+```
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+[ERROR ODB-0373] Attempt to connect iterm to dont_touch net test_mode
+```
+
+test_mode drives the two clock muxes and the OR gate that makes
+sched_phase from clk_div2, all three on clock paths, and the flow fixes it
+as dont_touch. OpenROAD's tree builder can move and clone a cell that
+gates a clock when its sinks lie far apart, and a clone must join the
+gater's other inputs, so a clone of any of the three fails here. The
+earlier B start database, with a smaller packet buffer, built its tree
+with the same flow. Which gater the tree builder cloned was not traced, and
+no fix was tried, so the baselines, noise runs, judge, the drop's runs and
+the sign-off of the tops are not built.
+
 ## Sign-off of the rebuilt partitions
 
 signoff/partition.toml takes its feed points from A's routed top, so the
