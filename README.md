@@ -406,10 +406,11 @@ that holds it is named by its title.
     2 predates the gating of B's lane ports by the synchronized reset.
     Every partition view of B and the drop has been built again with it,
     and B's start database was placed, but the stock tree builder stopped
-    on it with ODB-0373 (a connection to the dont_touch net test_mode,
-    which the gaters on the clock paths take), so the baselines, noise
-    runs, judge and top sign-off (`make signoff_b`) of B and the drop are
-    not built again. No fix has been tried.
+    on it with ODB-0373: it clones the root clock mux u_rootmux/mux,
+    whose select is the dont_touch net test_mode. Neither a dont_touch on
+    the mux instance nor -clk_nets stopped the clone in a scratch session.
+    So the baselines, noise runs, judge and top sign-off (`make
+    signoff_b`) of B and the drop are not built again.
     flow/frozen_b.txt is the earlier freeze's manifest, and `make freeze_b`
     names the files changed since. The tool has not run on B, so release
     2.0's held-out run and the eco at full size are not built either.

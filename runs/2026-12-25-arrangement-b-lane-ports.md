@@ -142,9 +142,13 @@ as dont_touch. OpenROAD's tree builder can move and clone a cell that
 gates a clock when its sinks lie far apart, and a clone must join the
 gater's other inputs, so a clone of any of the three fails here. The
 earlier B start database, with a smaller packet buffer, built its tree
-with the same flow. Which gater the tree builder cloned was not traced, and
-no fix was tried, so the baselines, noise runs, judge, the drop's runs and
-the sign-off of the tops are not built.
+with the same flow. In a scratch session on the placed database, with
+test_mode's dont_touch lifted, the tree builder added one clone,
+clone_1_u_rootmux/mux, of the root clock mux whose output is clk_root.
+Marking the three gater instances dont_touch did not stop the clone, nor
+did naming clk_root and clk_sched with -clk_nets; each stopped with the
+same ODB-0373. No fix was found in the time left, so the baselines, noise
+runs, judge, the drop's runs and the sign-off of the tops are not built.
 
 ## Sign-off of the rebuilt partitions
 
