@@ -91,9 +91,9 @@ incremental global route after it stopped:
 ```
 
 The frozen buffer of 2026-12-24 passed the same step with the same
-settings and about 1,900 hold buffers, so the core at 44% has little
-routing margin left once the hold buffers go in, and the one gate that the
-mend adds was enough to tip it. A second run with the core at 40%, the one
+settings and about 1,900 hold buffers, and the gate that the mend adds on
+out_valid is the only change to its inputs. So the core at 44% had little
+routing margin left once the hold buffers went in. A second run with the core at 40%, the one
 change that the failure supports, was made on branch trial/b-buffer-40
 (bf5a81e, merged in f498f3d), on 8 cores. Its hold repair found 329
 endpoints under the margin and ended at +40.0 ps, global routing passed,
@@ -171,8 +171,8 @@ pkt_buffer-full_b   fail slew/func/SS: 29 pins over; worst _30515_/A 0.5147 ns (
 hdr_parser-full_drop  slew/func/SS  26 pins over; worst _12825_/A 0.3442 ns (at most 0.32), _13566_/C 0.344 ns (at most 0.32)
 ```
 
-In the drop's parser every pin over the limit is a load of net1598, 46 loads driven by the
-placement buffer place1599 (BUFx6f) from one register. The flow's repair
+In the drop's parser every pin over the limit is a load of net1598, 46
+loads driven by the placement buffer place1599 (BUFx6f) from one register. The flow's repair
 left it at 344 ps. It is listed in the known issues and not mended.
 
 ## Testbench gaps
@@ -194,4 +194,5 @@ flow/frozen.txt was written again (6387abc). A's results were not rebuilt.
 A clean clone of 459c4e3 passed `.ci/run` in 921 s beside the buffer's run:
 1001 unit and judge tests and 4 strict xfails, 10 refine and 19 eco tool
 tests, the chain's 32 and 2 xfails, the three testbench runs above and the
-4 planted faults caught.
+4 planted faults caught. A clone of 7e8d376 passed in 1006 s beside the
+buffer's second run, with 1003 unit and judge tests and the same others.
