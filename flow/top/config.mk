@@ -69,6 +69,9 @@ export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW)/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/dont_touch.tcl
 export DONT_TOUCH_NETS       = test_mode rst_n sched_rst_n root_rst_n sched_sync_rst_n
 export DONT_TOUCH_GROUP      = 8
+# On B's start database the tree builder cloned the root clock mux, whose
+# sinks lie far apart there, so B holds it in place. A keeps none.
+export HELD_CLOCK_GATES      = $(if $(filter b,$(ARRANGEMENT)),u_rootmux/mux)
 
 # ------------------------------------------------------------------
 # Clock tree and repair
