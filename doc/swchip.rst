@@ -1146,10 +1146,10 @@ The manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
 holds the sources and flow settings of that freeze, and ``make freeze_b``
 names the files changed since. ``make full_b`` and ``make full_drop``
 rebuild both from committed files, and ``make signoff_b`` signs off a
-baseline of either. With the views of the lane gating, the stock tree
-builder stops on B's placed start database (ODB-0373), because it clones
-the root clock mux u_rootmux/mux, whose select test_mode is held
-dont_touch, so ``make full_b`` stops there. No cuamba-cts command has run on B or on the drop.
+baseline of either. B's start database holds the root clock mux
+u_rootmux/mux in place (HELD_CLOCK_GATES in flow/top/config.mk), because
+with the views of the lane gating the stock tree builder cloned it, and a
+clone must join its select, the dont_touch net test_mode (ODB-0373). No cuamba-cts command has run on B or on the drop.
 
 The first freeze of B (run B1, runs/2026-12-23-arrangement-b-freeze.md)
 failed. Its slow WNS was the root reset's path from u_root_rstsync across

@@ -208,8 +208,8 @@ T: B's parser (+18.7 ps slow setup), the scheduler (the figures of the
 earlier freeze), the drop's parser in B's outline and pins (+24.8 ps), and
 B's packet buffer (+3.2 ps) once its core went from 44% to 40%, since at
 44% the incremental global route after its hold repair overflowed
-(GRT-0232). B's start database is placed, but the stock tree builder
-stopped on it (known issue 27), so no baseline was built again.
+(GRT-0232). B's start database is placed again, with its root clock mux
+held in place for the stock tree builder (known issue 27).
 
 The baselines of the earlier freeze, at the slow corner
 (runs/2026-12-24-arrangement-b-and-drop-frozen.md), are listed below.
@@ -405,12 +405,12 @@ that holds it is named by its title.
 27. Arrangement B and the parser drop are not frozen. Their freeze at depth
     2 predates the gating of B's lane ports by the synchronized reset.
     Every partition view of B and the drop has been built again with it,
-    and B's start database was placed, but the stock tree builder stopped
-    on it with ODB-0373: it clones the root clock mux u_rootmux/mux,
-    whose select is the dont_touch net test_mode. Neither a dont_touch on
-    the mux instance nor -clk_nets stopped the clone in a scratch session.
-    So the baselines, noise runs, judge and top sign-off (`make
-    signoff_b`) of B and the drop are not built again.
+    and B's start database was placed. The stock tree builder stopped on
+    it with ODB-0373, because it cloned the root clock mux u_rootmux/mux,
+    whose select is the dont_touch net test_mode, and B's start database
+    now holds that mux in place (FIRM). The baselines, noise runs, judge
+    and top sign-off (`make signoff_b`) of B and the drop had not been
+    judged again when this was written.
     flow/frozen_b.txt is the earlier freeze's manifest, and `make freeze_b`
     names the files changed since. The tool has not run on B, so release
     2.0's held-out run and the eco at full size are not built either.

@@ -147,8 +147,13 @@ test_mode's dont_touch lifted, the tree builder added one clone,
 clone_1_u_rootmux/mux, of the root clock mux whose output is clk_root.
 Marking the three gater instances dont_touch did not stop the clone, nor
 did naming clk_root and clk_sched with -clk_nets; each stopped with the
-same ODB-0373. No fix was found in the time left, so the baselines, noise
-runs, judge, the drop's runs and the sign-off of the tops are not built.
+same ODB-0373. OpenROAD's clock gate cloning returns early for a driver
+that is fixed, and with u_rootmux/mux made FIRM the scratch session built
+the tree (four clock nets, no clone). B's start database now holds that
+mux FIRM (HELD_CLOCK_GATES in flow/top/config.mk, 758c163). A holds none,
+and its manifest was written again (87aa44a). B's start database was
+placed again with it, and the baselines and noise runs of B and the drop
+were started from it.
 
 ## Sign-off of the rebuilt partitions
 
