@@ -152,8 +152,8 @@ that is fixed, and with u_rootmux/mux made FIRM the scratch session built
 the tree (four clock nets, no clone). B's start database now holds that
 mux FIRM (HELD_CLOCK_GATES in flow/top/config.mk, 758c163). A holds none,
 and its manifest was written again (87aa44a). B's start database was
-placed again with it, and the baselines and noise runs of B and the drop
-were started from it.
+being placed again with it when this was written, and the baselines, noise
+runs, judge and top sign-off of B and the drop are not built.
 
 ## Sign-off of the rebuilt partitions
 
@@ -200,4 +200,6 @@ A clean clone of 459c4e3 passed `.ci/run` in 921 s beside the buffer's run:
 1001 unit and judge tests and 4 strict xfails, 10 refine and 19 eco tool
 tests, the chain's 32 and 2 xfails, the three testbench runs above and the
 4 planted faults caught. A clone of 7e8d376 passed in 1006 s beside the
-buffer's second run, with 1003 unit and judge tests and the same others.
+buffer's second run, with 1003 unit and judge tests and the same others,
+and a clone of 87aa44a, with the held clock gates, in 1305 s beside B's
+top placement.
