@@ -1130,8 +1130,9 @@ the lane gating, the stock baseline and its noise run were judged flat and
 came out identical. Their slow-corner WNS was -97.8 ps, inside the window
 of -120 to -60 ps, with 14 failing inter-partition setup endpoints on three
 pairs. The drop's baseline and noise run at the same depth, also
-identical, read -88.4 ps with 12 endpoints on four pairs. The failing endpoints and the worst slack of each pair at the slow corner
-are listed below.
+identical, read -88.4 ps with 12 endpoints on four pairs. The failing
+endpoints and the worst slack of each pair at the slow corner are listed
+below.
 
 ============================ ============== ==============
 Pair                         B              Drop
@@ -1149,7 +1150,8 @@ rebuild both from committed files, and ``make signoff_b`` signs off a
 baseline of either. B's start database holds the root clock mux
 u_rootmux/mux in place (HELD_CLOCK_GATES in flow/top/config.mk), because
 with the views of the lane gating the stock tree builder cloned it, and a
-clone must join its select, the dont_touch net test_mode (ODB-0373). No cuamba-cts command has run on B or on the drop.
+clone must join its select, the dont_touch net test_mode (ODB-0373). No
+cuamba-cts command has run on B or on the drop.
 
 The first freeze of B (run B1, runs/2026-12-23-arrangement-b-freeze.md)
 failed. Its slow WNS was the root reset's path from u_root_rstsync across
