@@ -408,10 +408,11 @@ that holds it is named by its title.
     and B's start database was placed. The stock tree builder stopped on
     it with ODB-0373, because it cloned the root clock mux u_rootmux/mux,
     whose select is the dont_touch net test_mode, and B's start database
-    now holds that mux in place (FIRM), which a scratch session showed to
-    let the tree builder through but no flow run has used yet. The
-    baselines, noise runs, judge and top sign-off (`make signoff_b`) of B
-    and the drop are not built again.
+    now holds that mux in place (FIRM). With it the stock tree of B's and
+    the drop's baselines and noise runs built without a clone, but their
+    routing had not ended when this was written, so their judge, the
+    freeze's conditions and the top sign-off (`make signoff_b`) have no
+    figure, and B is not frozen again.
     flow/frozen_b.txt is the earlier freeze's manifest, and `make freeze_b`
     names the files changed since. The tool has not run on B, so release
     2.0's held-out run and the eco at full size are not built either.

@@ -152,8 +152,10 @@ that is fixed, and with u_rootmux/mux made FIRM the scratch session built
 the tree (four clock nets, no clone). B's start database now holds that
 mux FIRM (HELD_CLOCK_GATES in flow/top/config.mk, 758c163). A holds none,
 and its manifest was written again (87aa44a). B's start database was
-being placed again with it when this was written, and the baselines, noise
-runs, judge and top sign-off of B and the drop are not built.
+placed again with it, and the stock tree of the baselines and noise runs of
+B and the drop then built without a clone (four clock nets). Their
+detailed routing had not ended when this was written, so the judge, the
+freeze's conditions and the sign-off of the tops have no figure.
 
 ## Sign-off of the rebuilt partitions
 
