@@ -185,12 +185,11 @@ puts "dont_touch.tcl: [llength $fixed_nets] nets and [llength $fixed_insts] repe
 # lie a long wire apart, and a clone must join the gate's select, which is
 # the dont_touch net test_mode (ODB-0373). It moves and clones only cells
 # that are not fixed, so the gates named here are made FIRM.
-set held_gates [expr {[info exists ::env(HELD_CLOCK_GATES)] ? $::env(HELD_CLOCK_GATES) : ""}]
-foreach name $held_gates {
+foreach name $::env(HELD_CLOCK_GATES) {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "dont_touch.tcl: the netlist has no clock gate $name"
   }
   $inst setPlacementStatus FIRM
 }
-puts "dont_touch.tcl: [llength $held_gates] clock gates held in place"
+puts "dont_touch.tcl: [llength $::env(HELD_CLOCK_GATES)] clock gates held in place"
