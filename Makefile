@@ -53,6 +53,7 @@ test_rest:
 	$(SIDE_NICE) $(PYTHON) -m pytest -q -rfEX -p no:cacheprovider tests $(REFINE_TESTS:%=--ignore=%) $(ECO_TESTS:%=--ignore=%) --ignore=tests/chain
 
 test_bench:
+	$(SIDE_NICE) $(PYTHON) tb/reset_reach.py
 	$(SIDE_NICE) tb/run.sh reduced A icarus
 	$(SIDE_NICE) tb/run.sh reduced B icarus
 	$(SIDE_NICE) tb/run.sh reduced B icarus drop

@@ -501,8 +501,12 @@ swchip_pkg, 0 in A), and its logic and its port gating use that register.
 The reset's path from the synchronizer across the die then ends at one
 register in each partition. The lane ports in_ready and out_valid are gated
 by the synchronized reset as well, so they close as soon as rst_n falls, as
-in A. The divider and the synchronizers are top-level registers and have no
-stage.
+in A. That gate drives the port alone: the parser's ingress FIFO writes on
+the stage, so rst_n reaches no register in a partition but the stage's. A
+word that the FIFO writes at edge 1 while in_ready is low was not taken at
+the port, its source still holds it, and the clear at edge 2 removes it.
+The buffer's egress likewise moves on the stage alone. The divider and the
+synchronizers are top-level registers and have no stage.
 
 The edges at which a partition sees a reset are listed below. Edges are
 rising edges of the partition's own clock, counted from the change of
@@ -554,7 +558,11 @@ across the die to in_ready and out_valid. They need no single-cycle setup,
 because at the release edge the stage, which releases one edge later, holds
 every lane port low on both sides of the edge, and the testbench checks the
 ports low through that edge. func.sdc and test.sdc exclude them for setup
-where the top has six parsers. Hold stays timed. The assertion's path
+where the top has six parsers. Hold stays timed. tb/reset_reach.py
+elaborates each kind of B with Yosys and fails where rst_n reaches a
+register other than the stage's, or an output other than the lane port, so
+that no path from the root reset register into a partition's logic needs
+the exception. The assertion's path
 from the rst_n pin through the synchronizer's asynchronous clear to the
 ports is not timed, since OpenSTA does not time through clear arcs by
 default.
@@ -742,6 +750,15 @@ full A          Icarus    16 words    rtl                   23,113
 full B          Verilator 16 words    rtl                   24,197
 full B drop     Verilator 20 words    rtl                   25,120
 =============== ========= =========== ===================== =========
+
+``make test_bench`` first runs tb/reset_reach.py, which is a structural
+check rather than a simulation. It elaborates each kind of B, the drop's
+parser included, in the reduced and the full variant with Yosys (its SRAMs
+as black boxes with the ports of tb/fakeram_models.sv), and follows rst_n
+forward through logic up to the first register or SRAM. It exits 1 where
+rst_n reaches a register other than the reset stage's, or an output other
+than the kind's lane port (section 8.3), and 2 where Yosys is missing or
+fails. It takes about 16 s.
 
 The testbench uses its own models of the fakeram macros (tb/fakeram_models.sv)
 with the same module names and ports. The kit's models write by OR-ing the new

@@ -49,9 +49,15 @@ module hdr_parser
   // The lane port also closes on the synchronized reset itself, because the
   // stage falls one edge late and the lane partner is not reset with it.
 `define SWCHIP_LANE_OPEN (reset_n & rst_n)
+  // The ingress FIFO writes on the stage alone, so that rst_n reaches no
+  // register but the stage. A word written at the edge where rst_n is low
+  // and the stage still high was not taken at the port, and the clear at
+  // the next edge removes it.
+`define SWCHIP_INGRESS_PUSH (in_valid & fifo_ready & ~sweep & reset_n)
 `else
 `define SWCHIP_RESET_N rst_n
 `define SWCHIP_LANE_OPEN rst_n
+`define SWCHIP_INGRESS_PUSH (in_valid & in_ready)
 `endif
 
   // ----------------------------------------------------------------
@@ -82,7 +88,7 @@ module hdr_parser
   swchip_fifo #(.WIDTH(DATA_W + 2), .DEPTH(FIFO_DEPTH), .FREE_WRITE(PARSER_FREE_WRITE)) u_ingress (
     .clk       (clk),
     .clear     (!`SWCHIP_RESET_N),
-    .push      (in_valid & in_ready),
+    .push      (`SWCHIP_INGRESS_PUSH),
     .push_data ({in_sop, in_eop, in_data}),
     .pop       (fifo_pop),
     .head      (fifo_head),
@@ -255,3 +261,4 @@ endmodule
 
 `undef SWCHIP_RESET_N
 `undef SWCHIP_LANE_OPEN
+`undef SWCHIP_INGRESS_PUSH
