@@ -228,12 +228,15 @@ that flows can use, one a cycle, and holds in_ready low until it has done so.
 A parser accepts PARSER_FIFO_DEPTH + 1 words ahead of a stall at its buffer
 port, in the FIFO and its beat register.
 
+In arrangement B the parser's FIFO writes the free entry under its write
+pointer in every cycle in which it is not full, as the buffer's input FIFOs
+of B do (PARSER_FREE_WRITE), so in_valid moves only the pointers and
+reaches no entry register. This changes nothing at the ports.
+
 The parser of the netlist drop (SWCHIP_PARSER_DROP, section 9) differs from
 B's parser only in its ingress FIFO, which holds 20 words in the full chip
 and 12 in the reduced one instead of 16 and 8. Its latencies are those of
-B's parser. The FIFO writes the free entry under its write pointer in every
-cycle in which it is not full, as the buffer's input FIFOs of B do, so
-in_valid moves only the pointers.
+B's parser.
 
 5.2 Buffer
 ----------

@@ -52,10 +52,10 @@ package swchip_pkg;
   localparam int SRAM_BITS         = 32;
 `endif
 
-  // The drop's parser writes the free entry of its deeper ingress FIFO in
-  // every cycle, so that the input's valid drives the pointers only and
-  // not the enable of every entry.
-`ifdef SWCHIP_PARSER_DROP
+  // B's parsers, the drop's included, write the free entry of the ingress
+  // FIFO in every cycle, so that the input's valid drives the pointers only
+  // and not the enable of every entry.
+`ifdef SWCHIP_ARRANGEMENT_B
   localparam bit PARSER_FREE_WRITE = 1'b1;
 `else
   localparam bit PARSER_FREE_WRITE = 1'b0;
