@@ -13,8 +13,8 @@ include $(PARTITION_DIR)/../arrangement_b/hdr_parser.mk
 override export VERILOG_DEFINES = $(VARIANT_DEFINES_$(VARIANT)) -DSWCHIP_ARRANGEMENT_B -DSWCHIP_PARSER_DROP
 
 # B's parser, as its floorplan made it at 55% utilization
-DIE_AREA_full  = 0 0 69.998 69.998
-CORE_AREA_full = 1.512 1.62 68.472 68.31
+DIE_AREA_full  = 0 0 69.89 69.89
+CORE_AREA_full = 1.512 1.62 68.364 68.31
 export DIE_AREA  = $(DIE_AREA_$(VARIANT))
 export CORE_AREA = $(CORE_AREA_$(VARIANT))
 
