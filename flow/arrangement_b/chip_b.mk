@@ -65,7 +65,7 @@ top_b:
 
 # The drop's start database is B's placed top, copied as it is. The drop's
 # parser has B's outline and pins, so only the views that it is read with
-# change.
+# change. The drop's figures count B's start database's time.
 drop_start:
 	@test "$(TOP_DIR)" = "$(DROP_TOP_DIR)" || { echo "chip_b.mk: drop_start needs $(DROP_ARGS)" >&2; exit 2; }
 	mkdir -p $(TOP_DIR)/start/results
@@ -96,7 +96,8 @@ judge_b: $(if $(filter b,$(ARRANGEMENT)),judge_b_baseline judge_b_noise)
 	python3 flow/judge/judge.py compare $(JUDGE_DIR)/baseline/judge.json $(JUDGE_DIR)/noise/judge.json \
 	  $(JUDGE_DIR)/noise/judge.json > $(JUDGE_DIR)/compare.txt; status=$$?; cat $(JUDGE_DIR)/compare.txt; \
 	  test $$status -le 1
-	python3 flow/top/figures.py --top $(TOP_DIR) --runs baseline noise
+	python3 flow/top/figures.py --top $(TOP_DIR) --runs baseline noise \
+	  $(if $(filter $(DROP_TOP_DIR),$(TOP_DIR)),--start $(B_TOP_DIR)/start)
 
 judge_b_%:
 	@test "$(ARRANGEMENT)" = b || { echo "chip_b.mk: $@ needs $(B_ARGS)" >&2; exit 2; }

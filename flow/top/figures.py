@@ -89,10 +89,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True, help="build/top/VARIANT")
     parser.add_argument("--runs", nargs="+", required=True)
+    parser.add_argument("--start", help="folder of the start database that the runs began from "
+                        "(default: TOP/start)")
     args = parser.parse_args(argv)
 
     try:
-        start = stage_seconds(os.path.join(args.top, "start"), ["synth", "floorplan", "place"])
+        start = stage_seconds(args.start or os.path.join(args.top, "start"), ["synth", "floorplan", "place"])
         rows = [run_figures(args.top, run) for run in args.runs]
     except (FigureError, KeyError, ValueError) as error:
         print(f"figures.py: {error}", file=sys.stderr)
