@@ -508,8 +508,9 @@ in A. That gate drives the port alone: the parser's ingress FIFO writes on
 the stage, so rst_n reaches no register in a partition but the stage's. A
 word that the FIFO writes at edge 1 while in_ready is low was not taken at
 the port, its source still holds it, and the clear at edge 2 removes it.
-The buffer's egress likewise moves on the stage alone. The divider and the
-synchronizers are top-level registers and have no stage.
+In the buffer rst_n drives out_valid alone, and a word on offer when rst_n
+falls is discarded with the rest of the buffer's contents. The divider and
+the synchronizers are top-level registers and have no stage.
 
 The edges at which a partition sees a reset are listed below. Edges are
 rising edges of the partition's own clock, counted from the change of
@@ -843,8 +844,9 @@ out_sched    2,962  +146.9   +214.1   +51.0   +13.2   37 %   46 x 46   19.5
 ============ ====== ======== ======== ======= ======= ====== ========= ======
 
 Those runs predate the reduced chip's smaller SRAMs (section 9). Built on
-fakeram7_64x21 tables and banks, the reduced partitions also close at
-1200 ps, as listed below (run 14, runs/2026-12-23-reduced-chip-in-ci.md).
+fakeram7_64x21 tables and banks, the reduced partitions also close at 1200
+ps, as listed below (run 14, the run record "The reduced chip on small
+SRAMs, and refine rounds checked on their timing (run 14)").
 
 ============ ====== ======== ======== ======= ======= ====== ========= ======
 Kind         Cells  Setup    Setup    Hold    Hold    Util.  Die       Flow
@@ -857,20 +859,20 @@ out_sched    2,688  +129.1   +201.4   +45.7   +15.1   37 %   45 x 45   3.8
 
 The full variant was then routed at 1200 ps with the same flow. The parser
 closed with +6.7 ps and the scheduler with +133.2 ps of slow setup, but the
-packet buffer missed by 34.9 ps, though its global-route repair had ended at
-+0.24 ps. A second attempt at 1250 ps, with the repair aiming 50 ps above
-zero, left the packet buffer at -91.7 ps after global routing and was
+packet buffer missed by 34.9 ps, though its global-route repair had ended
+at +0.24 ps. A second attempt at 1250 ps, with the repair aiming 50 ps
+above zero, left the packet buffer at -91.7 ps after global routing and was
 stopped. T is therefore held at 1200 ps with the packet buffer's miss open
-(runs/2026-12-21-partitions-t1200.md). The miss lies on the buffer's own
-paths, which the top-level clock trunk does not change.
+(the run record "Full partitions routed at 1200 ps"). The miss lies on the
+buffer's own paths, which the top-level clock trunk does not change.
 
-Later attempts (runs/2026-12-22-packet-buffer-attempts.md) traced the miss
-to three high-fanout selects inside the buffer. The unchanged flow at 1250
-and 1300 ps, with the same netlist, missed by 54.5 and 28.6 ps, and the
-parser missed 1250 ps by 14.9 ps, so a longer period is no remedy. RTL
-that removes the three selects brought the buffer to -11.2 ps at 1200 ps.
-It is kept out of the frozen sources, because it also changes the
-parser-to-buffer paths of section 11.2.
+Later attempts (the run record "Packet buffer at T: attempts four to six")
+traced the miss to three high-fanout selects inside the buffer. The
+unchanged flow at 1250 and 1300 ps, with the same netlist, missed by 54.5
+and 28.6 ps, and the parser missed 1250 ps by 14.9 ps, so a longer period
+is no remedy. RTL that removes the three selects brought the buffer to
+-11.2 ps at 1200 ps. It is kept out of the frozen sources, because it also
+changes the parser-to-buffer paths of section 11.2.
 
 11.2 Interface depth
 --------------------
@@ -896,24 +898,26 @@ Depth Worst tag path (pb_tag), slack  Root reset paths, slack
 ===== =============================== ==========================
 
 From these trials depth 2 was expected at about -117 ps, and the chip was
-first frozen at 2. Routed and judged flat (runs/2026-12-21-full-swchip.md),
-the baseline at depth 2 read -63.5 ps, because the stock repair closes the
-tag paths at that depth, and its worst endpoints were not inter-partition
-ones. At depth 3 the routed baseline read -105.4 ps (-0.088 T) with 66
-failing inter-partition setup endpoints on two parser-to-buffer pairs, and
-the chip was frozen at 3. Once the partition views carried the cells' slew
-limit (section 11.5), the top-level repair buffered the nets that join two
+first frozen at 2. Routed and judged flat (the run record "swchip at full
+size: start database, stock baseline, noise run and cuamba run"), the
+baseline at depth 2 read -63.5 ps, because the stock repair closes the tag
+paths at that depth, and its worst endpoints were not inter-partition ones.
+At depth 3 the routed baseline read -105.4 ps (-0.088 T) with 66 failing
+inter-partition setup endpoints on two parser-to-buffer pairs, and the chip
+was frozen at 3. Once the partition views carried the cells' slew limit
+(section 11.5), the top-level repair buffered the nets that join two
 partitions directly, and the depth-3 baseline read -75.9 ps (-0.063 T).
 
-The flow's repair after the tree had until then worked from a mixed
-latency of the divided clock (section 11.5). With that latency set from one
-corner a session, the depth-3 baseline read -39.6 ps (-0.033 T), outside
-the window, and the chip was built again at depths 4, 5 and 6
-(runs/2026-12-23-divided-clock-latency.md), and then at depths 2 to 4 with
-one or two light steps (IFACE_TAIL, section 7) to find a setting between
-two depths (runs/2026-12-23-global-route-lift.md). The routed baselines
-are listed below. Every trial read the same partition views and the
-current flow.
+The flow's repair after the tree had until then worked from a mixed latency
+of the divided clock (section 11.5). With that latency set from one corner
+a session, the depth-3 baseline read -39.6 ps (-0.033 T), outside the
+window, and the chip was built again at depths 4, 5 and 6 (the run record
+"The divided clock in the flow's two-corner repair (run 11)"), and then at
+depths 2 to 4 with one or two light steps (IFACE_TAIL, section 7) to find a
+setting between two depths (the run record "The trunk in the flow's
+global-route repair, and stage trials (run 13)"). The routed baselines are
+listed below. Every trial read the same partition views and the current
+flow.
 
 ============ ============== =========================== =====================
 Depth        Setup WNS slow Inter-partition failing     Pairs
@@ -1059,10 +1063,11 @@ Partitions at the top       Each copy draws the power of its own run on the
 
 signoff/supply_sources.py writes the feed points from the baseline top into
 signoff/supply/, and ``make ir_drop`` runs both levels. The first analysis
-(runs/2026-12-23-ir-drop.md) gave the figures below. The top level misses
-its share over both packet buffers and three parsers, and with the packet
-buffer's own drop added the chip misses its limit on VDD over both packet
-buffers (README, known issues).
+(the run record "Static IR drop of the partitions and the baseline top")
+gave the figures below. The top level misses its share over both packet
+buffers and three parsers, and with the packet buffer's own drop added the
+chip misses its limit on VDD over both packet buffers (README, known
+issues).
 
 =========================== ========= ============ ======================================
 Level                       Share     Worst drop   Where
@@ -1079,30 +1084,32 @@ Top level (baseline)        2%        5.67%        VDD, g_buffer[0].u_buffer
 The chip's sources, its partition and top-level flow settings, the
 constraints, the judge and the sign-off settings are frozen at T = 1200 ps
 and IFACE_DEPTH = 4. A first freeze at depth 2 preceded the tool's first
-full run; the moves to depth 3 and then 4 changed only the default depth
-in rtl/swchip_iface.sv. A depth constant that nothing read was later removed
+full run; the moves to depth 3 and then 4 changed only the default depth in
+rtl/swchip_iface.sv. A depth constant that nothing read was later removed
 from rtl/swchip_pkg.sv. Every partition and both tops then synthesized to
-the same databases, byte for byte, so no later stage ran again
-(runs/2026-12-22-package-constant.md). The partition views then gained
-the standard cells' slew limit (default_max_transition), which their
-timing models lacked, so that the top level checks and repairs the nets
-that join two partitions. Only the views were written again; the start
-database, the baseline and every later result were built again
-(runs/2026-12-23-views-slew-limit.md). The top-level flow then took the
-divided clock's source latency from one corner a session ahead of its
-repair, since OpenSTA mixes the two corners in the flow's sessions, and
-made the dont_touch repeaters FIRM, since legalization had moved one
-(runs/2026-12-23-divided-clock-latency.md). That moved the baseline out
-of the WNS window, and the depth was set again (section 11.2). Later the
-stage gained the light steps, whose default of none leaves the top's
-synthesized netlist byte for byte as before, and the route stage gained
-two global-route hooks, grt_lift.tcl and grt_restore.tcl, which act only
-on nets routed ahead of global routing. The baseline has none, and its
-figures came out as before (run 13, runs/2026-12-23-global-route-lift.md).
-The manifest flow/frozen.txt, written by ``flow/freeze.py write``, holds the
-SHA-256 of every frozen file and the versions of OpenROAD, Yosys and the
-flow scripts. ``flow/freeze.py check`` names every file that changed since,
-and ``make full`` ends with it. The tool's own configuration of the chip
+the same databases, byte for byte, so no later stage ran again (the run
+record "An unused depth constant removed from the frozen package"). The
+partition views then gained the standard cells' slew limit
+(default_max_transition), which their timing models lacked, so that the top
+level checks and repairs the nets that join two partitions. Only the views
+were written again; the start database, the baseline and every later result
+were built again (the run record "Partition views with a slew limit, and
+the chip built again (run 10)"). The top-level flow then took the divided
+clock's source latency from one corner a session ahead of its repair, since
+OpenSTA mixes the two corners in the flow's sessions, and made the
+dont_touch repeaters FIRM, since legalization had moved one (the run record
+"The divided clock in the flow's two-corner repair (run 11)"). That moved
+the baseline out of the WNS window, and the depth was set again (section
+11.2). Later the stage gained the light steps, whose default of none leaves
+the top's synthesized netlist byte for byte as before, and the route stage
+gained two global-route hooks, grt_lift.tcl and grt_restore.tcl, which act
+only on nets routed ahead of global routing. The baseline has none, and its
+figures came out as before (run 13, the run record "The trunk in the flow's
+global-route repair, and stage trials (run 13)"). The manifest
+flow/frozen.txt, written by ``flow/freeze.py write``, holds the SHA-256 of
+every frozen file and the versions of OpenROAD, Yosys and the flow scripts.
+``flow/freeze.py check`` names every file that changed since, and ``make
+full`` ends with it. The tool's own configuration of the chip
 (flow/top/cuamba_*.toml and cuamba_tree.tcl) is not frozen.
 
 12 Arrangement B
@@ -1112,18 +1119,18 @@ Arrangement B is a block that the tool has never run on. It uses the
 partition and top-level flows of arrangement A through
 flow/arrangement_b/chip_b.mk, with its views in build/partition/full_b
 (``make full_b``). Every kind is built with SWCHIP_ARRANGEMENT_B, which
-adds the reset stage of section 8.3 to each, and the three buffer stages
-of section 5.2 to the packet buffer. B was frozen at depth 2 before its
-lane ports were gated by the synchronized reset (section 8.3), and is not
-frozen again. Hardened again with that gating at T = 1200 ps, every kind
-closes at its own level, as listed below
-(runs/2026-12-25-arrangement-b-lane-ports.md).
+adds the reset stage of section 8.3 to each, the free-entry write of
+section 5.1 to the parser, and the three buffer stages of section 5.2 to
+the packet buffer. B is frozen at interface depth 2 with its lane ports
+gated by the synchronized reset (section 8.3). Every kind closes at T =
+1200 ps at its own level, as listed below (the run record "Arrangement B
+and the parser drop frozen again with the lane gating").
 
 ============ ====== ======= ====== ========== ===== ================ ===============
 Kind         Copies Plan    Cells  Die (um)   Util. Setup slow/fast  Hold slow/fast
                                                     (ps)             (ps)
 ============ ====== ======= ====== ========== ===== ================ ===============
-hdr_parser   6      12,000  12,745 70 x 70    58 %  +18.7 / +174.5   +47.7 / +11.9
+hdr_parser   6      12,000  12,707 70 x 70    59 %  +19.6 / +170.8   +51.2 / +11.0
 pkt_buffer   2      16,000  29,596 173 x 102  43 %  +3.2 / +137.0    +37.7 / +23.3
 out_sched    1      14,000  20,050 78 x 78    56 %  +150.6 / +226.3  +43.9 / +14.7
 ============ ====== ======= ====== ========== ===== ================ ===============
@@ -1139,41 +1146,44 @@ The nine instances stand on a grid of three columns and three rows. The
 buffers are at both ends of the middle row, each with its three parsers
 beside, above and below it, and the scheduler is at the top middle,
 farthest from the clock ports. The bottom row is mirrored about x and the
-right column about y. The die is 496.8 x 337.0 um with 21 um channels.
+right column about y. The die is 512.4 x 341.3 um with 21 um channels.
 
-The drop's parser, hardened again with the lane gating in B's outline and
-pins, closes at 15,540 cells (+24.8 / +169.8 ps setup, +54.4 / +15.0 ps
-hold, slow and fast).
+The drop's parser is hardened in B's parser's outline (69.89 um square) and
+pins, and closes at 15,587 cells (+2.7 / +206.6 ps setup, +61.3 / +7.1 ps
+hold, slow and fast). Its mean clock latency lies 3.2 ps (slow), 2.4 ps
+(fast) and 2.7 ps (typical) after B's parser's at a 25 ps clock-pin slew.
 
-IFACE_DEPTH for B is 2 (B_IFACE_DEPTH in chip_b.mk). In the freeze before
-the lane gating, the stock baseline and its noise run were judged flat and
-came out identical. Their slow-corner WNS was -97.8 ps, inside the window
-of -120 to -60 ps, with 14 failing inter-partition setup endpoints on three
-pairs. The drop's baseline and noise run at the same depth, also
-identical, read -88.4 ps with 12 endpoints on four pairs. The failing
-endpoints and the worst slack of each pair at the slow corner are listed
-below.
+IFACE_DEPTH for B is 2 (B_IFACE_DEPTH in chip_b.mk). The stock baseline
+and its noise run were judged flat and came out identical in every
+figure. Their slow-corner setup WNS is -87.6 ps, inside the window of -120
+to -60 ps, with 13 failing inter-partition setup endpoints on two pairs and
+34 inter-partition hold violations. The drop's baseline and noise run at
+the same depth, also identical, read -88.6 ps with 9 endpoints on one pair
+and 33 hold violations. The failing endpoints and the worst slack of each
+pair at the slow corner are listed below (commit 003ba58, with the drop's
+figures read through fb94a6e).
 
 ============================ ============== ==============
 Pair                         B              Drop
 ============================ ============== ==============
-g_parser[1] to g_buffer[0]   8, -97.8 ps    6, -88.4 ps
-g_parser[3] to g_buffer[1]   5, -30.3 ps    3, -36.0 ps
-g_parser[2] to g_buffer[0]   none           2, -21.8 ps
-g_parser[0] to g_buffer[0]   1, -3.1 ps     1, -2.5 ps
+g_parser[1] to g_buffer[0]   12, -87.6 ps   9, -88.6 ps
+g_parser[5] to g_buffer[1]   1, -8.6 ps     none
 ============================ ============== ==============
 
 The manifest flow/frozen_b.txt (``flow/freeze.py write --arrangement b``)
-holds the sources and flow settings of that freeze, and ``make freeze_b``
+holds the sources and flow settings of the freeze, and ``make freeze_b``
 names the files changed since. ``make full_b`` and ``make full_drop``
 rebuild both from committed files, and ``make signoff_b`` signs off a
 baseline of either. B's start database holds the root clock mux
 u_rootmux/mux in place (HELD_CLOCK_GATES in flow/top/config.mk), because
-with the views of the lane gating the stock tree builder cloned it, and a
-clone must join its select, the dont_touch net test_mode (ODB-0373). No
-cuamba-cts command has run on B or on the drop.
+the stock tree builder otherwise cloned it, and a clone must join its
+select, the dont_touch net test_mode (ODB-0373). No cuamba-cts command has
+run on B or on the drop, and no ECO or metal-change script was written for
+any layout of B.
 
-The first freeze of B (run B1, runs/2026-12-23-arrangement-b-freeze.md)
-failed. Its slow WNS was the root reset's path from u_root_rstsync across
-the die into g_buffer[0] (-433.8 ps at depth 4), and its packet buffer
-missed T by 161.0 ps.
+The first freeze of B (run B1, the run record "Arrangement B frozen as a
+held-out block") failed. Its slow WNS was the root reset's path from
+u_root_rstsync across the die into g_buffer[0] (-433.8 ps at depth 4), and
+its packet buffer missed T by 161.0 ps. The freeze of 24 December (the run
+record "Arrangement B and the parser drop frozen at depth 2") predates the
+lane gating and is void.

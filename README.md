@@ -198,34 +198,34 @@ place of the noise run as in tests/chain. It meets 20 of 22 bars.
 ## 5 Arrangement B and the parser drop
 
 Arrangement B (six parsers, two packet buffers, one scheduler) and the
-parser drop were frozen at interface depth 2 before B's lane ports in_ready
-and out_valid were gated by the synchronized reset as well as by each
-partition's reset stage (commit 4cd2d0d, swchip datasheet section 8.3).
-That freeze is void, and B is not frozen again (known issue 27). No
-cuamba-cts command has run on B or the drop. Hardened again with the
-gating (runs/2026-12-25-arrangement-b-lane-ports.md), every kind closes at
-T: B's parser (+18.7 ps slow setup), the scheduler (the figures of the
-earlier freeze), the drop's parser in B's outline and pins (+24.8 ps), and
-B's packet buffer (+3.2 ps) once its core went from 44% to 40%, since at
-44% the incremental global route after its hold repair overflowed
-(GRT-0232). B's start database is placed again, with its root clock mux
-held in place for the stock tree builder (known issue 27).
+parser drop are frozen at interface depth 2 with B's lane ports in_ready
+and out_valid gated by the synchronized reset as well as by each
+partition's reset stage (swchip datasheet, section 8.3). The manifest is
+flow/frozen_b.txt (commit 76f5f32), and the layouts were built at commit
+003ba58 (record: "Arrangement B and the parser drop frozen again with the
+lane gating"). No cuamba-cts command has run on B or the drop.
 
-The baselines of the earlier freeze, at the slow corner
-(runs/2026-12-24-arrangement-b-and-drop-frozen.md), are listed below.
+Every kind closes at T: B's parser (+19.6 ps slow setup), the packet buffer
+(+3.2 ps, core at 40%), the scheduler (+150.6 ps), and the drop's parser in
+B's outline and pins (+2.7 ps). The figures of the stock baselines at the
+slow corner, judged flat, are listed below.
 
 | Figure | B (baseline = noise run) | Drop (baseline = noise run) |
 |---|---|---|
-| Setup WNS (ps) | -97.8 | -88.4 |
-| Setup TNS (ns) | -0.56 | -0.44 |
-| Inter-partition setup failing endpoints | 14, 3 pairs | 12, 4 pairs |
-| Inter-partition hold violations | 34 | 37 |
+| Setup WNS (ps) | -87.6 | -88.6 |
+| Setup TNS (ns) | -0.60 | -0.53 |
+| Inter-partition setup failing endpoints | 13, 2 pairs | 9, 1 pair |
+| Inter-partition hold violations | 34 | 33 |
 | Worst pair | g_parser[1] to g_buffer[0] | g_parser[1] to g_buffer[0] |
 
-Both WNS lay in the window of -0.10 T to -0.05 T, and each noise run
-equalled its baseline in every judged figure. The earlier attempts are in
-runs/2026-12-23-arrangement-b-freeze.md and
-runs/2026-12-24-arrangement-b-reset-and-drop.md, both failed freezes.
+Both WNS lie in the window of -0.10 T to -0.05 T, and each noise run
+equals its baseline in every judged figure. `make signoff_b` passes
+placement, routing, drc and equiv on both baselines and fails electrical
+on slew (known issue 30). No ECO or metal-change script
+was written for any layout of B, so none is kept aside. The earlier freezes
+are in the records "Arrangement B frozen as a held-out block" and
+"Arrangement B and the parser drop frozen at depth 2", the second void
+since the lane gating.
 
 ## 6 Known issues
 
@@ -327,10 +327,10 @@ that holds it is named by its title.
     tests/cases/small_drop/views.py ignores --help, and no configuration
     of the small case's drop is committed, so the guide makes one with sed.
     A full rebuild on the small drop misses its own 12 ps bound by 0.5 ps.
-13. Arrangement B's partitions place 6 x 12,745 + 2 x 29,596 + 20,050 =
-    155,712 cells against the 118,000 that the requirements give; the RTL
-    was neither padded nor cut to meet the plan. Record: "Arrangement B's
-    lane ports closed at once, and B and the drop rebuilt".
+13. Arrangement B's partitions place 6 x 12,707 + 2 x 29,596 + 20,050 =
+    155,484 cells against the 118,000 that the requirements give; the RTL
+    was neither padded nor cut to meet the plan. Record: "Arrangement B and
+    the parser drop frozen again with the lane gating".
 14. Static IR drop (`make ir_drop`) misses the top grid's 2% on the run-14
     baseline, 5.67% on VDD at g_buffer[0] and 4.26% on VSS, over every
     partition copy, while every partition meets its 3% share (swchip
@@ -402,23 +402,14 @@ that holds it is named by its title.
     sessions, so the tool uses more cores than it is given.
     flow/scripts/views/write_views.py (frozen) describes only its corner
     options in --help.
-27. Arrangement B and the parser drop are not frozen. Their freeze at depth
-    2 predates the gating of B's lane ports by the synchronized reset.
-    Every partition view of B and the drop has been built again with it,
-    and B's start database was placed. The stock tree builder stopped on
-    it with ODB-0373, because it cloned the root clock mux u_rootmux/mux,
-    whose select is the dont_touch net test_mode, and B's start database
-    now holds that mux in place (FIRM). With it the stock tree of B's and
-    the drop's baselines and noise runs built without a clone, but their
-    routing had not ended when this was written, so their judge, the
-    freeze's conditions and the top sign-off (`make signoff_b`) have no
-    figure, and B is not frozen again.
-    flow/frozen_b.txt is the earlier freeze's manifest, and `make freeze_b`
-    names the files changed since. The tool has not run on B, so release
-    2.0's held-out run and the eco at full size are not built either.
-    Records: "Arrangement B's lane ports closed at once, and B and the drop
-    rebuilt", "Arrangement B and the parser drop frozen at depth 2",
-    "Arrangement B frozen as a held-out block".
+27. The tool has not run on arrangement B or the drop, so release 2.0's
+    held-out run and the eco at full size are not built. B and the drop
+    are frozen (section 5). B's start database holds the root clock mux
+    u_rootmux/mux in place (FIRM), because the stock tree builder cloned
+    it, and a clone must join its select, the dont_touch net test_mode
+    (ODB-0373); A's start database holds none. Records: "Arrangement B
+    and the parser drop frozen again with the lane gating", "Arrangement
+    B's lane ports closed at once, and B and the drop rebuilt".
 28. The tool's pair timing was queried per input pin, which hid a pair
     behind a worse path from another launch and read later paths without
     clock pessimism removal. It is now queried per ordered pair. On run
@@ -430,17 +421,24 @@ that holds it is named by its title.
     recovery ceiling (bound less 2 ps) has no margin for coupling on modes
     that a recovery move does not touch, so such a round can be undone by
     up to 2 ps of noise.
-30. Sign-off of the rebuilt partitions fails electrical on slew at two
-    kinds (`signoff run signoff/partition_b.toml`, limit 320 ps). B's
+30. Sign-off of arrangement B fails electrical on slew (limit 320 ps) at
+    both baselines and at two kinds. `make signoff_b` finds 25 pins over
+    at SS on B's baseline (worst input74/A, 381.8 ps) and 22 on the
+    drop's (worst input114/A, 373.8 ps), all inputs of the flow's port
+    and placement buffers (input74 stands mid-die, at the end of the wire
+    from its port) and none at a clock tree cell; placement, routing, drc
+    (364 of 1,820 windows) and equiv pass,
+    antenna judges nothing, and power, ir, lvs and timing were not run.
+    At the partitions (`signoff run signoff/partition_b.toml`), B's
     packet buffer has 29 pins over at SS (worst _30515_/A, 514.7 ps), 8 at
-    TT and 5 at FF. The drop's parser has 26 at SS (worst _12825_/A, 344.2
-    ps), 19 at TT and 22 at FF, all loads of one 46-load net that a
-    register drives through the placement buffer place1599. Placement,
-    routing, equiv and slack pass at every kind, and B's parser and
-    scheduler pass electrical too. Power and ir were left out, since the
-    feed points come from A's top, and no partition GDS was written for
-    drc. Record: "Arrangement B's lane ports closed at once, and B and the
-    drop rebuilt".
+    TT and 5 at FF. The drop's parser has 22 at SS (worst _19668_/A2,
+    361.8 ps), 7 at TT and 7 at FF, all loads of net _05517_, which the
+    OR2x6 _19391_ drives with 22 loads. Placement, routing, equiv and
+    slack pass at every kind, and B's parser and scheduler pass electrical
+    too. Power and ir were left out, since the feed points come from A's
+    top, and no partition GDS was written for drc. Records: "Arrangement B
+    and the parser drop frozen again with the lane gating", "Arrangement
+    B's lane ports closed at once, and B and the drop rebuilt".
 31. The testbench's checks have known gaps. The lane ports' check after
     the release of rst_n can fail only where a fault also breaks the
     parser's table sweep or the FIFO's registered ready, which hold the

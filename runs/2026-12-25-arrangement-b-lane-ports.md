@@ -154,8 +154,9 @@ mux FIRM (HELD_CLOCK_GATES in flow/top/config.mk, 758c163). A holds none,
 and its manifest was written again (87aa44a). B's start database was
 placed again with it, and the stock tree of the baselines and noise runs of
 B and the drop then built without a clone (four clock nets). Their
-detailed routing had not ended when this was written, so the judge, the
-freeze's conditions and the sign-off of the tops have no figure.
+detailed routing was stopped before it ended, and the tops were built
+again after the cause in the record "Arrangement B and the parser drop
+frozen again with the lane gating" was mended.
 
 ## Sign-off of the rebuilt partitions
 

@@ -40,3 +40,5 @@ the repository.
 | [2026-12-24-arrangement-b-reset-and-drop.md](2026-12-24-arrangement-b-reset-and-drop.md) | B rebuilt with a reset stage in each partition and new packet buffer stages; the parser drop (24-word ingress FIFO) hardened in B's outline; baselines at depths 2 and 3 | Reset off the WNS; A's netlists unchanged; window missed (B -209.2 ps at depth 2, drop -176.0 and -203.8 ps); buffer -51.5 ps, third attempt -17.5 ps with a fast hold miss; drop parser -44.0 ps; not frozen |
 | [2026-12-24-pair-queries.md](2026-12-24-pair-queries.md) | The tool's pair timing queried per ordered pair, old and new queries on run 19's routed and placed databases, two small-case tests | Nine test-mode setup slacks 4.5 to 79.8 ps higher on the routed database, every func and hold slack and the pairs sessions unchanged; both tests failed on the old query; the pair queries of a session 1.8 to 2.3 s against 9.6 to 28.4 s |
 | [2026-12-24-arrangement-b-and-drop-frozen.md](2026-12-24-arrangement-b-and-drop-frozen.md) | B's buffer with a register stage at each input and hold repaired to 40 ps; the drop's 20-word FIFO with free-entry writes; depth trials; baselines at depth 2 | Buffer -23.5 ps (attempt 4), drop parser +3.8 ps (attempt 3); B -97.8 ps on 3 pairs, noise identical, drop -88.4 ps on 4 pairs; B and the drop frozen at depth 2, no cuamba-cts command run |
+| [2026-12-25-arrangement-b-lane-ports.md](2026-12-25-arrangement-b-lane-ports.md) | B's lane ports gated by the synchronized reset; testbench, scheduler window and views gate; B's kinds and the drop's parser hardened again; B's start database and the stock tree | Every kind closes at T (buffer at a 40% core after GRT-0232 at 44%); ODB-0373 at the stock tree, cured by holding the root mux; tops stopped in routing |
+| [2026-12-25-arrangement-b-frozen-again.md](2026-12-25-arrangement-b-frozen-again.md) | rst_n taken off the parser's FIFO push; B's parser with the free-entry write; the drop's parser; B's and the drop's baselines and noise runs; sign-off of the rebuilt parsers and of both baselines | Parser -28.0 ps, then +19.6 ps; baselines -87.6 and -88.6 ps, noise runs equal; B frozen again |
