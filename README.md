@@ -294,16 +294,18 @@ that holds it is named by its title.
     bound less 2 ps, or above its skew before the round where that was
     higher.
 11. CI time varies around the twenty minutes. Clean clones passed
-    `.ci/run` in 18.4 minutes (fc11e8a) and 21.4 minutes (76bc98a) on an
-    idle machine, and in 15.4 minutes (459c4e3) on another machine of the
-    same kind beside a packet buffer's hardening, the eco's tool tests
-    (15.1 minutes) being the longest group. A clone of 9e39b4c had taken
-    22.3 minutes before the chain's cores were set by each stage's CPU time
-    and the side groups were put at nice 5, and a clone of 0533f5b took
-    31.8 minutes beside a full-size routing run. Records:
-    "Known-issue histories" (section 11), "CI time: the reduced chain's
-    critical path and its cores", "Arrangement B's lane ports closed at
-    once, and B and the drop rebuilt".
+    `.ci/run` in 18.4 minutes (fc11e8a), 21.4 minutes (76bc98a) and 17.7
+    minutes (d072e1d) on an idle machine, and in 15.4 minutes (459c4e3) on
+    another machine of the same kind beside a packet buffer's hardening,
+    the eco's tool tests (15.1 minutes) being the longest group. A clone
+    of 9e39b4c had taken 22.3 minutes before the chain's cores were set by
+    each stage's CPU time and the side groups were put at nice 5, and a
+    clone of 0533f5b took 31.8 minutes beside a full-size routing run, and
+    one of 003ba58 39.5 minutes beside four. Records: "Known-issue
+    histories" (section 11), "CI time: the reduced chain's critical path
+    and its cores", "Arrangement B's lane ports closed at once, and B and
+    the drop rebuilt", "Arrangement B and the parser drop frozen again
+    with the lane gating".
 12. `cuamba-cts eco` is built to the reviewed specification (section 5.7)
     and tested on the small case's drop, where it meets the tool's bars
     with 2 trunk edits against 46 for a full rebuild and both its stages

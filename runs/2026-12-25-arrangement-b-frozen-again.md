@@ -179,3 +179,12 @@ port. No pin is on a clock tree cell. TT and FF have fewer (B 10 and 4,
 the drop 8 and 3), and test mode the same as func. Power, ir, lvs and
 timing were not run by sign-off on these tops.
 
+## CI
+
+A clean clone of d072e1d passed `.ci/run` with an empty HOME in 17.7
+minutes on an otherwise idle machine: tb/reset_reach.py (8 of 8 kinds),
+the three testbench runs (21,770, 22,585 and 22,426 checks), the 4 planted
+faults caught, 1010 unit, judge and tool tests with 4 strict xfails, 10
+refine and 19 eco tool tests, and the chain's 32 with 2 xfails. A clone of
+003ba58 had passed in 39.5 minutes beside the four routing runs and their
+judges, at nice 10.
