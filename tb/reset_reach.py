@@ -15,7 +15,6 @@
 # could not run.
 
 import argparse
-import os
 import re
 import shutil
 import subprocess
@@ -24,8 +23,8 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SOURCES = ["swchip_pkg.sv", "swchip_fifo.sv", "swchip_mix.sv", "hdr_parser.sv", "pkt_buffer.sv",
-           "out_sched.sv"]
+# The chip's file list, which tb/run.sh reads too, taken from --rtl
+FILE_LIST = ROOT / "rtl" / "swchip.f"
 # Outputs that rst_n may reach without a register: the lane ports
 LANE_PORTS = {"hdr_parser": {"in_ready"}, "pkt_buffer": {"out_valid"}, "out_sched": set()}
 STAGE = re.compile(r"(^|[.$])u_reset_stage\.")
@@ -49,14 +48,14 @@ def stubs(models):
     return names, body
 
 
-def reach(rtl, kind, defines, srams, work):
+def reach(sources, kind, defines, srams, work):
     """Register names and output names that rst_n reaches."""
     regs, outs = work / "regs.txt", work / "outs.txt"
     for path in (regs, outs):
         if path.exists():
             path.unlink()
     stops = "".join(f":-{name}[rd_out]" for name in srams)
-    files = " ".join([str(work / "srams.sv")] + [str(rtl / name) for name in SOURCES])
+    files = " ".join(str(path) for path in [work / "srams.sv"] + sources)
     script = work / "reach.ys"
     script.write_text(
         f"read_slang -D SWCHIP_ARRANGEMENT_B {' '.join(defines)} {files} --top {kind}\n"
@@ -91,9 +90,12 @@ def main():
 
     if shutil.which("yosys") is None:
         broken("yosys is not on PATH")
-    for name in SOURCES:
-        if not (args.rtl / name).is_file():
-            broken(f"{args.rtl / name} is missing")
+    names = [Path(line.strip()).name for line in FILE_LIST.read_text().splitlines()
+             if line.strip() and not line.lstrip().startswith("#")]
+    sources = [args.rtl / name for name in names]
+    for path in sources:
+        if not path.is_file():
+            broken(f"{path} is missing")
     srams, body = stubs(ROOT / "tb" / "fakeram_models.sv")
 
     work = args.work or Path(tempfile.mkdtemp(prefix="reset_reach."))
@@ -109,7 +111,7 @@ def main():
                 if drop and kind != "hdr_parser":
                     continue
                 label = f"{build} B{' drop' if drop else ''} {kind}"
-                regs, outs = reach(args.rtl, kind, build_defines + drop_defines, srams, work)
+                regs, outs = reach(sources, kind, build_defines + drop_defines, srams, work)
                 stage = [name for name in regs if STAGE.search(name)]
                 others = [name for name in regs if not STAGE.search(name)]
                 extra = sorted(set(outs) - lane)

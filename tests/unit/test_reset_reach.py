@@ -10,8 +10,6 @@ import shutil
 import subprocess
 import sys
 
-import pytest
-
 from support import REPO
 
 SCRIPT = REPO / "tb" / "reset_reach.py"
