@@ -57,6 +57,9 @@ test_bench:
 	$(SIDE_NICE) tb/run.sh reduced A icarus
 	$(SIDE_NICE) tb/run.sh reduced B icarus
 	$(SIDE_NICE) tb/run.sh reduced B icarus drop
+	$(SIDE_NICE) tb/run.sh full A icarus
+	$(SIDE_NICE) tb/run.sh full B icarus
+	$(SIDE_NICE) tb/run.sh full B icarus drop
 
 # Arrangement A's partition netlists, which B's changes of the shared RTL
 # must leave as they were hardened

@@ -226,7 +226,7 @@ cycles, so a parser starts at most one packet every five cycles, and the last wo
 are ready. After a reset the parser writes zero to the 2^FLOW_W table entries
 that flows can use, one a cycle, and holds in_ready low until it has done so.
 A parser accepts PARSER_FIFO_DEPTH + 1 words ahead of a stall at its buffer
-port, in the FIFO and its beat register.
+port, in the FIFO and its beat register (section 5.4).
 
 In arrangement B the parser's FIFO writes the free entry under its write
 pointer in every cycle in which it is not full, as the buffer's input FIFOs
@@ -329,6 +329,38 @@ Rows per ring     32        21        16           10
 Queue depth       16        10        32           21
 Head registers    5         5         1            1
 ================= ========= ========= ============ ============
+
+5.4 Words held ahead of a stall
+-------------------------------
+
+A packet's rows are freed only when its last word has left at the egress,
+so with out_ready held low nothing leaves a ring. A lane that then sends
+two-word packets of one class accepts PARSER_FIFO_DEPTH + BUFFER_FIFO_DEPTH
++ R words before in_ready stays low, R being the rows per ring (section
+5.3):
+
+- the parser holds PARSER_FIFO_DEPTH + 1 words, in its FIFO and its beat
+  register (section 5.1);
+- the buffer's input FIFO holds BUFFER_FIFO_DEPTH beats, in B as in A, since
+  B's extra entry is empty once no beat is in flight;
+- the ring keeps one row free and holds R - 1 words. A two-word packet takes
+  a descriptor row and one data row. Where one row is left, the buffer
+  allocates it as the next packet's descriptor row and keeps that packet's
+  first word for the data row that it cannot yet write.
+
+The figures of each build are listed below; every lane of a build gives
+the same. Other packet lengths give other shares of the ring, since a row
+holds two words of one packet.
+
+==================== ====== ====== ====== ======= ======= =======
+Words                Full A Full B Full B Reduced Reduced Reduced
+                                   drop   A       B       B drop
+==================== ====== ====== ====== ======= ======= =======
+In the parser        17     17     21     9       9       13
+In the input FIFO    5      5      5      2       2       2
+In the ring          31     20     20     15      9       9
+Accepted by the lane 53     42     46     26      20      24
+==================== ====== ====== ====== ======= ======= =======
 
 6 Scheduler phase
 =================
@@ -649,7 +681,8 @@ Every lane offers a word in the first cycle after each reset input rises
 and holds it until it is taken, so the word is also offered in the first
 cycle after the partitions' own reset ends, which in B is one edge later
 (section 8.3). The testbench does not depend on the arrangement beyond the
-number of lanes and RESET_STAGES.
+number of lanes, RESET_STAGES and the figures of section 5.4, which it lists
+for each build.
 
 Each mode then applies the directed resets below, with the lanes idle, the
 links up and out_ready held high. Edges are rising edges of clk_root,
@@ -675,6 +708,11 @@ A packet that was queued when a reset began may be lost. At a reset of the
 scheduler's domain, so may a packet whose first word entered a parser within
 the window of section 8.1. Every other packet must come out, including one
 that entered while a link was down.
+
+Each mode ends with an egress stall on every lane in turn. Every out_ready
+is held low, and the lane alone sends two-word packets of flow 0 back to
+back until in_ready has stayed low for 64 edges. out_ready is then
+released, and every packet must come out.
 
 The checks are listed below.
 
@@ -710,6 +748,13 @@ Grants                            Grants sent, grants taken and packets
 Status pulses                     Reports and credits sent equal those taken
 Drain                             Every owed packet out within 20,000 cycles
                                   of the end of traffic
+Words held                        In an egress stall the lane accepts the
+                                  words of section 5.4's table, and the words
+                                  accepted less the beats passed to the
+                                  buffer equal its parser's figure there.
+                                  Both are written out for each build in the
+                                  testbench, not taken from swchip_pkg, so a
+                                  changed depth or ring size fails them
 ================================= =============================================
 
 The grant and status counts restart while a link is down and are compared
@@ -740,19 +785,22 @@ failed. Both Icarus Verilog (iverilog -g2012) and Verilator (--binary
 --timing) run the same sources.
 
 The runs are listed below, with the checks that passed in each at this
-revision of the testbench. CI runs ``make test_bench``, and ``make rtl``
-runs the full chip outside CI. Each run took 7 to 31 s, a Verilator build
-on four jobs included.
+revision of the testbench. CI runs ``make test_bench``, which runs each
+build of the reduced and the full chip in Icarus Verilog, and ``make rtl``
+runs the full chip's B in Verilator outside CI. Each run took 7 to 25 s, a
+Verilator build on four jobs included.
 
 =============== ========= =========== ===================== =========
 Run             Simulator Parser FIFO Make target           Checks
 =============== ========= =========== ===================== =========
-reduced A       Icarus    8 words     test_bench and rtl    21,770
-reduced B       Icarus    8 words     test_bench            22,585
-reduced B drop  Icarus    12 words    test_bench            22,426
-full A          Icarus    16 words    rtl                   23,113
-full B          Verilator 16 words    rtl                   24,197
-full B drop     Verilator 20 words    rtl                   25,120
+reduced A       Icarus    8 words     test_bench and rtl    24,813
+reduced B       Icarus    8 words     test_bench            26,770
+reduced B drop  Icarus    12 words    test_bench            26,811
+full A          Icarus    16 words    test_bench and rtl    27,182
+full B          Icarus    16 words    test_bench            30,494
+full B drop     Icarus    20 words    test_bench            30,227
+full B          Verilator 16 words    rtl                   29,583
+full B drop     Verilator 20 words    rtl                   30,784
 =============== ========= =========== ===================== =========
 
 ``make test_bench`` first runs tb/reset_reach.py, which is a structural

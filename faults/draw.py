@@ -7,7 +7,9 @@
 Each group of faults/targets.toml names files, a check command and a count.
 A draw picks a file and a line at random (fixed seed per row id) among the
 lines where one of the group's operators applies, and appends one row. Rows
-already in the table are never changed by a draw.
+already in the table are never changed by a draw. A row of status given is
+written by hand, with its operator, line and check, and is planted as a
+drawn one is.
 """
 import argparse
 import csv

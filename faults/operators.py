@@ -29,6 +29,15 @@ def _scale(text):
     return NUMBER_PATTERN.sub(scaled, text, count=1)
 
 
+def _decrement(text):
+    def lowered(match):
+        value = match.group(1)
+        if "." in value:
+            return repr(float(value) / 2.0)
+        return str(int(value) - 1)
+    return NUMBER_PATTERN.sub(lowered, text, count=1)
+
+
 def _boolean(text):
     swap = {"and": "or", "or": "and", "&&": "||", "||": "&&"}
     return BOOLEAN_PATTERN.sub(lambda m: swap[m.group(0)], text, count=1)
@@ -48,6 +57,7 @@ OPERATORS = {
     "relational": _relational,
     "sign": _sign,
     "constant": _scale,
+    "decrement": _decrement,
     "boolean": _boolean,
     "minmax": _minmax,
     "delete": _delete,

@@ -288,6 +288,10 @@ module swchip_tb;
 
   bit     traffic = 1'b0, burst = 1'b0;
   int     rate = 70, bad_rate = 6;
+  // Directed runs start packets on the masked lanes only, of a fixed
+  // length and flow index where these are set
+  logic [LANES-1:0] lanes_on = '1;
+  int     fixed_words = 0, fixed_flow = -1;
   int     next_serial  [LANES];
   int     send_serial  [LANES];
   int     send_word    [LANES];
@@ -303,6 +307,7 @@ module swchip_tb;
     send_serial[lane] = next_serial[lane] % RECORDS;
     next_serial[lane]++;
     flow_index         = $urandom % FLOW_SET;
+    if (fixed_flow >= 0) flow_index = fixed_flow;
     send_flow[lane]    = flow_index;
     send_words[lane]   = words > 0 ? words : 1 + $urandom % MAX_WORDS;
     send_declared[lane] = send_words[lane];
@@ -372,8 +377,8 @@ module swchip_tb;
         // A presented word is held until accepted
         if (in_valid[lane] && !in_ready[lane]) begin
           in_valid[lane] <= 1'b1;
-        end else if (!send_busy[lane] && traffic && (burst || $urandom % 100 < rate)) begin
-          start_packet(lane);
+        end else if (!send_busy[lane] && traffic && lanes_on[lane] && (burst || $urandom % 100 < rate)) begin
+          start_packet(lane, fixed_words);
           present(lane);
         end else if (send_busy[lane] && (burst || $urandom % 100 < rate)) begin
           present(lane);
@@ -389,6 +394,7 @@ module swchip_tb;
   // ----------------------------------------------------------------
 
   int                out_rate = 80;
+  bit                egress_hold = 1'b0;
   bit                receiving [NUM_BUFFERS];
   longint            packet_start [NUM_BUFFERS];
   int                received  [NUM_BUFFERS];
@@ -460,7 +466,7 @@ module swchip_tb;
           end
         end
       end
-      out_ready[buffer] <= $urandom % 100 < out_rate;
+      out_ready[buffer] <= !egress_hold && $urandom % 100 < out_rate;
     end
   end
 
@@ -723,6 +729,82 @@ module swchip_tb;
     $display("%-12s window %0d edges%s", label, sched_window_edges, tally);
   endtask
 
+  // ----------------------------------------------------------------
+  // Words held ahead of an egress stall
+  // ----------------------------------------------------------------
+
+  // The figures of the datasheet's table of words held ahead of a stall
+  // (section 5.4), written out for each build rather than derived from
+  // swchip_pkg, so that a changed depth or size in the package fails the
+  // check. A parser holds PARSER_FIFO_DEPTH + 1 words ahead of a stall at
+  // its buffer port. With out_ready low, a lane that sends two-word packets
+  // of one class accepts PARSER_FIFO_DEPTH + BUFFER_FIFO_DEPTH + the rows
+  // of one ring.
+`ifdef SWCHIP_REDUCED
+`ifdef SWCHIP_PARSER_DROP
+  localparam int PARSER_HELD = 13, LANE_HELD = 24;
+`elsif SWCHIP_ARRANGEMENT_B
+  localparam int PARSER_HELD = 9,  LANE_HELD = 20;
+`else
+  localparam int PARSER_HELD = 9,  LANE_HELD = 26;
+`endif
+`else
+`ifdef SWCHIP_PARSER_DROP
+  localparam int PARSER_HELD = 21, LANE_HELD = 46;
+`elsif SWCHIP_ARRANGEMENT_B
+  localparam int PARSER_HELD = 17, LANE_HELD = 42;
+`else
+  localparam int PARSER_HELD = 17, LANE_HELD = 53;
+`endif
+`endif
+  localparam int STALL_QUIET = 64;
+
+  int lane_taken [LANES];
+  int lane_passed[LANES];
+
+  always @(posedge lane_clk)
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (in_valid[lane] && in_ready[lane])   lane_taken[lane]++;
+      if (dut.pb_valid[lane] && dut.pb_ready[lane]) lane_passed[lane]++;
+    end
+
+  // One lane sends two-word packets of flow 0 back to back while every
+  // out_ready is held low, until in_ready has stayed low for STALL_QUIET
+  // edges. The words accepted at the lane's ports, and those of them still
+  // in its parser, are then compared with the datasheet. out_ready is then
+  // released and every packet must come out.
+  task automatic egress_stall(input int lane, input string label);
+    int quiet = 0, waited = 0, taken, held;
+    quiet_lanes();
+    egress_hold = 1'b1;
+    wait_cycles(2);
+    lane_taken[lane]  = 0;
+    lane_passed[lane] = 0;
+    lanes_on    = LANES'(1) << lane;
+    fixed_words = 2;
+    fixed_flow  = 0;
+    traffic     = 1'b1;
+    while (quiet < STALL_QUIET && waited < TIMEOUT) begin
+      @(posedge lane_clk);
+      waited++;
+      quiet = in_ready[lane] ? 0 : quiet + 1;
+    end
+    taken = lane_taken[lane];
+    held  = lane_taken[lane] - lane_passed[lane];
+    check(quiet >= STALL_QUIET, $sformatf("%s: lane %0d stalls within %0d cycles", label, lane, TIMEOUT));
+    check(held == PARSER_HELD, $sformatf("%s: lane %0d parser holds %0d words ahead of the stall, not %0d",
+                                         label, lane, held, PARSER_HELD));
+    check(taken == LANE_HELD, $sformatf("%s: lane %0d accepts %0d words with out_ready low, not %0d",
+                                        label, lane, taken, LANE_HELD));
+    $display("%-12s lane %0d: %0d words accepted with out_ready low, %0d in the parser", label, lane, taken, held);
+    traffic     = 1'b0;
+    egress_hold = 1'b0;
+    lanes_on    = '1;
+    fixed_words = 0;
+    fixed_flow  = -1;
+    settle(label);
+  endtask
+
   task automatic run_mode(input bit mode, input string name);
     @(negedge lane_clk);
     rst_n       = 1'b0;
@@ -754,6 +836,9 @@ module swchip_tb;
       sched_reset_window(1'b0, {name, " sched div2 low"});
       sched_reset_window(1'b1, {name, " sched div2 high"});
     end
+
+    for (int lane = 0; lane < LANES; lane++)
+      egress_stall(lane, {name, " stall"});
   endtask
 
   // The build as tb/run.sh names it, which the script compares with its

@@ -78,7 +78,8 @@ CI runs `.ci/run`, which makes the virtual environment and then runs
     make test
 
 It runs the unit tests, the tool tests on the small case (OpenROAD), the
-judge's tests, the chip's testbench on the reduced variant, the reduced
+judge's tests, the chip's testbench on every build of the reduced and the
+full variant (Icarus Verilog), the reduced
 chip's chain (`make test_chain`: its partitions, start database, stock
 baseline, cuamba run and judge, and the bars in tests/chain), and the
 planted faults of faults/table.csv, each of which must be caught by its
@@ -448,4 +449,8 @@ that holds it is named by its title.
     scheduler-reset window, so only the directed reset tests it. A buffer
     that counts ARM as a link that is up (link_up = link != BUF_FLUSH in
     pkt_buffer.sv) passes every check on the reduced chip. Record:
-    "Arrangement B's lane ports closed at once, and B and the drop rebuilt".
+    "Arrangement B's lane ports closed at once, and B and the drop
+    rebuilt". The words held ahead of an egress stall (datasheet section
+    5.4) are checked for two-word packets of one class on one lane at a
+    time only, and the testbench's figures are a copy of the datasheet's
+    table that must be changed with it.
