@@ -83,7 +83,8 @@ full variant (Icarus Verilog), the reduced
 chip's chain (`make test_chain`: its partitions, start database, stock
 baseline, cuamba run and judge, and the bars in tests/chain), and the
 planted faults of faults/table.csv, each of which must be caught by its
-check. A clean clone of 459c4e3 took 15.4 minutes (known issue 11).
+check. A clean clone of 78b6244 took 15.8 minutes on an idle machine
+(known issue 11).
 `make unit` runs the pure Python tests alone, and `make tool` the tests
 that call OpenROAD. With CHAIN_TOP_DIR=build/top/full,
 tests/chain/test_held_objects.py checks the full chip's dont_touch nets and
@@ -295,8 +296,9 @@ that holds it is named by its title.
     bound less 2 ps, or above its skew before the round where that was
     higher.
 11. CI time varies around the twenty minutes. Clean clones passed
-    `.ci/run` in 18.4 minutes (fc11e8a), 21.4 minutes (76bc98a) and 17.7
-    minutes (d072e1d) on an idle machine, and in 15.4 minutes (459c4e3) on
+    `.ci/run` in 18.4 minutes (fc11e8a), 21.4 minutes (76bc98a), 17.7
+    minutes (d072e1d) and 15.8 minutes (78b6244, with the full chip's
+    testbench added) on an idle machine, and in 15.4 minutes (459c4e3) on
     another machine of the same kind beside a packet buffer's hardening,
     the eco's tool tests (15.1 minutes) being the longest group. A clone
     of 9e39b4c had taken 22.3 minutes before the chain's cores were set by
