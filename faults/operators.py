@@ -20,22 +20,22 @@ def _sign(text):
     return SIGN_PATTERN.sub(lambda m: "-" if m.group(1) == "+" else "+", text, count=1)
 
 
-def _scale(text):
-    def scaled(match):
+def _number(text, step, factor):
+    """The first number moved: an integer by step, a decimal times factor."""
+    def moved(match):
         value = match.group(1)
         if "." in value:
-            return repr(float(value) * 2.0)
-        return str(int(value) + 1)
-    return NUMBER_PATTERN.sub(scaled, text, count=1)
+            return repr(float(value) * factor)
+        return str(int(value) + step)
+    return NUMBER_PATTERN.sub(moved, text, count=1)
+
+
+def _scale(text):
+    return _number(text, 1, 2.0)
 
 
 def _decrement(text):
-    def lowered(match):
-        value = match.group(1)
-        if "." in value:
-            return repr(float(value) / 2.0)
-        return str(int(value) - 1)
-    return NUMBER_PATTERN.sub(lowered, text, count=1)
+    return _number(text, -1, 0.5)
 
 
 def _boolean(text):
